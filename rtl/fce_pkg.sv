@@ -10,6 +10,7 @@ package fce_pkg;
   localparam int PENDING_SLOTS = 4;
   localparam int OUTPUT_STAGE_ENTRIES = 4;
   localparam int SWEEP_CYCLES = 256;
+  localparam int LOOKUP_LATENCY = 5;
 
   // ordered sets (first character K28.5 in data[31:24], rx_ctrl = 4'b1000)
   localparam logic [7:0] K28_5 = 8'hBC;
