@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed once before design work, from the requirements and the
+plan alone, by three reviews that each hunted one kind of failure: ordinary
+operation, limits with errors and mode changes, and budgets. Each finding
+below was shown with a failing case and checked against the plan and the
+kit's views. The fix is part of the specification. The last column names the
+testbench run (``+test=NAME``), model or flow step that covers the finding,
+and whether it passes is in the README's results table and in
+``tb/pending`` and ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A port sends a 9-word frame to queue 2 and the next to queue 5. A
+       registered "not empty" request gave queue 2 eleven allows for nine
+       words, and two allows to one partition in one cycle wasted one, so the
+       output stage lost an entry at each frame end and stopped.
+     - serious
+     - Counted requests (a pulse per word written), at most one allow per
+       partition per cycle, and the reservation is released at its due cycle
+       whether or not a word came.
+     - ``review``: each port alternates between two queues for 10,000 cycles,
+       delivered ratio 1.0, every output queue idle at the end. An RTL
+       assertion in the crossbar checks that every allow is answered two
+       cycles later.
+   * - R2
+     - Back-to-back 9-word frames alternating between queues 3 and 5 at two
+       entries. A full queue refused a write in the cycle it popped, so the
+       lookup buffer grew by a word per queue change and overflowed by cycle
+       90.
+     - serious
+     - Counted requests as in R1, and a full steering queue accepts a write
+       in the cycle it pops.
+     - ``workload`` with alternating queues, and ``make word-rate`` at
+       ``QUEUE_ENTRIES`` 2, 4 and 6, which prints the delivered ratio and the
+       peak lookup-buffer occupancy.
+   * - R3
+     - The LUN latency table left out the SRAM access cycle, so the permit
+       reached the partition in cycle 5, not 4, and the lookup buffer peaked
+       at 15 to 16 words with two-entry queues.
+     - serious
+     - The table was corrected (descriptor at the pins in cycle 10), and no
+       register stage may be added to the LUN path unless the aligned
+       four-port test shows room.
+     - ``latency`` prints ``lun_decision_cycles`` (10 expected). The aligned
+       four-port command run at two entries (``make word-rate``) reports the
+       peak occupancy. Timing from the LUN SRAM outputs to ``u_port0``'s
+       reply register is in the top's placement report.
+   * - R4
+     - A 537-word frame to queue 2 is cut when ``queue2_ready`` falls at word
+       100, but steering queue 2 stays full, so either the abort EOF is lost
+       or every later frame of the port is lost.
+     - serious
+     - An abort-pending flag per steering queue. The abort EOF is the next
+       word written to that queue, and until then the port's frames for it
+       are dropped and counted.
+     - ``errors``: ``queue2_ready`` low for 1,000 cycles mid-frame while port
+       0 alternates between queues 2 and 5, with one end for every start, a
+       complete queue 5 and the drop count read through the TAP.
+   * - R5
+     - Frames A and B of one exchange, 12 cycles apart. B forwards A's
+       pending update, then B's word overflows and the old rule cut A, so B
+       committed an entry built on a withdrawn update.
+     - serious
+     - Overflow cuts the frame whose word does not fit, never an older held
+       frame, and the CRC verdict is known before the next lookup.
+     - The lookup pipeline model (``make model``) and ``review``, which reads
+       the entry back through the TAP.
+   * - R6
+     - SRAM tables kept random contents after reset, so about a quarter of
+       new exchanges hit random full sets, and a command in the first cycle
+       after reset read unknown entries. An asynchronous reset in mid-commit
+       could move an SRAM enable into its setup window.
+     - serious
+     - A 256-cycle clearing sweep after each ``rst_n`` release, dropping and
+       counting frames with ``config_ready`` low meanwhile, and synchronous
+       reset on the registers that drive SRAM enables.
+     - ``resets``: a command in the first cycle after the sweep, ``rst_n``
+       asserted in mid-commit and the tables read through the TAP. The
+       four-state reset simulation with unknown SRAMs is not written yet.
+   * - R7
+     - With 50% phases from a divider, one or two phases are high whenever
+       ``test_clk`` stops, so the domain on a high phase sees an extra edge
+       when ``scan_enable`` rises and every pattern unloads misaligned.
+     - serious
+     - Each phase is a one-in-four pulse of ``test_clk`` from a clock gate
+       with a one-hot enable, and the mux select changes only with both
+       clocks low.
+     - The shift simulation on the final netlist (shift, capture, shift with
+       the clock edges of each domain counted) follows with the scan chains.
+       The clock control's unit test checks that all phases are low when
+       ``test_clk`` stops.
+   * - R8
+     - A target's receive side sees only the FCP_CMND of a read, so entries
+       never close, and an initiator reusing OX_ID 0x0000 after 64 commands
+       hit its own old entry.
+     - serious
+     - A frame that opens an exchange and hits re-opens the entry, and a
+       miss in a full set replaces the least recently used way.
+     - ``workload``: back-to-back commands from a 64-entry OX_ID pool per
+       initiator with no frame on the exception queue.
+   * - R9
+     - Exchanges X and Y share a set and both have frames out of order. Y
+       overwrote X's bitmap, so X tagged an in-order frame with a false gap.
+     - serious
+     - An owner bit in each entry. A sequence takes the bitmap only when it
+       is free, and the other sequence's out-of-order frames carry their gap
+       with the "gap not tracked" reason.
+     - ``review`` (two OX_IDs in one set with interleaved out-of-order
+       frames, against the reference model) and the exchange message model.
+   * - R10
+     - An upright 256x64 and an upright 256x32 need 1,231 um with halos in a
+       1,200 um partition, and a 256x64 cannot lie flat across 740 um.
+     - serious
+     - The bitmap SRAM lies flat under the west exchange SRAM.
+     - The floorplan check in CI and the partition's early sign-off.
+   * - R11
+     - With the sign-off bars just met at functional power, shift power at
+       1.4 times gives 34 mV against 24 mV.
+     - serious
+     - The 2% is shared as 1.25% top and 0.75% partition at 1.25 times the
+       higher power. Both powers are estimated at placement and the grid is
+       sized for the higher. SRAM enables are held off in shift.
+     - The power estimate at placement in ``runs/``. The shift IR script
+       follows with routing.
+   * - R12
+     - Rotated, the SRAMs' Metal4 supply stripes run east to west, parallel
+       to the Metal5 straps, so the straps connect only by chance.
+     - minor
+     - TopMetal1 straps cross the stripes with stacked vias, and the Metal2
+       exits stay inside the halo.
+     - The partition's grid check and the router's pin-access report.
