@@ -95,7 +95,7 @@ Ports
      - 40
      - phase
      - Scan chains. Chains 0 to 7 are the top's, on ``shift_phase0``. Chains
-       8N to 8N+7 belong to ``u_portN``, on ``shift_phaseN``
+       8N+8 to 8N+15 belong to ``u_portN``, on ``shift_phaseN``
    * - ``tck``, ``tms``, ``tdi``, ``tdo``
      - in, in, in, out
      - 1

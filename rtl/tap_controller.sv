@@ -1,0 +1,262 @@
+// Test access port
+
+module tap_controller
+  import fce_pkg::*;
+(
+  input  logic tap_clk,
+  input  logic tap_rst_n,
+  input  logic tms,
+  input  logic tdi,
+  output logic tdo,
+
+  // core reset state, from the core clock
+  input  logic core_rst_n,
+
+  // register access handshake
+  output logic access_request,
+  output logic access_write,
+  output logic [15:0] access_address,
+  output logic [31:0] access_write_data,
+  input  logic access_acknowledge,
+  input  logic [31:0] access_read_data,
+
+  // BIST status handshake
+  output logic status_request,
+  output logic status_start,
+  input  logic status_acknowledge,
+  input  logic [17:0] status_hold
+);
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST = 4'b1000;
+  localparam logic [3:0] IR_REGACC = 4'b1001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h0FCE0001;
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR_SCAN,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR_SCAN,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t state;
+  tap_state_t state_next;
+
+  // IEEE 1149.1 state machine
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_DR_SCAN: state_next = tms ? SELECT_IR_SCAN : CAPTURE_DR;
+      CAPTURE_DR: state_next = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: state_next = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: state_next = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: state_next = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: state_next = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_IR_SCAN: state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: state_next = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: state_next = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: state_next = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: state_next = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: state_next = tms ? UPDATE_IR : SHIFT_IR;
+      default: state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge tap_clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // synchronize the core side
+  logic core_alive;
+  logic access_acknowledge_synced;
+  logic status_acknowledge_synced;
+
+  sync_cell u_sync_core_reset (
+    .clk(tap_clk),
+    .rst_n(tap_rst_n),
+    .d(core_rst_n),
+    .q(core_alive)
+  );
+
+  sync_cell u_sync_access_acknowledge (
+    .clk(tap_clk),
+    .rst_n(tap_rst_n),
+    .d(access_acknowledge),
+    .q(access_acknowledge_synced)
+  );
+
+  sync_cell u_sync_status_acknowledge (
+    .clk(tap_clk),
+    .rst_n(tap_rst_n),
+    .d(status_acknowledge),
+    .q(status_acknowledge_synced)
+  );
+
+  // instruction register
+  logic [3:0] instruction;
+  logic [3:0] instruction_shift;
+
+  always_ff @(posedge tap_clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      instruction <= IR_IDCODE;
+      instruction_shift <= '0;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
+        CAPTURE_IR: instruction_shift <= 4'b0001;
+        SHIFT_IR: instruction_shift <= {tdi, instruction_shift[3:1]};
+        UPDATE_IR: instruction <= instruction_shift;
+        default: ;
+      endcase
+    end
+  end
+
+  // register access and BIST status kept on this side
+  logic access_busy;
+  logic access_error;
+  logic [15:0] result_address;
+  logic [31:0] result_data;
+  logic [17:0] status_copy;
+  logic start_pending;
+  logic [49:0] data_shift;
+
+  assign access_busy = access_request | access_acknowledge_synced;
+
+  // shared data register, tdi enters at the selected length
+  logic [49:0] capture_value;
+  logic [49:0] shift_value;
+
+  always_comb begin
+    case (instruction)
+      IR_IDCODE: capture_value = {18'd0, IDCODE_VALUE};
+      IR_BIST: capture_value = {32'd0, status_copy};
+      IR_REGACC: capture_value = {access_busy, access_error, result_address, result_data};
+      default: capture_value = '0;
+    endcase
+    shift_value = {1'b0, data_shift[49:1]};
+    case (instruction)
+      IR_IDCODE: shift_value[31] = tdi;
+      IR_BIST: shift_value[17] = tdi;
+      IR_REGACC: shift_value[49] = tdi;
+      default: shift_value[0] = tdi;
+    endcase
+  end
+
+  always_ff @(posedge tap_clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      data_shift <= '0;
+    end else if (state == CAPTURE_DR) begin
+      data_shift <= capture_value;
+    end else if (state == SHIFT_DR) begin
+      data_shift <= shift_value;
+    end
+  end
+
+  // decode the updates
+  logic update_regacc;
+  logic update_bist;
+
+  assign update_regacc = (state == UPDATE_DR) & (instruction == IR_REGACC) & data_shift[49];
+  assign update_bist = (state == UPDATE_DR) & (instruction == IR_BIST) & data_shift[0];
+
+  // A go while busy is ignored. An access is refused, or abandoned, with
+  // error set while the core is in reset, since no answer would come.
+  always_ff @(posedge tap_clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      access_request <= 1'b0;
+      access_write <= 1'b0;
+      access_address <= '0;
+      access_write_data <= '0;
+      access_error <= 1'b0;
+      result_address <= '0;
+      result_data <= '0;
+    end else if (update_regacc && !access_busy) begin
+      access_write <= data_shift[48];
+      access_address <= data_shift[47:32];
+      access_write_data <= data_shift[31:0];
+      result_address <= data_shift[47:32];
+      result_data <= '0;
+      access_error <= ~core_alive;
+      access_request <= core_alive;
+    end else if (access_request && access_acknowledge_synced) begin
+      access_request <= 1'b0;
+      result_data <= access_read_data;
+    end else if (access_request && !core_alive) begin
+      access_request <= 1'b0;
+      access_error <= 1'b1;
+    end
+  end
+
+  // Status loop: request again once the last acknowledge is gone. A start
+  // rides on the next request, and the reply that crossed before it is
+  // dropped so that a finished earlier run does not read as this one.
+  always_ff @(posedge tap_clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      status_request <= 1'b0;
+      status_start <= 1'b0;
+      status_copy <= '0;
+      start_pending <= 1'b0;
+    end else begin
+      if (update_bist) begin
+        start_pending <= 1'b1;
+        status_copy[17] <= 1'b0;
+        status_copy[16] <= 1'b1;
+      end
+      if (!status_request && !status_acknowledge_synced) begin
+        status_request <= 1'b1;
+        status_start <= start_pending | update_bist;
+        start_pending <= 1'b0;
+      end else if (status_request && status_acknowledge_synced) begin
+        status_request <= 1'b0;
+        if (!start_pending && !update_bist) begin
+          status_copy <= status_hold;
+        end
+      end
+    end
+  end
+
+  // Decode the shift states a rising edge ahead, so that the half-cycle path
+  // into the falling-edge TDO register is one mux when the TAP runs on clk.
+  logic shifting_dr;
+  logic shifting_ir;
+
+  always_ff @(posedge tap_clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      shifting_dr <= 1'b0;
+      shifting_ir <= 1'b0;
+    end else begin
+      shifting_dr <= state_next == SHIFT_DR;
+      shifting_ir <= state_next == SHIFT_IR;
+    end
+  end
+
+  // TDO changes on the falling edge
+  always_ff @(negedge tap_clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      tdo <= 1'b0;
+    end else if (shifting_dr) begin
+      tdo <= data_shift[0];
+    end else if (shifting_ir) begin
+      tdo <= instruction_shift[0];
+    end
+  end
+
+endmodule
