@@ -1,0 +1,231 @@
+# Belukha-FCE build
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.PHONY: help FORCE
+
+help:
+	@echo "flow targets: synth-partition floorplan-partition power-partition place-partition gate-partition"
+	@echo "              clock-partition abstract-partition equiv-partition"
+	@echo "              synth-top floorplan-top power-top place-top gate-top clock-top equiv-top"
+	@echo "              early flowcheck ci-flow"
+
+FORCE:
+
+include tools/tools.mk
+
+# Other parts of the project add their targets here.
+-include mk/*.mk
+
+# A view of a kit macro, from the platform first as sign-off takes it
+sram_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)$(if $(filter lib,$(2)),_slow_1p08V_125C.lib,.lef) \
+  $(SRAM_DIR)/$(2)/$(1)$(if $(filter lib,$(2)),_slow_1p08V_125C.lib,.lef)))
+
+# RTL sources. The partition's list stands in its design file, the top's in rtl/files.f, to which the partition's
+# port list is added for its black box. RTL_OVERRIDE names a folder whose files stand in for RTL files of the same
+# name, to try the flow on other module bodies without touching rtl/.
+RTL_OVERRIDE ?=
+override_rtl = $(foreach file,$(1),$(if $(and $(RTL_OVERRIDE),$(wildcard $(RTL_OVERRIDE)/$(notdir $(file)))),\
+  $(RTL_OVERRIDE)/$(notdir $(file)),$(file)))
+PARTITION_RTL := $(call override_rtl,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("designs/port_partition.json"))["files"]))'))
+TOP_RTL_LIST := $(if $(wildcard rtl/files.f),$(filter %.sv %.v,$(shell sed -e 's/\#.*//' rtl/files.f)),\
+  rtl/fce_pkg.sv $(sort $(filter-out rtl/fce_pkg.sv,$(wildcard rtl/*.sv))))
+TOP_RTL := $(call override_rtl,$(TOP_RTL_LIST) $(filter-out $(TOP_RTL_LIST),rtl/port_partition.sv))
+
+# Write a stage's input fingerprint, touching it only when the content of its inputs or its settings change
+define stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# Join a list of SDC files into one, rewriting it only when it changes
+define join_sdc
+@mkdir -p $(dir $@)
+@cat $(1) > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Run a layout stage: pnr_stage LEVEL STAGE INPUT [SETTINGS]
+define pnr_stage
+@echo "$(1): $(notdir $(2)) stage"
+@DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) FLOW_DIR=$(abspath flow) NETLIST=$(BUILD)/$(1)/synth.v \
+  STAGE_INPUT=$(3) FLOW_SDC=$(BUILD)/$(1)/flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+  SRAM_MACROS="$(SRAM_MACROS)" EXTRA_LEFS="$($(1)_lefs)" EXTRA_LIBS="$($(1)_libs)" PNR_THREADS=$(PNR_THREADS) $(4) \
+  $(call run_pnr,flow/$(2).tcl,$(BUILD)/$(1)/$(notdir $(2)).log)
+@if grep -E "$(PNR_LOG_FAILURES)" $(BUILD)/$(1)/$(notdir $(2)).log; then \
+  echo "$(2): the constraints name objects that do not exist"; exit 1; fi
+endef
+
+FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/tracks.tcl
+
+# ----------------------------------------------------------------------------------------------------------------
+# port partition
+
+PARTITION := $(BUILD)/port_partition
+PARTITION_SDC := $(addprefix constraints/port_partition/,clocks_core.sdc electrical.sdc clock_driver.sdc \
+  interface_core.sdc)
+PARTITION_ABSTRACT_SDC := $(addprefix constraints/port_partition/,clocks_core.sdc electrical.sdc interface_core.sdc)
+port_partition_lefs :=
+port_partition_libs :=
+
+.PHONY: synth-partition floorplan-partition power-partition place-partition gate-partition clock-partition \
+  abstract-partition equiv-partition
+
+synth-partition: $(PARTITION)/synth.v
+floorplan-partition: $(PARTITION)/floorplan.odb
+power-partition: $(PARTITION)/power.odb
+place-partition: $(PARTITION)/place.odb
+gate-partition: $(PARTITION)/gate.ok
+clock-partition: $(PARTITION)/clock.odb
+abstract-partition: $(PARTITION)/port_partition.lef $(PARTITION)/port_partition_slow.lib \
+  $(PARTITION)/port_partition_typ.lib $(PARTITION)/port_partition_fast.lib
+
+$(PARTITION)/flow.sdc: FORCE
+	$(call join_sdc,$(PARTITION_SDC))
+
+$(PARTITION)/abstract.sdc: FORCE
+	$(call join_sdc,$(PARTITION_ABSTRACT_SDC))
+
+$(PARTITION)/synth.inputs: $(PARTITION)/flow.sdc FORCE
+	$(call stamp,$(PARTITION_RTL) $(SYNTH_SCRIPT) tools/tools.mk $<,$(PARTITION_RTL) $(SYNTH_THREADS))
+
+$(PARTITION)/synth.v: $(PARTITION)/synth.inputs
+	$(call run_synth,port_partition,port_partition,$(PARTITION_RTL),$(PARTITION)/flow.sdc,)
+
+$(PARTITION)/floorplan.inputs: $(PARTITION)/synth.v FORCE
+	$(call stamp,$< $(PARTITION)/flow.sdc $(FLOW_COMMON) flow/port_partition/setup.tcl flow/port_partition/floorplan.tcl)
+
+$(PARTITION)/floorplan.odb: $(PARTITION)/floorplan.inputs
+	$(call pnr_stage,port_partition,port_partition/floorplan,netlist)
+
+$(PARTITION)/power.inputs: $(PARTITION)/floorplan.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/port_partition/setup.tcl flow/port_partition/power.tcl)
+
+$(PARTITION)/power.odb: $(PARTITION)/power.inputs
+	$(call pnr_stage,port_partition,port_partition/power,$(PARTITION)/floorplan.odb)
+
+$(PARTITION)/place.inputs: $(PARTITION)/power.odb FORCE
+	$(call stamp,$< $(PARTITION)/flow.sdc $(FLOW_COMMON) flow/port_partition/setup.tcl flow/port_partition/place.tcl)
+
+$(PARTITION)/place.odb: $(PARTITION)/place.inputs
+	$(call pnr_stage,port_partition,port_partition/place,$(PARTITION)/power.odb)
+
+$(PARTITION)/gate.ok: $(PARTITION)/place.odb flow/gate.tcl
+	$(call pnr_stage,port_partition,gate,$(PARTITION)/place.odb)
+	@touch $@
+
+$(PARTITION)/clock.inputs: $(PARTITION)/place.odb FORCE
+	$(call stamp,$< $(PARTITION)/flow.sdc $(FLOW_COMMON) flow/port_partition/setup.tcl flow/port_partition/clock.tcl)
+
+$(PARTITION)/clock.odb: $(PARTITION)/clock.inputs
+	$(call pnr_stage,port_partition,port_partition/clock,$(PARTITION)/place.odb)
+
+# The abstract is written from the partition with its clock tree until a routed one exists, one corner to a session
+$(PARTITION)/abstract.inputs: $(PARTITION)/clock.odb $(PARTITION)/abstract.sdc FORCE
+	$(call stamp,$< $(PARTITION)/abstract.sdc $(FLOW_COMMON) flow/abstract.tcl)
+
+$(PARTITION)/port_partition.lef $(PARTITION)/port_partition_slow.lib &: $(PARTITION)/abstract.inputs
+	$(call pnr_stage,port_partition,abstract,$(PARTITION)/clock.odb,LIB_CORNER=slow ABSTRACT_SDC=$(PARTITION)/abstract.sdc)
+
+$(PARTITION)/port_partition_typ.lib $(PARTITION)/port_partition_fast.lib: $(PARTITION)/port_partition_%.lib: \
+  $(PARTITION)/abstract.inputs
+	$(call pnr_stage,port_partition,abstract,$(PARTITION)/clock.odb,LIB_CORNER=$* ABSTRACT_SDC=$(PARTITION)/abstract.sdc)
+
+equiv-partition: $(PARTITION)/place.odb
+	$(call run_equiv,port_partition,port_partition,$(PARTITION_RTL),,clk)
+
+# ----------------------------------------------------------------------------------------------------------------
+# top
+
+TOP := $(BUILD)/belukha_fce
+TOP_SDC := $(addprefix constraints/belukha_fce/,clocks_flow.sdc electrical.sdc interface_core.sdc interface_tap.sdc \
+  reset_inputs_core.sdc reset_inputs_tap.sdc reset.sdc static_flow.sdc scan_flow.sdc)
+belukha_fce_lefs := $(abspath $(PARTITION)/port_partition.lef)
+belukha_fce_libs := $(abspath $(PARTITION)/port_partition_slow.lib)
+TOP_VIEWS := $(PARTITION)/port_partition.lef $(PARTITION)/port_partition_slow.lib
+
+.PHONY: synth-top floorplan-top power-top place-top gate-top clock-top equiv-top
+
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/floorplan.odb
+power-top: $(TOP)/power.odb
+place-top: $(TOP)/place.odb
+gate-top: $(TOP)/gate.ok
+clock-top: $(TOP)/clock.odb
+
+$(TOP)/flow.sdc: FORCE
+	$(call join_sdc,$(TOP_SDC))
+
+$(TOP)/synth.inputs: $(TOP)/flow.sdc FORCE
+	$(call stamp,$(TOP_RTL) $(SYNTH_SCRIPT) tools/tools.mk $<,$(TOP_RTL) $(SYNTH_THREADS))
+
+$(TOP)/synth.v: $(TOP)/synth.inputs
+	$(call run_synth,belukha_fce,belukha_fce,$(TOP_RTL),$(TOP)/flow.sdc,port_partition)
+
+$(TOP)/floorplan.inputs: $(TOP)/synth.v $(TOP_VIEWS) FORCE
+	$(call stamp,$< $(TOP_VIEWS) $(TOP)/flow.sdc $(FLOW_COMMON) flow/belukha_fce/setup.tcl flow/belukha_fce/floorplan.tcl)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
+	$(call pnr_stage,belukha_fce,belukha_fce/floorplan,netlist)
+
+$(TOP)/power.inputs: $(TOP)/floorplan.odb $(TOP_VIEWS) FORCE
+	$(call stamp,$< $(TOP_VIEWS) $(FLOW_COMMON) flow/belukha_fce/setup.tcl flow/belukha_fce/power.tcl)
+
+$(TOP)/power.odb: $(TOP)/power.inputs
+	$(call pnr_stage,belukha_fce,belukha_fce/power,$(TOP)/floorplan.odb)
+
+$(TOP)/place.inputs: $(TOP)/power.odb $(TOP_VIEWS) FORCE
+	$(call stamp,$< $(TOP_VIEWS) $(TOP)/flow.sdc $(FLOW_COMMON) flow/belukha_fce/setup.tcl flow/belukha_fce/place.tcl)
+
+$(TOP)/place.odb: $(TOP)/place.inputs
+	$(call pnr_stage,belukha_fce,belukha_fce/place,$(TOP)/power.odb)
+
+$(TOP)/gate.ok: $(TOP)/place.odb flow/gate.tcl
+	$(call pnr_stage,belukha_fce,gate,$(TOP)/place.odb)
+	@touch $@
+
+equiv-top: $(TOP)/place.odb
+	$(call run_equiv,belukha_fce,belukha_fce,$(TOP_RTL),port_partition,clk test_clk tck)
+
+$(TOP)/clock.inputs: $(TOP)/place.odb $(TOP_VIEWS) FORCE
+	$(call stamp,$< $(TOP_VIEWS) $(TOP)/flow.sdc $(FLOW_COMMON) flow/belukha_fce/setup.tcl flow/belukha_fce/clock.tcl)
+
+$(TOP)/clock.odb: $(TOP)/clock.inputs
+	$(call pnr_stage,belukha_fce,belukha_fce/clock,$(TOP)/place.odb)
+
+# ----------------------------------------------------------------------------------------------------------------
+# checks
+
+.PHONY: early early-partition early-top flowcheck flowcheck-partition flowcheck-top flowcheck-negative ci-flow
+
+early: early-partition early-top
+
+early-partition: $(PARTITION)/place.odb
+	signoff run signoff/port_partition.toml --early $(PARTITION)/place.def --out $(BUILD)/signoff/port_partition.early
+
+early-top: $(TOP)/place.odb abstract-partition
+	signoff run signoff/belukha_fce.toml --early $(TOP)/place.def --out $(BUILD)/signoff/belukha_fce.early
+
+flowcheck: flowcheck-partition flowcheck-top flowcheck-negative
+
+flowcheck-partition: $(PARTITION)/place.odb
+	python3 scripts/check_floorplan.py port_partition $(PARTITION)/place.def
+
+flowcheck-top: $(TOP)/place.odb
+	python3 scripts/check_floorplan.py belukha_fce $(TOP)/place.def
+
+# The check must refuse a partition whose SRAM faces away from the logic and whose pins sit on the wrong edge
+flowcheck-negative:
+	python3 scripts/check_floorplan.py --expect-fail port_partition tests/cases/partition_wrong_floorplan.def \
+	  --chains tests/cases/partition_unbalanced_chains.txt
+
+ci-flow: gate-partition flowcheck-partition flowcheck-negative equiv-partition

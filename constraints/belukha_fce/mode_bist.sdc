@@ -1,0 +1,5 @@
+# Memory BIST mode
+
+# Hold the test controls, and with them the clock muxes, at their bist values.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_enable]

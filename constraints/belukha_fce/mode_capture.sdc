@@ -1,0 +1,5 @@
+# Scan capture mode
+
+# Hold the test controls, and with them the clock muxes, at their capture values.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_enable]

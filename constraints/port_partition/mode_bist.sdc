@@ -1,0 +1,5 @@
+# Memory BIST mode
+
+# Hold the test controls at their functional values, as the BIST steps run on the core clock.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_enable]

@@ -1,0 +1,327 @@
+Physical flow
+=============
+
+Belukha-FCE is built in two levels. The partition ``port_partition`` is placed and hardened once, and the top
+``belukha_fce`` places four copies of it (``u_port0`` to ``u_port3``) as macros from an abstract of the placed
+partition. Both levels are in IHP SG13G2 at 120 MHz (8.33 ns) and are closed at the slow corner
+(``slow_1p08V_125C``). The flow is a small library of OpenROAD Tcl scripts in ``flow/``, driven by the
+``Makefile``. The tools that run each step are listed in ``tools/README.rst``.
+
+Running the flow
+----------------
+
+You build a level by naming its last stage. Every stage saves a database and a DEF in ``build/<level>/``, and
+the next stage starts from that database.
+
+================================  =====================================================================
+Target                            What it does
+================================  =====================================================================
+``synth-partition``               synthesizes the partition to ``build/port_partition/synth.v``
+``place-partition``               floorplan, power grid, scan swap, placement with stitched chains
+``gate-partition``                fails on an unconstrained endpoint, a constraint that matches nothing,
+                                  an illegal macro or an unconnected supply
+``clock-partition``               clock tree, hold repair and timing with propagated clocks
+``abstract-partition``            LEF and slow, typical and fast Liberty of the partition with its clock tree
+``equiv-partition``             proves the placed netlist equal to the RTL, with scan held off
+``synth-top``, ``place-top``      the same stages at the top, with the partition's abstract
+``gate-top``, ``clock-top``       the placement gate and the clock tree at the top
+``equiv-top``                   proves the placed top equal to its RTL, the partitions taken at their pins
+``early``                         ``signoff run --early`` on both placed levels
+``flowcheck``                     holds both placed levels to the floorplan and scan targets, and shows
+                                  the check refusing a faulty partition from ``tests/cases/``
+``ci-flow``                       the partition through the gate, the floorplan check and equivalence
+================================  =====================================================================
+
+A stage runs again only when the content of one of its inputs changes. Each stage has a fingerprint file
+(``<stage>.inputs``) that holds the SHA-256 sums of its scripts, constraints and upstream database. Make rewrites
+the fingerprint on every call but touches it only when the sums differ, so a changed date alone rebuilds nothing.
+
+The partition's RTL files are listed in ``designs/port_partition.json``. The top's come from ``rtl/files.f``,
+to which ``rtl/port_partition.sv`` is added for the partition's black box. To try the flow on other module
+bodies without touching ``rtl/``, name a folder with ``RTL_OVERRIDE=DIR``. Its files then stand in for RTL files
+of the same name.
+
+Other parts of the project add their own targets in ``mk/*.mk``, which the ``Makefile`` includes.
+
+Stages
+------
+
+======================  ==============================================================================
+Stage                   Scripts and what they do
+======================  ==============================================================================
+synthesis               ``tools/synth.tcl``. Registers keep their names and polarity, flops stay plain.
+floorplan               ``flow/<level>/floorplan.tcl``. Sizes the outline, swaps flops for scan flops,
+                        places the macros by master name, cuts rows and blocks the halos, places pins.
+power                   ``flow/<level>/power.tcl``. Core grid and macro grids, then ``check_power_grid``.
+place                   ``flow/<level>/place.tcl``. Global placement, scan stitching by location, a
+                        second timing-driven placement, ``repair_design``, ``repair_timing`` and
+                        legalization. Writes ``gate.v`` and ``scan_chains.txt``.
+gate                    ``flow/gate.tcl``. The placement gate described above.
+clock                   ``flow/<level>/clock.tcl``. Tree with a skew bound, port delays against the built
+                        tree, setup and hold repair.
+abstract                ``flow/abstract.tcl``. From the partition's clock stage, with propagated clocks,
+                        one corner a session and from an SDC without the clock driver, so that the views
+                        carry neither the slow clock-to-output nor the driver.
+======================  ==============================================================================
+
+Every script finds its objects by query: SRAMs by master name, partitions by instance name from
+``flow/belukha_fce/setup.tcl``, ports by name patterns. All sizes and margins of a level stand in its
+``setup.tcl``, which the floorplan check reads too.
+
+Partition floorplan
+-------------------
+
+The two exchange-table SRAMs (``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 by 118.78 um) stand upright at the
+north end of the west and east edges, so their 784.48 um side runs north to south. The west one is turned R90
+and the east one R270, which puts their pins, all on the bottom edge in the LEF, towards the logic between them.
+The bitmap SRAM (``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 by 118.78 um) lies flat (R0) under the west one,
+10 um below it, with its pins facing south. Receive logic, the lookup buffer, the steering queues and the
+egress scheduler then fill the band along the south edge and the middle between the upright SRAMs.
+
+Each SRAM has a keep-out of 20 um on its pin side and 10 um on its other sides. Rows are cut 10 um around
+every SRAM, and a placement blockage covers the wider pin-side halo.
+
+The height is fixed at 1200 um. The SRAM column needs 784.48 + 10 + 118.78 + 20 = 933.26 um, and the south band
+below it takes the receive path and the queues. The core is inset by 10.08 um at the sides and 7.56 um at the top
+and bottom, and is cut to whole rows of 3.78 um, which gives 313 rows (1183.14 um).
+
+The width follows from the synthesized area at a starting utilization of 52%. The utilization counts the
+standard-cell area with every flop taken as its scan twin, over the core less the SRAMs and their keep-outs:
+
+.. math::
+
+   W_\mathrm{core} = \frac{A_\mathrm{cells} / 0.52 + A_\mathrm{keep\text{-}out}}{H_\mathrm{core}}
+
+with the keep-out area
+
+.. math::
+
+   A_\mathrm{keep\text{-}out} = 2\,(118.78 + 20)(784.48 + 10) + (416.64 + 10)(118.78 + 20) = 279{,}725\ \mathrm{um^2}.
+
+The floorplan script computes this on every run and rounds the core width up to ten sites (4.8 um). The table
+gives the figures of the RTL at commit 71a2fce.
+
+=================================================  ==================
+Figure                                             Value
+=================================================  ==================
+Synthesized cells                                  12,182
+Cell area with scan flops                          301,352 um²
+Core                                               729.60 × 1183.14 um
+Die                                                749.76 × 1200.00 um
+Starting utilization                               51.6%
+Scan flops                                         3,430
+=================================================  ==================
+
+Partition pins
+--------------
+
+The receive and egress pins (``rx_*``, ``egress_*``) are spread along the south edge, and the admission,
+register, BIST, scan, test, clock and reset pins along the north edge, all on Metal2. Signals route on Metal2 to
+Metal5 only.
+
+Top floorplan
+-------------
+
+The four partitions stand in one row, ``u_port0`` at the west, with 30.24 um channels between them (the limit is
+40 um). A south band of 140 um under them carries the receive buses and holds the crossbar's output stages
+under the queue pins. A north band of 245 um above them holds the four top SRAMs along the north edge, pins
+facing south (R0): the two login SRAMs at the west end and the two LUN-mask SRAMs at the east end. The admission,
+configuration, BIST, TAP and clock logic sits between the SRAMs and the partitions.
+
+The die height is the sum of the bands and the partition, 140 + 1200 + 245 = 1585 um, and the width is twice
+that, 3170 um. The partition row takes 4 × 749.76 + 3 × 30.24 = 3089.76 um, which leaves 40.08 um at each side.
+If the partition grows so that the row no longer fits, the script widens the die to the row plus 20 um at each
+side and raises the height with it, which widens the north band. After snapping to the grid the die is
+3169.92 × 1585.08 um.
+
+The south edge holds the 486 wide-bus pins, from west to east:
+
+#. receive pins in the PCS quad's lane order: for each byte lane 0 to 3, the byte of port 0 to port 3 in bit
+   order (``rx0_data[0]`` to ``rx0_data[7]``, then ``rx0_ctrl[0]``, then ``rx1_data[0]`` and so on), and at the
+   end ``rx0_valid`` to ``rx3_valid``;
+#. the queue pins in queue order, ``queueQ_data[0]`` to ``[35]``, ``queueQ_valid``, ``queueQ_ready``;
+#. ``config_data[0]`` to ``[31]``, ``config_valid``, ``config_ready``.
+
+The 90 north pins (``clk``, ``rst_n``, ``test_clk``, ``test_mode``, ``scan_enable``, ``scan_in``, ``scan_out``,
+``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``) stand in that order in the gap between the login and LUN
+SRAMs, so that none has to cross an SRAM. Top signals route on Metal2 to TopMetal1, and TopMetal2 carries power
+only.
+
+Power grid
+----------
+
+In the partition, Metal1 rails follow the rows and reach TopMetal1 straps (3.28 um wide at a 45.6 um pitch) by
+stacked vias. The TopMetal1 straps are the partition's supply pins. Metal5 runs east to west like the rails,
+so it cannot tie into them, and is laid only where it crosses something: over the flat bitmap SRAM, Metal5 straps
+(1.8 um at 22.68 um) cross its Metal4 supply stripes and are fed from TopMetal1. Over the upright SRAMs the
+Metal4 stripes run east to west, and the TopMetal1 straps reach them by stacked vias through a macro grid.
+
+At the top, Metal1 rails in the bands and channels reach TopMetal1 straps, and TopMetal2 straps (4 um at a 40 um
+pitch) run over the whole die. A macro grid joins the TopMetal2 straps to each partition's TopMetal1 supply
+pins, and Metal5 straps cross the top SRAMs' stripes as in the partition. The TopMetal2 straps run out to the die
+edge, and the grid is fed at six taps a rail on them, two each on the west, east and north edges. These taps are
+the ``[power]`` sources of ``signoff/belukha_fce.toml``.
+
+================  =====================  =====================  =====================
+Rail              West taps (x, y um)    East taps              North taps
+================  =====================  =====================  =====================
+VDD               (2.0, 527.56)          (3167.92, 527.56)      (1056.0, 1567.56)
+                  (2.0, 1047.56)         (3167.92, 1047.56)     (2112.0, 1567.56)
+VSS               (2.0, 507.56)          (3167.92, 507.56)      (1056.0, 1547.56)
+                  (2.0, 1027.56)         (3167.92, 1027.56)     (2112.0, 1547.56)
+================  =====================  =====================  =====================
+
+Note that the taps lie on TopMetal2 straps, which start 20 um (VSS) and 40 um (VDD) above the core's lower edge
+and repeat every 40 um. If the die height changes, move them with it. The floorplan check finds each tap on a
+strap of its net.
+
+Constraints
+-----------
+
+Each level has one folder in ``constraints/`` with files by clock and by interface. A mode is a list of files,
+in the order clocks, case analysis, margins and loads, port budgets, exceptions, which the ``[[mode]]`` entries
+of the sign-off configurations give. Port delays are written against the mean clock arrival at the registers
+with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``.
+
+=========  ===========  ============  ==============================================
+Mode       test_mode    scan_enable   Clocks
+=========  ===========  ============  ==============================================
+func       0            0             ``clk``, ``tck`` (and ``test_clk`` for the phase ring)
+shift      1            1             ``test_clk``, ``shift_phase0`` to ``shift_phase3``, ``tck``
+capture    1            0             ``clk`` (and ``test_clk``, ``tck``)
+bist       0            0             ``clk``, ``tck`` (and ``test_clk``)
+=========  ===========  ============  ==============================================
+
+The shift phases are generated clocks on the outputs of the four phase gates
+(``u_clock_control.u_gate_phaseN.u_cell/GCLK``), each one ``test_clk`` pulse in four (edges 1, 2, 9 for phase 0,
+then shifted by two edges a phase). The clock muxes are resolved by case analysis in every sign-off mode, so no
+generated clock sits on a mux.
+
+The flow uses its own list (``flow.sdc`` in the build folder), which leaves ``test_mode`` and ``scan_enable``
+free so that shift and functional paths are repaired together. Both clocks then reach every register behind
+a mux, so the flow declares the core clock and the shift clocks physically exclusive, keeps TCK and the core clock
+apart, and leaves out paths between phases, which are functional paths that no shift captures. It also times
+``test_mode`` and ``scan_enable`` from the clock edge, as they only change with the clocks stopped, and the scan
+pins on their shift phases as in shift mode. None of these settings is in a sign-off mode.
+
+Partition port budgets
+----------------------
+
+The partition has no locked port budgets, so they are derived from the top's and written in
+``signoff/port_partition.toml``. Each budget is the time outside the partition, counted from the mean clock
+arrival.
+
+=========================  =========  =============================================================
+Ports                      Budget     Reason
+=========================  =========  =============================================================
+``rx_*`` in                4.8 ns     3.3 ns outside the top, then the top's receive wire to the
+                                      partition's input register (up to about 2.9 mm, 1.5 ns)
+``egress_allow`` in        2.5 ns     a top register's clock-to-output and a short wire from the
+                                      south band, since it drives the pop logic combinationally
+``admit_reply_*`` in       4.2 ns     LUN-mask SRAM output register, its 64:1 mux (about 1.8 ns) and
+                                      the wire across the north band to the farthest partition
+``admit_login_*``,         4.2 ns     the top's arbiter logic behind the wire
+``admit_lun*`` out
+``scan_*`` in shift        9.5 ns     8 ns outside the top and 1.5 ns across it, on the 20 ns phase
+``rst_n`` in               3.35 ns    it leaves the top's reset synchronizer, a register
+every other port           40%        from or to a top register (3.35 ns of 8.33, 8 ns of 20)
+=========================  =========  =============================================================
+
+The estimates behind the budgets take a slow-corner clock-to-output of about 0.6 ns for a top register and about
+0.5 ns a millimetre for a buffered wire on the top's upper metals. The worst receive bus runs about 2.9 mm from
+the south pins to the far partition, because the lane order interleaves the ports, which gives 3.3 + 1.5 ns. The
+allow comes from the allocator in the south band, no more than about 1.2 mm from any partition's south pins, so
+0.6 + 0.6 ns and some buffering stay well inside 2.5 ns, which leaves the partition 5.6 ns for its pop logic. The
+reply leaves the LUN mask's output register (0.6 ns), passes the 64:1 mux (about 1.8 ns) and crosses up to
+2.5 mm of the north band (1.3 ns), 3.7 ns in all against 4.2 ns. The requests leave the partition from registers,
+and the 4.2 ns outside cover the wire back across the north band and the arbiter that samples them at the end of
+the cycle.
+
+``rst_n`` is timed as a register-driven input, because the top releases it from its own synchronizer and some
+partition registers take it synchronously. A ``set_max_delay`` on it would let its synchronous paths run to
+8.33 ns, which the partition's timing model then shows to the top as a setup time of 6.6 ns.
+
+Exceptions
+----------
+
+==================================================  ===========  ==============================================
+Exception                                           Modes        Reason
+==================================================  ===========  ==============================================
+``set_max_delay 8.33 -ignore_clock_latency`` and    all          ``rst_n`` and ``trst_n`` at the top are
+``set_false_path -hold`` from the reset pins                     asynchronous, and their spread is bounded to
+                                                                 one core period
+the same between ``tck`` and ``clk``                func, bist   every crossing goes through a synchronizer or
+                                                                 a handshake held by one
+==================================================  ===========  ==============================================
+
+There is no false path or multicycle path inside one clock, and no blanket exception.
+
+Scan
+----
+
+After the floorplan, every flop of the level's main shift domain is rebuilt as its scan twin under the same
+name (``dfrbpq`` to ``sdfrbpq``, ``dfrbp`` to ``sdfrbp``), with ``SCE`` on ``scan_enable``. The domain of a flop
+is found by following its clock back through buffers, inverters, clock gates and the clock muxes' shift inputs
+(``A1``) to a port and, at the top, the phase gate. The four flops of the phase ring on ``test_clk`` make the
+shift clocks and stay plain.
+
+After a first global placement the flops are stitched into 8 chains per level. The flops are sorted from west
+to east and cut into slabs of equal length, then each chain runs south through the west half of its slab and
+back north through the east half, so that both ends are near the north edge with the scan pins. Chain lengths
+differ by at most one. A synchronizer's two stages are kept together, first stage then second, so that no chain
+leaves a first stage for another flop. Falling-edge flops (``tdo``) are put at the tail of their chain, because
+the scan pins are timed from the phase's rising edge and the falling edge follows it by only 2.5 ns. The
+partition's chains use ``scan_in[7:0]`` and ``scan_out[7:0]``, and the top's own chains ``scan_in[7:0]`` and
+``scan_out[7:0]`` of the top, the other 32 being wired to the partitions in the RTL. Each chain is written to
+``build/<level>/scan_chains.txt`` as a header line (number, scan input, scan output, length) and one flop a line.
+
+============  ========  =================  ==============
+Level         Chains    Flops              Lengths
+============  ========  =================  ==============
+partition     8         3,430              428 to 429
+top           8         2,931              366 to 367
+============  ========  =================  ==============
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads a placed DEF, its floorplan DEF, the chain file, the level's ``setup.tcl``
+and its locked limits, and checks the starting utilization (52% within 2 points), the SRAM places,
+orientations, pin sides and keep-outs, the pin edges and the top's pin order, the 2:1 die and the channels, the
+top's supply taps (six a rail, each on a TopMetal2 strap of its net), the chains (count, balance,
+synchronizers, one shift clock each) and the routing layers against the limits. It
+exits 1 when a check fails and 2 when it cannot read its inputs. ``make flowcheck-negative`` runs it on
+``tests/cases/partition_wrong_floorplan.def``, which has a flat exchange SRAM, a bitmap SRAM facing north,
+cells in a keep-out, pins on the wrong edge and layer and unbalanced chains, and passes only if the check
+refuses it.
+
+Results
+-------
+
+The run records are in ``runs/``. The figures below are for the RTL at commit 71a2fce, at the slow corner with 5%
+derates and 0.25 ns of setup uncertainty, with ideal clocks after placement and propagated clocks after the clock
+stage. The top's figures rest on the abstract of the partition with its clock tree but before routing, so they
+are estimates.
+
+==========  ========  ========  ========  ===========  ==============================
+Level       Stage     WNS       TNS       Hold WNS     Notes
+==========  ========  ========  ========  ===========  ==============================
+partition   place     +0.31 ns  0         -0.51 ns     14,349 instances (57,396 in four)
+partition   clock     +0.53 ns  0         +0.05 ns     registers 0.48 ns apart
+top         place     +0.36 ns  0         -0.53 ns     16,061 instances
+top         clock     +0.46 ns  0         +0.05 ns     registers 0.81 ns apart
+==========  ========  ========  ========  ===========  ==============================
+
+The placed levels hold about 73,000 instances together. Hold is repaired after the clock tree, and only the slow
+corner has been timed.
+
+Open items
+----------
+
+- The top's registers of ``clk`` lie 0.81 ns apart and those of ``shift_phase0`` 0.88 ns (the other phases about
+  0.46 ns), against the 0.6 ns target, because the tree is not yet balanced against the partitions' insertion
+  delay. Phase separation and the fast corner are not checked yet.
+- The partition's abstract is written from its clock stage. Write it again from the routed partition before
+  the top is timed for sign-off.
+- Routing, fill, antenna repair and the GDS are not in the flow yet.
+- IR drop has not been estimated, so the strap widths and pitches are first choices.

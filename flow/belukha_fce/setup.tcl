@@ -1,0 +1,46 @@
+# Top settings
+
+set design belukha_fce
+
+# outline
+set south_band 140.0
+set north_band 245.0
+set aspect_ratio 2.0
+set channel 30.24
+set minimum_side 20.0
+set core_margin_x 10.08
+set core_margin_y 7.56
+
+# macros
+set partition_master port_partition
+set partitions {u_port0 u_port1 u_port2 u_port3}
+set login_sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set lun_sram RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_gap 20.0
+set halo_pin_side 20.0
+set halo_other_side 10.0
+
+# pins
+set pin_layer_vertical Metal2
+set pin_size {0.20 1.00}
+set north_order {clk rst_n test_clk test_mode scan_enable scan_in* scan_out* tck tms tdi tdo trst_n}
+
+# routing
+set signal_layers Metal2-TopMetal1
+set top_signal_layer TopMetal1
+set top_supply_layer TopMetal2
+
+# power grid
+set rail_width 0.44
+set strap_m5_width 1.80
+set strap_m5_pitch 22.68
+set strap_tm1_width 3.28
+set strap_tm1_pitch 45.60
+set strap_tm2_width 4.00
+set strap_tm2_pitch 40.00
+
+# scan
+set scan_chains 8
+
+# placement
+set place_density 0.55

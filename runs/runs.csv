@@ -1,0 +1,32 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
+partition-place-1,port_partition,place,-4.07,-1964.36,,,,318973,dd15b65
+partition-place-2,port_partition,place,0.33,0.00,,,,313967,dd15b65
+partition-early-1,port_partition,early sign-off,,,,,,,dd15b65
+partition-early-2,port_partition,early sign-off,,,,,,,dd15b65
+top-place-1,belukha_fce,place,-3.63,-199.47,,,,326117,dd15b65
+top-place-2,belukha_fce,place,-1.37,-199.97,,,,320285,dd15b65
+top-place-3,belukha_fce,place,-0.71,-5.44,,,,317065,dd15b65
+top-place-4,belukha_fce,place,-0.10,-0.15,,,,315766,dd15b65
+top-place-5,belukha_fce,place,0.08,0.00,,,,312991,dd15b65
+top-early-1,belukha_fce,early sign-off,,,,,,,dd15b65
+partition-clock-1,port_partition,clock,0.78,0.00,0.07,,,,dd15b65
+partition-clock-2,port_partition,clock,0.45,0.00,0.06,,,,dd15b65
+partition-place-3,port_partition,place,0.28,0.00,-0.59,,,314988,dd15b65
+top-place-6,belukha_fce,place,0.09,0.00,-0.47,,,314045,dd15b65
+top-clock-1,belukha_fce,clock,-0.18,,0.07,,,,dd15b65
+top-clock-2,belukha_fce,clock,-0.10,-0.10,0.07,,,,dd15b65
+partition-early-3,port_partition,early sign-off,,,,,,,70125c3
+partition-early-4,port_partition,early sign-off,,,,,,,70125c3
+top-early-2,belukha_fce,early sign-off,,,,,,,70125c3
+top-place-7,belukha_fce,place,-6.24,-6.24,-0.49,,,,70125c3
+top-clock-3,belukha_fce,clock,-6.50,-6.50,0.07,,,,70125c3
+top-place-8,belukha_fce,place,0.21,0.00,-0.50,,,,70125c3
+top-clock-4,belukha_fce,clock,0.50,0.00,0.08,,,,70125c3
+partition-early-5,port_partition,early sign-off,,,,,,,70125c3
+top-early-3,belukha_fce,early sign-off,,,,,,,70125c3
+partition-place-4,port_partition,place,0.31,0.00,-0.51,,,316159,71a2fce
+partition-clock-3,port_partition,clock,0.53,0.00,0.05,,,,71a2fce
+top-place-9,belukha_fce,place,0.36,0.00,-0.53,,,314203,71a2fce
+top-clock-5,belukha_fce,clock,0.46,0.00,0.05,,,,71a2fce
+partition-early-6,port_partition,early sign-off,,,,,,,71a2fce
+top-early-4,belukha_fce,early sign-off,,,,,,,71a2fce
