@@ -1,0 +1,112 @@
+{
+  "top": "belukha_fce",
+  "files": [
+    "rtl/fce_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/crc_checker.sv",
+    "rtl/receive_parser.sv",
+    "rtl/exchange_pending.sv",
+    "rtl/sequence_tracker.sv",
+    "rtl/exchange_lookup.sv",
+    "rtl/lookup_buffer.sv",
+    "rtl/steering_queues.sv",
+    "rtl/partition_registers.sv",
+    "rtl/port_partition.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_control.sv",
+    "rtl/admission.sv",
+    "rtl/allocator.sv",
+    "rtl/output_stage.sv",
+    "rtl/crossbar.sv",
+    "rtl/config_decoder.sv",
+    "rtl/register_hub.sv",
+    "rtl/bist_controller.sv",
+    "rtl/tap_controller.sv",
+    "rtl/belukha_fce.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.33,
+      "target_ns": 8.33
+    },
+    {
+      "port": "test_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50,
+      "target_ns": 50
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "belukha_fce_tb",
+    "files": [
+      "model/fce_model_pkg.sv",
+      "tb/fce_bench_pkg.sv",
+      "tb/belukha_fce_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=forwarding",
+      "+test=errors",
+      "+test=resets",
+      "+test=config",
+      "+test=tap_bist",
+      "+test=review"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fce_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "port_partition"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/belukha_fce/clocks_core.sdc",
+      "constraints/belukha_fce/mode_func.sdc",
+      "constraints/belukha_fce/electrical.sdc",
+      "constraints/belukha_fce/interface_core.sdc",
+      "constraints/belukha_fce/interface_tap.sdc",
+      "constraints/belukha_fce/reset_inputs_core.sdc",
+      "constraints/belukha_fce/reset_inputs_tap.sdc",
+      "constraints/belukha_fce/reset.sdc",
+      "constraints/belukha_fce/crossings.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

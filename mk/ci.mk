@@ -1,0 +1,6 @@
+# Continuous integration
+
+.PHONY: ci
+
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,1827 @@
+// Belukha-FCE top-level testbench
+
+`timescale 1ns/1ps
+
+// pins between the bench and the design
+interface fce_bench_pins;
+  logic clk = 0;
+  logic rst_n = 0;
+  logic tck = 0;
+  logic trst_n = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  logic tdo;
+  logic [31:0] rx_data [4];
+  logic [3:0] rx_ctrl [4];
+  logic rx_valid [4];
+  logic [35:0] queue_data [8];
+  logic queue_valid [8];
+  logic queue_ready [8];
+  logic [31:0] config_data = '0;
+  logic config_valid = 0;
+  logic config_ready;
+  longint cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+endinterface
+
+import fce_model_pkg::*;
+import fce_bench_pkg::*;
+
+// drivers, monitors, model and runs
+class fce_bench;
+  virtual fce_bench_pins pins;
+
+  function new(virtual fce_bench_pins bench_pins);
+    pins = bench_pins;
+  endfunction
+
+  // run selection
+  string test_name = "workload";
+  real period_ns = 8.33;
+  int unsigned seed = 1;
+  longint watchdog_cycles = 100000;
+
+  // bench state
+  fce_model model;
+  fce_model shadow;
+  fce_bench_pkg::fce_scoreboard board;
+  fce_frame_builder builder;
+  fce_random random;
+  fce_rx_item rx_fifo [4][$];
+  fce_frame pending [4][$];
+  fce_config_item config_fifo [$];
+  int frame_count [4];
+  int decide_delay = 0;
+  bit idle_valid [4];
+  bit sweep_window = 1;
+  bit drop_window = 0;
+  bit hold_for_sweep = 0;
+  int reset_low_cycles = 0;
+  int bench_errors = 0;
+
+  // queue ready control: 0 high, 1 low, 2 random with ready_percent
+  int ready_mode [8];
+  int ready_percent [8];
+
+  // offered and received words
+  longint words_offered = 0;
+  longint frame_words_received = 0;
+  longint first_offered_cycle = -1;
+  longint last_offered_cycle = -1;
+
+  // configuration results expected in the counters
+  longint config_writes_done = 0;
+  longint config_errors_sent = 0;
+  logic [31:0] login_shadow [2][256];
+  logic [31:0] lun_shadow [256][4];
+  int login_ways_used [256];
+
+  // TAP state
+  logic [3:0] tap_ir = 4'b0001;
+  int regacc_idle_tck = 6;
+  int regacc_scans = 0;
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] result;
+    bit error;
+  } access_t;
+  access_t accesses [$];
+
+  // ports with their own pair of queues
+  function int port_queue(int port, int which);
+    return 2 * port + which;
+  endfunction
+
+  // initiator S_IDs: folded bytes cancel, so OX_ID alone picks the exchange set
+  function logic [23:0] initiator_sid(int initiator);
+    logic [7:0] high = 8'h20 + 8'(initiator);
+    logic [7:0] middle = 8'h51 + 8'(3 * initiator);
+    return {high, middle, high ^ middle};
+  endfunction
+
+  function void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 40)
+      $display("BENCH ERROR cycle %0d: %s", pins.cycle, text);
+  endfunction
+
+  // watchdog
+  task watchdog();
+    forever begin
+      @(posedge pins.clk);
+      if (pins.cycle >= watchdog_cycles) begin
+        $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, pins.cycle);
+        $finish;
+      end
+    end
+  endtask
+
+  // one cycle of every bench driver and monitor
+  task cycle_loop();
+    forever begin
+      @(negedge pins.clk);
+      // track reset and the clearing sweep
+      if (!pins.rst_n) begin
+        reset_low_cycles++;
+        sweep_window = 1;
+      end else begin
+        reset_low_cycles = 0;
+        if (sweep_window && pins.config_ready)
+          sweep_window = 0;
+      end
+
+      // no transfer while the core is in reset
+      if (reset_low_cycles >= 2) begin
+        foreach (pins.queue_valid[q])
+          if (pins.queue_valid[q] !== 1'b0)
+            fail($sformatf("queue%0d_valid is %b during reset", q, pins.queue_valid[q]));
+        if (pins.config_ready !== 1'b0)
+          fail($sformatf("config_ready is %b during reset", pins.config_ready));
+      end
+
+      // back-end queues
+      for (int q = 0; q < 8; q++) begin
+        bit ready = 1;
+        if (ready_mode[q] == 1)
+          ready = 0;
+        else if (ready_mode[q] == 2)
+          ready = random.below(100) < ready_percent[q];
+        pins.queue_ready[q] = ready;
+        if (pins.rst_n && pins.queue_valid[q] === 1'b1 && ready)
+          board.take(q, pins.queue_data[q], pins.cycle);
+        else if (pins.rst_n && reset_low_cycles == 0 && !sweep_window && pins.queue_valid[q] !== 1'b0
+                 && pins.queue_valid[q] !== 1'b1)
+          fail($sformatf("queue%0d_valid is %b", q, pins.queue_valid[q]));
+      end
+
+      // receive ports
+      for (int p = 0; p < 4; p++) begin
+        if (rx_fifo[p].size() > 0 && !(hold_for_sweep && sweep_window)) begin
+          fce_rx_item item = rx_fifo[p].pop_front();
+          pins.rx_data[p] = item.data;
+          pins.rx_ctrl[p] = item.ctrl;
+          pins.rx_valid[p] = item.valid;
+          if (item.valid) begin
+            words_offered++;
+            if (first_offered_cycle < 0)
+              first_offered_cycle = pins.cycle;
+            last_offered_cycle = pins.cycle;
+          end
+          if (item.frame != null)
+            note_word(item, pins.cycle);
+        end else begin
+          pins.rx_data[p] = IDLE_WORD;
+          pins.rx_ctrl[p] = 4'b1000;
+          pins.rx_valid[p] = idle_valid[p];
+        end
+      end
+
+      // frames whose lookups are over
+      for (int p = 0; p < 4; p++)
+        while (pending[p].size() > 0 && pending[p][0].end_cycle + decide_delay <= pins.cycle)
+          decide(pending[p].pop_front());
+
+      // configuration stream
+      if (config_fifo.size() > 0) begin
+        pins.config_valid = 1;
+        pins.config_data = config_fifo[0].word;
+      end else begin
+        pins.config_valid = 0;
+        pins.config_data = '0;
+      end
+      #1;
+      if (pins.config_valid && pins.config_ready === 1'b1)
+        config_taken(config_fifo.pop_front(), pins.cycle);
+    end
+  endtask
+
+  // timing of a frame at the pins
+  function void note_word(fce_rx_item item, longint now);
+    fce_frame frame = item.frame;
+    if (!pins.rst_n)
+      frame.label = "killed";
+    if (item.index == 0) begin
+      frame.sof_cycle = now;
+      frame.in_sweep = sweep_window || drop_window;
+    end
+    if (item.index == 3)
+      frame.word3_cycle = now;
+    if (item.index == 7)
+      frame.word7_cycle = now;
+    if (item.index == frame.length() - 1) begin
+      frame.end_cycle = now;
+      if (frame.label != "killed") begin
+        pending[frame.port].push_back(frame);
+        if (!frame.in_sweep)
+          frame_words_received += frame.length() >= 9 ? frame.length() : 0;
+      end
+    end
+  endfunction
+
+  function void decide(fce_frame frame);
+    fce_expect outcomes [$];
+    model.decide(frame, outcomes);
+    if (outcomes.size() > 0)
+      board.add(outcomes, frame.sof_cycle, frame.has_lun_word() ? frame.word7_cycle : frame.end_cycle);
+  endfunction
+
+  // a configuration word taken in this cycle
+  function void config_taken(fce_config_item item, longint now);
+    if (!item.is_data)
+      return;
+    if (!item.good) begin
+      config_errors_sent++;
+      return;
+    end
+    config_writes_done++;
+    if (item.address < 16'h4000 && item.address[11:0] == 12'h000) begin
+      model.ports[item.address[13:12]].exception_queue = item.word[2:0];
+      model.ports[item.address[13:12]].open_queue = item.word[6:4];
+    end else begin
+      void'(model.admission.write(item.address, item.word, now));
+    end
+  endfunction
+
+  // queue a frame on a port; words after it may follow
+  task send(int port, fce_frame frame, int idle_before = 0);
+    frame.port = port;
+    frame.number = frame_count[port]++;
+    for (int i = 0; i < idle_before; i++)
+      send_word(port, IDLE_WORD, 4'b1000, idle_valid[port], null, 0);
+    for (int i = 0; i < frame.length(); i++)
+      send_word(port, frame.data[i], frame.ctrl[i], 1, frame, i);
+  endtask
+
+  task send_word(int port, logic [31:0] data, logic [3:0] ctrl, bit valid, fce_frame frame, int index);
+    fce_rx_item item = new();
+    item.data = data;
+    item.ctrl = ctrl;
+    item.valid = valid;
+    item.frame = frame;
+    item.index = index;
+    rx_fifo[port].push_back(item);
+  endtask
+
+  task send_idle(int port, int count, bit valid = 0);
+    for (int i = 0; i < count; i++)
+      send_word(port, IDLE_WORD, 4'b1000, valid, null, 0);
+  endtask
+
+  // end a frame with a control word other than an EOF
+  function fce_frame with_framing_error(fce_frame frame, logic [31:0] last_word, logic [3:0] last_ctrl);
+    frame.data[frame.length() - 1] = last_word;
+    frame.ctrl[frame.length() - 1] = last_ctrl;
+    frame.framing_error = 1;
+    return frame;
+  endfunction
+
+  task wait_cycles(int count);
+    repeat (count) @(posedge pins.clk);
+  endtask
+
+  // everything sent has been decided, delivered and matched
+  task wait_quiet(int limit = 20000, int quiet_cycles = 30);
+    int quiet = 0;
+    int spent = 0;
+    while (quiet < quiet_cycles) begin
+      bit busy = 0;
+      @(posedge pins.clk);
+      spent++;
+      foreach (rx_fifo[p])
+        busy |= rx_fifo[p].size() > 0 || pending[p].size() > 0;
+      foreach (pins.queue_valid[q])
+        busy |= pins.queue_valid[q] === 1'b1;
+      busy |= board.outstanding() > 0 || config_fifo.size() > 0;
+      quiet = busy ? 0 : quiet + 1;
+      if (spent > limit) begin
+        fail($sformatf("traffic did not settle within %0d cycles, %0d frames outstanding", limit, board.outstanding()));
+        break;
+      end
+    end
+  endtask
+
+  // configuration
+
+  task config_write(logic [15:0] address, logic [31:0] value, bit good = 1);
+    fce_config_item header = new();
+    fce_config_item data = new();
+    header.word = {4'h1, 12'h000, address};
+    header.is_data = 0;
+    data.word = value;
+    data.is_data = 1;
+    data.good = good;
+    data.address = address;
+    config_fifo.push_back(header);
+    config_fifo.push_back(data);
+    if (good && address >= 16'h5000 && address < 16'h5200)
+      login_shadow[address[8]][address[7:0]] = value;
+    if (good && address >= 16'h6000 && address < 16'h6400)
+      lun_shadow[address[9:2]][address[1:0]] = value;
+  endtask
+
+  // a header with another opcode is dropped and counted
+  task config_bad_header(logic [3:0] opcode, logic [15:0] address);
+    fce_config_item header = new();
+    header.word = {opcode, 12'h000, address};
+    header.is_data = 1;
+    header.good = 0;
+    config_fifo.push_back(header);
+  endtask
+
+  task config_drain();
+    int spent = 0;
+    while (config_fifo.size() > 0 && spent < 20000) begin
+      @(posedge pins.clk);
+      spent++;
+    end
+    if (config_fifo.size() > 0)
+      fail("configuration stream stalled");
+    wait_cycles(12);
+  endtask
+
+  // log an initiator in and apply the same entry to the shadow model
+  task login(int initiator, int queue);
+    logic [23:0] s_id = initiator_sid(initiator);
+    logic [7:0] set = login_index(s_id);
+    int way = login_ways_used[set] > 1 ? 1 : login_ways_used[set];
+    logic [31:0] entry = {1'b1, 3'(queue), 4'h0, 8'(initiator), s_id[23:8]};
+    for (int w = 0; w < 2; w++) begin
+      login_t present = login_shadow[w][set];
+      if (present.valid && present.sid_tag == s_id[23:8])
+        way = w;
+    end
+    if (way == login_ways_used[set])
+      login_ways_used[set]++;
+    config_write(16'h5000 + 16'(way) * 16'h100 + 16'(set), entry);
+    void'(shadow.admission.write(16'h5000 + 16'(way) * 16'h100 + 16'(set), entry, -100));
+  endtask
+
+  task lun_set(int initiator, int lun, bit permit);
+    logic [31:0] word = lun_shadow[initiator][lun / 32];
+    word[lun % 32] = permit;
+    config_write(16'h6000 + 16'(4 * initiator + lun / 32), word);
+    void'(shadow.admission.write(16'h6000 + 16'(4 * initiator + lun / 32), word, -100));
+  endtask
+
+  task lun_all(int initiator, bit permit);
+    for (int word = 0; word < 4; word++) begin
+      config_write(16'h6000 + 16'(4 * initiator + word), permit ? 32'hFFFFFFFF : 32'h0);
+      void'(shadow.admission.write(16'h6000 + 16'(4 * initiator + word), permit ? 32'hFFFFFFFF : 32'h0, -100));
+    end
+  endtask
+
+  task port_control(int port, int exception_queue, int open_queue);
+    config_write(16'(port) * 16'h1000, {25'h0, 3'(open_queue), 1'b0, 3'(exception_queue)});
+    shadow.ports[port].exception_queue = 3'(exception_queue);
+    shadow.ports[port].open_queue = 3'(open_queue);
+  endtask
+
+  // every port with its own two queues, two initiators each, all LUNs permitted
+  task standard_setup();
+    $display("[%0d] configuring login table, LUN mask and port queues", pins.cycle);
+    for (int p = 0; p < 4; p++) begin
+      login(2 * p, port_queue(p, 0));
+      login(2 * p + 1, port_queue(p, 1));
+      lun_all(2 * p, 1);
+      lun_all(2 * p + 1, 1);
+      port_control(p, port_queue(p, 1), port_queue(p, 1));
+    end
+    config_drain();
+  endtask
+
+  // reset
+
+  function void clear_shadows();
+    for (int w = 0; w < 2; w++)
+      for (int s = 0; s < 256; s++)
+        login_shadow[w][s] = '0;
+    for (int i = 0; i < 256; i++)
+      for (int w = 0; w < 4; w++)
+        lun_shadow[i][w] = '0;
+    foreach (login_ways_used[s])
+      login_ways_used[s] = 0;
+    shadow.reset();
+  endfunction
+
+  // assert the core reset; frames still in flight are lost
+  task core_reset_assert();
+    @(negedge pins.clk);
+    #2;
+    pins.rst_n = 0;
+    foreach (pending[p])
+      while (pending[p].size() > 0)
+        decide(pending[p].pop_front());
+    board.reset_flush();
+    model.reset();
+    config_fifo.delete();
+    clear_shadows();
+    foreach (board.words_taken[q])
+      board.words_taken[q] = 0;
+    config_writes_done = 0;
+    config_errors_sent = 0;
+  endtask
+
+  task core_reset_release();
+    @(negedge pins.clk);
+    #2;
+    pins.rst_n = 1;
+  endtask
+
+  task wait_sweep_done(int limit = 3000);
+    int spent = 0;
+    while (sweep_window && spent < limit) begin
+      @(posedge pins.clk);
+      spent++;
+    end
+    if (sweep_window)
+      fail("config_ready never rose after the reset");
+  endtask
+
+  task bring_up();
+    pins.rst_n = 0;
+    pins.trst_n = 0;
+    wait_cycles(10);
+    pins.trst_n = 1;
+    core_reset_release();
+    tap_reset();
+    wait_sweep_done();
+    $display("[%0d] sweep done", pins.cycle);
+  endtask
+
+  // TAP
+
+  task tap_step(bit tms_value, bit tdi_value);
+    @(negedge pins.tck);
+    pins.tms = tms_value;
+    pins.tdi = tdi_value;
+    @(posedge pins.tck);
+  endtask
+
+  task tap_reset();
+    repeat (6) tap_step(1, 0);
+    tap_step(0, 0);
+    tap_ir = 4'b0001;
+  endtask
+
+  task tap_load_ir(logic [3:0] ir);
+    tap_step(1, 0);
+    tap_step(1, 0);
+    tap_step(0, 0);
+    tap_step(0, 0);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, ir[i]);
+    tap_step(1, 0);
+    tap_step(0, 0);
+    tap_ir = ir;
+  endtask
+
+  // tdo is sampled late in the low phase, so both edges of the TAP's tdo work
+  task tap_scan(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    data_out = '0;
+    tap_step(1, 0);
+    tap_step(0, 0);
+    tap_step(0, 0);
+    for (int i = 0; i < length; i++) begin
+      @(negedge pins.tck);
+      pins.tms = i == length - 1;
+      pins.tdi = data_in[i];
+      #20;
+      data_out[i] = pins.tdo;
+      @(posedge pins.tck);
+    end
+    tap_step(1, 0);
+    tap_step(0, 0);
+  endtask
+
+  // shift a data register with a pause after pause_at bits, then resume
+  task tap_scan_paused(int length, int pause_at, logic [63:0] data_in, output logic [63:0] data_out);
+    data_out = '0;
+    tap_step(1, 0);
+    tap_step(0, 0);
+    tap_step(0, 0);
+    for (int i = 0; i < length; i++) begin
+      @(negedge pins.tck);
+      pins.tms = i == pause_at - 1 || i == length - 1;
+      pins.tdi = data_in[i];
+      #20;
+      data_out[i] = pins.tdo;
+      @(posedge pins.tck);
+      if (i == pause_at - 1 && i != length - 1) begin
+        tap_step(0, 0);
+        tap_step(0, 0);
+        tap_step(1, 0);
+        tap_step(0, 0);
+      end
+    end
+    tap_step(1, 0);
+    tap_step(0, 0);
+  endtask
+
+  // load an instruction with a pause after two bits
+  task tap_load_ir_paused(logic [3:0] ir);
+    tap_step(1, 0);
+    tap_step(1, 0);
+    tap_step(0, 0);
+    tap_step(0, 0);
+    tap_step(0, ir[0]);
+    tap_step(1, ir[1]);
+    tap_step(0, 0);
+    tap_step(0, 0);
+    tap_step(1, 0);
+    tap_step(0, 0);
+    tap_step(0, ir[2]);
+    tap_step(1, ir[3]);
+    tap_step(1, 0);
+    tap_step(0, 0);
+    tap_ir = ir;
+  endtask
+
+  // Capture-DR straight to Exit1-DR and Update-DR, shifting nothing
+  task tap_empty_scan();
+    tap_step(1, 0);
+    tap_step(0, 0);
+    tap_step(1, 0);
+    tap_step(1, 0);
+    tap_step(0, 0);
+  endtask
+
+  // Set go only when the captured busy bit is clear: busy is the last bit out and go the last
+  // bit in, so each scan both finishes one access and starts the next.
+  task regacc_scan(logic [48:0] command, bit want, output logic [49:0] captured, output bit went);
+    captured = '0;
+    went = 0;
+    tap_step(1, 0);
+    tap_step(0, 0);
+    tap_step(0, 0);
+    for (int i = 0; i < 50; i++) begin
+      @(negedge pins.tck);
+      pins.tms = i == 49;
+      pins.tdi = i < 49 ? command[i] : 1'b0;
+      #20;
+      captured[i] = pins.tdo;
+      if (i == 49) begin
+        went = want && captured[49] === 1'b0;
+        pins.tdi = went;
+      end
+      @(posedge pins.tck);
+    end
+    tap_step(1, 0);
+    tap_step(0, 0);
+  endtask
+
+  task regacc_execute();
+    int issued = 0;
+    int finished = 0;
+    int scans = 0;
+    bit outstanding = 0;
+    logic [49:0] captured;
+    bit went;
+    if (tap_ir != 4'b1001)
+      tap_load_ir(4'b1001);
+    while (finished < accesses.size()) begin
+      logic [48:0] command = '0;
+      if (issued < accesses.size())
+        command = {accesses[issued].write, accesses[issued].address, accesses[issued].data};
+
+      // give the core time to finish, which is cheaper than a scan that finds it busy
+      if (outstanding)
+        repeat (regacc_idle_tck) tap_step(0, 0);
+      regacc_scan(command, issued < accesses.size(), captured, went);
+      if (outstanding && captured[49] === 1'b0) begin
+        if (captured[47:32] !== accesses[finished].address)
+          fail($sformatf("REGACC result for address %04h carries address %04h", accesses[finished].address, captured[47:32]));
+        accesses[finished].result = captured[31:0];
+        accesses[finished].error = captured[48];
+        finished++;
+        outstanding = 0;
+      end
+      if (went) begin
+        issued++;
+        outstanding = 1;
+      end
+      scans++;
+      regacc_scans++;
+      if (scans > 40 + 4 * accesses.size()) begin
+        fail($sformatf("REGACC stayed busy, %0d of %0d accesses done", finished, accesses.size()));
+        break;
+      end
+    end
+  endtask
+
+  task reg_read(logic [15:0] address, output logic [31:0] value, input bit expect_error = 0);
+    accesses.delete();
+    accesses.push_back('{0, address, 32'h0, 32'h0, 0});
+    regacc_execute();
+    value = accesses[0].result;
+    if (accesses[0].error !== expect_error)
+      fail($sformatf("REGACC read of %04h ended with error %b", address, accesses[0].error));
+  endtask
+
+  task reg_write(logic [15:0] address, logic [31:0] value);
+    accesses.delete();
+    accesses.push_back('{1, address, value, 32'h0, 0});
+    regacc_execute();
+    if (accesses[0].error)
+      fail($sformatf("REGACC write of %04h ended with error", address));
+  endtask
+
+  task bist_scan(bit start, output logic [17:0] status);
+    logic [63:0] captured;
+    if (tap_ir != 4'b1000)
+      tap_load_ir(4'b1000);
+    tap_scan(18, {46'h0, 17'h0, start}, captured);
+    status = captured[17:0];
+  endtask
+
+  // counter checks
+
+  function string counter_name(int index);
+    case (index)
+      0: return "CONTROL";
+      1: return "STATUS";
+      2: return "FRAMES_RECEIVED";
+      3: return "FRAMES_STEERED";
+      4: return "FRAMES_CUT";
+      5: return "FRAMES_DROPPED_ABORT";
+      6: return "FRAMES_DROPPED_SWEEP";
+      7: return "CRC_ERRORS";
+      8: return "RUNTS";
+      9: return "EXCEPTIONS";
+      10: return "OUT_OF_ORDER";
+      11: return "LATE";
+      default: return "?";
+    endcase
+  endfunction
+
+  function void in_range(string name, longint seen, longint low, longint high);
+    if (low > 65535) low = 65535;
+    if (high > 65535) high = 65535;
+    if (seen < low || seen > high)
+      fail($sformatf("%s reads %0d, expected %0d to %0d", name, seen, low, high));
+  endfunction
+
+  // read every register of a port and hold it to the model; cut and abort drops are given
+  logic [31:0] port_registers [4][12];
+
+  task read_port_registers(int port);
+    accesses.delete();
+    for (int r = 0; r < 12; r++)
+      accesses.push_back('{0, 16'(port) * 16'h1000 + 16'(r), 32'h0, 32'h0, 0});
+    regacc_execute();
+    for (int r = 0; r < 12; r++) begin
+      port_registers[port][r] = accesses[r].result;
+      if (accesses[r].error)
+        fail($sformatf("port %0d %s read ended with error", port, counter_name(r)));
+    end
+  endtask
+
+  task check_port_counters(int port, int cut_low = 0, int cut_high = 0, int abort_low = 0, int abort_high = 0);
+    fce_port_model expected = model.ports[port];
+    int map [12] = '{-1, -1, COUNT_RECEIVED, COUNT_STEERED, -1, -1, COUNT_DROPPED_SWEEP, COUNT_CRC_ERRORS,
+                     COUNT_RUNTS, COUNT_EXCEPTIONS, COUNT_OUT_OF_ORDER, COUNT_LATE};
+    read_port_registers(port);
+    $display("[%0d] port %0d counters: received %0d steered %0d cut %0d abort %0d sweep %0d crc %0d runts %0d exceptions %0d out-of-order %0d late %0d",
+             pins.cycle, port, port_registers[port][2], port_registers[port][3], port_registers[port][4],
+             port_registers[port][5], port_registers[port][6], port_registers[port][7], port_registers[port][8],
+             port_registers[port][9], port_registers[port][10], port_registers[port][11]);
+    if (port_registers[port][0] !== expected.control_word())
+      fail($sformatf("port %0d CONTROL reads %08h, expected %08h", port, port_registers[port][0], expected.control_word()));
+    for (int r = 2; r < 12; r++)
+      if (map[r] >= 0)
+        in_range($sformatf("port %0d %s", port, counter_name(r)), port_registers[port][r],
+                 expected.low[map[r]], expected.high[map[r]]);
+    in_range($sformatf("port %0d FRAMES_CUT", port), port_registers[port][4], cut_low, cut_high);
+    in_range($sformatf("port %0d FRAMES_DROPPED_ABORT", port), port_registers[port][5], abort_low, abort_high);
+  endtask
+
+  task check_top_counters(bit exact_admission = 1);
+    accesses.delete();
+    for (int r = 0; r < 6; r++)
+      accesses.push_back('{0, 16'h4000 + 16'(r), 32'h0, 32'h0, 0});
+    for (int q = 0; q < 8; q++)
+      accesses.push_back('{0, 16'h4010 + 16'(q), 32'h0, 32'h0, 0});
+    regacc_execute();
+    $display("[%0d] top: status %0h writes %0d errors %0d login lookups %0d misses %0d LUN denies %0d", pins.cycle,
+             accesses[0].result, accesses[1].result, accesses[2].result, accesses[3].result, accesses[4].result,
+             accesses[5].result);
+    if (accesses[0].result[1:0] !== 2'b00)
+      fail($sformatf("TOP_STATUS reads %08h while idle", accesses[0].result));
+    in_range("CONFIG_WRITES", accesses[1].result, config_writes_done, config_writes_done);
+    in_range("CONFIG_ERRORS", accesses[2].result, config_errors_sent, config_errors_sent);
+    if (exact_admission) begin
+      in_range("LOGIN_LOOKUPS", accesses[3].result, model.admission.low[COUNT_LOGIN_LOOKUPS], model.admission.high[COUNT_LOGIN_LOOKUPS]);
+      in_range("LOGIN_MISSES", accesses[4].result, model.admission.low[COUNT_LOGIN_MISSES], model.admission.high[COUNT_LOGIN_MISSES]);
+      in_range("LUN_DENIES", accesses[5].result, model.admission.low[COUNT_LUN_DENIES], model.admission.high[COUNT_LUN_DENIES]);
+    end
+    for (int q = 0; q < 8; q++)
+      in_range($sformatf("QUEUE_WORDS %0d", q), accesses[6 + q].result, board.words_taken[q], board.words_taken[q]);
+  endtask
+
+  // read both ways and the bitmap of a set and hold them to the model
+  task check_exchange_set(int port, int set);
+    xset_t expected = model.ports[port].sets[set];
+    logic [63:0] entry [2];
+    accesses.delete();
+    for (int way = 0; way < 2; way++)
+      for (int half = 0; half < 2; half++)
+        accesses.push_back('{0, 16'(port) * 16'h1000 + 16'h800 + 16'(way) * 16'h200 + 16'(2 * set + half), 32'h0, 32'h0, 0});
+    accesses.push_back('{0, 16'(port) * 16'h1000 + 16'hC00 + 16'(set), 32'h0, 32'h0, 0});
+    regacc_execute();
+    for (int way = 0; way < 2; way++) begin
+      entry[way] = {accesses[2 * way + 1].result, accesses[2 * way].result};
+      if (model.ports[port].unresolved[set])
+        continue;
+      if (expected.way[way].valid ? entry[way] !== 64'(expected.way[way]) : entry[way][63] !== 1'b0)
+        fail($sformatf("port %0d set %02h way %0d reads %016h, expected %016h", port, set, way, entry[way],
+                       64'(expected.way[way])));
+    end
+    $display("[%0d] port %0d set %02h: way 0 %016h, way 1 %016h, bitmap %08h", pins.cycle, port, set, entry[0], entry[1],
+             accesses[4].result);
+    if ((expected.way[0].valid && expected.way[0].owner) || (expected.way[1].valid && expected.way[1].owner))
+      if (accesses[4].result !== expected.bitmap)
+        fail($sformatf("port %0d bitmap %02h reads %08h, expected %08h", port, set, accesses[4].result, expected.bitmap));
+  endtask
+
+  // frame kinds
+
+  function fce_frame command_frame(int initiator, logic [15:0] ox_id, int lun, int payload = 8);
+    return builder.build(SOF_I3, 8'h06, initiator_sid(initiator), 8'h08, 1, 8'h00, 16'h0000, ox_id, RX_ID_NONE,
+                         payload, {9'h0, 7'(lun), 16'h0000}, EOF_T_WORD, 0);
+  endfunction
+
+  function fce_frame data_frame(int initiator, logic [15:0] ox_id, logic [15:0] rx_id, logic [7:0] seq_id,
+                                          logic [15:0] seq_cnt, int payload = 0, bit bad_crc = 0);
+    return builder.build(SOF_N3, 8'h01, initiator_sid(initiator), 8'h08, 0, seq_id, seq_cnt, ox_id, rx_id, payload,
+                         random.next(), EOF_N_WORD, bad_crc);
+  endfunction
+
+  // an opening frame that is not a command goes to open_queue
+  function fce_frame open_frame(logic [23:0] s_id, logic [15:0] ox_id, int payload = 0);
+    return builder.build(SOF_I3, 8'h22, s_id, 8'h01, 1, 8'h00, 16'h0000, ox_id, RX_ID_NONE, payload,
+                         random.next(), EOF_T_WORD, 0);
+  endfunction
+
+  // queue a workload of aligned minimum commands; each port alternates its two initiators
+  task send_command_stream(int frames_per_port, int ox_base = 0);
+    for (int k = 0; k < frames_per_port; k++)
+      for (int p = 0; p < 4; p++) begin
+        int initiator = 2 * p + (k % 2);
+        logic [15:0] ox_id = {8'(8'h40 + ox_base), 8'((k / 2) % 64)};
+        send(p, command_frame(initiator, ox_id, (k * 5 + p) % 128));
+      end
+  endtask
+
+  task run_workload();
+    longint start_words;
+    real offered;
+    real ratio;
+    int peak = 0;
+    standard_setup();
+    words_offered = 0;
+    first_offered_cycle = -1;
+    frame_words_received = 0;
+    start_words = board.frame_words_delivered;
+    $display("[%0d] workload: 260 back-to-back commands on each port, 64 OX_IDs per initiator", pins.cycle);
+    send_command_stream(260);
+    wait_quiet();
+    offered = real'(words_offered) / real'(last_offered_cycle - first_offered_cycle + 1);
+    ratio = real'(board.frame_words_delivered - start_words) / real'(frame_words_received);
+    $display("[%0d] workload: %0d words offered in cycles %0d to %0d, %0d frame words received, %0d delivered", pins.cycle,
+             words_offered, first_offered_cycle, last_offered_cycle, frame_words_received,
+             board.frame_words_delivered - start_words);
+    $display("FIGURE offered_words_per_cycle %0.3f", offered);
+    $display("FIGURE traffic_start_ns %0.0f", real'(first_offered_cycle) * period_ns);
+    $display("FIGURE traffic_end_ns %0.0f", real'(last_offered_cycle + 1) * period_ns);
+    $display("FIGURE delivered_word_ratio %0.4f", ratio);
+    if (board.exception_frames != 0)
+      fail($sformatf("%0d frames reached an exception queue", board.exception_frames));
+    if (ratio < 1.0)
+      fail($sformatf("delivered word ratio %0.4f", ratio));
+    for (int p = 0; p < 4; p++) begin
+      check_port_counters(p);
+      $display("peak lookup buffer words port %0d: %0d", p, port_registers[p][1][20:16]);
+      if (port_registers[p][1][20:16] > peak)
+        peak = port_registers[p][1][20:16];
+      if (port_registers[p][1][12:8] != 0)
+        fail($sformatf("port %0d lookup buffer holds %0d words when idle", p, port_registers[p][1][12:8]));
+    end
+    $display("peak lookup buffer words: %0d", peak);
+    check_top_counters();
+  endtask
+
+  task run_latency();
+    int worst = 0;
+    standard_setup();
+    for (int p = 0; p < 4; p++) begin
+      int lun_cycles;
+      int command_cycles;
+      int other_cycles;
+      int data_cycles;
+
+      // a lone command
+      send(p, command_frame(2 * p, 16'h0110 + 16'(p), 3));
+      wait_quiet();
+      lun_cycles = int'(board.records[$].descriptor_cycle - board.records[$].lun_cycle);
+      command_cycles = int'(board.records[$].descriptor_cycle - board.records[$].sof_cycle);
+
+      // an opening frame that is not a command, and a data frame, of the same length
+      send(p, open_frame(initiator_sid(2 * p + 1), 16'h0220, 8));
+      wait_quiet();
+      other_cycles = int'(board.records[$].descriptor_cycle - board.records[$].sof_cycle);
+      send(p, data_frame(2 * p, 16'h0110 + 16'(p), 16'h0033, 8'h00, 16'h0001, 8));
+      wait_quiet();
+      data_cycles = int'(board.records[$].descriptor_cycle - board.records[$].sof_cycle);
+
+      $display("[%0d] port %0d: LUN word to descriptor %0d cycles, SOF to descriptor %0d (command), %0d (opening frame), %0d (data frame)",
+               pins.cycle, p, lun_cycles, command_cycles, other_cycles, data_cycles);
+      if (lun_cycles > worst)
+        worst = lun_cycles;
+      if (lun_cycles != 10)
+        fail($sformatf("port %0d: descriptor %0d cycles after the LUN word, the specification gives 10", p, lun_cycles));
+      if (other_cycles > command_cycles || data_cycles > command_cycles)
+        fail($sformatf("port %0d: a frame that is not a command is slower than a command", p));
+    end
+    $display("FIGURE lun_decision_cycles %0d", worst);
+    if (worst > 16)
+      fail($sformatf("LUN decision takes %0d cycles, over the bound of 16", worst));
+    for (int p = 0; p < 4; p++)
+      check_port_counters(p);
+  endtask
+
+  // ordered cases of the lookup rules, run on all ports at once
+  task forwarding_cases(int p);
+    int a = 2 * p;
+    int b = 2 * p + 1;
+    logic [15:0] x = 16'h0102;
+    logic [15:0] y = 16'h0201;
+    logic [15:0] z = 16'h0305;
+    logic [15:0] rx_x = 16'h1000 + 16'(p);
+    logic [15:0] rx_y = 16'h2000 + 16'(p);
+
+    // same exchange back to back
+    send(p, command_frame(a, x, 1));
+    for (int i = 1; i <= 6; i++)
+      send(p, data_frame(a, x, rx_x, 8'h00, 16'(i)));
+
+    // same set, other way, interleaved
+    send(p, command_frame(a, y, 2));
+    for (int i = 1; i <= 6; i++) begin
+      send(p, data_frame(a, y, rx_y, 8'h00, 16'(i)));
+      send(p, data_frame(a, x, rx_x, 8'h00, 16'(6 + i)));
+    end
+
+    // two pending updates of one set, then a third lookup
+    send(p, data_frame(a, x, rx_x, 8'h00, 16'd13));
+    send(p, data_frame(a, y, rx_y, 8'h00, 16'd7));
+    send(p, data_frame(a, x, rx_x, 8'h00, 16'd14));
+
+    // out of order, tracked, then filled and replayed
+    send(p, data_frame(a, x, rx_x, 8'h00, 16'd17));
+    send(p, data_frame(a, x, rx_x, 8'h00, 16'd16));
+    send(p, data_frame(a, y, rx_y, 8'h00, 16'd10));
+    send(p, data_frame(a, y, rx_y, 8'h00, 16'd60));
+    send(p, data_frame(a, x, rx_x, 8'h00, 16'd60));
+    send(p, data_frame(a, x, rx_x, 8'h00, 16'd15));
+    send(p, data_frame(a, x, rx_x, 8'h00, 16'd18));
+
+    // the other way takes the free bitmap, gap over 255 saturates
+    send(p, data_frame(a, y, rx_y, 8'h00, 16'd9));
+    send(p, data_frame(a, x, rx_x, 8'h00, 16'd400));
+    send(p, data_frame(a, y, rx_y, 8'h00, 16'd8));
+    send(p, data_frame(a, y, rx_y, 8'h00, 16'd7));
+
+    // late frames
+    send(p, data_frame(a, x, rx_x, 8'h00, 16'd5));
+    send(p, data_frame(a, y, rx_y, 8'h00, 16'hFFF0));
+
+    // new sequence gives up the bitmap
+    send(p, data_frame(a, x, rx_x, 8'h00, 16'd21));
+    send(p, data_frame(a, x, rx_x, 8'h01, 16'd0));
+    send(p, data_frame(a, x, rx_x, 8'h01, 16'd2));
+    send(p, data_frame(a, x, rx_x, 8'h01, 16'd1));
+
+    // RX_ID learning right behind the opening frame, then an alias
+    send(p, command_frame(b, z, 4));
+    send(p, data_frame(b, z, 16'h4321, 8'h00, 16'd1));
+    send(p, data_frame(b, z, 16'h4321, 8'h00, 16'd2));
+    send(p, data_frame(b, z, 16'h1234, 8'h00, 16'd3));
+    send(p, data_frame(b, z, 16'h4321, 8'h00, 16'd3));
+
+    // a re-opened exchange forgets its RX_ID
+    send(p, command_frame(a, x, 5));
+    send(p, data_frame(a, x, 16'h7777, 8'h00, 16'd1));
+    send(p, data_frame(a, x, 16'h7777, 8'h00, 16'd2));
+  endtask
+
+  // random traffic on a few exchanges that share sets, decided ahead by the shadow model
+  task random_exchange_traffic(int p, int frames, int max_idle);
+    logic [15:0] ox [6] = '{16'h0A0B, 16'h0B0A, 16'h1C2D, 16'h2D1C, 16'h0C0D, 16'h3344};
+    int initiator [6];
+    logic [15:0] rx [6];
+    logic [7:0] seq [6];
+    logic [15:0] next [6];
+    for (int e = 0; e < 6; e++) begin
+      initiator[e] = 2 * p + (e % 2);
+      rx[e] = 16'h5000 + 16'(16 * p + e);
+      seq[e] = 0;
+      next[e] = 1;
+    end
+    for (int n = 0; n < frames; n++) begin
+      fce_frame frame;
+      int e = random.below(6);
+      int kind = random.below(100);
+      int payload = random.range(0, 3);
+      int tries = 0;
+      verdict_t verdict;
+      admit_t admission;
+      do begin
+        if (kind < 8) begin
+          frame = command_frame(initiator[e], ox[e], random.below(128), payload + 1);
+          seq[e] = 0;
+          next[e] = 1;
+        end else if (kind < 12) begin
+          frame = open_frame(initiator_sid(initiator[e]), ox[e], payload);
+          seq[e] = 0;
+          next[e] = 1;
+        end else if (kind < 55) begin
+          frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e], payload);
+          next[e]++;
+        end else if (kind < 75) begin
+          frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e] + 16'(random.range(1, 6)), payload);
+        end else if (kind < 80) begin
+          frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e] - 16'(random.range(1, 6)), payload);
+        end else if (kind < 85) begin
+          seq[e]++;
+          next[e] = 16'(random.below(4));
+          frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e], payload);
+          next[e]++;
+        end else if (kind < 90) begin
+          frame = data_frame(initiator[e], ox[e], rx[e] ^ 16'h0100, seq[e], next[e], payload);
+        end else if (kind < 95) begin
+          frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e], payload, 1);
+        end else begin
+          frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e] - 16'd1, payload);
+        end
+        frame.port = p;
+        frame.word3_cycle = 64'd1000000000;
+        frame.word7_cycle = 64'd1000000000;
+        frame.end_cycle = 64'd1000000000;
+        shadow_admission(frame, admission);
+        verdict = shadow.ports[p].lookup(shadow.ports[p].sets[frame.index()], frame, frame.is_command(), admission);
+        kind = random.below(100);
+        tries++;
+      end while (verdict.unclear && tries < 20);
+      if (verdict.unclear)
+        continue;
+      begin
+        fce_expect ignored [$];
+        shadow.decide(frame, ignored);
+      end
+      frame.word3_cycle = -1;
+      frame.word7_cycle = -1;
+      frame.end_cycle = -1;
+      send(p, frame, max_idle > 0 ? random.below(max_idle + 1) : 0);
+    end
+  endtask
+
+  function void shadow_admission(fce_frame frame, output admit_t admission);
+    admit_t outcomes [$];
+    admission = '{0, 0, 3'd0};
+    if (!frame.is_command())
+      return;
+    shadow.admission.admit(frame.s_id(), frame.has_lun_word(), frame.lun_word(), frame.word3_cycle,
+                           frame.word7_cycle, outcomes);
+    admission = outcomes[0];
+  endfunction
+
+  task run_forwarding();
+    standard_setup();
+    $display("[%0d] forwarding: ordered cases on every port", pins.cycle);
+    for (int p = 0; p < 4; p++)
+      forwarding_cases(p);
+    wait_quiet();
+    for (int p = 0; p < 4; p++)
+      check_exchange_set(p, 8'h03);
+    $display("[%0d] forwarding: random traffic on shared sets, back to back", pins.cycle);
+    for (int p = 0; p < 4; p++) begin
+      shadow.ports[p].sets = model.ports[p].sets;
+      random_exchange_traffic(p, 500, 0);
+    end
+    wait_quiet();
+    $display("[%0d] forwarding: random traffic with gaps and random ready", pins.cycle);
+    for (int q = 0; q < 8; q++) begin
+      ready_mode[q] = 2;
+      ready_percent[q] = 90;
+    end
+    for (int p = 0; p < 4; p++)
+      random_exchange_traffic(p, 150, 30);
+    wait_quiet();
+    for (int q = 0; q < 8; q++)
+      ready_mode[q] = 0;
+    for (int p = 0; p < 4; p++) begin
+      check_port_counters(p);
+      check_exchange_set(p, 8'h01);
+      check_exchange_set(p, 8'h31);
+    end
+    check_top_counters();
+  endtask
+
+  // errors
+
+  task error_cases(int p);
+    int a = 2 * p;
+    int b = 2 * p + 1;
+    logic [23:0] unknown_sid = 24'hE0_0000 + 24'(p);
+    logic [15:0] rx_a = 16'h0A00 + 16'(p);
+    fce_frame frame;
+
+    // bad CRC: a command that is not committed, then its data frame misses
+    frame = builder.build(SOF_I3, 8'h06, initiator_sid(a), 8'h08, 1, 8'h00, 16'h0000, 16'h0010, RX_ID_NONE, 8,
+                          {9'h0, 7'd1, 16'h0}, EOF_T_WORD, 1);
+    send(p, frame, 3);
+    send(p, data_frame(a, 16'h0010, rx_a, 8'h00, 16'd1), 3);
+
+    // bad CRC on an open exchange leaves the expected count alone
+    send(p, command_frame(a, 16'h0011, 1), 3);
+    send(p, data_frame(a, 16'h0011, rx_a, 8'h00, 16'd1, 2, 1), 3);
+    send(p, data_frame(a, 16'h0011, rx_a, 8'h00, 16'd1, 2), 3);
+
+    // framing errors: idle, R_RDY, a K character that is not K28.5, a SOF inside the frame
+    send(p, with_framing_error(data_frame(a, 16'h0011, rx_a, 8'h00, 16'd2, 3), IDLE_WORD, 4'b1000), 3);
+    send(p, with_framing_error(data_frame(a, 16'h0011, rx_a, 8'h00, 16'd2, 3), R_RDY_WORD, 4'b1000), 3);
+    send(p, with_framing_error(data_frame(a, 16'h0011, rx_a, 8'h00, 16'd2, 3), 32'h1C95B5B5, 4'b1000), 3);
+    send(p, with_framing_error(data_frame(a, 16'h0011, rx_a, 8'h00, 16'd2, 3), {K28_5, 8'hB5, SOF_N3, SOF_N3}, 4'b1000), 3);
+    send_word(p, 32'h12345678, 4'b0000, 1, null, 0);
+    send_word(p, EOF_N_WORD, 4'b1000, 1, null, 0);
+    send(p, data_frame(a, 16'h0011, rx_a, 8'h00, 16'd2, 3), 3);
+
+    // runts, each with a good CRC word where there is room for one
+    send(p, runt_frame(8), 3);
+    send(p, runt_frame(3), 3);
+    send(p, runt_frame(2), 3);
+    send(p, data_frame(a, 16'h0011, rx_a, 8'h00, 16'd3), 3);
+
+    // alias: same index and tag from another source
+    send(p, command_frame(a, 16'h0420, 1), 3);
+    send(p, data_frame(a, 16'h0420, 16'h0055, 8'h00, 16'd1), 3);
+    begin
+      logic [23:0] s1 = initiator_sid(a);
+      logic [23:0] s2 = s1 ^ 24'hA00400;
+      logic [15:0] o2 = 16'h0420 ^ 16'hA004;
+      send(p, builder.build(SOF_N3, 8'h01, s2, 8'h08, 0, 8'h00, 16'd2, o2, 16'h0056, 0, 32'h0, EOF_N_WORD, 0), 3);
+      send(p, builder.build(SOF_N3, 8'h01, s2, 8'h08, 0, 8'h00, 16'd2, o2, 16'h0055, 0, 32'h0, EOF_N_WORD, 0), 3);
+      send(p, builder.build(SOF_N3, 8'h01, s2, 8'h08, 0, 8'h00, 16'd7, o2 ^ 16'h1111, 16'h0055, 0, 32'h0, EOF_N_WORD, 0), 3);
+    end
+
+    // full set: the bitmap owner is the least recently used way
+    send(p, command_frame(a, 16'h0506, 1), 3);
+    send(p, command_frame(a, 16'h0605, 1), 3);
+    send(p, data_frame(a, 16'h0506, 16'h0066, 8'h00, 16'd3), 3);
+    send(p, data_frame(a, 16'h0605, 16'h0067, 8'h00, 16'd1), 3);
+    send(p, command_frame(a, 16'h0407, 1), 3);
+    send(p, open_frame(initiator_sid(a), 16'h0704), 3);
+    send(p, builder.build(SOF_I3, 8'h06, unknown_sid, 8'h08, 1, 8'h00, 16'h0,
+                          16'h0003 ^ {8'h0, unknown_sid[7:0] ^ unknown_sid[15:8] ^ unknown_sid[23:16]},
+                          RX_ID_NONE, 8, 32'h0, EOF_T_WORD, 0), 3);
+    send(p, command_frame(b, 16'h1013, 100), 3);
+
+    // the owner fills its gap and gives the bitmap up, then LRU replacement
+    send(p, data_frame(a, 16'h0506, 16'h0066, 8'h00, 16'd1), 3);
+    send(p, data_frame(a, 16'h0506, 16'h0066, 8'h00, 16'd2), 3);
+    send(p, data_frame(a, 16'h0506, 16'h0066, 8'h00, 16'd4), 3);
+    send(p, command_frame(a, 16'h0407, 2), 3);
+    send(p, data_frame(a, 16'h0605, 16'h0067, 8'h00, 16'd2), 3);
+    send(p, data_frame(a, 16'h0506, 16'h0066, 8'h00, 16'd5), 3);
+
+    // unknown source, masked LUN, out-of-range LUN, no LUN word, unknown exchange
+    send(p, builder.build(SOF_I3, 8'h06, unknown_sid, 8'h08, 1, 8'h00, 16'h0, 16'h0090, RX_ID_NONE, 8,
+                          32'h0, EOF_T_WORD, 0), 3);
+    send(p, command_frame(b, 16'h0091, 100), 3);
+    send(p, builder.build(SOF_I3, 8'h06, initiator_sid(a), 8'h08, 1, 8'h00, 16'h0, 16'h0092, RX_ID_NONE, 8,
+                          32'h0080_0000, EOF_T_WORD, 0), 3);
+    send(p, builder.build(SOF_I3, 8'h06, initiator_sid(a), 8'h08, 1, 8'h00, 16'h0, 16'h0093, RX_ID_NONE, 8,
+                          32'h4000_0000, EOF_T_WORD, 0), 3);
+    send(p, builder.build(SOF_I3, 8'h06, initiator_sid(a), 8'h08, 1, 8'h00, 16'h0, 16'h0094, RX_ID_NONE, 0,
+                          32'h0, EOF_T_WORD, 0), 3);
+    send(p, builder.build(SOF_I3, 8'h06, initiator_sid(a), 8'h08, 1, 8'h00, 16'h0, 16'h0095, RX_ID_NONE, 1,
+                          32'h0001_0000, EOF_T_WORD, 0), 3);
+    send(p, data_frame(a, 16'h0096, 16'h0001, 8'h00, 16'd1), 3);
+    send(p, builder.build(SOF_I1, 8'h06, initiator_sid(a), 8'h08, 0, 8'h00, 16'h0, 16'h0097, RX_ID_NONE, 8,
+                          32'h0001_0000, EOF_T_WORD, 0), 3);
+  endtask
+
+  // a runt of the given length whose last word before the EOF is a good CRC word
+  function fce_frame runt_frame(int length);
+    fce_frame frame = new();
+    logic [31:0] covered [$];
+    frame.data.push_back({K28_5, 8'hB5, SOF_N3, SOF_N3});
+    frame.ctrl.push_back(4'b1000);
+    for (int i = 0; i < length - 3; i++) begin
+      covered.push_back(random.next());
+      frame.data.push_back(covered[i]);
+      frame.ctrl.push_back(4'b0000);
+    end
+    if (length >= 3) begin
+      frame.data.push_back(crc_word(crc32(covered)));
+      frame.ctrl.push_back(4'b0000);
+    end
+    frame.data.push_back(EOF_N_WORD);
+    frame.ctrl.push_back(4'b1000);
+    return frame;
+  endfunction
+
+  // port 0 alternates queues 2 and 5 while queue 2 stops for 1,000 cycles
+  task abort_case();
+    longint stop_cycle;
+    fce_frame frame;
+    $display("[%0d] abort: port 0 alternates queues 2 and 5, queue 2 stops mid-frame", pins.cycle);
+    login(8, 2);
+    login(9, 5);
+    lun_all(8, 1);
+    lun_all(9, 1);
+    login(2, 0);
+    login(3, 1);
+    login(4, 3);
+    login(5, 4);
+    config_drain();
+
+    // traffic on the other ports keeps to their own queues
+    for (int k = 0; k < 90; k++) begin
+      logic [15:0] ox_id = 16'h2000 + 16'(k);
+      for (int p = 1; p < 4; p++)
+        send(p, command_frame(2 * p + (k % 2), 16'h6000 + 16'(k), k % 128), 0);
+      frame = command_frame(k % 2 ? 9 : 8, ox_id, k % 128, k % 6 == 2 ? 90 : 8);
+      frame.fate = FATE_MAY_CUT;
+      send(0, frame, 0);
+    end
+
+    // stop queue 2 ten words into the long frame
+    begin
+      int spent = 0;
+      while (spent < 5000) begin
+        @(posedge pins.clk);
+        spent++;
+        if (board.open_frame[2][0] != null && board.open_frame[2][0].words.size() >= 20)
+          break;
+      end
+      if (spent >= 5000)
+        fail("the long frame never started on queue 2");
+    end
+    @(negedge pins.clk);
+    ready_mode[2] = 1;
+    stop_cycle = pins.cycle;
+    $display("[%0d] abort: queue2_ready low for 1,000 cycles", pins.cycle);
+    wait_cycles(1000);
+    @(negedge pins.clk);
+    ready_mode[2] = 0;
+    $display("[%0d] abort: queue2_ready high again", pins.cycle);
+    wait_quiet();
+    wait_cycles(100);
+
+    // then strict frames on both queues
+    for (int k = 0; k < 6; k++)
+      send(0, command_frame(k % 2 ? 9 : 8, 16'h2080 + 16'(k), 7), 2);
+    wait_quiet();
+    board.settle("abort");
+    begin
+      int cut;
+      int dropped;
+      int lost = board.missing[2][0] + board.missing[5][0];
+      read_port_registers(0);
+      cut = port_registers[0][4];
+      dropped = port_registers[0][5];
+      $display("[%0d] abort: queue 2 %0d cut with abort EOF, %0d missing; queue 5 %0d cut, %0d missing; FRAMES_CUT %0d FRAMES_DROPPED_ABORT %0d",
+               pins.cycle, board.truncated[2][0], board.missing[2][0], board.truncated[5][0], board.missing[5][0], cut, dropped);
+      if (board.truncated[2][0] != 1)
+        fail($sformatf("queue 2 shows %0d frames ended by the abort EOF, expected 1", board.truncated[2][0]));
+      if (board.truncated[5][0] != 0)
+        fail("queue 5 shows a frame ended by the abort EOF");
+      if (cut < 1 || dropped < 1)
+        fail("no cut frame or no frame dropped for the pending abort");
+      if (cut + dropped != lost + board.truncated[2][0])
+        fail($sformatf("FRAMES_CUT + FRAMES_DROPPED_ABORT = %0d, but %0d frames are missing or cut", cut + dropped,
+                       lost + board.truncated[2][0]));
+    end
+  endtask
+
+  task run_errors();
+    standard_setup();
+    $display("[%0d] errors: CRC, framing, runts, alias, full set, admission", pins.cycle);
+    for (int p = 0; p < 4; p++)
+      lun_set(2 * p + 1, 100, 0);
+    config_drain();
+    for (int p = 0; p < 4; p++)
+      error_cases(p);
+    wait_quiet();
+    for (int p = 0; p < 4; p++) begin
+      check_port_counters(p);
+      check_exchange_set(p, 8'h03);
+    end
+    check_top_counters();
+    board.settle("errors");
+    abort_case();
+    check_port_counters(0, 1, 1000, 1, 1000);
+    for (int p = 1; p < 4; p++)
+      check_port_counters(p);
+  endtask
+
+  // resets
+
+  task mixed_traffic(int frames, fate_t fate, int ox_base);
+    for (int k = 0; k < frames; k++)
+      for (int p = 0; p < 4; p++) begin
+        fce_frame frame = command_frame(2 * p + (k % 2), 16'(ox_base + k), k % 128, 8);
+        frame.fate = fate;
+        send(p, frame, 0);
+      end
+  endtask
+
+  task run_resets();
+    logic [31:0] value;
+    logic [49:0] captured;
+    standard_setup();
+
+    // core reset alone in mid-traffic; the TAP keeps working
+    $display("[%0d] resets: rst_n in mid-traffic", pins.cycle);
+    mixed_traffic(12, FATE_MAY_CUT, 16'h0100);
+    wait_cycles(100);
+    core_reset_assert();
+    foreach (rx_fifo[p])
+      rx_fifo[p].delete();
+    fork
+      begin
+        reg_read(REG_TOP_STATUS, value, 1);
+        if (value !== 32'h0)
+          fail($sformatf("a read during the core reset returned %08h", value));
+        $display("[%0d] resets: REGACC during the core reset ended with error", pins.cycle);
+      end
+      wait_cycles(900);
+    join
+    core_reset_release();
+
+    // frames during the sweep are dropped
+    wait_cycles(60);
+    for (int p = 0; p < 4; p++)
+      send(p, open_frame(initiator_sid(2 * p), 16'h0150), 0);
+    while (rx_fifo[0].size() > 0)
+      @(posedge pins.clk);
+
+    // a frame, a configuration write and a TAP access in the first cycle after the sweep
+    hold_for_sweep = 1;
+    send(0, command_frame(0, 16'h0160, 1), 0);
+    for (int p = 1; p < 4; p++)
+      send(p, open_frame(initiator_sid(2 * p), 16'h0160 + 16'(p)), 0);
+    login(0, port_queue(0, 0));
+    fork
+      regacc_armed({1'b0, REG_TOP_STATUS, 32'h0}, captured);
+      wait_quiet();
+    join
+    hold_for_sweep = 0;
+    $display("[%0d] resets: frames, configuration and TAP right after the sweep", pins.cycle);
+    if (captured[48] !== 1'b0 || captured[0] !== 1'b0)
+      fail($sformatf("TOP_STATUS read right after the sweep returned %013h", captured));
+    reg_read(16'h5000 + 16'(login_index(initiator_sid(0))), value);
+    if (value !== login_shadow[0][login_index(initiator_sid(0))])
+      fail($sformatf("login entry written in the first cycle after the sweep reads %08h", value));
+    for (int p = 0; p < 4; p++)
+      check_port_counters(p);
+    board.settle("after the core reset");
+
+    // TAP reset alone in mid-traffic, with an access in flight
+    $display("[%0d] resets: trst_n in mid-traffic", pins.cycle);
+    standard_setup();
+    mixed_traffic(40, FATE_NORMAL, 16'h0200);
+    wait_cycles(50);
+    begin
+      bit went;
+      if (tap_ir != 4'b1001)
+        tap_load_ir(4'b1001);
+      regacc_scan({1'b1, 16'h6000 + 16'(4 * 40), 32'hA5A5_0001}, 1, captured, went);
+      @(negedge pins.tck);
+      pins.trst_n = 0;
+      repeat (4) @(negedge pins.tck);
+      pins.trst_n = 1;
+      tap_ir = 4'b0001;
+      if (!went)
+        fail("the REGACC write before trst_n was not started");
+    end
+    tap_reset();
+    begin
+      logic [63:0] idcode;
+      tap_scan(32, 64'h0, idcode);
+      if (idcode[31:0] !== 32'h0FCE0001)
+        fail($sformatf("IDCODE after trst_n reads %08h", idcode[31:0]));
+    end
+    wait_quiet();
+    reg_read(16'h6000 + 16'(4 * 40), value);
+    if (value !== 32'hA5A5_0001)
+      fail($sformatf("the write in flight at trst_n left %08h", value));
+    for (int p = 0; p < 4; p++)
+      check_port_counters(p);
+    check_top_counters();
+
+    // core reset at each cycle after a frame that takes the bitmap, then the set read back
+    $display("[%0d] resets: rst_n at each cycle of a commit", pins.cycle);
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [15:0] ox_id = 16'h0707 + 16'(offset << 8);
+      fce_frame opening = open_frame(initiator_sid(0), ox_id);
+      fce_frame update = data_frame(0, ox_id, 16'h0042, 8'h00, 16'd2);
+      int set = opening.index();
+      update.fate = FATE_MAY_CUT;
+      send(0, opening, 0);
+      wait_quiet();
+      send(0, update, 0);
+      while (rx_fifo[0].size() > 0)
+        @(posedge pins.clk);
+      wait_cycles(offset);
+      core_reset_assert();
+      wait_cycles(3);
+      core_reset_release();
+      wait_sweep_done();
+      check_set_cleared(0, set);
+      send(0, data_frame(0, ox_id, 16'h0042, 8'h00, 16'd3), 0);
+      send(0, open_frame(initiator_sid(0), ox_id), 0);
+      wait_quiet();
+      if (offset == 15)
+        check_exchange_set(0, set);
+    end
+    for (int p = 0; p < 4; p++)
+      check_port_counters(p);
+  endtask
+
+  // after the sweep both ways of a set read invalid
+  task check_set_cleared(int port, int set);
+    accesses.delete();
+    for (int way = 0; way < 2; way++)
+      accesses.push_back('{0, 16'(port) * 16'h1000 + 16'h800 + 16'(way) * 16'h200 + 16'(2 * set + 1), 32'h0, 32'h0, 0});
+    regacc_execute();
+    if (accesses[0].result[31] !== 1'b0 || accesses[1].result[31] !== 1'b0)
+      fail($sformatf("port %0d set %02h holds a valid way after the sweep: %08h %08h", port, set,
+                     accesses[0].result, accesses[1].result));
+  endtask
+
+  // shift a REGACC command with go, wait in Pause-DR until the sweep ends, then update and poll
+  task regacc_armed(logic [48:0] command, output logic [49:0] captured);
+    logic [63:0] ignored;
+    int polls = 0;
+    if (tap_ir != 4'b1001)
+      tap_load_ir(4'b1001);
+    tap_step(1, 0);
+    tap_step(0, 0);
+    tap_step(0, 0);
+    for (int i = 0; i < 50; i++)
+      tap_step(i == 49, i < 49 ? command[i] : 1'b1);
+    tap_step(0, 0);
+    while (sweep_window)
+      tap_step(0, 0);
+    tap_step(1, 0);
+    tap_step(1, 0);
+    tap_step(0, 0);
+    do begin
+      tap_scan(50, 64'h0, ignored);
+      captured = ignored[49:0];
+      polls++;
+    end while (captured[49] !== 1'b0 && polls < 20);
+    if (captured[49] !== 1'b0)
+      fail("REGACC access after the sweep stayed busy");
+  endtask
+
+  // configuration
+
+  task run_config();
+    logic [31:0] value;
+    decide_delay = 12;
+    standard_setup();
+    $display("[%0d] config: writes while commands are in flight", pins.cycle);
+    for (int round = 0; round < 6; round++) begin
+      int k0 = round * 24;
+
+      // commands on every port, back to back
+      for (int k = 0; k < 24; k++)
+        for (int p = 0; p < 4; p++)
+            send(p, command_frame(2 * p + (k % 2), 16'h0000 + 16'(k0 + k), (round * 16 + k) % 128), 0);
+      wait_cycles(60 + round * 7);
+
+      // entries in use by frames in flight, and ones not in use
+      case (round % 3)
+        0: for (int p = 0; p < 4; p++) begin
+             int in_flight = (60 + round * 7) / 17 + 1;
+             lun_set(2 * p + in_flight % 2, (round * 16 + in_flight) % 128, 0);
+             lun_set(2 * p, (round * 16 + 14) % 128, 0);
+           end
+        1: for (int p = 0; p < 4; p++) login(2 * p + 1, port_queue(p, 0));
+        2: for (int p = 0; p < 4; p++) begin
+             lun_all(2 * p, 1);
+             login(2 * p + 1, port_queue(p, 1));
+           end
+      endcase
+      login(20 + round, 3);
+      lun_set(20 + round, 5, 1);
+      wait_quiet();
+    end
+
+    // an initiator logged in during traffic is then used
+    for (int p = 0; p < 4; p++)
+      send(p, command_frame(20 + p, 16'h00F0, 5), 30 * p);
+    wait_quiet();
+
+    // error packets: other opcodes, read-only and unmapped addresses
+    $display("[%0d] config: error packets", pins.cycle);
+    config_bad_header(4'h0, 16'h5000);
+    config_bad_header(4'h2, 16'h0000);
+    config_bad_header(4'hF, 16'h6000);
+    config_write(REG_FRAMES_RECEIVED, 32'h1234, 0);
+    config_write(16'h0800, 32'hFFFF_FFFF, 0);
+    config_write(16'h1C00, 32'hFFFF_FFFF, 0);
+    config_write(REG_TOP_STATUS, 32'h7, 0);
+    config_write(16'h7000, 32'h1, 0);
+    config_write(16'h5200, 32'h8000_0000, 0);
+    config_write(16'h6400, 32'hFFFF_FFFF, 0);
+    config_write(16'h4100, 32'h1, 0);
+    config_write(16'h5000 + 16'(login_index(initiator_sid(30))), {1'b1, 3'd6, 4'h0, 8'd30, 16'(initiator_sid(30) >> 8)});
+    config_drain();
+    reg_read(16'h7000, value);
+    if (value !== 0)
+      fail($sformatf("unmapped address 7000 reads %08h", value));
+    reg_read(16'h5000 + 16'(login_index(initiator_sid(30))), value);
+    if (value !== {1'b1, 3'd6, 4'h0, 8'd30, 16'(initiator_sid(30) >> 8)})
+      fail($sformatf("login entry written after the error packets reads %08h", value));
+    for (int p = 0; p < 4; p++) begin
+      reg_read(16'h6000 + 16'(8 * p), value);
+      if (value !== lun_shadow[2 * p][0])
+        fail($sformatf("LUN mask word of initiator %0d reads %08h, expected %08h", 2 * p, value, lun_shadow[2 * p][0]));
+    end
+    for (int p = 0; p < 4; p++)
+      check_port_counters(p);
+    check_top_counters();
+  endtask
+
+  // TAP and BIST
+
+  task run_tap_bist();
+    logic [63:0] captured;
+    logic [31:0] value;
+    logic [17:0] status;
+    int polls;
+
+    // IDCODE straight after Test-Logic-Reset, and after loading it
+    tap_scan(32, 64'h0, captured);
+    if (captured[31:0] !== 32'h0FCE0001)
+      fail($sformatf("IDCODE reads %08h", captured[31:0]));
+    tap_load_ir(4'b0001);
+    tap_scan(32, 64'hFFFF_FFFF, captured);
+    if (captured[31:0] !== 32'h0FCE0001)
+      fail($sformatf("IDCODE after loading the instruction reads %08h", captured[31:0]));
+    $display("[%0d] tap: IDCODE %08h", pins.cycle, captured[31:0]);
+
+    // BYPASS and unused codes
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] codes [4] = '{4'b1111, 4'b0000, 4'b0110, 4'b1010};
+      logic [15:0] pattern = 16'hB38D;
+      tap_load_ir(codes[i]);
+      tap_scan(17, {47'h0, 1'b0, pattern}, captured);
+      if (captured[0] !== 1'b0 || captured[16:1] !== pattern)
+        fail($sformatf("instruction %b does not act as BYPASS: %05h", codes[i], captured[16:0]));
+    end
+    $display("[%0d] tap: BYPASS checked", pins.cycle);
+
+    // pauses in both scans and a capture that shifts nothing
+    tap_load_ir_paused(4'b0001);
+    tap_scan_paused(32, 13, 64'h0, captured);
+    if (captured[31:0] !== 32'h0FCE0001)
+      fail($sformatf("IDCODE shifted with a pause reads %08h", captured[31:0]));
+    tap_load_ir_paused(4'b1111);
+    tap_scan_paused(9, 4, {55'h0, 9'h1A5}, captured);
+    if (captured[8:0] !== {8'hA5, 1'b0})
+      fail($sformatf("BYPASS shifted with a pause reads %03h", captured[8:0]));
+    tap_load_ir(4'b1001);
+    tap_empty_scan();
+    tap_load_ir(4'b0001);
+    tap_empty_scan();
+    tap_scan(32, 64'h0, captured);
+    if (captured[31:0] !== 32'h0FCE0001)
+      fail($sformatf("IDCODE after an empty scan reads %08h", captured[31:0]));
+    $display("[%0d] tap: pauses and empty scans checked", pins.cycle);
+
+    // registers through REGACC
+    standard_setup();
+    reg_read(REG_TOP_STATUS, value);
+    if (value[1:0] !== 2'b00)
+      fail($sformatf("TOP_STATUS reads %08h", value));
+    reg_write(16'h2000, 32'hFFFF_FF5B);
+    model.ports[2].exception_queue = 3'd3;
+    model.ports[2].open_queue = 3'd5;
+    reg_read(16'h2000, value);
+    if (value !== 32'h0000_0053)
+      fail($sformatf("CONTROL of port 2 reads %08h after writing FFFFFF5B", value));
+    reg_write(16'h2000, {25'h0, 3'(port_queue(2, 1)), 1'b0, 3'(port_queue(2, 1))});
+    model.ports[2].exception_queue = 3'(port_queue(2, 1));
+    model.ports[2].open_queue = 3'(port_queue(2, 1));
+    for (int i = 0; i < 5; i++) begin
+      logic [15:0] unmapped [5] = '{16'h7000, 16'h4100, 16'h00FF, 16'h4006, 16'h400F};
+      reg_read(unmapped[i], value);
+      if (value !== 0)
+        fail($sformatf("unmapped address %04h reads %08h", unmapped[i], value));
+    end
+    for (int i = 0; i < 8; i++) begin
+      logic [23:0] s_id = initiator_sid(i);
+      reg_read(16'h5000 + 16'(login_index(s_id)), value);
+      if (value !== login_shadow[0][login_index(s_id)])
+        fail($sformatf("login entry of initiator %0d reads %08h", i, value));
+    end
+    reg_write(16'h5000 + 16'h100 + 16'(login_index(initiator_sid(12))), {1'b1, 3'd2, 4'h0, 8'd12, 16'(initiator_sid(12) >> 8)});
+    reg_read(16'h5000 + 16'h100 + 16'(login_index(initiator_sid(12))), value);
+    if (value !== {1'b1, 3'd2, 4'h0, 8'd12, 16'(initiator_sid(12) >> 8)})
+      fail($sformatf("login entry written through the TAP reads %08h", value));
+    reg_read(16'h6000 + 16'(4 * 3 + 2), value);
+    if (value !== 32'hFFFF_FFFF)
+      fail($sformatf("LUN mask word reads %08h", value));
+
+    // entries and bitmap after traffic
+    for (int p = 0; p < 4; p++)
+      forwarding_cases(p);
+    wait_quiet();
+    for (int p = 0; p < 4; p++) begin
+      check_port_counters(p);
+      check_exchange_set(p, 8'h03);
+    end
+    check_top_counters();
+
+    // BIST with frames arriving during the run
+    $display("[%0d] bist: start", pins.cycle);
+    bist_scan(0, status);
+    bist_scan(1, status);
+    drop_window = 1;
+    wait_cycles(200);
+    if (pins.config_ready !== 1'b0)
+      fail("config_ready is high during BIST");
+    for (int p = 0; p < 4; p++)
+      send(p, command_frame(2 * p, 16'h0777, 1), 0);
+    reg_read(REG_TOP_STATUS, value);
+
+    // whether frames during BIST count as sweep drops is not settled
+    foreach (model.ports[p])
+      model.ports[p].low[COUNT_DROPPED_SWEEP] -= 1;
+    if (value[1] !== 1'b1)
+      fail($sformatf("TOP_STATUS reads %08h during BIST", value));
+    polls = 0;
+    do begin
+      bist_scan(0, status);
+      polls++;
+    end while ((status[17] !== 1'b1 || status[16] !== 1'b0) && polls < 100);
+    $display("[%0d] bist: status done %b running %b fail %04h after %0d polls", pins.cycle, status[17], status[16],
+             status[15:0], polls);
+    if (status[17] !== 1'b1 || status[16] !== 1'b0)
+      fail("BIST did not finish");
+    if (status[15:0] !== 16'h0)
+      fail($sformatf("BIST fail flags %04h", status[15:0]));
+    sweep_window = 1;
+    wait_sweep_done();
+    drop_window = 0;
+    wait_quiet();
+    board.settle("bist");
+    reg_read(REG_TOP_STATUS, value);
+    if (value[2:0] !== 3'b100)
+      fail($sformatf("TOP_STATUS reads %08h after BIST", value));
+
+    // BIST leaves the tables cleared
+    foreach (model.ports[p])
+      model.ports[p].clear_tables();
+    model.admission.clear();
+    clear_shadows();
+    check_exchange_set(0, 8'h03);
+    check_exchange_set(3, 8'h03);
+    reg_read(16'h5000 + 16'(login_index(initiator_sid(0))), value);
+    if (value[31] !== 1'b0)
+      fail($sformatf("login entry after BIST reads %08h", value));
+    reg_read(16'h6000 + 16'(4 * 3 + 2), value);
+    if (value !== 32'h0)
+      fail($sformatf("LUN mask word after BIST reads %08h", value));
+
+    // traffic again after BIST
+    standard_setup();
+    send_command_stream(20, 3);
+    wait_quiet();
+    check_port_counters(0);
+    check_port_counters(3);
+  endtask
+
+  // review findings
+
+  task run_review();
+    longint start_words;
+    longint start_received;
+    real ratio;
+    logic [31:0] value;
+
+    standard_setup();
+
+    // each port alternates two queues with minimum frames for 10,000 cycles
+    $display("[%0d] review: each port alternates two queues for 10,000 cycles", pins.cycle);
+    for (int p = 0; p < 4; p++) begin
+      send(p, command_frame(2 * p, 16'h0A01, 1), 0);
+      send(p, command_frame(2 * p + 1, 16'h0A02, 1), 0);
+    end
+    wait_quiet();
+    start_words = board.frame_words_delivered;
+    start_received = frame_words_received;
+    for (int k = 0; k < 1111; k++)
+      for (int p = 0; p < 4; p++)
+          send(p, data_frame(2 * p + (k % 2), k % 2 ? 16'h0A02 : 16'h0A01, 16'h0B00 + 16'(k % 2), 8'h00, 16'(1 + k / 2)), 0);
+    wait_quiet();
+    ratio = real'(board.frame_words_delivered - start_words) / real'(frame_words_received - start_received);
+    $display("[%0d] review: alternating queues, delivered word ratio %0.4f", pins.cycle, ratio);
+    if (ratio < 1.0)
+      fail($sformatf("alternating queues deliver %0.4f of the words", ratio));
+    for (int p = 0; p < 4; p++) begin
+      check_port_counters(p);
+      if (port_registers[p][1][12:8] != 0)
+        fail($sformatf("port %0d lookup buffer holds %0d words when idle", p, port_registers[p][1][12:8]));
+      $display("peak lookup buffer words port %0d: %0d", p, port_registers[p][1][20:16]);
+    end
+    check_top_counters();
+
+    // two OX_IDs in one set with interleaved out-of-order frames
+    $display("[%0d] review: two exchanges of one set out of order", pins.cycle);
+    for (int p = 0; p < 4; p++) begin
+      int a = 2 * p;
+      send(p, command_frame(a, 16'h1122, 1), 0);
+      send(p, command_frame(a, 16'h2211, 1), 0);
+      send(p, data_frame(a, 16'h1122, 16'h0011, 8'h00, 16'd3), 0);
+      send(p, data_frame(a, 16'h2211, 16'h0022, 8'h00, 16'd4), 0);
+      send(p, data_frame(a, 16'h1122, 16'h0011, 8'h00, 16'd2), 0);
+      send(p, data_frame(a, 16'h2211, 16'h0022, 8'h00, 16'd2), 0);
+      send(p, data_frame(a, 16'h1122, 16'h0011, 8'h00, 16'd1), 0);
+      send(p, data_frame(a, 16'h2211, 16'h0022, 8'h00, 16'd1), 0);
+      send(p, data_frame(a, 16'h2211, 16'h0022, 8'h00, 16'd5), 0);
+      send(p, data_frame(a, 16'h1122, 16'h0011, 8'h00, 16'd5), 0);
+      send(p, data_frame(a, 16'h2211, 16'h0022, 8'h00, 16'd3), 0);
+      send(p, data_frame(a, 16'h1122, 16'h0011, 8'h00, 16'd4), 0);
+    end
+    wait_quiet();
+    for (int p = 0; p < 4; p++)
+      check_exchange_set(p, 8'h33);
+
+    // A's update is forwarded to B, B is cut, A's update survives
+    $display("[%0d] review: forwarded update, then the later frame is cut", pins.cycle);
+    begin
+      fce_frame first;
+      fce_frame second;
+      fce_frame third;
+      int set;
+      send(0, command_frame(0, 16'h0C0D, 1), 0);
+      wait_quiet();
+      first = data_frame(0, 16'h0C0D, 16'h00AA, 8'h00, 16'd1, 3);
+      second = data_frame(0, 16'h0C0D, 16'h00AA, 8'h00, 16'd2, 60);
+      second.fate = FATE_CUT;
+      set = first.index();
+      @(negedge pins.clk);
+      ready_mode[0] = 1;
+      send(0, first, 0);
+      send(0, second, 0);
+      wait_cycles(150);
+      @(negedge pins.clk);
+      ready_mode[0] = 0;
+      wait_quiet();
+      check_exchange_set(0, set);
+      third = data_frame(0, 16'h0C0D, 16'h00AA, 8'h00, 16'd2, 0);
+      send(0, third, 0);
+      wait_quiet();
+      board.settle("forwarded update");
+      check_exchange_set(0, set);
+      check_port_counters(0, 1, 1, 0, 0);
+    end
+  endtask
+
+  // main
+
+  task main();
+    int failures;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    model = new();
+    shadow = new();
+    board = new();
+    builder = new(seed);
+    random = new(seed + 17);
+    foreach (pins.rx_valid[p]) begin
+      pins.rx_valid[p] = 0;
+      pins.rx_data[p] = '0;
+      pins.rx_ctrl[p] = '0;
+      idle_valid[p] = p % 2;
+      frame_count[p] = 0;
+    end
+    foreach (pins.queue_ready[q]) begin
+      pins.queue_ready[q] = 1;
+      ready_mode[q] = 0;
+      ready_percent[q] = 100;
+    end
+    clear_shadows();
+
+    failures = self_test();
+    if (failures != 0)
+      fail($sformatf("model self test: %0d checks failed", failures));
+    $display("BENCH %s: period %0.3f ns, seed %0d, model self test %s", test_name, period_ns, seed,
+             failures == 0 ? "passed" : "FAILED");
+
+    case (test_name)
+      "workload": watchdog_cycles = 80000;
+      "latency": watchdog_cycles = 60000;
+      "forwarding": watchdog_cycles = 150000;
+      "errors": watchdog_cycles = 150000;
+      "resets": watchdog_cycles = 200000;
+      "config": watchdog_cycles = 100000;
+      "tap_bist": watchdog_cycles = 150000;
+      "review": watchdog_cycles = 150000;
+      default: watchdog_cycles = 1000;
+    endcase
+
+    fork
+      cycle_loop();
+      watchdog();
+    join_none
+    bring_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "forwarding": run_forwarding();
+      "errors": run_errors();
+      "resets": run_resets();
+      "config": run_config();
+      "tap_bist": run_tap_bist();
+      "review": run_review();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_quiet();
+    board.settle("end of run");
+    if (model.errors != 0)
+      fail($sformatf("%0d model errors", model.errors));
+    $display("BENCH %s: %0d frames matched, %0d cycles, %0d REGACC scans, %0d scoreboard errors, %0d bench errors",
+             test_name, board.matched_frames, pins.cycle, regacc_scans, board.errors, bench_errors);
+    if (board.errors + bench_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d scoreboard errors, %0d bench errors", test_name, board.errors, bench_errors);
+    $finish;
+  endtask
+endclass
+
+module belukha_fce_tb;
+  fce_bench_pins pins ();
+  fce_bench bench;
+  real period_ns = 8.33;
+  logic test_clk = 0;
+  logic test_mode = 0;
+  logic scan_enable = 0;
+  logic [39:0] scan_in = '0;
+  wire [39:0] scan_out;
+
+  belukha_fce dut (
+    .clk(pins.clk),
+    .rst_n(pins.rst_n),
+    .rx0_data(pins.rx_data[0]), .rx0_ctrl(pins.rx_ctrl[0]), .rx0_valid(pins.rx_valid[0]),
+    .rx1_data(pins.rx_data[1]), .rx1_ctrl(pins.rx_ctrl[1]), .rx1_valid(pins.rx_valid[1]),
+    .rx2_data(pins.rx_data[2]), .rx2_ctrl(pins.rx_ctrl[2]), .rx2_valid(pins.rx_valid[2]),
+    .rx3_data(pins.rx_data[3]), .rx3_ctrl(pins.rx_ctrl[3]), .rx3_valid(pins.rx_valid[3]),
+    .queue0_data(pins.queue_data[0]), .queue0_valid(pins.queue_valid[0]), .queue0_ready(pins.queue_ready[0]),
+    .queue1_data(pins.queue_data[1]), .queue1_valid(pins.queue_valid[1]), .queue1_ready(pins.queue_ready[1]),
+    .queue2_data(pins.queue_data[2]), .queue2_valid(pins.queue_valid[2]), .queue2_ready(pins.queue_ready[2]),
+    .queue3_data(pins.queue_data[3]), .queue3_valid(pins.queue_valid[3]), .queue3_ready(pins.queue_ready[3]),
+    .queue4_data(pins.queue_data[4]), .queue4_valid(pins.queue_valid[4]), .queue4_ready(pins.queue_ready[4]),
+    .queue5_data(pins.queue_data[5]), .queue5_valid(pins.queue_valid[5]), .queue5_ready(pins.queue_ready[5]),
+    .queue6_data(pins.queue_data[6]), .queue6_valid(pins.queue_valid[6]), .queue6_ready(pins.queue_ready[6]),
+    .queue7_data(pins.queue_data[7]), .queue7_valid(pins.queue_valid[7]), .queue7_ready(pins.queue_ready[7]),
+    .config_data(pins.config_data),
+    .config_valid(pins.config_valid),
+    .config_ready(pins.config_ready),
+    .test_clk(test_clk),
+    .test_mode(test_mode),
+    .scan_enable(scan_enable),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .tck(pins.tck),
+    .tms(pins.tms),
+    .tdi(pins.tdi),
+    .tdo(pins.tdo),
+    .trst_n(pins.trst_n)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) pins.clk = ~pins.clk;
+  end
+
+  always #25 pins.tck = ~pins.tck;
+
+  initial begin
+    bench = new(pins);
+    bench.main();
+  end
+endmodule
