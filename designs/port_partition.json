@@ -16,12 +16,52 @@
     "rtl/port_partition.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.33, "target_ns": 8.33}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.33,
+      "target_ns": 8.33
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "belukha_fce_tb",
+    "files": [
+      "rtl/clock_mux.sv",
+      "rtl/sync_cell.sv",
+      "rtl/reset_sync.sv",
+      "rtl/clock_control.sv",
+      "rtl/admission.sv",
+      "rtl/allocator.sv",
+      "rtl/output_stage.sv",
+      "rtl/crossbar.sv",
+      "rtl/config_decoder.sv",
+      "rtl/register_hub.sv",
+      "rtl/bist_controller.sv",
+      "rtl/tap_controller.sv",
+      "rtl/belukha_fce.sv",
+      "model/fce_model_pkg.sv",
+      "tb/fce_bench_pkg.sv",
+      "tb/belukha_fce_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_port0"
+  },
   "spec": "doc/partition.rst",
-  "model": null,
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "model": "model/fce_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "Makefile",
@@ -32,6 +72,12 @@
       "constraints/port_partition/interface_core.sdc"
     ]
   },
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -196,4 +196,19 @@ module crossbar
 
   assign queue_word_event = queue_valid & queue_ready;
 
+  // every allow is answered by a word in the next cycle, and no word comes unasked
+  logic [3:0] allowed_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allowed_last <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        allowed_last[port] <= |egress_allow[port];
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) egress_valid == allowed_last);
+
 endmodule
