@@ -342,7 +342,7 @@ both hit. With the hit entry E and the frame's fields:
    hits with an RX_ID other than E's, while E's RX_ID is not ``0xFFFF``, gets
    reason 9.
 3. Otherwise the frame is steered to E's queue, and E learns the frame's
-   RX_ID if E's is ``0xFFFF``. If SEQ_ID differs from E's, a new sequence
+   RX_ID if E's is ``0xFFFF`` (a late frame excepted, see below). If SEQ_ID differs from E's, a new sequence
    starts: expected SEQ_ID becomes SEQ_ID, expected SEQ_CNT becomes
    SEQ_CNT + 1, E gives up the bitmap if it owns it, and the reason is 0.
 4. With the same SEQ_ID, let d = (SEQ_CNT - expected SEQ_CNT) mod 2^16.
@@ -352,12 +352,16 @@ both hit. With the hit entry E and the frame's fields:
      SEQ_CNT + 1 + n and B becomes ``B >> (n + 1)``. E gives up the bitmap
      when the new B is zero. Without the bitmap, expected SEQ_CNT becomes
      SEQ_CNT + 1.
-   * 1 <= d <= 32767: out of order with gap d. If E owns the bitmap, or no
-     way of the set owns it, E takes it (owner set), bit d-1 of B is set when
-     d <= 32, and the reason is 2. If the other way owns the bitmap, or
-     d > 32, the reason is 3 and B is unchanged. Expected SEQ_CNT is
-     unchanged. A frame that takes a free bitmap starts it from zero.
-   * d >= 32768: late, reason 4, nothing changes but recency.
+   * 1 <= d <= 32: out of order with gap d. If E owns the bitmap, or no way
+     of the set owns it, E takes it (owner set), bit d-1 of B is set and the
+     reason is 2. A frame that takes a free bitmap starts it from zero. If the
+     other way owns the bitmap the reason is 3 and B is unchanged.
+   * 33 <= d <= 32767: out of order beyond the bitmap, reason 3. The bitmap
+     is neither taken nor changed.
+   * d >= 32768: late, reason 4. Nothing changes but recency, and E does not
+     learn the RX_ID.
+
+   Expected SEQ_CNT is unchanged by an out-of-order or late frame.
 
 Every frame that is steered with reasons 0 to 4 sets its way's lru bit and
 clears the other way's. Only a way that owns the bitmap reads or writes it,
@@ -446,7 +450,9 @@ word. A header with another opcode is counted as an error and dropped, and the
 next word is taken as a header. A write to an address that is read-only or not
 mapped is counted as an error and has no effect. ``config_ready`` is low
 during reset, during the clearing sweep and while the previous write is being
-done.
+done. A write to a port's CONTROL register applies to the frames whose
+steering is decided after the write is done, and for frames in flight the
+outcome is free.
 
 A configuration write to a table entry waits for a cycle in which no lookup
 uses that SRAM, because lookups always win. A lookup whose SRAM read comes
@@ -498,7 +504,8 @@ address. The configuration stream writes the writable ones.
    * - ``0x002``
      - FRAMES_RECEIVED
      - read
-     - SOFs received outside reset
+     - SOFs that start a frame outside reset (a SOF inside a frame is not
+       counted)
    * - ``0x003``
      - FRAMES_STEERED
      - read
@@ -514,15 +521,15 @@ address. The configuration stream writes the writable ones.
    * - ``0x006``
      - FRAMES_DROPPED_SWEEP
      - read
-     - Frames whose SOF came during the clearing sweep
+     - Frames whose SOF came during the clearing sweep or a BIST run
    * - ``0x007``
      - CRC_ERRORS
      - read
-     - Frames with a bad CRC or a framing error
+     - Frames of 9 words or more with a bad CRC or a framing error
    * - ``0x008``
      - RUNTS
      - read
-     - Runts dropped
+     - Runts dropped (counted here only)
    * - ``0x009``
      - EXCEPTIONS
      - read
@@ -574,7 +581,7 @@ address. The configuration stream writes the writable ones.
    * - ``0x4005``
      - LUN_DENIES
      - read
-     - Commands denied by the LUN mask or range
+     - Commands from a known source denied by the LUN mask or range
    * - ``0x4010`` + Q
      - QUEUE_WORDS
      - read
@@ -639,8 +646,10 @@ ignored, ``queueQ_valid`` and ``config_ready`` are low.
 Reset does not clear an SRAM. After each release of ``rst_n`` the core clears
 every table in 256 cycles: exchange ways, bitmaps, login valid bits, and the
 LUN mask, which then denies every LUN. During the sweep each port drops and
-counts the frames whose SOF arrives, and ``config_ready`` is low. A frame whose
-SOF arrives in the first cycle after the sweep is handled normally.
+counts the frames whose SOF arrives, and ``config_ready`` is low. It rises in
+the first cycle after the sweep, and a frame whose SOF arrives in that cycle
+is handled normally. The core counts as in reset until the second rising edge
+of ``clk`` after ``rst_n`` is released.
 
 ``rst_n`` alone, with ``trst_n`` high, leaves the TAP running. A register
 access started during the core's reset ends with the error bit. ``trst_n``

@@ -184,7 +184,8 @@ module exchange_lookup
     end
   end
 
-  // clear the tables after reset and after BIST
+  // Clear the tables after reset and after BIST. A BIST run that starts during a sweep stops
+  // it, and the sweep starts over when the run ends.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_enable_q <= 1'b0;
@@ -213,7 +214,7 @@ module exchange_lookup
   assign write_free = functional && !lookup_valid;
   assign table_issue = functional && table_pending && !lookup_valid && !write_issue;
 
-  // hold one table read
+  // Hold one table read. It shows the SRAMs as written, without the pending updates.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_pending <= 1'b0;
@@ -460,7 +461,7 @@ module exchange_lookup
     end
   end
 
-  // answer table reads three cycles after the issue
+  // answer table reads four cycles after the issue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_stage1 <= 1'b0;

@@ -46,6 +46,7 @@ module exchange_pending
   output logic write_bitmap_write
 );
 
+  // Slot pointers wrap by overflow, so PENDING_SLOTS must stay at 4.
   localparam int SLOT_BITS = 2;
 
   typedef struct packed {
@@ -106,7 +107,8 @@ module exchange_pending
   assign tail = head + slot_count[SLOT_BITS-1:0];
   assign youngest = tail - 1'b1;
 
-  // fill the lookup's slot unless it was withdrawn first
+  // Fill the lookup's slot unless it was withdrawn first. A frame that is cut before its
+  // result is withdrawn while the slot is still empty.
   assign fill_now = fill && fill_live && !withdraw;
 
   // retire the oldest committed slot, at once when it holds no write
@@ -135,7 +137,8 @@ module exchange_pending
     end
   end
 
-  // track which slots hold a write
+  // Track which slots hold a write. Slots lose their writes during BIST and the sweep, because
+  // the tables are cleared after them, but they stay until the partition ends them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_write <= '0;

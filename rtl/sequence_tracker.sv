@@ -62,14 +62,14 @@ module sequence_tracker
   logic [1:0] near_q;
   logic [7:0] gap0_q;
   logic [7:0] gap1_q;
-  logic in_order;
-  logic late;
-  logic near;
-  logic [7:0] gap_hit;
   logic [5:0] run_q;
   logic [31:0] bitmap_q;
   logic [31:0] rest_q;
 
+  logic in_order;
+  logic late;
+  logic near;
+  logic [7:0] gap_hit;
   logic restart;
   logic tracked;
   logic step;
@@ -84,7 +84,8 @@ module sequence_tracker
   assign hit0 = way0.valid && way0.tag == tag;
   assign hit1 = way1.valid && way1.tag == tag;
 
-  // check RX_ID and sequence in both ways
+  // Check RX_ID and sequence in both ways. The distances stay per way up to the register,
+  // so that the tag compare does not feed the subtractors.
   assign accept0 = way0.rx_id == RX_ID_UNASSIGNED || way0.rx_id == rx_id;
   assign accept1 = way1.rx_id == RX_ID_UNASSIGNED || way1.rx_id == rx_id;
   assign same0 = way0.seq_id == seq_id;
@@ -175,7 +176,8 @@ module sequence_tracker
   assign near = near_q[hit_way_q];
   assign gap_hit = hit_way_q ? gap1_q : gap0_q;
 
-  // take a free or owned bitmap for a near gap
+  // Take a free or owned bitmap only for a gap of 32 or less. A wider gap is reason 3 and
+  // leaves the owner bits alone, even when the bitmap is free.
   assign tracked = near && (owner_q || !other_owner_q);
   assign gap_bit = 32'd1 << (gap_hit[4:0] - 5'd1);
 
@@ -237,6 +239,7 @@ module sequence_tracker
     end else begin
       update_entry.owner = owner_q || take;
     end
+    // A late frame changes only recency, so it does not teach its RX_ID either.
     if (!restart && late) begin
       update_entry.rx_id = entry_rx_id_q;
     end else begin
@@ -255,7 +258,7 @@ module sequence_tracker
   assign update_bitmap_write = step_owned || take;
   assign update_bitmap = step_owned ? rest_q : ((owner_q ? bitmap_q : 32'd0) | gap_bit);
 
-  // report the queue and gap
+  // report the queue and gap, with queue 0 for refused frames
   always_comb begin
     queue = 3'd0;
     gap = 8'd0;
