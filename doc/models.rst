@@ -1,0 +1,224 @@
+Protocol models
+===============
+
+The ordering rules of the exchange table are checked in two Murphi models
+written from the interface specification, before and beside the RTL. The
+message model takes the lookup rules one frame at a time and checks them
+against what the sources sent. The pipeline model runs the lookup pipeline of
+one port cycle by cycle and checks that forwarding of pending updates gives
+the same results as a sequential lookup. Each counterexample the models found
+is written as a testbench case in ``tests/cases/murphi_cases.txt``.
+
+Running the models
+------------------
+
+You need the Debian package ``rumur``. Run ``make model``. It is not part of
+CI. For each model the target generates the checker with rumur, compiles it
+with ``cc -O2 -mcx16`` and runs it with two threads, one model after the
+other. The generated C, the checkers and their logs are placed in
+``build/model/``. The target fails when rumur or the compiler fails, when a
+checker reports an error, an invariant violation or a deadlock, and when a
+checker runs longer than 300 s (``MODEL_TIMEOUT``). On a failure the target
+prints the counterexample trace.
+
+Both models use rumur's stuttering deadlock check, so a state in which every
+enabled rule leaves the state unchanged is reported as a deadlock.
+
+Message model
+-------------
+
+``model/murphi/exchange_messages.m`` holds one set of the exchange table
+with both ways and the set's bitmap, and two exchanges of one port that hash
+into that set. Each exchange opens with an opening frame, sends sequences of
+four frames and ends. An exchange that ends can open again with a new tag,
+which replaces the least recently used way or is refused as table full, or
+with its old tag, which re-opens the entry. The frames of a sequence are
+delivered in any order, and any frame can be lost (bad CRC, runt, cut or
+drop), so its update is withdrawn and it is never sent again. A frame of a
+foreign exchange with the same tag and another RX_ID is sent while an entry
+has learned its RX_ID.
+
+The counts are scaled down, with the rules of the specification otherwise
+unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Specification
+     - Model
+   * - SEQ_CNT modulus
+     - 2^16
+     - 8
+   * - Late from d of
+     - 32768
+     - 4
+   * - Bitmap bits
+     - 32
+     - 2
+   * - Tags in the set
+     - 2^18
+     - 3
+   * - Frames per sequence
+     - any
+     - 4
+   * - Sequences per exchange
+     - any
+     - 2
+   * - RX_ID values
+     - 2^16
+     - unassigned, one per exchange, one foreign
+
+The frames of the first sequence carry RX_ID ``0xFFFF`` and those of the
+second carry the exchange's own RX_ID, as an originator does once the
+responder has assigned one.
+
+Each frame's reason is checked against a record of which frames of its
+sequence have arrived. A frame whose predecessors have all arrived must be in
+order, and a frame after a missing one must be out of order with the gap to
+the first missing frame. A frame of an exchange whose entry was replaced or
+refused must be unknown, and a foreign frame must be an alias and leave the
+table unchanged. The bitmap is written and read only through its owner, and a
+write while the other way owns it is an error. The invariants are:
+
+* At most one way owns the bitmap, and the bitmap holds data only while a way
+  owns it.
+* For every exchange without an untracked frame in its sequence, the entry's
+  expected SEQ_ID and SEQ_CNT equal the sequence and the first missing frame,
+  every frame that arrived beyond it is set in the bitmap of an owning entry,
+  and no bitmap bit is set for a frame that has not arrived;
+* for every exchange, the expected SEQ_CNT never passes a missing frame and no
+  bitmap bit is set for a frame that has not arrived;
+* an entry holds either ``0xFFFF`` or its own exchange's RX_ID;
+* of two valid ways, exactly one has its lru bit set.
+
+The model leaves out a second set, the queue and admission decisions, the
+SEQ_CNT wrap (sequences start at zero) and a frame that overtakes the opening
+frame or the first frame of its sequence. It also assumes that a new sequence
+starts only after every frame of the previous one has arrived or been lost.
+
+Pipeline model
+--------------
+
+``model/murphi/lookup_pipeline.m`` models one port with one set, both ways,
+a one-bit bitmap, the 16-word lookup buffer and up to three frames in flight.
+Every frame is 9 words long, and frames arrive back to back or with idle
+cycles between them. Each run starts from one of three loaded tables, sends
+three frames, drains and starts again. The back end stops or takes words for
+the length of each frame, and takes words in every idle cycle.
+
+Time is counted from the cycle in which a word is in the partition's input
+register.
+
+.. list-table:: Stages assumed by the pipeline model
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - Word 5 (OX_ID) + 1
+     - SRAM read of the set. No commit is written in this cycle
+   * - Word 5 + 2
+     - Tag compare, forwarding of the pending updates, new update joins the
+       pending list
+   * - CRC word + 8 at the latest
+     - CRC verdict. A bad frame's update is withdrawn at once
+   * - EOF
+     - Admission verdict of an opening frame. A refused frame's update is
+       withdrawn at once
+   * - EOF leaves the buffer
+     - Commit, written in the next cycle without an SRAM read
+
+Forwarding overlays the pending updates of the set on the SRAM data, oldest
+first, so the youngest update of each way wins. A frame is dropped at its
+compare if an abort EOF is waiting for its queue, and the third loaded table
+starts with one waiting. When a word arrives and the buffer is full, the
+arriving frame is cut.
+
+Every frame is checked as it leaves the buffer, in arrival order, against a
+reference table that applies the committed frames one after the other. Its
+reason, way and update must equal the reference's. A pending update that is
+withdrawn must not have been seen by a later compare, and the pending list
+must not overflow. When the pipeline is empty, the SRAM must equal the
+reference.
+
+The model leaves out the LUN and login timing (the admission verdict is taken
+at the EOF), frames longer than 9 words, a second set and the configuration
+and register accesses to the SRAM. The abort EOF stands for a long frame cut
+before the run, because a 9-word frame never overflows the buffer by itself.
+Liveness of the pipeline is covered only by the deadlock check, because
+rumur's liveness pass did not finish within the time limit.
+
+Results
+-------
+
+Measured with ``make model`` (two threads per checker) in three runs on a
+shared machine. The state counts did not change between runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Check time
+   * - ``exchange_messages``
+     - 3,664,141
+     - 18,562,872
+     - 141 to 170 s
+   * - ``lookup_pipeline``
+     - 4,658,582
+     - 5,616,218
+     - 67 to 81 s
+
+Generation and compilation add about 20 s for each model, and the whole
+target took between 4 min 17 s and 4 min 44 s. The message model is the one
+closer to the time limit, so cut it down first if it grows.
+
+Findings
+--------
+
+The constants at the top of each model select the rule that was checked. You
+can set one back to reproduce a finding. M2 was found by adding an assertion
+to the open rule that a set is never refused by an owner whose exchange has
+ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Finding
+     - Decision
+   * - M1
+     - After a frame of the non-owning exchange is reported with reason 3,
+       its expected SEQ_CNT stays behind that frame. Every later frame of the
+       sequence is reported out of order although none is missing
+       (``STRICT_REASONS`` true).
+     - Open. The specification gives no way to resynchronize within a
+       sequence. The model accepts reasons 2 and 3 after an untracked frame
+       and checks the strict rules everywhere else.
+   * - M2
+     - An exchange that ends while it owns the bitmap, for example because
+       the frame that fills its gap had a bad CRC, keeps the bitmap. While
+       its way is the least recently used one, every new exchange of the set
+       is refused with reason 10, until the same OX_ID opens again.
+     - Open. The set recovers only by a re-open or a sweep.
+   * - M3
+     - Every steered frame clears the other way's lru bit, so forwarding the
+       youngest update per way leaves a stale lru bit on the other way. A new
+       exchange then replaces the most recently used way
+       (``LRU_FROM_SET`` false).
+     - The lru bits are forwarded from the youngest pending update of the
+       set, and a commit clears the other way's lru bit through the SRAM
+       write mask.
+   * - M4
+     - Cutting an older held frame withdraws an update that a later frame
+       has already used (``CUT_ARRIVING_FRAME`` false).
+     - The frame whose word does not fit is cut, as specified. The check
+       passes.
+   * - M5
+     - A CRC verdict 9 cycles after the CRC word comes after the compare of
+       a back-to-back frame, which has then used the bad frame's update
+       (``CRC_VERDICT_CYCLES`` 9).
+     - The verdict must be known within 8 cycles of the CRC word, and a bad
+       frame's update is withdrawn when the verdict is known, not when its
+       EOF leaves the buffer.
