@@ -17,6 +17,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset [expr {$strap_tm1_pitch / 2}]
+
+# Pair the TopMetal1 straps at minimum spacing, so that every channel and margin carries a full-height strap of
+# each rail. With one set, the VDD straps stopped above the south band and it drew its current over 3 mm of
+# TopMetal2 (21.5 mV against a 15 mV share). The offset fits the current die width.
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -spacing 1.64 -offset 21.88
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_tm2_width -pitch $strap_tm2_pitch -offset [expr {$strap_tm2_pitch / 2}] \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

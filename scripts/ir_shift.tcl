@@ -1,0 +1,167 @@
+# Static IR drop at the higher of functional and shift power
+
+source $::env(FLOW_DIR)/common.tcl
+
+set share_pct $::env(IR_SHARE_PCT)
+set scale $::env(IR_SCALE)
+set supply $::env(IR_SUPPLY_V)
+set out $::env(IR_OUT)
+file mkdir $out
+
+proc fail {message} {
+  puts "ir_shift: FAIL: $message"
+  error "ir_shift: $message"
+}
+
+# Read a summary of power_estimate.tcl
+proc read_summary {path} {
+  if {![file exists $path]} { fail "no power summary $path" }
+  set stream [open $path]
+  set summary [dict create]
+  foreach line [split [read $stream] \n] {
+    if {[llength $line] == 2} { dict set summary {*}$line }
+  }
+  close $stream
+  foreach key {mode corner total_mw annotated_pct} {
+    if {![dict exists $summary $key]} { fail "$path has no $key" }
+  }
+  if {![string is double -strict [dict get $summary total_mw]] || [dict get $summary total_mw] <= 0} {
+    fail "$path gives no power above zero"
+  }
+  if {[dict get $summary annotated_pct] < $::env(IR_MIN_ANNOTATED_PCT)} {
+    fail "$path has activity on only [dict get $summary annotated_pct]% of the register outputs"
+  }
+  return $summary
+}
+
+# Read the level and the powers of both modes
+if {![file exists $::env(IR_DB)]} { fail "no database $::env(IR_DB)" }
+read_db $::env(IR_DB)
+set block [ord::get_db_block]
+set level [$block getName]
+
+set modes {func shift}
+foreach mode $modes {
+  set own($mode) [read_summary $::env(IR_[string toupper $mode])]
+  set total($mode) [dict get $own($mode) total_mw]
+  set block_mw($mode) 0.0
+}
+
+# Count each hardened block with the power of its own run
+set block_copies {}
+if {$::env(IR_BLOCK_MASTER) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(IR_BLOCK_MASTER)} { lappend block_copies [$inst getName] }
+  }
+  if {![llength $block_copies]} { fail "$level has no instance of $::env(IR_BLOCK_MASTER)" }
+  foreach mode $modes {
+    set block_mw($mode) [dict get [read_summary $::env(IR_BLOCK_[string toupper $mode])] total_mw]
+    set total($mode) [expr {$total($mode) + [llength $block_copies] * $block_mw($mode)}]
+  }
+}
+
+foreach mode $modes {
+  puts [format "ir_shift: %s %s power %.3f mW at %s (%d blocks of %.3f mW)" $level $mode $total($mode) \
+    [dict get $own($mode) corner] [llength $block_copies] $block_mw($mode)]
+}
+set mode [expr {$total(shift) > $total(func) ? "shift" : "func"}]
+puts [format "ir_shift: shift/func ratio %.3f, grid sized for %s, scaled by %g to %.3f mW" \
+  [expr {$total(shift) / $total(func)}] $mode $scale [expr {$scale * $total($mode)}]]
+
+# Give every instance its scaled power
+set table_path [file rootname $::env(IR_[string toupper $mode])].tsv
+if {![file exists $table_path]} { fail "no instance table $table_path" }
+set stream [open $table_path]
+gets $stream
+set given 0
+while {[gets $stream line] >= 0} {
+  lassign [split $line \t] name master internal switching leakage watts
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { fail "$table_path names $name, which $level lacks" }
+  if {$master eq $::env(IR_BLOCK_MASTER)} continue
+  set_pdnsim_inst_power -inst $name -power [expr {$scale * $watts}]
+  incr given
+}
+close $stream
+foreach name $block_copies {
+  set_pdnsim_inst_power -inst $name -power [expr {$scale * $block_mw($mode) * 1e-3}]
+}
+puts "ir_shift: powers given to $given cells and [llength $block_copies] blocks"
+
+# Analyse each rail from the level's sources
+set limit_mv [expr {10.0 * $share_pct * $supply}]
+set worst_mv 0.0
+set failed {}
+foreach net {VDD VSS} voltage [list $supply 0.0] {
+  set_pdnsim_net_voltage -net $net -voltage $voltage
+}
+foreach net {VDD VSS} voltage [list $supply 0.0] {
+  set options {}
+  set taps $::env(IR_SOURCES_$net)
+  if {[llength $taps]} {
+
+    # Write each tap as a square the width of the strap under it
+    set vsrc [open $out/$net.vsrc w]
+    foreach tap $taps {
+      lassign $tap layer x y
+      set point [list [um $x] [um $y]]
+      set width 0
+      foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+          if {[um $x] < [$box xMin] || [um $x] > [$box xMax] || [um $y] < [$box yMin] || [um $y] > [$box yMax]} continue
+          set width [to_um [expr {min([$box getDX], [$box getDY])}]]
+        }
+      }
+      if {$width == 0} { fail "the $net tap ($layer $x $y) lies on no $layer wire of $net" }
+      puts $vsrc [format "%.3f, %.3f, %.3f, %.4f" $x $y $width $voltage]
+    }
+    close $vsrc
+    lappend options -vsrc $out/$net.vsrc
+    set fed "at [llength $taps] taps"
+  } else {
+    set fed "over its pins"
+  }
+
+  # Solve the rail and find its worst instance pin
+  file delete $out/$net.voltage.csv
+  analyze_power_grid -net $net -voltage_file $out/$net.voltage.csv \
+    -error_file $out/$net.errors.txt {*}$options
+  if {![file exists $out/$net.voltage.csv]} { fail "analyze_power_grid wrote no voltages for $net" }
+  set stream [open $out/$net.voltage.csv]
+  set header [split [string map {" " ""} [gets $stream]] ,]
+  set column [lsearch $header Voltage]
+  set name_column [lsearch $header Instance]
+  set x_column [lsearch $header Xlocation]
+  set y_column [lsearch $header Ylocation]
+  if {$column < 0 || $name_column < 0 || $x_column < 0 || $y_column < 0} {
+    fail "cannot read the voltage file of $net: $header"
+  }
+  set drop_mv -1.0
+  set pins 0
+  while {[gets $stream line] >= 0} {
+    set fields [split $line ,]
+    set value [lindex $fields $column]
+    if {![string is double -strict $value]} { fail "cannot read the voltage file of $net: $line" }
+    incr pins
+    set this_mv [expr {1e3 * abs($value - $voltage)}]
+    if {$this_mv > $drop_mv} {
+      set drop_mv $this_mv
+      set where "[lindex $fields $name_column] ([lindex $fields $x_column], [lindex $fields $y_column])"
+    }
+  }
+  close $stream
+  if {!$pins} { fail "the voltage file of $net holds no pins" }
+
+  set verdict [expr {$drop_mv <= $limit_mv ? "pass" : "FAIL"}]
+  puts [format "ir_shift: %s %s fed %s: worst drop %.2f mV (%.3f%%) at %s over %d pins, limit %.2f mV (%.2f%%): %s" \
+    $level $net $fed $drop_mv [expr {0.1 * $drop_mv / $supply}] $where $pins $limit_mv $share_pct $verdict]
+  set worst_mv [expr {max($worst_mv, $drop_mv)}]
+  if {$verdict ne "pass"} { lappend failed $net }
+}
+
+if {[llength $failed]} {
+  fail [format "%s: the drop on %s exceeds %.2f mV (%.2f%% of %.2f V) at %g times the %s power" \
+    $level [join $failed " and "] $limit_mv $share_pct $supply $scale $mode]
+}
+puts [format "ir_shift: %s PASS, worst %.2f mV of %.2f mV at %g times the %s power" $level $worst_mv $limit_mv $scale $mode]

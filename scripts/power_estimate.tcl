@@ -1,0 +1,91 @@
+# Power estimate of a placed level
+
+source $::env(FLOW_DIR)/common.tcl
+
+set mode $::env(POWER_MODE)
+set out $::env(POWER_OUT)
+file mkdir [file dirname $out]
+
+# Read the placed database and the mode's constraints
+if {![file exists $::env(POWER_DB)]} { error "power_estimate: no database $::env(POWER_DB)" }
+read_db $::env(POWER_DB)
+foreach sdc $::env(POWER_SDC) { read_sdc $sdc }
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set registers [get_cells -quiet * -filter "ref_name =~ sg13g2_*df*"]
+set scan_flops [get_cells -quiet * -filter "ref_name =~ sg13g2_sdf*"]
+puts "power_estimate: $mode mode, corner $::env(LIB_CORNER), [llength $registers] registers, [llength $scan_flops] scan flops"
+
+if {$mode eq "func"} {
+
+  # Annotate the registers from the workload's window, and propagate the rest
+  foreach path [list $::env(POWER_VCD) $::env(POWER_VCD).window] {
+    if {![file exists $path]} { error "power_estimate: no activity file $path" }
+  }
+  set stream [open $::env(POWER_VCD).window]
+  lassign [read $stream] begin end
+  close $stream
+  read_vcd -nets -scope $::env(POWER_SCOPE) -begin_time $begin -end_time $end $::env(POWER_VCD)
+
+} elseif {$mode eq "shift"} {
+
+  # Hold the functional inputs, and fill the chains at random on the shift phase
+  set shift_clock $::env(POWER_SHIFT_CLOCK)
+  if {![llength [get_clocks -quiet $shift_clock]]} { error "power_estimate: no clock $shift_clock in the shift constraints" }
+  set fill $::env(POWER_SHIFT_ACTIVITY)
+  set_power_activity -input -activity 0.0 -duty 0.0
+  set_power_activity -input_ports [get_ports scan_in*] -activity $fill -duty 0.5 -clock $shift_clock
+  set_power_activity -pins [get_pins -of_objects $scan_flops -filter "direction == output"] \
+    -activity $fill -duty 0.5 -clock $shift_clock
+
+  # Hold the SRAM enables off, as the test mode does
+  set enables [get_pins -quiet -of_objects [get_cells -quiet * -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ A_*MEN"]
+  if {[llength $enables]} { set_power_activity -pins $enables -activity 0.0 -duty 0.0 }
+  puts "power_estimate: [llength $enables] SRAM enables held off"
+
+} else {
+  error "power_estimate: POWER_MODE must be func or shift, not $mode"
+}
+
+# Count the registers whose outputs carry their own activity
+set annotated 0
+foreach pin [get_pins -quiet -of_objects $registers -filter "direction == output"] {
+  if {[lindex [get_property $pin activity] 2] in {vcd saif user}} { incr annotated }
+}
+set outputs [llength [get_pins -quiet -of_objects $registers -filter "direction == output"]]
+set annotated_pct [expr {$outputs ? 100.0 * $annotated / $outputs : 0.0}]
+puts [format "power_estimate: %d of %d register outputs annotated (%.1f%%)" $annotated $outputs $annotated_pct]
+report_activity_annotation
+if {$annotated_pct < $::env(POWER_MIN_ANNOTATED_PCT)} {
+  error "power_estimate: only $annotated_pct% of the register outputs have activity, so the power is not known"
+}
+
+# Count the hardened blocks, whose power comes from their own run
+set block_copies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(POWER_BLOCK_MASTER)} { incr block_copies }
+}
+
+# Report the power and write it instance by instance
+report_power -digits 4
+report_power -digits 4 > $out.rpt
+set table [open $out.tsv w]
+puts $table "instance\tmaster\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+set total 0.0
+foreach inst [get_cells *] {
+  set power [sta::instance_power $inst [sta::cmd_scene]]
+  set total [expr {$total + [lindex $power 3]}]
+  puts $table [join [list [get_full_name $inst] [get_property $inst ref_name] {*}$power] \t]
+}
+close $table
+if {$total <= 0} { error "power_estimate: the power of [[ord::get_db_block] getName] is zero" }
+
+# Write the summary that the IR script reads
+set summary [open $out.summary w]
+puts $summary [format "level %s\nmode %s\ncorner %s\ntotal_mw %.4f\nannotated_pct %.1f\nblock_copies %d\ndatabase %s" \
+  [[ord::get_db_block] getName] $mode $::env(LIB_CORNER) [expr {$total * 1e3}] $annotated_pct $block_copies \
+  $::env(POWER_DB)]
+close $summary
+puts [format "power_estimate: %s %s at %s: %.3f mW" [[ord::get_db_block] getName] $mode $::env(LIB_CORNER) \
+  [expr {$total * 1e3}]]
