@@ -25,6 +25,10 @@ endef
 # run_pnr SCRIPT LOG
 run_pnr = $(PNR) -exit $(1) > $(2) 2>&1 || { grep -E "ERROR|Error" $(2) | tail -5; exit 1; }
 
+# A testbench run that dumps every signal, arrays too, for the power estimate
+# bench_trace_run FILE_LIST TOP SEED PLUSARGS VCD
+bench_trace_run = $(call bench_simulator_run,$(1),$(2),$(3),$(4)) --threads 4 -vcd $(5) +vcd_arrays
+
 # Messages that a stage must not print: SDC names that match nothing, and lists left empty by them
 PNR_LOG_FAILURES := STA-0366|STA-0363|STA-0364|STA-0365|STA-0367|STA-0471
 
