@@ -130,8 +130,11 @@ and whether it passes is in the README's results table and in
      - The 2% is shared as 1.25% top and 0.75% partition at 1.25 times the
        higher power. Both powers are estimated at placement and the grid is
        sized for the higher. SRAM enables are held off in shift.
-     - The power estimate at placement in ``runs/``. The shift IR script
-       follows with routing.
+     - The power estimate at placement (``runs/power-placement.rst``:
+       functional is the higher power at both levels) and ``make ir-shift``,
+       which checks each level at 1.25 times the higher power against its
+       share, with the random-fill shift activity until the shift simulation
+       exists.
    * - R12
      - Rotated, the SRAMs' Metal4 supply stripes run east to west, parallel
        to the Metal5 straps, so the straps connect only by chance.
