@@ -53,27 +53,33 @@ module tap_controller
 
   tap_state_t state;
   tap_state_t state_next;
+  tap_state_t state_tms_high;
+  tap_state_t state_tms_low;
 
-  // IEEE 1149.1 state machine
+  // IEEE 1149.1 state machine. Decode both successors first and let tms pick
+  // one at the end, so that no netlist term depends on tms alone. Verilator
+  // evaluates such a term only at start-up when the testbench drives tms
+  // through a virtual interface.
   always_comb begin
     case (state)
-      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-      RUN_TEST_IDLE: state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
-      SELECT_DR_SCAN: state_next = tms ? SELECT_IR_SCAN : CAPTURE_DR;
-      CAPTURE_DR: state_next = tms ? EXIT1_DR : SHIFT_DR;
-      SHIFT_DR: state_next = tms ? EXIT1_DR : SHIFT_DR;
-      EXIT1_DR: state_next = tms ? UPDATE_DR : PAUSE_DR;
-      PAUSE_DR: state_next = tms ? EXIT2_DR : PAUSE_DR;
-      EXIT2_DR: state_next = tms ? UPDATE_DR : SHIFT_DR;
-      UPDATE_DR: state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
-      SELECT_IR_SCAN: state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
-      CAPTURE_IR: state_next = tms ? EXIT1_IR : SHIFT_IR;
-      SHIFT_IR: state_next = tms ? EXIT1_IR : SHIFT_IR;
-      EXIT1_IR: state_next = tms ? UPDATE_IR : PAUSE_IR;
-      PAUSE_IR: state_next = tms ? EXIT2_IR : PAUSE_IR;
-      EXIT2_IR: state_next = tms ? UPDATE_IR : SHIFT_IR;
-      default: state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      TEST_LOGIC_RESET: begin state_tms_high = TEST_LOGIC_RESET; state_tms_low = RUN_TEST_IDLE; end
+      RUN_TEST_IDLE: begin state_tms_high = SELECT_DR_SCAN; state_tms_low = RUN_TEST_IDLE; end
+      SELECT_DR_SCAN: begin state_tms_high = SELECT_IR_SCAN; state_tms_low = CAPTURE_DR; end
+      CAPTURE_DR: begin state_tms_high = EXIT1_DR; state_tms_low = SHIFT_DR; end
+      SHIFT_DR: begin state_tms_high = EXIT1_DR; state_tms_low = SHIFT_DR; end
+      EXIT1_DR: begin state_tms_high = UPDATE_DR; state_tms_low = PAUSE_DR; end
+      PAUSE_DR: begin state_tms_high = EXIT2_DR; state_tms_low = PAUSE_DR; end
+      EXIT2_DR: begin state_tms_high = UPDATE_DR; state_tms_low = SHIFT_DR; end
+      UPDATE_DR: begin state_tms_high = SELECT_DR_SCAN; state_tms_low = RUN_TEST_IDLE; end
+      SELECT_IR_SCAN: begin state_tms_high = TEST_LOGIC_RESET; state_tms_low = CAPTURE_IR; end
+      CAPTURE_IR: begin state_tms_high = EXIT1_IR; state_tms_low = SHIFT_IR; end
+      SHIFT_IR: begin state_tms_high = EXIT1_IR; state_tms_low = SHIFT_IR; end
+      EXIT1_IR: begin state_tms_high = UPDATE_IR; state_tms_low = PAUSE_IR; end
+      PAUSE_IR: begin state_tms_high = EXIT2_IR; state_tms_low = PAUSE_IR; end
+      EXIT2_IR: begin state_tms_high = UPDATE_IR; state_tms_low = SHIFT_IR; end
+      default: begin state_tms_high = SELECT_DR_SCAN; state_tms_low = RUN_TEST_IDLE; end
     endcase
+    state_next = tms ? state_tms_high : state_tms_low;
   end
 
   always_ff @(posedge tap_clk or negedge tap_rst_n) begin
