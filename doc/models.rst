@@ -193,15 +193,19 @@ ended.
        its expected SEQ_CNT stays behind that frame. Every later frame of the
        sequence is reported out of order although none is missing
        (``STRICT_REASONS`` true).
-     - Open. The specification gives no way to resynchronize within a
-       sequence. The model accepts reasons 2 and 3 after an untracked frame
-       and checks the strict rules everywhere else.
+     - The specification was changed: a frame with reason 3 moves expected
+       SEQ_CNT past itself and gives up the bitmap if it owns it, so the
+       frames that it overtook count as late. The model still holds the old
+       rule and accepts reasons 2 and 3 after an untracked frame, so it does
+       not yet check the new one. The testbench checks it against the
+       reference model.
    * - M2
      - An exchange that ends while it owns the bitmap, for example because
        the frame that fills its gap had a bad CRC, keeps the bitmap. While
        its way is the least recently used one, every new exchange of the set
        is refused with reason 10, until the same OX_ID opens again.
-     - Open. The set recovers only by a re-open or a sweep.
+     - Open, and listed as a known weakness. The set recovers only by a
+       re-open of that exchange or by a sweep.
    * - M3
      - Every steered frame clears the other way's lru bit, so forwarding the
        youngest update per way leaves a stale lru bit on the other way. A new
