@@ -52,7 +52,15 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=forwarding",
+      "+test=errors",
+      "+test=resets",
+      "+test=config",
+      "+test=tap_bist",
+      "+test=review",
+      "+test=model_cases"
     ],
     "instance": "dut.u_port0"
   },
