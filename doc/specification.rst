@@ -161,6 +161,9 @@ Memories
 Every SRAM is a kit macro behind a wrapper that holds its BIST collar. Read
 data comes 5.2 to 5.5 ns after the clock at the slow corner, so each SRAM
 output goes straight into a register, with at most one 2-input mux in between.
+The BIST collar is the one exception: it compares the read data with the
+expected value before its sticky fail flag, and this path leads both levels
+with about 0.3 ns of slack at placement (``runs/rtl-timing.rst``).
 ``A_DLY`` is tied high. The registers that drive SRAM enables take a
 synchronous reset, so an asynchronous reset in mid-commit cannot move an enable
 or address into its setup window.
