@@ -76,7 +76,8 @@
       "+test=resets",
       "+test=config",
       "+test=tap_bist",
-      "+test=review"
+      "+test=review",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/interface.rst",

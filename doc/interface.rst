@@ -354,14 +354,15 @@ both hit. With the hit entry E and the frame's fields:
      SEQ_CNT + 1.
    * 1 <= d <= 32: out of order with gap d. If E owns the bitmap, or no way
      of the set owns it, E takes it (owner set), bit d-1 of B is set and the
-     reason is 2. A frame that takes a free bitmap starts it from zero. If the
-     other way owns the bitmap the reason is 3 and B is unchanged.
-   * 33 <= d <= 32767: out of order beyond the bitmap, reason 3. The bitmap
-     is neither taken nor changed.
+     reason is 2. Expected SEQ_CNT is unchanged. A frame that takes a free
+     bitmap starts it from zero. If the other way owns the bitmap the reason
+     is 3.
+   * 33 <= d <= 32767: out of order beyond the bitmap, reason 3.
+   * A frame with reason 3 moves expected SEQ_CNT to SEQ_CNT + 1, so the
+     frames that it overtook then count as late, and E gives up the bitmap if
+     it owns it. B itself is not changed.
    * d >= 32768: late, reason 4. Nothing changes but recency, and E does not
      learn the RX_ID.
-
-   Expected SEQ_CNT is unchanged by an out-of-order or late frame.
 
 Every frame that is steered with reasons 0 to 4 sets its way's lru bit and
 clears the other way's. Only a way that owns the bitmap reads or writes it,

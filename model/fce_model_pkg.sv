@@ -76,6 +76,10 @@ package fce_model_pkg;
   // a table entry written by configuration takes effect within this many cycles
   localparam int CONFIG_SETTLE_CYCLES = 8;
 
+  // a frame's steering is decided by this many cycles after its last word, which is the
+  // LUN decision bound and covers the CRC verdict of a frame that is not a command
+  localparam int DECISION_CYCLES = 16;
+
   typedef struct packed {
     logic valid;
     logic [17:0] tag;
@@ -106,13 +110,20 @@ package fce_model_pkg;
     logic [2:0] queue;
   } admit_t;
 
+  // CONTROL register fields
+  typedef struct packed {
+    logic [2:0] open_queue;
+    logic [2:0] exception_queue;
+  } control_t;
+
+  localparam control_t CONTROL_RESET = '{3'd0, 3'd7};
+
   // what a frame does to the port and its set
   typedef struct {
     logic [3:0] reason;
     logic [2:0] queue;
     logic [7:0] gap;
     bit steered;
-    bit unclear;
     xset_t after;
   } verdict_t;
 
@@ -493,8 +504,7 @@ package fce_model_pkg;
       outcomes.push_back(result);
     endfunction
 
-    // count a command's requests at the top; whether an unknown source also counts as a
-    // LUN deny is left open, so it widens the range only
+    // count a command's requests at the top; a source that missed is no LUN deny
     function void count(admit_t outcomes [$], bit certain);
       bit miss_low = 1;
       bit miss_high = 0;
@@ -504,7 +514,7 @@ package fce_model_pkg;
         miss_low &= !outcomes[i].known;
         miss_high |= !outcomes[i].known;
         deny_low &= outcomes[i].known && !outcomes[i].permit;
-        deny_high |= !outcomes[i].permit;
+        deny_high |= outcomes[i].known && !outcomes[i].permit;
       end
       low[COUNT_LOGIN_LOOKUPS] += certain;
       high[COUNT_LOGIN_LOOKUPS]++;
@@ -515,13 +525,18 @@ package fce_model_pkg;
     endfunction
   endclass
 
+  typedef struct {
+    longint cycle;
+    control_t value;
+  } control_history_t;
+
   // one port's exchange table, bitmaps, control register and counters
   class fce_port_model;
     int port;
     xset_t sets [256];
     bit unresolved [256];
-    logic [2:0] exception_queue;
-    logic [2:0] open_queue;
+    control_t control;
+    control_history_t control_history [$];
     longint low [PORT_COUNTERS];
     longint high [PORT_COUNTERS];
     int frames_decided;
@@ -539,8 +554,9 @@ package fce_model_pkg;
         sets[i].bitmap = '0;
         unresolved[i] = 0;
       end
-      exception_queue = 3'd7;
-      open_queue = 3'd0;
+      control = CONTROL_RESET;
+      control_history.delete();
+      control_history.push_back('{-1000, CONTROL_RESET});
       foreach (low[i]) begin
         low[i] = 0;
         high[i] = 0;
@@ -563,11 +579,38 @@ package fce_model_pkg;
     endfunction
 
     function logic [31:0] control_word();
-      return {25'h0, open_queue, 1'b0, exception_queue};
+      return {25'h0, control.open_queue, 1'b0, control.exception_queue};
+    endfunction
+
+    // a CONTROL write done in this cycle
+    function void write_control(logic [31:0] word, longint cycle);
+      control = '{word[6:4], word[2:0]};
+      control_history.push_back('{cycle, control});
+    endfunction
+
+    // CONTROL values a frame may be steered with: the one settled before its SOF, and every
+    // value written while the frame was in flight
+    function void possible_controls(fce_frame frame, ref control_t values [$]);
+      control_t settled = control_history[0].value;
+      values.delete();
+      foreach (control_history[i])
+        if (control_history[i].cycle + CONFIG_SETTLE_CYCLES <= frame.sof_cycle)
+          settled = control_history[i].value;
+      values.push_back(settled);
+      foreach (control_history[i])
+        if (control_history[i].cycle + CONFIG_SETTLE_CYCLES > frame.sof_cycle
+            && control_history[i].cycle <= frame.end_cycle + DECISION_CYCLES) begin
+          bit seen = 0;
+          foreach (values[j])
+            if (values[j] == control_history[i].value)
+              seen = 1;
+          if (!seen)
+            values.push_back(control_history[i].value);
+        end
     endfunction
 
     // lookup rules for one frame against one set
-    function verdict_t lookup(xset_t set, fce_frame frame, bit command, admit_t admission);
+    function verdict_t lookup(xset_t set, fce_frame frame, bit command, admit_t admission, control_t control);
       verdict_t result;
       logic [17:0] tag = exchange_tag(frame.s_id(), frame.ox_id());
       bit hit0 = set.way[0].valid && set.way[0].tag == tag;
@@ -580,8 +623,7 @@ package fce_model_pkg;
       result.after = set;
       result.gap = 0;
       result.steered = 0;
-      result.unclear = 0;
-      result.queue = exception_queue;
+      result.queue = control.exception_queue;
 
       // admission of a command
       if (command && !admission.known) begin
@@ -616,7 +658,7 @@ package fce_model_pkg;
         entry.rx_id = frame.rx_id();
         entry.seq_id = frame.seq_id();
         entry.seq_cnt = frame.seq_cnt() + 16'd1;
-        entry.queue = command ? admission.queue : open_queue;
+        entry.queue = command ? admission.queue : control.open_queue;
         result.after.way[way] = entry;
         result.after.way[1 - way].lru = 0;
         result.reason = REASON_NEW;
@@ -642,12 +684,9 @@ package fce_model_pkg;
       other_owns = set.way[1 - way].valid && set.way[1 - way].owner;
       distance = frame.seq_cnt() - entry.seq_cnt;
 
-      // RX_ID learning; a late frame learning it is not settled by the rules
-      if (entry.rx_id == RX_ID_NONE) begin
-        if (frame.seq_id() == entry.seq_id && distance >= 16'd32768 && frame.rx_id() != RX_ID_NONE)
-          result.unclear = 1;
+      // RX_ID learning, never by a late frame
+      if (entry.rx_id == RX_ID_NONE && !(frame.seq_id() == entry.seq_id && distance >= 16'd32768))
         entry.rx_id = frame.rx_id();
-      end
 
       if (frame.seq_id() != entry.seq_id) begin
         entry.seq_id = frame.seq_id();
@@ -669,16 +708,16 @@ package fce_model_pkg;
         end
       end else if (distance <= 16'd32767) begin
         result.gap = distance > 16'd255 ? 8'd255 : distance[7:0];
-        if ((entry.owner || !other_owns) && distance <= 16'd32) begin
+        if (distance <= 16'd32 && (entry.owner || !other_owns)) begin
           if (!entry.owner)
             result.after.bitmap = 32'h0;
           result.after.bitmap[distance - 1] = 1'b1;
           entry.owner = 1;
           result.reason = REASON_GAP;
         end else begin
-          // a free bitmap and a gap over 32: whether the entry takes it is not settled
-          if (!entry.owner && !other_owns)
-            result.unclear = 1;
+          // untracked: resynchronize behind this frame and let the bitmap go
+          entry.seq_cnt = frame.seq_cnt() + 16'd1;
+          entry.owner = 0;
           result.reason = REASON_GAP_UNTRACKED;
         end
       end else begin
@@ -719,11 +758,15 @@ package fce_model_pkg;
     function void decide(fce_frame frame, ref fce_expect outcomes [$]);
       fce_port_model port = ports[frame.port];
       admit_t admissions [$];
+      control_t controls [$];
       verdict_t verdicts [$];
       bit command;
       bit good;
       bit certain;
-      bit to_exception;
+      int exceptions;
+      int out_of_order;
+      int late;
+      bit updates_agree;
       logic [7:0] set_index;
 
       outcomes.delete();
@@ -759,16 +802,17 @@ package fce_model_pkg;
         admissions.push_back('{0, 0, 3'd0});
       end
 
-      foreach (admissions[i]) begin
-        verdict_t verdict = port.lookup(port.sets[set_index], frame, command, admissions[i]);
-        bit seen = 0;
-        foreach (verdicts[j])
-          if (verdicts[j].reason == verdict.reason && verdicts[j].queue == verdict.queue)
-            seen = 1;
-        if (!seen)
-          verdicts.push_back(verdict);
-      end
-      certain = certain && verdicts.size() == 1;
+      port.possible_controls(frame, controls);
+      foreach (admissions[i])
+        foreach (controls[c]) begin
+          verdict_t verdict = port.lookup(port.sets[set_index], frame, command, admissions[i], controls[c]);
+          bit seen = 0;
+          foreach (verdicts[j])
+            if (verdicts[j].reason == verdict.reason && verdicts[j].queue == verdict.queue)
+              seen = 1;
+          if (!seen)
+            verdicts.push_back(verdict);
+        end
 
       // expected queue words for each outcome
       foreach (verdicts[i]) begin
@@ -788,25 +832,33 @@ package fce_model_pkg;
         outcomes.push_back(expect_);
       end
 
-      // counters of a frame that reaches a steering queue
-      to_exception = 0;
-      foreach (verdicts[i])
-        to_exception |= verdicts[i].reason >= 4'd8;
-      port.add(COUNT_STEERED, certain);
-      if (to_exception)
-        port.add(COUNT_EXCEPTIONS, certain && verdicts[0].reason >= 4'd8);
-      if (verdicts[0].reason inside {REASON_GAP, REASON_GAP_UNTRACKED})
-        port.add(COUNT_OUT_OF_ORDER, certain);
-      if (verdicts[0].reason == REASON_LATE)
-        port.add(COUNT_LATE, certain);
-
-      // commit, withdraw, or leave the set unknown
-      if (verdicts.size() > 1 || verdicts[0].unclear || frame.fate == FATE_MAY_CUT) begin
-        if (verdicts.size() > 1 || verdicts[0].steered)
-          port.unresolved[set_index] = 1;
-      end else if (frame.fate == FATE_NORMAL && good && verdicts[0].steered) begin
-        port.sets[set_index] = verdicts[0].after;
+      // counters of a frame that reaches a steering queue, certain when every outcome agrees
+      exceptions = 0;
+      out_of_order = 0;
+      late = 0;
+      foreach (verdicts[i]) begin
+        exceptions += verdicts[i].reason >= 4'd8;
+        out_of_order += verdicts[i].reason inside {REASON_GAP, REASON_GAP_UNTRACKED};
+        late += verdicts[i].reason == REASON_LATE;
       end
+      port.add(COUNT_STEERED, certain);
+      if (exceptions > 0)
+        port.add(COUNT_EXCEPTIONS, certain && exceptions == verdicts.size());
+      if (out_of_order > 0)
+        port.add(COUNT_OUT_OF_ORDER, certain && out_of_order == verdicts.size());
+      if (late > 0)
+        port.add(COUNT_LATE, certain && late == verdicts.size());
+
+      // commit, withdraw, or leave the set unknown when the outcomes update it differently
+      updates_agree = 1;
+      foreach (verdicts[i])
+        if (verdicts[i].steered != verdicts[0].steered || verdicts[i].after.way[0] != verdicts[0].after.way[0]
+            || verdicts[i].after.way[1] != verdicts[0].after.way[1] || verdicts[i].after.bitmap != verdicts[0].after.bitmap)
+          updates_agree = 0;
+      if (good && (!updates_agree || (frame.fate == FATE_MAY_CUT && verdicts[0].steered)))
+        port.unresolved[set_index] = 1;
+      else if (frame.fate == FATE_NORMAL && good && verdicts[0].steered)
+        port.sets[set_index] = verdicts[0].after;
     endfunction
   endclass
 
@@ -856,33 +908,33 @@ package fce_model_pkg;
     port = new(0);
     admission = '{1, 1, 3'd4};
     frame = builder.command(24'h010203, 16'h0007, 7'd5);
-    verdict = port.lookup(port.sets[frame.index()], frame, 1, admission);
+    verdict = port.lookup(port.sets[frame.index()], frame, 1, admission, port.control);
     failures += mismatch(verdict.reason != REASON_NEW || verdict.queue != 3'd4 || verdict.after.way[0].seq_cnt != 16'd1, "allocation");
     port.sets[frame.index()] = verdict.after;
     frame = builder.data_frame(24'h010203, 16'h0007, 16'h0042, 8'h00, 16'd3, 1);
-    verdict = port.lookup(port.sets[frame.index()], frame, 0, admission);
+    verdict = port.lookup(port.sets[frame.index()], frame, 0, admission, port.control);
     failures += mismatch(verdict.reason != REASON_GAP || verdict.gap != 8'd2 || verdict.after.bitmap != 32'h2
         || !verdict.after.way[0].owner || verdict.after.way[0].rx_id != 16'h0042, "first gap tracked");
     port.sets[frame.index()] = verdict.after;
     frame = builder.data_frame(24'h010203, 16'h0007, 16'h0042, 8'h00, 16'd2, 1);
-    verdict = port.lookup(port.sets[frame.index()], frame, 0, admission);
+    verdict = port.lookup(port.sets[frame.index()], frame, 0, admission, port.control);
     failures += mismatch(verdict.reason != REASON_GAP || verdict.after.bitmap != 32'h3, "second gap tracked");
     port.sets[frame.index()] = verdict.after;
     frame = builder.data_frame(24'h010203, 16'h0007, 16'h0042, 8'h00, 16'd1, 1);
-    verdict = port.lookup(port.sets[frame.index()], frame, 0, admission);
+    verdict = port.lookup(port.sets[frame.index()], frame, 0, admission, port.control);
     failures += mismatch(verdict.reason != REASON_IN_ORDER || verdict.after.way[0].seq_cnt != 16'd4
         || verdict.after.way[0].owner || verdict.after.bitmap != 0, "in order frame replays the bitmap");
     port.sets[frame.index()] = verdict.after;
 
     // alias, late and unknown exchange
     frame = builder.data_frame(24'h010203, 16'h0007, 16'h0043, 8'h00, 16'd4, 1);
-    verdict = port.lookup(port.sets[frame.index()], frame, 0, admission);
+    verdict = port.lookup(port.sets[frame.index()], frame, 0, admission, port.control);
     failures += mismatch(verdict.reason != REASON_ALIAS || verdict.queue != 3'd7, "alias");
     frame = builder.data_frame(24'h010203, 16'h0007, 16'h0042, 8'h00, 16'd2, 1);
-    verdict = port.lookup(port.sets[frame.index()], frame, 0, admission);
+    verdict = port.lookup(port.sets[frame.index()], frame, 0, admission, port.control);
     failures += mismatch(verdict.reason != REASON_LATE || verdict.after.way[0].seq_cnt != 16'd4, "late");
     frame = builder.data_frame(24'h010203, 16'h0106, 16'h0042, 8'h00, 16'd2, 1);
-    verdict = port.lookup(port.sets[frame.index()], frame, 0, admission);
+    verdict = port.lookup(port.sets[frame.index()], frame, 0, admission, port.control);
     failures += mismatch(verdict.reason != REASON_UNKNOWN, "unknown exchange");
 
     // second way, full set with an owner, LRU replacement
@@ -890,16 +942,47 @@ package fce_model_pkg;
     set.way[1] = '{1, 18'h2, 1, 0, 16'h2, 8'h0, 16'h5, 3'd2};
     set.bitmap = 32'h4;
     frame = builder.command(24'h010203, 16'h0106, 7'd5);
-    verdict = port.lookup(set, frame, 1, admission);
+    verdict = port.lookup(set, frame, 1, admission, port.control);
     failures += mismatch(verdict.reason != REASON_FULL, "table full");
     set.way[0].owner = 0;
     set.way[1].owner = 1;
-    verdict = port.lookup(set, frame, 1, admission);
+    verdict = port.lookup(set, frame, 1, admission, port.control);
     failures += mismatch(verdict.reason != REASON_NEW || verdict.after.way[0].tag != exchange_tag(24'h010203, 16'h0106)
         || verdict.after.way[1].lru != 0, "LRU replacement");
     admission = '{1, 0, 3'd4};
-    verdict = port.lookup(set, frame, 1, admission);
+    verdict = port.lookup(set, frame, 1, admission, port.control);
     failures += mismatch(verdict.reason != REASON_LUN, "masked LUN");
+
+    // untracked frames resynchronize and free the bitmap, which is left as it was
+    set.way[0] = '{1, exchange_tag(24'h010203, 16'h0106), 0, 1, 16'h0042, 8'h0, 16'h5, 3'd1};
+    set.way[1] = '{1, 18'h2, 1, 0, 16'h2, 8'h0, 16'h5, 3'd2};
+    set.bitmap = 32'h4;
+    frame = builder.data_frame(24'h010203, 16'h0106, 16'h0042, 8'h00, 16'd38, 0);
+    verdict = port.lookup(set, frame, 0, admission, port.control);
+    failures += mismatch(verdict.reason != REASON_GAP_UNTRACKED || verdict.gap != 8'd33
+        || verdict.after.way[0].seq_cnt != 16'd39 || verdict.after.way[0].owner || verdict.after.bitmap != 32'h4,
+        "gap of 33 while owning the bitmap");
+    set.way[0].owner = 0;
+    set.way[1].owner = 1;
+    frame = builder.data_frame(24'h010203, 16'h0106, 16'h0042, 8'h00, 16'd7, 0);
+    verdict = port.lookup(set, frame, 0, admission, port.control);
+    failures += mismatch(verdict.reason != REASON_GAP_UNTRACKED || verdict.gap != 8'd2
+        || verdict.after.way[0].seq_cnt != 16'd8 || verdict.after.way[1].owner != 1, "gap while the other way owns the bitmap");
+    set.way[1].owner = 0;
+    frame = builder.data_frame(24'h010203, 16'h0106, 16'h0042, 8'h00, 16'd38, 0);
+    verdict = port.lookup(set, frame, 0, admission, port.control);
+    failures += mismatch(verdict.reason != REASON_GAP_UNTRACKED || verdict.after.way[0].owner, "gap of 33 with a free bitmap");
+    frame = builder.data_frame(24'h010203, 16'h0106, 16'h0042, 8'h00, 16'd37, 0);
+    verdict = port.lookup(set, frame, 0, admission, port.control);
+    failures += mismatch(verdict.reason != REASON_GAP || verdict.after.bitmap != 32'h8000_0000 || !verdict.after.way[0].owner,
+        "gap of 32 with a free bitmap");
+
+    // a late frame does not learn the RX_ID
+    set.way[0].rx_id = RX_ID_NONE;
+    frame = builder.data_frame(24'h010203, 16'h0106, 16'h0042, 8'h00, 16'd4, 0);
+    verdict = port.lookup(set, frame, 0, admission, port.control);
+    failures += mismatch(verdict.reason != REASON_LATE || verdict.after.way[0].rx_id != RX_ID_NONE
+        || verdict.after.way[0].lru != 1 || verdict.after.way[1].lru != 0, "late frame and RX_ID");
 
     return failures;
   endfunction

@@ -75,6 +75,7 @@ module sequence_tracker
   logic step;
   logic step_owned;
   logic take;
+  logic skip;
   logic [31:0] gap_bit;
   logic [15:0] count_plain;
   logic [15:0] count_run;
@@ -221,6 +222,10 @@ module sequence_tracker
   assign step_owned = step && owner_q;
   assign take = decision == REASON_GAP_TRACKED;
 
+  // An untracked gap moves the expected count past the frame, so the frames it overtook read as
+  // late instead of leaving the sequence out of step for good.
+  assign skip = decision == REASON_GAP_NOT_TRACKED;
+
   // add the run in parallel with the decision
   assign count_plain = seq_cnt + 16'd1;
   assign count_run = seq_cnt + 16'd1 + 16'(run_q);
@@ -232,7 +237,7 @@ module sequence_tracker
     update_entry.lru = 1'b1;
     update_entry.seq_id = seq_id;
     update_entry.queue = opens ? open_queue : entry_queue_q;
-    if (restart) begin
+    if (restart || skip) begin
       update_entry.owner = 1'b0;
     end else if (step) begin
       update_entry.owner = owner_q && rest_q != 32'd0;
@@ -247,7 +252,7 @@ module sequence_tracker
     end
     if (step_owned) begin
       update_entry.seq_cnt = count_run;
-    end else if (restart || step) begin
+    end else if (restart || step || skip) begin
       update_entry.seq_cnt = count_plain;
     end else begin
       update_entry.seq_cnt = expected_q;

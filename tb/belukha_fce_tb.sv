@@ -45,7 +45,6 @@ class fce_bench;
 
   // bench state
   fce_model model;
-  fce_model shadow;
   fce_bench_pkg::fce_scoreboard board;
   fce_frame_builder builder;
   fce_random random;
@@ -59,6 +58,7 @@ class fce_bench;
   bit drop_window = 0;
   bit hold_for_sweep = 0;
   int reset_low_cycles = 0;
+  longint release_cycle = -1;
   int bench_errors = 0;
 
   // queue ready control: 0 high, 1 low, 2 random with ready_percent
@@ -77,6 +77,9 @@ class fce_bench;
   logic [31:0] login_shadow [2][256];
   logic [31:0] lun_shadow [256][4];
   int login_ways_used [256];
+
+  // {queue, 4'h0, reason, 4'h0, gap} stated by a written case, by port and frame number
+  logic [23:0] case_descriptors [int];
 
   // TAP state
   logic [3:0] tap_ir = 4'b0001;
@@ -130,8 +133,10 @@ class fce_bench;
         sweep_window = 1;
       end else begin
         reset_low_cycles = 0;
-        if (sweep_window && pins.config_ready)
+        if (sweep_window && pins.config_ready === 1'b1) begin
           sweep_window = 0;
+          check_sweep_end();
+        end
       end
 
       // no transfer while the core is in reset
@@ -199,10 +204,25 @@ class fce_bench;
     end
   endtask
 
+  // The core leaves reset at the second clk edge after rst_n rises and sweeps for 256
+  // cycles, so config_ready first rises in cycle release + 2 + 256.
+  function void check_sweep_end();
+    if (release_cycle < 0)
+      return;
+    if (pins.cycle != release_cycle + 258)
+      fail($sformatf("config_ready rose %0d cycles after rst_n was released, expected 258", pins.cycle - release_cycle));
+    release_cycle = -1;
+  endfunction
+
+  // a word driven in this cycle is taken at the next edge, which is still in reset up to the second edge
+  function bit core_in_reset();
+    return !pins.rst_n || (release_cycle >= 0 && pins.cycle <= release_cycle + 1);
+  endfunction
+
   // timing of a frame at the pins
   function void note_word(fce_rx_item item, longint now);
     fce_frame frame = item.frame;
-    if (!pins.rst_n)
+    if (core_in_reset())
       frame.label = "killed";
     if (item.index == 0) begin
       frame.sof_cycle = now;
@@ -224,7 +244,15 @@ class fce_bench;
 
   function void decide(fce_frame frame);
     fce_expect outcomes [$];
+    int key = frame.port * 65536 + frame.number;
     model.decide(frame, outcomes);
+    if (case_descriptors.exists(key)) begin
+      logic [23:0] want = case_descriptors[key];
+      if (outcomes.size() != 1 || outcomes[0].queue != want[23:20] || outcomes[0].words[0][23:8] != want[15:0])
+        fail($sformatf("model gives %s, the case states reason %0d gap %0d queue %0d", outcomes.size() == 1 ?
+                       outcomes[0].text : "no single outcome", want[15:12], want[7:0], want[23:20]));
+      case_descriptors.delete(key);
+    end
     if (outcomes.size() > 0)
       board.add(outcomes, frame.sof_cycle, frame.has_lun_word() ? frame.word7_cycle : frame.end_cycle);
   endfunction
@@ -239,8 +267,7 @@ class fce_bench;
     end
     config_writes_done++;
     if (item.address < 16'h4000 && item.address[11:0] == 12'h000) begin
-      model.ports[item.address[13:12]].exception_queue = item.word[2:0];
-      model.ports[item.address[13:12]].open_queue = item.word[6:4];
+      model.ports[item.address[13:12]].write_control(item.word, now);
     end else begin
       void'(model.admission.write(item.address, item.word, now));
     end
@@ -343,7 +370,7 @@ class fce_bench;
     wait_cycles(12);
   endtask
 
-  // log an initiator in and apply the same entry to the shadow model
+  // log an initiator in, into the way that holds it or the next free one
   task login(int initiator, int queue);
     logic [23:0] s_id = initiator_sid(initiator);
     logic [7:0] set = login_index(s_id);
@@ -357,27 +384,22 @@ class fce_bench;
     if (way == login_ways_used[set])
       login_ways_used[set]++;
     config_write(16'h5000 + 16'(way) * 16'h100 + 16'(set), entry);
-    void'(shadow.admission.write(16'h5000 + 16'(way) * 16'h100 + 16'(set), entry, -100));
   endtask
 
   task lun_set(int initiator, int lun, bit permit);
     logic [31:0] word = lun_shadow[initiator][lun / 32];
     word[lun % 32] = permit;
     config_write(16'h6000 + 16'(4 * initiator + lun / 32), word);
-    void'(shadow.admission.write(16'h6000 + 16'(4 * initiator + lun / 32), word, -100));
   endtask
 
   task lun_all(int initiator, bit permit);
     for (int word = 0; word < 4; word++) begin
       config_write(16'h6000 + 16'(4 * initiator + word), permit ? 32'hFFFFFFFF : 32'h0);
-      void'(shadow.admission.write(16'h6000 + 16'(4 * initiator + word), permit ? 32'hFFFFFFFF : 32'h0, -100));
     end
   endtask
 
   task port_control(int port, int exception_queue, int open_queue);
     config_write(16'(port) * 16'h1000, {25'h0, 3'(open_queue), 1'b0, 3'(exception_queue)});
-    shadow.ports[port].exception_queue = 3'(exception_queue);
-    shadow.ports[port].open_queue = 3'(open_queue);
   endtask
 
   // every port with its own two queues, two initiators each, all LUNs permitted
@@ -404,7 +426,6 @@ class fce_bench;
         lun_shadow[i][w] = '0;
     foreach (login_ways_used[s])
       login_ways_used[s] = 0;
-    shadow.reset();
   endfunction
 
   // assert the core reset; frames still in flight are lost
@@ -425,10 +446,17 @@ class fce_bench;
     config_errors_sent = 0;
   endtask
 
-  task core_reset_release();
-    @(negedge pins.clk);
-    #2;
+  // release after a falling edge, or 1 ns after a rising edge to reach the synchronizer's other phase
+  task core_reset_release(bit after_rise = 0);
+    if (after_rise) begin
+      @(posedge pins.clk);
+      #1;
+    end else begin
+      @(negedge pins.clk);
+      #2;
+    end
     pins.rst_n = 1;
+    release_cycle = pins.cycle;
   endtask
 
   task wait_sweep_done(int limit = 3000);
@@ -722,6 +750,9 @@ class fce_bench;
   endtask
 
   // read both ways and the bitmap of a set and hold them to the model
+  xentry_t set_entries [2];
+  logic [31:0] set_bitmap;
+
   task check_exchange_set(int port, int set);
     xset_t expected = model.ports[port].sets[set];
     logic [63:0] entry [2];
@@ -741,6 +772,9 @@ class fce_bench;
     end
     $display("[%0d] port %0d set %02h: way 0 %016h, way 1 %016h, bitmap %08h", pins.cycle, port, set, entry[0], entry[1],
              accesses[4].result);
+    set_entries[0] = entry[0];
+    set_entries[1] = entry[1];
+    set_bitmap = accesses[4].result;
     if ((expected.way[0].valid && expected.way[0].owner) || (expected.way[1].valid && expected.way[1].owner))
       if (accesses[4].result !== expected.bitmap)
         fail($sformatf("port %0d bitmap %02h reads %08h, expected %08h", port, set, accesses[4].result, expected.bitmap));
@@ -915,9 +949,29 @@ class fce_bench;
     send(p, command_frame(a, x, 5));
     send(p, data_frame(a, x, 16'h7777, 8'h00, 16'd1));
     send(p, data_frame(a, x, 16'h7777, 8'h00, 16'd2));
+
+    // a late frame right behind the opening frame leaves the RX_ID unlearned
+    send(p, command_frame(b, 16'h0909, 6));
+    send(p, data_frame(b, 16'h0909, 16'h4321, 8'h00, 16'hFFFF));
+    send(p, data_frame(b, 16'h0909, 16'h9999, 8'h00, 16'd1));
+    send(p, data_frame(b, 16'h0909, 16'h4321, 8'h00, 16'd2));
+
+    // gaps of 33 never take the bitmap, and untracked frames resynchronize
+    send(p, command_frame(a, 16'h0507, 7));
+    send(p, command_frame(a, 16'h0705, 7));
+    send(p, data_frame(a, 16'h0507, 16'h0057, 8'h00, 16'd34));
+    send(p, data_frame(a, 16'h0705, 16'h0075, 8'h00, 16'd2));
+    send(p, data_frame(a, 16'h0507, 16'h0057, 8'h00, 16'd36));
+    send(p, data_frame(a, 16'h0507, 16'h0057, 8'h00, 16'd35));
+    send(p, data_frame(a, 16'h0705, 16'h0075, 8'h00, 16'd34));
+    send(p, data_frame(a, 16'h0507, 16'h0057, 8'h00, 16'd38));
+    send(p, data_frame(a, 16'h0507, 16'h0057, 8'h00, 16'd37));
+    send(p, data_frame(a, 16'h0705, 16'h0075, 8'h00, 16'd1));
+    send(p, data_frame(a, 16'h0705, 16'h0075, 8'h00, 16'd67));
+    send(p, data_frame(a, 16'h0705, 16'h0075, 8'h00, 16'd66));
   endtask
 
-  // random traffic on a few exchanges that share sets, decided ahead by the shadow model
+  // random traffic on a few exchanges that share sets
   task random_exchange_traffic(int p, int frames, int max_idle);
     logic [15:0] ox [6] = '{16'h0A0B, 16'h0B0A, 16'h1C2D, 16'h2D1C, 16'h0C0D, 16'h3344};
     int initiator [6];
@@ -935,68 +989,38 @@ class fce_bench;
       int e = random.below(6);
       int kind = random.below(100);
       int payload = random.range(0, 3);
-      int tries = 0;
-      verdict_t verdict;
-      admit_t admission;
-      do begin
-        if (kind < 8) begin
-          frame = command_frame(initiator[e], ox[e], random.below(128), payload + 1);
-          seq[e] = 0;
-          next[e] = 1;
-        end else if (kind < 12) begin
-          frame = open_frame(initiator_sid(initiator[e]), ox[e], payload);
-          seq[e] = 0;
-          next[e] = 1;
-        end else if (kind < 55) begin
-          frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e], payload);
-          next[e]++;
-        end else if (kind < 75) begin
-          frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e] + 16'(random.range(1, 6)), payload);
-        end else if (kind < 80) begin
-          frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e] - 16'(random.range(1, 6)), payload);
-        end else if (kind < 85) begin
-          seq[e]++;
-          next[e] = 16'(random.below(4));
-          frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e], payload);
-          next[e]++;
-        end else if (kind < 90) begin
-          frame = data_frame(initiator[e], ox[e], rx[e] ^ 16'h0100, seq[e], next[e], payload);
-        end else if (kind < 95) begin
-          frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e], payload, 1);
-        end else begin
-          frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e] - 16'd1, payload);
-        end
-        frame.port = p;
-        frame.word3_cycle = 64'd1000000000;
-        frame.word7_cycle = 64'd1000000000;
-        frame.end_cycle = 64'd1000000000;
-        shadow_admission(frame, admission);
-        verdict = shadow.ports[p].lookup(shadow.ports[p].sets[frame.index()], frame, frame.is_command(), admission);
-        kind = random.below(100);
-        tries++;
-      end while (verdict.unclear && tries < 20);
-      if (verdict.unclear)
-        continue;
-      begin
-        fce_expect ignored [$];
-        shadow.decide(frame, ignored);
+      if (kind < 8) begin
+        frame = command_frame(initiator[e], ox[e], random.below(128), payload + 1);
+        seq[e] = 0;
+        next[e] = 1;
+      end else if (kind < 12) begin
+        frame = open_frame(initiator_sid(initiator[e]), ox[e], payload);
+        seq[e] = 0;
+        next[e] = 1;
+      end else if (kind < 52) begin
+        frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e], payload);
+        next[e]++;
+      end else if (kind < 70) begin
+        frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e] + 16'(random.range(1, 6)), payload);
+      end else if (kind < 73) begin
+        frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e] + 16'(random.range(30, 40)), payload);
+      end else if (kind < 78) begin
+        frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e] - 16'(random.range(1, 6)), payload);
+      end else if (kind < 83) begin
+        seq[e]++;
+        next[e] = 16'(random.below(4));
+        frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e], payload);
+        next[e]++;
+      end else if (kind < 88) begin
+        frame = data_frame(initiator[e], ox[e], rx[e] ^ 16'h0100, seq[e], next[e], payload);
+      end else if (kind < 93) begin
+        frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e], payload, 1);
+      end else begin
+        frame = data_frame(initiator[e], ox[e], rx[e], seq[e], next[e] - 16'd1, payload);
       end
-      frame.word3_cycle = -1;
-      frame.word7_cycle = -1;
-      frame.end_cycle = -1;
       send(p, frame, max_idle > 0 ? random.below(max_idle + 1) : 0);
     end
   endtask
-
-  function void shadow_admission(fce_frame frame, output admit_t admission);
-    admit_t outcomes [$];
-    admission = '{0, 0, 3'd0};
-    if (!frame.is_command())
-      return;
-    shadow.admission.admit(frame.s_id(), frame.has_lun_word(), frame.lun_word(), frame.word3_cycle,
-                           frame.word7_cycle, outcomes);
-    admission = outcomes[0];
-  endfunction
 
   task run_forwarding();
     standard_setup();
@@ -1004,13 +1028,14 @@ class fce_bench;
     for (int p = 0; p < 4; p++)
       forwarding_cases(p);
     wait_quiet();
-    for (int p = 0; p < 4; p++)
-      check_exchange_set(p, 8'h03);
-    $display("[%0d] forwarding: random traffic on shared sets, back to back", pins.cycle);
     for (int p = 0; p < 4; p++) begin
-      shadow.ports[p].sets = model.ports[p].sets;
-      random_exchange_traffic(p, 500, 0);
+      check_exchange_set(p, 8'h00);
+      check_exchange_set(p, 8'h02);
+      check_exchange_set(p, 8'h03);
     end
+    $display("[%0d] forwarding: random traffic on shared sets, back to back", pins.cycle);
+    for (int p = 0; p < 4; p++)
+      random_exchange_traffic(p, 500, 0);
     wait_quiet();
     $display("[%0d] forwarding: random traffic with gaps and random ready", pins.cycle);
     for (int q = 0; q < 8; q++) begin
@@ -1057,12 +1082,24 @@ class fce_bench;
     send(p, with_framing_error(data_frame(a, 16'h0011, rx_a, 8'h00, 16'd2, 3), {K28_5, 8'hB5, SOF_N3, SOF_N3}, 4'b1000), 3);
     send_word(p, 32'h12345678, 4'b0000, 1, null, 0);
     send_word(p, EOF_N_WORD, 4'b1000, 1, null, 0);
+    send(p, with_framing_error(data_frame(a, 16'h0011, rx_a, 8'h00, 16'd2, 3), {K28_5, 8'hB5, 8'h99, 8'h99}, 4'b1000), 3);
+    send(p, with_framing_error(data_frame(a, 16'h0011, rx_a, 8'h00, 16'd2, 3), {K28_5, 8'h12, 8'hD5, 8'h00}, 4'b1000), 3);
+    send(p, with_framing_error(data_frame(a, 16'h0011, rx_a, 8'h00, 16'd2, 3), {K28_5, 8'h95, 8'hD5, 8'h75}, 4'b1000), 3);
+
+    // a whole frame behind an ordered set with the SOF byte and an unknown code is ignored
+    frame = data_frame(a, 16'h0011, rx_a, 8'h00, 16'd2, 1);
+    send_word(p, {K28_5, 8'hB5, 8'h99, 8'h99}, 4'b1000, 1, null, 0);
+    for (int i = 1; i < frame.length(); i++)
+      send_word(p, frame.data[i], frame.ctrl[i], 1, null, 0);
     send(p, data_frame(a, 16'h0011, rx_a, 8'h00, 16'd2, 3), 3);
 
-    // runts, each with a good CRC word where there is room for one
+    // runts with good and bad CRC words and one ended by a framing error, counted as runts only
     send(p, runt_frame(8), 3);
     send(p, runt_frame(3), 3);
     send(p, runt_frame(2), 3);
+    send(p, runt_frame(8, 1), 3);
+    send(p, runt_frame(5, 1), 3);
+    send(p, with_framing_error(runt_frame(6), IDLE_WORD, 4'b1000), 3);
     send(p, data_frame(a, 16'h0011, rx_a, 8'h00, 16'd3), 3);
 
     // alias: same index and tag from another source
@@ -1114,8 +1151,8 @@ class fce_bench;
                           32'h0001_0000, EOF_T_WORD, 0), 3);
   endtask
 
-  // a runt of the given length whose last word before the EOF is a good CRC word
-  function fce_frame runt_frame(int length);
+  // a runt of the given length whose last word before the EOF is a CRC word
+  function fce_frame runt_frame(int length, bit bad_crc = 0);
     fce_frame frame = new();
     logic [31:0] covered [$];
     frame.data.push_back({K28_5, 8'hB5, SOF_N3, SOF_N3});
@@ -1126,7 +1163,7 @@ class fce_bench;
       frame.ctrl.push_back(4'b0000);
     end
     if (length >= 3) begin
-      frame.data.push_back(crc_word(crc32(covered)));
+      frame.data.push_back(crc_word(crc32(covered)) ^ {31'h0, bad_crc});
       frame.ctrl.push_back(4'b0000);
     end
     frame.data.push_back(EOF_N_WORD);
@@ -1340,7 +1377,7 @@ class fce_bench;
       wait_cycles(offset);
       core_reset_assert();
       wait_cycles(3);
-      core_reset_release();
+      core_reset_release(offset % 2);
       wait_sweep_done();
       check_set_cleared(0, set);
       send(0, data_frame(0, ox_id, 16'h0042, 8'h00, 16'd3), 0);
@@ -1351,6 +1388,21 @@ class fce_bench;
     end
     for (int p = 0; p < 4; p++)
       check_port_counters(p);
+
+    // SOFs taken at the second edge after the release, the third, the last sweep cycle and the next
+    $display("[%0d] resets: SOFs at the ends of the reset and of the sweep", pins.cycle);
+    core_reset_assert();
+    wait_cycles(5);
+    core_reset_release();
+    send(0, open_frame(initiator_sid(0), 16'h0B0C), 0);
+    send(1, open_frame(initiator_sid(2), 16'h0B0C), 1);
+    send(2, open_frame(initiator_sid(4), 16'h0B0C), 256);
+    send(3, open_frame(initiator_sid(6), 16'h0B0C), 257);
+    wait_sweep_done();
+    wait_quiet();
+    for (int p = 0; p < 4; p++)
+      check_port_counters(p);
+    check_exchange_set(3, 8'h07);
   endtask
 
   // after the sweep both ways of a set read invalid
@@ -1394,7 +1446,7 @@ class fce_bench;
 
   task run_config();
     logic [31:0] value;
-    decide_delay = 12;
+    decide_delay = DECISION_CYCLES;
     standard_setup();
     $display("[%0d] config: writes while commands are in flight", pins.cycle);
     for (int round = 0; round < 6; round++) begin
@@ -1455,6 +1507,52 @@ class fce_bench;
       if (value !== lun_shadow[2 * p][0])
         fail($sformatf("LUN mask word of initiator %0d reads %08h, expected %08h", 2 * p, value, lun_shadow[2 * p][0]));
     end
+
+    // REGACC reads of CONTROL while the stream logs in 64 initiators, whose commands then show every write
+    $display("[%0d] config: REGACC reads during a long configuration stream", pins.cycle);
+    for (int i = 128; i < 192; i++) begin
+      login(i, port_queue(i % 4, 0));
+      lun_all(i, 1);
+    end
+    accesses.delete();
+    for (int k = 0; k < 8; k++)
+      accesses.push_back('{0, 16'(k % 4) * 16'h1000, 32'h0, 32'h0, 0});
+    fork
+      config_drain();
+      regacc_execute();
+    join
+    foreach (accesses[k])
+      if (accesses[k].result !== model.ports[k % 4].control_word())
+        fail($sformatf("CONTROL of port %0d read during configuration writes returns %08h", k % 4, accesses[k].result));
+    for (int i = 128; i < 192; i++)
+      send(i % 4, command_frame(i, {8'h00, 8'(8'h90 + (i - 128) / 4)}, i % 128), 0);
+    wait_quiet();
+
+    // CONTROL rewritten under opening frames and unknown exchanges, each opening frame in a set of its own
+    $display("[%0d] config: CONTROL writes while frames flow", pins.cycle);
+    for (int k = 0; k < 40; k++)
+      for (int p = 0; p < 4; p++) begin
+        send(p, open_frame(initiator_sid(2 * p), {8'hC0, 8'(k)}), 0);
+        send(p, data_frame(2 * p, {8'h00, 8'hF8 + 8'(k % 4)}, 16'h0001, 8'h00, 16'd1), 0);
+      end
+    for (int step = 0; step < 4; step++) begin
+      wait_cycles(130);
+      for (int p = 0; p < 4; p++)
+        port_control(p, port_queue(p, step % 2), port_queue(p, 1 - step % 2));
+    end
+    wait_quiet();
+
+    // every port reaches every back-end queue through its exception_queue
+    $display("[%0d] config: each port through each queue", pins.cycle);
+    for (int step = 0; step < 8; step++) begin
+      for (int p = 0; p < 4; p++)
+        port_control(p, (step + 2 * p) % 8, port_queue(p, 1));
+      config_drain();
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 2; k++)
+          send(p, data_frame(2 * p, {8'h00, 8'hF8 + 8'(k)}, 16'h0001, 8'h00, 16'd1, 5 * k), 0);
+      wait_quiet();
+    end
     for (int p = 0; p < 4; p++)
       check_port_counters(p);
     check_top_counters();
@@ -1513,14 +1611,12 @@ class fce_bench;
     if (value[1:0] !== 2'b00)
       fail($sformatf("TOP_STATUS reads %08h", value));
     reg_write(16'h2000, 32'hFFFF_FF5B);
-    model.ports[2].exception_queue = 3'd3;
-    model.ports[2].open_queue = 3'd5;
+    model.ports[2].write_control(32'hFFFF_FF5B, pins.cycle);
     reg_read(16'h2000, value);
     if (value !== 32'h0000_0053)
       fail($sformatf("CONTROL of port 2 reads %08h after writing FFFFFF5B", value));
     reg_write(16'h2000, {25'h0, 3'(port_queue(2, 1)), 1'b0, 3'(port_queue(2, 1))});
-    model.ports[2].exception_queue = 3'(port_queue(2, 1));
-    model.ports[2].open_queue = 3'(port_queue(2, 1));
+    model.ports[2].write_control({25'h0, 3'(port_queue(2, 1)), 1'b0, 3'(port_queue(2, 1))}, pins.cycle);
     for (int i = 0; i < 5; i++) begin
       logic [15:0] unmapped [5] = '{16'h7000, 16'h4100, 16'h00FF, 16'h4006, 16'h400F};
       reg_read(unmapped[i], value);
@@ -1562,10 +1658,6 @@ class fce_bench;
     for (int p = 0; p < 4; p++)
       send(p, command_frame(2 * p, 16'h0777, 1), 0);
     reg_read(REG_TOP_STATUS, value);
-
-    // whether frames during BIST count as sweep drops is not settled
-    foreach (model.ports[p])
-      model.ports[p].low[COUNT_DROPPED_SWEEP] -= 1;
     if (value[1] !== 1'b1)
       fail($sformatf("TOP_STATUS reads %08h during BIST", value));
     polls = 0;
@@ -1609,6 +1701,7 @@ class fce_bench;
     check_port_counters(0);
     check_port_counters(3);
   endtask
+
 
   // review findings
 
@@ -1697,6 +1790,150 @@ class fce_bench;
     end
   endtask
 
+  // Murphi counterexamples, each on port 0 and set 00 after its own core reset
+
+  // a 9-word frame of the cases: SOFi3 with First_Sequence opens, every other frame is SOFn3
+  function fce_frame case_frame(logic [15:0] ox_id, bit opens, logic [15:0] seq_cnt, bit bad_crc = 0);
+    return builder.build(opens ? SOF_I3 : SOF_N3, 8'h01, 24'h010203, 8'h08, opens, 8'h00, seq_cnt, ox_id,
+                         RX_ID_NONE, 0, 32'h0, EOF_N_WORD, bad_crc);
+  endfunction
+
+  // send a case frame after idle cycles and state its reason, gap and queue
+  task case_send(logic [15:0] ox_id, bit opens, logic [15:0] seq_cnt, int reason, int gap = 0, int idle = 40,
+                 bit bad_crc = 0, fate_t fate = FATE_NORMAL);
+    fce_frame frame = case_frame(ox_id, opens, seq_cnt, bad_crc);
+    int queue = reason >= 8 ? 7 : 0;
+    frame.fate = fate;
+    send(0, frame, idle);
+    case_descriptors[frame.port * 65536 + frame.number] = {4'(queue), 4'h0, 4'(reason), 4'h0, 8'(gap)};
+  endtask
+
+  task case_start(string name);
+    wait_quiet();
+    board.settle("model case");
+    core_reset_assert();
+    wait_cycles(3);
+    core_reset_release();
+    wait_sweep_done();
+    $display("[%0d] model_cases: %s", pins.cycle, name);
+  endtask
+
+  task case_expect(string what, longint seen, longint expected);
+    if (seen != expected)
+      fail($sformatf("%s is %0d, the case states %0d", what, seen, expected));
+  endtask
+
+  task run_model_cases();
+    localparam logic [15:0] X = 16'h0000;
+    localparam logic [15:0] Y = 16'h0101;
+    localparam logic [15:0] Z = 16'h0202;
+    localparam logic [15:0] W = 16'h0303;
+
+    // M1: an untracked frame moves the expected count, so the frame it overtook is late
+    case_start("M1 untracked frame resynchronizes");
+    case_send(Y, 1, 0, 1);
+    case_send(X, 1, 0, 1);
+    case_send(X, 0, 2, 2, 1);
+    case_send(Y, 0, 2, 3, 1);
+    case_send(Y, 0, 1, 4);
+    case_send(Y, 0, 3, 0);
+    case_send(Y, 0, 4, 0);
+    wait_quiet();
+    check_port_counters(0);
+    check_exchange_set(0, 8'h00);
+    case_expect("M1 OUT_OF_ORDER", port_registers[0][10], 2);
+    case_expect("M1 LATE", port_registers[0][11], 1);
+    case_expect("M1 way 0 expected SEQ_CNT", set_entries[0].seq_cnt, 5);
+    case_expect("M1 way 1 owner", set_entries[1].owner, 1);
+    case_expect("M1 bitmap bit 0", set_bitmap[0], 1);
+
+    // M2: an owner whose exchange ended blocks the set until it opens again
+    case_start("M2 bitmap kept by an ended exchange");
+    case_send(Y, 1, 0, 1);
+    case_send(X, 1, 0, 1);
+    case_send(X, 0, 1, 0);
+    case_send(X, 0, 3, 2, 1);
+    case_send(Y, 0, 1, 0);
+    case_send(X, 0, 2, 0, 0, 40, 1);
+    case_send(Z, 1, 0, 10);
+    case_send(Y, 0, 2, 0);
+    case_send(W, 1, 0, 10);
+    case_send(X, 1, 0, 1);
+    case_send(W, 1, 0, 1);
+    wait_quiet();
+    check_port_counters(0);
+    check_exchange_set(0, 8'h00);
+    case_expect("M2 EXCEPTIONS", port_registers[0][9], 2);
+    case_expect("M2 CRC_ERRORS", port_registers[0][7], 1);
+    case_expect("M2 way 0 tag", set_entries[0].tag, exchange_tag(24'h010203, W));
+    case_expect("M2 way 1 tag", set_entries[1].tag, exchange_tag(24'h010203, X));
+    case_expect("M2 way 1 owner", set_entries[1].owner, 0);
+
+    // M3: a back-to-back opening frame replaces the way that was not just used
+    case_start("M3 lru bit under forwarding");
+    case_send(X, 1, 0, 1);
+    case_send(Y, 1, 0, 1);
+    case_send(X, 0, 1, 0);
+    case_send(Z, 1, 0, 1, 0, 0);
+    case_send(X, 0, 2, 0);
+    case_send(Y, 0, 1, 8);
+    wait_quiet();
+    check_port_counters(0);
+    check_exchange_set(0, 8'h00);
+    case_expect("M3 EXCEPTIONS", port_registers[0][9], 1);
+    case_expect("M3 way 0 tag", set_entries[0].tag, exchange_tag(24'h010203, X));
+    case_expect("M3 way 0 expected SEQ_CNT", set_entries[0].seq_cnt, 3);
+    case_expect("M3 way 0 lru", set_entries[0].lru, 1);
+    case_expect("M3 way 1 tag", set_entries[1].tag, exchange_tag(24'h010203, Z));
+    case_expect("M3 way 1 lru", set_entries[1].lru, 0);
+
+    // M4: with queue 0 stopped, the arriving frame is cut whole and the held one survives
+    case_start("M4 overflow cuts the arriving frame");
+    case_send(Y, 1, 0, 1);
+    case_send(X, 1, 0, 1);
+    wait_quiet();
+    @(negedge pins.clk);
+    ready_mode[0] = 1;
+    case_send(Y, 0, 1, 0);
+    while (rx_fifo[0].size() > 0)
+      @(posedge pins.clk);
+    wait_cycles(30);
+    case_send(X, 0, 1, 0, 0, 0);
+    case_send(X, 0, 2, 0, 0, 0, 0, FATE_CUT);
+    while (rx_fifo[0].size() > 0)
+      @(posedge pins.clk);
+    wait_cycles(23);
+    @(negedge pins.clk);
+    ready_mode[0] = 0;
+    wait_quiet();
+    case_send(X, 0, 2, 0);
+    wait_quiet();
+    board.settle("M4");
+    check_port_counters(0, 1, 1, 0, 0);
+    check_exchange_set(0, 8'h00);
+    case_expect("M4 frames of B delivered", board.truncated[0][0], 0);
+    case_expect("M4 frames missing", board.missing[0][0], 1);
+    case_expect("M4 peak lookup buffer words", port_registers[0][1][20:16], 16);
+    case_expect("M4 way 1 expected SEQ_CNT", set_entries[1].seq_cnt, 3);
+
+    // M5: the CRC verdict withdraws A's update before B is looked up
+    case_start("M5 CRC verdict before the next lookup");
+    case_send(X, 1, 0, 1);
+    case_send(X, 0, 1, 0, 0, 40, 1);
+    case_send(X, 0, 2, 2, 1, 0);
+    case_send(X, 0, 1, 0);
+    case_send(X, 0, 3, 0);
+    wait_quiet();
+    check_port_counters(0);
+    check_exchange_set(0, 8'h00);
+    case_expect("M5 CRC_ERRORS", port_registers[0][7], 1);
+    case_expect("M5 OUT_OF_ORDER", port_registers[0][10], 1);
+    case_expect("M5 way 0 expected SEQ_CNT", set_entries[0].seq_cnt, 4);
+    case_expect("M5 way 0 owner", set_entries[0].owner, 0);
+    if (case_descriptors.size() != 0)
+      fail($sformatf("%0d case frames were never decided", case_descriptors.size()));
+  endtask
+
   // main
 
   task main();
@@ -1705,7 +1942,6 @@ class fce_bench;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     model = new();
-    shadow = new();
     board = new();
     builder = new(seed);
     random = new(seed + 17);
@@ -1738,6 +1974,7 @@ class fce_bench;
       "config": watchdog_cycles = 100000;
       "tap_bist": watchdog_cycles = 150000;
       "review": watchdog_cycles = 150000;
+      "model_cases": watchdog_cycles = 60000;
       default: watchdog_cycles = 1000;
     endcase
 
@@ -1755,6 +1992,7 @@ class fce_bench;
       "config": run_config();
       "tap_bist": run_tap_bist();
       "review": run_review();
+      "model_cases": run_model_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -276,7 +276,10 @@ module exchange_lookup_tb;
         update.bitmap_write = 1'b1;
         update.entry.owner = 1'b1;
       end else begin
+        // untracked: expect the next frame and let the bitmap go, leaving its contents
         result.reason = REASON_GAP_NOT_TRACKED;
+        update.entry.seq_cnt = frame.seq_cnt + 16'd1;
+        update.entry.owner = 1'b0;
       end
     end else begin
       result.reason = REASON_LATE;
@@ -668,11 +671,11 @@ module exchange_lookup_tb;
     try_commit(1'b1);
     lookup(make_frame(1'b0, s_a, ox_a, 16'h0042, 8'd2, 16'd400), FATE_COMMIT, 9, REASON_GAP_NOT_TRACKED);
     try_commit(1'b1);
-    lookup(make_frame(1'b0, s_b, ox_b, 16'h0043, 8'd5, 16'd3), FATE_COMMIT, 9, REASON_GAP_TRACKED);
+    lookup(make_frame(1'b0, s_b, ox_b, 16'h0043, 8'd5, 16'd3), FATE_COMMIT, 9, REASON_LATE);
     try_commit(1'b1);
     lookup(make_frame(1'b0, s_b, ox_b, 16'h0043, 8'd5, 16'd33), FATE_COMMIT, 9, REASON_GAP_TRACKED);
     try_commit(1'b1);
-    lookup(make_frame(1'b0, s_a, ox_a, 16'h0042, 8'd2, 16'd4), FATE_COMMIT, 9, REASON_IN_ORDER);
+    lookup(make_frame(1'b0, s_a, ox_a, 16'h0042, 8'd2, 16'd4), FATE_COMMIT, 9, REASON_LATE);
     try_commit(1'b1);
     lookup(make_frame(1'b1, s_c, ox_c, 16'hFFFF, 8'd5, 16'd0), FATE_COMMIT, 9, REASON_TABLE_FULL);
     try_commit(1'b1);
@@ -682,11 +685,35 @@ module exchange_lookup_tb;
     drain();
     check_sets(8'h77, 1);
 
+    $display("directed: untracked frames resynchronize and free the bitmap");
+    commit_percent = 0;
+    make_key(8'h3C, s_a, ox_a);
+    make_key(8'h3C, s_b, ox_b);
+    lookup(make_frame(1'b1, s_a, ox_a, 16'hFFFF, 8'd1, 16'd0), FATE_COMMIT, 9, REASON_NEW_EXCHANGE);
+    lookup(make_frame(1'b1, s_b, ox_b, 16'hFFFF, 8'd1, 16'd0), FATE_COMMIT, 9, REASON_NEW_EXCHANGE);
+    lookup(make_frame(1'b0, s_a, ox_a, 16'h0051, 8'd1, 16'd2), FATE_COMMIT, 9, REASON_GAP_TRACKED);
+    lookup(make_frame(1'b0, s_b, ox_b, 16'h0052, 8'd1, 16'd3), FATE_COMMIT, 9, REASON_GAP_NOT_TRACKED);
+    try_commit(1'b1);
+    lookup(make_frame(1'b0, s_b, ox_b, 16'h0052, 8'd1, 16'd2), FATE_COMMIT, 9, REASON_LATE);
+    lookup(make_frame(1'b0, s_b, ox_b, 16'h0052, 8'd1, 16'd1), FATE_COMMIT, 9, REASON_LATE);
+    lookup(make_frame(1'b0, s_b, ox_b, 16'h0052, 8'd1, 16'd4), FATE_COMMIT, 9, REASON_IN_ORDER);
+    lookup(make_frame(1'b0, s_a, ox_a, 16'h0051, 8'd1, 16'd40), FATE_COMMIT, 9, REASON_GAP_NOT_TRACKED);
+    try_commit(1'b1);
+    lookup(make_frame(1'b0, s_b, ox_b, 16'h0052, 8'd1, 16'd6), FATE_COMMIT, 9, REASON_GAP_TRACKED);
+    lookup(make_frame(1'b0, s_a, ox_a, 16'h0051, 8'd1, 16'd1), FATE_COMMIT, 9, REASON_LATE);
+    lookup(make_frame(1'b0, s_b, ox_b, 16'h0052, 8'd1, 16'd5), FATE_COMMIT, 9, REASON_IN_ORDER);
+    lookup(make_frame(1'b0, s_a, ox_a, 16'h0051, 8'd1, 16'd41), FATE_COMMIT, 9, REASON_IN_ORDER);
+    lookup(make_frame(1'b0, s_a, ox_a, 16'h0051, 8'd1, 16'd75), FATE_COMMIT, 9, REASON_GAP_NOT_TRACKED);
+    lookup(make_frame(1'b0, s_b, ox_b, 16'h0052, 8'd1, 16'd39), FATE_COMMIT, 9, REASON_GAP_TRACKED);
+    drain();
+    check_sets(8'h3C, 1);
+
     $display("directed: RX_ID learning and alias");
     commit_percent = 50;
     make_key(8'h05, s_a, ox_a);
     make_alias(s_a, ox_a, s_x, ox_x);
     lookup(make_frame(1'b1, s_a, ox_a, 16'hFFFF, 8'd1, 16'd0), FATE_COMMIT, 9, REASON_NEW_EXCHANGE);
+    lookup(make_frame(1'b0, s_a, ox_a, 16'h0300, 8'd1, 16'hFFFF), FATE_COMMIT, 9, REASON_LATE);
     lookup(make_frame(1'b0, s_x, ox_x, 16'h0100, 8'd1, 16'd1), FATE_COMMIT, 9, REASON_IN_ORDER);
     lookup(make_frame(1'b0, s_a, ox_a, 16'h0200, 8'd1, 16'd2), FATE_COMMIT, 9, REASON_ALIAS);
     lookup(make_frame(1'b0, s_a, ox_a, 16'h0100, 8'd1, 16'd2), FATE_COMMIT, 9, REASON_IN_ORDER);
