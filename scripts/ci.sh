@@ -26,7 +26,7 @@ step() {
 
 mkdir -p build/ci
 
-step function signoff run signoff/belukha_fce.toml --only lock,design,bench --out build/signoff/ci_function
+step function signoff run signoff/belukha_fce.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step partition-flow make ci-flow
 step early make early
 step floorplan-top make flowcheck-top
