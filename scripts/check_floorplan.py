@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check
-
-Holds a placed DEF and the flow's settings to the floorplan and scan targets of its level: starting utilization,
-SRAM placement, orientation and keep-outs, pin edges and order, scan chains and routing layers.
-"""
+# Floorplan and scan check
 import argparse
 import glob
 import os

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Scan output removal for equivalence checking
-
-Writes a copy of a structural netlist in which the top module's scan_out port is an internal wire, because the
-reference has no scan chains to compare it with.
-"""
+# Scan output removal for equivalence
 import re
 import sys
 
