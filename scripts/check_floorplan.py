@@ -422,7 +422,7 @@ def check_chains(check, design, lefs, settings, path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Floorplan and scan check")
     parser.add_argument("level", choices=["port_partition", "belukha_fce"])
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage (default: floorplan.def beside the placed DEF)")
