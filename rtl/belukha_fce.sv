@@ -485,6 +485,7 @@ module belukha_fce
   tap_controller u_tap_controller (
     .tap_clk(tap_clk),
     .tap_rst_n(tap_rst_n),
+    .test_mode(test_mode),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),

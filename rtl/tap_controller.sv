@@ -5,6 +5,7 @@ module tap_controller
 (
   input  logic tap_clk,
   input  logic tap_rst_n,
+  input  logic test_mode,
   input  logic tms,
   input  logic tdi,
   output logic tdo,
@@ -254,8 +255,21 @@ module tap_controller
     end
   end
 
-  // TDO changes on the falling edge
-  always_ff @(negedge tap_clk or negedge tap_rst_n) begin
+  // TDO changes on the falling edge in operation. In test modes its register takes the rising edge like
+  // the rest of its scan chain, because a falling-edge flop at a chain's tail hides the flop before it.
+  logic tap_clk_inverted;
+  logic tdo_clk;
+
+  assign tap_clk_inverted = ~tap_clk;
+
+  clock_mux u_mux_tdo (
+    .clk0(tap_clk_inverted),
+    .clk1(tap_clk),
+    .select(test_mode),
+    .clk_out(tdo_clk)
+  );
+
+  always_ff @(posedge tdo_clk or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       tdo <= 1'b0;
     end else if (shifting_dr) begin
