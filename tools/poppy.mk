@@ -5,3 +5,7 @@ POPPY ?= poppy
 
 # bench_simulator_run FILE_LIST TOP SEED PLUSARGS
 bench_simulator_run = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
+
+# Netlists with the kit's cell models, their specify blocks left out
+# gatesim_run FILE_LIST TOP SEED THREADS PLUSARGS
+gatesim_run = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(4) -nospecify $(5)
