@@ -85,8 +85,10 @@ and whether it passes is in the README's results table and in
        counting frames with ``config_ready`` low meanwhile, and synchronous
        reset on the registers that drive SRAM enables.
      - ``resets``: a command in the first cycle after the sweep, ``rst_n``
-       asserted in mid-commit and the tables read through the TAP. The
-       four-state reset simulation with unknown SRAMs is not written yet.
+       asserted in mid-commit and the tables read through the TAP.
+       ``make sim-reset``: the four-state simulation with unknown SRAMs, on
+       the RTL and the final netlists, with no control output unknown after
+       reset.
    * - R7
      - With 50% phases from a divider, one or two phases are high whenever
        ``test_clk`` stops, so the domain on a high phase sees an extra edge
@@ -95,10 +97,11 @@ and whether it passes is in the README's results table and in
      - Each phase is a one-in-four pulse of ``test_clk`` from a clock gate
        with a one-hot enable, and the mux select changes only with both
        clocks low.
-     - The shift simulation on the final netlist (shift, capture, shift with
-       the clock edges of each domain counted) follows with the scan chains.
-       The clock control's unit test checks that all phases are low when
-       ``test_clk`` stops.
+     - ``make sim-scan`` on the final netlists: shift, capture and shift
+       again through all 40 chains, with the clock edges of every flop
+       counted (chain length plus one per pattern, none when
+       ``scan_enable`` changes, ``runs/gatesim.rst``). The clock control's
+       unit test checks that all phases are low when ``test_clk`` stops.
    * - R8
      - A target's receive side sees only the FCP_CMND of a read, so entries
        never close, and an initiator reusing OX_ID 0x0000 after 64 commands
