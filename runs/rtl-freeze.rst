@@ -1,0 +1,38 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ``84aeaf8``. From there on an RTL change needs a
+reason from a report, a review finding or a failing test, and is made as an
+ECO on the routed databases with its patch in ``eco/``.
+
+Last changes before the freeze
+------------------------------
+
+=========  ====================================  ==========================================
+Commit     Change                                Reason
+=========  ====================================  ==========================================
+f9e2742    Assertion in the crossbar that every  Review finding R1 asks for a check that
+           allow is answered in the next cycle   no reservation leaks
+c820f81    TAP next-state decode selects on      The mutant check simulates the flattened
+           ``tms`` last                          RTL, on which the TAP never left IDCODE
+                                                 (a term that depended on ``tms`` alone
+                                                 was computed only at start-up)
+51be31b    An untracked out-of-order frame       The exchange message model (finding M1):
+           moves the expected SEQ_CNT past       the exchange without the bitmap stayed
+           itself                                out of step for the rest of its sequence
+84aeaf8    TDO register on the rising edge in    The scan shift simulation on the final
+           test modes                            netlist: at the tail of top chain 3 the
+                                                 falling-edge register hid the flop before
+                                                 it, and capture timing to ``scan_out[3]``
+                                                 missed by 0.80 ns
+=========  ====================================  ==========================================
+
+State at the freeze
+-------------------
+
+At ``84aeaf8`` the nine testbench runs pass, lines and branches are covered
+at 99.3% and 98.4%, and the top level's mutant draws catch 27 of 30 and 16 of
+20 (bars 26 and 14), all from ``signoff run signoff/belukha_fce.toml --only
+lock,design,bench,coverage,mutants``. The partition level's draw over all
+modules caught 25 of 30 against 26 needed, which is answered by tests, not by
+RTL changes.
