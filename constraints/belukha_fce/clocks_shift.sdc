@@ -14,3 +14,12 @@ create_generated_clock -name shift_phase3 -source [get_ports test_clk] -master_c
 
 # TCK runs in every mode, though in shift its mux passes the top clock instead.
 create_clock -name tck -period 50.0 [get_ports tck]
+
+# Cut the functional paths from the top's phase-0 registers into the partitions on phases 1 to 3 (allows, admission
+# replies, register bus, BIST steps). No scan chain leaves its phase, and in shift scan_enable puts every flop on its
+# scan input and opens every clock gate through its test enable, so these paths carry nothing.
+set_false_path -from [get_clocks shift_phase0] -to [get_clocks {shift_phase1 shift_phase2 shift_phase3}]
+
+# Cut the way back for the same reason: requests, queue words, admission requests, register replies and fail flags
+# from the partitions on phases 1 to 3 into the top's phase-0 registers.
+set_false_path -from [get_clocks {shift_phase1 shift_phase2 shift_phase3}] -to [get_clocks shift_phase0]

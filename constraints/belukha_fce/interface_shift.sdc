@@ -2,7 +2,8 @@
 
 source /opt/signoff/sdc.tcl
 
-# scan pins on the phase of their chain: chains 0 to 15 on phase 0 (the top and u_port0), then 8 chains a phase
+# scan pins on the phase of their chain: the top's chains 0 to 7 and u_port0's 8 to 15 on phase 0, and u_portN's
+# 8N+8 to 8N+15 on phase N
 for {set phase 0} {$phase < 4} {incr phase} {
   set outside [at_mean_arrival shift_phase$phase]
   set first [expr {$phase == 0 ? 0 : 8 * $phase + 8}]
@@ -19,14 +20,23 @@ for {set phase 0} {$phase < 4} {incr phase} {
   set_output_delay {*}$outside -min 0.0 [get_ports $scan_outputs]
 }
 
+# receive buses, on the phase of the partition that takes them, at 40% of the phase period
+for {set port 0} {$port < 4} {incr port} {
+  set outside [at_mean_arrival shift_phase$port]
+  set receive [get_ports [list rx${port}_data* rx${port}_ctrl* rx${port}_valid]]
+  set_input_delay {*}$outside -max 8.0 $receive
+  set_input_delay {*}$outside -min 0.0 $receive
+}
+
 # every other port on phase 0, which clocks the top's own registers, at 40% of the phase period
 set outside [at_mean_arrival shift_phase0]
-set other_inputs [get_ports {rx*_data* rx*_ctrl* rx*_valid queue*_ready config_data* config_valid test_mode scan_enable tms tdi}]
+set other_inputs [get_ports {queue*_ready config_data* config_valid test_mode scan_enable tms tdi}]
 set_input_delay {*}$outside -max 8.0 $other_inputs
 set_input_delay {*}$outside -min 0.0 $other_inputs
 set other_outputs [get_ports {queue*_data* queue*_valid config_ready tdo}]
 set_output_delay {*}$outside -max 8.0 $other_outputs
 set_output_delay {*}$outside -min 0.0 $other_outputs
 
-# The set_max_delay in reset.sdc bounds the resets from their pins on, so their delay outside counts as zero.
+# The set_max_delay in reset.sdc bounds trst_n from the pin on, so its delay outside counts as zero. rst_n, held by
+# case analysis in shift, gets the same delay.
 set_input_delay {*}$outside 0.0 [get_ports {rst_n trst_n}]
