@@ -96,7 +96,9 @@ so the top keeps each partition's login result until its LUN request. The top
 answers each LUN request with exactly one ``admit_reply_valid`` pulse, at the
 partition pins two cycles after the request is there, or up to three cycles
 later under contention. The reply is held in the partition's input register
-and selects the command's steering queue in the same cycle.
+and selects the command's steering queue in the same cycle. A command that
+ends as a runt is dropped whole, and the partition throws away the reply to
+its LUN request, which can arrive after the next frame's lookup has started.
 
 .. list-table:: LUN word to decision, in cycles from the LUN word at the top pins
    :header-rows: 1

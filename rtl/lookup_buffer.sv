@@ -29,6 +29,7 @@ module lookup_buffer
   output logic update_commit,
 
   // admission reply, straight from the pins
+  input  logic lun_discard,
   input  logic admit_reply_valid,
   input  logic admit_reply_known,
   input  logic admit_reply_permit,
@@ -87,6 +88,21 @@ module lookup_buffer
       reply_known_q <= admit_reply_known;
       reply_permit_q <= admit_reply_permit;
       reply_queue_q <= admit_reply_queue;
+    end
+  end
+
+  // Replies come in the order of the LUN requests. The reply to a runt command can arrive while the
+  // next frame waits for its own, so the replies owed to runts are counted and thrown away.
+  logic [1:0] replies_to_discard;
+  logic reply_for_context;
+
+  assign reply_for_context = reply_valid_q && (replies_to_discard == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replies_to_discard <= '0;
+    end else begin
+      replies_to_discard <= replies_to_discard + 2'(lun_discard) - 2'(reply_valid_q && !reply_for_context);
     end
   end
 
@@ -184,7 +200,7 @@ module lookup_buffer
   assign result_ready = context_result || result_valid;
 
   assign decide = context_active && !context_decided && !context_gone && !gone_now
-                  && (context_command ? (reply_valid_q && result_ready) : result_valid);
+                  && (context_command ? (reply_for_context && result_ready) : result_valid);
 
   always_comb begin
     if (context_command) begin
@@ -485,7 +501,7 @@ module lookup_buffer
       assert (!lookup_valid || !context_active || context_done);
       // one lookup in flight, and the reply never comes before the result of a frame still held
       assert (!result_valid || context_active);
-      assert (!(reply_valid_q && context_active && context_command && !context_decided
+      assert (!(reply_for_context && context_active && context_command && !context_decided
                 && !context_gone && !result_ready));
       // the head holds a SOF whenever it starts a frame
       assert (!(head_present && !head_busy && !head_word[32]));

@@ -110,6 +110,8 @@ module port_partition
   // the chains are stitched after synthesis
   assign scan_out = '0;
 
+  logic lun_discard;
+
   receive_parser u_parser (
     .clk(clk),
     .rst_n(rst_n),
@@ -137,6 +139,7 @@ module port_partition
     .admit_login_sid(admit_login_sid),
     .admit_lun_valid(admit_lun_valid),
     .admit_lun(admit_lun),
+    .admit_lun_discard(lun_discard),
     .frame_received(frame_received),
     .frame_dropped_sweep(frame_dropped_sweep),
     .crc_error(crc_error),
@@ -202,6 +205,7 @@ module port_partition
     .update_queue(update_queue),
     .update_withdraw(update_withdraw),
     .update_commit(update_commit),
+    .lun_discard(lun_discard),
     .admit_reply_valid(admit_reply_valid),
     .admit_reply_known(admit_reply_known),
     .admit_reply_permit(admit_reply_permit),

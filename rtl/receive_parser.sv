@@ -39,6 +39,7 @@ module receive_parser
   output logic [23:0] admit_login_sid,
   output logic admit_lun_valid,
   output logic [7:0] admit_lun,
+  output logic admit_lun_discard,
 
   // counter events
   output logic frame_received,
@@ -198,6 +199,7 @@ module receive_parser
       admit_login_valid <= 1'b0;
       admit_lun_valid <= 1'b0;
       admit_lun <= '0;
+      admit_lun_discard <= 1'b0;
     end else begin
       lookup_valid <= frame_word && !dropped && (position == 4'd5);
       if (frame_word && (position == 4'd5)) begin
@@ -209,6 +211,8 @@ module receive_parser
       // A command that ends before word 7 still sends its LUN request, so that requests stay in pairs.
       admit_lun_valid <= !dropped && command
                          && ((frame_word && (position == 4'd7)) || (frame_ends && (position <= 4'd7)));
+      // A runt command is dropped whole, so the reply to its LUN request is thrown away.
+      admit_lun_discard <= !dropped && command && frame_ends && (position <= 4'd7);
       if (frame_word && (position == 4'd7)) begin
         admit_lun <= {(rx_data_q[31:23] != 9'd0), rx_data_q[22:16]};
       end else if (frame_ends) begin
