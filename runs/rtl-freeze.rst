@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``84aeaf8``. From there on an RTL change needs a
+The RTL is frozen at commit ``aa1d5c6``. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, and is made as an
 ECO on the routed databases with its patch in ``eco/``.
 
@@ -25,14 +25,20 @@ c820f81    TAP next-state decode selects on      The mutant check simulates the 
                                                  falling-edge register hid the flop before
                                                  it, and capture timing to ``scan_out[3]``
                                                  missed by 0.80 ns
+aa1d5c6    The partition throws away the         The testbench run ``short_commands``: the
+           admission reply owed to a runt        reply to a runt command reached the
+           command                               partition after the next frame's lookup
+                                                 had started and was taken as its reply
 =========  ====================================  ==========================================
 
 State at the freeze
 -------------------
 
-At ``84aeaf8`` the nine testbench runs pass, lines and branches are covered
+At ``84aeaf8`` the nine testbench runs passed, lines and branches are covered
 at 99.3% and 98.4%, and the top level's mutant draws catch 27 of 30 and 16 of
 20 (bars 26 and 14), all from ``signoff run signoff/belukha_fce.toml --only
 lock,design,bench,coverage,mutants``. The partition level's draw over all
 modules caught 25 of 30 against 26 needed, which is answered by tests, not by
 RTL changes.
+
+At ``aa1d5c6`` the ten runs of the testbench pass in 22.4 s (``make bench``).
