@@ -77,7 +77,8 @@
       "+test=config",
       "+test=tap_bist",
       "+test=review",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=short_commands"
     ]
   },
   "spec": "doc/interface.rst",

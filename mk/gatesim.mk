@@ -142,3 +142,42 @@ sim-reset-negative: $(GATESIM_NETLISTS) $(GATESIM_TESTS)/reset_tb.sv $(GATESIM_C
 	@grep "^ERROR.*config_ready unknown" $(GATESIM_DIR)/reset_negative/netlist.log || \
 	  { echo "sim-reset-negative: the run failed, but not on an unknown output"; exit 1; }
 	@echo "sim-reset-negative: the run without a reset failed as it must"
+
+# ----------------------------------------------------------------------------------------------------------------
+# the top-level testbench on the top's final netlist, with the partitions as their RTL
+
+GATESIM_PARTITION_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/port_partition.json"))["files"]))')
+GATESIM_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+GATESIM_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: sim-gate-bench
+
+# Run every testbench run on the netlist and require a pass from each
+sim-gate-bench: $(GATESIM_DIR)/belukha_fce/final.v $(GATESIM_PARTITION_RTL) $(GATESIM_BENCH_FILES)
+	$(call gatesim_list,$(GATESIM_DIR)/bench/files.f,$(GATESIM_SRAM_CORE),\
+	  $(GATESIM_PARTITION_RTL) $(GATESIM_DIR)/belukha_fce/final.v,$(GATESIM_BENCH_FILES),tb)
+	@failed=""; \
+	for run in $(GATESIM_BENCH_RUNS); do \
+	  ( $(call gatesim_check,sim-gate-bench $$run,$(GATESIM_DIR)/bench/files.f,belukha_fce_tb,\
+	    $(GATESIM_DIR)/bench/$$run.log,+test=$$run +period_ns=8.33) ) || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sim-gate-bench: failed:$$failed"; exit 1; fi; \
+	echo "sim-gate-bench: every run passed on the top's final netlist"
+
+# Turn the output buffer of config_ready into an inverter in a copy of the netlist, which the config run must refuse
+.PHONY: sim-gate-bench-negative
+
+sim-gate-bench-negative: $(GATESIM_DIR)/belukha_fce/final.v $(GATESIM_PARTITION_RTL) $(GATESIM_BENCH_FILES)
+	@mkdir -p $(GATESIM_DIR)/bench_negative
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  faulty, count = re.subn(r"sg13g2_buf_(\d+) (\S+) \(\.A\(([^)]*)\),\s*\.X\(config_ready\)\);", \
+	    r"sg13g2_inv_\1 \2 (.A(\3), .Y(config_ready));", text); \
+	  sys.exit("sim-gate-bench-negative: no buffer drives config_ready") if count != 1 else None; \
+	  open(sys.argv[2], "w").write(faulty)' $(GATESIM_DIR)/belukha_fce/final.v $(GATESIM_DIR)/bench_negative/final.v
+	$(call gatesim_list,$(GATESIM_DIR)/bench_negative/files.f,$(GATESIM_SRAM_CORE),\
+	  $(GATESIM_PARTITION_RTL) $(GATESIM_DIR)/bench_negative/final.v,$(GATESIM_BENCH_FILES),tb)
+	@if ( $(call gatesim_check,sim-gate-bench-negative,$(GATESIM_DIR)/bench_negative/files.f,belukha_fce_tb,\
+	    $(GATESIM_DIR)/bench_negative/config.log,+test=config +period_ns=8.33) ); then \
+	  echo "sim-gate-bench-negative: the inverted config_ready was not caught"; exit 1; \
+	fi; \
+	echo "sim-gate-bench-negative: the inverted config_ready was refused, as expected"

@@ -779,6 +779,13 @@ package fce_model_pkg;
       end
       if (frame.length() < 9) begin
         port.add(COUNT_RUNTS, certain);
+
+        // A command that got past word 3 has sent its login request, and its EOF sends an
+        // out-of-range LUN request, so the top counts it although the runt is dropped.
+        if (frame.length() >= 5 && frame.is_command()) begin
+          admission.admit(frame.s_id(), 0, 32'h0, frame.word3_cycle, frame.end_cycle, admissions);
+          admission.count(admissions, certain);
+        end
         return;
       end
 

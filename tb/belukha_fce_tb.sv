@@ -1102,6 +1102,15 @@ class fce_bench;
     send(p, with_framing_error(runt_frame(6), IDLE_WORD, 4'b1000), 3);
     send(p, data_frame(a, 16'h0011, rx_a, 8'h00, 16'd3), 3);
 
+    // commands of a known source that end after word 3, behind a permitted LUN: each is a runt
+    // but sends an out-of-range LUN request at its EOF, which the top counts as a LUN deny.
+    // The short_commands run covers a frame that follows such a runt at once.
+    send(p, command_frame(a, 16'h00B0, 2), 3);
+    for (int length = 5; length <= 8; length++)
+      send(p, runt_command(a, 16'h00B0 + 16'(length), length), 3);
+    send(p, with_framing_error(runt_command(b, 16'h00BA, 7), IDLE_WORD, 4'b1000), 3);
+    send(p, runt_command(24'hE1_0000 + 24'(p), 16'h00BB, 6), 3);
+
     // alias: same index and tag from another source
     send(p, command_frame(a, 16'h0420, 1), 3);
     send(p, data_frame(a, 16'h0420, 16'h0055, 8'h00, 16'd1), 3);
@@ -1167,6 +1176,20 @@ class fce_bench;
       frame.ctrl.push_back(4'b0000);
     end
     frame.data.push_back(EOF_N_WORD);
+    frame.ctrl.push_back(4'b1000);
+    return frame;
+  endfunction
+
+  // a command cut short by its EOF at the given length, from an initiator or a raw S_ID
+  function fce_frame runt_command(logic [23:0] source, logic [15:0] ox_id, int length);
+    logic [23:0] s_id = source < 256 ? initiator_sid(int'(source)) : source;
+    fce_frame frame = builder.build(SOF_I3, 8'h06, s_id, 8'h08, 1, 8'h00, 16'h0000, ox_id, RX_ID_NONE, 8,
+                                    {9'h0, 7'd2, 16'h0000}, EOF_T_WORD, 0);
+    while (frame.length() > length - 1) begin
+      void'(frame.data.pop_back());
+      void'(frame.ctrl.pop_back());
+    end
+    frame.data.push_back(EOF_T_WORD);
     frame.ctrl.push_back(4'b1000);
     return frame;
   endfunction
@@ -1403,6 +1426,47 @@ class fce_bench;
     for (int p = 0; p < 4; p++)
       check_port_counters(p);
     check_exchange_set(3, 8'h07);
+
+    lun_request_reset();
+  endtask
+
+  // Port P starts its command P cycles after port 0, so a reset in the cycle of port 1's LUN
+  // request meets some port's request even if it lands a cycle early or late. The request must
+  // not outlive the reset: the commands after it have LUN 9 masked and LUN 0 permitted.
+  task lun_request_reset();
+    fce_frame frames [4];
+    longint target;
+    $display("[%0d] resets: rst_n in the cycle of a LUN request", pins.cycle);
+    standard_setup();
+    for (int p = 0; p < 4; p++) begin
+      frames[p] = command_frame(2 * p, 16'h0D00 + 16'(p), 9);
+      frames[p].fate = FATE_MAY_CUT;
+      send(p, frames[p], p);
+    end
+    do @(negedge pins.clk); while (frames[0].word7_cycle < 0);
+    target = frames[0].word7_cycle + 3;
+    do @(negedge pins.clk); while (pins.cycle < target - 1);
+    core_reset_assert();
+    foreach (rx_fifo[p])
+      rx_fifo[p].delete();
+    wait_cycles(3);
+    core_reset_release();
+    wait_sweep_done();
+
+    // commands with a masked LUN, then one with LUN 0 on each port
+    standard_setup();
+    for (int p = 0; p < 4; p++)
+      lun_set(2 * p, 9, 0);
+    config_drain();
+    for (int p = 0; p < 4; p++) begin
+      send(p, command_frame(2 * p, 16'h0D10 + 16'(p), 9), 0);
+      send(p, command_frame(2 * p, 16'h0D20 + 16'(p), 9), 0);
+      send(p, command_frame(2 * p, 16'h0D30 + 16'(p), 0), 0);
+    end
+    wait_quiet();
+    for (int p = 0; p < 4; p++)
+      check_port_counters(p);
+    check_top_counters();
   endtask
 
   // after the sweep both ways of a set read invalid
@@ -1617,6 +1681,20 @@ class fce_bench;
       fail($sformatf("CONTROL of port 2 reads %08h after writing FFFFFF5B", value));
     reg_write(16'h2000, {25'h0, 3'(port_queue(2, 1)), 1'b0, 3'(port_queue(2, 1))});
     model.ports[2].write_control({25'h0, 3'(port_queue(2, 1)), 1'b0, 3'(port_queue(2, 1))}, pins.cycle);
+
+    // write read-only offsets of every port, which must leave CONTROL as it was
+    accesses.delete();
+    for (int p = 0; p < 4; p++) begin
+      logic [11:0] offsets [4] = '{12'h001, 12'h003, 12'h00B, 12'h800};
+      accesses.push_back('{1, 16'(p) * 16'h1000 + 16'(offsets[p]), 32'h0000_0064, 32'h0, 0});
+    end
+    for (int p = 0; p < 4; p++)
+      accesses.push_back('{0, 16'(p) * 16'h1000, 32'h0, 32'h0, 0});
+    regacc_execute();
+    for (int p = 0; p < 4; p++)
+      if (accesses[4 + p].result !== model.ports[p].control_word())
+        fail($sformatf("CONTROL of port %0d reads %08h after writes to read-only offsets, expected %08h", p,
+                       accesses[4 + p].result, model.ports[p].control_word()));
     for (int i = 0; i < 5; i++) begin
       logic [15:0] unmapped [5] = '{16'h7000, 16'h4100, 16'h00FF, 16'h4006, 16'h400F};
       reg_read(unmapped[i], value);
@@ -1788,6 +1866,30 @@ class fce_bench;
       check_exchange_set(0, set);
       check_port_counters(0, 1, 1, 0, 0);
     end
+  endtask
+
+  // short commands
+
+  // Every port sends, aligned, a command that ends as a runt after word 4 or 5 and at once a
+  // full command or another runt command, so the four LUN requests of the runts contend.
+  task run_short_commands();
+    standard_setup();
+    $display("[%0d] short_commands: runt commands followed at once by the next frame", pins.cycle);
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        int a = 2 * p;
+        send(p, command_frame(a, 16'h0E00 + 16'(4 * round), 3), 3);
+        send(p, runt_command(a, 16'h0E01 + 16'(4 * round), 5 + round % 2), 0);
+        if (round < 2)
+          send(p, command_frame(a + 1, 16'h0E02 + 16'(4 * round), 4), 0);
+        else
+          send(p, runt_command(a + 1, 16'h0E02 + 16'(4 * round), 7 + round % 2), 0);
+      end
+      wait_quiet();
+    end
+    for (int p = 0; p < 4; p++)
+      check_port_counters(p);
+    check_top_counters();
   endtask
 
   // Murphi counterexamples, each on port 0 and set 00 after its own core reset
@@ -1975,6 +2077,7 @@ class fce_bench;
       "tap_bist": watchdog_cycles = 150000;
       "review": watchdog_cycles = 150000;
       "model_cases": watchdog_cycles = 60000;
+      "short_commands": watchdog_cycles = 30000;
       default: watchdog_cycles = 1000;
     endcase
 
@@ -1993,6 +2096,7 @@ class fce_bench;
       "tap_bist": run_tap_bist();
       "review": run_review();
       "model_cases": run_model_cases();
+      "short_commands": run_short_commands();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
