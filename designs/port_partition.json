@@ -60,7 +60,8 @@
       "+test=config",
       "+test=tap_bist",
       "+test=review",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=short_commands"
     ],
     "instance": "dut.u_port0"
   },

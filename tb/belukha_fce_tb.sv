@@ -1887,6 +1887,17 @@ class fce_bench;
       end
       wait_quiet();
     end
+
+    // two runt commands back to back, so that two replies are owed when the next command waits for its own
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        int a = 2 * p;
+        send(p, runt_command(a, 16'h0E40 + 16'(4 * round), 5), 3 + (p + round) % 2);
+        send(p, runt_command(a + 1, 16'h0E41 + 16'(4 * round), 5), 0);
+        send(p, command_frame(a, 16'h0E42 + 16'(4 * round), 4), 0);
+      end
+      wait_quiet();
+    end
     for (int p = 0; p < 4; p++)
       check_port_counters(p);
     check_top_counters();
