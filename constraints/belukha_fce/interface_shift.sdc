@@ -20,13 +20,6 @@ for {set phase 0} {$phase < 4} {incr phase} {
   set_output_delay {*}$outside -min 0.0 [get_ports $scan_outputs]
 }
 
-# receive buses, on the phase of the partition that takes them, at 40% of the phase period
-for {set port 0} {$port < 4} {incr port} {
-  set outside [at_mean_arrival shift_phase$port]
-  set receive [get_ports [list rx${port}_data* rx${port}_ctrl* rx${port}_valid]]
-  set_input_delay {*}$outside -max 8.0 $receive
-  set_input_delay {*}$outside -min 0.0 $receive
-}
 
 # every other port on phase 0, which clocks the top's own registers, at 40% of the phase period
 set outside [at_mean_arrival shift_phase0]
@@ -40,3 +33,10 @@ set_output_delay {*}$outside -min 0.0 $other_outputs
 # The set_max_delay in reset.sdc bounds trst_n from the pin on, so its delay outside counts as zero. rst_n, held by
 # case analysis in shift, gets the same delay.
 set_input_delay {*}$outside 0.0 [get_ports {rst_n trst_n}]
+
+# The receive buses carry no data in shift, where every partition flop takes its scan input, so they are bounded
+# like asynchronous inputs. Timed on their phase, the hold check counted the whole phase tree against an ideal
+# edge, because no register of phases 1 to 3 stands at this level to give the mean arrival.
+set receive [get_ports {rx*_data* rx*_ctrl* rx*_valid}]
+set_max_delay 8.33 -ignore_clock_latency -from $receive
+set_false_path -hold -from $receive

@@ -1,0 +1,6 @@
+# Scan inputs outside shift
+
+# Scan inputs carry data only in shift. In the other modes scan_enable is low and every scan multiplexer in the
+# partitions takes its functional input, which the partitions' timing views cannot show, because they keep the
+# scan arcs for shift.
+set_false_path -from [get_ports scan_in*] -to [get_pins u_port*/scan_in*]
