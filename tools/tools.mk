@@ -22,8 +22,12 @@ define run_synth
 @grep -h "FLOW-040" $(BUILD)/$(1)/synth.log || true
 endef
 
+# Hooks for the layout stages: wire estimates from the extraction rules, and repair after detailed routing
+PNR_HOOKS := tools/estimate_hook.tcl tools/routed_repair_hook.tcl
+
 # run_pnr SCRIPT LOG
-run_pnr = $(PNR) -exit $(1) > $(2) 2>&1 || { grep -E "ERROR|Error" $(2) | tail -5; exit 1; }
+run_pnr = PNR_ESTIMATE_HOOK=$(abspath tools/estimate_hook.tcl) PNR_ROUTED_REPAIR_HOOK=$(abspath tools/routed_repair_hook.tcl) \
+  $(PNR) -exit $(1) > $(2) 2>&1 || { grep -E "ERROR|Error" $(2) | tail -5; exit 1; }
 
 # A testbench run that dumps every signal, arrays too, for the power estimate
 # bench_trace_run FILE_LIST TOP SEED PLUSARGS VCD
