@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PYTHON_EXE ?= /opt/eda/bin/python3
 SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 .DEFAULT_GOAL := help
@@ -13,9 +14,9 @@ SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 help:
 	@echo "flow targets: synth-partition floorplan-partition power-partition place-partition gate-partition"
-	@echo "              clock-partition abstract-partition equiv-partition"
-	@echo "              synth-top floorplan-top power-top place-top gate-top clock-top equiv-top"
-	@echo "              early flowcheck ci-flow"
+	@echo "              clock-partition route-partition gds-partition views-partition equiv-partition"
+	@echo "              synth-top floorplan-top power-top place-top gate-top clock-top route-top gds-top views-top"
+	@echo "              equiv-top early flowcheck ci-flow pictures-routed signoff"
 
 FORCE:
 
@@ -65,7 +66,35 @@ define pnr_stage
   echo "$(2): the constraints name objects that do not exist"; exit 1; fi
 endef
 
-FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/tracks.tcl
+FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/tracks.tcl $(PNR_HOOKS)
+
+# Corners that the clock and routing stages repair together
+FLOW_CORNERS := slow fast
+VIEW_CORNERS := slow typ fast
+
+# Cell and SRAM layouts for the GDS merge
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+GDS_MAP := $(PLATFORM_DIR)/sg13g2.map
+GDS_SCRIPT := scripts/merge_gds.py
+PICTURE_SCRIPT := scripts/layout_picture.tcl
+
+# Merge a level's DEF with its cells' layouts: merge_gds LEVEL EXTRA_LEFS EXTRA_GDS
+define merge_gds
+@echo "$(1): GDS"
+@$(PYTHON_EXE) $(GDS_SCRIPT) --def $(BUILD)/$(1)/final.def --out $(BUILD)/$(1)/$(1).gds --map $(GDS_MAP) \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(SRAM_MACROS),$(call sram_view,$(macro),lef)) $(2) --gds $(CELL_GDS) $(3) \
+  --allow-empty 'RM_IHPSG13_.P_BITKIT_.*' > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+@tail -3 $(BUILD)/$(1)/gds.log
+endef
+
+# Join the SDC files of a level's views, without the driving cells, which would count into every arc
+define views_sdc
+@mkdir -p $(dir $@)
+@cat $(1) | grep -v '^ *set_driving_cell' > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
 
 # ----------------------------------------------------------------------------------------------------------------
 # port partition
@@ -78,7 +107,7 @@ port_partition_lefs :=
 port_partition_libs :=
 
 .PHONY: synth-partition floorplan-partition power-partition place-partition gate-partition clock-partition \
-  abstract-partition equiv-partition
+  route-partition gds-partition views-partition abstract-partition equiv-partition
 
 synth-partition: $(PARTITION)/synth.v
 floorplan-partition: $(PARTITION)/floorplan.odb
@@ -86,14 +115,16 @@ power-partition: $(PARTITION)/power.odb
 place-partition: $(PARTITION)/place.odb
 gate-partition: $(PARTITION)/gate.ok
 clock-partition: $(PARTITION)/clock.odb
-abstract-partition: $(PARTITION)/port_partition.lef $(PARTITION)/port_partition_slow.lib \
-  $(PARTITION)/port_partition_typ.lib $(PARTITION)/port_partition_fast.lib
+route-partition: $(PARTITION)/final.odb
+gds-partition: $(PARTITION)/port_partition.gds
+abstract-partition: $(PARTITION)/port_partition.lef $(VIEW_CORNERS:%=$(PARTITION)/port_partition_%.lib)
+views-partition: abstract-partition gds-partition $(PARTITION)/views.sdc
 
 $(PARTITION)/flow.sdc: FORCE
 	$(call join_sdc,$(PARTITION_SDC))
 
-$(PARTITION)/abstract.sdc: FORCE
-	$(call join_sdc,$(PARTITION_ABSTRACT_SDC))
+$(PARTITION)/views.sdc: FORCE
+	$(call views_sdc,$(PARTITION_ABSTRACT_SDC))
 
 $(PARTITION)/synth.inputs: $(PARTITION)/flow.sdc FORCE
 	$(call stamp,$(PARTITION_RTL) $(SYNTH_SCRIPT) tools/tools.mk $<,$(PARTITION_RTL) $(SYNTH_THREADS))
@@ -124,21 +155,41 @@ $(PARTITION)/gate.ok: $(PARTITION)/place.odb flow/gate.tcl
 	@touch $@
 
 $(PARTITION)/clock.inputs: $(PARTITION)/place.odb FORCE
-	$(call stamp,$< $(PARTITION)/flow.sdc $(FLOW_COMMON) flow/port_partition/setup.tcl flow/port_partition/clock.tcl)
+	$(call stamp,$< $(PARTITION)/flow.sdc $(FLOW_COMMON) flow/port_partition/setup.tcl flow/port_partition/clock.tcl,$(FLOW_CORNERS))
 
 $(PARTITION)/clock.odb: $(PARTITION)/clock.inputs
-	$(call pnr_stage,port_partition,port_partition/clock,$(PARTITION)/place.odb)
+	$(call pnr_stage,port_partition,port_partition/clock,$(PARTITION)/place.odb,CORNERS="$(FLOW_CORNERS)")
 
-# The abstract is written from the partition with its clock tree until a routed one exists, one corner to a session
-$(PARTITION)/abstract.inputs: $(PARTITION)/clock.odb $(PARTITION)/abstract.sdc FORCE
-	$(call stamp,$< $(PARTITION)/abstract.sdc $(FLOW_COMMON) flow/abstract.tcl)
+$(PARTITION)/route.inputs: $(PARTITION)/clock.odb FORCE
+	$(call stamp,$< $(PARTITION)/flow.sdc $(FLOW_COMMON) flow/port_partition/setup.tcl flow/port_partition/route.tcl,$(FLOW_CORNERS))
+
+$(PARTITION)/route.odb: $(PARTITION)/route.inputs
+	$(call pnr_stage,port_partition,port_partition/route,$(PARTITION)/clock.odb,CORNERS="$(FLOW_CORNERS)")
+
+$(PARTITION)/final.inputs: $(PARTITION)/route.odb FORCE
+	$(call stamp,$< $(PARTITION)/flow.sdc $(FLOW_COMMON) flow/final.tcl,$(FLOW_CORNERS))
+
+$(PARTITION)/final.odb $(PARTITION)/final.def $(PARTITION)/final.spef &: $(PARTITION)/final.inputs
+	$(call pnr_stage,port_partition,final,$(PARTITION)/route.odb,CORNERS="$(FLOW_CORNERS)")
+
+$(PARTITION)/gds.inputs: $(PARTITION)/final.def FORCE
+	$(call stamp,$< $(GDS_SCRIPT) $(CELL_GDS))
+
+$(PARTITION)/port_partition.gds: $(PARTITION)/gds.inputs
+	$(call merge_gds,port_partition,,)
+
+# The views come from the routed partition, one corner to a session
+$(PARTITION)/abstract.inputs: $(PARTITION)/final.odb $(PARTITION)/views.sdc FORCE
+	$(call stamp,$< $(PARTITION)/final.spef $(PARTITION)/views.sdc $(FLOW_COMMON) flow/abstract.tcl)
 
 $(PARTITION)/port_partition.lef $(PARTITION)/port_partition_slow.lib &: $(PARTITION)/abstract.inputs
-	$(call pnr_stage,port_partition,abstract,$(PARTITION)/clock.odb,LIB_CORNER=slow ABSTRACT_SDC=$(PARTITION)/abstract.sdc)
+	$(call pnr_stage,port_partition,abstract,$(PARTITION)/final.odb,LIB_CORNER=slow VIEWS_SDC=$(PARTITION)/views.sdc \
+	  VIEWS_SPEF=$(PARTITION)/final.spef)
 
 $(PARTITION)/port_partition_typ.lib $(PARTITION)/port_partition_fast.lib: $(PARTITION)/port_partition_%.lib: \
   $(PARTITION)/abstract.inputs
-	$(call pnr_stage,port_partition,abstract,$(PARTITION)/clock.odb,LIB_CORNER=$* ABSTRACT_SDC=$(PARTITION)/abstract.sdc)
+	$(call pnr_stage,port_partition,abstract,$(PARTITION)/final.odb,LIB_CORNER=$* VIEWS_SDC=$(PARTITION)/views.sdc \
+	  VIEWS_SPEF=$(PARTITION)/final.spef)
 
 equiv-partition: $(PARTITION)/place.odb
 	$(call run_equiv,port_partition,port_partition,$(PARTITION_RTL),,clk)
@@ -150,10 +201,10 @@ TOP := $(BUILD)/belukha_fce
 TOP_SDC := $(addprefix constraints/belukha_fce/,clocks_flow.sdc electrical.sdc interface_core.sdc interface_tap.sdc \
   reset_inputs_core.sdc reset_inputs_tap.sdc reset.sdc static_flow.sdc scan_flow.sdc)
 belukha_fce_lefs := $(abspath $(PARTITION)/port_partition.lef)
-belukha_fce_libs := $(abspath $(PARTITION)/port_partition_slow.lib)
-TOP_VIEWS := $(PARTITION)/port_partition.lef $(PARTITION)/port_partition_slow.lib
+belukha_fce_libs := $(abspath $(PARTITION)/port_partition_@ROLE@.lib)
+TOP_VIEWS := $(PARTITION)/port_partition.lef $(FLOW_CORNERS:%=$(PARTITION)/port_partition_%.lib)
 
-.PHONY: synth-top floorplan-top power-top place-top gate-top clock-top equiv-top
+.PHONY: synth-top floorplan-top power-top place-top gate-top clock-top route-top gds-top views-top equiv-top
 
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
@@ -161,9 +212,15 @@ power-top: $(TOP)/power.odb
 place-top: $(TOP)/place.odb
 gate-top: $(TOP)/gate.ok
 clock-top: $(TOP)/clock.odb
+route-top: $(TOP)/final.odb
+gds-top: $(TOP)/belukha_fce.gds
+views-top: $(TOP)/belukha_fce.lef $(VIEW_CORNERS:%=$(TOP)/belukha_fce_%.lib) gds-top $(TOP)/views.sdc
 
 $(TOP)/flow.sdc: FORCE
 	$(call join_sdc,$(TOP_SDC))
+
+$(TOP)/views.sdc: FORCE
+	$(call views_sdc,$(TOP_SDC))
 
 $(TOP)/synth.inputs: $(TOP)/flow.sdc FORCE
 	$(call stamp,$(TOP_RTL) $(SYNTH_SCRIPT) tools/tools.mk $<,$(TOP_RTL) $(SYNTH_THREADS))
@@ -197,15 +254,83 @@ equiv-top: $(TOP)/place.odb
 	$(call run_equiv,belukha_fce,belukha_fce,$(TOP_RTL),port_partition,clk test_clk tck)
 
 $(TOP)/clock.inputs: $(TOP)/place.odb $(TOP_VIEWS) FORCE
-	$(call stamp,$< $(TOP_VIEWS) $(TOP)/flow.sdc $(FLOW_COMMON) flow/belukha_fce/setup.tcl flow/belukha_fce/clock.tcl)
+	$(call stamp,$< $(TOP_VIEWS) $(TOP)/flow.sdc $(FLOW_COMMON) flow/belukha_fce/setup.tcl flow/belukha_fce/clock.tcl,$(FLOW_CORNERS))
 
 $(TOP)/clock.odb: $(TOP)/clock.inputs
-	$(call pnr_stage,belukha_fce,belukha_fce/clock,$(TOP)/place.odb)
+	$(call pnr_stage,belukha_fce,belukha_fce/clock,$(TOP)/place.odb,CORNERS="$(FLOW_CORNERS)")
+
+$(TOP)/route.inputs: $(TOP)/clock.odb $(TOP_VIEWS) FORCE
+	$(call stamp,$< $(TOP_VIEWS) $(TOP)/flow.sdc $(FLOW_COMMON) flow/belukha_fce/setup.tcl flow/belukha_fce/route.tcl,$(FLOW_CORNERS))
+
+$(TOP)/route.odb: $(TOP)/route.inputs
+	$(call pnr_stage,belukha_fce,belukha_fce/route,$(TOP)/clock.odb,CORNERS="$(FLOW_CORNERS)")
+
+$(TOP)/final.inputs: $(TOP)/route.odb $(TOP_VIEWS) FORCE
+	$(call stamp,$< $(TOP_VIEWS) $(TOP)/flow.sdc $(FLOW_COMMON) flow/final.tcl,$(FLOW_CORNERS))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/final.inputs
+	$(call pnr_stage,belukha_fce,final,$(TOP)/route.odb,CORNERS="$(FLOW_CORNERS)")
+
+# The top's GDS takes the partition's in
+$(TOP)/gds.inputs: $(TOP)/final.def $(PARTITION)/port_partition.gds FORCE
+	$(call stamp,$< $(PARTITION)/port_partition.gds $(PARTITION)/port_partition.lef $(GDS_SCRIPT) scripts/check_pin_reach.py \
+	  $(CELL_GDS))
+
+# Merge, then check that the top's wires reach every connected pin of the partitions
+$(TOP)/belukha_fce.gds: $(TOP)/gds.inputs
+	$(call merge_gds,belukha_fce,$(PARTITION)/port_partition.lef,$(PARTITION)/port_partition.gds)
+	@$(PYTHON_EXE) scripts/check_pin_reach.py --gds $@ --def $(TOP)/final.def --block port_partition
+
+$(TOP)/abstract.inputs: $(TOP)/final.odb $(TOP)/views.sdc FORCE
+	$(call stamp,$< $(TOP)/final.spef $(TOP)/views.sdc $(TOP_VIEWS) $(FLOW_COMMON) flow/abstract.tcl)
+
+$(TOP)/belukha_fce.lef $(TOP)/belukha_fce_slow.lib &: $(TOP)/abstract.inputs
+	$(call pnr_stage,belukha_fce,abstract,$(TOP)/final.odb,LIB_CORNER=slow VIEWS_SDC=$(TOP)/views.sdc VIEWS_SPEF=$(TOP)/final.spef)
+
+$(TOP)/belukha_fce_typ.lib $(TOP)/belukha_fce_fast.lib: $(TOP)/belukha_fce_%.lib: $(TOP)/abstract.inputs
+	$(call pnr_stage,belukha_fce,abstract,$(TOP)/final.odb,LIB_CORNER=$* VIEWS_SDC=$(TOP)/views.sdc VIEWS_SPEF=$(TOP)/final.spef)
+
+# ----------------------------------------------------------------------------------------------------------------
+# pictures of the routed levels
+
+ROUTED_PICTURE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(SRAM_MACROS),$(call sram_view,$(macro),lef))
+
+.PHONY: pictures-routed
+
+# Draw each routed level and cut the colours down, so that the pictures stay small
+pictures-routed: $(PARTITION)/final.def $(TOP)/final.def $(PARTITION)/port_partition.lef
+	@mkdir -p doc/images $(BUILD)/pictures
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ROUTED_PICTURE_LEFS)" PICTURE_DEF=$(PARTITION)/final.def \
+	  PICTURE_PNG=$(BUILD)/pictures/port_partition_routed.png PICTURE_WIDTH=800 \
+	  openroad -no_init $(PICTURE_SCRIPT) > $(BUILD)/pictures/port_partition_routed.log 2>&1
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ROUTED_PICTURE_LEFS) $(PARTITION)/port_partition.lef" \
+	  PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(BUILD)/pictures/belukha_fce_routed.png PICTURE_WIDTH=1200 \
+	  openroad -no_init $(PICTURE_SCRIPT) > $(BUILD)/pictures/belukha_fce_routed.log 2>&1
+	@convert $(BUILD)/pictures/port_partition_routed.png -resize 400x -colors 64 PNG8:doc/images/port_partition_routed.png
+	@convert $(BUILD)/pictures/belukha_fce_routed.png -colors 64 PNG8:doc/images/belukha_fce_routed.png
+	@echo "pictures: doc/images/port_partition_routed.png doc/images/belukha_fce_routed.png"
 
 # ----------------------------------------------------------------------------------------------------------------
 # checks
 
-.PHONY: early early-partition early-top flowcheck flowcheck-partition flowcheck-top flowcheck-negative ci-flow
+.PHONY: early early-partition early-top flowcheck flowcheck-partition flowcheck-top flowcheck-negative ci-flow \
+  signoff signoff-partition signoff-top
+
+SIGNOFF_THREADS := 8
+
+# Sign off each level from its routed views, the partition first, and fail at the end if either failed
+signoff: views-partition views-top
+	@status=0; \
+	signoff run signoff/port_partition.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition || status=1; \
+	signoff run signoff/belukha_fce.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce || status=1; \
+	exit $$status
+
+signoff-partition: views-partition
+	signoff run signoff/port_partition.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition
+
+signoff-top: views-partition views-top
+	signoff run signoff/belukha_fce.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce
 
 early: early-partition early-top
 

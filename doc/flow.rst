@@ -2,10 +2,11 @@ Physical flow
 =============
 
 Belukha-FCE is built in two levels. The partition ``port_partition`` is placed and hardened once, and the top
-``belukha_fce`` places four copies of it (``u_port0`` to ``u_port3``) as macros from an abstract of the placed
-partition. Both levels are in IHP SG13G2 at 120 MHz (8.33 ns) and are closed at the slow corner
-(``slow_1p08V_125C``). The flow is a small library of OpenROAD Tcl scripts in ``flow/``, driven by the
-``Makefile``. The tools that run each step are listed in ``tools/README.rst``.
+``belukha_fce`` places four copies of it (``u_port0`` to ``u_port3``) as macros from the views of the routed
+partition. Both levels are in IHP SG13G2 at 120 MHz (8.33 ns). Placement is closed at the slow corner
+(``slow_1p08V_125C``), and the clock tree and routing stages repair the slow and fast (``fast_1p32V_m40C``)
+corners together. The flow is a small library of OpenROAD Tcl scripts in ``flow/``, driven by the ``Makefile``.
+The tools that run each step are listed in ``tools/README.rst``.
 
 Running the flow
 ----------------
@@ -20,12 +21,22 @@ Target                            What it does
 ``place-partition``               floorplan, power grid, scan swap, placement with stitched chains
 ``gate-partition``                fails on an unconstrained endpoint, a constraint that matches nothing,
                                   an illegal macro or an unconnected supply
-``clock-partition``               clock tree, hold repair and timing with propagated clocks
-``abstract-partition``            LEF and slow, typical and fast Liberty of the partition with its clock tree
-``equiv-partition``             proves the placed netlist equal to the RTL, with scan held off
-``synth-top``, ``place-top``      the same stages at the top, with the partition's abstract
+``clock-partition``               clock tree, setup and hold repair at the slow and fast corners
+``route-partition``               global and detailed routing, antenna repair, fill and the final database,
+                                  netlist and SPEF
+``gds-partition``                 the partition's GDS, merged with the kit's cell and SRAM layouts
+``views-partition``               the hand-off views: GDS, LEF, Liberty for each corner and the views' SDC
+``abstract-partition``            LEF and slow, typical and fast Liberty of the routed partition
+``equiv-partition``               proves the placed netlist equal to the RTL, with scan held off
+``synth-top``, ``place-top``      the same stages at the top, with the partition's views
 ``gate-top``, ``clock-top``       the placement gate and the clock tree at the top
-``equiv-top``                   proves the placed top equal to its RTL, the partitions taken at their pins
+``route-top``, ``gds-top``        routing and the GDS of the top, which takes the partition's GDS in and
+                                  checks that the top's wires reach every connected partition pin
+``views-top``                     the top's own GDS, LEF, Liberty for each corner and views' SDC
+``equiv-top``                     proves the placed top equal to its RTL, the partitions taken at their pins
+``pictures-routed``               small pictures of both routed levels in ``doc/images/``
+``signoff``                       builds both levels to their views and runs ``signoff run`` on the partition,
+                                  then on the top
 ``early``                         ``signoff run --early`` on both placed levels
 ``flowcheck``                     holds both placed levels to the floorplan and scan targets, and shows
                                   the check refusing a faulty partition from ``tests/cases/``
@@ -58,10 +69,14 @@ place                   ``flow/<level>/place.tcl``. Global placement, scan stitc
                         legalization. Writes ``gate.v`` and ``scan_chains.txt``.
 gate                    ``flow/gate.tcl``. The placement gate described above.
 clock                   ``flow/<level>/clock.tcl``. Tree with a skew bound, port delays against the built
-                        tree, setup and hold repair.
-abstract                ``flow/abstract.tcl``. From the partition's clock stage, with propagated clocks,
-                        one corner a session and from an SDC without the clock driver, so that the views
-                        carry neither the slow clock-to-output nor the driver.
+                        tree, setup and hold repair with both corners loaded.
+route                   ``flow/<level>/route.tcl``. Global routing, judged and repaired there, antenna
+                        diodes, detailed routing, repair on extracted wires, filler cells.
+final                   ``flow/final.tcl``. Final database, DEF and netlist, then extraction, the SPEF and
+                        the timing reports of both corners.
+gds                     ``scripts/merge_gds.py``. The final DEF with the kit's cell and SRAM layouts.
+abstract                ``flow/abstract.tcl``. From the final database and SPEF, with propagated clocks, one
+                        corner a session, from the views' SDC.
 ======================  ==============================================================================
 
 Every script finds its objects by query: SRAMs by master name, partitions by instance name from
@@ -197,12 +212,50 @@ The shift phases are generated clocks on the outputs of the four phase gates
 then shifted by two edges a phase). The clock muxes are resolved by case analysis in every sign-off mode, so no
 generated clock sits on a mux.
 
+The TAP's ``tdo`` register has a clock mux of its own (``u_tap_controller.u_mux_tdo``). It takes the falling edge
+of ``tck`` in func and bist, and the rising edge of the top's clock in test modes (``clk`` in capture,
+``shift_phase0`` in shift), like the rest of its scan chain. The case analysis on ``test_mode`` selects it, so no
+mode needs a constraint of its own for it.
+
+In shift mode every port is timed on the phase whose registers take or drive it, at 8 ns, which is 40% of the
+20 ns phase period:
+
+=============================  ==================  ==============================================
+Ports                          Clock               Registers
+=============================  ==================  ==============================================
+scan bits 0 to 15              ``shift_phase0``    the top's chains 0 to 7, ``u_port0``'s 8 to 15
+scan bits 8N+8 to 8N+15        ``shift_phaseN``    ``u_portN``'s chains (N = 1 to 3)
+``rxN_*``                      ``shift_phaseN``    ``u_portN``'s receive registers
+every other port               ``shift_phase0``    the top's registers
+=============================  ==================  ==============================================
+
+No scan chain leaves its phase, so every path between ``shift_phase0`` and another phase is a functional path
+between the top's registers and a partition: allows, admission requests and replies, the register bus, BIST steps
+and fail flags, and queue words. While ``scan_enable`` is high, every flop takes its scan input and every clock
+gate is open through its test enable, so none of these paths carries data. ``clocks_shift.sdc`` declares them
+false in both directions, from clock to clock. No path runs between two partition phases.
+
+``reset.sdc`` bounds ``rst_n`` and ``trst_n`` to 8.33 ns with ``-ignore_clock_latency``, the longest
+``set_max_delay`` that the limits allow. In func and bist ``rst_n`` reaches only its synchronizer and the phase
+ring. In test modes it bypasses the synchronizer and drives the reset of every flop, and the synchronous reset of
+the SRAM enable registers, through a mux and a buffer tree of up to 6.2 ns at the slow corner. The bound then
+cannot be met, because the input delay counts from the mean clock arrival (about 2.4 ns) while the latency of the
+capturing clock is ignored. Shift and capture therefore hold ``rst_n`` released by case analysis
+(``mode_shift.sdc`` and ``mode_capture.sdc``), and func and bist keep it free and bounded, because the sign-off
+refuses a reset that keeps one value in every mode. ``trst_n`` meets its bound and stays timed in every mode.
+
+The case analysis puts a rule on the test program, which the scan testbench (``tests/gate/scan_shift_tb.sv``)
+follows. ``rst_n`` must stay high while the chains shift and around each capture pulse, and it may change only
+with the clocks stopped, with its release at least 8.33 ns before the next ``clk`` or ``test_clk`` pulse. That
+time covers the 6.2 ns tree, the 0.32 ns recovery time and the 0.25 ns setup uncertainty without any credit for
+the clock tree.
+
 The flow uses its own list (``flow.sdc`` in the build folder), which leaves ``test_mode`` and ``scan_enable``
 free so that shift and functional paths are repaired together. Both clocks then reach every register behind
 a mux, so the flow declares the core clock and the shift clocks physically exclusive, keeps TCK and the core clock
-apart, and leaves out paths between phases, which are functional paths that no shift captures. It also times
-``test_mode`` and ``scan_enable`` from the clock edge, as they only change with the clocks stopped, and the scan
-pins on their shift phases as in shift mode. None of these settings is in a sign-off mode.
+apart, and leaves out paths between phases by clock groups. It also times ``test_mode`` and ``scan_enable`` from
+the clock edge, as they only change with the clocks stopped, and the scan pins on their shift phases as in shift
+mode. None of these settings is in a sign-off mode.
 
 Partition port budgets
 ----------------------
@@ -282,6 +335,93 @@ partition     8         3,430              428 to 429
 top           8         2,931              366 to 367
 ============  ========  =================  ==============
 
+Clock trees
+-----------
+
+Each level's tree is built with buffers of strength 4, 8 and 16, leaf clusters of at most 8 registers (the kit's
+fanout limit) and a skew bound of 0.3 ns in the partition and 0.2 ns at the top. The tree builder reads each
+partition's own latency from the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of its Liberty view, so
+the top delivers ``clk`` to a partition's pin early by that latency. The top's bound is the tighter one, because
+its registers sit about 2.3 ns down the tree at the slow corner, where the 5% derates alone spread them by another
+0.2 ns. The tree balances a partition's pin against the latest register inside it, which leaves the partition's
+earliest registers about 0.2 ns ahead of the top's. A ``sg13g2_buf_4`` is therefore put in front of each
+partition's clock pin once the tree is built, which moves the partition's registers 0.12 ns later at the slow
+corner.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so that the port budgets count from the mean
+clock arrival at the registers (``at_mean_arrival``), and setup and hold are repaired with both corners loaded,
+hold with a margin of 0.1 ns. The SRAMs' hold times (0.4 ns at the fast corner, 0.9 ns at the slow one) make
+this margin worth having.
+
+The stages print their clock figures as ``figures:`` lines: for each clock, the earliest and latest arrival at
+its registers, the registers inside the partitions included (by their Liberty latency), and for each shift phase
+the time from its latest register to the earliest register of the next phase. The targets are:
+
+============================================  ===================
+Figure                                        Target
+============================================  ===================
+Spread of a clock or phase at its registers   0.6 ns at most
+Insertion delay                               5.1 ns at most
+Adjacent shift phases, at the registers       4.0 ns apart at least
+============================================  ===================
+
+Routing
+-------
+
+The partition routes its signals on Metal2 to Metal5 and keeps TopMetal1 for its supply pins. The top routes its
+signals on Metal2 to TopMetal1 and keeps TopMetal2 for power. The global router holds back 65% of Metal2, 50% of
+Metal3 and 15% of the layers above, which leaves room for pin access on the lower layers.
+
+The routing stage prints the timing at the global routes (``global_setup.rpt``), repairs the slew, setup and
+hold that the routes break and routes the touched nets again. Antenna ratios are repaired with
+``sg13g2_antennanp`` diodes at a margin of 30% while the routes are still global. At the top, a diode is first
+put beside each partition input and beside each gate that a partition output drives, because the partition's
+abstract does not show the whole of the gates behind its pins. After detailed routing, the design is extracted
+and repaired again with the same hold margin, and the rows are filled with ``sg13g2_fill_*`` cells. Decap cells
+are not used, because they break rule M1.b of the kit's deck.
+
+The final stage writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, then writes and reads back
+``final.spef`` and reports both corners on it.
+
+GDS and views
+-------------
+
+``scripts/merge_gds.py`` reads the final DEF with the LEF views and the kit's layer map (``sg13g2.map``), then
+fills every cell from the kit's GDS files (``libs.ref/sg13g2_stdcell`` and ``libs.ref/sg13g2_sram``). The top
+takes the partition's GDS in the same way. The merge fails on a placed cell that is left without a layout.
+The SRAM's inner bit-cell views, which the kit leaves empty, are allowed.
+
+``scripts/check_pin_reach.py`` then looks at every connected pin of each partition in the top's GDS, on the pin
+layer (Metal2, datatype 2), and fails unless a wire or via of the top touches it.
+
+The views are written from the final database and SPEF, one corner a session, so that the fast view carries the
+fast clock-to-output. Their SDC is the level's flow SDC without the ``set_driving_cell`` lines, which would
+count into every arc, and with ``test_mode`` and ``scan_enable`` left free, so that both the functional and the
+scan arcs are present.
+
+======================  ====================================================================
+File                    Contents
+======================  ====================================================================
+``<level>.gds``         the merged layout
+``<level>.lef``         the abstract, written with the slow view
+``<level>_<corner>.lib`` timing view for ``slow``, ``typ`` and ``fast``
+``final.v``             the final netlist
+``final.spef``          the extracted parasitics
+``views.sdc``           the SDC that the views were written from
+======================  ====================================================================
+
+The SRAMs' Liberty is read from the kit's folder. The platform's copy of the 256x64 SRAM gives its data outputs
+``max_capacitance : "6.4e-14"``, which is no load at all in pF, so both the flow and the sign-off configurations
+name the kit's files.
+
+Sign-off
+--------
+
+``make signoff`` builds both levels to their views and runs ``signoff run`` on the partition first, then on the
+top, each into ``build/signoff/<level>``. The partition run takes about 16 minutes. Open misses are listed in
+``signoff/pending`` with their cause. The power of both levels is taken over the traffic window of the workload
+run (``traffic_start_ns`` to ``traffic_end_ns``).
+
 Checks
 ------
 
@@ -298,30 +438,59 @@ refuses it.
 Results
 -------
 
-The run records are in ``runs/``. The figures below are for the RTL at commit 71a2fce, at the slow corner with 5%
-derates and 0.25 ns of setup uncertainty, with ideal clocks after placement and propagated clocks after the clock
-stage. The top's figures rest on the abstract of the partition with its clock tree but before routing, so they
-are estimates.
+The run records are in ``runs/``, with one row a run in ``runs/runs.csv``. The figures below are those of the
+routed levels on the extracted wires of the RTL at commit aa1d5c6, with 5% derates and 0.25 ns of setup
+uncertainty. Clock spreads count the SRAMs' clock pins, and at the top the partitions' registers.
 
-==========  ========  ========  ========  ===========  ==============================
-Level       Stage     WNS       TNS       Hold WNS     Notes
-==========  ========  ========  ========  ===========  ==============================
-partition   place     +0.31 ns  0         -0.51 ns     14,349 instances (57,396 in four)
-partition   clock     +0.53 ns  0         +0.05 ns     registers 0.48 ns apart
-top         place     +0.36 ns  0         -0.53 ns     16,061 instances
-top         clock     +0.46 ns  0         +0.05 ns     registers 0.81 ns apart
-==========  ========  ========  ========  ===========  ==============================
+==========================  ==============  ==============  ==============  ==============
+Figure                      Partition slow  Partition fast  Top slow        Top fast
+==========================  ==============  ==============  ==============  ==============
+Setup WNS                   +0.46 ns        +2.76 ns        +0.41 ns        +1.55 ns
+Setup TNS                   0               0               0               0
+Hold WNS                    +0.34 ns        +0.14 ns        +0.33 ns        +0.12 ns
+``clk`` insertion           0.96-1.50 ns    0.42-0.67 ns    1.87-2.52 ns    0.81-1.14 ns
+``clk`` spread              0.54 ns         0.25 ns         0.65 ns         0.33 ns
+``shift_phase0`` spread                                     0.63 ns         0.34 ns
+Adjacent phases, least                                      4.41 ns         4.69 ns
+==========================  ==============  ==============  ==============  ==============
 
-The placed levels hold about 73,000 instances together. Hold is repaired after the clock tree, and only the slow
-corner has been timed.
+=====================================  ==================  ==================
+Figure                                 Partition           Top
+=====================================  ==================  ==================
+Global route overflow (gcell edges)    10                  1,285
+Router markers after detailed routing  0                   0
+Antenna violations                     0                   0
+Cell and macro area                    579,314 um²         4,214,191 um²
+Utilization                            67%                 85%
+=====================================  ==================  ==================
+
+.. image:: images/port_partition_routed.png
+   :alt: the routed partition
+
+.. image:: images/belukha_fce_routed.png
+   :alt: the routed top with its four partitions
+
+``make pictures-routed`` draws both levels again. The top's area and utilization count the four partitions as
+macros. Each level goes from placement to its final database in one to two minutes, and the partition's
+sign-off run takes about 16 minutes, the top's about 20.
 
 Open items
 ----------
 
-- The top's registers of ``clk`` lie 0.81 ns apart and those of ``shift_phase0`` 0.88 ns (the other phases about
-  0.46 ns), against the 0.6 ns target, because the tree is not yet balanced against the partitions' insertion
-  delay. Phase separation and the fast corner are not checked yet.
-- The partition's abstract is written from its clock stage. Write it again from the routed partition before
-  the top is timed for sign-off.
-- Routing, fill, antenna repair and the GDS are not in the flow yet.
-- IR drop has not been estimated, so the strap widths and pitches are first choices.
+- The partition's last sign-off run is OPEN on mutants alone. The top's last run came before it and still
+  fails ``levels`` on the partition's earlier FAIL.
+- The top's last sign-off run (``runs/top-signoff-3.rst``) misses setup by 0.043 ns from ``scan_in[33]`` to
+  ``u_port3/scan_in[1]`` in the functional modes. Sign-off times the scan inputs there on ``clk`` at 3.35 ns,
+  but ``scan_flow.sdc`` replaces that delay in the flow by the shift-phase one, so repair never sees the path.
+  The flow's SDC needs both delays (``-add_delay``).
+- The same run misses hold by up to 0.93 ns in shift mode on the receive buses, which are now timed on their
+  partition's phase. The mean arrival of such a phase counts only the partitions' clock pins, not the latency
+  behind them that the partition's view adds to its hold time.
+- The top's gate-level runs, and with them power and IR drop, fail in the sign-off's simulator. The rows in
+  ``signoff/pending`` give the cause and the checks that stand in.
+- At the slow corner ``clk`` spreads over 0.65 ns and ``shift_phase0`` over 0.63 ns at the top, against the
+  0.6 ns target. The partition alone spans 0.54 ns, because its tree clocks the SRAMs about 0.2 ns before its
+  registers, and the derates on the top's latency add the rest. Balancing the SRAMs' clock pins against the
+  partition's registers is the next step.
+- The top's global route ends with overflow in the north band between the SRAMs, where the register bus runs
+  to all four partitions. Detailed routing clears it, but more logic there would need room.

@@ -1,14 +1,14 @@
-# Partition abstract
+# Block views
 
 source $::env(FLOW_DIR)/common.tcl
 read_db $::env(STAGE_INPUT)
 
-# Time the ports against the built tree
+# Time the ports against the built tree, on the extracted wires of the routed block
 set ::clock_tree_built 1
-read_sdc $::env(ABSTRACT_SDC)
+read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(VIEWS_SPEF)
 
 # Write this corner's timing view, and the LEF with the slow one
 set role $::env(LIB_CORNER)

@@ -30,3 +30,29 @@ top-place-9,belukha_fce,place,0.36,0.00,-0.53,,,314203,71a2fce
 top-clock-5,belukha_fce,clock,0.46,0.00,0.05,,,,71a2fce
 partition-early-6,port_partition,early sign-off,,,,,,,71a2fce
 top-early-4,belukha_fce,early sign-off,,,,,,,71a2fce
+partition-clock-4,port_partition,clock,0.57,0.00,0.10,,,,022522f
+partition-route-1,port_partition,final,1.26,0.00,-0.42,1,0,576077,7078cd2
+partition-route-2,port_partition,final,0.47,0.00,0.13,2,0,576077,7078cd2
+partition-route-3,port_partition,final,0.84,0.00,0.14,2,0,576594,7078cd2
+partition-signoff-1,port_partition,sign-off,0.76,0.00,0.13,,0,340740,7078cd2
+partition-route-4,port_partition,final,0.60,0.00,0.10,10,0,577851,7078cd2
+partition-route-5,port_partition,final,0.58,0.00,0.13,,0,,7078cd2
+top-clock-6,belukha_fce,clock,0.76,0.00,0.10,,,,7078cd2
+top-clock-7,belukha_fce,clock,0.44,0.00,0.10,,,,7078cd2
+top-clock-8,belukha_fce,clock,0.39,0.00,0.10,,,,7078cd2
+top-route-1,belukha_fce,final,0.53,0.00,0.12,1186,0,4216107,7078cd2
+partition-signoff-2,port_partition,sign-off,0.56,0.00,0.08,,0,342002,7078cd2
+partition-route-6,port_partition,final,0.60,0.00,0.10,10,0,577851,9447569
+top-route-2,belukha_fce,final,0.53,0.00,0.12,1186,0,4216107,9447569
+partition-signoff-3,port_partition,sign-off,0.56,0.00,0.08,,0,342002,9447569
+top-signoff-1,belukha_fce,sign-off (stopped),,,,,,,9447569
+top-route-3,belukha_fce,final,0.42,0.00,0.12,,0,4216000,84aeaf8
+top-clock-9,belukha_fce,clock,0.33,0.00,0.10,,,,84aeaf8
+top-route-4,belukha_fce,final,0.54,0.00,0.12,1591,0,4216031,84aeaf8
+top-signoff-2,belukha_fce,sign-off,0.15,0.00,0.10,,0,331845,84aeaf8
+partition-route-7,port_partition,final,0.46,0.00,0.14,10,0,579314,aa1d5c6
+top-route-5,belukha_fce,final,0.41,0.00,0.12,1285,0,4214191,aa1d5c6
+partition-signoff-4,port_partition,sign-off,0.56,0.00,0.08,,0,342002,9447569
+partition-signoff-5,port_partition,sign-off,0.30,0.00,0.13,,0,343464,aa1d5c6
+top-signoff-3,belukha_fce,sign-off,-0.04,-0.04,-0.93,,0,330005,aa1d5c6
+partition-signoff-6,port_partition,sign-off,0.30,0.00,0.13,,0,343464,aa1d5c6

@@ -9,12 +9,13 @@ design_file = "design.json"
 
 [files]
 synth = "build/belukha_fce/synth.v"
-def = "build/belukha_fce/place.def"
+def = "build/belukha_fce/final.def"
+gds = "build/belukha_fce/belukha_fce.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/belukha_fce/clocks_core.sdc", "constraints/belukha_fce/mode_func.sdc",
-       "constraints/belukha_fce/electrical.sdc", "constraints/belukha_fce/interface_core.sdc",
+       "constraints/belukha_fce/electrical.sdc", "constraints/belukha_fce/interface_core.sdc", "constraints/belukha_fce/scan_idle.sdc",
        "constraints/belukha_fce/interface_tap.sdc", "constraints/belukha_fce/reset_inputs_core.sdc",
        "constraints/belukha_fce/reset_inputs_tap.sdc", "constraints/belukha_fce/reset.sdc",
        "constraints/belukha_fce/crossings.sdc"]
@@ -28,28 +29,31 @@ sdc = ["constraints/belukha_fce/clocks_shift.sdc", "constraints/belukha_fce/mode
 [[mode]]
 name = "capture"
 sdc = ["constraints/belukha_fce/clocks_core.sdc", "constraints/belukha_fce/mode_capture.sdc",
-       "constraints/belukha_fce/electrical.sdc", "constraints/belukha_fce/interface_core.sdc",
+       "constraints/belukha_fce/electrical.sdc", "constraints/belukha_fce/interface_core.sdc", "constraints/belukha_fce/scan_idle.sdc",
        "constraints/belukha_fce/interface_tap_capture.sdc", "constraints/belukha_fce/reset_inputs_core.sdc",
        "constraints/belukha_fce/reset.sdc"]
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/belukha_fce/clocks_core.sdc", "constraints/belukha_fce/mode_bist.sdc",
-       "constraints/belukha_fce/electrical.sdc", "constraints/belukha_fce/interface_core.sdc",
+       "constraints/belukha_fce/electrical.sdc", "constraints/belukha_fce/interface_core.sdc", "constraints/belukha_fce/scan_idle.sdc",
        "constraints/belukha_fce/interface_tap.sdc", "constraints/belukha_fce/reset_inputs_core.sdc",
        "constraints/belukha_fce/reset_inputs_tap.sdc", "constraints/belukha_fce/reset.sdc",
        "constraints/belukha_fce/crossings.sdc"]
 
+# The kit's Liberty of this SRAM, because the platform's copy limits the data outputs to 6.4e-14 pF
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# The views come from the placed partition until a routed one exists.
+# The views of the routed partition
 [[macro]]
 name = "port_partition"
 lef = "build/port_partition/port_partition.lef"
+gds = "build/port_partition/port_partition.gds"
 lib = { slow = "build/port_partition/port_partition_slow.lib", typical = "build/port_partition/port_partition_typ.lib", fast = "build/port_partition/port_partition_fast.lib" }
 
 [[inserted]]
@@ -58,11 +62,66 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the top's chains are stitched by placement"
 
-# Two TopMetal2 taps a rail on each of the north, east and west edges
+# Power over the traffic of the workload run, fed at two TopMetal2 taps a rail on each of the north, east and
+# west edges
 [power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 sources.VDD = [["TopMetal2", 2.0, 527.56], ["TopMetal2", 2.0, 1047.56],
                ["TopMetal2", 3167.92, 527.56], ["TopMetal2", 3167.92, 1047.56],
                ["TopMetal2", 1056.0, 1567.56], ["TopMetal2", 2112.0, 1567.56]]
 sources.VSS = [["TopMetal2", 2.0, 507.56], ["TopMetal2", 2.0, 1027.56],
                ["TopMetal2", 3167.92, 507.56], ["TopMetal2", 3167.92, 1027.56],
                ["TopMetal2", 1056.0, 1547.56], ["TopMetal2", 2112.0, 1547.56]]
+
+# The top has some 17,000 cells and a 5 mm2 die, on which the kit's extra rules run on one core for over an hour.
+# They are left out as at a release.
+[decks]
+extra_rules = false
+
+# Test modes bypass the TAP's reset synchronizer, so that scan controls the reset. rst_n is held released there.
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["shift", "capture"]
+reason = "in shift and capture the TAP's reset synchronizer is bypassed so that scan controls the reset, and the tester changes trst_n only while the clocks are stopped"
+
+# Resets into their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "trst_n"]
+to = ["u_reset_core.u_sync.u_stage1", "u_reset_core.u_sync.u_stage2", "u_reset_tap.u_sync.u_stage1", "u_reset_tap.u_sync.u_stage2"]
+reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+# Shift-phase ring
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_clock_control.phase_select"]
+reason = "the phase ring runs on test_clk only in shift, where rst_n is held released, and it is cleared by rst_n while test_clk is stopped"
+
+# TAP handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_controller.access_request", "u_tap_controller.status_request", "u_register_hub.tap_acknowledge", "u_bist_controller.status_acknowledge", "u_reset_core.u_sync.u_stage2"]
+reason = "request and acknowledge of the TAP's register access and BIST status, and the core reset state that the TAP reports, each pass a two-stage sync_cell"
+
+# Data held across the TAP handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_controller.access_address", "u_tap_controller.access_write", "u_tap_controller.access_write_data", "u_tap_controller.status_start", "u_register_hub.tap_read_data", "u_bist_controller.status_hold"]
+reason = "held stable from before the request rises until the acknowledge returns, and taken only after the synchronized request or acknowledge is seen"
+
+# TDO at the end of scan chain 3
+[[crossing]]
+scheme = "other"
+from = ["u_reset_tap.u_sync.u_stage2"]
+to = ["scan_out"]
+reason = "scan_out[3] ends at the TAP's TDO register, which the TAP reset clears; scan_out is read only in shift, where the TAP registers are on shift_phase0 and trst_n is held released"
+
+# Scan inputs outside shift
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "capture", "bist"]
+reason = "scan inputs carry data only in shift; in the other modes scan_enable is low and the partitions' scan multiplexers take their functional inputs"

@@ -5,7 +5,8 @@ design = "designs/port_partition.json"
 
 [files]
 synth = "build/port_partition/synth.v"
-def = "build/port_partition/place.def"
+def = "build/port_partition/final.def"
+gds = "build/port_partition/port_partition.gds"
 
 [[mode]]
 name = "func"
@@ -31,8 +32,10 @@ sdc = ["constraints/port_partition/clocks_core.sdc", "constraints/port_partition
        "constraints/port_partition/electrical.sdc", "constraints/port_partition/clock_driver.sdc",
        "constraints/port_partition/interface_core.sdc"]
 
+# The kit's Liberty of this SRAM, because the platform's copy limits the data outputs to 6.4e-14 pF
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -83,3 +86,14 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# Power over the traffic of the workload run, without the set-up before it
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
+# Inputs that the partition ignores by design
+[[allow]]
+what = "unread_input"
+names = ["rx_ctrl", "reg_write_data"]
+reason = "an ordered set is recognized by its first character alone, so rx_ctrl[2:0] are ignored as the interface specifies; the register bus carries 32 bits to every address, and CONTROL, the partition's only writable register, keeps bits 2:0 and 6:4"

@@ -15,6 +15,9 @@ set scan_chain_numbers [lsort -integer [lmap index [lrange {0 1 2 3 4 5 6 7 8 9 
 stitch_scan_chains $scan_chains scan_enable scan_in scan_out $build_dir/scan_chains.txt
 global_placement -density $place_density -skip_io -timing_driven -incremental
 
+# Put a buffer on every port, because sign-off wants one between each port and the logic
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout, then setup, and legalize
 estimate_parasitics -placement
 repair_design

@@ -44,3 +44,14 @@ set scan_chains 8
 
 # placement
 set place_density 0.55
+
+# clock tree and repair
+set clock_skew_bound 0.2
+set partition_clock_buffer sg13g2_buf_4
+set hold_margin 0.10
+
+# routing capacity kept back on each layer
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,35 @@
+name,figure,value
+belukha_fce,bench_delivered_word_ratio,1
+belukha_fce,bench_lun_decision_cycles,10
+belukha_fce,bench_offered_words_per_cycle,4
+belukha_fce,bench_traffic_end_ns,42400
+belukha_fce,bench_traffic_start_ns,5581
+belukha_fce,cell_area_um2,330005
+belukha_fce,core_area_um2,4.94103e+06
+belukha_fce,die_area_um2,5.02458e+06
+belukha_fce,excepted_endpoints,2526
+belukha_fce,exceptions,18
+belukha_fce,hold_slack_ns,-0.925946
+belukha_fce,max_delays_ns,8.33
+belukha_fce,period_ns,8.33
+belukha_fce,setup_slack_ns,-0.043056
+belukha_fce,synth_cells,11966
+belukha_fce,timed_endpoints,33795
+belukha_fce,wire_length_um,2.19047e+06
+port_partition,bench_delivered_word_ratio,1
+port_partition,bench_lun_decision_cycles,10
+port_partition,bench_offered_words_per_cycle,4
+port_partition,bench_traffic_end_ns,42400
+port_partition,bench_traffic_start_ns,5581
+port_partition,cell_area_um2,343464
+port_partition,core_area_um2,863219
+port_partition,die_area_um2,899712
+port_partition,excepted_endpoints,0
+port_partition,exceptions,8
+port_partition,hold_slack_ns,0.12665
+port_partition,period_ns,8.33
+port_partition,power_mw,16.2689
+port_partition,setup_slack_ns,0.303942
+port_partition,synth_cells,12280
+port_partition,timed_endpoints,42770
+port_partition,wire_length_um,1.08397e+06
