@@ -3,9 +3,9 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-/var/cache/belukha-fce/build/unit_top}
+build=${BUILD_DIR:-$root/build/unit_top}
 threads=${THREADS:-2}
-sram=/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
 # The top's own RTL from the compile list. The partition's units are left out
