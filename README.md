@@ -14,9 +14,9 @@ placed four times in `belukha_fce`, with 16 SRAMs in all.
 ![Top level, routed](doc/images/belukha_fce_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have been
-through whole sign-off runs: timing, DRC, LVS, routing and the power grid pass
-at the partition, and the remaining misses are listed with their figures and
-causes in `signoff/pending`. Three of the top's rows are faults of the
+through whole sign-off runs. The partition's last run is SIGNOFF OPEN, open on
+its mutant draw alone (25 of 30 caught, 26 needed). The remaining misses are
+listed with their figures and causes in `signoff/pending`. Three of the top's rows are faults of the
 sign-off command's gate-level simulator (rows starting with `tool:`), for
 which the project's own checks stand in, as the results below say.
 
@@ -25,13 +25,13 @@ which the project's own checks stand in, as the results below say.
 The RTL is frozen at `aa1d5c6` (`runs/rtl-freeze.rst`). "Clean build" is
 `make ci-flow early` from an empty build folder at `f607bd6`, which gave the
 placement figures. Sign-off figures come from whole `signoff run` passes on
-the layouts rebuilt from `aa1d5c6`: `port_partition` run 5 and `belukha_fce`
+the layouts rebuilt from `aa1d5c6`: `port_partition` run 6 and `belukha_fce`
 run 3 (`runs/signoff.csv` and the records in `runs/`).
 
 | Target | Measured | Run |
 |---|---|---|
 | Placed WNS within 5% of 8.33 ns (-0.42 ns) at the slow corner, scan, clock gates, 5% OCV, 0.25 ns uncertainty | partition +0.31 ns, top +0.36 ns, TNS 0 at both | clean build |
-| Setup at the slow corner, every mode, routed | partition +0.30 ns; top +0.27 ns (func), +1.92 ns (shift) | partition run 5; top `--only slack,sdc,constrained,exceptions,crossings` at `497354a` (all five pass) |
+| Setup at the slow corner, every mode, routed | partition +0.30 ns; top +0.27 ns (func), +1.92 ns (shift) | partition run 6; top `--only slack,sdc,constrained,exceptions,crossings` at `497354a` (all five pass) |
 | Hold at the fast corner, every mode, routed | partition +0.13 ns; top +0.09 ns | same |
 | Flat timing across the hierarchy, every mode, slow and fast | met; worst setup +0.10 ns (func, slow), worst hold +0.07 ns (shift, fast) | `make flat-timing` at `2a94f86` |
 | Clock skew 0.6 ns, insertion 5.1 ns, phases 4.0 ns apart | clk spread 0.50 ns (slow) and 0.23 ns (fast) over 16,470 flops, insertion at most 2.74 ns, phases at least 4.55 ns apart | `make clock-targets` at `2a94f86` |
@@ -41,8 +41,8 @@ run 3 (`runs/signoff.csv` and the records in `runs/`).
 | Partition starting utilization 52% | 51.6% | clean build, floorplan |
 | Outline at 52% | partition 749.76 x 1200 um; die 3169.92 x 1585.08 um, 5.02 mm2 | top run 3 |
 | Channels between partitions at most 40 um | 30.24 um | clean build |
-| DRC, LVS, router violations | 0, pass, 0 at both levels | partition run 5, top run 3 |
-| Static IR drop, functional (sign-off) | partition 0.04% of 0.6% | partition run 5 |
+| DRC, LVS, router violations | 0, pass, 0 at both levels (the top without the kit's extra rules) | partition run 6, top run 3 |
+| Static IR drop, functional (sign-off) | partition 0.04% of 0.6% | partition run 6 |
 | Static IR drop at 1.25 x the higher power (shift case) | partition 4.74 mV of 9.00 mV; top not measured on the routed grid (see below) | `make ir-shift` |
 | Functional and shift power at placement | 92.8 and 82.3 mW (typical, with clock trees), so the grid is sized for functional | `runs/power-placement.rst` |
 | Offered words per cycle, at least 4.0 | 4.000 | `+test=workload` |
