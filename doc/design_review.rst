@@ -53,8 +53,9 @@ and whether it passes is in the README's results table and in
        four-port test shows room.
      - ``latency`` prints ``lun_decision_cycles`` (10 expected). The aligned
        four-port command run at two entries (``make word-rate``) reports the
-       peak occupancy. Timing from the LUN SRAM outputs to ``u_port0``'s
-       reply register is in the top's placement report.
+       peak occupancy. The flat timing of the hierarchy (``make
+       flat-timing``) includes the path from the LUN SRAM outputs into each
+       partition's reply register, and meets every mode.
    * - R4
      - A 537-word frame to queue 2 is cut when ``queue2_ready`` falls at word
        100, but steering queue 2 stays full, so either the abort EOF is lost
