@@ -305,6 +305,18 @@ Exception                                           Modes        Reason
                                                                  one core period
 the same between ``tck`` and ``clk``                func, bist   every crossing goes through a synchronizer or
                                                                  a handshake held by one
+false paths between ``shift_phase0`` and phases 1    shift        no scan chain crosses a phase, and with
+to 3, both ways                                                  ``scan_enable`` high every flop takes its scan
+                                                                 input, so no functional path carries data
+case analysis holding ``rst_n`` released             shift,       the tester changes ``rst_n`` only with the
+                                                     capture      clocks stopped, and the bypassed synchronizer
+                                                                 cannot meet the bound in test modes
+false path from ``scan_in`` to the partitions'       func,        the scan multiplexers take their functional
+``scan_in`` pins                                     capture,     input while ``scan_enable`` is low, which the
+                                                     bist         partitions' timing views cannot show
+``set_max_delay 8.33 -ignore_clock_latency`` and    shift        the receive buses carry no data in shift, and
+``set_false_path -hold`` from the receive buses                  no register of phases 1 to 3 at the top gives
+                                                                 their mean arrival
 ==================================================  ===========  ==============================================
 
 There is no false path or multicycle path inside one clock, and no blanket exception.
