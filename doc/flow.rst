@@ -305,15 +305,15 @@ Exception                                           Modes        Reason
                                                                  one core period
 the same between ``tck`` and ``clk``                func, bist   every crossing goes through a synchronizer or
                                                                  a handshake held by one
-false paths between ``shift_phase0`` and phases 1    shift        no scan chain crosses a phase, and with
+false paths between ``shift_phase0`` and phases 1   shift        no scan chain crosses a phase, and with
 to 3, both ways                                                  ``scan_enable`` high every flop takes its scan
                                                                  input, so no functional path carries data
-case analysis holding ``rst_n`` released             shift,       the tester changes ``rst_n`` only with the
-                                                     capture      clocks stopped, and the bypassed synchronizer
+case analysis holding ``rst_n`` released            shift,       the tester changes ``rst_n`` only with the
+                                                    capture      clocks stopped, and the bypassed synchronizer
                                                                  cannot meet the bound in test modes
-false path from ``scan_in`` to the partitions'       func,        the scan multiplexers take their functional
-``scan_in`` pins                                     capture,     input while ``scan_enable`` is low, which the
-                                                     bist         partitions' timing views cannot show
+false path from ``scan_in`` to the partitions'      func,        the scan multiplexers take their functional
+``scan_in`` pins                                    capture,     input while ``scan_enable`` is low, which the
+                                                    bist         partitions' timing views cannot show
 ``set_max_delay 8.33 -ignore_clock_latency`` and    shift        the receive buses carry no data in shift, and
 ``set_false_path -hold`` from the receive buses                  no register of phases 1 to 3 at the top gives
                                                                  their mean arrival
@@ -411,16 +411,16 @@ fast clock-to-output. Their SDC is the level's flow SDC without the ``set_drivin
 count into every arc, and with ``test_mode`` and ``scan_enable`` left free, so that both the functional and the
 scan arcs are present.
 
-======================  ====================================================================
-File                    Contents
-======================  ====================================================================
-``<level>.gds``         the merged layout
-``<level>.lef``         the abstract, written with the slow view
-``<level>_<corner>.lib`` timing view for ``slow``, ``typ`` and ``fast``
-``final.v``             the final netlist
-``final.spef``          the extracted parasitics
-``views.sdc``           the SDC that the views were written from
-======================  ====================================================================
+========================  ====================================================================
+File                      Contents
+========================  ====================================================================
+``<level>.gds``           the merged layout
+``<level>.lef``           the abstract, written with the slow view
+``<level>_<corner>.lib``  timing view for ``slow``, ``typ`` and ``fast``
+``final.v``               the final netlist
+``final.spef``            the extracted parasitics
+``views.sdc``             the SDC that the views were written from
+========================  ====================================================================
 
 The SRAMs' Liberty is read from the kit's folder. The platform's copy of the 256x64 SRAM gives its data outputs
 ``max_capacitance : "6.4e-14"``, which is no load at all in pF, so both the flow and the sign-off configurations

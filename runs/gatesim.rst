@@ -140,24 +140,24 @@ testbench's ``resets`` run on the RTL.
 After the TDO fix
 -----------------
 
-The TAP's TDO register was moved to the rising edge in test modes (commit 84aeaf8), and the partition took
-the runt-command reply fix (aa1d5c6). On the final netlists rebuilt from aa1d5c6 (partition e1de1139d245, top
-6724b32b6af8) every target passes:
+The TAP's TDO register was moved to the rising edge in test modes (commit ``84aeaf8``), and the partition took
+the runt-command reply fix (``aa1d5c6``). On the final netlists rebuilt from ``aa1d5c6`` (partition
+``e1de1139d245``, top ``6724b32b6af8``) every target passes:
 
-======================  =============================================================================
-Target                  Result
-======================  =============================================================================
-sim-scan            SCAN PASS: 40 chains, 49,421 bits checked at scan_out, no unknown bit
-                        captured. Chain 3 is 366 flops and now unloads in order. Partition chains are
-                        429 and 430 flops.
-sim-bist            BIST PASS
-sim-reset           RESET PASS on the RTL and the netlists, config_ready 258 cycles after
-                        the release
-sim-gate-bench      every one of the ten testbench runs passes on the top's final netlist, with
-                        the partitions as their RTL (about 2.5 minutes in all)
-======================  =============================================================================
+========================  =============================================================================
+Target                    Result
+========================  =============================================================================
+``sim-scan``              ``SCAN PASS``: 40 chains, 49,421 bits checked at ``scan_out``, no unknown bit
+                          captured. Chain 3 is 366 flops and now unloads in order. Partition chains are
+                          429 and 430 flops.
+``sim-bist``              ``BIST PASS``
+``sim-reset``             ``RESET PASS`` on the RTL and the netlists, ``config_ready`` 258 cycles after
+                          the release
+``sim-gate-bench``        every one of the ten testbench runs passes on the top's final netlist, with
+                          the partitions as their RTL (about 2.5 minutes in all)
+========================  =============================================================================
 
-sim-gate-bench stands in for sign-off's gate-level simulation of the top, which fails in its own
-simulator on a net that the simulator evaluates only at time zero (see signoff/pending).
-sim-gate-bench-negative turns the output buffer of config_ready into an inverter in a copy of the
-netlist, and the config run then fails on its watchdog, as it must.
+``sim-gate-bench`` stands in for sign-off's gate-level simulation of the top, which fails in its own
+simulator on a net that the simulator evaluates only at time zero (see ``signoff/pending``).
+``sim-gate-bench-negative`` turns the output buffer of ``config_ready`` into an inverter in a copy of the
+netlist, and the ``config`` run then fails on its watchdog, as it must.

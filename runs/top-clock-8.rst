@@ -20,17 +20,17 @@ earliest register is the first one inside ``u_port0`` and the latest a crossbar 
 About 0.2 ns of this is the 5% derates on 2.3 ns of latency, and 0.44 ns is the partition's own spread, so the
 top's tree has little room left. Tighter bounds were tried:
 
-======================  ============  ============  ============
-Figure (slow corner)    0.3 ns        0.2 ns        0.15 ns
-======================  ============  ============  ============
-Run                     top-clock-6   top-clock-7   top-clock-8
-Tree skew by the tool   269 ps        161 ps        165 ps
-``clk`` spread          0.610 ns      0.568 ns      0.565 ns
-``shift_phase0`` spread 0.564 ns      0.603 ns      0.614 ns
-Phases apart, least     4.49 ns       4.45 ns       4.49 ns
-Setup WNS               +0.76 ns      +0.44 ns      +0.39 ns
-Hold WNS, fast          +0.10 ns      +0.10 ns      +0.10 ns
-======================  ============  ============  ============
+========================  ============  ============  ============
+Figure (slow corner)      0.3 ns        0.2 ns        0.15 ns
+========================  ============  ============  ============
+Run                       top-clock-6   top-clock-7   top-clock-8
+Tree skew by the tool     269 ps        161 ps        165 ps
+``clk`` spread            0.610 ns      0.568 ns      0.565 ns
+``shift_phase0`` spread   0.564 ns      0.603 ns      0.614 ns
+Phases apart, least       4.49 ns       4.45 ns       4.49 ns
+Setup WNS                 +0.76 ns      +0.44 ns      +0.39 ns
+Hold WNS, fast            +0.10 ns      +0.10 ns      +0.10 ns
+========================  ============  ============  ============
 
 Below 0.2 ns the tree gets no better, and the two clocks that share the top's tree trade their spread. The flow
 keeps 0.2 ns. A tighter partition bound (0.2 ns, ``partition-route-5``) made the partition's spread wider, 0.48

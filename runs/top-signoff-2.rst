@@ -28,18 +28,18 @@ Hold slack, func                +0.361 ns       +0.207 ns       +0.108 ns
 Hold slack, shift               +0.361 ns       +0.207 ns       +0.113 ns
 ==============================  ==============  ==============  ==============
 
-=========================  ==============
-Figure                     Value
-=========================  ==============
-Clock latency              2.46 ns
-Clock skew (own registers) 0.231 ns
-Clock slew                 57 ps
-Port skew                  0.103 ns
-Cell area (no fill)        331,845 um²
-Utilization                85.3%
-Wire length                2,205,709 um
-Router violations          0
-=========================  ==============
+===========================  ==============
+Figure                       Value
+===========================  ==============
+Clock latency                2.46 ns
+Clock skew (own registers)   0.231 ns
+Clock slew                   57 ps
+Port skew                    0.103 ns
+Cell area (no fill)          331,845 um²
+Utilization                  85.3%
+Wire length                  2,205,709 um
+Router violations            0
+===========================  ==============
 
 Sign-off reads 0.15 ns of setup slack at the slow corner where the flow reads 0.54 ns, because it times the slow
 corner with 12% more wire capacitance than the extraction rules give.
