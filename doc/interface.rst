@@ -90,6 +90,12 @@ Ports
      - 1
      - static
      - High in shift. Changes only while ``clk`` and ``test_clk`` are stopped low
+   * - ``scan_phase``
+     - out
+     - 1
+     - ``test_clk``
+     - High while the next rising edge of ``test_clk`` makes a ``shift_phase0``
+       pulse. High whenever ``scan_enable`` is low
    * - ``scan_in``, ``scan_out``
      - in, out
      - 40
@@ -663,7 +669,13 @@ Scan
 In shift (``test_mode`` and ``scan_enable`` high) ``test_clk`` is divided into
 four 50 MHz phases 5 ns apart, each a pulse of one ``test_clk`` cycle in four,
 so every phase is low whenever ``test_clk`` is stopped low. ``u_portN`` shifts
-on ``shift_phaseN`` and the top on ``shift_phase0``. In capture
+on ``shift_phaseN`` and the top on ``shift_phase0``. While ``scan_enable`` is
+low the phase generator is held at phase 0, so the first ``test_clk`` pulse
+after ``scan_enable`` rises is a ``shift_phase0`` pulse, and pulse k is one of
+``shift_phase`` (k mod 4) from then on, whatever ``test_clk`` did before.
+``scan_enable`` must rise at least one ``test_clk`` period before the first
+pulse. ``scan_phase`` shows the same state at the pins, so a tester that
+counts pulses from another start can find phase 0 by it. In capture
 (``scan_enable`` low) every level takes one aligned pulse of ``clk``. SRAM
 enables are held off and SRAM outputs are forced to zero while ``test_mode``
 is high.

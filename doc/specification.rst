@@ -256,7 +256,10 @@ one clock block, with matched trunks to each partition's clock pin. The mux
 select is ``scan_enable``, which changes only while both of its clocks are
 stopped low. In test modes the TAP registers are clocked from the top's own
 mux, so no scan chain crosses a phase. The phase counter's flops run on
-``test_clk`` and are kept out of the chains.
+``test_clk`` and are kept out of the chains. ``scan_enable`` low holds them
+at phase 0 through their asynchronous reset, so every shift starts on phase 0,
+and the output ``scan_phase`` marks the ``test_clk`` cycle whose next edge is
+a phase-0 edge.
 
 ``rst_n`` and ``trst_n`` are asserted asynchronously and released through a
 two-stage synchronizer each. ``test_mode`` bypasses the synchronizers so that

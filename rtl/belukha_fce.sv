@@ -56,6 +56,7 @@ module belukha_fce
   input  logic test_clk,
   input  logic test_mode,
   input  logic scan_enable,
+  output logic scan_phase,
   input  logic [39:0] scan_in,
   output logic [39:0] scan_out,
 
@@ -75,11 +76,11 @@ module belukha_fce
 
   clock_control u_clock_control (
     .clk(clk),
-    .rst_n(rst_n),
     .test_clk(test_clk),
     .tck(tck),
     .test_mode(test_mode),
     .scan_enable(scan_enable),
+    .scan_phase(scan_phase),
     .shift_phase(shift_phase),
     .port_clk(port_clk),
     .top_clk(top_clk),

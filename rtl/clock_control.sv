@@ -4,28 +4,31 @@ module clock_control
   import fce_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n,
   input  logic test_clk,
   input  logic tck,
   input  logic test_mode,
   input  logic scan_enable,
+  output logic scan_phase,
   output logic [3:0] shift_phase,
   output logic [3:0] port_clk,
   output logic top_clk,
   output logic tap_clk
 );
 
-  // Phase select ring on test_clk. These flops make the shift clocks, so
-  // they take the raw pin reset and stay out of the scan chains.
+  // Phase select ring on test_clk. These flops make the shift clocks, so they stay out of the scan chains. While
+  // scan_enable is low the ring is held at phase 0, so the first test_clk pulse of every shift is a phase-0 pulse
+  // whatever test_clk did before. scan_phase is high while the next test_clk pulse is a phase-0 pulse.
   logic [3:0] phase_select;
 
-  always_ff @(posedge test_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge test_clk or negedge scan_enable) begin
+    if (!scan_enable) begin
       phase_select <= 4'b0001;
     end else begin
       phase_select <= {phase_select[2:0], phase_select[3]};
     end
   end
+
+  assign scan_phase = phase_select[0];
 
   // gate one test_clk pulse in four per phase
   clock_gate u_gate_phase0 (

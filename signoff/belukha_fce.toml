@@ -93,12 +93,13 @@ from = ["rst_n", "trst_n"]
 to = ["u_reset_core.u_sync.u_stage1", "u_reset_core.u_sync.u_stage2", "u_reset_tap.u_sync.u_stage1", "u_reset_tap.u_sync.u_stage2"]
 reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
 
-# Shift-phase ring
+# Chain ends at the scan outputs outside shift
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
-to = ["u_clock_control.phase_select"]
-reason = "the phase ring runs on test_clk only in shift, where rst_n is held released, and it is cleared by rst_n while test_clk is stopped"
+from = ["u_tap_controller.tdo", "u_tap_controller.access_write_data"]
+to = ["scan_out"]
+modes = ["func", "capture", "bist"]
+reason = "scan_out carries chain data only in shift, where the TAP registers are on shift_phase0; in the other modes it shows the last register of each chain, which the tester does not read, and chains 3 and 4 end at TAP registers on tck"
 
 # TAP handshakes
 [[crossing]]
@@ -111,13 +112,6 @@ reason = "request and acknowledge of the TAP's register access and BIST status, 
 scheme = "qualified"
 from = ["u_tap_controller.access_address", "u_tap_controller.access_write", "u_tap_controller.access_write_data", "u_tap_controller.status_start", "u_register_hub.tap_read_data", "u_bist_controller.status_hold"]
 reason = "held stable from before the request rises until the acknowledge returns, and taken only after the synchronized request or acknowledge is seen"
-
-# TDO at the end of scan chain 3
-[[crossing]]
-scheme = "other"
-from = ["u_reset_tap.u_sync.u_stage2"]
-to = ["scan_out"]
-reason = "scan_out[3] ends at the TAP's TDO register, which the TAP reset clears; scan_out is read only in shift, where the TAP registers are on shift_phase0 and trst_n is held released"
 
 # Scan inputs outside shift
 [[crossing]]

@@ -24,3 +24,8 @@ set_input_delay {*}$outside -max 3.35 [get_ports {test_mode scan_enable scan_in*
 set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_enable scan_in*}]
 set_output_delay {*}$outside -max 3.35 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# phase marker, launched by the shift-phase ring on test_clk, at 40% of the test_clk period
+set ring [at_mean_arrival test_clk]
+set_output_delay {*}$ring -max 2.0 [get_ports scan_phase]
+set_output_delay {*}$ring -min 0.0 [get_ports scan_phase]

@@ -30,6 +30,11 @@ set other_outputs [get_ports {queue*_data* queue*_valid config_ready tdo}]
 set_output_delay {*}$outside -max 8.0 $other_outputs
 set_output_delay {*}$outside -min 0.0 $other_outputs
 
+# phase marker, launched by the shift-phase ring on test_clk, at 40% of the test_clk period
+set ring [at_mean_arrival test_clk]
+set_output_delay {*}$ring -max 2.0 [get_ports scan_phase]
+set_output_delay {*}$ring -min 0.0 [get_ports scan_phase]
+
 # The set_max_delay in reset.sdc bounds trst_n from the pin on, so its delay outside counts as zero. rst_n, held by
 # case analysis in shift, gets the same delay.
 set_input_delay {*}$outside 0.0 [get_ports {rst_n trst_n}]

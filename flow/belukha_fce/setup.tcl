@@ -23,7 +23,7 @@ set halo_other_side 10.0
 # pins
 set pin_layer_vertical Metal2
 set pin_size {0.20 1.00}
-set north_order {clk rst_n test_clk test_mode scan_enable scan_in* scan_out* tck tms tdi tdo trst_n}
+set north_order {clk rst_n test_clk scan_phase test_mode scan_enable scan_in* scan_out* tck tms tdi tdo trst_n}
 
 # routing
 set signal_layers Metal2-TopMetal1

@@ -58,6 +58,7 @@ module bist_tb;
   initial begin
     // Reset the core and the TAP in functional mode
     queue0_ready = 1;
+    scan_enable = 0;
     rst_n = 0;
     trst_n = 0;
     repeat (10) @(posedge clk);

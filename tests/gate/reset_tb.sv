@@ -13,7 +13,7 @@ module reset_tb;
   localparam int SWEEP_LIMIT = 1000;
   localparam int SWEEP_CYCLES = 256;
   localparam int CONTROLS = 9;
-  localparam string CONTROL_NAME [CONTROLS] = '{"queueN_valid", "config_ready", "tdo", "scan_out",
+  localparam string CONTROL_NAME [CONTROLS] = '{"queueN_valid", "config_ready", "tdo, scan_phase", "scan_out",
                                                "u_port0 pins", "u_port1 pins", "u_port2 pins", "u_port3 pins",
                                                "queueN_data"};
 
@@ -51,7 +51,7 @@ module reset_tb;
                 queue7_data}),
     any_unknown_at(3), any_unknown_at(2), any_unknown_at(1), any_unknown_at(0),
     $isunknown(scan_out),
-    $isunknown(tdo),
+    $isunknown({tdo, scan_phase}),
     $isunknown(config_ready),
     $isunknown({queue0_valid, queue1_valid, queue2_valid, queue3_valid, queue4_valid, queue5_valid, queue6_valid,
                 queue7_valid})

@@ -123,6 +123,8 @@ module scan_shift_tb;
     // Present each chain's next bit just after its own phase pulse, then sample its scan_out
     repeat (4 * LONGEST_CHAIN) begin
       int phase = phase_next;
+      if (scan_phase !== (phase == 0))
+        error(0, $sformatf("scan_phase is %b before a phase-%0d pulse", scan_phase, phase));
       test_clk = 1;
       #(TEST_CLK_PERIOD / 2);
       test_clk = 0;
@@ -150,12 +152,24 @@ module scan_shift_tb;
     $display("[%0t] %s: done, %0d errors", $realtime, WINDOW_NAME[window], errors - errors_before);
   endtask
 
-  // Change scan_enable with both clocks stopped low
+  // Change scan_enable with both clocks stopped low. Once it is low, test_clk runs on for three pulses, as a
+  // free-running test clock may: the phase ring must stay at phase 0, so that the next shift starts on phase 0.
   task automatic set_scan_enable(bit value, window_t window);
     open_window();
     #(TEST_CLK_PERIOD);
     scan_enable = value;
     #(TEST_CLK_PERIOD);
+    if (!value) begin
+      repeat (3) begin
+        test_clk = 1;
+        #(TEST_CLK_PERIOD / 2);
+        test_clk = 0;
+        #(TEST_CLK_PERIOD / 2);
+      end
+      phase_next = 0;
+    end
+    if (scan_phase !== 1'b1)
+      error(0, $sformatf("scan_phase is %b with scan_enable %0d and test_clk stopped", scan_phase, value));
     close_window(window);
     $display("[%0t] scan_enable %0d", $realtime, value);
   endtask
@@ -208,14 +222,15 @@ module scan_shift_tb;
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("report_limit=%d", report_limit));
 
-    // Reset every flop and the phase ring with the clocks stopped
+    // Reset every flop, and hold the phase ring by scan_enable, with the clocks stopped
     test_mode = 1;
-    scan_enable = 1;
+    scan_enable = 0;
     rst_n = 0;
     trst_n = 0;
     #20;
     rst_n = 1;
     trst_n = 1;
+    scan_enable = 1;
     #20;
     take_state();
     for (int chain = 0; chain < CHAIN_COUNT; chain++)

@@ -18,6 +18,7 @@ module top_units_tb;
   logic config_ready;
   logic [39:0] scan_in = '0;
   logic [39:0] scan_out;
+  logic scan_phase;
   logic [35:0] queue_data [8];
   logic [7:0] queue_valid;
   logic run_clk = 1'b1;
@@ -52,6 +53,7 @@ module top_units_tb;
     .scan_enable(scan_enable),
     .scan_in(scan_in),
     .scan_out(scan_out),
+    .scan_phase(scan_phase),
     .tck(tck),
     .tms(tms),
     .tdi(tdi),
@@ -295,11 +297,21 @@ module top_units_tb;
     #20;
     test_mode = 1'b1;
     #10;
+
+    // run test_clk on with scan_enable low, which must leave the ring at phase 0
+    for (int step = 0; step < 3; step++) begin
+      test_clk = 1'b1;
+      #2.5;
+      test_clk = 1'b0;
+      #2.5;
+    end
+    check(scan_phase === 1'b1, "scan_phase high with scan_enable low");
     scan_enable = 1'b1;
     #10;
     for (int index = 0; index < 4; index++) phase_edges[index] = 0;
     port_clk_edges[1] = 0;
     for (int step = 0; step < 41; step++) begin
+      check(scan_phase === (step % 4 == 0), $sformatf("scan_phase %b before pulse %0d", scan_phase, step));
       test_clk = 1'b1;
       #2.5;
       test_clk = 1'b0;
@@ -307,7 +319,7 @@ module top_units_tb;
     end
     #1;
     for (int index = 0; index < 4; index++) begin
-      check(phase_edges[index] >= 10 && phase_edges[index] <= 11, $sformatf("phase %0d had %0d edges", index, phase_edges[index]));
+      check(phase_edges[index] == (index == 0 ? 11 : 10), $sformatf("phase %0d had %0d edges", index, phase_edges[index]));
     end
     check(port_clk_edges[1] == phase_edges[1], "port 1 clock follows its phase");
     check(phase_rise[1] - phase_rise[0] == 5.0 || phase_rise[1] - phase_rise[0] == -15.0, $sformatf("phase 1 rises %0.1f ns after phase 0", phase_rise[1] - phase_rise[0]));
