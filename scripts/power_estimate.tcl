@@ -28,6 +28,27 @@ if {$mode eq "func"} {
   close $stream
   read_vcd -nets -scope $::env(POWER_SCOPE) -begin_time $begin -end_time $end $::env(POWER_VCD)
 
+  # Copy the trace's activity back through a port or fanout buffer. The buffer's output kept the register's net
+  # name, so the register output itself has no name in the trace.
+  set copied 0
+  foreach pin [get_pins -quiet -of_objects $registers -filter "direction == output"] {
+    if {[lindex [get_property $pin activity] 2] eq "vcd"} { continue }
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set buffer [get_cells -of_objects $load]
+      if {![string match sg13g2_buf_* [get_property $buffer ref_name]]} { continue }
+      set activity [get_property [get_pins -of_objects $buffer -filter "direction == output"] activity]
+      if {[lindex $activity 2] ne "vcd"} { continue }
+      set_power_activity -pins $pin -density [expr {[lindex $activity 0] * 1e-9}] -duty [lindex $activity 1]
+      set written [lindex [get_property $pin activity] 0]
+      if {abs($written - [lindex $activity 0]) > 0.01 * [lindex $activity 0]} {
+        error "power_estimate: activity copied to [get_full_name $pin] reads back as $written, not [lindex $activity 0]"
+      }
+      incr copied
+      break
+    }
+  }
+  puts "power_estimate: $copied register outputs take the activity of the buffer they drive"
+
 } elseif {$mode eq "shift"} {
 
   # Hold the functional inputs, and fill the chains at random on the shift phase
