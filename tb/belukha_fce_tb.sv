@@ -57,6 +57,8 @@ class fce_bench;
   bit sweep_window = 1;
   bit drop_window = 0;
   bit hold_for_sweep = 0;
+  longint sweep_hold_start = -1;
+  longint sweep_hold_end = -1;
   int reset_low_cycles = 0;
   longint release_cycle = -1;
   int bench_errors = 0;
@@ -245,6 +247,8 @@ class fce_bench;
   function void decide(fce_frame frame);
     fce_expect outcomes [$];
     int key = frame.port * 65536 + frame.number;
+    if (frame.sof_cycle >= sweep_hold_start && frame.sof_cycle < sweep_hold_end)
+      frame.in_sweep = 1;
     model.decide(frame, outcomes);
     if (case_descriptors.exists(key)) begin
       logic [23:0] want = case_descriptors[key];
@@ -1866,6 +1870,167 @@ class fce_bench;
       check_exchange_set(0, set);
       check_port_counters(0, 1, 1, 0, 0);
     end
+
+    bist_clears_tables(0);
+    bist_clears_tables(1);
+  endtask
+
+  // config_ready from a BIST start to the end of its sweep
+  bit watching_ready = 0;
+  longint ready_fall_cycle = -1;
+  longint ready_rise_cycle = -1;
+
+  // A rise that falls again is not the end of the sweep. The frames of those cycles are then held
+  // to the sweep too, which works only while decide_delay defers their decisions past the fall.
+  task watch_config_ready();
+    bit high = 0;
+    while (watching_ready) begin
+      @(negedge pins.clk);
+      if (pins.config_ready === 1'b1 && !high) begin
+        ready_rise_cycle = pins.cycle;
+        $display("[%0d] review: config_ready rises %0d cycles after the BIST start", pins.cycle,
+                 pins.cycle - ready_fall_cycle);
+      end
+      if (pins.config_ready !== 1'b1 && high) begin
+        fail($sformatf("config_ready high in cycles %0d to %0d, %0d cycles after the BIST start, then low again",
+                       ready_rise_cycle, pins.cycle - 1, ready_rise_cycle - ready_fall_cycle));
+        sweep_hold_start = ready_rise_cycle;
+        sweep_hold_end = pins.cycle + 1;
+        sweep_window = 1;
+        ready_rise_cycle = -1;
+      end
+      high = pins.config_ready === 1'b1;
+    end
+  endtask
+
+  // A BIST run started through the TAP while the core runs, with frames on every port until after
+  // its sweep. Runts on ports 0 and 1, one cycle apart, put a SOF at the pins in every cycle.
+  task bist_clears_tables(bit tap_reset_midway);
+    string name = tap_reset_midway ? "BIST with trst_n in mid-run" : "BIST while the core runs";
+    logic [17:0] status;
+    logic [63:0] idcode;
+    fce_frame frame;
+    int polls = 0;
+    int spent = 0;
+
+    // logins, LUN mask and one exchange per port in set 0F
+    standard_setup();
+    for (int p = 0; p < 4; p++)
+      send(p, command_frame(2 * p, 16'h0F00, 1), 0);
+    wait_quiet();
+    check_exchange_set(0, 8'h0F);
+    if (set_entries[0].valid !== 1'b1)
+      fail("port 0 set 0F holds no exchange before BIST");
+
+    // start the run with the receive ports quiet
+    $display("[%0d] review: %s", pins.cycle, name);
+    bist_scan(0, status);
+    bist_scan(1, status);
+    while (pins.config_ready !== 1'b0 && spent < 100) begin
+      @(negedge pins.clk);
+      spent++;
+    end
+    if (pins.config_ready !== 1'b0)
+      fail("config_ready stayed high after the BIST start");
+    ready_fall_cycle = pins.cycle;
+    ready_rise_cycle = -1;
+    decide_delay = 32;
+    watching_ready = 1;
+    fork
+      watch_config_ready();
+    join_none
+
+    // the run and its sweep leave every table cleared
+    foreach (model.ports[p])
+      model.ports[p].clear_tables();
+    model.admission.clear();
+    clear_shadows();
+    sweep_window = 1;
+
+    // frames from a few cycles into the run until after the sweep
+    wait_cycles(8);
+    send_idle(1, 1);
+    for (int k = 0; k < 1600; k++) begin
+      send(0, runt_frame(2), 0);
+      send(1, runt_frame(2), 0);
+    end
+    for (int k = 0; k < 190; k++) begin
+      send(2, command_frame(4, 16'h1000 + 16'(k), k % 128), 0);
+      send(3, command_frame(6, 16'h1000 + 16'(k), k % 128), 0);
+    end
+
+    // reset the TAP alone while the run goes on
+    if (tap_reset_midway) begin
+      wait_cycles(1200);
+      @(negedge pins.tck);
+      pins.trst_n = 0;
+      repeat (4) @(negedge pins.tck);
+      pins.trst_n = 1;
+      tap_ir = 4'b0001;
+      tap_reset();
+      tap_scan(32, 64'h0, idcode);
+      if (idcode[31:0] !== 32'h0FCE0001)
+        fail($sformatf("IDCODE after trst_n in mid-run reads %08h", idcode[31:0]));
+      $display("[%0d] review: trst_n pulsed %0d cycles into the run", pins.cycle, pins.cycle - ready_fall_cycle);
+    end
+
+    // poll until done, then wait for the sweep
+    do begin
+      bist_scan(0, status);
+      polls++;
+    end while ((status[17] !== 1'b1 || status[16] !== 1'b0) && polls < 100);
+    $display("[%0d] review: BIST done %b running %b fail %04h after %0d polls", pins.cycle, status[17], status[16],
+             status[15:0], polls);
+    if (status[17] !== 1'b1 || status[16] !== 1'b0)
+      fail("BIST did not finish");
+    if (status[15:0] !== 16'h0)
+      fail($sformatf("BIST fail flags %04h", status[15:0]));
+    wait_sweep_done();
+    wait_quiet();
+    watching_ready = 0;
+    @(negedge pins.clk);
+
+    // config_ready low from the start of the run to the end of the sweep, 2,560 march steps and 256 sweep cycles
+    decide_delay = 0;
+    if (ready_rise_cycle < 0)
+      fail("config_ready never rose after BIST");
+    else if (ready_rise_cycle - ready_fall_cycle < 2816)
+      fail($sformatf("config_ready low for %0d cycles from the BIST start, at least 2816 expected",
+                     ready_rise_cycle - ready_fall_cycle));
+    board.settle(name);
+    check_port_counters(0, 1, 1, 0, 0);
+    for (int p = 1; p < 4; p++)
+      check_port_counters(p);
+    check_top_counters();
+
+    // logins, LUN mask words, entries and bitmaps read zero
+    accesses.delete();
+    for (int initiator = 0; initiator < 2; initiator++) begin
+      for (int way = 0; way < 2; way++)
+        accesses.push_back('{0, 16'h5000 + 16'(way) * 16'h100 + 16'(login_index(initiator_sid(initiator))), 32'h0, 32'h0, 0});
+      for (int word = 0; word < 4; word++)
+        accesses.push_back('{0, 16'h6000 + 16'(4 * initiator + word), 32'h0, 32'h0, 0});
+    end
+    for (int p = 0; p < 4; p += 3) begin
+      for (int way = 0; way < 2; way++)
+        for (int half = 0; half < 2; half++)
+          accesses.push_back('{0, 16'(p) * 16'h1000 + 16'h800 + 16'(way) * 16'h200 + 16'h1E + 16'(half), 32'h0, 32'h0, 0});
+      accesses.push_back('{0, 16'(p) * 16'h1000 + 16'hC0F, 32'h0, 32'h0, 0});
+    end
+    regacc_execute();
+    foreach (accesses[i])
+      if (accesses[i].result !== 32'h0 || accesses[i].error)
+        fail($sformatf("%s: address %04h reads %08h (error %b), expected zero", name, accesses[i].address,
+                       accesses[i].result, accesses[i].error));
+
+    // an initiator logged in before the run is now an unknown source
+    frame = command_frame(0, 16'h0F00, 1);
+    send(0, frame, 0);
+    case_descriptors[frame.port * 65536 + frame.number] = {4'(port_queue(0, 1)), 4'h0, 4'd11, 4'h0, 8'd0};
+    wait_quiet();
+    board.settle(name);
+    check_exchange_set(0, 8'h0F);
+    check_port_counters(0, 1, 1, 0, 0);
   endtask
 
   // short commands
@@ -1898,6 +2063,25 @@ class fce_bench;
       end
       wait_quiet();
     end
+
+    for (int p = 0; p < 4; p++)
+      check_port_counters(p);
+    check_top_counters();
+
+    // A lone command on port 0 leaves both admission pointers at port 1, so when every port then
+    // sends two runt commands and a command at once, port 0 is served last each time. Its second
+    // runt's LUN request then arrives while the first one's is granted, and both must get a reply.
+    $display("[%0d] short_commands: port 0 served last with two runt replies owed", pins.cycle);
+    send(0, command_frame(0, 16'h0E80, 4), 3);
+    wait_quiet();
+    for (int p = 0; p < 4; p++) begin
+      int a = 2 * p;
+      send(p, runt_command(a, 16'h0E90, 5), 3);
+      send(p, runt_command(a + 1, 16'h0E91, 5), 0);
+      send(p, command_frame(a, 16'h0E92, 4), 0);
+    end
+    wait_quiet(2000);
+    board.settle("two runt replies owed");
     for (int p = 0; p < 4; p++)
       check_port_counters(p);
     check_top_counters();
@@ -1906,19 +2090,38 @@ class fce_bench;
   // Murphi counterexamples, each on port 0 and set 00 after its own core reset
 
   // a 9-word frame of the cases: SOFi3 with First_Sequence opens, every other frame is SOFn3
-  function fce_frame case_frame(logic [15:0] ox_id, bit opens, logic [15:0] seq_cnt, bit bad_crc = 0);
+  function fce_frame case_frame(logic [15:0] ox_id, bit opens, logic [15:0] seq_cnt, bit bad_crc = 0,
+                                logic [15:0] rx_id = RX_ID_NONE, int payload = 0);
     return builder.build(opens ? SOF_I3 : SOF_N3, 8'h01, 24'h010203, 8'h08, opens, 8'h00, seq_cnt, ox_id,
-                         RX_ID_NONE, 0, 32'h0, EOF_N_WORD, bad_crc);
+                         rx_id, payload, 32'h0, EOF_N_WORD, bad_crc);
+  endfunction
+
+  // an FCP command of the cases; payload 0 leaves out the LUN word
+  function fce_frame case_command(logic [15:0] ox_id, int lun, int payload = 1, logic [23:0] s_id = 24'h010203);
+    return builder.build(SOF_I3, 8'h06, s_id, 8'h08, 1, 8'h00, 16'h0000, ox_id, RX_ID_NONE, payload,
+                         {9'h0, 7'(lun), 16'h0000}, EOF_T_WORD, 0);
   endfunction
 
   // send a case frame after idle cycles and state its reason, gap and queue
   task case_send(logic [15:0] ox_id, bit opens, logic [15:0] seq_cnt, int reason, int gap = 0, int idle = 40,
-                 bit bad_crc = 0, fate_t fate = FATE_NORMAL);
-    fce_frame frame = case_frame(ox_id, opens, seq_cnt, bad_crc);
-    int queue = reason >= 8 ? 7 : 0;
+                 bit bad_crc = 0, fate_t fate = FATE_NORMAL, logic [15:0] rx_id = RX_ID_NONE, int payload = 0);
+    fce_frame frame = case_frame(ox_id, opens, seq_cnt, bad_crc, rx_id, payload);
     frame.fate = fate;
+    case_post(frame, reason, gap, idle);
+  endtask
+
+  task case_post(fce_frame frame, int reason, int gap = 0, int idle = 40);
+    int queue = reason >= 8 ? 7 : 0;
     send(0, frame, idle);
     case_descriptors[frame.port * 65536 + frame.number] = {4'(queue), 4'h0, 4'(reason), 4'h0, 8'(gap)};
+  endtask
+
+  // log the cases' source in as initiator 1 on queue 0, with every LUN but 9 permitted
+  task case_login();
+    config_write(16'h5000 + 16'(login_index(24'h010203)), {1'b1, 3'd0, 4'h0, 8'd1, 16'h0102});
+    lun_all(1, 1);
+    lun_set(1, 9, 0);
+    config_drain();
   endtask
 
   task case_start(string name);
@@ -1941,6 +2144,8 @@ class fce_bench;
     localparam logic [15:0] Y = 16'h0101;
     localparam logic [15:0] Z = 16'h0202;
     localparam logic [15:0] W = 16'h0303;
+    int truncated_before;
+    int missing_before;
 
     // M1: an untracked frame moves the expected count, so the frame it overtook is late
     case_start("M1 untracked frame resynchronizes");
@@ -2043,6 +2248,124 @@ class fce_bench;
     case_expect("M5 OUT_OF_ORDER", port_registers[0][10], 1);
     case_expect("M5 way 0 expected SEQ_CNT", set_entries[0].seq_cnt, 4);
     case_expect("M5 way 0 owner", set_entries[0].owner, 0);
+
+    // a denied command leaves its exchange unknown, whether its data frame follows at once or later
+    case_start("denied command commits nothing");
+    case_login();
+    case_post(case_command(X, 9), 12);
+    case_send(X, 0, 1, 8, 0, 0);
+    case_post(case_command(X, 9, 8), 12);
+    case_send(X, 0, 1, 8);
+    case_post(case_command(X, 9, 0), 12);
+    case_send(X, 0, 1, 8, 0, 0);
+    wait_quiet();
+    check_port_counters(0);
+    check_exchange_set(0, 8'h00);
+    case_expect("denied command way 0 valid", set_entries[0].valid, 0);
+    case_expect("denied command way 1 valid", set_entries[1].valid, 0);
+    case_expect("denied command EXCEPTIONS", port_registers[0][9], 6);
+
+    // the same command with a permitted LUN opens the exchange
+    case_post(case_command(X, 2), 1);
+    case_send(X, 0, 1, 0, 0, 0);
+    wait_quiet();
+    check_exchange_set(0, 8'h00);
+    case_expect("permitted command way 0 expected SEQ_CNT", set_entries[0].seq_cnt, 2);
+
+    // a denied command on a live exchange neither re-opens it nor clears its RX_ID
+    case_start("denied command on a live exchange");
+    case_login();
+    case_post(case_command(X, 2), 1);
+    case_send(X, 0, 1, 0, 0, 40, 0, FATE_NORMAL, 16'h0042);
+    case_post(case_command(X, 9), 12, 0, 0);
+    case_send(X, 0, 2, 9, 0, 0, 0, FATE_NORMAL, 16'h0099);
+    case_send(X, 0, 2, 0, 0, 0, 0, FATE_NORMAL, 16'h0042);
+    case_post(case_command(X, 9, 0), 12);
+    case_send(X, 0, 3, 9, 0, 40, 0, FATE_NORMAL, 16'h0099);
+    case_send(X, 0, 3, 0, 0, 40, 0, FATE_NORMAL, 16'h0042);
+    wait_quiet();
+    check_port_counters(0);
+    check_exchange_set(0, 8'h00);
+    case_expect("live exchange RX_ID", set_entries[0].rx_id, 16'h0042);
+    case_expect("live exchange expected SEQ_CNT", set_entries[0].seq_cnt, 4);
+    case_expect("live exchange EXCEPTIONS", port_registers[0][9], 4);
+
+    // refused commands that miss a full set evict neither way
+    case_start("refused commands in a full set");
+    case_login();
+    case_send(X, 1, 0, 1);
+    case_send(Y, 1, 0, 1);
+    case_post(case_command(16'h0007, 2, 1, 24'h040506), 11, 0, 0);
+    case_post(case_command(Z, 9), 12, 0, 0);
+    case_post(case_command(W, 9, 0), 12, 0, 0);
+    case_send(X, 0, 1, 0, 0, 0);
+    case_post(case_command(16'h0007, 2, 1, 24'h040506), 11, 0, 0);
+    case_post(case_command(W, 9), 12, 0, 0);
+    case_send(Y, 0, 1, 0, 0, 0);
+    case_send(X, 0, 2, 0, 0, 0);
+    wait_quiet();
+    check_port_counters(0);
+    check_exchange_set(0, 8'h00);
+    case_expect("full set way 0 tag", set_entries[0].tag, exchange_tag(24'h010203, X));
+    case_expect("full set way 0 expected SEQ_CNT", set_entries[0].seq_cnt, 3);
+    case_expect("full set way 1 tag", set_entries[1].tag, exchange_tag(24'h010203, Y));
+    case_expect("full set way 1 expected SEQ_CNT", set_entries[1].seq_cnt, 2);
+    case_expect("full set EXCEPTIONS", port_registers[0][9], 5);
+
+    // a bad CRC at count 5 leaves 5 expected, so count 6 right behind it has a gap of one
+    case_start("CRC verdict at count 5");
+    case_send(X, 1, 0, 1);
+    for (int count = 1; count <= 4; count++)
+      case_send(X, 0, 16'(count), 0, 0, 0);
+    case_send(X, 0, 5, 0, 0, 40, 1);
+    case_send(X, 0, 6, 2, 1, 0);
+    wait_quiet();
+    check_exchange_set(0, 8'h00);
+    case_expect("count 5 expected SEQ_CNT after B", set_entries[0].seq_cnt, 5);
+    case_expect("count 5 owner after B", set_entries[0].owner, 1);
+    case_expect("count 5 bitmap after B", set_bitmap, 1);
+    case_send(X, 0, 5, 0);
+    case_send(X, 0, 7, 0, 0, 0);
+    wait_quiet();
+    check_port_counters(0);
+    check_exchange_set(0, 8'h00);
+    case_expect("count 5 CRC_ERRORS", port_registers[0][7], 1);
+    case_expect("count 5 OUT_OF_ORDER", port_registers[0][10], 1);
+    case_expect("count 5 expected SEQ_CNT", set_entries[0].seq_cnt, 8);
+    case_expect("count 5 owner", set_entries[0].owner, 0);
+
+    // a frame dropped for a pending abort EOF leaves its exchange's count alone
+    case_start("drop for a pending abort EOF");
+    truncated_before = board.truncated[0][0];
+    missing_before = board.missing[0][0];
+    case_send(X, 1, 0, 1);
+    case_send(Y, 1, 0, 1);
+    wait_quiet();
+    @(negedge pins.clk);
+    ready_mode[0] = 1;
+    case_send(X, 0, 1, 0, 0, 0, 0, FATE_CUT, RX_ID_NONE, 40);
+    case_send(Y, 0, 1, 0, 0, 0, 0, FATE_CUT);
+    while (rx_fifo[0].size() > 0)
+      @(posedge pins.clk);
+    wait_cycles(40);
+    read_port_registers(0);
+    case_expect("abort drop FRAMES_CUT while stopped", port_registers[0][4], 1);
+    case_expect("abort drop FRAMES_DROPPED_ABORT while stopped", port_registers[0][5], 1);
+    @(negedge pins.clk);
+    ready_mode[0] = 0;
+    wait_quiet();
+    case_send(Y, 0, 2, 2, 1);
+    case_send(Y, 0, 1, 0);
+    case_send(X, 0, 1, 0);
+    wait_quiet();
+    board.settle("abort drop");
+    check_port_counters(0, 1, 1, 1, 1);
+    check_exchange_set(0, 8'h00);
+    case_expect("abort drop frames ended by the abort EOF", board.truncated[0][0] - truncated_before, 1);
+    case_expect("abort drop frames missing", board.missing[0][0] - missing_before, 1);
+    case_expect("abort drop way 1 expected SEQ_CNT", set_entries[1].seq_cnt, 3);
+    case_expect("abort drop way 0 expected SEQ_CNT", set_entries[0].seq_cnt, 2);
+
     if (case_descriptors.size() != 0)
       fail($sformatf("%0d case frames were never decided", case_descriptors.size()));
   endtask
@@ -2086,9 +2409,9 @@ class fce_bench;
       "resets": watchdog_cycles = 200000;
       "config": watchdog_cycles = 100000;
       "tap_bist": watchdog_cycles = 150000;
-      "review": watchdog_cycles = 150000;
-      "model_cases": watchdog_cycles = 60000;
-      "short_commands": watchdog_cycles = 30000;
+      "review": watchdog_cycles = 300000;
+      "model_cases": watchdog_cycles = 200000;
+      "short_commands": watchdog_cycles = 60000;
       default: watchdog_cycles = 1000;
     endcase
 
@@ -2134,6 +2457,17 @@ module belukha_fce_tb;
   logic scan_enable = 0;
   logic [39:0] scan_in = '0;
   wire [39:0] scan_out;
+  wire scan_phase;
+
+  // Copy the configuration pins at the falling edge. The netlist simulator left logic fed only by these pins at
+  // its time-zero value when the bench class wrote them through the interface.
+  logic [31:0] config_data = '0;
+  logic config_valid = 0;
+
+  always @(negedge pins.clk) begin
+    config_data <= pins.config_data;
+    config_valid <= pins.config_valid;
+  end
 
   belukha_fce dut (
     .clk(pins.clk),
@@ -2150,12 +2484,13 @@ module belukha_fce_tb;
     .queue5_data(pins.queue_data[5]), .queue5_valid(pins.queue_valid[5]), .queue5_ready(pins.queue_ready[5]),
     .queue6_data(pins.queue_data[6]), .queue6_valid(pins.queue_valid[6]), .queue6_ready(pins.queue_ready[6]),
     .queue7_data(pins.queue_data[7]), .queue7_valid(pins.queue_valid[7]), .queue7_ready(pins.queue_ready[7]),
-    .config_data(pins.config_data),
-    .config_valid(pins.config_valid),
+    .config_data(config_data),
+    .config_valid(config_valid),
     .config_ready(pins.config_ready),
     .test_clk(test_clk),
     .test_mode(test_mode),
     .scan_enable(scan_enable),
+    .scan_phase(scan_phase),
     .scan_in(scan_in),
     .scan_out(scan_out),
     .tck(pins.tck),
