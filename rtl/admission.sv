@@ -73,13 +73,22 @@ module admission
     return index;
   endfunction
 
-  // stalled requests
+  // Stalled requests. A port can have the LUN request of one command and the login of the next outstanding
+  // together when runt commands follow each other, so LUN requests and login results queue two deep a port.
   logic [3:0] login_pending;
   logic [3:0][23:0] login_sid_hold;
-  logic [3:0] lun_pending;
-  logic [3:0][7:0] lun_hold;
+  logic [3:0][1:0] lun_count;
+  logic [3:0] lun_head;
+  logic [3:0][1:0][7:0] lun_slot;
+  logic [3:0] lun_push;
+  logic [3:0][7:0] lun_first;
 
   // login results kept until the LUN request
+  logic [3:0][1:0] result_count;
+  logic [3:0] result_head;
+  logic [3:0][1:0] result_known_slot;
+  logic [3:0][1:0][7:0] result_initiator_slot;
+  logic [3:0][1:0][2:0] result_queue_slot;
   logic [3:0] result_ready;
   logic [3:0] result_known;
   logic [3:0][7:0] result_initiator;
@@ -162,8 +171,14 @@ module admission
   // merge stalled and new requests
   always_comb begin
     for (int port = 0; port < 4; port++) begin
+      lun_first[port] = lun_count[port] != 2'd0 ? lun_slot[port][lun_head[port]] : lun[port];
+      result_ready[port] = result_count[port] != 2'd0;
+      result_known[port] = result_known_slot[port][result_head[port]];
+      result_initiator[port] = result_initiator_slot[port][result_head[port]];
+      result_queue[port] = result_queue_slot[port][result_head[port]];
       login_request[port] = login_valid[port] | login_pending[port];
-      lun_request[port] = (lun_valid[port] | lun_pending[port]) & result_ready[port];
+      lun_request[port] = (lun_valid[port] | lun_count[port] != 2'd0) & result_ready[port];
+      lun_push[port] = lun_valid[port] & ~(lun_grant[port] & lun_count[port] == 2'd0);
     end
   end
 
@@ -174,7 +189,7 @@ module admission
   assign login_any = |login_request;
   assign lun_any = |lun_request;
   assign login_sid_now = login_pending[login_port] ? login_sid_hold[login_port] : login_sid[login_port];
-  assign lun_now = lun_pending[lun_port] ? lun_hold[lun_port] : lun[lun_port];
+  assign lun_now = lun_first[lun_port];
 
   // Lookups during a sweep or BIST run are still answered in time, but as unknown source.
   assign login_lookup = login_any & ~sweep_active & ~bist_enable;
@@ -191,8 +206,8 @@ module admission
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       login_pending <= '0;
-      lun_pending <= '0;
-      lun_hold <= '0;
+      lun_count <= '0;
+      lun_head <= '0;
       login_pointer <= '0;
       lun_pointer <= '0;
       table_pending <= 1'b0;
@@ -200,10 +215,10 @@ module admission
       table_pending_address <= '0;
     end else begin
       login_pending <= login_request & ~login_grant;
-      lun_pending <= (lun_valid | lun_pending) & ~lun_grant;
       for (int port = 0; port < 4; port++) begin
-        if (lun_valid[port]) begin
-          lun_hold[port] <= lun[port];
+        lun_count[port] <= lun_count[port] + 2'(lun_push[port]) - 2'(lun_grant[port] && lun_count[port] != 2'd0);
+        if (lun_grant[port] && lun_count[port] != 2'd0) begin
+          lun_head[port] <= ~lun_head[port];
         end
       end
 
@@ -228,11 +243,15 @@ module admission
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       login_sid_hold <= '0;
+      lun_slot <= '0;
       table_pending_data <= '0;
     end else begin
       for (int port = 0; port < 4; port++) begin
         if (login_valid[port]) begin
           login_sid_hold[port] <= login_sid[port];
+        end
+        if (lun_push[port]) begin
+          lun_slot[port][lun_head[port] ^ lun_count[port][0]] <= lun[port];
         end
       end
       if (table_start) begin
@@ -486,18 +505,30 @@ module admission
   assign login_known = login_s2_read & (way0_hit | way1_hit);
   assign hit_entry = way0_hit ? way0_entry : way1_entry;
 
-  // keep the login result until the LUN request is served
+  // keep the login results until their LUN requests are served
+  logic [3:0] result_push;
+  logic [3:0] result_tail;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      result_push[port] = login_s2_valid && login_s2_port == 2'(port);
+      result_tail[port] = result_head[port] ^ result_count[port][0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_ready <= '0;
-      result_known <= '0;
+      result_count <= '0;
+      result_head <= '0;
+      result_known_slot <= '0;
     end else begin
       for (int port = 0; port < 4; port++) begin
-        if (login_s2_valid && login_s2_port == 2'(port)) begin
-          result_ready[port] <= 1'b1;
-          result_known[port] <= login_known;
-        end else if (lun_grant[port]) begin
-          result_ready[port] <= 1'b0;
+        result_count[port] <= result_count[port] + 2'(result_push[port]) - 2'(lun_grant[port]);
+        if (lun_grant[port]) begin
+          result_head[port] <= ~result_head[port];
+        end
+        if (result_push[port]) begin
+          result_known_slot[port][result_tail[port]] <= login_known;
         end
       end
     end
@@ -505,14 +536,24 @@ module admission
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_initiator <= '0;
-      result_queue <= '0;
+      result_initiator_slot <= '0;
+      result_queue_slot <= '0;
     end else begin
       for (int port = 0; port < 4; port++) begin
-        if (login_s2_valid && login_s2_port == 2'(port)) begin
-          result_initiator[port] <= hit_entry.initiator;
-          result_queue[port] <= hit_entry.queue;
+        if (result_push[port]) begin
+          result_initiator_slot[port][result_tail[port]] <= hit_entry.initiator;
+          result_queue_slot[port][result_tail[port]] <= hit_entry.queue;
         end
+      end
+    end
+  end
+
+  // A port never has more than two requests or results waiting.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        assert (!(lun_push[port] && lun_count[port] == 2'd2 && !lun_grant[port]));
+        assert (!(result_push[port] && result_count[port] == 2'd2 && !lun_grant[port]));
       end
     end
   end

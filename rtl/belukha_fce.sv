@@ -400,6 +400,7 @@ module belukha_fce
     .config_ready(config_ready),
     .sweep_active(sweep_active),
     .bist_running(bist_running),
+    .bist_enable(bist_enable),
     .write_request(config_request),
     .write_address(config_address),
     .write_data(config_write_data),

@@ -14,6 +14,7 @@ module config_decoder
   // blocking conditions
   input  logic sweep_active,
   input  logic bist_running,
+  input  logic bist_enable,
 
   // write to the register hub
   output logic write_request,
@@ -33,8 +34,19 @@ module config_decoder
   logic expect_data;
   logic take;
 
+  // The sweep starts two cycles after the BIST controller stops running, so hold the stream through that gap too.
+  logic bist_ending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_ending <= 1'b0;
+    end else begin
+      bist_ending <= bist_enable;
+    end
+  end
+
   // take words only out of reset, sweep and BIST, with no write open
-  assign config_ready = alive & ~write_request & ~sweep_active & ~bist_running;
+  assign config_ready = alive & ~write_request & ~sweep_active & ~bist_running & ~bist_enable & ~bist_ending;
   assign take = config_valid & config_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin

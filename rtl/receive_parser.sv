@@ -54,18 +54,22 @@ module receive_parser
   logic rx_control_q;
   logic [31:0] rx_data_q;
   logic sweep_q;
+  logic bist_ending;
 
+  // The sweep starts the second cycle after BIST ends, so the drop also covers the cycle between.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_valid_q <= 1'b0;
       rx_control_q <= 1'b0;
       rx_data_q <= '0;
       sweep_q <= 1'b0;
+      bist_ending <= 1'b0;
     end else begin
       rx_valid_q <= rx_valid;
       rx_control_q <= rx_ctrl[3];
       rx_data_q <= rx_data;
-      sweep_q <= sweep_active | bist_enable;
+      bist_ending <= bist_enable;
+      sweep_q <= sweep_active | bist_enable | bist_ending;
     end
   end
 
