@@ -199,7 +199,7 @@ equiv-partition: $(PARTITION)/place.odb
 
 TOP := $(BUILD)/belukha_fce
 TOP_SDC := $(addprefix constraints/belukha_fce/,clocks_flow.sdc electrical.sdc interface_core.sdc interface_tap.sdc \
-  reset_inputs_core.sdc reset_inputs_tap.sdc reset.sdc static_flow.sdc scan_flow.sdc)
+  reset_inputs_core.sdc reset_inputs_tap.sdc reset.sdc static_flow.sdc scan_flow.sdc scan_idle.sdc)
 belukha_fce_lefs := $(abspath $(PARTITION)/port_partition.lef)
 belukha_fce_libs := $(abspath $(PARTITION)/port_partition_@ROLE@.lib)
 TOP_VIEWS := $(PARTITION)/port_partition.lef $(FLOW_CORNERS:%=$(PARTITION)/port_partition_%.lib)
