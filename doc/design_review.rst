@@ -146,3 +146,80 @@ and whether it passes is in the README's results table and in
      - TopMetal1 straps cross the stripes with stacked vias, and the Metal2
        exits stay inside the halo.
      - The partition's grid check and the router's pin-access report.
+
+Second review
+-------------
+
+A second review worked cases through the plan alone, after the RTL was
+frozen. Each case below held for the plan as written. Each has a directed
+testbench case, which was run on the design as it stood and then after any
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The plan commits a frame's update when its EOF leaves the buffer with
+       a good CRC. A logged-in initiator's command to a masked LUN goes to the
+       exception queue, but its new exchange is committed, so first-burst
+       data of that exchange is steered as valid and bypasses the mask. A
+       denied command can also evict or re-open a live entry.
+     - serious
+     - Already in the design: the steering decision is part of the commit
+       rule, and a frame steered to the exception queue withdraws its update
+       before the next lookup.
+     - ``model_cases``: masked commands of 9, 10 and 17 words followed at
+       once and after a gap by their data (reason 8), a masked command on a
+       live exchange (later frames get reasons 9 and 0, the entry keeps its
+       RX_ID), and unknown-source and masked commands in a full set (both
+       ways still hit). Pass at ``76bf798``.
+   * - R14
+     - A minimum frame with a bad CRC and the next frame of its exchange at
+       once. The plan forwards every pending update of the set, so the second
+       frame is tagged in order and the loss is hidden.
+     - serious
+     - Already in the design: the CRC verdict withdraws the update before the
+       next frame's lookup (model counterexample M5).
+     - ``model_cases``: expected count 5, frame 5 with a bad CRC, frame 6 at
+       idle 0 gets reason 2 with gap 1. Pass at ``76bf798``.
+   * - R15
+     - No port shows the shift phase and the phase generator has no defined
+       state at the start of a shift, so a tester that takes the first
+       ``test_clk`` pulse as phase 0 can shift chains 0 to 15 while their
+       inputs change.
+     - serious
+     - ``scan_enable`` low holds the generator at phase 0, so the first pulse
+       of every shift is a phase-0 pulse, and the output ``scan_phase`` marks
+       the cycle whose next edge is a phase-0 edge.
+     - ``make sim-scan``: three ``test_clk`` pulses with ``scan_enable`` low
+       before the last shift, and ``scan_phase`` checked before every pulse.
+       It fails on the netlist from before the fix and passes after it.
+   * - R16
+     - A frame dropped while its queue's abort EOF is pending still commits
+       its update, so the next frame of that exchange is delivered in order
+       and the loss is not reported.
+     - serious
+     - Already in the design: the drop is decided with the steering, and a
+       dropped frame withdraws its update before the next lookup.
+     - ``review``: queue 0 stopped, a long frame of X cut after its words
+       began to leave, frame B of Y dropped, then frame C of Y gets reason 2
+       with gap 1. Pass at ``76bf798``.
+   * - R17
+     - BIST ends without a core reset while the tables hold march data, so
+       software that relies on cleared tables may permit LUNs it never wrote.
+     - serious
+     - The design already sweeps after every run, and a run can only be
+       stopped by ``rst_n``. The case found a gap of two cycles between the
+       run and its sweep, in which ``config_ready`` was high and a frame was
+       not dropped. Both now wait for the sweep.
+     - ``review``: BIST started through the TAP in mid-traffic, once with
+       ``trst_n`` pulsed in mid-run. ``config_ready`` stays low from the start
+       to the end of the sweep, frames are counted as sweep drops, and every
+       table reads zero afterwards. Failed at ``76bf798``, passes at
+       ``a2bf815``.

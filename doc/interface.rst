@@ -414,7 +414,10 @@ hits, its LUN is in range and its bit is set.
 The four partitions share the login table and the LUN mask. Requests of
 partitions that arrive together are served in round-robin order, and the order
 does not change any result, because lookups only read. With all four ports
-aligned, a request waits at most three cycles.
+aligned, a request waits at most three cycles. Runt commands back to back can
+leave a port with the LUN request of one command and the login of the next
+both waiting. Each port's LUN requests and login results are served in order,
+up to two of each, and every LUN request gets exactly one reply.
 
 Latency
 -------
@@ -639,9 +642,12 @@ Memory BIST
 
 A BIST run tests all 16 SRAMs at once with March C- (write 0 up, read 0 write
 1 up, read 1 write 0 up, read 0 write 1 down, read 1 write 0 down, read 0),
-about 2,600 cycles. During a run frames are dropped as in the sweep and
-``config_ready`` is low. A run ends with a clearing sweep, because the tables
-then hold test data. The fail flags stay until the next run or reset.
+about 2,600 cycles. A run cannot be stopped except by ``rst_n``, and
+``trst_n`` alone leaves it running. Every run ends with a clearing sweep,
+because the tables then hold test data. From the cycle in which the run starts
+until the sweep ends, frames whose SOF arrives are dropped and counted as in
+the sweep, and ``config_ready`` is low without a break between the run and its
+sweep. The fail flags stay until the next run or reset.
 
 Reset and clearing sweep
 ------------------------
