@@ -174,21 +174,23 @@ Metal4 stripes run east to west, and the TopMetal1 straps reach them by stacked 
 At the top, Metal1 rails in the bands and channels reach TopMetal1 straps, and TopMetal2 straps (4 um at a 40 um
 pitch) run over the whole die. A macro grid joins the TopMetal2 straps to each partition's TopMetal1 supply
 pins, and Metal5 straps cross the top SRAMs' stripes as in the partition. The TopMetal2 straps run out to the die
-edge, and the grid is fed at six taps a rail on them, two each on the west, east and north edges. These taps are
-the ``[power]`` sources of ``signoff/belukha_fce.toml``.
+edge on the west and east, where the chip's supply ring joins both ends of every strap, and two more taps a rail
+join the north straps. These taps are the ``[power]`` sources of ``signoff/belukha_fce.toml``.
 
-================  =====================  =====================  =====================
-Rail              West taps (x, y um)    East taps              North taps
-================  =====================  =====================  =====================
-VDD               (2.0, 527.56)          (3167.92, 527.56)      (1056.0, 1567.56)
-                  (2.0, 1047.56)         (3167.92, 1047.56)     (2112.0, 1567.56)
-VSS               (2.0, 507.56)          (3167.92, 507.56)      (1056.0, 1547.56)
-                  (2.0, 1027.56)         (3167.92, 1027.56)     (2112.0, 1547.56)
-================  =====================  =====================  =====================
+================  =====================================  ====================
+Rail              West and east taps (x = 2.0, 3167.92)  North taps (x, y um)
+================  =====================================  ====================
+VDD               y = 47.56 + 40k um, k = 0 to 38        (1056.0, 1567.56)
+                                                         (2112.0, 1567.56)
+VSS               y = 27.56 + 40k um, k = 0 to 38        (1056.0, 1547.56)
+                                                         (2112.0, 1547.56)
+================  =====================================  ====================
 
-Note that the taps lie on TopMetal2 straps, which start 20 um (VSS) and 40 um (VDD) above the core's lower edge
-and repeat every 40 um. If the die height changes, move them with it. The floorplan check finds each tap on a
-strap of its net.
+The first sign-off of the IR drop fed the grid at two taps a rail on each of the west, east and north edges. It
+dropped 31.2 mV (2.6%) on VDD at the south edge, 570 um from the nearest tap, against the top's 1.0%, because
+the south band drew its current through 400 um of TopMetal1 from the tapped straps. Fed at every strap end, the
+routed top drops 5.28 mV at 1.25 times its functional power (``make ir-shift``, ``runs/top-signoff-4.rst``). If
+the die height changes, move the taps with the straps. The floorplan check finds each tap on a strap of its net.
 
 Constraints
 -----------
