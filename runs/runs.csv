@@ -56,3 +56,12 @@ partition-signoff-4,port_partition,sign-off,0.56,0.00,0.08,,0,342002,9447569
 partition-signoff-5,port_partition,sign-off,0.30,0.00,0.13,,0,343464,aa1d5c6
 top-signoff-3,belukha_fce,sign-off,-0.04,-0.04,-0.93,,0,330005,aa1d5c6
 partition-signoff-6,port_partition,sign-off,0.30,0.00,0.13,,0,343464,aa1d5c6
+top-route-6,belukha_fce,final,0.61,0.00,0.12,,0,,76bf798
+partition-route-8,port_partition,final,0.55,0.00,0.13,,0,,a2bf815
+top-route-7,belukha_fce,final,0.36,0.00,0.11,,0,,a2bf815
+partition-signoff-7,port_partition,sign-off,0.30,0.00,0.12,,0,344897,a2bf815
+top-route-8,belukha_fce,final,0.69,0.00,,,0,,6c7af97
+top-signoff-4,belukha_fce,sign-off,0.62,0.00,-1.08,,0,377340,6c7af97
+top-route-9,belukha_fce,final,-0.22,-0.22,0.07,,0,,52a9dc7+
+top-route-10,belukha_fce,final,0.66,0.00,0.12,,0,,9d486c4
+top-signoff-5,belukha_fce,sign-off,0.38,0.00,0.12,,0,342590,9d486c4

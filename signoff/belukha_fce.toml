@@ -142,13 +142,14 @@ from = ["rst_n", "trst_n"]
 to = ["u_reset_core.u_sync.u_stage1", "u_reset_core.u_sync.u_stage2", "u_reset_tap.u_sync.u_stage1", "u_reset_tap.u_sync.u_stage2"]
 reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
 
-# Chain ends at the scan outputs outside shift
+# Chain ends at the scan outputs outside shift. The chains follow placement, so the TAP register that ends
+# chain 3 can change with the layout, and the crossing check then names the new one.
 [[crossing]]
 scheme = "other"
-from = ["u_tap_controller.state"]
+from = ["u_tap_controller.tdo"]
 to = ["scan_out"]
 modes = ["func", "capture", "bist"]
-reason = "scan_out carries chain data only in shift, where the TAP registers are on shift_phase0; in the other modes it shows the last register of each chain, which the tester does not read, and in this layout chain 3, which ends near the TAP pins, ends at a TAP state register on tck"
+reason = "scan_out carries chain data only in shift, where the TAP registers are on shift_phase0; in the other modes it shows the last register of each chain, which the tester does not read, and in this layout chain 3, which ends near the TAP pins, ends at the TDO register on tck"
 
 # TAP handshakes
 [[crossing]]
