@@ -330,12 +330,24 @@ def check_taps(check, path, settings):
     config = tomllib.loads(read("signoff/belukha_fce.toml"))
     sources = config.get("power", {}).get("sources", {})
     straps = read_straps(path, settings["top_supply_layer"])
+    text = read(path)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     for net in ("VDD", "VSS"):
         taps = sources.get(net, [])
-        check.expect(len(taps) == 6, f"{net} has {len(taps)} taps, not 6")
+        check.expect(len(taps) > 0, f"{net} has no taps")
         for layer, x, y in taps:
             on = any(left <= x <= right and bottom <= y <= top for left, bottom, right, top in straps.get(net, []))
             check.expect(layer == settings["top_supply_layer"] and on, f"{net} tap ({x}, {y}) is on no {layer} strap of {net}")
+
+        # the supply ring joins every strap at each die edge that it reaches on the west and east
+        for left, bottom, right, top in straps.get(net, []):
+            for edge, reaches in (("west", left <= die[0]), ("east", right >= die[2])):
+                if not reaches:
+                    continue
+                fed = any(bottom <= y <= top and (x <= die[0] + 10 if edge == "west" else x >= die[2] - 10)
+                          for _, x, y in taps)
+                check.expect(fed, f"{net} strap at y {(bottom + top) / 2:.2f} has no tap at the {edge} edge")
 
 
 def check_layers(check, level, design, settings):
