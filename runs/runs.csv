@@ -65,3 +65,4 @@ top-signoff-4,belukha_fce,sign-off,0.62,0.00,-1.08,,0,377340,6c7af97
 top-route-9,belukha_fce,final,-0.22,-0.22,0.07,,0,,52a9dc7+
 top-route-10,belukha_fce,final,0.66,0.00,0.12,,0,,9d486c4
 top-signoff-5,belukha_fce,sign-off,0.38,0.00,0.12,,0,342590,9d486c4
+top-signoff-6,belukha_fce,sign-off,0.38,0.00,0.12,,0,342590,8cae5e3
