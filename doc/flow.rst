@@ -256,8 +256,12 @@ The flow uses its own list (``flow.sdc`` in the build folder), which leaves ``te
 free so that shift and functional paths are repaired together. Both clocks then reach every register behind
 a mux, so the flow declares the core clock and the shift clocks physically exclusive, keeps TCK and the core clock
 apart, and leaves out paths between phases by clock groups. It also times ``test_mode`` and ``scan_enable`` from
-the clock edge, as they only change with the clocks stopped, and the scan pins on their shift phases as in shift
-mode. None of these settings is in a sign-off mode.
+the clock edge, as they only change with the clocks stopped. The scan pins get both budgets: the core clock's,
+which sign-off holds them to in the functional modes, and their shift phase's, added by ``scan_flow.sdc``. The
+flow shares ``scan_idle.sdc`` with those modes. Its cut of ``scan_in`` into the partitions names the core clock,
+so that the same paths keep their hold repair on the shift phases. The flow also cuts the core clock's falling
+edge to the scan outputs, which only its free clock muxes give the TDO register. Apart from ``scan_idle.sdc``,
+none of these settings is in a sign-off mode.
 
 Partition port budgets
 ----------------------
@@ -491,20 +495,10 @@ sign-off run takes about 16 minutes, the top's about 20.
 Open items
 ----------
 
-- The partition's last sign-off run is OPEN on mutants alone. The top's last run came before it and still
-  fails ``levels`` on the partition's earlier FAIL.
-- The top's last sign-off run (``runs/top-signoff-3.rst``) misses setup by 0.043 ns from ``scan_in[33]`` to
-  ``u_port3/scan_in[1]`` in the functional modes. Sign-off times the scan inputs there on ``clk`` at 3.35 ns,
-  but ``scan_flow.sdc`` replaces that delay in the flow by the shift-phase one, so repair never sees the path.
-  The flow's SDC needs both delays (``-add_delay``).
-- The same run misses hold by up to 0.93 ns in shift mode on the receive buses, which are now timed on their
-  partition's phase. The mean arrival of such a phase counts only the partitions' clock pins, not the latency
-  behind them that the partition's view adds to its hold time.
-- The top's gate-level runs, and with them power and IR drop, fail in the sign-off's simulator. The rows in
-  ``signoff/pending`` give the cause and the checks that stand in.
-- At the slow corner ``clk`` spreads over 0.65 ns and ``shift_phase0`` over 0.63 ns at the top, against the
-  0.6 ns target. The partition alone spans 0.54 ns, because its tree clocks the SRAMs about 0.2 ns before its
-  registers, and the derates on the top's latency add the rest. Balancing the SRAMs' clock pins against the
-  partition's registers is the next step.
+- The partition's last sign-off run is OPEN on its mutant draw alone (25 of 30 caught, 26 needed), so the top's
+  ``levels`` check is open too. The survivors and the reasons why the pins cannot show them are in
+  ``signoff/pending``.
+- The top's chains follow placement, so the TAP register that ends chain 3 can change with the layout. The
+  crossing entry for the scan outputs outside shift names it, and the crossing check names a new one.
 - The top's global route ends with overflow in the north band between the SRAMs, where the register bus runs
   to all four partitions. Detailed routing clears it, but more logic there would need room.

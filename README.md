@@ -13,71 +13,77 @@ placed four times in `belukha_fce`, with 16 SRAMs in all.
 
 ![Top level, routed](doc/images/belukha_fce_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have been
-through whole sign-off runs. The partition's last run is SIGNOFF OPEN, open on
-its mutant draw alone (25 of 30 caught, 26 needed). The remaining misses are
-listed with their figures and causes in `signoff/pending`. Three of the top's rows are faults of the
-sign-off command's gate-level simulator (rows starting with `tool:`), for
-which the project's own checks stand in, as the results below say.
+The design is **not signed off**. Both levels are routed to GDS and have had
+whole sign-off runs on the current layouts. The partition's last run is
+SIGNOFF OPEN on its mutant draw alone (25 of 30 caught, 26 needed), and the
+top's last run is SIGNOFF OPEN on its `levels` check alone, which waits for a
+partition run that passes. Every other check of both levels passes. The open
+item is listed with its figure and cause in `signoff/pending`.
 
 ## Results
 
-The RTL is frozen at `aa1d5c6` (`runs/rtl-freeze.rst`). "Clean build" is
-`make ci-flow early` from an empty build folder at `f607bd6`, which gave the
-placement figures. Sign-off figures come from whole `signoff run` passes on
-the layouts rebuilt from `aa1d5c6`: `port_partition` run 6 and `belukha_fce`
-run 3 (`runs/signoff.csv` and the records in `runs/`).
+The RTL was frozen at `aa1d5c6` (`runs/rtl-freeze.rst`) and changed after a
+second review of the plan at `76bf798` (the shift phase at the pins) and
+`a2bf815` (BIST to sweep gap, admission requests two deep a port), with the
+reasons in `runs/review-cases.rst` and `runs/scan-phase.rst`. "Clean build"
+is `make ci-flow early` from an empty build folder at `f607bd6`, which gave
+the placement figures. Sign-off figures come from whole `signoff run` passes
+on the current layouts: `port_partition` run 7 and `belukha_fce` run 6
+(`runs/signoff.csv`, `runs/runs.csv` and the records in `runs/`).
 
 | Target | Measured | Run |
 |---|---|---|
-| Placed WNS within 5% of 8.33 ns (-0.42 ns) at the slow corner, scan, clock gates, 5% OCV, 0.25 ns uncertainty | partition +0.31 ns, top +0.36 ns, TNS 0 at both | clean build |
-| Setup at the slow corner, every mode, routed | partition +0.30 ns; top +0.27 ns (func), +1.92 ns (shift) | partition run 6; top `--only slack,sdc,constrained,exceptions,crossings` at `497354a` (all five pass) |
-| Hold at the fast corner, every mode, routed | partition +0.13 ns; top +0.09 ns | same |
-| Flat timing across the hierarchy, every mode, slow and fast | met; worst setup +0.10 ns (func, slow), worst hold +0.07 ns (shift, fast) | `make flat-timing` at `2a94f86` |
-| Clock skew 0.6 ns, insertion 5.1 ns, phases 4.0 ns apart | clk spread 0.50 ns (slow) and 0.23 ns (fast) over 16,470 flops, insertion at most 2.74 ns, phases at least 4.55 ns apart | `make clock-targets` at `2a94f86` |
-| Hold buffers under 10% of cell area | partition 1.73%, top 1.25% | `make hold-buffers` at `2a94f86` |
-| Cells, about 73,000 placed | 73,437 at placement (4 x 14,346 + 16,053), 83,004 after the clock trees and repair (4 x 16,126 + 18,500) | clean build, `runs/sizing.rst`, sign-off runs |
+| Placed WNS within 5% of 8.33 ns (-0.42 ns) at the slow corner, scan, clock gates, 5% OCV, 0.25 ns uncertainty | partition +0.50 ns, top -0.23 ns (ideal clocks, `test_mode` to `u_port2/rst_n`), met after the tree | current build at `9d486c4`; the clean build at `f607bd6` read +0.31 and +0.36 ns |
+| Setup at the slow corner, every mode, routed | partition +0.30 ns; top +0.38 ns (func), +2.11 ns (shift) | partition run 7, top run 6 |
+| Hold at the fast corner, every mode, routed | partition +0.12 ns; top +0.12 ns | same |
+| Flat timing across the hierarchy, every mode, slow and fast | met; worst setup +0.549 ns (func, slow), worst hold +0.090 ns (func, fast) | `make flat-timing` at `9d486c4` |
+| Clock skew 0.6 ns, insertion 5.1 ns, phases 4.0 ns apart | clk spread 0.571 ns (slow) and 0.307 ns (fast) over 16,571 flops, insertion at most 2.50 ns, phases at least 4.45 ns apart | `make clock-targets` at `9d486c4` |
+| Hold buffers under 10% of cell area | partition 2.39%, top 1.66% | `make hold-buffers` at `9d486c4` |
+| Cells, about 73,000 placed | 73,437 at placement (4 x 14,346 + 16,053) at `f607bd6`; 85,294 after the clock trees and repair (4 x 16,461 + 19,450) | clean build, `runs/sizing.rst`, `make hold-buffers` |
 | `QUEUE_ENTRIES` (2 to 6) | 4 | `runs/sizing.rst` |
 | Partition starting utilization 52% | 51.6% | clean build, floorplan |
-| Outline at 52% | partition 749.76 x 1200 um; die 3169.92 x 1585.08 um, 5.02 mm2 | top run 3 |
+| Outline at 52% | partition 749.76 x 1200 um; die 3169.92 x 1585.08 um, 5.02 mm2 | sign-off runs |
 | Channels between partitions at most 40 um | 30.24 um | clean build |
-| DRC, LVS, router violations | 0, pass, 0 at both levels (the top without the kit's extra rules) | partition run 6, top run 3 |
-| Static IR drop, functional (sign-off) | partition 0.04% of 0.6% | partition run 6 |
-| Static IR drop at 1.25 x the higher power (shift case) | partition 4.74 mV of 9.00 mV; top not measured on the routed grid (see below) | `make ir-shift` |
-| Functional and shift power at placement | 92.8 and 82.3 mW (typical, with clock trees), so the grid is sized for functional | `runs/power-placement.rst` |
+| DRC, LVS, router violations | 0, pass, 0 at both levels (the top without the kit's extra rules) | partition run 7, top run 6 |
+| Static IR drop, functional (sign-off) | partition 0.04% of 0.6%; top 0.39% (4.72 mV) of 1.0% | partition run 7, top run 6 |
+| Static IR drop at 1.25 x the higher power (shift case) | partition 4.78 mV of 9.00 mV; top 4.53 mV of 15 mV (functional power is the higher at both levels) | `make ir-shift` on the final databases at `9d486c4` |
+| Functional power | partition 16.0 mW, top with its partitions 83.9 mW (typical, workload) | sign-off runs |
 | Offered words per cycle, at least 4.0 | 4.000 | `+test=workload` |
 | Delivered word ratio, at least 1.0 | 1.0000 | `+test=workload` |
 | LUN word to decision, at most 16 cycles | 10 | `+test=latency` |
 | Word rate at 2, 4 and 6 queue entries | ratio 1.0, peak buffer 13 of 16 words at each | `make word-rate` |
-| Coverage, 90% of lines and branches | 99.3% and 98.4% | `signoff --only coverage` |
-| Mutants, 26 of 30 and 14 of 20 | top 27 and 16; partition 25 and 16 | `signoff --only mutants` |
-| Scan shift, capture and shift through all 40 chains, edges counted | pass, 49,421 bits | `make sim-scan`, `runs/gatesim.rst` |
+| Coverage, 90% of lines and branches | partition 99.4% and 98.5%; top 99.1% and 98.4% | sign-off runs |
+| Mutants, 26 of 30 and 14 of 20 | top 27 and 16; partition 25 and 16 | sign-off runs |
+| Scan shift, capture and shift through all 40 chains, edges counted, phase from the first pulse | pass, 49,421 bits | `make sim-scan`, `runs/scan-phase.rst` |
 | BIST and four-state reset on the final netlists | pass | `make sim-bist sim-reset` |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the review table, the Murphi models, the
-RTL of both levels and its freeze, the reference model and the ten-run
-testbench, constraints for the four modes, the flow from synthesis to GDS and
-hand-off views at both levels, scan replacement and stitching, equivalence of
-the partition with its RTL, the gate-level scan, BIST and reset simulations,
-and the partition's timing, layout, deck and power checks.
+Closed: the specification (`doc/`), both review tables, the Murphi models, the
+RTL of both levels, the reference model and the ten-run testbench with the
+second review's cases, constraints for the four modes, the flow from
+synthesis to GDS and hand-off views at both levels, scan replacement and
+stitching, equivalence with the RTL, the gate-level scan, BIST and reset
+simulations, and every timing, layout, deck, power and IR check of both
+levels.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open:
 
-- The top's two timing misses of run 3 (scan inputs outside shift, receive
-  buses in shift) were constraint faults. With the fixes, the top's timing
-  checks pass, but not yet in a whole sign-off run.
-- The partition's mutant draw catches 25 of 30, one short of the bar.
-- `tool:` The sign-off command's gate-level simulation, power and IR checks of
-  the top fail because its simulator computes one net of the top netlist only
-  at time zero. `make sim-gate-bench` runs all ten testbench runs on the top's
-  final netlist in the project's simulator instead, and they pass. The
-  placement power estimate and `make ir-shift` stand in for power and IR.
-- The shift IR script cannot run on the top's routed database yet, because
-  only 89% of its registers take activity from the workload trace (90%
-  needed).
-- The top level's `levels` check waits for a partition run that passes.
+- The partition's mutant draw catches 25 of 30, one short of the bar. The
+  five survivors are argued unobservable at the pins in `signoff/pending`,
+  and a random stress of back-to-back runt commands on all four ports found
+  no cycle in which the first of them would change a result. Until the
+  partition passes, the top's `levels` check stays open.
+- Not run: the kit's extra DRC rules at the top (over an hour on one core).
+  A stricter copy of the kit's antenna deck, which does not count a diode
+  that only a higher metal joins, was run by hand on the top's GDS at
+  `9d486c4` and reported no violation. It is not part of `make signoff`.
+- Known weakness from model M2: an exchange that ends while owning the bitmap
+  keeps it until it is re-opened or swept, so its set refuses new exchanges
+  (reason 10) while that way is least recently used.
+- The scan-output crossing entry of the top names the TAP register that ends
+  chain 3 in this layout, and must be renamed if a new placement ends the
+  chain elsewhere.
 
 ## Using it
 
