@@ -18,7 +18,11 @@ whole sign-off runs on the current layouts. The partition's last run is
 SIGNOFF OPEN on its mutant draw alone (25 of 30 caught, 26 needed), and the
 top's last run is SIGNOFF OPEN on its `levels` check alone, which waits for a
 partition run that passes. Every other check of both levels passes. The open
-item is listed with its figure and cause in `signoff/pending`.
+item is listed with its figure and cause in `signoff/pending`. `make signoff`
+from a clean checkout at `cbdac8c` rebuilt both levels to GDS and gave the same
+verdicts (the lock check is not applicable outside the project's folder), and
+its own checks all passed: gate-level scan, BIST, reset and testbench runs,
+flat timing, clock targets, hold buffers and the shift IR case.
 
 ## Results
 
