@@ -42,3 +42,27 @@ modules caught 25 of 30 against 26 needed, which is answered by tests, not by
 RTL changes.
 
 At ``aa1d5c6`` the ten runs of the testbench pass in 22.4 s (``make bench``).
+
+Changes after the freeze
+------------------------
+
+A second review of the plan led to two more changes, each with a test that
+failed before it (``runs/review-cases.rst``, ``runs/scan-phase.rst``).
+
+=========  ====================================  ==========================================
+Commit     Change                                Reason
+=========  ====================================  ==========================================
+76bf798    ``scan_enable`` low holds the phase   Review case R15: no port showed the shift
+           ring at phase 0, and the new output   phase. ``make sim-scan`` with three
+           ``scan_phase`` marks the next         ``test_clk`` pulses at ``scan_enable`` low
+           phase-0 pulse                         failed on the old netlist (17,655 errors)
+a2bf815    ``config_ready`` and the receive      Review case R17: ``config_ready`` was high
+           drop cover the two cycles between a   for two cycles between a BIST run and its
+           BIST run and its sweep                sweep, and a frame then was not dropped
+a2bf815    The admission unit queues LUN         Testbench ``short_commands``: a port's
+           requests and login results two deep   second runt LUN request was lost, and the
+           a port                                next command never got its reply
+=========  ====================================  ==========================================
+
+After these changes ``make bench`` passes all ten runs, and both levels were
+rebuilt and signed off again (partition run 7, top run 6).
