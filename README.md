@@ -75,8 +75,9 @@ Open:
 
 - The partition's mutant draw catches 25 of 30, one short of the bar. The
   five survivors are argued unobservable at the pins in `signoff/pending`,
-  and a random stress of back-to-back runt commands on all four ports found
-  no cycle in which the first of them would change a result. Until the
+  and a probe outside the testbench, which ran a stress of back-to-back runt
+  commands on all four ports with a model of the first survivor, found no
+  cycle in which it would change a result. Until the
   partition passes, the top's `levels` check stays open.
 - Not run: the kit's extra DRC rules at the top (over an hour on one core).
   A stricter copy of the kit's antenna deck, which does not count a diode
