@@ -13,6 +13,7 @@ GATESIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 GATESIM_NETLISTS := $(GATESIM_DIR)/port_partition/final.v $(GATESIM_DIR)/belukha_fce/final.v
 GATESIM_CHAINS := $(GATESIM_DIR)/port_partition/scan_chains.txt $(GATESIM_DIR)/belukha_fce/scan_chains.txt
 GATESIM_COMMON := $(GATESIM_TESTS)/chip_pins.svh $(GATESIM_TESTS)/tap_driver.svh
+GATESIM_DESCRIPTION := $(GATESIM_DIR)/scan/belukha_fce_scan_chains.txt
 
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
@@ -62,11 +63,16 @@ gatesim_check = echo "$(1): running $(3), log in $(strip $(4))"; start=$$(date +
 # ----------------------------------------------------------------------------------------------------------------
 # scan shift and capture on the whole chip
 
-$(GATESIM_DIR)/scan/scan_chains.svh: $(GATESIM_CHAINS) $(GATESIM_NETLISTS) $(GATESIM_TESTS)/scan_probes.py
+# The description of all 40 chains, as the hand-off set carries it. The run probes the flops it lists, on the pins
+# and phases it gives, so a pass proves the description along with the netlists.
+$(GATESIM_DESCRIPTION): $(GATESIM_CHAINS) $(GATESIM_DIR)/belukha_fce/final.v scripts/scan_description.py
 	@mkdir -p $(dir $@)
-	@python3 $(GATESIM_TESTS)/scan_probes.py --top-chains $(GATESIM_DIR)/belukha_fce/scan_chains.txt \
-	  --partition-chains $(GATESIM_DIR)/port_partition/scan_chains.txt --top-netlist $(GATESIM_DIR)/belukha_fce/final.v \
-	  --partition-netlist $(GATESIM_DIR)/port_partition/final.v -o $@
+	@python3 scripts/scan_description.py --top-chains $(GATESIM_DIR)/belukha_fce/scan_chains.txt \
+	  --partition-chains $(GATESIM_DIR)/port_partition/scan_chains.txt --top-netlist $(GATESIM_DIR)/belukha_fce/final.v -o $@
+
+$(GATESIM_DIR)/scan/scan_chains.svh: $(GATESIM_DESCRIPTION) $(GATESIM_NETLISTS) $(GATESIM_TESTS)/scan_probes.py
+	@python3 $(GATESIM_TESTS)/scan_probes.py --chains $(GATESIM_DESCRIPTION) \
+	  --top-netlist $(GATESIM_DIR)/belukha_fce/final.v --partition-netlist $(GATESIM_DIR)/port_partition/final.v -o $@
 
 sim-scan: $(GATESIM_DIR)/scan/scan_chains.svh $(GATESIM_TESTS)/scan_shift_tb.sv $(GATESIM_COMMON)
 	$(call gatesim_list,$(GATESIM_DIR)/scan/files.f,$(GATESIM_SRAM_CORE),$(GATESIM_NETLISTS),\
@@ -74,25 +80,23 @@ sim-scan: $(GATESIM_DIR)/scan/scan_chains.svh $(GATESIM_TESTS)/scan_shift_tb.sv 
 	@( $(call gatesim_check,sim-scan,$(GATESIM_DIR)/scan/files.f,scan_shift_tb,$(GATESIM_DIR)/scan/scan.log,) ); \
 	status=$$?; sed -n '/^chain  level/,/^scan: [0-9]* chains/p' $(GATESIM_DIR)/scan/scan.log; exit $$status
 
-# Swap the first two flops of the partition's chain 0 in a copy of its description, which the run must refuse
-sim-scan-negative: $(GATESIM_CHAINS) $(GATESIM_NETLISTS) $(GATESIM_TESTS)/scan_shift_tb.sv $(GATESIM_COMMON)
+# Swap the first two flops of chain 8 (u_port0's first) in a copy of the description, which the run must refuse
+sim-scan-negative: $(GATESIM_DESCRIPTION) $(GATESIM_NETLISTS) $(GATESIM_TESTS)/scan_shift_tb.sv $(GATESIM_COMMON)
 	@mkdir -p $(GATESIM_DIR)/scan_negative
-	@awk '/^chain 1 /{ swap = 0 } swap && /^  / { if (!held) { held = $$0; next } print; print held; swap = 0; next } \
-	  /^chain 0 /{ swap = 1 } { print }' $(GATESIM_DIR)/port_partition/scan_chains.txt \
-	  > $(GATESIM_DIR)/scan_negative/port_partition_chains.txt
-	@! cmp -s $(GATESIM_DIR)/port_partition/scan_chains.txt $(GATESIM_DIR)/scan_negative/port_partition_chains.txt || \
+	@awk '/^chain 9 /{ swap = 0 } swap && /^  / { if (!held) { held = $$0; next } print; print held; swap = 0; next } \
+	  /^chain 8 /{ swap = 1 } { print }' $(GATESIM_DESCRIPTION) > $(GATESIM_DIR)/scan_negative/scan_chains.txt
+	@! cmp -s $(GATESIM_DESCRIPTION) $(GATESIM_DIR)/scan_negative/scan_chains.txt || \
 	  { echo "sim-scan-negative: the swap left the description unchanged"; exit 1; }
-	@python3 $(GATESIM_TESTS)/scan_probes.py --top-chains $(GATESIM_DIR)/belukha_fce/scan_chains.txt \
-	  --partition-chains $(GATESIM_DIR)/scan_negative/port_partition_chains.txt \
+	@python3 $(GATESIM_TESTS)/scan_probes.py --chains $(GATESIM_DIR)/scan_negative/scan_chains.txt \
 	  --top-netlist $(GATESIM_DIR)/belukha_fce/final.v --partition-netlist $(GATESIM_DIR)/port_partition/final.v \
 	  -o $(GATESIM_DIR)/scan_negative/scan_chains.svh
 	$(call gatesim_list,$(GATESIM_DIR)/scan_negative/files.f,$(GATESIM_SRAM_CORE),$(GATESIM_NETLISTS),\
 	  $(GATESIM_TESTS)/scan_shift_tb.sv,$(GATESIM_DIR)/scan_negative)
 	@if ( $(call gatesim_check,sim-scan-negative,$(GATESIM_DIR)/scan_negative/files.f,scan_shift_tb,\
 	  $(GATESIM_DIR)/scan_negative/scan.log,) ); then echo "sim-scan-negative: the swapped chain passed"; exit 1; fi
-	@grep -qE "^ERROR.*chain (8|16|24|32) flop [01] holds" $(GATESIM_DIR)/scan_negative/scan.log || \
+	@grep -qE "^ERROR.*chain 8 flop [01] holds" $(GATESIM_DIR)/scan_negative/scan.log || \
 	  { echo "sim-scan-negative: the run failed, but not on the swapped flops"; exit 1; }
-	@grep -m 2 -E "^ERROR.*chain (8|16|24|32) flop [01] holds" $(GATESIM_DIR)/scan_negative/scan.log
+	@grep -m 2 -E "^ERROR.*chain 8 flop [01] holds" $(GATESIM_DIR)/scan_negative/scan.log
 	@echo "sim-scan-negative: the swapped chain failed as it must"
 
 # ----------------------------------------------------------------------------------------------------------------
