@@ -74,11 +74,17 @@ $(GATESIM_DIR)/scan/scan_chains.svh: $(GATESIM_DESCRIPTION) $(GATESIM_NETLISTS) 
 	@python3 $(GATESIM_TESTS)/scan_probes.py --chains $(GATESIM_DESCRIPTION) \
 	  --top-netlist $(GATESIM_DIR)/belukha_fce/final.v --partition-netlist $(GATESIM_DIR)/port_partition/final.v -o $@
 
+# Write the summary from the log whether the run passed or not, so that the hand-off finds the last verdict
 sim-scan: $(GATESIM_DIR)/scan/scan_chains.svh $(GATESIM_TESTS)/scan_shift_tb.sv $(GATESIM_COMMON)
 	$(call gatesim_list,$(GATESIM_DIR)/scan/files.f,$(GATESIM_SRAM_CORE),$(GATESIM_NETLISTS),\
 	  $(GATESIM_TESTS)/scan_shift_tb.sv,$(GATESIM_DIR)/scan)
+	@rm -f $(GATESIM_DIR)/scan/summary.txt
 	@( $(call gatesim_check,sim-scan,$(GATESIM_DIR)/scan/files.f,scan_shift_tb,$(GATESIM_DIR)/scan/scan.log,) ); \
-	status=$$?; sed -n '/^chain  level/,/^scan: [0-9]* chains/p' $(GATESIM_DIR)/scan/scan.log; exit $$status
+	status=$$?; sed -n '/^chain  level/,/^scan: [0-9]* chains/p' $(GATESIM_DIR)/scan/scan.log; \
+	python3 scripts/gatesim_summary.py scan --log $(GATESIM_DIR)/scan/scan.log --status $$status \
+	  $(foreach netlist,$(GATESIM_NETLISTS),--netlist $(netlist)) --description $(GATESIM_DESCRIPTION) \
+	  -o $(GATESIM_DIR)/scan/summary.txt || status=1; \
+	exit $$status
 
 # Swap the first two flops of chain 8 (u_port0's first) in a copy of the description, which the run must refuse
 sim-scan-negative: $(GATESIM_DESCRIPTION) $(GATESIM_NETLISTS) $(GATESIM_TESTS)/scan_shift_tb.sv $(GATESIM_COMMON)
@@ -105,8 +111,12 @@ sim-scan-negative: $(GATESIM_DESCRIPTION) $(GATESIM_NETLISTS) $(GATESIM_TESTS)/s
 sim-bist: $(GATESIM_NETLISTS) $(GATESIM_TESTS)/bist_tb.sv $(GATESIM_COMMON)
 	$(call gatesim_list,$(GATESIM_DIR)/bist/files.f,$(GATESIM_SRAM_CORE),$(GATESIM_NETLISTS),\
 	  $(GATESIM_TESTS)/bist_tb.sv,$(GATESIM_DIR)/bist)
+	@rm -f $(GATESIM_DIR)/bist/summary.txt
 	@( $(call gatesim_check,sim-bist,$(GATESIM_DIR)/bist/files.f,bist_tb,$(GATESIM_DIR)/bist/bist.log,) ); \
-	status=$$?; grep -E "^ERROR|BIST status:|table words" $(GATESIM_DIR)/bist/bist.log; exit $$status
+	status=$$?; grep -E "^ERROR|BIST status:|table words" $(GATESIM_DIR)/bist/bist.log; \
+	python3 scripts/gatesim_summary.py bist --log $(GATESIM_DIR)/bist/bist.log --status $$status \
+	  $(foreach netlist,$(GATESIM_NETLISTS),--netlist $(netlist)) -o $(GATESIM_DIR)/bist/summary.txt || status=1; \
+	exit $$status
 
 # Hold bit 0 of address 0x5A at zero in a copy of the SRAM model, which every fail flag must report
 sim-bist-negative: $(GATESIM_NETLISTS) $(GATESIM_TESTS)/bist_tb.sv $(GATESIM_COMMON)
