@@ -314,7 +314,8 @@ pictures-routed: $(PARTITION)/final.def $(TOP)/final.def $(PARTITION)/port_parti
 # ----------------------------------------------------------------------------------------------------------------
 # checks
 
-.PHONY: early early-partition early-top flowcheck flowcheck-partition flowcheck-top flowcheck-negative ci-flow \
+.PHONY: early early-partition early-top flowcheck flowcheck-partition flowcheck-top flowcheck-negative \
+  flowcheck-taps-negative ci-flow \
   signoff signoff-partition signoff-top
 
 SIGNOFF_THREADS := 8
@@ -324,7 +325,8 @@ signoff: views-partition views-top
 	@status=0; \
 	signoff run signoff/port_partition.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition || status=1; \
 	signoff run signoff/belukha_fce.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce || status=1; \
-	for check in gatesim-netlists sim-gate sim-gate-bench timing-snapshot flat-timing clock-targets hold-buffers; do \
+	for check in flowcheck-top flowcheck-taps-negative gatesim-netlists sim-gate sim-gate-bench timing-snapshot \
+	  flat-timing clock-targets hold-buffers; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory ir-shift POWER_DB_port_partition=$(PARTITION)/final.odb \
@@ -345,7 +347,7 @@ early-partition: $(PARTITION)/place.odb
 early-top: $(TOP)/place.odb abstract-partition
 	signoff run signoff/belukha_fce.toml --early $(TOP)/place.def --out $(BUILD)/signoff/belukha_fce.early
 
-flowcheck: flowcheck-partition flowcheck-top flowcheck-negative
+flowcheck: flowcheck-partition flowcheck-top flowcheck-negative flowcheck-taps-negative
 
 flowcheck-partition: $(PARTITION)/place.odb
 	python3 scripts/check_floorplan.py port_partition $(PARTITION)/place.def
@@ -357,5 +359,17 @@ flowcheck-top: $(TOP)/place.odb
 flowcheck-negative:
 	python3 scripts/check_floorplan.py --expect-fail port_partition tests/cases/partition_wrong_floorplan.def \
 	  --chains tests/cases/partition_unbalanced_chains.txt
+
+# The check must refuse a seventh supply tap, and a tap on the south edge
+flowcheck-taps-negative: $(TOP)/place.odb
+	@for case in seventh_tap:"VDD has 3 taps on the west edge" south_tap:"VSS has 1 taps on the south edge"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  python3 scripts/check_floorplan.py --expect-fail belukha_fce $(TOP)/place.def \
+	    --power-config tests/cases/top_$$name.toml > $(TOP)/flowcheck_$$name.log 2>&1 || \
+	    { tail -5 $(TOP)/flowcheck_$$name.log; exit 1; }; \
+	  grep -q "FAIL $$message" $(TOP)/flowcheck_$$name.log || \
+	    { echo "flowcheck-taps-negative: $$name was refused, but not for its taps"; exit 1; }; \
+	  echo "flowcheck-taps-negative: $$name refused ($$message)"; \
+	done
 
 ci-flow: gate-partition flowcheck-partition flowcheck-negative equiv-partition

@@ -171,26 +171,73 @@ so it cannot tie into them, and is laid only where it crosses something: over th
 (1.8 um at 22.68 um) cross its Metal4 supply stripes and are fed from TopMetal1. Over the upright SRAMs the
 Metal4 stripes run east to west, and the TopMetal1 straps reach them by stacked vias through a macro grid.
 
-At the top, Metal1 rails in the bands and channels reach TopMetal1 straps, and TopMetal2 straps (4 um at a 40 um
-pitch) run over the whole die. A macro grid joins the TopMetal2 straps to each partition's TopMetal1 supply
-pins, and Metal5 straps cross the top SRAMs' stripes as in the partition. The TopMetal2 straps run out to the die
-edge on the west and east, where the chip's supply ring joins both ends of every strap, and two more taps a rail
-join the north straps. These taps are the ``[power]`` sources of ``signoff/belukha_fce.toml``.
+At the top, Metal1 rails in the bands and channels reach TopMetal1 straps (3.28 um, in pairs at a 45.6 um
+pitch, so that every channel and margin holds a full-height strap of each rail), and TopMetal2 straps 12 um wide
+run east to west over the whole die at a 40 um pitch a rail (VDD centred at y = 47.56 + 40k um, VSS at
+27.56 + 40k um). They take 60% of TopMetal2, under the kit's 70% density limit, and stand 8 um apart, which
+TM2.bR asks of lines over 5 um wide. A macro grid joins the TopMetal2 straps to each partition's TopMetal1 supply
+pins, and Metal5 straps cross the top SRAMs' stripes as in the partition.
 
-================  =====================================  ====================
-Rail              West and east taps (x = 2.0, 3167.92)  North taps (x, y um)
-================  =====================================  ====================
-VDD               y = 47.56 + 40k um, k = 0 to 38        (1056.0, 1567.56)
-                                                         (2112.0, 1567.56)
-VSS               y = 27.56 + 40k um, k = 0 to 38        (1056.0, 1547.56)
-                                                         (2112.0, 1547.56)
-================  =====================================  ====================
+The chip grid feeds six TopMetal2 taps a rail, two each on the west, east and north edges, and these are the top's
+only supply pins. The west and east taps sit on strap ends: one in the south band, one at the partitions' mid
+height. The north taps sit on 12 um stubs that run from each rail's top strap to the edge. The outer (VDD) top
+strap is cut 5 um clear of each VSS stub. ``supply_taps`` in ``flow/belukha_fce/setup.tcl`` places them, and the
+``[power]`` sources of ``signoff/belukha_fce.toml`` name the same points.
 
-The first sign-off of the IR drop fed the grid at two taps a rail on each of the west, east and north edges. It
-dropped 31.2 mV (2.6%) on VDD at the south edge, 570 um from the nearest tap, against the top's 1.0%, because
-the south band drew its current through 400 um of TopMetal1 from the tapped straps. Fed at every strap end, the
-routed top drops 5.28 mV at 1.25 times its functional power (``make ir-shift``, ``runs/top-signoff-4.rst``). If
-the die height changes, move the taps with the straps. The floorplan check finds each tap on a strap of its net.
+====  ==================================  ==================================  ====================
+Rail  West taps (x = 6.0 um)              East taps (x = 3163.92 um)          North taps (y = 1579.08 um)
+====  ==================================  ==================================  ====================
+VDD   y = 87.56, 727.56 um                y = 87.56, 727.56 um                x = 1037.0, 2093.0 um
+VSS   y = 67.56, 747.56 um                y = 67.56, 747.56 um                x = 1077.0, 2133.0 um
+====  ==================================  ==================================  ====================
+
+Grid budget
+~~~~~~~~~~~
+
+The grid is sized for 1.25 times the functional power, which is above the shift power (92.1 against 82.2 mW at
+typical, ``make power-estimate``): 115.1 mW, or 95.9 mA a rail, about 16 mA a tap. The partitions draw 82.5 mA
+(20.6 mA each), the north band 7.0 mA (0.7 mA of it in the SRAMs), the south band 6.4 mA and the channels under
+0.1 mA. The kit gives these resistances and current limits:
+
+=================  ========================  ==============================
+Layer or cut       Resistance                Current limit (DC, average)
+=================  ========================  ==============================
+TopMetal2 (3 um)   0.0145 ohm/square         16 mA/um
+TopMetal1 (2 um)   0.021 ohm/square          15 mA/um
+TopVia2            2.2 ohm a cut             10 mA a cut
+TopVia1            4.0 ohm a cut             1.4 mA a cut
+=================  ========================  ==============================
+
+A 12 um TopMetal2 strap has 1.21 mohm/um, and a 3.28 um TopMetal1 strap 6.4 mohm/um. Where they cross, six
+TopVia2 cuts join them (0.37 ohm), against two cuts (1.1 ohm) under a 4 um strap. The drop along each path from
+a tap to its farthest load, VDD, at 95.9 mA:
+
+=====================  ===========================================================================  =======
+Path                   Estimate                                                                     Drop
+=====================  ===========================================================================  =======
+South band             6.4 mA spread over 3170 um of the band's three VDD straps, fed from the      1.0 mV
+                       south taps at both ends (I R / 8)
+South tap's strap      12 mA along 45 um of the tapped strap, before the TopMetal1 pairs share it   0.7 mV
+Partition row          82.5 mA spread over 3170 um of the 30 straps that cross the partitions,      1.3 mV
+                       fed from the mid-height taps at both ends
+Spreading at a tap     30 mA from a mid-height tap's strap into the others through the 16           1.5 mV
+                       TopMetal1 pins of u_port0 or u_port3, 0.37 ohm at each crossing
+North band             7.0 mA over 1000 um of the two top straps, from the north stubs              0.6 mV
+Stacked vias           TopMetal1 down to the Metal1 rails, Via1 to Via4 at 20 ohm a cut             0.3 mV
+=====================  ===========================================================================  =======
+
+The worst path, to the middle partitions, comes to about 3 to 4 mV, against the top's share of 15 mV (1.25% of
+1.2 V). The taps carry well under their limit: a 12 um strap takes 192 mA. With the former 4 um straps and the
+taps on straps at y = 527.56 and 1047.56 um, the south band drew its 6.4 mA through 400 um of TopMetal1 and then
+along 4 um straps, and the routed top dropped 23.6 mV at 1.25 times the power (25.4 mV in ``make ir-shift`` and
+31.2 mV in sign-off, ``runs/top-signoff-4.rst``). ``runs/top-grid.rst`` holds the measured drops and tap
+currents of the new grid.
+
+``make ir-shift`` solves each rail from the six taps at 1.25 times the higher power, reports the current through
+each tap, and fails unless the taps together carry the current that the power draws (within 5%). The floorplan
+check holds the sign-off configuration to exactly six taps a rail, two on each of the west, east and north edges,
+each on TopMetal2 of its net that reaches that edge and inside a supply pin of the net, and ``make
+flowcheck-taps-negative`` shows it refusing a seventh tap and a tap on the south edge.
 
 Constraints
 -----------

@@ -302,9 +302,9 @@ The partition grid has Metal1 rails, Metal5 straps and TopMetal1 straps, and
 its supply pins are on TopMetal1. Over the upright exchange SRAMs, whose
 Metal4 supply stripes run east to west, TopMetal1 straps cross the stripes
 with stacked vias. Over the flat bitmap SRAM, Metal5 straps cross its
-stripes. The top grid uses TopMetal2 and TopMetal1. The chip's supply ring
-joins every TopMetal2 strap at both its west and east ends, and two taps a rail
-join the north straps.
+stripes. The top grid uses TopMetal2 and TopMetal1. The chip grid feeds six
+TopMetal2 taps per rail, two each on the north, east and west edges, and none
+on the south edge. The taps are the top's only supply pins.
 
 The static IR drop target is 24 mV (2%) a rail at 1.25 times the higher of
 the functional peak power and the shift power, shared as 1.25% for the top and

@@ -47,6 +47,27 @@ proc shift_clock_source {inst} {
   return [list undriven $gate]
 }
 
+# Follow a flop's clock back to its port outside shift, where every clock mux passes its A0 input
+proc functional_clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[$net getBTerms] ne ""} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return undriven }
+    set cell [$driver getInst]
+    switch -glob [[$cell getMaster] getName] {
+      sg13g2_mux2_* { set net [[$cell findITerm A0] getNet] }
+      sg13g2_*lgcp_* { set net [[$cell findITerm CLK] getNet] }
+      sg13g2_buf_* - sg13g2_inv_* { set net [[$cell findITerm A] getNet] }
+      default { return [$cell getName] }
+    }
+  }
+  return undriven
+}
+
 # Tell whether a flop takes the falling edge, by the inverters on its clock path in shift
 proc falling_edge {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -180,7 +201,17 @@ proc stitch_scan_chains {count enable_port in_bus out_bus description} {
     # falling-edge flop at the head would have to take its scan input within the 2.5 ns pulse.
     set falling [lmap inst $order { expr {[falling_edge $inst] ? $inst : [continue]} }]
     set rising [lmap inst $order { expr {[falling_edge $inst] ? [continue] : $inst} }]
+
+    # End the chain on a flop of the core clock. The tester never reads scan_out outside shift, but a TAP register
+    # on tck at the end would be a clock-domain crossing to the port, and a different one at each restitch.
+    set last [lsearch -exact -all [lmap inst $rising { functional_clock_source $inst }] $::scan_core_clock]
+    if {![llength $last]} { error "scan: chain $chain holds no flop of $::scan_core_clock" }
+    set last [lindex $last end]
+    set rising [concat [lreplace $rising $last $last] [list [lindex $rising $last]]]
     set order [concat $rising $falling]
+    if {[functional_clock_source [lindex $order end]] ne $::scan_core_clock} {
+      error "scan: chain $chain would end on [[lindex $order end] getName], which is not on $::scan_core_clock"
+    }
     set scan_in [$block findBTerm "$in_bus\[[lindex $::scan_chain_numbers $chain]\]"]
     set scan_out [$block findBTerm "$out_bus\[[lindex $::scan_chain_numbers $chain]\]"]
     set previous [$scan_in getNet]

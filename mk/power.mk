@@ -47,7 +47,7 @@ power_session = DESIGN=$(1) BUILD_DIR=$(abspath $(POWER_DIR)/$(1)) FLOW_DIR=$(ab
   SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" EXTRA_LEFS="$(power_lefs_$(1))" \
   EXTRA_LIBS="$(call power_libs_$(1),$(2))" LIB_CORNER=$(2) PNR_THREADS=$(POWER_THREADS)
 
-.PHONY: power-trace power-estimate ir-shift ir-shift-partition ir-shift-top ir-shift-negative
+.PHONY: power-trace power-estimate ir-shift ir-shift-partition ir-shift-top ir-shift-negative ir-taps
 
 # ----------------------------------------------------------------------------------------------------------------
 # workload activity
@@ -106,8 +106,9 @@ power-estimate: $(POWER_SUMMARIES)
 # ----------------------------------------------------------------------------------------------------------------
 # static IR drop at the higher power
 
-# ir_run LEVEL DATABASE SHARE_PCT NAME
-ir_run = $(call power_session,$(1),typ) IR_DB=$(2) IR_SHARE_PCT=$(3) IR_SCALE=$(IR_SCALE) IR_SUPPLY_V=$(IR_SUPPLY_V) \
+# ir_run LEVEL DATABASE SHARE_PCT NAME [SCALE] [MODE]
+ir_run = $(call power_session,$(1),typ) IR_DB=$(2) IR_SHARE_PCT=$(3) IR_SCALE=$(or $(5),$(IR_SCALE)) IR_SUPPLY_V=$(IR_SUPPLY_V) \
+  IR_MODE=$(6) \
   IR_FUNC=$(POWER_DIR)/$(1)/func_typ.summary IR_SHIFT=$(POWER_DIR)/$(1)/shift_typ.summary \
   IR_BLOCK_MASTER=$(ir_block_$(1)) IR_BLOCK_FUNC=$(POWER_DIR)/port_partition/func_typ.summary \
   IR_BLOCK_SHIFT=$(POWER_DIR)/port_partition/shift_typ.summary IR_MIN_ANNOTATED_PCT=$(MIN_ANNOTATED_PCT) \
@@ -146,3 +147,12 @@ ir-shift-negative: $(partition_powers)
 	  { echo "ir-shift-negative: the check failed, but not on the missing database"; exit 1; }
 	@grep -h "ir_shift: FAIL" $(POWER_DIR)/port_partition/negative_database.log
 	@echo "ir-shift-negative: both bad inputs refused"
+
+# Current through each supply tap of the top at its functional and at its shift power, unscaled
+ir-taps: $(top_powers) $(partition_powers)
+	@for mode in func shift; do \
+	  echo "belukha_fce: supply tap currents at the $$mode power"; \
+	  ( $(call ir_run,belukha_fce,$(POWER_DB_belukha_fce),$(IR_SHARE_PCT_belukha_fce),ir_taps_$$mode,1,$$mode) ); \
+	  status=$$?; grep -h "^ir_shift: .*\(tap\|power\)" $(POWER_DIR)/belukha_fce/ir_taps_$$mode.log; \
+	  [ $$status -eq 0 ] || exit $$status; \
+	done

@@ -326,28 +326,70 @@ def read_straps(path, layer):
     return straps
 
 
-def check_taps(check, path, settings):
-    config = tomllib.loads(read("signoff/belukha_fce.toml"))
+def read_supply_pins(text, units):
+    """Boxes of each supply port's pins."""
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    pins = {}
+    for entry in (section.group(1).split(";") if section else []):
+        port = re.match(r"\s*-\s+(\S+) .*USE (POWER|GROUND)", entry, re.S)
+        if not port:
+            continue
+        pattern = r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N"
+        for layer, x1, y1, x2, y2, x, y in re.findall(pattern, entry):
+            left, bottom, right, top = ((int(x) + int(x1)) / units, (int(y) + int(y1)) / units,
+                                        (int(x) + int(x2)) / units, (int(y) + int(y2)) / units)
+            pins.setdefault(port.group(1), []).append((layer, left, bottom, right, top))
+    return pins
+
+
+def tap_edges(x, y, die, reach):
+    """The die edges within reach of a point."""
+    edges = []
+    if x <= die[0] + reach:
+        edges.append("west")
+    if x >= die[2] - reach:
+        edges.append("east")
+    if y <= die[1] + reach:
+        edges.append("south")
+    if y >= die[3] - reach:
+        edges.append("north")
+    return edges
+
+
+def check_taps(check, path, settings, power_config):
+    config = tomllib.loads(read(power_config))
     sources = config.get("power", {}).get("sources", {})
-    straps = read_straps(path, settings["top_supply_layer"])
+    layer_name = settings["top_supply_layer"]
+    straps = read_straps(path, layer_name)
     text = read(path)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    pins = read_supply_pins(text, units)
+    reach = settings["strap_tm2_width"]
+
+    # six taps a rail, two each on the west, east and north edges, none on the south edge
     for net in ("VDD", "VSS"):
         taps = sources.get(net, [])
-        check.expect(len(taps) > 0, f"{net} has no taps")
+        check.expect(len(taps) == 6, f"{net} has {len(taps)} taps, not 6")
+        count = {"west": 0, "east": 0, "north": 0, "south": 0}
         for layer, x, y in taps:
-            on = any(left <= x <= right and bottom <= y <= top for left, bottom, right, top in straps.get(net, []))
-            check.expect(layer == settings["top_supply_layer"] and on, f"{net} tap ({x}, {y}) is on no {layer} strap of {net}")
+            edges = tap_edges(x, y, die, reach)
+            check.expect(len(edges) == 1, f"{net} tap ({x}, {y}) is not on exactly one die edge (within {reach} um): {edges}")
+            for edge in edges:
+                count[edge] += 1
+            check.expect(layer == layer_name, f"{net} tap ({x}, {y}) is on {layer}, not {layer_name}")
 
-        # the supply ring joins every strap at each die edge that it reaches on the west and east
-        for left, bottom, right, top in straps.get(net, []):
-            for edge, reaches in (("west", left <= die[0]), ("east", right >= die[2])):
-                if not reaches:
-                    continue
-                fed = any(bottom <= y <= top and (x <= die[0] + 10 if edge == "west" else x >= die[2] - 10)
-                          for _, x, y in taps)
-                check.expect(fed, f"{net} strap at y {(bottom + top) / 2:.2f} has no tap at the {edge} edge")
+            # the tap lies on metal of its net that runs out to that edge, inside a supply pin of the net
+            on = [box for box in straps.get(net, []) if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+            reaches = any((edge == "west" and box[0] <= die[0]) or (edge == "east" and box[2] >= die[2]) or
+                          (edge == "north" and box[3] >= die[3]) or (edge == "south" and box[1] <= die[1])
+                          for box in on for edge in edges)
+            check.expect(on and reaches, f"{net} tap ({x}, {y}) is on no {layer_name} shape of {net} that reaches its edge")
+            pinned = any(pin[0] == layer_name and pin[1] <= x <= pin[3] and pin[2] <= y <= pin[4] for pin in pins.get(net, []))
+            check.expect(pinned, f"{net} tap ({x}, {y}) is in no supply pin of {net}")
+        for edge, want in (("west", 2), ("east", 2), ("north", 2), ("south", 0)):
+            check.expect(count[edge] == want, f"{net} has {count[edge]} taps on the {edge} edge, not {want}")
+        check.expect(len(pins.get(net, [])) == len(taps), f"{net} has {len(pins.get(net, []))} supply pins for {len(taps)} taps")
 
 
 def check_layers(check, level, design, settings):
@@ -439,6 +481,7 @@ def main():
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage (default: floorplan.def beside the placed DEF)")
     parser.add_argument("--chains", help="scan chain description (default: scan_chains.txt beside the placed DEF)")
+    parser.add_argument("--power-config", default="signoff/belukha_fce.toml", help="sign-off configuration with the supply taps")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the check finds a fault")
     args = parser.parse_args()
     folder = os.path.dirname(args.def_file)
@@ -470,7 +513,7 @@ def main():
         check_layers(check, args.level, design, settings)
         if args.level == "belukha_fce":
             print("supply taps")
-            check_taps(check, args.def_file, settings)
+            check_taps(check, args.def_file, settings, args.power_config)
         print("scan chains")
         check_chains(check, design, lefs, settings, chains)
     except CannotRun as error:

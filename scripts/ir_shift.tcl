@@ -65,7 +65,8 @@ foreach mode $modes {
     [dict get $own($mode) corner] [llength $block_copies] $block_mw($mode)]
 }
 set mode [expr {$total(shift) > $total(func) ? "shift" : "func"}]
-puts [format "ir_shift: shift/func ratio %.3f, grid sized for %s, scaled by %g to %.3f mW" \
+if {[info exists ::env(IR_MODE)] && $::env(IR_MODE) ne ""} { set mode $::env(IR_MODE) }
+puts [format "ir_shift: shift/func ratio %.3f, %s power taken, scaled by %g to %.3f mW" \
   [expr {$total(shift) / $total(func)}] $mode $scale [expr {$scale * $total($mode)}]]
 
 # Give every instance its scaled power
@@ -102,6 +103,7 @@ foreach net {VDD VSS} voltage [list $supply 0.0] {
 
     # Write each tap as a square the width of the strap under it
     set vsrc [open $out/$net.vsrc w]
+    set tap_widths {}
     foreach tap $taps {
       lassign $tap layer x y
       set point [list [um $x] [um $y]]
@@ -115,6 +117,7 @@ foreach net {VDD VSS} voltage [list $supply 0.0] {
       }
       if {$width == 0} { fail "the $net tap ($layer $x $y) lies on no $layer wire of $net" }
       puts $vsrc [format "%.3f, %.3f, %.3f, %.4f" $x $y $width $voltage]
+      lappend tap_widths $width
     }
     close $vsrc
     lappend options -vsrc $out/$net.vsrc
@@ -125,8 +128,9 @@ foreach net {VDD VSS} voltage [list $supply 0.0] {
 
   # Solve the rail and find its worst instance pin
   file delete $out/$net.voltage.csv
+  file delete $out/$net.current.csv
   analyze_power_grid -net $net -voltage_file $out/$net.voltage.csv \
-    -error_file $out/$net.errors.txt {*}$options
+    -error_file $out/$net.errors.txt -enable_em -em_outfile $out/$net.current.csv {*}$options
   if {![file exists $out/$net.voltage.csv]} { fail "analyze_power_grid wrote no voltages for $net" }
   set stream [open $out/$net.voltage.csv]
   set header [split [string map {" " ""} [gets $stream]] ,]
@@ -152,6 +156,43 @@ foreach net {VDD VSS} voltage [list $supply 0.0] {
   }
   close $stream
   if {!$pins} { fail "the voltage file of $net holds no pins" }
+
+  # Sum the current that leaves each tap's square through the wires that cross its edge. The square is twice the
+  # width of the wire under the tap, because the solver may put the source node where a stub joins its strap.
+  if {[llength $taps]} {
+    if {![file exists $out/$net.current.csv]} { fail "analyze_power_grid wrote no currents for $net" }
+    set squares {}
+    foreach tap $taps width $tap_widths {
+      lassign $tap layer x y
+      lappend squares [list $layer [expr {$x - $width}] [expr {$y - $width}] [expr {$x + $width}] [expr {$y + $width}]]
+    }
+    set tap_ma [lrepeat [llength $taps] 0.0]
+    set stream [open $out/$net.current.csv]
+    gets $stream
+    while {[gets $stream line] >= 0} {
+      lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 amperes
+      if {![string is double -strict $amperes]} { fail "cannot read the current file of $net: $line" }
+      set index 0
+      foreach square $squares {
+        lassign $square layer left bottom right top
+        set in0 [expr {$layer0 eq $layer && $x0 >= $left && $x0 <= $right && $y0 >= $bottom && $y0 <= $top}]
+        set in1 [expr {$layer1 eq $layer && $x1 >= $left && $x1 <= $right && $y1 >= $bottom && $y1 <= $top}]
+        if {$in0 != $in1} { lset tap_ma $index [expr {[lindex $tap_ma $index] + 1e3 * abs($amperes)}] }
+        incr index
+      }
+    }
+    close $stream
+    set expected_ma [expr {$scale * $total($mode) / ($supply > 0 ? $supply : 1.0)}]
+    set sum_ma 0.0
+    foreach tap $taps current $tap_ma {
+      puts [format "ir_shift: %s %s tap (%s %s %s) carries %.2f mA" $level $net {*}$tap $current]
+      set sum_ma [expr {$sum_ma + $current}]
+    }
+    puts [format "ir_shift: %s %s taps carry %.2f mA together, %.2f mA expected from the power" $level $net $sum_ma $expected_ma]
+    if {abs($sum_ma - $expected_ma) > 0.05 * $expected_ma} {
+      fail [format "the taps of %s carry %.2f mA, but the power draws %.2f mA" $net $sum_ma $expected_ma]
+    }
+  }
 
   set verdict [expr {$drop_mv <= $limit_mv ? "pass" : "FAIL"}]
   puts [format "ir_shift: %s %s fed %s: worst drop %.2f mV (%.3f%%) at %s over %d pins, limit %.2f mV (%.2f%%): %s" \

@@ -36,11 +36,20 @@ set strap_m5_width 1.80
 set strap_m5_pitch 22.68
 set strap_tm1_width 3.28
 set strap_tm1_pitch 45.60
-set strap_tm2_width 4.00
+set strap_tm1_pair_offset 21.88
+set strap_tm2_width 12.00
 set strap_tm2_pitch 40.00
+set strap_tm2_offset 20.00
+
+# supply taps of the chip grid: strap centres (y) on the west and east edges, stub centres (x) on the north edge
+set supply_taps {
+  VDD {west {87.56 727.56} east {87.56 727.56} north {1037.00 2093.00}}
+  VSS {west {67.56 747.56} east {67.56 747.56} north {1077.00 2133.00}}
+}
 
 # scan
 set scan_chains 8
+set scan_core_clock clk
 
 # placement
 set place_density 0.55

@@ -36,6 +36,7 @@ set strap_tm1_pitch 45.60
 
 # scan
 set scan_chains 8
+set scan_core_clock clk
 
 # placement
 set place_density 0.60

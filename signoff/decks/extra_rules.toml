@@ -1,0 +1,3 @@
+# The kit's main and extra DRC rules
+[decks]
+extra_rules = true
