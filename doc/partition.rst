@@ -150,6 +150,20 @@ exchange way or a bitmap wait for a cycle in which no lookup or commit uses the
 SRAM. The top starts no new access to a partition before the previous one is
 done.
 
+Reset
+-----
+
+``rst_n`` falls asynchronously and rises just after a rising edge of ``clk``,
+because it comes from the top's synchronizer. The valid, request and done
+outputs (``egress_request``, ``egress_valid``, ``admit_login_valid``,
+``admit_lun_valid`` and ``reg_done``) take an asynchronous reset. They are low
+from the moment ``rst_n`` falls, also between two clock edges, until the first
+rising edge of ``clk`` after ``rst_n`` rises. A request, word or completion
+that was in flight when ``rst_n`` fell is lost, and the top, which is reset by
+the same signal, expects no answer to it. The steering queues are empty after
+reset, so the first ``egress_request`` pulse of a queue is for a word written
+after the reset.
+
 Memory BIST
 -----------
 
