@@ -63,6 +63,11 @@ class fce_bench;
   longint release_cycle = -1;
   int bench_errors = 0;
 
+  // u_port0's pins, kept by the monitors of the bench module
+  int port0_reset_edges = 0;
+  bit port0_lun_valid_mid = 0;
+  int port0_held_at_reset [8];
+
   // queue ready control: 0 high, 1 low, 2 random with ready_percent
   int ready_mode [8];
   int ready_percent [8];
@@ -1432,6 +1437,49 @@ class fce_bench;
     check_exchange_set(3, 8'h07);
 
     lun_request_reset();
+    port0_request_reset();
+  endtask
+
+  // Assert rst_n in the cycle after word 7 of a command is in u_port0's input register, while
+  // queue 0 is stopped and holds words, then send frames to queue 0 from the first cycle after the sweep.
+  task port0_request_reset();
+    fce_frame frame;
+    int edges;
+    $display("[%0d] resets: rst_n in the cycle of port 0's LUN request, queue 0 stopped", pins.cycle);
+    standard_setup();
+    @(negedge pins.clk);
+    ready_mode[port_queue(0, 0)] = 1;
+    for (int k = 0; k < 3; k++) begin
+      frame = command_frame(0, 16'h0D40 + 16'(k), 1, 1);
+      frame.fate = FATE_MAY_CUT;
+      send(0, frame, 0);
+    end
+    do @(negedge pins.clk); while (frame.word7_cycle < 0 || pins.cycle < frame.word7_cycle + 1);
+    edges = port0_reset_edges;
+    core_reset_assert();
+    if (!port0_lun_valid_mid)
+      fail("u_port0 admit_lun_valid was low in the cycle after word 7 was in its input register");
+    foreach (rx_fifo[p])
+      rx_fifo[p].delete();
+    wait_cycles(3);
+    $display("[%0d] resets: rst_n asserted with %0d words in u_port0's queue 0", pins.cycle, port0_held_at_reset[0]);
+    if (port0_held_at_reset[0] < 2)
+      fail($sformatf("u_port0's queue 0 held %0d words at the reset, the case needs 2", port0_held_at_reset[0]));
+    @(negedge pins.clk);
+    ready_mode[port_queue(0, 0)] = 0;
+    core_reset_release();
+    hold_for_sweep = 1;
+    for (int k = 0; k < 3; k++)
+      send(0, open_frame(initiator_sid(0), 16'h0D48 + 16'(k), k), 0);
+    wait_sweep_done();
+    wait_quiet();
+    hold_for_sweep = 0;
+    $display("[%0d] resets: u_port0 outputs held low at %0d edges of this reset", pins.cycle,
+             port0_reset_edges - edges);
+    if (port0_reset_edges - edges < 5)
+      fail($sformatf("u_port0 reset seen at %0d edges, at least 5 expected", port0_reset_edges - edges));
+    board.settle("reset at port 0's LUN request");
+    check_port_counters(0);
   endtask
 
   // Port P starts its command P cycles after port 0, so a reset in the cycle of port 1's LUN
@@ -2085,6 +2133,7 @@ class fce_bench;
     for (int p = 0; p < 4; p++)
       check_port_counters(p);
     check_top_counters();
+
   endtask
 
   // Murphi counterexamples, each on port 0 and set 00 after its own core reset
@@ -2499,6 +2548,45 @@ module belukha_fce_tb;
     .tdo(pins.tdo),
     .trst_n(pins.trst_n)
   );
+
+  // count the words in u_port0's steering queues from its request pulses and allows
+  int port0_held [8];
+
+  always @(posedge pins.clk)
+    for (int q = 0; q < 8; q++)
+      if (dut.u_port0.rst_n !== 1'b1)
+        port0_held[q] = 0;
+      else
+        port0_held[q] += int'(dut.u_port0.egress_request[q] === 1'b1) - int'(dut.u_port0.egress_allow[q] === 1'b1);
+
+  // Hold u_port0's valid, request and done outputs low from the assertion of its rst_n to the first
+  // rising edge after the release. Each edge samples the values of the cycle that ends there, so the
+  // cycle of an assertion between edges is checked as well.
+  bit port0_in_reset = 0;
+
+  always @(negedge dut.u_port0.rst_n) begin
+    port0_in_reset = 1;
+    if (bench != null)
+      bench.port0_held_at_reset = port0_held;
+  end
+
+  always @(negedge pins.clk)
+    if (bench != null)
+      bench.port0_lun_valid_mid = dut.u_port0.admit_lun_valid === 1'b1;
+
+  always @(posedge pins.clk) begin
+    if (port0_in_reset && bench != null) begin
+      bench.port0_reset_edges++;
+      if (dut.u_port0.egress_request !== 8'h00 || dut.u_port0.egress_valid !== 1'b0
+          || dut.u_port0.admit_login_valid !== 1'b0 || dut.u_port0.admit_lun_valid !== 1'b0
+          || dut.u_port0.reg_done !== 1'b0)
+        bench.fail($sformatf("u_port0 in reset: egress_request %b egress_valid %b admit_login_valid %b admit_lun_valid %b reg_done %b",
+                             dut.u_port0.egress_request, dut.u_port0.egress_valid, dut.u_port0.admit_login_valid,
+                             dut.u_port0.admit_lun_valid, dut.u_port0.reg_done));
+      if (dut.u_port0.rst_n === 1'b1)
+        port0_in_reset = 0;
+    end
+  end
 
   // clocks
   initial begin
