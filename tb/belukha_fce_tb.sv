@@ -65,6 +65,10 @@ class fce_bench;
 
   // u_port0's pins, kept by the monitors of the bench module
   int port0_reset_edges = 0;
+  int port0_replies = 0;
+  int port0_reply_low = 1000;
+  int port0_reply_high = 0;
+  int port0_unpaired_replies = 0;
   bit port0_lun_valid_mid = 0;
   int port0_held_at_reset [8];
 
@@ -117,6 +121,14 @@ class fce_bench;
     bench_errors++;
     if (bench_errors <= 40)
       $display("BENCH ERROR cycle %0d: %s", pins.cycle, text);
+  endfunction
+
+  function void note_port0_reply(int latency);
+    port0_replies++;
+    if (latency < port0_reply_low)
+      port0_reply_low = latency;
+    if (latency > port0_reply_high)
+      port0_reply_high = latency;
   endfunction
 
   // watchdog
@@ -2134,6 +2146,27 @@ class fce_bench;
       check_port_counters(p);
     check_top_counters();
 
+    // With 0 to 3 idle words between two 5-word runt commands, the second one's LUN request meets
+    // the first one's reply for every reply latency the port can see, first on port 0 alone and
+    // then with all four ports aligned. The command after them waits for its own reply.
+    $display("[%0d] short_commands: second runt's LUN request in the cycle of the first one's reply", pins.cycle);
+    for (int contend = 0; contend < 2; contend++)
+      for (int idle = 0; idle < 4; idle++) begin
+        logic [15:0] ox_id = 16'h0EC0 + 16'(32 * contend + 4 * idle);
+        for (int p = 0; p < (contend ? 4 : 1); p++) begin
+          int a = 2 * p;
+          send(p, runt_command(a, ox_id, 5), 3);
+          send(p, runt_command(a + 1, ox_id + 16'd1, 5), idle);
+          send(p, command_frame(a, ox_id + 16'd2, 4), 0);
+        end
+        wait_quiet(2000);
+      end
+    board.settle("runt reply met by the next runt's request");
+    for (int p = 0; p < 4; p++)
+      check_port_counters(p);
+    check_top_counters();
+    $display("[%0d] short_commands: u_port0 had %0d LUN replies, %0d to %0d cycles after the request, and %0d replies without a request",
+             pins.cycle, port0_replies, port0_reply_low, port0_reply_high, port0_unpaired_replies);
   endtask
 
   // Murphi counterexamples, each on port 0 and set 00 after its own core reset
@@ -2460,7 +2493,7 @@ class fce_bench;
       "tap_bist": watchdog_cycles = 150000;
       "review": watchdog_cycles = 300000;
       "model_cases": watchdog_cycles = 200000;
-      "short_commands": watchdog_cycles = 60000;
+      "short_commands": watchdog_cycles = 80000;
       default: watchdog_cycles = 1000;
     endcase
 
@@ -2585,6 +2618,24 @@ module belukha_fce_tb;
                              dut.u_port0.admit_lun_valid, dut.u_port0.reg_done));
       if (dut.u_port0.rst_n === 1'b1)
         port0_in_reset = 0;
+    end
+  end
+
+  // Pair each admit_reply_valid pulse at u_port0 with the oldest LUN request and keep the latency range.
+  longint port0_lun_requests [$];
+
+  always @(posedge pins.clk) begin
+    if (dut.u_port0.rst_n !== 1'b1) begin
+      port0_lun_requests.delete();
+    end else begin
+      if (dut.u_port0.admit_reply_valid === 1'b1 && bench != null) begin
+        if (port0_lun_requests.size() == 0)
+          bench.port0_unpaired_replies++;
+        else
+          bench.note_port0_reply(int'(pins.cycle - port0_lun_requests.pop_front()));
+      end
+      if (dut.u_port0.admit_lun_valid === 1'b1)
+        port0_lun_requests.push_back(pins.cycle);
     end
   end
 
