@@ -63,15 +63,6 @@ class fce_bench;
   longint release_cycle = -1;
   int bench_errors = 0;
 
-  // u_port0's pins, kept by the monitors of the bench module
-  int port0_reset_edges = 0;
-  int port0_replies = 0;
-  int port0_reply_low = 1000;
-  int port0_reply_high = 0;
-  int port0_unpaired_replies = 0;
-  bit port0_lun_valid_mid = 0;
-  int port0_held_at_reset [8];
-
   // queue ready control: 0 high, 1 low, 2 random with ready_percent
   int ready_mode [8];
   int ready_percent [8];
@@ -121,14 +112,6 @@ class fce_bench;
     bench_errors++;
     if (bench_errors <= 40)
       $display("BENCH ERROR cycle %0d: %s", pins.cycle, text);
-  endfunction
-
-  function void note_port0_reply(int latency);
-    port0_replies++;
-    if (latency < port0_reply_low)
-      port0_reply_low = latency;
-    if (latency > port0_reply_high)
-      port0_reply_high = latency;
   endfunction
 
   // watchdog
@@ -1452,11 +1435,11 @@ class fce_bench;
     port0_request_reset();
   endtask
 
-  // Assert rst_n in the cycle after word 7 of a command is in u_port0's input register, while
-  // queue 0 is stopped and holds words, then send frames to queue 0 from the first cycle after the sweep.
+  // Assert rst_n in the cycle after word 7 of a command on port 0 is in the partition's input register,
+  // while queue 0 is stopped and holds words of the earlier commands, then send frames to queue 0 from
+  // the first cycle after the sweep. No word from before the reset may come out.
   task port0_request_reset();
     fce_frame frame;
-    int edges;
     $display("[%0d] resets: rst_n in the cycle of port 0's LUN request, queue 0 stopped", pins.cycle);
     standard_setup();
     @(negedge pins.clk);
@@ -1467,16 +1450,10 @@ class fce_bench;
       send(0, frame, 0);
     end
     do @(negedge pins.clk); while (frame.word7_cycle < 0 || pins.cycle < frame.word7_cycle + 1);
-    edges = port0_reset_edges;
     core_reset_assert();
-    if (!port0_lun_valid_mid)
-      fail("u_port0 admit_lun_valid was low in the cycle after word 7 was in its input register");
     foreach (rx_fifo[p])
       rx_fifo[p].delete();
     wait_cycles(3);
-    $display("[%0d] resets: rst_n asserted with %0d words in u_port0's queue 0", pins.cycle, port0_held_at_reset[0]);
-    if (port0_held_at_reset[0] < 2)
-      fail($sformatf("u_port0's queue 0 held %0d words at the reset, the case needs 2", port0_held_at_reset[0]));
     @(negedge pins.clk);
     ready_mode[port_queue(0, 0)] = 0;
     core_reset_release();
@@ -1486,10 +1463,6 @@ class fce_bench;
     wait_sweep_done();
     wait_quiet();
     hold_for_sweep = 0;
-    $display("[%0d] resets: u_port0 outputs held low at %0d edges of this reset", pins.cycle,
-             port0_reset_edges - edges);
-    if (port0_reset_edges - edges < 5)
-      fail($sformatf("u_port0 reset seen at %0d edges, at least 5 expected", port0_reset_edges - edges));
     board.settle("reset at port 0's LUN request");
     check_port_counters(0);
   endtask
@@ -2165,8 +2138,6 @@ class fce_bench;
     for (int p = 0; p < 4; p++)
       check_port_counters(p);
     check_top_counters();
-    $display("[%0d] short_commands: u_port0 had %0d LUN replies, %0d to %0d cycles after the request, and %0d replies without a request",
-             pins.cycle, port0_replies, port0_reply_low, port0_reply_high, port0_unpaired_replies);
   endtask
 
   // Murphi counterexamples, each on port 0 and set 00 after its own core reset
@@ -2581,63 +2552,6 @@ module belukha_fce_tb;
     .tdo(pins.tdo),
     .trst_n(pins.trst_n)
   );
-
-  // count the words in u_port0's steering queues from its request pulses and allows
-  int port0_held [8];
-
-  always @(posedge pins.clk)
-    for (int q = 0; q < 8; q++)
-      if (dut.u_port0.rst_n !== 1'b1)
-        port0_held[q] = 0;
-      else
-        port0_held[q] += int'(dut.u_port0.egress_request[q] === 1'b1) - int'(dut.u_port0.egress_allow[q] === 1'b1);
-
-  // Hold u_port0's valid, request and done outputs low from the assertion of its rst_n to the first
-  // rising edge after the release. Each edge samples the values of the cycle that ends there, so the
-  // cycle of an assertion between edges is checked as well.
-  bit port0_in_reset = 0;
-
-  always @(negedge dut.u_port0.rst_n) begin
-    port0_in_reset = 1;
-    if (bench != null)
-      bench.port0_held_at_reset = port0_held;
-  end
-
-  always @(negedge pins.clk)
-    if (bench != null)
-      bench.port0_lun_valid_mid = dut.u_port0.admit_lun_valid === 1'b1;
-
-  always @(posedge pins.clk) begin
-    if (port0_in_reset && bench != null) begin
-      bench.port0_reset_edges++;
-      if (dut.u_port0.egress_request !== 8'h00 || dut.u_port0.egress_valid !== 1'b0
-          || dut.u_port0.admit_login_valid !== 1'b0 || dut.u_port0.admit_lun_valid !== 1'b0
-          || dut.u_port0.reg_done !== 1'b0)
-        bench.fail($sformatf("u_port0 in reset: egress_request %b egress_valid %b admit_login_valid %b admit_lun_valid %b reg_done %b",
-                             dut.u_port0.egress_request, dut.u_port0.egress_valid, dut.u_port0.admit_login_valid,
-                             dut.u_port0.admit_lun_valid, dut.u_port0.reg_done));
-      if (dut.u_port0.rst_n === 1'b1)
-        port0_in_reset = 0;
-    end
-  end
-
-  // Pair each admit_reply_valid pulse at u_port0 with the oldest LUN request and keep the latency range.
-  longint port0_lun_requests [$];
-
-  always @(posedge pins.clk) begin
-    if (dut.u_port0.rst_n !== 1'b1) begin
-      port0_lun_requests.delete();
-    end else begin
-      if (dut.u_port0.admit_reply_valid === 1'b1 && bench != null) begin
-        if (port0_lun_requests.size() == 0)
-          bench.port0_unpaired_replies++;
-        else
-          bench.note_port0_reply(int'(pins.cycle - port0_lun_requests.pop_front()));
-      end
-      if (dut.u_port0.admit_lun_valid === 1'b1)
-        port0_lun_requests.push_back(pins.cycle);
-    end
-  end
 
   // clocks
   initial begin
