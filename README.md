@@ -107,8 +107,10 @@ folder, and every result is rebuilt from the committed files by `make`.
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
 | `make sim-gate sim-gate-bench` | Scan, BIST, reset and testbench runs on the final netlists |
 | `make flat-timing clock-targets hold-buffers ir-shift` | The project's own timing, clock-tree, hold-buffer and IR checks |
+| `make handoff` | The hand-off set of both levels in `build/handoff/`: views, netlists, SPEF, an SDC for each mode, the scan chain description and the simulation summaries, each SDC read back in a fresh timer session |
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 port and register interface (`interface.rst`), the partition's pins
-(`partition.rst`), the flow (`flow.rst`), the models (`models.rst`) and the
-design review (`design_review.rst`). Run records are in `runs/`.
+(`partition.rst`), the flow (`flow.rst`), the hand-off set (`handoff.rst`),
+the models (`models.rst`) and the design review (`design_review.rst`). Run
+records are in `runs/`.
