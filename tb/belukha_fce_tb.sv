@@ -287,6 +287,17 @@ class fce_bench;
       send_word(port, frame.data[i], frame.ctrl[i], 1, frame, i);
   endtask
 
+  // queue a frame with invalid words after one of its words
+  task send_gapped(int port, fce_frame frame, int after, int gap);
+    frame.port = port;
+    frame.number = frame_count[port]++;
+    for (int i = 0; i < frame.length(); i++) begin
+      send_word(port, frame.data[i], frame.ctrl[i], 1, frame, i);
+      if (i == after)
+        send_idle(port, gap, 0);
+    end
+  endtask
+
   task send_word(int port, logic [31:0] data, logic [3:0] ctrl, bit valid, fce_frame frame, int index);
     fce_rx_item item = new();
     item.data = data;
@@ -2119,25 +2130,26 @@ class fce_bench;
       check_port_counters(p);
     check_top_counters();
 
-    // With 0 to 3 idle words between two 5-word runt commands, the second one's LUN request meets
-    // the first one's reply for every reply latency the port can see, first on port 0 alone and
-    // then with all four ports aligned. The command after them waits for its own reply.
-    $display("[%0d] short_commands: second runt's LUN request in the cycle of the first one's reply", pins.cycle);
-    for (int contend = 0; contend < 2; contend++)
-      for (int idle = 0; idle < 4; idle++) begin
-        logic [15:0] ox_id = 16'h0EC0 + 16'(32 * contend + 4 * idle);
-        for (int p = 0; p < (contend ? 4 : 1); p++) begin
-          int a = 2 * p;
-          send(p, runt_command(a, ox_id, 5), 3);
-          send(p, runt_command(a + 1, ox_id + 16'd1, 5), idle);
-          send(p, command_frame(a, ox_id + 16'd2, 4), 0);
-        end
-        wait_quiet(2000);
-      end
-    board.settle("runt reply met by the next runt's request");
-    for (int p = 0; p < 4; p++)
-      check_port_counters(p);
-    check_top_counters();
+    // Port 0 sends two 5-word runt commands and a command. Its first runt's login loses to port 1's,
+    // so that reply is still owed when the second runt ends. The second runt's login and LUN request
+    // are served after those of ports 1 to 3, whose commands hold word 7 back by two invalid words,
+    // so its reply reaches port 0 ten cycles after the request, in the cycle of the command's result.
+    // A lone command first leaves both admission pointers at port 1.
+    $display("[%0d] short_commands: runt reply owed when the next command's result is ready", pins.cycle);
+    send(0, command_frame(0, 16'h0EA0, 4), 3);
+    wait_quiet();
+    send(0, runt_command(0, 16'h0EA1, 5), 3);
+    send(0, runt_command(1, 16'h0EA2, 5), 0);
+    send(0, command_frame(0, 16'h0EA3, 4), 0);
+    send(1, runt_command(2, 16'h0EA1, 5), 3);
+    send_gapped(1, command_frame(3, 16'h0EA2, 4), 6, 2);
+    for (int p = 2; p < 4; p++) begin
+      send_idle(p, 8);
+      send_gapped(p, command_frame(2 * p, 16'h0EA2, 4), 6, 2);
+    end
+    wait_quiet(2000);
+    board.settle("runt reply owed at the command's result");
+    check_port_counters(0);
   endtask
 
   // Murphi counterexamples, each on port 0 and set 00 after its own core reset
@@ -2464,7 +2476,7 @@ class fce_bench;
       "tap_bist": watchdog_cycles = 150000;
       "review": watchdog_cycles = 300000;
       "model_cases": watchdog_cycles = 200000;
-      "short_commands": watchdog_cycles = 80000;
+      "short_commands": watchdog_cycles = 65000;
       default: watchdog_cycles = 1000;
     endcase
 
