@@ -4,19 +4,19 @@ belukha_fce,bench_lun_decision_cycles,10
 belukha_fce,bench_offered_words_per_cycle,4
 belukha_fce,bench_traffic_end_ns,42400
 belukha_fce,bench_traffic_start_ns,5581
-belukha_fce,cell_area_um2,342590
+belukha_fce,cell_area_um2,339073
 belukha_fce,core_area_um2,4.94103e+06
 belukha_fce,die_area_um2,5.02458e+06
-belukha_fce,excepted_endpoints,3534
+belukha_fce,excepted_endpoints,3526
 belukha_fce,exceptions,21
-belukha_fce,hold_slack_ns,0.116465
+belukha_fce,hold_slack_ns,0.110397
 belukha_fce,max_delays_ns,8.33
 belukha_fce,period_ns,8.33
-belukha_fce,power_mw,83.869
-belukha_fce,setup_slack_ns,0.376971
+belukha_fce,power_mw,83.7967
+belukha_fce,setup_slack_ns,0.240846
 belukha_fce,synth_cells,12414
 belukha_fce,timed_endpoints,34849
-belukha_fce,wire_length_um,2.15614e+06
+belukha_fce,wire_length_um,2.14474e+06
 port_partition,bench_delivered_word_ratio,1
 port_partition,bench_lun_decision_cycles,10
 port_partition,bench_offered_words_per_cycle,4
