@@ -157,7 +157,7 @@ The south edge holds the 486 wide-bus pins, from west to east:
 #. the queue pins in queue order, ``queueQ_data[0]`` to ``[35]``, ``queueQ_valid``, ``queueQ_ready``;
 #. ``config_data[0]`` to ``[31]``, ``config_valid``, ``config_ready``.
 
-The 90 north pins (``clk``, ``rst_n``, ``test_clk``, ``test_mode``, ``scan_enable``, ``scan_in``, ``scan_out``,
+The 91 north pins (``clk``, ``rst_n``, ``test_clk``, ``scan_phase``, ``test_mode``, ``scan_enable``, ``scan_in``, ``scan_out``,
 ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``) stand in that order in the gap between the login and LUN
 SRAMs, so that none has to cross an SRAM. Top signals route on Metal2 to TopMetal1, and TopMetal2 carries power
 only.
@@ -306,9 +306,8 @@ apart, and leaves out paths between phases by clock groups. It also times ``test
 the clock edge, as they only change with the clocks stopped. The scan pins get both budgets: the core clock's,
 which sign-off holds them to in the functional modes, and their shift phase's, added by ``scan_flow.sdc``. The
 flow shares ``scan_idle.sdc`` with those modes. Its cut of ``scan_in`` into the partitions names the core clock,
-so that the same paths keep their hold repair on the shift phases. The flow also cuts the core clock's falling
-edge to the scan outputs, which only its free clock muxes give the TDO register. Apart from ``scan_idle.sdc``,
-none of these settings is in a sign-off mode.
+so that the same paths keep their hold repair on the shift phases. Apart from ``scan_idle.sdc``, none of these
+settings is in a sign-off mode.
 
 Partition port budgets
 ----------------------
@@ -387,8 +386,11 @@ After a first global placement the flops are stitched into 8 chains per level. T
 to east and cut into slabs of equal length, then each chain runs south through the west half of its slab and
 back north through the east half, so that both ends are near the north edge with the scan pins. Chain lengths
 differ by at most one. A synchronizer's two stages are kept together, first stage then second, so that no chain
-leaves a first stage for another flop. Falling-edge flops (``tdo``) are put at the tail of their chain, because
-the scan pins are timed from the phase's rising edge and the falling edge follows it by only 2.5 ns. The
+leaves a first stage for another flop. Falling-edge flops are put at the tail of their chain, because the scan
+pins are timed from the phase's rising edge and the falling edge follows it by only 2.5 ns. Each chain ends on a
+flop of ``clk``: the last such flop is moved to the tail, and the flow stops if a chain would end elsewhere. A TAP
+register on ``tck`` at the end would be a clock-domain crossing to ``scan_out`` outside shift, and a different
+one at each restitch. The
 partition's chains use ``scan_in[7:0]`` and ``scan_out[7:0]``, and the top's own chains ``scan_in[7:0]`` and
 ``scan_out[7:0]`` of the top, the other 32 being wired to the partitions in the RTL. Each chain is written to
 ``build/<level>/scan_chains.txt`` as a header line (number, scan input, scan output, length) and one flop a line.
@@ -396,8 +398,8 @@ partition's chains use ``scan_in[7:0]`` and ``scan_out[7:0]``, and the top's own
 ============  ========  =================  ==============
 Level         Chains    Flops              Lengths
 ============  ========  =================  ==============
-partition     8         3,430              428 to 429
-top           8         2,931              366 to 367
+partition     8         3,434              429 to 430
+top           8         3,028              378 to 379
 ============  ========  =================  ==============
 
 Clock trees
@@ -545,7 +547,5 @@ Open items
 - The partition's last sign-off run is OPEN on its mutant draw alone (25 of 30 caught, 26 needed), so the top's
   ``levels`` check is open too. The survivors and the reasons why the pins cannot show them are in
   ``signoff/pending``.
-- The top's chains follow placement, so the TAP register that ends chain 3 can change with the layout. The
-  crossing entry for the scan outputs outside shift names it, and the crossing check names a new one.
 - The top's global route ends with overflow in the north band between the SRAMs, where the register bus runs
   to all four partitions. Detailed routing clears it, but more logic there would need room.

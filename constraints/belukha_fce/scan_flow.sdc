@@ -19,8 +19,3 @@ for {set phase 0} {$phase < 4} {incr phase} {
   set_output_delay {*}$outside -max 8.0 -add_delay [get_ports $scan_outputs]
   set_output_delay {*}$outside -min 0.0 -add_delay [get_ports $scan_outputs]
 }
-
-# The TAP's tdo register is the only falling-edge register on a chain, and it takes its falling edge from tck,
-# which runs the TAP only with test_mode low. The flow's free clock muxes also hand it the core clock's falling
-# edge, so cut that edge to the scan outputs, where it would get half a period.
-set_false_path -fall_from [get_clocks clk] -to [get_ports scan_out*]
