@@ -117,7 +117,8 @@ The row was removed from ``signoff/pending`` before ``helper_mut_2``, which
 passed with the same figures (``PASS  mutants      2 of 2 items passed, 649 s``).
 
 All ten runs pass on the RTL at the final testbench, in the sign-off's bench
-check and in a Verilator build with the same options as ``make bench``.
+check, in a Verilator build with the same options as ``make bench``, and in the
+project's simulator through its bench target (``tools/``).
 
 =================================  ==============  ===================================
 Figure                             Run 7           This attempt
@@ -130,9 +131,9 @@ Ten runs' time together            40.2 s          51.2 s, on a loaded machine
 =================================  ==============  ===================================
 
 The sign-off's guide asks for at most 40 s for the ten runs together, which
-run 7 already reached. Not run: the testbench in the project's simulator, the
-testbench on the top's final netlist (``make sim-gate-bench``), and the top's
-draw.
+run 7 already reached. Not run: the testbench on the top's final netlist
+(``make sim-gate-bench``), the partition's other sign-off checks, and the
+top's draw.
 
 Survivors
 ---------
