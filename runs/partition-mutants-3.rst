@@ -131,9 +131,10 @@ Ten runs' time together            40.2 s          51.2 s, on a loaded machine
 =================================  ==============  ===================================
 
 The sign-off's guide asks for at most 40 s for the ten runs together, which
-run 7 already reached. Not run: the testbench on the top's final netlist
-(``make sim-gate-bench``), the partition's other sign-off checks, and the
-top's draw.
+run 7 already reached. ``make sim-gate-bench`` (the top's final netlist from the
+last ``make gatesim-netlists``, with the partitions as RTL) also passes all ten
+runs. Not
+run: the partition's other sign-off checks and the top's draw.
 
 Survivors
 ---------
