@@ -95,14 +95,14 @@ testbench built from the same netlist of mutants. The sign-off runs are:
 ==========================================  =============================  ===============================
 Run (``--out`` under ``build/signoff/``)    Command                        Result
 ==========================================  =============================  ===============================
-``helper_bench_1``                          ``--only design,bench -j 4``   design fails on bench/inside
-``helper_bench_2``                          ``--only design,bench -j 4``   pass, monitor taken out
-``helper_bench_3``                          ``--only design,bench -j 4``   pass, with the mutant 4 case
-``helper_mut_1``                            ``--only mutants -j 4``        all 26 of 30, control 16 of 20
-``helper_mut_2``                            ``--only mutants -j 4``        PASS, 26 of 30 and 16 of 20
+``bench_m31``                          ``--only design,bench -j 4``   design fails on bench/inside
+``bench_m32``                          ``--only design,bench -j 4``   pass, monitor taken out
+``bench_m33``                          ``--only design,bench -j 4``   pass, with the mutant 4 case
+``mutants_m3a``                            ``--only mutants -j 4``        all 26 of 30, control 16 of 20
+``mutants_m3b``                            ``--only mutants -j 4``        PASS, 26 of 30 and 16 of 20
 ==========================================  =============================  ===============================
 
-``helper_mut_1`` failed only on the pending row, which had nothing left under
+``mutants_m3a`` failed only on the pending row, which had nothing left under
 it:
 
 ::
@@ -113,7 +113,7 @@ it:
    all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
    control: 80 % (at least 70), 16 of 20 caught (2 others proved equivalent, 1 set aside)
 
-The row was removed from ``signoff/pending`` before ``helper_mut_2``, which
+The row was removed from ``signoff/pending`` before ``mutants_m3b``, which
 passed with the same figures (``PASS  mutants      2 of 2 items passed, 649 s``).
 
 All ten runs pass on the RTL at the final testbench, in the sign-off's bench
@@ -123,9 +123,9 @@ project's simulator through its bench target (``tools/``).
 =================================  ==============  ===================================
 Figure                             Run 7           This attempt
 =================================  ==============  ===================================
-Mutants caught, draw ``all``       25 of 30        26 of 30 (``helper_mut_1``)
-Mutants caught, draw ``control``   16 of 20        16 of 20 (``helper_mut_1``)
-``short_commands`` simulated time  419 us          459 us (``helper_bench_3``)
+Mutants caught, draw ``all``       25 of 30        26 of 30 (``mutants_m3a``)
+Mutants caught, draw ``control``   16 of 20        16 of 20 (``mutants_m3a``)
+``short_commands`` simulated time  419 us          459 us (``bench_m33``)
 ``resets`` simulated time          1.17 ms         1.21 ms
 Ten runs' time together            40.2 s          51.2 s, on a loaded machine
 =================================  ==============  ===================================
