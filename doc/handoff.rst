@@ -88,8 +88,9 @@ the clocks and writes the constraints with ``write_sdc``. The result sources
 no file and names no variable or path of this machine. Every port budget
 appears with its clock, its number and the ``-reference_pin`` that the budget
 counts from. That pin is the clock pin of the register nearest the mean clock
-arrival over the three corners, as the sign-off's helper, which the source
-files call, picks it. Times are in ns and capacitances in pF.
+arrival over the three corners, as the sign-off command's ``at_mean_arrival``
+procedure, which the source files call, picks it. Times are in ns and
+capacitances in pF.
 
 The written files needed no edits in the first runs of ``make handoff-set``
 on both levels. They keep the clocks, generated clocks,

@@ -93,9 +93,14 @@ is in its input register, and a LUN request in the cycle after word 7 is
 there. If a command ends before word 7, the LUN request goes out after its EOF
 with ``out_of_range`` set. Requests come strictly in pairs, login then LUN,
 so the top keeps each partition's login result until its LUN request. The top
-answers each LUN request with exactly one ``admit_reply_valid`` pulse, at the
-partition pins two cycles after the request is there, or up to three cycles
-later under contention. The reply is held in the partition's input register
+answers each LUN request with exactly one ``admit_reply_valid`` pulse. For a
+command that reaches word 7 the reply is at the partition pins two cycles
+after the request is there, or up to three cycles later when all four ports
+contend. A runt that ends soon after word 3 sends its LUN request one cycle
+after its login request, and its lookup waits for the login result, so its
+reply comes 4 to 10 cycles after the request (``runs/partition-mutants-3.rst``).
+A full command right behind such a runt on the same port can then wait longer
+than three cycles, which has not been measured. The reply is held in the partition's input register
 and selects the command's steering queue in the same cycle. A command that
 ends as a runt is dropped whole, and the partition throws away the reply to
 its LUN request, which can arrive after the next frame's lookup has started.
