@@ -22,15 +22,15 @@ port_partition,bench_lun_decision_cycles,10
 port_partition,bench_offered_words_per_cycle,4
 port_partition,bench_traffic_end_ns,42400
 port_partition,bench_traffic_start_ns,5581
-port_partition,cell_area_um2,343464
+port_partition,cell_area_um2,344897
 port_partition,core_area_um2,863219
 port_partition,die_area_um2,899712
 port_partition,excepted_endpoints,0
 port_partition,exceptions,8
-port_partition,hold_slack_ns,0.12665
+port_partition,hold_slack_ns,0.118302
 port_partition,period_ns,8.33
-port_partition,power_mw,16.2689
-port_partition,setup_slack_ns,0.303942
-port_partition,synth_cells,12280
-port_partition,timed_endpoints,42770
-port_partition,wire_length_um,1.08397e+06
+port_partition,power_mw,16.0013
+port_partition,setup_slack_ns,0.300439
+port_partition,synth_cells,12353
+port_partition,timed_endpoints,42782
+port_partition,wire_length_um,1.07905e+06
