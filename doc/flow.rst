@@ -544,8 +544,7 @@ sign-off run takes about 16 minutes, the top's about 20.
 Open items
 ----------
 
-- The partition's last sign-off run is OPEN on its mutant draw alone (25 of 30 caught, 26 needed), so the top's
-  ``levels`` check is open too. The survivors and the reasons why the pins cannot show them are in
-  ``signoff/pending``.
+- The kit's extra DRC rules run apart from ``make signoff`` on the top (``-D decks=extra_rules``, over an hour
+  on one core), and the density rules are not run.
 - The top's global route ends with overflow in the north band between the SRAMs, where the register bus runs
   to all four partitions. Detailed routing clears it, but more logic there would need room.
