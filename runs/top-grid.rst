@@ -36,7 +36,8 @@ Before and after
 ----------------
 
 The ``before`` drops are the former grid with the six taps, on the routed
-cells of ``9d486c4``. The ``after`` drops are the rebuilt layout at
+cells of ``9d486c4`` (run 4 printed only the failing VDD item, so its VSS drop
+is not recorded). The ``after`` drops are the rebuilt layout at
 ``2bd4210``, solved by ``make ir-shift`` (scaled) and ``make ir-taps``.
 
 ==================================  ===============  ===============
@@ -47,7 +48,7 @@ VSS, 1.25 x func power              9.32 mV          4.09 mV
 VDD, func power (91.9 mW)                            3.87 mV
 VDD, shift power (82.2 mW)                           3.40 mV
 VDD, sign-off (workload, 83.8 mW)   31.2 mV (run 4)  4.08 mV (run 7)
-VSS, sign-off (workload)                             3.55 mV (run 7)
+VSS, sign-off (workload)            not recorded     3.55 mV (run 7)
 Partition, 1.25 x func power        4.78 mV          4.78 mV
 ==================================  ===============  ===============
 
