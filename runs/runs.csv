@@ -70,3 +70,5 @@ clean-signoff-1,port_partition,make signoff (clean checkout),0.30,0.00,0.12,,0,3
 clean-signoff-1,belukha_fce,make signoff (clean checkout),0.38,0.00,0.12,,0,342590,cbdac8c
 top-signoff-7,belukha_fce,sign-off,0.24,0.00,0.11,,0,339073,2bd4210
 partition-signoff-8,port_partition,sign-off,0.30,0.00,0.12,,0,344897,1a65653
+release-1.0,port_partition,make signoff (clean checkout) and --release,0.30,0.00,0.12,,0,344897,228c9e3
+release-1.0,belukha_fce,make signoff (clean checkout) and --release,0.24,0.00,0.11,,0,339073,228c9e3

@@ -15,44 +15,42 @@ placed four times in `belukha_fce`, with 16 SRAMs in all.
 
 ## Status
 
-Partition sign-off run 8 gave **SIGNOFF PASS** for `port_partition`. The top's
-last whole run (run 7, on the six-tap grid) passed its 29 other checks and was
-OPEN only on `levels`, because the partition had not yet passed. The release
-run from a clean checkout decides both levels and is recorded in
-`runs/release-1.0.rst`.
+Release 1.0 is commit `228c9e3`. From a clean checkout of it with an empty
+build folder, `make signoff` rebuilt both levels to GDS and gave **SIGNOFF
+PASS** for `port_partition` and for `belukha_fce`, and every one of the
+project's own checks passed. `signoff run --release` then passed at both
+levels, and `make handoff` wrote the hand-off set (`runs/release-1.0.rst`).
 
 ## Results
 
-Figures come from whole `signoff run` passes and from the project's own
-checks on the layouts of `2bd4210` (the top's grid and stitching) with the
-partition unchanged since `a2bf815`: partition run 8 at `1a65653`, top run 7 at
-`2bd4210`, and `make flat-timing clock-targets hold-buffers ir-shift ir-taps`
-on the same databases (`runs/signoff.csv`, `runs/runs.csv` and the records in
-`runs/`).
+Figures come from the release run at `228c9e3` (`runs/release-1.0.rst`):
+the sign-off command on each level, and the project's own checks in the same
+`make signoff`. They equal those of partition run 8 and top run 7
+(`runs/signoff.csv`, `runs/runs.csv`), whose layouts the release rebuilt.
 
 | Target | Measured | Run |
 |---|---|---|
-| Setup closed in every mode at slow, 0.25 ns uncertainty, 5% OCV | partition +0.30 ns; top +0.241 ns (func), +2.066 ns (shift) | partition run 8, top run 7 |
-| Hold closed at slow and fast, 0.05 ns uncertainty | partition +0.12 ns; top +0.110 ns (fast) | same |
-| Flat timing across the hierarchy, every mode, slow and fast | met; worst setup +0.445 ns (func, slow), worst hold +0.003 ns (capture, fast, `tdo`) | `make flat-timing` at `2bd4210` |
-| Adjacent shift phases at least 4.0 ns apart at flops, both corners | at least 4.473 ns (slow) and 4.811 ns (fast) | `make clock-targets` at `2bd4210` |
-| Skew within any clock or phase 0.6 ns; insertion 5.1 ns | clk spread 0.563 ns (slow) and 0.305 ns (fast) over 16,571 flops; phases at most 0.433 ns; insertion at most 2.59 ns | `make clock-targets` at `2bd4210` |
-| Hold buffers under 10% of cell area | partition 2.39%, top 1.30% | `make hold-buffers` at `2bd4210` |
+| Setup closed in every mode at slow, 0.25 ns uncertainty, 5% OCV | partition +0.30 ns; top +0.241 ns (func), +2.066 ns (shift) | release 1.0 |
+| Hold closed at slow and fast, 0.05 ns uncertainty | partition +0.12 ns; top +0.110 ns (fast) | release 1.0 |
+| Flat timing across the hierarchy, every mode, slow and fast | met; worst setup +0.445 ns (func, slow), worst hold +0.003 ns (capture, fast, `tdo`) | `make flat-timing`, release 1.0 |
+| Adjacent shift phases at least 4.0 ns apart at flops, both corners | at least 4.473 ns (slow) and 4.713 ns (fast) | `make clock-targets`, release 1.0 |
+| Skew within any clock or phase 0.6 ns; insertion 5.1 ns | clk spread 0.563 ns (slow) and 0.305 ns (fast) over 16,571 flops; phases at most 0.433 ns; insertion at most 2.59 ns | `make clock-targets`, release 1.0 |
+| Hold buffers under 10% of cell area | partition 2.39%, top 1.30% | `make hold-buffers`, release 1.0 |
 | Starting utilization 52% in partitions | 51.6% | floorplan, `runs/sizing.rst` |
 | Plain channels between partitions at most 40 um | 30.24 um | floorplan |
-| Outline of the RTL freeze (goal) | partition 749.76 x 1200 um (899,712 of 900,000 um2); die 3169.92 x 1585.08 um (5,024,580 of 5,030,000 um2) | `goals` in partition run 8, top run 7 |
-| Static IR drop 24 mV (2%) a rail at 1.25 x the higher power, shared 9 mV partition and 15 mV top | partition 4.78 mV, top 4.84 mV (VDD) from six taps a rail; functional power is the higher (91.9 against 82.2 mW) | `make ir-shift` at `2bd4210`, `runs/top-grid.rst` |
-| Sign-off IR drop at the workload, 0.6% partition and 1.0% top | partition 0.040%; top 0.34% (4.08 mV) VDD and 0.30% VSS from six taps a rail | partition run 8, top run 7 |
-| Six TopMetal2 taps a rail, two each on north, east and west | six supply pins a rail, checked with a negative case each for a seventh and a south tap | `make flowcheck-top flowcheck-taps-negative` |
-| DRC, LVS, router violations | 0, pass, 0 at both levels (main rule set) | partition run 8, top run 7 |
+| Outline of the RTL freeze (goal) | partition 749.76 x 1200 um (899,712 of 900,000 um2); die 3169.92 x 1585.08 um (5,024,580 of 5,030,000 um2) | `goals`, release 1.0 |
+| Static IR drop 24 mV (2%) a rail at 1.25 x the higher power, shared 9 mV partition and 15 mV top | partition 4.78 mV, top 4.84 mV (VDD) from six taps a rail; functional power is the higher (91.9 against 82.2 mW) | `make ir-shift`, release 1.0; `runs/top-grid.rst` |
+| Sign-off IR drop at the workload, 0.6% partition and 1.0% top | partition 0.040%; top 0.34% (4.08 mV) VDD and 0.30% VSS from six taps a rail | release 1.0 |
+| Six TopMetal2 taps a rail, two each on north, east and west | six supply pins a rail, checked with a negative case each for a seventh and a south tap | `make flowcheck-top flowcheck-taps-negative`, release 1.0 |
+| DRC, LVS, router violations | 0, pass, 0 at both levels; the top's main rules in the release, its extra rules apart (862 rules, no marker, `runs/top-drc-extra.rst`) | release 1.0 |
 | Cells, about 73,000 placed | 73,437 at placement (4 x 14,346 + 16,053); 84,841 after the clock trees and repair (4 x 16,461 + 18,997) | `runs/sizing.rst`, `make hold-buffers` |
-| Offered words per cycle at least 4.0, delivered ratio at least 1.0 | 4.000 and 1.0000 | `+test=workload` in run 8 |
-| LUN word to decision within 16 cycles | 10 | `+test=latency` in run 8 |
-| Coverage 90% of lines and branches | partition 99.4% and 98.5%; top 99.1% and 98.4% | partition run 8, top run 7 |
-| Mutants 26 of 30 and 14 of 20 | partition 26 and 16; top 27 and 16 | partition run 8, top run 7 |
-| Functional power | partition 16.0 mW; top with its partitions 83.8 mW (typical, workload) | partition run 8, top run 7 |
-| Scan shift and capture through all 40 chains, from the chain description | pass, 49,736 bits | `make sim-scan` at `2bd4210` |
-| BIST and four-state reset on the final netlists | pass (BIST done after 2,839 cycles, flags 0000) | `make sim-bist sim-reset` |
+| Offered words per cycle at least 4.0, delivered ratio at least 1.0 | 4.000 and 1.0000 | `+test=workload`, release 1.0 |
+| LUN word to decision within 16 cycles | 10 | `+test=latency`, release 1.0 |
+| Coverage 90% of lines and branches | partition 99.40% and 98.46%; top 99.15% and 98.45% | release 1.0 |
+| Mutants 26 of 30 and 14 of 20 | partition 26 and 16; top 27 and 16 | release 1.0 |
+| Functional power | partition 16.0 mW; top with its partitions 83.8 mW (typical, workload) | release 1.0 |
+| Scan shift and capture through all 40 chains, from the chain description | pass, 49,736 bits | `make sim-scan`, release 1.0 |
+| BIST and four-state reset on the final netlists | pass (BIST done after 2,839 cycles, flags 0000) | `make sim-bist sim-reset`, release 1.0 |
 
 ## What is closed and what is open
 
@@ -62,16 +60,11 @@ the ten-run testbench, constraints for the four modes, the flow from
 synthesis to GDS and hand-off views at both levels, the top grid on six taps
 a rail, scan replacement and stitching, equivalence with the RTL, the
 gate-level scan, BIST and reset simulations, the hand-off set
-(`make handoff`), and every sign-off check of the partition.
+(`make handoff`), every sign-off check of both levels, and the kit's extra
+DRC rules at the top (run apart, `runs/top-drc-extra.rst`).
 
-Open:
+Open, none of them a sign-off miss (`signoff/pending` is empty):
 
-- The top's sign-off verdict with the passing partition comes from the
-  release run (`runs/release-1.0.rst`).
-- The kit's extra DRC rules at the top are run apart from `make signoff`
-  (`signoff run signoff/belukha_fce.toml -D decks=extra_rules --only drc`,
-  over an hour on one core); the result is in `runs/top-drc-extra.rst` once
-  recorded.
 - Admission latency: a runt command's LUN reply was seen 10 cycles after its
   request, and a full command right behind such a runt on the same port may
   wait more than the three cycles that the lookup-buffer sizing assumes. This
@@ -85,7 +78,8 @@ Open:
   keeps it until it is re-opened or swept, so its set refuses new exchanges
   (reason 10) while that way is least recently used.
 - Not measured: scan fault coverage, the mapping of BIST fail flags to single
-  SRAMs, and `rst_n` in mid-operation on the netlists (run on the RTL).
+  SRAMs, `rst_n` in mid-operation on the netlists (run on the RTL), and the
+  kit's density rules.
 
 ## Using it
 
