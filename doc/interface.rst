@@ -384,6 +384,40 @@ earlier frames of its port that commit, whether or not they are written yet,
 so the result is the same as if each frame were looked up after the previous
 one had committed. The partition never stalls the receive stream for this.
 
+Closing an exchange
+~~~~~~~~~~~~~~~~~~~
+
+This is the behaviour from release 1.1. In release 1.0 no exchange is
+closed: a way stays valid until a new exchange replaces it, and one that owns
+its set's bitmap keeps it, so a new exchange that must take that way is
+refused with reason 10.
+
+A frame closes its exchange when it ends with EOFt (``data[15:8]`` = ``0x75``),
+passes its CRC and is steered with reason 0, 2 or 3. It is steered exactly as
+without the close. When its update commits, the way is written invalid and
+without the bitmap, so the set's bitmap is free if the way owned it. The lru
+bits are set as for any steered frame. The following frames never close:
+
+* a frame that opens an exchange (reason 1), because a command ends its
+  single-frame sequence with EOFt;
+* a late frame (reason 4), which changes nothing but recency;
+* a frame that goes to the exception queue (reasons 8 to 12), and a denied
+  command;
+* a frame with a bad CRC or a framing error, a runt, a frame that is cut and
+  a frame that is dropped (sweep or abort).
+
+A close is an update like any other, so a later lookup sees it whether it
+comes after the write, in the cycle after the write or while the close is
+still pending. A frame of the closed exchange then misses: it gets reason 8
+and goes to the exception queue, unless it opens an exchange, in which case
+it takes the freed way with reason 1. The forwarding never stalls the receive
+stream for a close.
+
+Frames of an exchange that are still missing when its EOFt frame closes it
+(after a gap, reason 2 or 3) are unknown afterwards and get reason 8. The
+back end sees them in the exception queue with their exchange's S_ID and
+OX_ID.
+
 Admission
 ---------
 
