@@ -18,7 +18,7 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).gds $(level
 # Each mode's SDC files, as the level's sign-off configuration lists them
 handoff_sdc = $(shell python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
   print(" ".join(next((mode["sdc"] for mode in config["mode"] if mode["name"] == sys.argv[2]), [])))' \
-  signoff/$(1).toml $(2))
+  signoff/$(1).common.toml $(2))
 
 # Cells and SRAMs of a corner from the kit, and at the top the partition's own view from the set
 handoff_cell_corner_slow := slow_1p08V_125C

@@ -37,9 +37,9 @@ power_libs_port_partition =
 power_libs_belukha_fce = $(abspath $(PARTITION)/port_partition_$(1).lib)
 
 # A mode's SDC files, and the top's supply taps as Tcl lists, from the sign-off configurations
-mode_sdc = $(shell python3 -c 'import tomllib; config = tomllib.load(open("signoff/$(1).toml", "rb")); \
+mode_sdc = $(shell python3 -c 'import tomllib; config = tomllib.load(open("signoff/$(1).common.toml", "rb")); \
   print(" ".join(next(mode["sdc"] for mode in config["mode"] if mode["name"] == "$(2)")))')
-supply_taps = $(shell python3 -c 'import tomllib; config = tomllib.load(open("signoff/$(1).toml", "rb")); \
+supply_taps = $(shell python3 -c 'import tomllib; config = tomllib.load(open("signoff/$(1).common.toml", "rb")); \
   print(" ".join("{%s %s %s}" % tuple(tap) for tap in config.get("power", {}).get("sources", {}).get("$(2)", [])))')
 
 # Settings that every layout session of these targets takes

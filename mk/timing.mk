@@ -33,7 +33,7 @@ HOLD_PREFIX := hold
 HOLD_LEVELS := port_partition belukha_fce
 
 # Each mode's SDC files, from the top's sign-off configuration
-timing_sdc_list = $(shell python3 -c 'import tomllib; config = tomllib.load(open("signoff/belukha_fce.toml", "rb")); \
+timing_sdc_list = $(shell python3 -c 'import tomllib; config = tomllib.load(open("signoff/belukha_fce.common.toml", "rb")); \
   print(" ".join(next((mode["sdc"] for mode in config["mode"] if mode["name"] == "$(1)"), [])))')
 $(foreach mode,$(TIMING_MODES),$(eval timing_sdc_$(mode) := $(call timing_sdc_list,$(mode))))
 

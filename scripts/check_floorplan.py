@@ -481,7 +481,7 @@ def main():
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage (default: floorplan.def beside the placed DEF)")
     parser.add_argument("--chains", help="scan chain description (default: scan_chains.txt beside the placed DEF)")
-    parser.add_argument("--power-config", default="signoff/belukha_fce.toml", help="sign-off configuration with the supply taps")
+    parser.add_argument("--power-config", default="signoff/belukha_fce.common.toml", help="sign-off configuration with the supply taps")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the check finds a fault")
     args = parser.parse_args()
     folder = os.path.dirname(args.def_file)
