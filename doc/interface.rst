@@ -161,6 +161,9 @@ before the EOF is the CRC word. The fields that are used are:
    * - F_CTL First_Sequence
      - 3
      - ``[21]``
+   * - F_CTL Last_Sequence (from release 1.1)
+     - 3
+     - ``[20]``
    * - SEQ_ID
      - 4
      - ``[31:24]``
@@ -250,7 +253,7 @@ on one queue keep their arrival order.
    * - 0
      - In order, or the first frame of a new sequence
      - Entry's queue
-     - Yes
+     - Yes, or a close (from release 1.1)
    * - 1
      - New exchange (opening frame, allocated or re-opened)
      - Login entry's queue for a command, ``open_queue`` otherwise
@@ -258,11 +261,11 @@ on one queue keep their arrival order.
    * - 2
      - Out of order, gap tracked in the set's bitmap
      - Entry's queue
-     - Yes
+     - Yes, or a close (from release 1.1)
    * - 3
      - Out of order, gap not tracked
      - Entry's queue
-     - Yes
+     - Yes, or a close (from release 1.1)
    * - 4
      - Late (SEQ_CNT behind the expected count)
      - Entry's queue
@@ -392,11 +395,18 @@ closed: a way stays valid until a new exchange replaces it, and one that owns
 its set's bitmap keeps it, so a new exchange that must take that way is
 refused with reason 10.
 
-A frame closes its exchange when it ends with EOFt (``data[15:8]`` = ``0x75``),
-passes its CRC and is steered with reason 0, 2 or 3. It is steered exactly as
-without the close. When its update commits, the way is written invalid and
-without the bitmap, so the set's bitmap is free if the way owned it. The lru
-bits are set as for any steered frame. The following frames never close:
+The last frame of an exchange closes it. That is a frame that ends with EOFt
+(``data[23:16]`` = ``0x95`` or ``0xB5``, ``data[15:8]`` = ``0x75``), has
+F_CTL Last_Sequence set, passes its CRC and is steered with reason 0, 2 or 3.
+EOFt alone ends a sequence, not the exchange, so a frame without
+Last_Sequence closes nothing. The closing frame is steered exactly as without
+the close. When its update commits, the way is written with valid 0 and
+owner 0, and every other field as the frame's update would write it (tag,
+RX_ID, SEQ_ID, SEQ_CNT and queue), with the lru bits set as for any steered
+frame. The bitmap is written as without the close, and nobody reads it until
+a frame takes the free bitmap and starts it from zero. The set's bitmap is
+free after the close if the closed way owned it. The following frames never
+close:
 
 * a frame that opens an exchange (reason 1), because a command ends its
   single-frame sequence with EOFt;
@@ -408,10 +418,13 @@ bits are set as for any steered frame. The following frames never close:
 
 A close is an update like any other, so a later lookup sees it whether it
 comes after the write, in the cycle after the write or while the close is
-still pending. A frame of the closed exchange then misses: it gets reason 8
+still pending. A frame of the closed exchange then misses. It gets reason 8
 and goes to the exception queue, unless it opens an exchange, in which case
-it takes the freed way with reason 1. The forwarding never stalls the receive
-stream for a close.
+it is allocated by lookup rule 1 like any opening frame (it may take the
+freed way or the other one, or be refused with reason 10 if the victim way
+owns the bitmap). The forwarding never stalls the receive stream for a close.
+Table reads show the SRAMs as written, so a read of the entry shows the close
+only after the update has been written, as for any update.
 
 Frames of an exchange that are still missing when its EOFt frame closes it
 (after a gap, reason 2 or 3) are unknown afterwards and get reason 8. The

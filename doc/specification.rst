@@ -155,6 +155,13 @@ An update is withdrawn only while its frame is the youngest with a lookup:
 
 So no later frame has used an update that is withdrawn.
 
+From release 1.1 the last frame of an exchange turns its update into a close
+(``doc/interface.rst``, Closing an exchange). The EOF's type is known when the
+EOF enters, and the frame's sequence flags at its word 3, so the close is
+marked on the youngest pending update in the cycle in which the frame is sure
+to commit, which is no later than the next lookup. The pending update then
+forwards and writes its way with valid and owner cleared.
+
 Memories
 --------
 
