@@ -1,0 +1,488 @@
+#!/usr/bin/env python3
+"""Functional ECO cones"""
+
+import argparse
+import random
+import re
+import sys
+from collections import defaultdict
+
+# Compare the released and the patched synthesis register by register, then copy the fan-in cones of what changed
+# from the patched netlist into the routed database, cut at registers, ports and macro pins. Writes a Tcl script of
+# database edits and a report.
+
+VECTOR_BITS = 256
+ROUNDS = 4
+
+
+def read_liberty(path):
+    """Cell pins, their directions and the functions of combinational outputs"""
+    cells = {}
+    cell = None
+    pin = None
+    depth = 0
+    cell_depth = None
+    for raw in open(path):
+        line = raw.strip()
+        match = re.match(r'cell\s*\(\s*"?([\w]+)"?\s*\)', line)
+        if match:
+            cell = {"inputs": [], "outputs": {}, "sequential": False, "name": match.group(1)}
+            cells[match.group(1)] = cell
+            cell_depth = depth
+        elif cell is not None:
+            match = re.match(r'(pin|bus)\s*\(\s*"?([\w]+)"?\s*\)', line)
+            if match:
+                pin = match.group(2)
+            if re.match(r'(ff|latch|statetable)\s*\(', line) or "clock_gating_integrated_cell" in line:
+                cell["sequential"] = True
+            match = re.match(r'direction\s*:\s*"?(\w+)"?', line)
+            if match and pin:
+                if match.group(1) == "input":
+                    cell["inputs"].append(pin)
+                elif match.group(1) == "output":
+                    cell["outputs"].setdefault(pin, None)
+            match = re.match(r'function\s*:\s*"([^"]*)"', line)
+            if match and pin:
+                cell["outputs"][pin] = match.group(1)
+        depth += raw.count("{") - raw.count("}")
+        if cell is not None and cell_depth is not None and depth <= cell_depth and "}" in raw:
+            cell = None
+            pin = None
+    return cells
+
+
+def db_name(name):
+    """A netlist name as the database keeps it: an escaped name loses its backslash and escapes its brackets"""
+    if name.startswith("\\"):
+        return name[1:].strip().replace("[", "\\[").replace("]", "\\]")
+    return name
+
+
+def base_pin(pin):
+    return pin.split("[")[0]
+
+
+def compile_function(text):
+    expression = text.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+    expression = re.sub(r"\b1\b", "ONES", expression)
+    expression = re.sub(r"\b0\b", "0", expression)
+    return compile(expression.strip(), text, "eval")
+
+
+def read_netlist(path):
+    """Instances with their pin connections, and the ports, of a flat netlist"""
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    header = re.search(r"module\s+(\w+)\s*\((.*?)\);", text, re.S)
+    ports = {}
+    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+        for name in names.split(","):
+            name = name.strip()
+            if width:
+                high, low = map(int, width[1:-1].split(":"))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    instances = {}
+    name_pattern = r"(\\\S+|[\w$]+)"
+    for match in re.finditer(r"^\s*(\w+)\s+" + name_pattern + r"\s*\((.*?)\);", text, re.M | re.S):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "wire", "inout"):
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()]*?)\s*\)", body):
+            net = net.strip()
+            if net.startswith("{"):
+                bits = [bit.strip() for bit in re.findall(r"\\\S+\s|[^,\s{}]+", net[1:-1])]
+                for index, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+            elif net:
+                pins[pin] = net
+        instances[name.strip()] = {"cell": cell, "pins": pins}
+    return header.group(1), ports, instances
+
+
+class Design:
+    def __init__(self, path, library):
+        self.top, self.ports, self.instances = read_netlist(path)
+        self.library = library
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, inst in self.instances.items():
+            cell = library.get(inst["cell"])
+            if cell is None:
+                continue
+            for pin, net in inst["pins"].items():
+                if base_pin(pin) in cell["outputs"]:
+                    self.driver[net] = (name, pin)
+                elif base_pin(pin) in cell["inputs"]:
+                    self.loads[net].append((name, pin))
+
+    def combinational(self, name):
+        cell = self.library.get(self.instances[name]["cell"])
+        return (cell is not None and not cell["sequential"] and cell["outputs"]
+                and all(function is not None for function in cell["outputs"].values()))
+
+    def registers(self):
+        return {name for name, inst in self.instances.items()
+                if self.library.get(inst["cell"], {}).get("sequential") and "CLK" in inst["pins"]
+                and "GATE" not in inst["pins"]}
+
+    def cut_name(self, net):
+        """The name by which a cone input is known in both netlists"""
+        if net in self.ports and self.ports[net] == "input":
+            return f"port:{net}"
+        if net in self.driver:
+            name, pin = self.driver[net]
+            if not self.combinational(name):
+                return f"pin:{name}/{pin}"
+            return None
+        return f"undriven:{net}"
+
+    def cone(self, net, cells):
+        """Add the combinational cells behind a net to cells, and return the cut inputs that it reaches"""
+        inputs = set()
+        stack = [net]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            cut = self.cut_name(net)
+            if cut is not None:
+                inputs.add(cut)
+                continue
+            name, _ = self.driver[net]
+            cells.add(name)
+            cell = self.library[self.instances[name]["cell"]]
+            for pin in cell["inputs"]:
+                if pin in self.instances[name]["pins"]:
+                    stack.append(self.instances[name]["pins"][pin])
+        return inputs
+
+    def evaluate(self, net, values, cache):
+        """Value of a net over the random cut values, as a bit vector"""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in cache:
+                stack.pop()
+                continue
+            cut = self.cut_name(current)
+            if cut is not None:
+                cache[current] = values(cut)
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            inst = self.instances[name]
+            cell = self.library[inst["cell"]]
+            missing = [inst["pins"][p] for p in cell["inputs"] if p in inst["pins"] and inst["pins"][p] not in cache]
+            if missing:
+                stack.extend(missing)
+                continue
+            scope = {p: cache[inst["pins"][p]] if p in inst["pins"] else 0 for p in cell["inputs"]}
+            scope["ONES"] = (1 << VECTOR_BITS) - 1
+            cache[current] = eval(cell["compiled"][pin], {}, scope) & scope["ONES"]
+            stack.pop()
+        return cache[net]
+
+
+def endpoints(design):
+    """Every pin that a cone ends on: register and macro inputs, clock gate enables and output ports"""
+    found = {}
+    for name, inst in design.instances.items():
+        cell = design.library.get(inst["cell"])
+        if cell is None or design.combinational(name) or not cell["outputs"] and not cell["inputs"]:
+            continue
+        for pin, net in inst["pins"].items():
+            if base_pin(pin) in cell["inputs"] and pin != "CLK" and not (pin == "GATE" and "CLK" not in cell["inputs"]):
+                found[f"{name}/{pin}"] = net
+    for port, direction in design.ports.items():
+        if direction == "output":
+            found[f"port:{port}"] = port
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--released", required=True, help="synthesis of the released RTL")
+    parser.add_argument("--patched", required=True, help="synthesis of the patched RTL")
+    parser.add_argument("--base", required=True, help="netlist of the routed database")
+    parser.add_argument("--liberty", required=True, nargs="+")
+    parser.add_argument("--tcl", required=True, help="database edits to write")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco_")
+    args = parser.parse_args()
+
+    print("eco_cones: reading Liberty")
+    library = {}
+    for path in args.liberty:
+        library.update(read_liberty(path))
+    for cell in library.values():
+        cell["compiled"] = {pin: compile_function(function) for pin, function in cell["outputs"].items() if function}
+    print("eco_cones: reading the netlists")
+    released = Design(args.released, library)
+    patched = Design(args.patched, library)
+    base = Design(args.base, library)
+    unknown = {inst["cell"] for d in (released, patched, base) for inst in d.instances.values()
+               if inst["cell"] not in library and inst["pins"]}
+    if unknown:
+        sys.exit(f"eco_cones: cells without Liberty: {sorted(unknown)}")
+
+    # Compare every endpoint's function over random values of the cut inputs, which have the same names in both
+    print("eco_cones: comparing the endpoints of both syntheses")
+    released_ends = endpoints(released)
+    patched_ends = endpoints(patched)
+    generator = random.Random(1)
+    draws = {}
+
+    def values(cut):
+        if cut not in draws:
+            draws[cut] = [generator.getrandbits(VECTOR_BITS) for _ in range(ROUNDS)]
+        return draws[cut][current_round[0]]
+
+    current_round = [0]
+    changed = []
+    added = sorted(set(patched_ends) - set(released_ends))
+    removed = sorted(set(released_ends) - set(patched_ends))
+    for point in sorted(set(patched_ends) & set(released_ends)):
+        for round_index in range(ROUNDS):
+            current_round[0] = round_index
+            old = released.evaluate(released_ends[point], values, {})
+            new = patched.evaluate(patched_ends[point], values, {})
+            if old != new:
+                changed.append(point)
+                break
+    new_registers = sorted(patched.registers() - released.registers())
+    gone_registers = sorted(released.registers() - patched.registers())
+    print(f"eco_cones: {len(changed)} endpoints changed, {len(added)} added, {len(removed)} removed; "
+          f"{len(new_registers)} new registers, {len(gone_registers)} removed")
+    if gone_registers:
+        sys.exit(f"eco_cones: registers removed by the patch are not handled: {gone_registers}")
+    missing = [name for name in patched.registers() & released.registers() if name not in base.instances]
+    if missing:
+        sys.exit(f"eco_cones: registers not in the database: {missing[:10]}")
+
+    # Collect the cones of changed endpoints and of the new registers' inputs
+    targets = [point for point in changed]
+    targets += [point for point in added if point.split("/")[0] in new_registers or point.startswith("port:")]
+    cone_cells = set()
+    cone_inputs = set()
+    for point in targets:
+        net = patched_ends[point]
+        cone_inputs |= patched.cone(net, cone_cells)
+
+    # Map the cone inputs to nets of the database
+    def base_net(cut):
+        kind, _, rest = cut.partition(":")
+        if kind == "port":
+            net = rest
+            loads = base.loads.get(net, [])
+            if len(loads) == 1 and base.instances[loads[0][0]]["cell"].startswith("sg13g2_buf"):
+                return db_name(base.instances[loads[0][0]]["pins"]["X"])
+            return db_name(net)
+        if kind == "pin":
+            name, pin = rest.rsplit("/", 1)
+            if name in new_registers:
+                return f"{db_name(name)}_{pin}"
+            inst = base.instances.get(name)
+            if inst is None or pin not in inst["pins"]:
+                sys.exit(f"eco_cones: cone input {cut} has no net in the database")
+            return db_name(inst["pins"][pin])
+        sys.exit(f"eco_cones: cone input {cut} is not driven")
+
+    # Give the new registers the clock, reset and scan nets of a neighbour in the same module. Each goes into its
+    # neighbour's chain just ahead of it, one new register a chain while chains are left, to keep them balanced.
+    chain_of = scan_chains(base)
+    released_registers = released.registers()
+    neighbours = {}
+    insertions = defaultdict(int)
+    for name in new_registers:
+        clock = patched.instances[name]["pins"].get("CLK")
+        candidates = [other for other in released_registers
+                      if patched.instances.get(other, {}).get("pins", {}).get("CLK") == clock and other in chain_of]
+        if not candidates:
+            sys.exit(f"eco_cones: no scan register shares the clock of {name}")
+        candidates.sort(key=lambda other: (insertions[chain_of[other]], -len(_common_prefix(name, other)), other))
+        neighbours[name] = candidates[0]
+        insertions[chain_of[candidates[0]]] += 1
+
+    # Write the edits
+    net_names = {}
+    counter = [0]
+
+    def new_net(net):
+        if net not in net_names:
+            counter[0] += 1
+            net_names[net] = f"{args.prefix}net_{counter[0]}"
+        return net_names[net]
+
+    def target_net(net):
+        """Database net for a net of the patched cone"""
+        cut = patched.cut_name(net)
+        if cut is not None:
+            return base_net(cut)
+        return new_net(net)
+
+    lines = ["# Generated by scripts/eco_cones.py: database edits of the functional ECO", ""]
+    lines.append("set block [ord::get_db_block]")
+    lines.append("proc eco_net {name} {")
+    lines.append("  set net [$::block findNet $name]")
+    lines.append("  if {$net ne \"NULL\"} { return $net }")
+    lines.append("  if {![dict exists $::eco_new_nets $name]} { error \"eco: net $name is not in the database\" }")
+    lines.append("  return [odb::dbNet_create $::block $name]")
+    lines.append("}")
+    lines.append("proc eco_connect {inst pin net} {")
+    lines.append("  set term [$inst findITerm $pin]")
+    lines.append("  if {$term eq \"NULL\"} { error \"eco: [$inst getName] has no pin $pin\" }")
+    lines.append("  $term disconnect")
+    lines.append("  $term connect [eco_net $net]")
+    lines.append("}")
+    lines.append("proc eco_master {name} {")
+    lines.append("  set master [[ord::get_db] findMaster $name]")
+    lines.append("  if {$master eq \"NULL\"} { error \"eco: no master $name\" }")
+    lines.append("  return $master")
+    lines.append("}")
+    lines.append("set eco_cells {}")
+    lines.append("set eco_old_nets {}")
+    lines.append("set eco_registers {}")
+    lines.append("")
+
+    # Registers first, named as in the RTL, as scan flops beside their neighbour in its chain
+    lines.append("# new registers")
+    for name in new_registers:
+        inst = patched.instances[name]
+        neighbour = base.instances[neighbours[name]]
+        scan_cell = neighbour["cell"] if neighbour["cell"].startswith("sg13g2_sdf") else inst["cell"]
+        tcl_name = db_name(name)
+        lines.append(f"set inst [odb::dbInst_create $block [eco_master {scan_cell}] {{{tcl_name}}}]")
+        lines.append("lappend eco_cells $inst")
+        lines.append("lappend eco_registers $inst")
+        for pin, net in inst["pins"].items():
+            if pin == "CLK" or pin == "RESET_B":
+                lines.append(f"eco_connect $inst {pin} {{{db_name(neighbour['pins'][pin])}}}")
+            elif pin in ("Q", "Q_N"):
+                lines.append(f"eco_connect $inst {pin} {{{db_name(name)}_{pin}}}")
+            else:
+                lines.append(f"eco_connect $inst {pin} {{{target_net(net)}}}")
+        if scan_cell != inst["cell"]:
+            # take the neighbour's place in its chain: the neighbour's scan input now comes from this register
+            neighbour_name = db_name(neighbours[name])
+            lines.append(f"set neighbour [$block findInst {{{neighbour_name}}}]")
+            lines.append(f"eco_connect $inst SCE [[[$neighbour findITerm SCE] getNet] getName]")
+            lines.append(f"eco_connect $inst SCD [[[$neighbour findITerm SCD] getNet] getName]")
+            lines.append(f"eco_connect $neighbour SCD {{{db_name(name)}_Q}}")
+    lines.append("")
+
+    # Cone cells
+    lines.append("# cone cells")
+    for index, name in enumerate(sorted(cone_cells)):
+        inst = patched.instances[name]
+        cell_name = f"{args.prefix}cell_{index + 1}"
+        lines.append(f"set inst [odb::dbInst_create $block [eco_master {inst['cell']}] {cell_name}]")
+        lines.append("lappend eco_cells $inst")
+        for pin, net in inst["pins"].items():
+            lines.append(f"eco_connect $inst {pin} {{{target_net(net)}}}")
+    lines.append("")
+
+    # Endpoints that now take the new cones
+    lines.append("# changed endpoints")
+    for point in changed:
+        net = target_net(patched_ends[point])
+        if point.startswith("port:"):
+            sys.exit(f"eco_cones: changed output port {point} is not handled")
+        name, pin = point.rsplit("/", 1)
+        old_net = db_name(base.instances[name]["pins"][pin])
+        tcl_name = db_name(name)
+        lines.append(f"lappend eco_old_nets {{{old_net}}}")
+        lines.append(f"eco_connect [$block findInst {{{tcl_name}}}] {pin} {{{net}}}")
+    lines.append("")
+    created = sorted(set(net_names.values()) | {f"{db_name(name)}_Q" for name in new_registers})
+    lines.insert(2, "set eco_new_nets [dict create " + " ".join(f"{{{name}}} 1" for name in created) + "]")
+    open(args.tcl, "w").write("\n".join(lines) + "\n")
+
+    # Count the released cells that drive only the replaced inputs, which the ECO then removes
+    replaced = {(name, pin) for name, pin in (point.rsplit("/", 1) for point in changed)}
+    exclusive = set()
+    pending = [base.instances[name]["pins"][pin] for name, pin in replaced]
+    while pending:
+        net = pending.pop()
+        if net not in base.driver or net in base.ports:
+            continue
+        driver, _ = base.driver[net]
+        if driver in exclusive or not base.combinational(driver):
+            continue
+        outputs = [n for p, n in base.instances[driver]["pins"].items()
+                   if base_pin(p) in library[base.instances[driver]["cell"]]["outputs"]]
+        if all(all(load in replaced or load[0] in exclusive for load in base.loads.get(n, [])) for n in outputs):
+            exclusive.add(driver)
+            cell = library[base.instances[driver]["cell"]]
+            pending += [base.instances[driver]["pins"][p] for p in cell["inputs"] if p in base.instances[driver]["pins"]]
+
+    # Report
+    count = defaultdict(int)
+    for name in cone_cells:
+        count[patched.instances[name]["cell"]] += 1
+    with open(args.report, "w") as report:
+        report.write(f"changed endpoints {len(changed)}\n")
+        for point in changed:
+            report.write(f"  {point}\n")
+        report.write(f"new registers {len(new_registers)}\n")
+        for name in new_registers:
+            report.write(f"  {name} beside {neighbours[name]}\n")
+        report.write(f"cone cells {len(cone_cells)}\n")
+        for cell, number in sorted(count.items()):
+            report.write(f"  {cell} {number}\n")
+        report.write(f"cone inputs {len(cone_inputs)}\n")
+        report.write(f"released cells that drive only replaced inputs {len(exclusive)}\n")
+        report.write(f"new nets {len(net_names) + len(new_registers)}\n")
+    print(f"eco_cones: {len(cone_cells)} cone cells, {len(new_registers)} registers, {len(cone_inputs)} cone inputs; "
+          f"edits in {args.tcl}")
+
+
+def scan_chains(design):
+    """Chain of each scan flop, found by following scan inputs back through buffers to a scan_in port"""
+    previous = {}
+    for name, inst in design.instances.items():
+        if "SCD" not in inst["pins"]:
+            continue
+        net = inst["pins"]["SCD"]
+        while net in design.driver:
+            driver, pin = design.driver[net]
+            cell = design.instances[driver]["cell"]
+            if cell.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")):
+                net = design.instances[driver]["pins"]["A"]
+                continue
+            break
+        previous[name] = design.driver[net][0] if net in design.driver else f"port:{net}"
+    chain_of = {}
+    for name in previous:
+        path = []
+        current = name
+        while current in previous and current not in chain_of:
+            path.append(current)
+            current = previous[current]
+        root = chain_of.get(current, current)
+        for flop in path:
+            chain_of[flop] = root
+    roots = sorted(set(chain_of.values()))
+    if not all(root.startswith("port:scan_in") for root in roots):
+        sys.exit(f"eco_cones: scan chains that do not start at scan_in: {[r for r in roots if not r.startswith('port:scan_in')][:5]}")
+    print(f"eco_cones: {len(roots)} scan chains in the database")
+    return chain_of
+
+
+def _common_prefix(first, second):
+    length = 0
+    for a, b in zip(first, second):
+        if a != b:
+            break
+        length += 1
+    return first[:length]
+
+
+if __name__ == "__main__":
+    main()
