@@ -223,3 +223,67 @@ fix.
        to the end of the sweep, frames are counted as sweep drops, and every
        table reads zero afterwards. Failed at ``76bf798``, passes at
        ``a2bf815``.
+
+Review of the release 1.1 change
+--------------------------------
+
+The close of an exchange (``doc/interface.rst``, Closing an exchange) was reviewed before its RTL, from the
+specification and the change alone, by working concrete frame sequences through it. The first draft closed on
+any EOFt frame steered with reason 0, 2 or 3. The findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A write with two data bursts: the command opens the exchange, the
+       first burst's last frame ends its sequence with EOFt and is in order,
+       so the draft closed the exchange. The second burst's frames then get
+       reason 8 in the exception queue, where 1.0 steered them with reason 0.
+     - serious
+     - EOFt ends a sequence, not the exchange. Only a frame with EOFt and
+       F_CTL Last_Sequence (word 3, bit 20) closes.
+     - ``exchange_close``: a write of two bursts, the second still steered
+       with reason 0 to the exchange's queue.
+   * - E2
+     - The exchange's last frame arrives before a missing one (reason 2, or
+       3 when the other way owns the bitmap) and closes the exchange, so the
+       missing frame arrives later as unknown (reason 8) in another queue.
+     - minor
+     - None. Closing only in order would leave an exchange that lost a frame
+       holding its bitmap for good, which is the weakness the change removes.
+       The specification states the outcome, and the back end finds the frame
+       in the exception queue with its S_ID and OX_ID.
+     - ``exchange_close``: last frame ahead of a missing one, then the missing
+       frame with reason 8.
+   * - E3
+     - A reused exchange after a close was said to take the freed way, but
+       with way 0 invalid it takes way 0, and with the other way owning the
+       bitmap it can still be refused with reason 10.
+     - minor
+     - The specification now says that such a frame is allocated by lookup
+       rule 1 like any opening frame.
+     - ``exchange_close``: new exchange in the set after a close.
+   * - E4
+     - The closed entry's other fields, the bitmap written by a closing frame
+       and when a table read shows the close were not specified, and the
+       reasons table and the pending-update rules did not mention the close.
+     - minor
+     - The closed entry is specified field by field, table reads show the
+       SRAMs as written, and the reasons table and the specification's
+       pending updates name the close.
+     - Specification text.
+   * - E5
+     - ``0xBC8A7575`` and ``0xBCAA7575`` pass the ordered-set table as EOFs,
+       so a frame ending with either would close, although Fibre Channel
+       defines no such delimiter.
+     - minor
+     - Only ``data[23:16]`` of ``0x95`` or ``0xB5`` with ``0x75`` is EOFt for
+       the close.
+     - ``exchange_close``: the last frame ending with ``0xBC8A7575``, which
+       closes nothing.
