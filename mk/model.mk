@@ -2,38 +2,57 @@
 
 MODEL_SOURCE ?= model/murphi
 MODEL_BUILD ?= build/model
+MODEL_ECO_SOURCE := $(ECO_SOURCE)/model/murphi
+MODEL_ECO_BUILD ?= build/model_eco
 MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
 RUMUR ?= rumur
 MODELS := exchange_messages lookup_pipeline
 
-# Generate, compile and run one checker, failing on any error or time-out
+# Generate, compile and run one checker, failing on any error or time-out. The checker itself fails when a
+# cover is never reached. Arguments: label, source folder, build folder, model name.
 define run_model
-	@mkdir -p $(MODEL_BUILD)
-	@echo "model: generating $(1)"
+	@mkdir -p $(3)
+	@echo "model: $(1) $(4): generating from $(2)"
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuttering \
-	  --output $(MODEL_BUILD)/$(1).c $(MODEL_SOURCE)/$(1).m
-	cc -O2 -mcx16 -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
-	@echo "model: checking $(1) (at most $(MODEL_TIMEOUT) s)"
+	  --output $(3)/$(4).c $(2)/$(4).m
+	cc -O2 -mcx16 -o $(3)/$(4) $(3)/$(4).c -lpthread
+	@echo "model: $(1) $(4): checking (at most $(MODEL_TIMEOUT) s)"
 	@start=$$(date +%s); \
-	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; \
+	timeout $(MODEL_TIMEOUT) $(3)/$(4) > $(3)/$(4).log 2>&1; \
 	status=$$?; \
-	echo "model: $(1) ran $$(( $$(date +%s) - start )) s, exit $$status"; \
-	grep -A2 'State Space Explored' $(MODEL_BUILD)/$(1).log | tail -1; \
-	if [ $$status -eq 124 ]; then echo "model: $(1) timed out"; exit 1; fi; \
-	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$(1).log; then \
-	  sed -n '/error trace/,$$p' $(MODEL_BUILD)/$(1).log | head -200; \
-	  echo "model: $(1) failed, see $(MODEL_BUILD)/$(1).log"; exit 1; \
+	echo "model: $(1) $(4): ran $$(( $$(date +%s) - start )) s, exit $$status"; \
+	grep -A2 'State Space Explored' $(3)/$(4).log | tail -1; \
+	grep 'cover "' $(3)/$(4).log || true; \
+	if [ $$status -eq 124 ]; then echo "model: $(1) $(4): timed out"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(3)/$(4).log; then \
+	  sed -n '/error trace/,$$p' $(3)/$(4).log | head -200; \
+	  echo "model: $(1) $(4): failed, see $(3)/$(4).log"; exit 1; \
 	fi
 endef
 
-.PHONY: model $(MODELS:%=model-%)
+.PHONY: model model-release model-eco $(MODELS:%=model-%) $(MODELS:%=model-eco-%)
 
 # Run the checkers one after the other to stay within the thread count
-model:
-	$(call run_model,exchange_messages)
-	$(call run_model,lookup_pipeline)
-	@echo "model: all models passed"
+model: eco-source
+	$(call run_model,release,$(MODEL_SOURCE),$(MODEL_BUILD),exchange_messages)
+	$(call run_model,release,$(MODEL_SOURCE),$(MODEL_BUILD),lookup_pipeline)
+	$(call run_model,eco,$(MODEL_ECO_SOURCE),$(MODEL_ECO_BUILD),exchange_messages)
+	$(call run_model,eco,$(MODEL_ECO_SOURCE),$(MODEL_ECO_BUILD),lookup_pipeline)
+	@echo "model: all models passed, release and eco"
+
+model-release:
+	$(call run_model,release,$(MODEL_SOURCE),$(MODEL_BUILD),exchange_messages)
+	$(call run_model,release,$(MODEL_SOURCE),$(MODEL_BUILD),lookup_pipeline)
+	@echo "model: release models passed"
+
+model-eco: eco-source
+	$(call run_model,eco,$(MODEL_ECO_SOURCE),$(MODEL_ECO_BUILD),exchange_messages)
+	$(call run_model,eco,$(MODEL_ECO_SOURCE),$(MODEL_ECO_BUILD),lookup_pipeline)
+	@echo "model: eco models passed"
 
 $(MODELS:%=model-%): model-%:
-	$(call run_model,$*)
+	$(call run_model,release,$(MODEL_SOURCE),$(MODEL_BUILD),$*)
+
+$(MODELS:%=model-eco-%): model-eco-%: eco-source
+	$(call run_model,eco,$(MODEL_ECO_SOURCE),$(MODEL_ECO_BUILD),$*)
