@@ -37,7 +37,8 @@ proc lock_released_cells {} {
   }
 }
 
-# Keep repair from resizing or removing the locked cells, and return them
+# Keep repair from resizing or removing the locked cells, and from buffering the nets that join only them, so that
+# it works on the ECO's own logic. Returns the locked cells.
 proc protect_locked_cells {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -46,6 +47,19 @@ proc protect_locked_cells {} {
       lappend locked $inst
     }
   }
+  set ::protected_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+    set released 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getPlacementStatus] ne "LOCKED"} { set released 0; break }
+    }
+    if {$released} {
+      $net setDoNotTouch 1
+      lappend ::protected_nets $net
+    }
+  }
+  puts "eco: [llength $locked] released cells and [llength $::protected_nets] of their nets held"
   return $locked
 }
 
@@ -54,6 +68,7 @@ proc unlock_cells {cells} {
     $inst setDoNotTouch 0
     $inst setPlacementStatus PLACED
   }
+  foreach net $::protected_nets { $net setDoNotTouch 0 }
 }
 
 # Remove the cells that drove only what the ECO rewired: start at the old input nets and walk back through cells whose
@@ -128,6 +143,29 @@ proc place_near_pins {cells} {
       $inst setPlacementStatus PLACED
     }
     set waiting $next
+  }
+
+  # Pull the new cells together: each moves to the mean of all the cells it connects to, new ones included, so that
+  # a cone's inner nets stay short
+  for {set round 0} {$round < $::eco_place_rounds} {incr round} {
+    foreach inst $cells {
+      set x 0
+      set y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} continue
+          lassign [$neighbour getLocation] nx ny
+          incr x $nx
+          incr y $ny
+          incr count
+        }
+      }
+      if {$count} { $inst setLocation [expr {$x / $count}] [expr {$y / $count}] }
+    }
   }
 }
 

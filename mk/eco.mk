@@ -54,7 +54,8 @@ define eco_stage
 @echo "$(1): $(notdir $(3)) stage in $(notdir $(2))"
 @DESIGN=$(1) BUILD_DIR=$(abspath $(2)) FLOW_DIR=$(abspath flow) NETLIST=$(2)/synth.v STAGE_INPUT=$(4) \
   FLOW_SDC=$(BUILD)/$(1)/flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
-  EXTRA_LEFS="$($(1)_eco_lefs)" EXTRA_LIBS="$($(1)_eco_libs)" PNR_THREADS=$(PNR_THREADS) $(5) \
+  EXTRA_LEFS="$($(1)_eco_lefs)" EXTRA_LIBS="$($(1)_eco_libs)" PNR_THREADS=$(PNR_THREADS) \
+  PNR_ECO_REPAIR_HOOK=$(abspath tools/eco_repair_hook.tcl) $(5) \
   $(call run_pnr,flow/$(3).tcl,$(2)/$(notdir $(3)).log)
 @if grep -E "$(PNR_LOG_FAILURES)" $(2)/$(notdir $(3)).log; then \
   echo "$(3): the constraints name objects that do not exist"; exit 1; fi
@@ -70,7 +71,7 @@ $(PARTITION_ECO)/edits.tcl: $(PARTITION_ECO)/edits.inputs
 
 # Edit, place, repair and route the released database
 $(PARTITION_ECO)/eco.inputs: $(PARTITION_ECO)/edits.tcl $(BUILD)/port_partition/final.odb FORCE
-	$(call stamp,$(PARTITION_ECO)/edits.tcl $(BUILD)/port_partition/final.odb $(BUILD)/port_partition/flow.sdc $(FLOW_COMMON) flow/eco.tcl flow/port_partition/setup.tcl \
+	$(call stamp,$(PARTITION_ECO)/edits.tcl $(BUILD)/port_partition/final.odb $(BUILD)/port_partition/flow.sdc $(FLOW_COMMON) flow/eco.tcl tools/eco_repair_hook.tcl flow/port_partition/setup.tcl \
 	  flow/port_partition/eco.tcl,$(FLOW_CORNERS))
 
 $(PARTITION_ECO)/eco.odb: $(PARTITION_ECO)/eco.inputs
@@ -111,3 +112,147 @@ $(PARTITION_ECO)/port_partition_typ.lib $(PARTITION_ECO)/port_partition_fast.lib
 .PHONY: views-partition-eco
 views-partition-eco: $(PARTITION_ECO)/port_partition.gds $(PARTITION_ECO)/port_partition.lef \
   $(foreach corner,slow typ fast,$(PARTITION_ECO)/port_partition_$(corner).lib)
+
+# ----------------------------------------------------------------------------------------------------------------
+# top ECO: the same RTL on the partition's new views, with spare cells
+
+TOP_ECO := $(BUILD)/belukha_fce_eco
+belukha_fce_eco_lefs := $(abspath $(PARTITION_ECO)/port_partition.lef)
+belukha_fce_eco_libs := $(abspath $(PARTITION_ECO)/port_partition_@ROLE@.lib)
+TOP_ECO_VIEWS := $(PARTITION_ECO)/port_partition.lef $(foreach corner,slow fast,$(PARTITION_ECO)/port_partition_$(corner).lib)
+
+.PHONY: synth-top-eco eco-top
+
+synth-top-eco: $(TOP_ECO)/synth.v
+eco-top: $(TOP_ECO)/belukha_fce.gds
+
+# Synthesize the top from the patched copy, which leaves its RTL as released
+$(TOP_ECO)/synth.inputs: $(ECO_SOURCE)/design.json $(BUILD)/belukha_fce/flow.sdc FORCE
+	$(call stamp,$(ECO)/source.inputs $(BUILD)/belukha_fce/flow.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_THREADS))
+
+$(TOP_ECO)/synth.v: $(TOP_ECO)/synth.inputs
+	$(call run_synth,belukha_fce_eco,belukha_fce,$(call eco_design_files,$(ECO_SOURCE)/design.eco.json),$(BUILD)/belukha_fce/flow.sdc,port_partition)
+
+# Add the spare cells, then time and repair against the new partition views on the released database
+$(TOP_ECO)/eco.inputs: $(BUILD)/belukha_fce/final.odb $(TOP_ECO_VIEWS) FORCE
+	$(call stamp,$(BUILD)/belukha_fce/final.odb $(TOP_ECO_VIEWS) $(BUILD)/belukha_fce/flow.sdc $(FLOW_COMMON) flow/eco.tcl \
+	  tools/eco_repair_hook.tcl flow/belukha_fce/setup.tcl flow/belukha_fce/eco.tcl,$(FLOW_CORNERS))
+
+$(TOP_ECO)/eco.odb: $(TOP_ECO)/eco.inputs
+	$(call eco_stage,belukha_fce,$(TOP_ECO),belukha_fce/eco,$(BUILD)/belukha_fce/final.odb,CORNERS="$(FLOW_CORNERS)")
+
+$(TOP_ECO)/final.inputs: $(TOP_ECO)/eco.odb FORCE
+	$(call stamp,$< $(TOP_ECO_VIEWS) $(BUILD)/belukha_fce/flow.sdc $(FLOW_COMMON) flow/final.tcl,$(FLOW_CORNERS))
+
+$(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.spef &: $(TOP_ECO)/final.inputs
+	$(call eco_stage,belukha_fce,$(TOP_ECO),final,$(TOP_ECO)/eco.odb,CORNERS="$(FLOW_CORNERS)")
+
+# Merge with the partition's new layout, then check that the top's wires reach every connected pin
+$(TOP_ECO)/gds.inputs: $(TOP_ECO)/final.def $(PARTITION_ECO)/port_partition.gds FORCE
+	$(call stamp,$< $(PARTITION_ECO)/port_partition.gds $(PARTITION_ECO)/port_partition.lef $(GDS_SCRIPT) \
+	  scripts/check_pin_reach.py $(CELL_GDS))
+
+$(TOP_ECO)/belukha_fce.gds: $(TOP_ECO)/gds.inputs
+	@echo "belukha_fce: GDS of the ECO"
+	@$(PYTHON_EXE) $(GDS_SCRIPT) --def $(TOP_ECO)/final.def --out $@ --map $(GDS_MAP) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(SRAM_MACROS),$(call sram_view,$(macro),lef)) $(PARTITION_ECO)/port_partition.lef \
+	  --gds $(CELL_GDS) $(PARTITION_ECO)/port_partition.gds \
+	  --allow-empty 'RM_IHPSG13_.P_BITKIT_.*' > $(TOP_ECO)/gds.log 2>&1 || { tail -20 $(TOP_ECO)/gds.log; exit 1; }
+	@tail -3 $(TOP_ECO)/gds.log
+	@$(PYTHON_EXE) scripts/check_pin_reach.py --gds $@ --def $(TOP_ECO)/final.def --block port_partition
+
+# The top's views for the hand-off, one corner to a session
+$(TOP_ECO)/abstract.inputs: $(TOP_ECO)/final.odb $(BUILD)/belukha_fce/views.sdc FORCE
+	$(call stamp,$< $(TOP_ECO)/final.spef $(BUILD)/belukha_fce/views.sdc $(TOP_ECO_VIEWS) $(FLOW_COMMON) flow/abstract.tcl)
+
+$(TOP_ECO)/belukha_fce.lef $(TOP_ECO)/belukha_fce_slow.lib &: $(TOP_ECO)/abstract.inputs
+	$(call eco_stage,belukha_fce,$(TOP_ECO),abstract,$(TOP_ECO)/final.odb,LIB_CORNER=slow \
+	  VIEWS_SDC=$(BUILD)/belukha_fce/views.sdc VIEWS_SPEF=$(TOP_ECO)/final.spef)
+
+$(TOP_ECO)/belukha_fce_typ.lib $(TOP_ECO)/belukha_fce_fast.lib: $(TOP_ECO)/belukha_fce_%.lib: $(TOP_ECO)/abstract.inputs
+	$(call eco_stage,belukha_fce,$(TOP_ECO),abstract,$(TOP_ECO)/final.odb,LIB_CORNER=$* \
+	  VIEWS_SDC=$(BUILD)/belukha_fce/views.sdc VIEWS_SPEF=$(TOP_ECO)/final.spef)
+
+.PHONY: eco-views
+eco-views: views-partition-eco $(TOP_ECO)/belukha_fce.gds $(TOP_ECO)/belukha_fce.lef \
+  $(foreach corner,slow typ fast,$(TOP_ECO)/belukha_fce_$(corner).lib)
+
+# ----------------------------------------------------------------------------------------------------------------
+# floorplan, scan and spare-cell check of the ECO layouts
+
+.PHONY: flowcheck-eco flowcheck-spares-negative
+
+flowcheck-eco: $(PARTITION_ECO)/final.def $(TOP_ECO)/final.def
+	python3 scripts/check_floorplan.py port_partition $(PARTITION_ECO)/final.def \
+	  --floorplan $(BUILD)/port_partition/floorplan.def --spares
+	python3 scripts/check_floorplan.py belukha_fce $(TOP_ECO)/final.def --floorplan $(BUILD)/belukha_fce/floorplan.def \
+	  --chains $(BUILD)/belukha_fce/scan_chains.txt --partition-lef $(PARTITION_ECO)/port_partition.lef --spares
+
+# The check must refuse a partition that lacks one spare cluster
+flowcheck-spares-negative: $(PARTITION_ECO)/final.def
+	@mkdir -p $(ECO)/negative
+	@grep -v -E '^ *- spare_r1c1_' $(PARTITION_ECO)/final.def > $(ECO)/negative/final.def
+	@python3 scripts/check_floorplan.py --expect-fail port_partition $(ECO)/negative/final.def \
+	  --floorplan $(BUILD)/port_partition/floorplan.def --chains $(PARTITION_ECO)/scan_chains.txt --spares \
+	  > $(ECO)/negative/check.log 2>&1 || { tail -5 $(ECO)/negative/check.log; exit 1; }
+	@grep -q "FAIL spare cluster r1c1 holds" $(ECO)/negative/check.log || \
+	  { echo "flowcheck-spares-negative: refused, but not for the missing cluster"; exit 1; }
+	@echo "flowcheck-spares-negative: the layout without cluster r1c1 was refused"
+
+# ----------------------------------------------------------------------------------------------------------------
+# the project's own checks on the ECO layouts and netlists
+
+# The checks read a level's files from $(BUILD)/<level>/. A view folder links the ECO's files under those names (the
+# pre-repair netlist and the floorplan from release 1.0, which the ECO keeps, and the top's chains, which it leaves
+# alone), and the checks run in a make of their own with BUILD set to it and the patched copy's sources.
+ECO_VIEW := $(ECO)/view
+ECO_LINKED := $(foreach file,final.v final.def final.spef final.odb final.inputs scan_chains.txt port_partition.lef \
+    port_partition_slow.lib port_partition_typ.lib port_partition_fast.lib port_partition.gds gate.v floorplan.def,\
+    $(ECO_VIEW)/port_partition/$(file)) \
+  $(foreach file,final.v final.def final.spef final.odb final.inputs scan_chains.txt belukha_fce.gds belukha_fce.lef \
+    belukha_fce_slow.lib belukha_fce_typ.lib belukha_fce_fast.lib gate.v floorplan.def,$(ECO_VIEW)/belukha_fce/$(file))
+eco_field = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(" ".join($(2)))')
+ECO_CHECK_SETTINGS = BUILD=$(ECO_VIEW) $(foreach file,$(ECO_LINKED),-o $(file)) \
+  BENCH_RTL="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d['files'])" \
+  BENCH_FILES="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d['bench']['files'])" \
+  GATESIM_RTL="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d['files'])" \
+  GATESIM_PARTITION_RTL="$(call eco_field,$(ECO_SOURCE)/designs/port_partition.eco.json,d['files'])" \
+  GATESIM_BENCH_FILES="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d['bench']['files'])" \
+  GATESIM_BENCH_RUNS="$(call eco_field,$(ECO_SOURCE)/design.eco.json,[arg.split('=')[1] for arg in d['bench']['plusargs']])" \
+  POWER_DB_port_partition=$(ECO_VIEW)/port_partition/final.odb POWER_DB_belukha_fce=$(ECO_VIEW)/belukha_fce/final.odb
+
+ECO_CHECKS := flowcheck-eco flowcheck-spares-negative eco-view-checks
+
+.PHONY: eco-view eco-checks eco-view-checks
+
+eco-view: eco-views
+	@rm -rf $(ECO_VIEW)/port_partition $(ECO_VIEW)/belukha_fce
+	@mkdir -p $(ECO_VIEW)/port_partition $(ECO_VIEW)/belukha_fce
+	@for file in final.v final.def final.spef final.odb final.inputs scan_chains.txt port_partition.lef \
+	  port_partition_slow.lib port_partition_typ.lib port_partition_fast.lib port_partition.gds; do \
+	  ln -s $(abspath $(PARTITION_ECO))/$$file $(ECO_VIEW)/port_partition/$$file; done
+	@for file in final.v final.def final.spef final.odb final.inputs belukha_fce.gds belukha_fce.lef \
+	  belukha_fce_slow.lib belukha_fce_typ.lib belukha_fce_fast.lib; do \
+	  ln -s $(abspath $(TOP_ECO))/$$file $(ECO_VIEW)/belukha_fce/$$file; done
+	@for level in port_partition belukha_fce; do for file in gate.v floorplan.def; do \
+	  ln -s $(abspath $(BUILD))/$$level/$$file $(ECO_VIEW)/$$level/$$file; done; done
+	@ln -s $(abspath $(BUILD))/belukha_fce/scan_chains.txt $(ECO_VIEW)/belukha_fce/scan_chains.txt
+	@for file in $(ECO_LINKED); do test -e $$file || { echo "eco-view: $$file is missing"; exit 1; }; done
+	@echo "eco-view: $(ECO_VIEW) links the ECO layouts for the checks"
+
+# Flat timing, clock targets, hold share, scan, BIST, reset and testbench runs on the netlists, and shift IR drop
+eco-view-checks: eco-view eco-source
+	@status=0; \
+	for check in timing-snapshot flat-timing clock-targets hold-buffers gatesim-netlists sim-gate sim-gate-bench \
+	  ir-shift; do \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $$check || { echo "eco-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+eco-checks: eco-source
+	@status=0; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "eco-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

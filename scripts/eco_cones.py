@@ -141,8 +141,9 @@ class Design:
             return None
         return f"undriven:{net}"
 
-    def cone(self, net, cells):
-        """Add the combinational cells behind a net to cells, and return the cut inputs that it reaches"""
+    def cone(self, net, cells, matched):
+        """Add the combinational cells behind a net to cells, and return the cut inputs that it reaches. A net that
+        matches one of the database stops the walk too."""
         inputs = set()
         stack = [net]
         seen = set()
@@ -151,7 +152,7 @@ class Design:
             if net in seen:
                 continue
             seen.add(net)
-            cut = self.cut_name(net)
+            cut = f"match:{matched[net]}" if net in matched else self.cut_name(net)
             if cut is not None:
                 inputs.add(cut)
                 continue
@@ -215,6 +216,7 @@ def main():
     parser.add_argument("--tcl", required=True, help="database edits to write")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--max-fanout", type=int, default=8, help="the kit's fanout limit")
     args = parser.parse_args()
 
     print("eco_cones: reading Liberty")
@@ -266,6 +268,39 @@ def main():
     if missing:
         sys.exit(f"eco_cones: registers not in the database: {missing[:10]}")
 
+    # Find the patched nets whose function a net of the database already has, by their values over the same random
+    # cut values, and take those nets instead of copying their cones. A value seen as constant is never matched,
+    # and the equivalence check of the final netlist proves every match.
+    print("eco_cones: matching the patched logic to the released logic")
+    base_nets = set(base.driver) | set(base.loads)
+    signature_of_released = {}
+    released_values = [dict() for _ in range(ROUNDS)]
+    patched_values = [dict() for _ in range(ROUNDS)]
+    for round_index in range(ROUNDS):
+        current_round[0] = round_index
+        for net in released.driver:
+            released.evaluate(net, values, released_values[round_index])
+        for net in patched.driver:
+            patched.evaluate(net, values, patched_values[round_index])
+    ones = (1 << VECTOR_BITS) - 1
+
+    def signature(values_by_round, net):
+        signature = tuple(values[net] for values in values_by_round)
+        return None if all(value == 0 for value in signature) or all(value == ones for value in signature) else signature
+
+    for net, (driver, _) in released.driver.items():
+        if released.combinational(driver) and net in base_nets and base.driver.get(net, (None,))[0] is not None:
+            key = signature(released_values, net)
+            if key is not None:
+                signature_of_released.setdefault(key, net)
+    matched = {}
+    for net, (driver, _) in patched.driver.items():
+        if patched.combinational(driver):
+            key = signature(patched_values, net)
+            if key in signature_of_released:
+                matched[net] = signature_of_released[key]
+    print(f"eco_cones: {len(matched)} patched nets have a match in the database")
+
     # Collect the cones of changed endpoints and of the new registers' inputs
     targets = [point for point in changed]
     targets += [point for point in added if point.split("/")[0] in new_registers or point.startswith("port:")]
@@ -273,11 +308,17 @@ def main():
     cone_inputs = set()
     for point in targets:
         net = patched_ends[point]
-        cone_inputs |= patched.cone(net, cone_cells)
+        if net in matched:
+            # the endpoint's new function exists already: take that net as it stands
+            cone_inputs.add(f"match:{matched[net]}")
+            continue
+        cone_inputs |= patched.cone(net, cone_cells, matched)
 
     # Map the cone inputs to nets of the database
     def base_net(cut):
         kind, _, rest = cut.partition(":")
+        if kind == "match":
+            return db_name(rest)
         if kind == "port":
             net = rest
             loads = base.loads.get(net, [])
@@ -322,7 +363,7 @@ def main():
 
     def target_net(net):
         """Database net for a net of the patched cone"""
-        cut = patched.cut_name(net)
+        cut = f"match:{matched[net]}" if net in matched else patched.cut_name(net)
         if cut is not None:
             return base_net(cut)
         return new_net(net)
@@ -407,10 +448,11 @@ def main():
     # Count the released cells that drive only the replaced inputs, which the ECO then removes
     replaced = {(name, pin) for name, pin in (point.rsplit("/", 1) for point in changed)}
     exclusive = set()
+    kept = {rest for cut in cone_inputs for kind, _, rest in [cut.partition(":")] if kind == "match"}
     pending = [base.instances[name]["pins"][pin] for name, pin in replaced]
     while pending:
         net = pending.pop()
-        if net not in base.driver or net in base.ports:
+        if net not in base.driver or net in base.ports or net in kept:
             continue
         driver, _ = base.driver[net]
         if driver in exclusive or not base.combinational(driver):
@@ -421,6 +463,23 @@ def main():
             exclusive.add(driver)
             cell = library[base.instances[driver]["cell"]]
             pending += [base.instances[driver]["pins"][p] for p in cell["inputs"] if p in base.instances[driver]["pins"]]
+
+    # Count the database nets that the new loads take over the kit's fanout limit, each of which needs a buffer
+    new_loads = defaultdict(int)
+    for name in cone_cells:
+        inst = patched.instances[name]
+        for pin in library[inst["cell"]]["inputs"]:
+            if pin in inst["pins"]:
+                new_loads[target_net(inst["pins"][pin])] += 1
+    for name in new_registers:
+        inst = patched.instances[name]
+        for pin, net in inst["pins"].items():
+            if pin in ("D",):
+                new_loads[target_net(net)] += 1
+    base_loads = {db_name(net): len(loads) for net, loads in base.loads.items()}
+    total_loads = {net: base_loads.get(net, 0) + loads for net, loads in new_loads.items()}
+    over_fanout = sorted(net for net, loads in total_loads.items() if loads > args.max_fanout)
+    fanout_buffers = sum(-(-total_loads[net] // args.max_fanout) for net in over_fanout)
 
     # Report
     count = defaultdict(int)
@@ -436,8 +495,11 @@ def main():
         report.write(f"cone cells {len(cone_cells)}\n")
         for cell, number in sorted(count.items()):
             report.write(f"  {cell} {number}\n")
-        report.write(f"cone inputs {len(cone_inputs)}\n")
+        report.write(f"cone inputs {len(cone_inputs)}, of them nets of the released logic "
+                     f"{sum(1 for cut in cone_inputs if cut.startswith('match:'))}\n")
         report.write(f"released cells that drive only replaced inputs {len(exclusive)}\n")
+        report.write(f"nets over the fanout limit of {args.max_fanout} with the new loads {len(over_fanout)}, "
+                     f"buffers to split them {fanout_buffers}\n")
         report.write(f"new nets {len(net_names) + len(new_registers)}\n")
     print(f"eco_cones: {len(cone_cells)} cone cells, {len(new_registers)} registers, {len(cone_inputs)} cone inputs; "
           f"edits in {args.tcl}")

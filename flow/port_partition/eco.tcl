@@ -23,8 +23,7 @@ puts "eco: [llength $eco_cells] cells added, [llength $eco_registers] of them re
 
 # Spread clusters of spare cells over the standard-cell area: three columns between the exchange SRAMs, four rows
 # over the core height. Each cluster holds what a metal fix of a few gates needs.
-set spare_masters {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_mux2_1
-  sg13g2_sdfrbpq_1}
+set spare_masters {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
 set spare_tie sg13g2_tielo
 set spare_columns 3
 set spare_rows 4
@@ -46,18 +45,22 @@ for {set row 0} {$row < $spare_rows} {incr row} {
 puts "eco: [llength $spares] spare and tie cells in [expr {$spare_rows * $spare_columns}] clusters"
 
 # Place the new cells by their pins and legalize them alone
+set eco_place_rounds 20
 place_near_pins $eco_cells
 detailed_placement
 foreach inst $spares { $inst setDoNotTouch 1 }
 check_placement -verbose
 
-# Route the changed nets globally and repair on the global routes; released cells keep their size and place
+# Route the changed nets globally and repair the ECO's logic on the global routes. Sign-off's slow corner takes
+# 1.12 times the extracted capacitance, which put a cone path with long wires 0.58 ns below this flow's figure, so
+# the ECO's paths are repaired to a margin that covers it.
+set eco_setup_margin 0.6
 dict for {layer share} $layer_adjustments { set_global_routing_layer_adjustment $layer $share }
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_stage eco_placed
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 set changed [unwire_changed_nets $before]
@@ -68,7 +71,7 @@ puts "eco: [llength $changed] nets to route again"
 
 # Route in detail, repair on the extracted wires, and fill
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
-if {[info exists ::env(PNR_ROUTED_REPAIR_HOOK)]} { source $::env(PNR_ROUTED_REPAIR_HOOK) }
+if {[info exists ::env(PNR_ECO_REPAIR_HOOK)]} { source $::env(PNR_ECO_REPAIR_HOOK) }
 unlock_cells $released
 filler_placement $fill_cells
 global_connect
