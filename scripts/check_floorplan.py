@@ -26,10 +26,10 @@ def read(path):
         raise CannotRun(f"cannot read {path}: {error.strerror}")
 
 
-def read_settings(level):
-    """The `set NAME VALUE` lines of the level's setup script."""
+def read_settings(level, script="setup"):
+    """The `set NAME VALUE` lines of one of the level's flow scripts."""
     settings = {}
-    for line in read(f"flow/{level}/setup.tcl").splitlines():
+    for line in read(f"flow/{level}/{script}.tcl").splitlines():
         match = re.match(r"set\s+(\w+)\s+(.+)$", line.strip())
         if match:
             value = match.group(2).strip()
@@ -108,8 +108,9 @@ def read_def(path):
     for entry in (section.group(1).split(";") if section else []):
         match = re.match(r"\s*-\s+(\S+)", entry)
         if match:
+            connections = re.sub(r"^\s*-\s+\S+", "", entry).split("+")[0]
             design["nets"][match.group(1).replace("\\", "")] = [
-                (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+                (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
     return design
 
 
@@ -475,6 +476,70 @@ def check_chains(check, design, lefs, settings, path):
             check.expect(len(roots) == 1, f"chain {index} spans the shift clocks {sorted(roots)}")
 
 
+def spare_regions(level, design, lefs, settings):
+    """Region of each spare cluster, as the ECO script spreads them: (x0, y0, x1, y1) by cluster name."""
+    regions = {}
+    components = design["components"]
+    if level == "port_partition":
+        def box(name):
+            master, x, y, orient = components[name]
+            return placed_box(lefs[master]["size"], x, y, orient)
+        west = box("u_exchange.u_way0.u_macro")[2] + settings["halo_pin_side"]
+        east = box("u_exchange.u_way1.u_macro")[0] - settings["halo_pin_side"]
+        die = design["die"]
+        south, north = die[1] + settings["core_margin_y"], die[3] - settings["core_margin_y"]
+        columns, rows = int(settings["spare_columns"]), int(settings["spare_rows"])
+        for row in range(rows):
+            for column in range(columns):
+                regions[f"r{row}c{column}"] = (west + column * (east - west) / columns, south + row * (north - south) / rows,
+                                               west + (column + 1) * (east - west) / columns,
+                                               south + (row + 1) * (north - south) / rows)
+    else:
+        srams = [placed_box(lefs[master]["size"], x, y, orient) for master, x, y, orient in components.values()
+                 if master in (EXCHANGE, BITMAP)]
+        band_top = min(box[1] for box in srams)
+        south = design["die"][1] + settings["core_margin_y"]
+        for name in settings["partitions"]:
+            master, x, y, orient = components[name]
+            box = placed_box(lefs[master]["size"], x, y, orient)
+            regions[f"south_{name}"] = (box[0], south, box[2], box[1])
+            regions[f"north_{name}"] = (box[0], box[3], box[2], band_top)
+    return regions
+
+
+def check_spares(check, level, design, lefs, settings):
+    """Every spare cluster is whole, inside its region, with each input tied low by its own tie cell."""
+    masters = settings["spare_masters"]
+    tie = settings["spare_tie"]
+    regions = spare_regions(level, design, lefs, settings)
+    found = {}
+    for name, (master, x, y, orient) in design["components"].items():
+        match = re.match(r"spare_(.+)_(\d+)(_tie)?$", name)
+        if match:
+            found.setdefault(match.group(1), []).append((name, master, x, y, match.group(3) is not None))
+    print(f"  {len(found)} spare clusters, {len(regions)} regions")
+    check.expect(set(found) <= set(regions), f"spare clusters outside the plan: {sorted(set(found) - set(regions))}")
+    ties = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            ties.setdefault(net, set()).add(inst)
+    for cluster, region in sorted(regions.items()):
+        cells = found.get(cluster, [])
+        spares = sorted(master for name, master, x, y, is_tie in cells if not is_tie)
+        check.expect(spares == sorted(masters), f"spare cluster {cluster} holds {spares}, not {sorted(masters)}")
+        check.expect(sum(1 for cell in cells if cell[4] and cell[1] == tie) == len(masters),
+                     f"spare cluster {cluster} lacks tie cells")
+        outside = [name for name, master, x, y, is_tie in cells
+                   if x is None or not (region[0] <= x <= region[2] and region[1] <= y <= region[3])]
+        check.expect(not outside, f"spare cluster {cluster} has cells outside its region: {outside[:3]}")
+        for name, master, x, y, is_tie in cells:
+            if is_tie:
+                continue
+            nets = [net for net, connections in design["nets"].items() if any(inst == name for inst, pin in connections)]
+            tied = all(ties[net] <= {name, name + "_tie"} for net in nets)
+            check.expect(nets and tied, f"spare {name} has inputs that are not tied by its own tie cell")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan check")
     parser.add_argument("level", choices=["port_partition", "belukha_fce"])
@@ -483,6 +548,9 @@ def main():
     parser.add_argument("--chains", help="scan chain description (default: scan_chains.txt beside the placed DEF)")
     parser.add_argument("--power-config", default="signoff/belukha_fce.common.toml", help="sign-off configuration with the supply taps")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the check finds a fault")
+    parser.add_argument("--spares", action="store_true", help="count the ECO's spare clusters by region")
+    parser.add_argument("--partition-lef", default="build/port_partition/port_partition.lef",
+                        help="the partition's abstract, for the top")
     args = parser.parse_args()
     folder = os.path.dirname(args.def_file)
     floorplan = args.floorplan or os.path.join(folder, "floorplan.def")
@@ -492,7 +560,7 @@ def main():
         settings = read_settings(args.level)
         lef_files = [f"{PLATFORM}/lef/sg13g2_stdcell.lef", f"{PLATFORM}/lef/{EXCHANGE}.lef", f"{SRAM_DIR}/lef/{BITMAP}.lef"]
         if args.level == "belukha_fce":
-            lef_files.append("build/port_partition/port_partition.lef")
+            lef_files.append(args.partition_lef)
         lefs = read_lef(lef_files)
         design = read_def(args.def_file)
         start = read_def(floorplan) if os.path.exists(floorplan) else design
@@ -516,6 +584,9 @@ def main():
             check_taps(check, args.def_file, settings, args.power_config)
         print("scan chains")
         check_chains(check, design, lefs, settings, chains)
+        if args.spares:
+            print("spare cells")
+            check_spares(check, args.level, design, lefs, {**settings, **read_settings(args.level, "eco")})
     except CannotRun as error:
         print(f"check_floorplan: ERROR {error}")
         return 2
