@@ -541,6 +541,115 @@ Utilization                            67%                 85%
 macros. Each level goes from placement to its final database in one to two minutes, and the partition's
 sign-off run takes about 16 minutes, the top's about 20.
 
+ECO of release 1.1
+------------------
+
+Release 1.1 changes the partition's RTL (the close of an exchange by its last frame) as an ECO on the signed-off
+1.0 layouts, which make still builds from the released RTL and scripts. The RTL and testbench changes are patches
+in ``eco/``, which ``make eco-source`` applies in order to a copy of ``rtl/``, ``tb/``, ``model/`` and the design
+files in ``build/eco/source/``. Each level has its own ECO script and build folder, and its own sign-off
+configuration (``signoff/port_partition_eco.toml``, ``signoff/belukha_fce_eco.toml``) with the level's locked
+limits, a ``[frozen]`` table against the 1.0 final DEF and goals on the ECO's size.
+
+==============================  ==================================================================================
+Target                          What it does
+==============================  ==================================================================================
+``eco-source``                  Copies the released sources and applies ``eco/*.patch``
+``synth-partition-eco``         Synthesizes the patched partition RTL with the release's synthesis script
+``eco-partition``               Cones, edits, placement, repair, routing, final database, GDS and views
+``eco-top``                     The top's spare cells and repair against the partition's new views, final database
+                                and GDS
+``flowcheck-eco``               Floorplan, scan and spare-cell check of both ECO layouts
+``flowcheck-spares-negative``   Shows the spare check refusing a partition without cluster ``r1c1``
+==============================  ==================================================================================
+
+Functional patch
+~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``scripts/eco_cones.py`` builds one from two syntheses. It compares every
+register input, macro input and output port of the released and the patched synthesis over 1,024 random values of
+their cut points (register outputs, ports and macro outputs, which have the same names in both), and lists the
+endpoints whose function changed and the registers that are new. It then walks the fan-in cone of each of these
+in the patched netlist, back to registers, ports and macro outputs, and stops early at every net whose values over
+the same random inputs equal those of a net of the released synthesis that the routed database still holds. Such
+a net is taken as it stands, so the patch copies only the logic that is really new. A net whose values are all
+zero or all one is never matched, and the equivalence check of the final netlist against the patched synthesis
+proves every match. The edits are a Tcl file of database commands (``build/port_partition_eco/edits.tcl``), which
+``flow/port_partition/eco.tcl`` runs.
+
+The new registers are scan flops. Each takes the clock, reset and scan-enable nets of a register of its own module
+and goes into that register's chain just ahead of it, one new register a chain while chains are left, so the
+chains stay within one flop of each other. The cells that drove only the replaced inputs are then removed.
+
+==================================================  ============================================================
+Cone figure (``build/port_partition_eco/cones.rpt``)  Count
+==================================================  ============================================================
+Endpoints whose function changed                    6 (``read_way0``, ``read_way1``, ``write_data``, bits 63, 43)
+New registers                                       8
+Cone cells copied                                   71
+Cone inputs                                         75, of which 36 are nets of the released logic
+Released cells that drive only replaced inputs      13
+==================================================  ============================================================
+
+The ECO script removes the fillers, locks every released cell in place and keeps repair from resizing or removing
+it or buffering a net that joins only released cells. It places each new cell at the mean of the placed pins it
+connects to, pulls the new cells together in 20 rounds in which each moves to the mean of all the cells it
+connects to, and legalizes the new cells alone. It repairs design rules, setup and hold on the global routes,
+takes the detailed wires off every net whose pins changed or moved, routes in detail, repairs on the extracted
+wires, fills the rows again and writes the scan chain description.
+
+Sign-off's slow corner takes 1.12 times the extracted capacitance, and the flow's repair works on the nominal
+figure. On paths of the ECO's logic, whose new wires run between cells placed apart, that put sign-off up to
+0.64 ns below the flow's slack, against about 0.25 ns on the released paths. The ECO's setup repair therefore
+aims at 0.6 ns on its own paths (``eco_setup_margin``), in both the global-route and the routed repair, which
+cannot touch the released logic. ``flow/final.tcl`` then writes the final database, netlist and parasitics as in the release.
+
+The top's RTL is unchanged. Its ECO script reads the partition's new views, adds the top's spare cells, and repairs
+and routes as the partition's does, so the top's flat netlist holds the new partitions only through their views
+and GDS.
+
+Spare cells
+~~~~~~~~~~~
+
+A later change that may not touch the base layers is made from spare cells by metal edits. A likely metal fix is
+a missed qualifier or a wrong polarity in one cone, which takes an inverter or two, a NAND or NOR gate to add a
+term, a multiplexer to choose between an old and a new signal, and now and then a flop to delay a signal by a
+cycle. Each cluster therefore holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
+``sg13g2_mux2_1`` and one ``sg13g2_sdfrbpq_1``. Every input of a spare is tied low by a ``sg13g2_tielo`` of its
+own, which keeps each tie within the kit's fanout limit of 8 and lets a fix take one spare without touching
+another. The spare flop is held in reset by its tied ``RESET_B``. Spares are dont-touch in the flow, so repair
+neither sizes nor removes them, and sign-off checks them as any other cell.
+
+A metal fix can reach a spare over about 150 um without a repeater at the slow corner, so the clusters are spread
+over the logic. The partition has twelve, in three columns between the exchange SRAMs and four rows over the core
+height (regions ``r0c0`` to ``r3c2``, 150 by 296 um each). The top's logic lies in the south band and the north
+band, so it has one cluster in each band above and below each partition (``south_u_port0`` to ``north_u_port3``).
+``scripts/check_floorplan.py --spares`` counts the clusters by region and requires each to be whole, inside its
+region and tied.
+
+=============  ========  ================  ===========
+Level          Clusters  Spares and ties   Area
+=============  ========  ================  ===========
+Partition      12        96 and 96         2,156 um²
+Top            8         64 and 64         1,437 um²
+=============  ========  ================  ===========
+
+Size budget
+~~~~~~~~~~~
+
+The goals of each ECO configuration bound its size, from the cone report and the spare set:
+
+- Cells added, partition: the 71 cone cells and 8 registers, one repair buffer for each of the 75 nets that the
+  cones tap (a new load can lie far from a net's other loads, or take it over the fanout limit), and the 192
+  spare and tie cells: 79 + 75 + 192 = 346.
+- Cells removed, partition: the 13 released cells that drive only replaced inputs. Cells moved: none.
+- Nets rerouted, partition: the 79 new nets, the 75 tapped nets and the 75 nets of their buffers, twice over
+  because the router also rewires neighbours of new pins in the same tracks (458), plus the 96 tie nets and the
+  clock, reset, scan-enable and two scan nets of each new register (40): 594.
+- Top: the 128 spare and tie cells plus an allowance of 16 repair cells for each partition, whose port timing
+  moves with its new views: 192 cells added, none removed or moved. Nets rerouted: the 64 tie nets and three nets
+  for each repair cell, 256.
+
 Open items
 ----------
 
