@@ -320,8 +320,9 @@ pictures-routed: $(PARTITION)/final.def $(TOP)/final.def $(PARTITION)/port_parti
 
 SIGNOFF_THREADS := 8
 
-# Sign off each level from its routed views, the partition first, and fail at the end if either failed
-signoff: views-partition views-top
+# Sign off each level of release 1.0 from its routed views, the partition first, with the project's own checks,
+# then the ECO of release 1.1 the same way, and fail at the end if anything failed
+signoff: views-partition views-top eco-views
 	@status=0; \
 	signoff run signoff/port_partition.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition || status=1; \
 	signoff run signoff/belukha_fce.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce || status=1; \
@@ -331,6 +332,10 @@ signoff: views-partition views-top
 	done; \
 	$(MAKE) --no-print-directory ir-shift POWER_DB_port_partition=$(PARTITION)/final.odb \
 	  POWER_DB_belukha_fce=$(TOP)/final.odb || { echo "signoff: ir-shift failed"; status=1; }; \
+	signoff run signoff/port_partition_eco.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition_eco \
+	  || status=1; \
+	signoff run signoff/belukha_fce_eco.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce_eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
 	exit $$status
 
 signoff-partition: views-partition

@@ -8,6 +8,7 @@ HANDOFF_MODES := func shift capture bist
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_THREADS := 4
 HANDOFF_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_LAYOUTS ?= release 1.0
 
 # Files of a level: GDS, LEF, Liberty at three corners, netlist, SPEF and an SDC for each mode
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).gds $(level)/$(level).lef \
@@ -58,10 +59,16 @@ define handoff_sdc_rule
 
 endef
 
-.PHONY: handoff handoff-set handoff-negative
+.PHONY: handoff handoff-release-1.0 handoff-set handoff-negative
 
-# Build both levels to their views, as sign-off does, then collect the set
-handoff: views-partition views-top
+# Build both levels and their ECOs to their views, then collect the set from the ECO layouts, which the ECO's
+# view folder gives under the levels' names
+handoff: views-partition views-top eco-view
+	@$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) HANDOFF=$(abspath $(BUILD))/handoff \
+	  HANDOFF_LAYOUTS="ECO of release 1.1 on the 1.0 layouts (build/port_partition_eco, build/belukha_fce_eco)" handoff-set
+
+# The set of release 1.0, from the levels' own folders
+handoff-release-1.0: views-partition views-top
 	@$(MAKE) --no-print-directory handoff-set
 
 # The set from the levels as they stand, without building anything. The simulation summaries come from the last
@@ -84,7 +91,8 @@ handoff-set:
 	  $(foreach level,$(HANDOFF_LEVELS),--netlist $(level)=$(HANDOFF_NEW)/$(level)/$(level).v) \
 	  --description $(HANDOFF_NEW)/scan/belukha_fce_scan_chains.txt --out $(HANDOFF_NEW)/simulation
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_rule,$(level),$(mode))))
-	@python3 scripts/handoff_manifest.py --set $(HANDOFF_NEW) --rules $(HANDOFF_RULES) --expect $(words $(HANDOFF_FILES))
+	@python3 scripts/handoff_manifest.py --set $(HANDOFF_NEW) --rules $(HANDOFF_RULES) --expect $(words $(HANDOFF_FILES)) \
+	  --layouts "$(HANDOFF_LAYOUTS)"
 	@for file in $(HANDOFF_FILES) MANIFEST; do \
 	  test -s $(HANDOFF_NEW)/$$file || { echo "handoff: FAIL: the set lacks $$file"; exit 1; }; \
 	done

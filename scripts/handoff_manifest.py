@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--set", required=True, help="folder of the hand-off set")
     parser.add_argument("--rules", required=True, help="the extraction rules that flow/final.tcl reads")
     parser.add_argument("--expect", type=int, required=True, help="number of files the set must hold")
+    parser.add_argument("--layouts", default="release 1.0", help="which layouts the set comes from")
     args = parser.parse_args()
 
     # The set holds one SPEF a level, which stands for every extraction corner only if the rules hold one model
@@ -57,6 +58,7 @@ def main():
     changed = git("status", "--porcelain", "--untracked-files=no").splitlines()
     lines = ["Belukha-FCE hand-off set", ""]
     lines.append(f"written: {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}")
+    lines.append(f"layouts: {args.layouts}")
     lines.append(f"commit: {head}")
     lines.append(f"tree: {'clean' if not changed else f'{len(changed)} tracked files changed'}")
     lines += [f"  changed: {line[3:]}" for line in changed]
