@@ -1,6 +1,15 @@
 --- a/tb/belukha_fce_tb.sv
 +++ b/tb/belukha_fce_tb.sv
-@@ -2435,6 +2435,261 @@
+@@ -2150,6 +2150,8 @@
+     wait_quiet(2000);
+     board.settle("runt reply owed at the command's result");
+     check_port_counters(0);
++
++    runt_command_cases(0, 0);
+   endtask
+ 
+   // Murphi counterexamples, each on port 0 and set 00 after its own core reset
+@@ -2435,6 +2437,454 @@
        fail($sformatf("%0d case frames were never decided", case_descriptors.size()));
    endtask
  
@@ -259,22 +268,219 @@
 +      fail($sformatf("%0d case frames were never decided", case_descriptors.size()));
 +  endtask
 +
++  // runt commands with a full command right behind them
++
++  int runt_waits [32];
++  int runt_waits_behind [32];
++  int runt_worst = 0;
++  int runt_worst_behind = 0;
++
++  // cycles from a frame's LUN word at the receive pins to its descriptor at the queue pins
++  function int descriptor_wait(int port, int number);
++    for (int i = board.records.size() - 1; i >= 0; i--)
++      if (board.records[i].port == port && board.records[i].number == number)
++        return int'(board.records[i].descriptor_cycle - board.records[i].lun_cycle);
++    fail($sformatf("port %0d frame %0d has no descriptor", port, number));
++    return -1;
++  endfunction
++
++  // A lone command on the port leaves both admission pointers at the next port.
++  task prime_admission(int port, int round);
++    send(port, command_frame(2 * port, 16'h0F80 + 16'(round % 64), 4), 3);
++    wait_quiet(2000);
++  endtask
++
++  // Queue one port's part of a round: idle words, up to two runt commands (length 0 for none) with idle words
++  // before each, a full command with invalid words before its word 7, and a command or data frame at once.
++  task runt_round_port(int p, int round, int lead, int idle1, int runt1, int idle2, int runt2, int command_words,
++                       int gap, bit follow_command, int follow_words, output int number);
++    int a = 2 * p;
++    logic [15:0] ox_id = {8'h70 + 8'(round / 64), 8'(round % 64) << 2};
++    send_idle(p, lead);
++    if (runt1 > 0)
++      send(p, runt_command(a, ox_id + 16'd8, runt1), idle1);
++    if (runt2 > 0)
++      send(p, runt_command(a + 1, ox_id + 16'd9, runt2), idle2);
++    number = frame_count[p];
++    send_gapped(p, command_frame(a + 1, ox_id + 16'd1, (round + p) % 128, command_words - 9), 6, gap);
++    if (follow_command)
++      send(p, command_frame(a, ox_id + 16'd3, (round + p + 7) % 128, follow_words - 9), 0);
++    else
++      send(p, data_frame(a, ox_id + 16'd2, 16'h0001, 8'h00, 16'd1, follow_words - 9), 0);
++  endtask
++
++  // wait for the round and note each full command's wait
++  task runt_round_end(int numbers [4], bit behind [4], string name);
++    wait_quiet(2000);
++    for (int p = 0; p < 4; p++) begin
++      int wait_cycles = numbers[p] < 0 ? -1 : descriptor_wait(p, numbers[p]);
++      if (wait_cycles < 0)
++        continue;
++      if (wait_cycles < 10 || wait_cycles > 16)
++        fail($sformatf("%s: port %0d command waits %0d cycles from its LUN word, outside 10 to 16", name, p, wait_cycles));
++      if (wait_cycles >= 32)
++        continue;
++      runt_waits[wait_cycles]++;
++      if (behind[p])
++        runt_waits_behind[wait_cycles]++;
++      if (wait_cycles > runt_worst || (behind[p] && wait_cycles > runt_worst_behind)) begin
++        string where = behind[p] ? "right behind a runt" : "behind no runt";
++        $display("[%0d] runt_command: %s, port %0d command %s waits %0d cycles", pins.cycle, name, p, where, wait_cycles);
++      end
++      if (wait_cycles > runt_worst)
++        runt_worst = wait_cycles;
++      if (behind[p] && wait_cycles > runt_worst_behind)
++        runt_worst_behind = wait_cycles;
++    end
++  endtask
++
++  // Every port sends a runt command of the given length after its own lead, then a 17-word command and a
++  // data frame at once. Port 0 is served last.
++  task runt_aligned_round(int length, int lead [4], int round);
++    int numbers [4];
++    bit behind [4] = '{1, 1, 1, 1};
++    prime_admission(0, round);
++    for (int p = 0; p < 4; p++)
++      runt_round_port(p, round, lead[p], 0, length, 0, 0, 17, 0, 0, 9, numbers[p]);
++    runt_round_end(numbers, behind, $sformatf("runt of %0d words, leads %0d %0d %0d %0d", length, lead[0], lead[1],
++                                              lead[2], lead[3]));
++  endtask
++
++  // Random rounds: each port sends up to two runt commands, a command of 10 to 17 words with up to three
++  // invalid words before its word 7, and a command or data frame at once.
++  task runt_random_round(int round);
++    int numbers [4];
++    bit behind [4];
++    prime_admission(random.below(4), round);
++    for (int p = 0; p < 4; p++) begin
++      int runts = random.below(3);
++      int lead = random.below(7);
++      int idle1 = random.below(2);
++      int runt1 = runts > 0 ? random.range(5, 8) : 0;
++      int idle2 = random.below(2);
++      int runt2 = runts > 1 ? random.range(5, 8) : 0;
++      int gap = random.below(4) == 0 ? random.range(1, 3) : 0;
++      int command_words = random.range(10, 17);
++      bit follow_command = random.below(2);
++      int follow_words = random.range(follow_command ? 10 : 9, 17);
++      behind[p] = runts > 0;
++      runt_round_port(p, round, lead, idle1, runt1, idle2, runt2, command_words, gap, follow_command, follow_words,
++                      numbers[p]);
++    end
++    runt_round_end(numbers, behind, $sformatf("random round %0d", round));
++  endtask
++
++  // A runt command and a full command on port 0, first alone, then with every port contending. The two replayed
++  // rounds were found by random rounds and keep a command 14 cycles from its LUN word to its descriptor: one on
++  // port 0 that follows no runt while port 3 sends two runts, and one on port 3 right behind a runt.
++  task runt_command_cases(bit sweep, int rounds);
++    int numbers [4];
++    bit behind [4];
++    int lead [4];
++    int peak = 0;
++    int cut = 0;
++    int round = 0;
++    foreach (runt_waits[i]) begin
++      runt_waits[i] = 0;
++      runt_waits_behind[i] = 0;
++    end
++    runt_worst = 0;
++    runt_worst_behind = 0;
++    $display("[%0d] runt_command: runt command and a full command, alone and with four ports contending", pins.cycle);
++
++    // alone
++    prime_admission(0, round);
++    runt_round_port(0, round++, 0, 0, 5, 0, 0, 17, 0, 0, 9, numbers[0]);
++    wait_quiet(2000);
++    begin
++      int alone = descriptor_wait(0, numbers[0]);
++      $display("[%0d] runt_command: alone, the command waits %0d cycles", pins.cycle, alone);
++      $display("FIGURE runt_command_alone %0d", alone);
++      if (alone != 10)
++        fail($sformatf("a command behind a runt on a quiet engine waits %0d cycles, the specification gives 10", alone));
++    end
++
++    // aligned runts of each length, and with every lead of 0 to 3 words on each port
++    for (int length = 5; length <= 8; length++)
++      for (int code = 0; code < (sweep ? 256 : 1); code++) begin
++        for (int p = 0; p < 4; p++)
++          lead[p] = (code >> (2 * p)) % 4;
++        runt_aligned_round(length, lead, round++);
++      end
++
++    // replayed rounds
++    prime_admission(0, round);
++    runt_round_port(0, round, 1, 0, 0, 0, 0, 12, 0, 1, 12, numbers[0]);
++    runt_round_port(1, round, 1, 0, 0, 0, 0, 14, 1, 1, 15, numbers[1]);
++    runt_round_port(2, round, 3, 0, 0, 0, 0, 11, 0, 1, 11, numbers[2]);
++    runt_round_port(3, round++, 1, 1, 8, 1, 6, 17, 2, 1, 12, numbers[3]);
++    behind = '{0, 0, 0, 1};
++    runt_round_end(numbers, behind, "replay with two runts on port 3");
++    prime_admission(3, round);
++    runt_round_port(0, round, 2, 0, 6, 1, 7, 10, 0, 0, 14, numbers[0]);
++    runt_round_port(1, round, 1, 1, 8, 0, 0, 10, 1, 0, 13, numbers[1]);
++    runt_round_port(2, round, 2, 1, 7, 0, 0, 10, 1, 0, 13, numbers[2]);
++    runt_round_port(3, round++, 3, 1, 5, 0, 0, 12, 0, 0, 13, numbers[3]);
++    behind = '{1, 1, 1, 1};
++    runt_round_end(numbers, behind, "replay with a runt on every port");
++
++    for (int k = 0; k < rounds; k++)
++      runt_random_round(round++);
++    board.settle("runt command");
++
++    // peak lookup buffer words and cut frames of every port
++    accesses.delete();
++    for (int p = 0; p < 4; p++) begin
++      accesses.push_back('{0, 16'(p) * 16'h1000 + REG_STATUS, 32'h0, 32'h0, 0});
++      accesses.push_back('{0, 16'(p) * 16'h1000 + REG_FRAMES_CUT, 32'h0, 32'h0, 0});
++    end
++    regacc_execute();
++    for (int p = 0; p < 4; p++) begin
++      $display("[%0d] runt_command: port %0d peak lookup buffer words %0d, frames cut %0d", pins.cycle, p,
++               accesses[2 * p].result[20:16], accesses[2 * p + 1].result);
++      if (accesses[2 * p].result[20:16] > peak)
++        peak = accesses[2 * p].result[20:16];
++      cut += accesses[2 * p + 1].result;
++    end
++    if (cut != 0)
++      fail($sformatf("%0d frames were cut", cut));
++    foreach (runt_waits[i])
++      if (runt_waits[i] != 0)
++        $display("runt_command: %0d commands wait %0d cycles, %0d of them right behind a runt", runt_waits[i], i,
++                 runt_waits_behind[i]);
++    $display("FIGURE runt_command_wait %0d", runt_worst);
++    $display("FIGURE runt_command_wait_behind_runt %0d", runt_worst_behind);
++    $display("FIGURE runt_command_peak_words %0d", peak);
++    $display("FIGURE runt_command_cut %0d", cut);
++  endtask
++
++  task run_runt_command();
++    int rounds = 0;
++    void'($value$plusargs("rounds=%d", rounds));
++    standard_setup();
++    runt_command_cases(1, rounds);
++  endtask
++
    // main
  
    task main();
-@@ -2477,6 +2732,7 @@
+@@ -2476,7 +2926,9 @@
+       "tap_bist": watchdog_cycles = 150000;
        "review": watchdog_cycles = 300000;
        "model_cases": watchdog_cycles = 200000;
-       "short_commands": watchdog_cycles = 65000;
+-      "short_commands": watchdog_cycles = 65000;
++      "short_commands": watchdog_cycles = 75000;
 +      "exchange_close": watchdog_cycles = 150000;
++      "runt_command": watchdog_cycles = 2000000;
        default: watchdog_cycles = 1000;
      endcase
  
-@@ -2496,6 +2752,7 @@
+@@ -2496,6 +2948,8 @@
        "review": run_review();
        "model_cases": run_model_cases();
        "short_commands": run_short_commands();
 +      "exchange_close": run_exchange_close();
++      "runt_command": run_runt_command();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
