@@ -567,14 +567,15 @@ Functional patch
 ~~~~~~~~~~~~~~~~
 
 No tool computes a functional patch, so ``scripts/eco_cones.py`` builds one from two syntheses. It compares every
-register input, macro input and output port of the released and the patched synthesis over 1,024 random values of
+register input, macro input and output port of the released and the patched synthesis over 4,096 random values of
 their cut points (register outputs, ports and macro outputs, which have the same names in both), and lists the
 endpoints whose function changed and the registers that are new. It then walks the fan-in cone of each of these
 in the patched netlist, back to registers, ports and macro outputs, and stops early at every net whose values over
 the same random inputs equal those of a net of the released synthesis that the routed database still holds. Such
-a net is taken as it stands, so the patch copies only the logic that is really new. A net whose values are all
-zero or all one is never matched, and the equivalence check of the final netlist against the patched synthesis
-proves every match. The edits are a Tcl file of database commands (``build/port_partition_eco/edits.tcl``), which
+a net is taken as it stands, so the patch copies only the logic that is really new. A net is matched only if each
+of its two values occurs at least 64 times among the vectors, because a rare function, such as an enable that is
+high in one vector of a hundred, can agree with another that differs from it in a few cases. The equivalence check
+of the final netlist against the patched synthesis proves every match. The edits are a Tcl file of database commands (``build/port_partition_eco/edits.tcl``), which
 ``flow/port_partition/eco.tcl`` runs.
 
 The new registers are scan flops. Each takes the clock, reset and scan-enable nets of a register of its own module
@@ -586,8 +587,8 @@ Cone figure (``build/port_partition_eco/cones.rpt``)  Count
 ==================================================  ============================================================
 Endpoints whose function changed                    6 (``read_way0``, ``read_way1``, ``write_data``, bits 63, 43)
 New registers                                       8
-Cone cells copied                                   71
-Cone inputs                                         75, of which 36 are nets of the released logic
+Cone cells copied                                   72
+Cone inputs                                         78, of which 37 are nets of the released logic
 Released cells that drive only replaced inputs      13
 ==================================================  ============================================================
 
@@ -639,13 +640,13 @@ Size budget
 
 The goals of each ECO configuration bound its size, from the cone report and the spare set:
 
-- Cells added, partition: the 71 cone cells and 8 registers, one repair buffer for each of the 75 nets that the
+- Cells added, partition: the 72 cone cells and 8 registers, one repair buffer for each of the 78 nets that the
   cones tap (a new load can lie far from a net's other loads, or take it over the fanout limit), and the 192
-  spare and tie cells: 79 + 75 + 192 = 346.
+  spare and tie cells: 80 + 78 + 192 = 350.
 - Cells removed, partition: the 13 released cells that drive only replaced inputs. Cells moved: none.
-- Nets rerouted, partition: the 79 new nets, the 75 tapped nets and the 75 nets of their buffers, twice over
-  because the router also rewires neighbours of new pins in the same tracks (458), plus the 96 tie nets and the
-  clock, reset, scan-enable and two scan nets of each new register (40): 594.
+- Nets rerouted, partition: the 80 new nets, the 78 tapped nets and the 78 nets of their buffers, twice over
+  because the router also rewires neighbours of new pins in the same tracks (472), plus the 96 tie nets and the
+  clock, reset, scan-enable and two scan nets of each new register (40): 608.
 - Top: the 128 spare and tie cells plus an allowance of 16 repair cells for each partition, whose port timing
   moves with its new views: 192 cells added, none removed or moved. Nets rerouted: the 64 tie nets and three nets
   for each repair cell, 256.

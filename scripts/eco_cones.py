@@ -12,7 +12,11 @@ from collections import defaultdict
 # database edits and a report.
 
 VECTOR_BITS = 256
-ROUNDS = 4
+ROUNDS = 16
+
+# A net is matched only if each value occurs this many times among the random vectors, so that a rare function
+# (an enable that is high one cycle in a hundred, say) is never taken for another that differs in a few cases
+MATCH_LEAST = 64
 
 
 def read_liberty(path):
@@ -269,7 +273,7 @@ def main():
         sys.exit(f"eco_cones: registers not in the database: {missing[:10]}")
 
     # Find the patched nets whose function a net of the database already has, by their values over the same random
-    # cut values, and take those nets instead of copying their cones. A value seen as constant is never matched,
+    # cut values, and take those nets instead of copying their cones. A rare or constant value is never matched,
     # and the equivalence check of the final netlist proves every match.
     print("eco_cones: matching the patched logic to the released logic")
     base_nets = set(base.driver) | set(base.loads)
@@ -286,7 +290,10 @@ def main():
 
     def signature(values_by_round, net):
         signature = tuple(values[net] for values in values_by_round)
-        return None if all(value == 0 for value in signature) or all(value == ones for value in signature) else signature
+        high = sum(bin(value).count("1") for value in signature)
+        if min(high, VECTOR_BITS * ROUNDS - high) < MATCH_LEAST:
+            return None
+        return signature
 
     for net, (driver, _) in released.driver.items():
         if released.combinational(driver) and net in base_nets and base.driver.get(net, (None,))[0] is not None:

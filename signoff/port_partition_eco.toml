@@ -21,7 +21,7 @@ reason = "the functional ECO of release 1.1 adds its cones, registers, repair bu
 # ECO size, derived in doc/flow.rst from the synthesized cones and the spare set
 [[goal]]
 figure = "cells_added"
-max = 346
+max = 350
 
 [[goal]]
 figure = "cells_removed"
@@ -33,4 +33,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 594
+max = 608
