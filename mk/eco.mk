@@ -214,12 +214,12 @@ ECO_LINKED := $(foreach file,final.v final.def final.spef final.odb final.inputs
     belukha_fce_slow.lib belukha_fce_typ.lib belukha_fce_fast.lib gate.v floorplan.def,$(ECO_VIEW)/belukha_fce/$(file))
 eco_field = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(" ".join($(2)))')
 ECO_CHECK_SETTINGS = BUILD=$(ECO_VIEW) $(foreach file,$(ECO_LINKED),-o $(file)) \
-  BENCH_RTL="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d['files'])" \
-  BENCH_FILES="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d['bench']['files'])" \
-  GATESIM_RTL="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d['files'])" \
-  GATESIM_PARTITION_RTL="$(call eco_field,$(ECO_SOURCE)/designs/port_partition.eco.json,d['files'])" \
-  GATESIM_BENCH_FILES="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d['bench']['files'])" \
-  GATESIM_BENCH_RUNS="$(call eco_field,$(ECO_SOURCE)/design.eco.json,[arg.split('=')[1] for arg in d['bench']['plusargs']])" \
+  BENCH_RTL="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d["files"])" \
+  BENCH_FILES="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d["bench"]["files"])" \
+  GATESIM_RTL="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d["files"])" \
+  GATESIM_PARTITION_RTL="$(call eco_field,$(ECO_SOURCE)/designs/port_partition.eco.json,d["files"])" \
+  GATESIM_BENCH_FILES="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d["bench"]["files"])" \
+  GATESIM_BENCH_RUNS="$(call eco_field,$(ECO_SOURCE)/design.eco.json,[arg.split("=")[1] for arg in d["bench"]["plusargs"]])" \
   POWER_DB_port_partition=$(ECO_VIEW)/port_partition/final.odb POWER_DB_belukha_fce=$(ECO_VIEW)/belukha_fce/final.odb
 
 ECO_CHECKS := flowcheck-eco flowcheck-spares-negative eco-view-checks
@@ -227,7 +227,7 @@ ECO_CHECKS := flowcheck-eco flowcheck-spares-negative eco-view-checks
 .PHONY: eco-view eco-checks eco-view-checks
 
 eco-view: eco-views
-	@rm -rf $(ECO_VIEW)/port_partition $(ECO_VIEW)/belukha_fce
+	@rm -rf $(ECO_VIEW)/port_partition $(ECO_VIEW)/belukha_fce $(ECO_VIEW)/bench
 	@mkdir -p $(ECO_VIEW)/port_partition $(ECO_VIEW)/belukha_fce
 	@for file in final.v final.def final.spef final.odb final.inputs scan_chains.txt port_partition.lef \
 	  port_partition_slow.lib port_partition_typ.lib port_partition_fast.lib port_partition.gds; do \

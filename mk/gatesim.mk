@@ -168,6 +168,8 @@ GATESIM_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.split(
 
 # Run every testbench run on the netlist and require a pass from each
 sim-gate-bench: $(GATESIM_DIR)/belukha_fce/final.v $(GATESIM_PARTITION_RTL) $(GATESIM_BENCH_FILES)
+	@[ -n "$(strip $(GATESIM_BENCH_RUNS))" ] && [ -n "$(strip $(GATESIM_PARTITION_RTL))" ] || \
+	  { echo "sim-gate-bench: FAIL: no testbench runs or no partition RTL to run"; exit 1; }
 	$(call gatesim_list,$(GATESIM_DIR)/bench/files.f,$(GATESIM_SRAM_CORE),\
 	  $(GATESIM_PARTITION_RTL) $(GATESIM_DIR)/belukha_fce/final.v,$(GATESIM_BENCH_FILES),tb)
 	@failed=""; \

@@ -43,11 +43,29 @@ set_propagated_clock [all_clocks]
 # Read the top's SPEF again, because a load set after the parasitics is timed wrongly until they are read again
 read_spef $::env(TIMING_TOP_SPEF)
 
-# Refuse a net that no SPEF reached, as a name the extraction does not share would leave it
-with_output_to_variable text report_parasitic_annotation
-if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
+# Refuse a net that no SPEF reached, as a name the extraction does not share would leave it. An output that drives
+# no net, such as a spare cell's, has nothing to annotate and is not counted.
+set annotation $::env(TIMING_OUT).annotation
+sta::redirect_file_begin $annotation
+report_parasitic_annotation -report_unannotated
+sta::redirect_file_end
+set channel [open $annotation]
+set text [read $channel]
+close $channel
+if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
   fail "unparsed parasitic annotation report: [string trim $text]"
 }
+set missing 0
+set unconnected 0
+regexp {Found \d+ unannotated drivers\.(.*?)Found \d+ partially} $text -> pins
+foreach pin_name [split [string trim $pins] "\n"] {
+  set pin_name [string trim $pin_name]
+  if {$pin_name eq ""} continue
+  set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+  if {$net eq "" || $net eq "NULL"} { incr unconnected } else { incr missing }
+}
+if {$missing + $unconnected != $listed} { fail "unparsed list of unannotated drivers ($listed found, [expr {$missing + $unconnected}] read)" }
 if {$missing || $partial} { fail "$missing drivers without parasitics and $partial with some missing" }
+if {$unconnected} { puts "$name: $unconnected outputs drive no net" }
 puts "$name: [llength [get_cells -hierarchical *]] cells, clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]"

@@ -100,10 +100,13 @@ def main():
         missing = sorted(names - flops)
         if missing:
             fail(f"{len(missing)} chain flops are not scan flops of {netlist}, first {prefix}{missing[0]}")
-        outside = sorted(flops - names)
+        # A spare flop has its inputs tied until a metal fix wires it, so it belongs to no chain
+        spares = {name for name in flops if name.startswith("spare_")}
+        outside = sorted(flops - names - spares)
         if outside:
             fail(f"{len(outside)} scan flops of {netlist} are on no chain, first {prefix}{outside[0]}")
-        print(f"scan_probes: {instance or 'top'}: {len(flops)} scan flops of {netlist}, all on the chains")
+        print(f"scan_probes: {instance or 'top'}: {len(flops) - len(spares)} scan flops of {netlist}, all on the "
+              f"chains, and {len(spares)} spare flops")
 
     # Probe each flop through its copy, in the chain and phase that the description gives
     table = [(chain, chain["phase"]) for chain in chains]
