@@ -169,6 +169,69 @@ proc place_near_pins {cells} {
   }
 }
 
+# Source of a clock net: the first driver behind it that is not a buffer, or its port
+proc clock_source {net} {
+  while 1 {
+    if {[llength [$net getBTerms]]} { return "port:[[lindex [$net getBTerms] 0] getName]" }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return "undriven:[$net getName]" }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} { return "cell:[$inst getName]" }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Hang each new register on the nearest leaf of its clock's tree (a buffer that drives no other buffer) that has room
+# below the fanout limit, so that its clock wire stays as short as its neighbours'
+proc attach_to_nearest_leaf {registers limit} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr sinks
+        if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} { incr buffers }
+      }
+    }
+    if {$driver eq "" || $buffers || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
+    lappend leaves [list $net $driver $sinks [clock_source $net]]
+  }
+  foreach inst $registers {
+    set clock [$inst findITerm CLK]
+    set source [clock_source [$clock getNet]]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net driver sinks leaf_source
+      if {$leaf_source ne $source || ($sinks >= $limit && $net ne [$clock getNet])} continue
+      lassign [$driver getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} { error "eco: no leaf of $source has room for [$inst getName]" }
+    if {$best ne [$clock getNet]} {
+      $clock disconnect
+      $best setDoNotTouch 0
+      $clock connect $best
+      set leaves [lmap leaf $leaves {
+        expr {[lindex $leaf 0] eq $best ? [lreplace $leaf 2 2 [expr {[lindex $leaf 2] + 1}]] : $leaf}
+      }]
+    }
+    puts "eco: [$inst getName] on [$best getName], [format %.1f [to_um $best_distance]] um from its buffer"
+  }
+}
+
 # Add a cluster of spare cells around a point, each input tied low by a tie cell of its own. Names carry the
 # cluster, so the floorplan check can count them by region.
 proc add_spare_cluster {cluster x y masters tie} {

@@ -51,6 +51,9 @@ detailed_placement
 foreach inst $spares { $inst setDoNotTouch 1 }
 check_placement -verbose
 
+# Clock the new registers from the nearest leaf of their tree
+attach_to_nearest_leaf $eco_registers 8
+
 # Route the changed nets globally and repair the ECO's logic on the global routes. Sign-off's slow corner takes
 # 1.12 times the extracted capacitance, which put a cone path with long wires 0.58 ns below this flow's figure, so
 # the ECO's paths are repaired to a margin that covers it.
