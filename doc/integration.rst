@@ -622,6 +622,25 @@ repair the slow and fast corners together. In top sign-off run 7
 ``2bd4210``) met every mode, with a worst setup slack of +0.445 ns (func,
 slow) and a worst hold slack of +0.003 ns (capture, fast, at ``tdo``).
 
+Release 1.1 and spare cells
+---------------------------
+
+Release 1.1 is an ECO on the layouts of release 1.0. The outline, the pins
+and their order, the supply pins and the six taps a rail, the clock and scan
+ports and the port budgets are those of release 1.0, and every released cell
+keeps its place. Each partition gains eight registers of the exchange close,
+which join its scan chains one a chain, so the partition chains hold 430 or
+431 flops (429 or 430 in release 1.0). The scan chain description of the
+hand-off set gives them.
+
+Both levels carry spare cells for a later metal-only fix: clusters of two
+inverters, two NAND2, two NOR2, a MUX2 and a scan flop, each input tied low
+by its own tie cell. A partition has twelve clusters, in three columns
+between its exchange SRAMs and four rows; the top has one in the south band
+and one in the north band at each partition's centre line
+(``doc/flow.rst``, Spare cells). The spare flops are held in reset and are on
+no chain, and the spare outputs drive nothing.
+
 What is not signed off
 ----------------------
 
@@ -660,14 +679,22 @@ not run:
 
 These weaknesses are known and not fixed:
 
-* An exchange that ends while it owns its set's bitmap keeps it until the
-  exchange is re-opened or swept, so while that way is the least recently
-  used, new exchanges in the set are refused with steering reason 10 (table
-  full).
-* A runt command's LUN reply was seen 10 cycles after its request, and a full
-  command right behind such a runt on the same port may wait more than the
-  three cycles at the shared tables that the 16-word lookup buffer is sized
-  for. This was not measured. No frame was cut in any testbench run.
+* From release 1.1 the last frame of an exchange (EOFt with F_CTL
+  Last_Sequence) closes it and frees its way and the set's bitmap
+  (``doc/interface.rst``, Closing an exchange). An exchange whose last frame
+  is lost, or that ends without one, still keeps its way, and the bitmap if
+  it owns it, until the way is replaced or swept, so while that way is the
+  least recently used, new exchanges in the set are refused with steering
+  reason 10 (table full). In release 1.0 this holds for every exchange.
+* Frames of an exchange that arrive after its last frame has closed it, such
+  as a frame overtaken by the last one, are unknown (reason 8) and go to the
+  exception queue with their S_ID and OX_ID.
+* A full command right behind a runt command waits up to 14 cycles from its
+  LUN word to its descriptor, against 10 without contention, which is one
+  cycle more than the three cycles of contention that the 16-word lookup
+  buffer is sized for. The buffer then peaked at 14 of its 16 words at 2, 4
+  and 6 queue entries, and no frame was cut (``make runt-command``,
+  ``runs/runt-command.rst``).
 * The login and LUN SRAM enables are driven combinationally from the
   partitions' request outputs, which take an asynchronous reset, so a reset
   that falls just before a clock edge can move the enables near the edge. The
