@@ -1,15 +1,34 @@
 --- a/tb/belukha_fce_tb.sv
 +++ b/tb/belukha_fce_tb.sv
-@@ -2150,6 +2150,8 @@
+@@ -2150,6 +2150,27 @@
      wait_quiet(2000);
      board.settle("runt reply owed at the command's result");
      check_port_counters(0);
 +
 +    runt_command_cases(0, 0);
++    high_initiator_commands();
++  endtask
++
++  // Initiators 64 and up on every port, with LUN 5 masked, while the initiators 64 below them permit every LUN,
++  // so a lost bit 6 of the initiator number between the login and LUN lookups changes the reason. Four commands
++  // a port with LUN 5 use both of the port's login result slots.
++  task high_initiator_commands();
++    $display("[%0d] short_commands: commands of initiators 64 to 70 with LUN 5 masked", pins.cycle);
++    for (int p = 0; p < 4; p++) begin
++      login(64 + 2 * p, port_queue(p, 0));
++      lun_all(64 + 2 * p, 1);
++      lun_set(64 + 2 * p, 5, 0);
++    end
++    config_drain();
++    for (int k = 0; k < 4; k++)
++      for (int p = 0; p < 4; p++)
++        send(p, command_frame(64 + 2 * p, 16'h0FC0 + 16'(k), 5), 0);
++    wait_quiet(2000);
++    board.settle("initiators 64 and up");
    endtask
  
    // Murphi counterexamples, each on port 0 and set 00 after its own core reset
-@@ -2435,6 +2437,454 @@
+@@ -2435,6 +2456,454 @@
        fail($sformatf("%0d case frames were never decided", case_descriptors.size()));
    endtask
  
@@ -464,7 +483,7 @@
    // main
  
    task main();
-@@ -2476,7 +2926,9 @@
+@@ -2476,7 +2945,9 @@
        "tap_bist": watchdog_cycles = 150000;
        "review": watchdog_cycles = 300000;
        "model_cases": watchdog_cycles = 200000;
@@ -475,7 +494,7 @@
        default: watchdog_cycles = 1000;
      endcase
  
-@@ -2496,6 +2948,8 @@
+@@ -2496,6 +2967,8 @@
        "review": run_review();
        "model_cases": run_model_cases();
        "short_commands": run_short_commands();

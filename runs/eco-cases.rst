@@ -158,6 +158,78 @@ F1 and F2 were also run on a copy of the patched RTL with the Last_Sequence
 and delimiter terms taken out of ``update_close``, which closes on any EOFt.
 There F1 failed with 7 errors and F2 with 5, and the other cases passed.
 
+Function checks of the ECO
+--------------------------
+
+``signoff run signoff/belukha_fce_eco.toml --only lock,design,bench,coverage,mutants -j 4``
+ran twice after ``make eco-source``, in ``build/signoff/eco_verif_function_1``
+and ``build/signoff/eco_verif_function_2``. Between them the testbench gained
+a case at the end of ``short_commands``: on every port, four commands of an
+initiator numbered 64 and up with LUN 5 masked, while the initiator 64 below
+it permits every LUN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First run
+     - Second run
+   * - lock, design
+     - PASS
+     - PASS
+   * - bench (11 runs)
+     - PASS
+     - PASS
+   * - coverage, lines and branches
+     - 99.16% and 98.47%
+     - 99.16% and 98.47%
+   * - mutants, all (bar 85% of 30)
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+   * - mutants, control (bar 70% of 20)
+     - 16 of 20 (80%)
+     - 17 of 20 (85%)
+
+Mutant 105 survived the first run: bit 6 of the initiator number in one of a
+port's two login result slots is never written, so the LUN lookup reads the
+mask of the initiator 64 below. No run used an initiator of 64 or more. The
+new case caught it in the second run (``short_commands``), and on copies of
+the patched RTL with that bit lost in slot 0, and in slot 1, of every port, it
+failed on all four ports. The six survivors of the second run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 40
+
+   * - Mutant
+     - Change
+     - Why no run catches it
+   * - 4
+     - ``lookup_rx_id`` of port 0's parser without reset
+     - It is loaded at word 5 of every frame, before the lookup that reads it.
+   * - 6
+     - ``lun_s1_valid`` without reset
+     - It loads ``lun_any``, which is low in reset, at the first clock edge,
+       and the replies it drives go to registers that are held in reset.
+   * - 99
+     - ``lookup_valid`` of port 3's parser without reset
+     - As 6: its input is low in reset and its loads are in reset.
+   * - 106
+     - ``running & ~clearing`` inverted in the BIST step enable
+     - The march then reads and compares nothing, which only a faulty SRAM
+       would show. Runs take as long and end with no fail flag.
+   * - 23
+     - ``phase_select[2]`` inverted in the shift-phase ring
+     - No run toggles ``test_clk``, whose ``period_ns`` is null in the
+       design files. A run that pulses ``test_clk`` in shift and reads
+       ``scan_phase`` would catch it (it rises again at the second pulse).
+   * - 97
+     - The output stage's round-robin pointer after one partition's grant
+       moves one port too far or stays
+     - Every word is still delivered. The change shows only in the order in
+       which ports' words interleave on a shared queue, which the interface
+       leaves free, and a port passed over waits longer, which no run bounds.
+
 Not checked
 -----------
 
