@@ -72,3 +72,8 @@ top-signoff-7,belukha_fce,sign-off,0.24,0.00,0.11,,0,339073,2bd4210
 partition-signoff-8,port_partition,sign-off,0.30,0.00,0.12,,0,344897,1a65653
 release-1.0,port_partition,make signoff (clean checkout) and --release,0.30,0.00,0.12,,0,344897,228c9e3
 release-1.0,belukha_fce,make signoff (clean checkout) and --release,0.24,0.00,0.11,,0,339073,228c9e3
+eco-partition-1,port_partition_eco,sign-off (whole cones),-0.11,-0.11,0.12,,0,349870,967d15a
+eco-partition-2,port_partition_eco,sign-off timing (margin 0.6),0.29,0.00,0.12,,,350300,967d15a
+eco-partition-3,port_partition_eco,sign-off timing (cells pulled together),0.02,0.00,0.12,,,349990,967d15a
+eco-partition-final,port_partition_eco,sign-off,0.30,0.00,0.12,,0,348443,4f0b8ff
+eco-top-final,belukha_fce_eco,sign-off,0.24,0.00,0.11,,0,340630,1d4a1ce
