@@ -99,8 +99,11 @@ after the request is there, or up to three cycles later when all four ports
 contend. A runt that ends soon after word 3 sends its LUN request one cycle
 after its login request, and its lookup waits for the login result, so its
 reply comes 4 to 10 cycles after the request (``runs/partition-mutants-3.rst``).
-A full command right behind such a runt on the same port can then wait longer
-than three cycles, which has not been measured. The reply is held in the partition's input register
+A full command right behind such a runt on the same port then waits up to four
+cycles at the shared tables, one more than the three of contention: its
+descriptor comes at most 14 cycles after its LUN word, against 10 alone, and
+the lookup buffer holds at most 14 of its 16 words at 2, 4 and 6 queue entries
+(``make runt-command``, ``runs/runt-command.rst``). The reply is held in the partition's input register
 and selects the command's steering queue in the same cycle. A command that
 ends as a runt is dropped whole, and the partition throws away the reply to
 its LUN request, which can arrive after the next frame's lookup has started.
