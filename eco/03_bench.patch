@@ -28,7 +28,35 @@
    endtask
  
    // Murphi counterexamples, each on port 0 and set 00 after its own core reset
-@@ -2435,6 +2456,454 @@
+@@ -2299,6 +2320,27 @@
+     case_expect("M4 peak lookup buffer words", port_registers[0][1][20:16], 16);
+     case_expect("M4 way 1 expected SEQ_CNT", set_entries[1].seq_cnt, 3);
+ 
++    // M4 at every offset: with queue 0 stopped, B fills the path behind the lookup buffer and starts its head
++    // about when C arrives 0 to 3 idle words behind it. C finds the buffer full and is cut whole, and B, which
++    // is held, is never cut.
++    case_start("M4 overflow while the head starts the frame before");
++    case_send(X, 1, 0, 1);
++    wait_quiet();
++    for (int offset = 0; offset < 16; offset++) begin
++      @(negedge pins.clk);
++      ready_mode[0] = 1;
++      case_send(X, 0, 16'(1 + offset), 0, 0, 0, 0, FATE_NORMAL, RX_ID_NONE, offset % 4);
++      case_send(X, 0, 16'(2 + offset), 0, 0, offset / 4, 0, FATE_CUT, RX_ID_NONE, 11);
++      while (rx_fifo[0].size() > 0)
++        @(posedge pins.clk);
++      wait_cycles(20);
++      @(negedge pins.clk);
++      ready_mode[0] = 0;
++      wait_quiet();
++    end
++    board.settle("M4 at every offset");
++    check_port_counters(0, 16, 16, 0, 0);
++
+     // M5: the CRC verdict withdraws A's update before B is looked up
+     case_start("M5 CRC verdict before the next lookup");
+     case_send(X, 1, 0, 1);
+@@ -2435,6 +2477,454 @@
        fail($sformatf("%0d case frames were never decided", case_descriptors.size()));
    endtask
  
@@ -483,7 +511,7 @@
    // main
  
    task main();
-@@ -2476,7 +2945,9 @@
+@@ -2476,7 +2966,9 @@
        "tap_bist": watchdog_cycles = 150000;
        "review": watchdog_cycles = 300000;
        "model_cases": watchdog_cycles = 200000;
@@ -494,7 +522,7 @@
        default: watchdog_cycles = 1000;
      endcase
  
-@@ -2496,6 +2967,8 @@
+@@ -2496,6 +2988,8 @@
        "review": run_review();
        "model_cases": run_model_cases();
        "short_commands": run_short_commands();

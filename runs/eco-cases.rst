@@ -230,10 +230,67 @@ failed on all four ports. The six survivors of the second run:
        which ports' words interleave on a shared queue, which the interface
        leaves free, and a port passed over waits longer, which no run bounds.
 
+The partition's configuration, ``signoff/port_partition_eco.toml``, ran the
+same checks in ``build/signoff/eco_verif_partition_1`` and, after one more
+case in ``model_cases``, in ``build/signoff/eco_verif_partition_2``. The case
+repeats M4 at 16 offsets: with queue 0 stopped, a frame of 9 to 12 words fills
+the path behind the lookup buffer and its head starts about when the next
+frame, 20 words and 0 to 3 idle words behind it, arrives and is cut whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First run
+     - Second run
+   * - lock, design, bench, coverage
+     - PASS, 99.42% of lines and 98.49% of branches
+     - PASS, the same
+   * - mutants, all (bar 85% of 30)
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+   * - mutants, control (bar 70% of 20)
+     - 16 of 20 (80%)
+     - 17 of 20 (85%)
+
+Mutant 111 survived the first run: ``arriving_active`` is set instead of
+cleared at the EOF. When the head then starts the frame before in the cycle
+in which the next frame's SOF is stored, that frame is taken for one whose
+words have left, and its cut flushes the buffer, so the held frame ends with
+the abort EOF. The new case caught it in the second run::
+
+   SCOREBOARD ERROR queue 0 port 0 cycle 31253: frame differs from port 0 frame 33 (10 words, sof 36, s_id 010203, ox_id 0000, rx_id ffff, seq 00/0002) reason 0 queue 0: word 9 is 2bc95f5f5, expected 2bc95d5d5
+
+(from a copy of the patched RTL with that change, built without assertions
+as the mutant runs are). The survivors of the second run are the four of
+release 1.0 in the whole draw, 12, 23, 26 and 27, which are 12, 21, 24 and 25
+of ``runs/partition-mutants-3.rst`` with the reasons given there, and three
+in control logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 40
+
+   * - Mutant
+     - Change
+     - Why no run catches it
+   * - 91
+     - ``lookup_opens`` loaded in every cycle, not only at word 5
+     - It loads ``opens``, which changes only at word 3 of the next frame,
+       before that frame's lookup reads it.
+   * - 96
+     - Every register write of the partition writes CONTROL
+     - The register hub passes a write to a partition only for CONTROL.
+   * - 107
+     - Counters that wrap instead of saturating
+     - A counter must pass 65,535 events, which no run within the time
+       budget reaches.
+
 Not checked
 -----------
 
-The cases use port 0 and one set. A close on the other ports runs through
+The top's second sign-off run came before the partition's new case, which
+changes no result of the top's draw. The cases use port 0 and one set. A close on the other ports runs through
 the same partition. The same monitor counted ``update_close`` on all four
 ports: 22 closes in ``exchange_close`` and none in the ten earlier runs, so
 only the new run exercises the close. The gate netlists were not simulated
