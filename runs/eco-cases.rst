@@ -289,8 +289,8 @@ in control logic:
 Not checked
 -----------
 
-The top's second sign-off run came before the partition's new case, which
-changes no result of the top's draw. The cases use port 0 and one set. A close on the other ports runs through
+The top's second sign-off run came before the partition's new case, and the
+top's draw was not run again with it. The cases use port 0 and one set. A close on the other ports runs through
 the same partition. The same monitor counted ``update_close`` on all four
 ports: 22 closes in ``exchange_close`` and none in the ten earlier runs, so
 only the new run exercises the close. The gate netlists were not simulated
