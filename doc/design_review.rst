@@ -248,8 +248,8 @@ any EOFt frame steered with reason 0, 2 or 3. The findings and what followed:
      - serious
      - EOFt ends a sequence, not the exchange. Only a frame with EOFt and
        F_CTL Last_Sequence (word 3, bit 20) closes.
-     - ``exchange_close``: a write of two bursts, the second still steered
-       with reason 0 to the exchange's queue.
+     - ``exchange_close`` case F1: a write of two bursts, the second still
+       steered with reason 0 to the exchange's queue.
    * - E2
      - The exchange's last frame arrives before a missing one (reason 2, or
        3 when the other way owns the bitmap) and closes the exchange, so the
@@ -259,8 +259,8 @@ any EOFt frame steered with reason 0, 2 or 3. The findings and what followed:
        holding its bitmap for good, which is the weakness the change removes.
        The specification states the outcome, and the back end finds the frame
        in the exception queue with its S_ID and OX_ID.
-     - ``exchange_close``: last frame ahead of a missing one, then the missing
-       frame with reason 8.
+     - ``exchange_close`` case A2: last frame ahead of a missing one, then the
+       missing frame with reason 8.
    * - E3
      - A reused exchange after a close was said to take the freed way, but
        with way 0 invalid it takes way 0, and with the other way owning the
@@ -268,7 +268,8 @@ any EOFt frame steered with reason 0, 2 or 3. The findings and what followed:
      - minor
      - The specification now says that such a frame is allocated by lookup
        rule 1 like any opening frame.
-     - ``exchange_close``: new exchange in the set after a close.
+     - ``exchange_close`` cases A1 and A2: a new exchange in the set after a
+       close.
    * - E4
      - The closed entry's other fields, the bitmap written by a closing frame
        and when a table read shows the close were not specified, and the
@@ -285,5 +286,5 @@ any EOFt frame steered with reason 0, 2 or 3. The findings and what followed:
      - minor
      - Only ``data[23:16]`` of ``0x95`` or ``0xB5`` with ``0x75`` is EOFt for
        the close.
-     - ``exchange_close``: the last frame ending with ``0xBC8A7575``, which
-       closes nothing.
+     - ``exchange_close`` case F2: the last frame ending with ``0xBC8A7575``
+       closes nothing, with ``0xBCB57575`` it closes.

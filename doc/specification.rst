@@ -132,7 +132,12 @@ Without contention a command's SOF waits 11 cycles in the lookup buffer, or 14
 after the worst wait of three cycles at the shared tables. With two-entry
 steering queues the buffer then holds up to 16 words until the first allow, so
 no register stage may be added to this path unless the aligned four-port
-command test at two entries shows room.
+command test at two entries shows room. Runt commands on other ports can make
+a command wait one cycle more at the tables: its descriptor was seen up to 14
+cycles after its LUN word, against 10 alone, while the lookup buffer held at
+most 14 of its 16 words at 2, 4 and 6 queue entries (``make runt-command``,
+``runs/runt-command.rst``). A wait of five cycles has not been seen or ruled
+out.
 
 Pending updates
 ~~~~~~~~~~~~~~~
