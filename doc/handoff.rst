@@ -6,22 +6,28 @@ the final views of both levels, ``port_partition`` (hardened once and placed
 four times as ``u_port0`` to ``u_port3``) and ``belukha_fce``, the scan chain
 description of the whole block, and the summaries of the gate-level scan and
 BIST runs on the final netlists. A ``MANIFEST`` lists every file with its
-size and SHA-256 sum, and the commit of the tree that made the set.
+size and SHA-256 sum, the layouts it comes from, and the commit of the tree
+that made the set. From release 1.1 the set comes from the ECO layouts
+(``build/port_partition_eco/`` and ``build/belukha_fce_eco/``), and the
+manifest says so on its ``layouts`` line.
 
 Making the set
 --------------
 
 You make the set with ``make handoff``. It first builds both levels to their
-views, as ``make signoff`` does, so a clean checkout runs the whole flow
-before it. Then it runs ``make handoff-set``, which builds nothing: it takes
-the levels as they stand in ``build/`` and fails on a missing file.
+views, and their ECOs, as ``make signoff`` does, so a clean checkout runs the
+whole flow before it. Then it runs ``make handoff-set`` in the ECO's view
+folder (``build/eco/view/``), which links the ECO layouts under the levels'
+names. ``make handoff-set`` builds nothing: it takes the levels as they stand
+and fails on a missing file. ``make handoff-release-1.0`` writes the set of
+release 1.0 from ``build/port_partition/`` and ``build/belukha_fce/``.
 
 The simulation summaries are not made by the hand-off. It copies those of the
 last ``make sim-scan`` and ``make sim-bist`` runs, and fails if either is
 missing, failed, or ran on other netlists than those of the set. After a new
-layout you therefore run::
+ECO layout you therefore run::
 
-    make gatesim-netlists sim-scan sim-bist
+    make eco-view-checks
     make handoff
 
 ``make handoff-set`` writes and checks eight SDC files, one timing session
