@@ -26,3 +26,20 @@ Time                   about 5 minutes         106 minutes, one core
 The partitions are black boxes in this run, as in every top run. The
 partition's own sign-off runs the main and extra rules (862) on its GDS, and
 passed them in run 8. The density rules were not run at either level.
+
+ECO of release 1.1
+------------------
+
+The same rules were run on the top's ECO layout (``build/belukha_fce_eco/``,
+the final DEF of the ECO's whole sign-off run, which equals the release
+run's), with the ECO partition as the black box:
+
+::
+
+   signoff run signoff/belukha_fce_eco.toml -D decks=extra_rules --only drc -j 2 --out build/signoff/t_eco_drc_extra
+
+   PASS  drc          3 of 3 items passed, 4136 s
+         note: black boxes, not checked inside: port_partition (passed in .../port_partition_eco/report.json)
+
+It ran 862 rules and found no marker in 69 minutes. The ECO partition's own
+sign-off runs the main and extra rules on its GDS.
