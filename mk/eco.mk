@@ -124,7 +124,7 @@ TOP_ECO_VIEWS := $(PARTITION_ECO)/port_partition.lef $(foreach corner,slow fast,
 .PHONY: synth-top-eco eco-top
 
 synth-top-eco: $(TOP_ECO)/synth.v
-eco-top: $(TOP_ECO)/belukha_fce.gds
+eco-top: $(TOP_ECO)/synth.v $(TOP_ECO)/belukha_fce.gds
 
 # Synthesize the top from the patched copy, which leaves its RTL as released
 $(TOP_ECO)/synth.inputs: $(ECO_SOURCE)/design.json $(BUILD)/belukha_fce/flow.sdc FORCE
@@ -175,7 +175,7 @@ $(TOP_ECO)/belukha_fce_typ.lib $(TOP_ECO)/belukha_fce_fast.lib: $(TOP_ECO)/beluk
 	  VIEWS_SDC=$(BUILD)/belukha_fce/views.sdc VIEWS_SPEF=$(TOP_ECO)/final.spef)
 
 .PHONY: eco-views
-eco-views: views-partition-eco $(TOP_ECO)/belukha_fce.gds $(TOP_ECO)/belukha_fce.lef \
+eco-views: views-partition-eco $(TOP_ECO)/synth.v $(TOP_ECO)/belukha_fce.gds $(TOP_ECO)/belukha_fce.lef \
   $(foreach corner,slow typ fast,$(TOP_ECO)/belukha_fce_$(corner).lib)
 
 # ----------------------------------------------------------------------------------------------------------------
