@@ -44,6 +44,23 @@ Nets rerouted                                   608          455
 
 The partition's chains hold 430 or 431 flops, one new register each.
 
+The pictures mark, on each level's ECO layout, the cells that the ECO added in
+red, its spare and tie cells in blue, and the released cells that it removed
+in yellow (``make picture-eco``, from the final DEFs of the clean release run
+of 1.1, ``runs/release-1.1.rst``; filler and decap cells are left out). In the
+partition, 121 cells were added and 192 spare and tie cells stand in twelve
+clusters; the 13 removed cells lay together where the cone's new logic now
+sits. At the top, 15 cells were added, all of them repair buffers (11 for
+setup, 2 for slew, 2 for hold) beside the partitions' north and south edges,
+and 128 spare and tie cells stand in eight clusters, four along each long
+edge:
+
+.. image:: ../doc/images/port_partition_eco.png
+   :width: 320
+
+.. image:: ../doc/images/belukha_fce_eco.png
+   :width: 600
+
 How it got there
 ----------------
 
