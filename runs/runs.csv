@@ -77,3 +77,5 @@ eco-partition-2,port_partition_eco,sign-off timing (margin 0.6),0.29,0.00,0.12,,
 eco-partition-3,port_partition_eco,sign-off timing (cells pulled together),0.02,0.00,0.12,,,349990,967d15a
 eco-partition-final,port_partition_eco,sign-off,0.30,0.00,0.12,,0,348443,4f0b8ff
 eco-top-final,belukha_fce_eco,sign-off,0.24,0.00,0.11,,0,340630,1d4a1ce
+release-1.1,port_partition_eco,make signoff (clean checkout) and --release,0.30,0.00,0.12,,0,348443,f89fe73
+release-1.1,belukha_fce_eco,make signoff (clean checkout) and --release,0.24,0.00,0.11,,0,340632,f89fe73

@@ -15,71 +15,99 @@ placed four times in `belukha_fce`, with 16 SRAMs in all.
 
 ## Status
 
-Release 1.0 is commit `228c9e3`. From a clean checkout of it with an empty
-build folder, `make signoff` rebuilt both levels to GDS and gave **SIGNOFF
-PASS** for `port_partition` and for `belukha_fce`, and every one of the
-project's own checks passed. `signoff run --release` then passed at both
-levels, and `make handoff` wrote the hand-off set (`runs/release-1.0.rst`).
+Release 1.1 is an ECO on the signed-off layouts of release 1.0: the last
+frame of an exchange (EOFt with F_CTL Last_Sequence) now closes it and frees
+its way and the set's bitmap (`doc/interface.rst`, Closing an exchange), and
+both levels carry spare cells for later metal fixes. The released RTL and
+scripts stay as they were, so `make` still builds release 1.0, and the ECO is
+a script on its databases with its own sign-off configurations
+(`doc/flow.rst`, ECO of release 1.1; `runs/eco-1.rst`). Release 1.1 is
+commit `f89fe73`. From a clean checkout of it with an empty build folder,
+`make signoff` rebuilt release 1.0 and the ECO at both levels to GDS and gave
+**SIGNOFF PASS** on all four configurations (`port_partition`,
+`belukha_fce`, `port_partition_eco`, `belukha_fce_eco`), and every one of the
+project's own checks passed on both sets of layouts. `signoff run --release`
+then passed on both ECO configurations, and `make handoff` wrote the hand-off
+set from the ECO layouts (`runs/release-1.1.rst`).
 
 ## Results
 
-Figures come from the release run at `228c9e3` (`runs/release-1.0.rst`):
-the sign-off command on each level, and the project's own checks in the same
-`make signoff`. They equal those of partition run 8 and top run 7
-(`runs/signoff.csv`, `runs/runs.csv`), whose layouts the release rebuilt.
+Figures come from the release run of 1.1 at `f89fe73` (`runs/release-1.1.rst`):
+the sign-off command on the ECO configurations, and the project's own checks
+on the ECO layouts in the same `make signoff`. The 1.0 figures are in
+`runs/release-1.0.rst`.
 
 | Target | Measured | Run |
 |---|---|---|
-| Setup closed in every mode at slow, 0.25 ns uncertainty, 5% OCV | partition +0.30 ns; top +0.241 ns (func), +2.066 ns (shift) | release 1.0 |
-| Hold closed at slow and fast, 0.05 ns uncertainty | partition +0.12 ns; top +0.110 ns (fast) | release 1.0 |
-| Flat timing across the hierarchy, every mode, slow and fast | met; worst setup +0.445 ns (func, slow), worst hold +0.003 ns (capture, fast, `tdo`) | `make flat-timing`, release 1.0 |
-| Adjacent shift phases at least 4.0 ns apart at flops, both corners | at least 4.473 ns (slow) and 4.713 ns (fast) | `make clock-targets`, release 1.0 |
-| Skew within any clock or phase 0.6 ns; insertion 5.1 ns | clk spread 0.563 ns (slow) and 0.305 ns (fast) over 16,571 flops; phases at most 0.433 ns; insertion at most 2.59 ns | `make clock-targets`, release 1.0 |
-| Hold buffers under 10% of cell area | partition 2.39%, top 1.30% | `make hold-buffers`, release 1.0 |
-| Starting utilization 52% in partitions | 51.6% | floorplan, `runs/sizing.rst` |
+| Setup closed in every mode at slow, 0.25 ns uncertainty, 5% OCV | partition +0.299 ns; top +0.241 ns (func), +2.066 ns (shift) | release 1.1 |
+| Hold closed at slow and fast, 0.05 ns uncertainty | partition +0.115 ns; top +0.110 ns (fast) | release 1.1 |
+| Flat timing across the hierarchy, every mode, slow and fast | met; worst setup +0.444 ns (func, slow), worst hold +0.032 ns (capture, fast, `tdo`) | `make eco-checks`, release 1.1 |
+| Adjacent shift phases at least 4.0 ns apart at flops, both corners | at least 4.471 ns (slow) and 4.713 ns (fast) | `make eco-checks`, release 1.1 |
+| Skew within any clock or phase 0.6 ns; insertion 5.1 ns | clk spread 0.565 ns (slow) and 0.305 ns (fast) over 16,603 flops; phases at most 0.435 ns; insertion at most 2.59 ns | `make eco-checks`, release 1.1 |
+| Hold buffers under 10% of cell area | partition 2.37%, top 1.30% | `make eco-checks`, release 1.1 |
+| Starting utilization 52% in partitions | 51.6% (the ECO keeps the 1.0 floorplan) | floorplan, `runs/sizing.rst` |
 | Plain channels between partitions at most 40 um | 30.24 um | floorplan |
-| Outline of the RTL freeze (goal) | partition 749.76 x 1200 um (899,712 of 900,000 um2); die 3169.92 x 1585.08 um (5,024,580 of 5,030,000 um2) | `goals`, release 1.0 |
-| Static IR drop 24 mV (2%) a rail at 1.25 x the higher power, shared 9 mV partition and 15 mV top | partition 4.78 mV, top 4.84 mV (VDD) from six taps a rail; functional power is the higher (91.9 against 82.2 mW) | `make ir-shift`, release 1.0; `runs/top-grid.rst` |
-| Sign-off IR drop at the workload, 0.6% partition and 1.0% top | partition 0.040%; top 0.34% (4.08 mV) VDD and 0.30% VSS from six taps a rail | release 1.0 |
-| Six TopMetal2 taps a rail, two each on north, east and west | six supply pins a rail, checked with a negative case each for a seventh and a south tap | `make flowcheck-top flowcheck-taps-negative`, release 1.0 |
-| DRC, LVS, router violations | 0, pass, 0 at both levels; the top's main rules in the release, its extra rules apart (862 rules, no marker, `runs/top-drc-extra.rst`) | release 1.0 |
-| Cells, about 73,000 placed | 73,437 at placement (4 x 14,346 + 16,053); 84,841 after the clock trees and repair (4 x 16,461 + 18,997) | `runs/sizing.rst`, `make hold-buffers` |
-| Offered words per cycle at least 4.0, delivered ratio at least 1.0 | 4.000 and 1.0000 | `+test=workload`, release 1.0 |
-| LUN word to decision within 16 cycles | 10 | `+test=latency`, release 1.0 |
-| Coverage 90% of lines and branches | partition 99.40% and 98.46%; top 99.15% and 98.45% | release 1.0 |
-| Mutants 26 of 30 and 14 of 20 | partition 26 and 16; top 27 and 16 | release 1.0 |
-| Functional power | partition 16.0 mW; top with its partitions 83.8 mW (typical, workload) | release 1.0 |
-| Scan shift and capture through all 40 chains, from the chain description | pass, 49,736 bits | `make sim-scan`, release 1.0 |
-| BIST and four-state reset on the final netlists | pass (BIST done after 2,839 cycles, flags 0000) | `make sim-bist sim-reset`, release 1.0 |
+| Outline of the RTL freeze (goal) | partition 899,712 of 900,000 um2; die 5,024,577 of 5,030,000 um2, both unchanged by the ECO (`[frozen]` outline) | `goals`, release 1.1 |
+| Static IR drop 24 mV (2%) a rail at 1.25 x the higher power, shared 9 mV partition and 15 mV top | partition 4.78 mV, top 4.86 mV (VDD) from six taps a rail | `make eco-checks`, release 1.1 |
+| Sign-off IR drop at the workload, 0.6% partition and 1.0% top | partition 0.040%; top 0.34% (4.10 mV) VDD and 0.30% VSS | release 1.1 |
+| Six TopMetal2 taps a rail, two each on north, east and west | unchanged from 1.0, pins kept by `[frozen]` | release 1.1 |
+| DRC, LVS, router violations | 0, pass, 0 at both levels; the top's extra rules apart on the ECO layout too (862 rules, no marker, `runs/top-drc-extra.rst`) | release 1.1 |
+| ECO size within its goals (`doc/flow.rst`, Size budget) | partition 313 cells added of 350, 13 removed of 13, none moved, 455 nets rerouted of 608; top 143 of 192, 0, 0, 115 of 256 | `frozen`, `goals`, release 1.1 |
+| Spare clusters by region | 12 in each partition, 8 at the top, each whole and tied; refused without one | `make flowcheck-eco flowcheck-spares-negative`, release 1.1 |
+| Cells, about 73,000 placed | 73,437 at placement in 1.0; 86,184 in the ECO's final netlists (4 x 16,761 + 19,140) | `make eco-checks` |
+| Offered words per cycle at least 4.0, delivered ratio at least 1.0 | 4.000 and 1.0000 | `+test=workload`, release 1.1 |
+| LUN word to decision within 16 cycles | 10 alone; a command behind runts at most 14 | `+test=latency`, `+test=short_commands`, release 1.1 |
+| Coverage 90% of lines and branches | partition 99.42% and 98.49%; top 99.16% and 98.47% | release 1.1 |
+| Mutants 26 of 30 and 14 of 20 | partition 26 and 17; top 27 and 17 | release 1.1 |
+| Functional power | partition 16.08 mW; top with its partitions 84.1 mW (typical, workload) | release 1.1 |
+| Scan shift and capture through all 40 chains, from the chain description | pass, 49,832 bits | `make eco-checks`, release 1.1 |
+| BIST and four-state reset on the final netlists | pass (BIST done after 2,839 cycles, flags 0000) | `make eco-checks`, release 1.1 |
+
+## What changed since 1.0
+
+- Function: the exchange close, specified in `doc/interface.rst`, reviewed
+  before its RTL (`doc/design_review.rst`, E1 to E5), checked in both Murphi
+  models (`doc/models.rst`) and tested at the pins by the new run
+  `exchange_close` (`runs/eco-cases.rst`), whose cases fail on the 1.0 RTL
+  and pass on the ECO's.
+- The wait of a full command behind a runt command is measured at 2, 4 and 6
+  queue entries (`make runt-command`, `runs/runt-command.rst`).
+- Layout: 80 new cells and registers in each partition, 13 released cells
+  removed, every released cell in its place; spare clusters, twelve in each
+  partition and eight at the top; the partition chains hold 430 or 431 flops.
+- Flow: `eco/*.patch` applied to a copy by `make eco-source`, the ECO scripts
+  `flow/port_partition/eco.tcl` and `flow/belukha_fce/eco.tcl`, the sign-off
+  configurations `signoff/port_partition_eco.toml` and
+  `signoff/belukha_fce_eco.toml` with their `[frozen]` tables and size goals,
+  and `make eco-checks` for the project's own checks on the ECO layouts.
+  `make handoff` now writes the set from the ECO layouts. The 1.0 figures stay
+  in `runs/release-1.0.rst`.
+- Pictures of both ECO layouts with the added, spare and removed cells
+  marked (`make picture-eco`, `runs/eco-1.rst`).
 
 ## What is closed and what is open
 
-Closed: the specification and integration notes (`doc/`), both review
-tables, the Murphi models, the RTL of both levels, the reference model and
-the ten-run testbench, constraints for the four modes, the flow from
-synthesis to GDS and hand-off views at both levels, the top grid on six taps
-a rail, scan replacement and stitching, equivalence with the RTL, the
-gate-level scan, BIST and reset simulations, the hand-off set
-(`make handoff`), every sign-off check of both levels, and the kit's extra
-DRC rules at the top (run apart, `runs/top-drc-extra.rst`).
+Closed: everything that release 1.0 closed, on the ECO layouts too, and the
+measurement of the command behind a runt. `signoff/pending` is empty.
 
-Open, none of them a sign-off miss (`signoff/pending` is empty):
+Open, none of them a sign-off miss:
 
-- Admission latency: a runt command's LUN reply was seen 10 cycles after its
-  request, and a full command right behind such a runt on the same port may
-  wait more than the three cycles that the lookup-buffer sizing assumes. This
-  was not measured, and no frame was cut in any testbench run
-  (`runs/partition-mutants-3.rst`).
+- An exchange whose last frame is lost, or that ends without one, still keeps
+  its way and, if it owns it, the set's bitmap, so while that way is least
+  recently used its set refuses new exchanges with reason 10 (model M2,
+  narrowed by the close).
+- Frames of an exchange that arrive after its last frame has closed it are
+  unknown (reason 8) and go to the exception queue.
 - The login and LUN SRAM enables are driven combinationally from the
   partitions' request outputs, which take an asynchronous reset, so a reset
   that falls just before a clock edge can move them near the edge. The
   clearing sweep after reset rewrites both tables.
-- Known weakness from model M2: an exchange that ends while owning the bitmap
-  keeps it until it is re-opened or swept, so its set refuses new exchanges
-  (reason 10) while that way is least recently used.
+- A command behind runt commands was seen to wait four cycles at the shared
+  tables, one more than the lookup buffer's sizing assumes, with the buffer at
+  14 of 16 words; a wait of five cycles has not been seen or ruled out.
 - Not measured: scan fault coverage, the mapping of BIST fail flags to single
   SRAMs, `rst_n` in mid-operation on the netlists (run on the RTL), and the
-  kit's density rules.
+  kit's density rules. No metal-only fix has been tried on the spare cells.
 
 ## Using it
 
@@ -93,12 +121,16 @@ cache folder, and every result is rebuilt from the committed files by `make`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: runs `make ci` (testbench sign-off with coverage and mutants, partition flow through placement with equivalence, early sign-off of both levels, floorplan checks) |
-| `make bench` | The ten testbench runs |
+| `bash .ci/run` | The test command: runs `make ci` (testbench sign-off with coverage and mutants on release 1.0 and on the ECO's copy, partition flow through placement with equivalence, early sign-off of both levels, floorplan checks) |
+| `make bench` | The testbench runs of release 1.0 |
+| `make eco-checks` | The project's own checks on the ECO layouts and netlists |
+| `make eco-source` | The ECO's patched copy of the RTL, testbench and models in `build/eco/source/` |
+| `make picture-eco` | Pictures of both ECO layouts with the added, spare and removed cells marked, in `doc/images/` |
+| `make runt-command` | The command behind a runt command at 2, 4 and 6 queue entries, on the ECO's copy |
 | `make word-rate` | The workload at 2, 4 and 6 queue entries |
-| `make model` | The Murphi models (outside CI) |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
-| `make handoff` | The hand-off set of both levels in `build/handoff/`: GDS, LEF, Liberty at three corners, netlists, SPEF, an SDC for each mode read back in a fresh timer session, the scan chain description and the simulation summaries, with a manifest |
+| `make model` | The Murphi models of release 1.0 and of the ECO (outside CI) |
+| `make signoff` | Both levels of release 1.0 from a clean checkout to GDS and their ECOs, the sign-off command on all four configurations, and the project's own checks on both sets of layouts |
+| `make handoff` | The hand-off set of both levels from the ECO layouts in `build/handoff/`: GDS, LEF, Liberty at three corners, netlists, SPEF, an SDC for each mode read back in a fresh timer session, the scan chain description and the simulation summaries, with a manifest |
 | `make sim-gate sim-gate-bench` | Scan, BIST, reset and testbench runs on the final netlists |
 | `make flat-timing clock-targets hold-buffers ir-shift ir-taps` | The project's own timing, clock-tree, hold-buffer, IR and supply-tap checks |
 
