@@ -326,8 +326,8 @@ signoff: views-partition views-top eco-views
 	@status=0; \
 	signoff run signoff/port_partition.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition || status=1; \
 	signoff run signoff/belukha_fce.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce || status=1; \
-	for check in flowcheck-top flowcheck-taps-negative gatesim-netlists sim-gate sim-gate-bench timing-snapshot \
-	  flat-timing clock-targets hold-buffers; do \
+	for check in flowcheck-top flowcheck-taps-negative gatesim-netlists sim-gate sim-gate-bench sim-gate-chip \
+	  sim-bist-map timing-snapshot flat-timing clock-targets hold-buffers; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory ir-shift POWER_DB_port_partition=$(PARTITION)/final.odb \

@@ -224,7 +224,7 @@ ECO_CHECK_SETTINGS = BUILD=$(ECO_VIEW) $(foreach file,$(ECO_LINKED),-o $(file)) 
 
 ECO_CHECKS := flowcheck-eco flowcheck-spares-negative eco-view-checks
 
-.PHONY: eco-view eco-checks eco-view-checks
+.PHONY: eco-view eco-checks eco-view-checks eco-sim-chip
 
 eco-view: eco-views
 	@rm -rf $(ECO_VIEW)/port_partition $(ECO_VIEW)/belukha_fce $(ECO_VIEW)/bench
@@ -241,14 +241,21 @@ eco-view: eco-views
 	@for file in $(ECO_LINKED); do test -e $$file || { echo "eco-view: $$file is missing"; exit 1; }; done
 	@echo "eco-view: $(ECO_VIEW) links the ECO layouts for the checks"
 
-# Flat timing, clock targets, hold share, scan, BIST, reset and testbench runs on the netlists, and shift IR drop
+# Flat timing, clock targets, hold share, scan, BIST with its flag map, reset and testbench runs on the netlists (with
+# the partitions as RTL, then as netlists), and shift IR drop
 eco-view-checks: eco-view eco-source
 	@status=0; \
 	for check in timing-snapshot flat-timing clock-targets hold-buffers gatesim-netlists sim-gate sim-gate-bench \
-	  ir-shift; do \
+	  sim-gate-chip sim-bist-map ir-shift; do \
 	  $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $$check || { echo "eco-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# The testbench on the ECO's netlists of both levels together and the fail flag of each memory, with their negative
+# cases, alone
+eco-sim-chip: eco-view eco-source
+	@$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) gatesim-netlists sim-gate-chip sim-gate-chip-negative \
+	  sim-bist-map sim-bist-map-negative
 
 eco-checks: eco-source
 	@status=0; \

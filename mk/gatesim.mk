@@ -118,6 +118,34 @@ sim-bist: $(GATESIM_NETLISTS) $(GATESIM_TESTS)/bist_tb.sv $(GATESIM_COMMON)
 	  $(foreach netlist,$(GATESIM_NETLISTS),--netlist $(netlist)) -o $(GATESIM_DIR)/bist/summary.txt || status=1; \
 	exit $$status
 
+# Hold one memory's read data bit 0 at zero, each memory in turn, and require its own fail flag alone
+BIST_MEMORIES := 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+.PHONY: sim-bist-map sim-bist-map-negative
+
+sim-bist-map: $(GATESIM_NETLISTS) $(GATESIM_TESTS)/bist_tb.sv $(GATESIM_COMMON)
+	$(call gatesim_list,$(GATESIM_DIR)/bist_map/files.f,$(GATESIM_SRAM_CORE),$(GATESIM_NETLISTS),\
+	  $(GATESIM_TESTS)/bist_tb.sv,$(GATESIM_DIR)/bist_map)
+	@failed=""; \
+	for memory in $(BIST_MEMORIES); do \
+	  ( $(call gatesim_check,sim-bist-map memory $$memory,$(GATESIM_DIR)/bist_map/files.f,bist_tb,\
+	    $(GATESIM_DIR)/bist_map/memory_$$memory.log,+fault=$$memory) ) || failed="$$failed $$memory"; \
+	  grep -h "BIST status:" $(GATESIM_DIR)/bist_map/memory_$$memory.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sim-bist-map: failed for memories$$failed"; exit 1; fi; \
+	echo "sim-bist-map: each of the 16 memories raised its own fail flag alone"
+
+# Fault memory 0 and expect the flag of memory 1, which the run must refuse
+sim-bist-map-negative: $(GATESIM_NETLISTS) $(GATESIM_TESTS)/bist_tb.sv $(GATESIM_COMMON)
+	$(call gatesim_list,$(GATESIM_DIR)/bist_map/files.f,$(GATESIM_SRAM_CORE),$(GATESIM_NETLISTS),\
+	  $(GATESIM_TESTS)/bist_tb.sv,$(GATESIM_DIR)/bist_map)
+	@if ( $(call gatesim_check,sim-bist-map-negative,$(GATESIM_DIR)/bist_map/files.f,bist_tb,\
+	    $(GATESIM_DIR)/bist_map/negative.log,+fault=0 +flagged=1) ); then \
+	  echo "sim-bist-map-negative: a flag on the wrong memory passed"; exit 1; \
+	fi
+	@grep "^ERROR.*BIST fail flags" $(GATESIM_DIR)/bist_map/negative.log || \
+	  { echo "sim-bist-map-negative: the run failed for another reason"; exit 1; }
+	@echo "sim-bist-map-negative: a flag on the wrong memory was refused, as expected"
+
 # Hold bit 0 of address 0x5A at zero in a copy of the SRAM model, which every fail flag must report
 sim-bist-negative: $(GATESIM_NETLISTS) $(GATESIM_TESTS)/bist_tb.sv $(GATESIM_COMMON)
 	@mkdir -p $(GATESIM_DIR)/bist_negative
@@ -179,6 +207,37 @@ sim-gate-bench: $(GATESIM_DIR)/belukha_fce/final.v $(GATESIM_PARTITION_RTL) $(GA
 	done; \
 	if [ -n "$$failed" ]; then echo "sim-gate-bench: failed:$$failed"; exit 1; fi; \
 	echo "sim-gate-bench: every run passed on the top's final netlist"
+
+# Every testbench run on the whole chip's netlists: the top's, with the partition's final netlist in all four places
+.PHONY: sim-gate-chip sim-gate-chip-negative
+
+sim-gate-chip: $(GATESIM_NETLISTS) $(GATESIM_BENCH_FILES)
+	@[ -n "$(strip $(GATESIM_BENCH_RUNS))" ] || { echo "sim-gate-chip: FAIL: no testbench runs"; exit 1; }
+	$(call gatesim_list,$(GATESIM_DIR)/chip/files.f,$(GATESIM_SRAM_CORE),$(GATESIM_NETLISTS),$(GATESIM_BENCH_FILES),tb)
+	@failed=""; \
+	for run in $(GATESIM_BENCH_RUNS); do \
+	  ( $(call gatesim_check,sim-gate-chip $$run,$(GATESIM_DIR)/chip/files.f,belukha_fce_tb,\
+	    $(GATESIM_DIR)/chip/$$run.log,+test=$$run +period_ns=8.33) ) || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sim-gate-chip: failed:$$failed"; exit 1; fi; \
+	echo "sim-gate-chip: every run passed on the top's and the partition's final netlists"
+
+# Turn the buffer that drives the partition's output egress_valid into an inverter in a copy of the partition's
+# netlist, which the workload run must refuse
+sim-gate-chip-negative: $(GATESIM_NETLISTS) $(GATESIM_BENCH_FILES)
+	@mkdir -p $(GATESIM_DIR)/chip_negative
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  faulty, count = re.subn(r"sg13g2_buf_(\d+) (\S+) \(\.A\(([^)]*)\),\s*\.X\(egress_valid\)\);", \
+	    r"sg13g2_inv_\1 \2 (.A(\3), .Y(egress_valid));", text); \
+	  sys.exit("sim-gate-chip-negative: no buffer drives egress_valid") if count != 1 else None; \
+	  open(sys.argv[2], "w").write(faulty)' $(GATESIM_DIR)/port_partition/final.v $(GATESIM_DIR)/chip_negative/final.v
+	$(call gatesim_list,$(GATESIM_DIR)/chip_negative/files.f,$(GATESIM_SRAM_CORE),\
+	  $(GATESIM_DIR)/chip_negative/final.v $(GATESIM_DIR)/belukha_fce/final.v,$(GATESIM_BENCH_FILES),tb)
+	@if ( $(call gatesim_check,sim-gate-chip-negative,$(GATESIM_DIR)/chip_negative/files.f,belukha_fce_tb,\
+	    $(GATESIM_DIR)/chip_negative/workload.log,+test=workload +period_ns=8.33) ); then \
+	  echo "sim-gate-chip-negative: the inverted egress_valid was not caught"; exit 1; \
+	fi; \
+	echo "sim-gate-chip-negative: the inverted egress_valid was refused, as expected"
 
 # Turn the output buffer of config_ready into an inverter in a copy of the netlist, which the config run must refuse
 .PHONY: sim-gate-bench-negative

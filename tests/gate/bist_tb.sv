@@ -23,6 +23,9 @@ module bist_tb;
   logic failed;
   longint started;
   int polls = 0;
+  int fault = -1;
+  int flagged;
+  logic [15:0] expected_flags = 16'h0;
 
   always #(CLK_PERIOD / 2) clk = !clk;
   always #(TCK_PERIOD / 2) tck = !tck;
@@ -55,6 +58,35 @@ module bist_tb;
       error($sformatf("%s at %04h reads %08h after BIST", name, address, value));
   endtask
 
+  // Hold bit 0 of one memory's read data at zero, for the fail flag mapping
+  initial begin
+    if ($value$plusargs("fault=%d", fault)) begin
+      flagged = fault;
+      void'($value$plusargs("flagged=%d", flagged));
+      expected_flags = 16'h1 << flagged;
+      $display("[cycle %0d] memory %0d reads bit 0 as zero", cycle, fault);
+      case (fault)
+        0: force dut.u_port0.\u_exchange.u_way0.u_macro .A_DOUT[0] = 1'b0;
+        1: force dut.u_port0.\u_exchange.u_way1.u_macro .A_DOUT[0] = 1'b0;
+        2: force dut.u_port0.\u_exchange.u_bitmap.u_macro .A_DOUT[0] = 1'b0;
+        3: force dut.u_port1.\u_exchange.u_way0.u_macro .A_DOUT[0] = 1'b0;
+        4: force dut.u_port1.\u_exchange.u_way1.u_macro .A_DOUT[0] = 1'b0;
+        5: force dut.u_port1.\u_exchange.u_bitmap.u_macro .A_DOUT[0] = 1'b0;
+        6: force dut.u_port2.\u_exchange.u_way0.u_macro .A_DOUT[0] = 1'b0;
+        7: force dut.u_port2.\u_exchange.u_way1.u_macro .A_DOUT[0] = 1'b0;
+        8: force dut.u_port2.\u_exchange.u_bitmap.u_macro .A_DOUT[0] = 1'b0;
+        9: force dut.u_port3.\u_exchange.u_way0.u_macro .A_DOUT[0] = 1'b0;
+        10: force dut.u_port3.\u_exchange.u_way1.u_macro .A_DOUT[0] = 1'b0;
+        11: force dut.u_port3.\u_exchange.u_bitmap.u_macro .A_DOUT[0] = 1'b0;
+        12: force dut.\u_admission.u_login_way0.u_macro .A_DOUT[0] = 1'b0;
+        13: force dut.\u_admission.u_login_way1.u_macro .A_DOUT[0] = 1'b0;
+        14: force dut.\u_admission.u_lun_low.u_macro .A_DOUT[0] = 1'b0;
+        15: force dut.\u_admission.u_lun_high.u_macro .A_DOUT[0] = 1'b0;
+        default: error($sformatf("no memory %0d", fault));
+      endcase
+    end
+  end
+
   initial begin
     // Reset the core and the TAP in functional mode
     queue0_ready = 1;
@@ -83,8 +115,8 @@ module bist_tb;
              status[16], status[15:0], cycle - started, polls);
     if (status[17] !== 1'b1 || status[16] !== 1'b0)
       error("BIST did not finish");
-    else if (status[15:0] !== 16'h0)
-      error($sformatf("BIST fail flags %04h", status[15:0]));
+    else if (status[15:0] !== expected_flags)
+      error($sformatf("BIST fail flags %04h, expected %04h", status[15:0], expected_flags));
 
     // The run ends with a clearing sweep
     wait_config_ready("after the BIST run");
