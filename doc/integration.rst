@@ -667,12 +667,15 @@ not run:
      - Not measured. ``make sim-scan`` shifted, captured and unloaded one
        random pattern through all 40 chains with zero-delay cells.
    * - BIST fail flag mapping
-     - Not checked. The fault in ``make sim-bist-negative`` hit all 16 SRAMs
-       alike.
+     - Checked on the netlists of both releases by ``make sim-bist-map``,
+       which holds one SRAM's read bit 0 at zero at a time and gets that
+       SRAM's flag alone, for all 16 (``runs/gatesim-chip.rst``). No other
+       memory fault was planted.
    * - Reset on the netlists
      - ``make sim-reset`` covers a reset from power-up with idle inputs.
-       ``rst_n`` in mid-operation and ``trst_n`` alone were run on the RTL
-       only.
+       ``rst_n`` and ``trst_n`` in mid-traffic pass in the testbench's
+       ``resets`` run on both levels' netlists together
+       (``make sim-gate-chip``), with zero-delay cells.
    * - Chip grid drop
      - Not in the block's figures. The block's drop counts from its supply
        pins.

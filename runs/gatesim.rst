@@ -136,6 +136,7 @@ bit was lost behind the clock trees. Each run used seed 1 and one pattern, and n
 BIST fault affected all 16 SRAMs alike, so the mapping of each fail flag to its SRAM was not checked. The reset run
 covers a reset from power-up with idle inputs only. ``rst_n`` in mid-operation and ``trst_n`` alone are left to the
 testbench's ``resets`` run on the RTL.
+Both were checked later on the netlists (``runs/gatesim-chip.rst``).
 
 After the TDO fix
 -----------------
