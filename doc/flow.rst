@@ -655,6 +655,7 @@ Open items
 ----------
 
 - The kit's extra DRC rules run apart from ``make signoff`` on the top (``-D decks=extra_rules``, over an hour
-  on one core), and the density rules are not run.
+  on one core). The density rules fail at both levels, because the flow adds no fill (``make density``,
+  ``runs/density.rst``).
 - The top's global route ends with overflow in the north band between the SRAMs, where the register bus runs
   to all four partitions. Detailed routing clears it, but more logic there would need room.

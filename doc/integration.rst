@@ -661,8 +661,10 @@ not run:
        was run on the top's GDS at ``9d486c4``, outside ``make signoff``, and
        reported no violation.
    * - Density rules
-     - Not run. TopMetal2 covers 60% of the die, inside the 25 to 70% window;
-       the other layers have no fill.
+     - Fail at both levels, because the layouts carry no fill. Activ and
+       Metal1 to TopMetal1 are under their minimum, and TopMetal2 covers 59%
+       of the die (``make density``, ``runs/density.rst``). Fill must be
+       added before tape-out, and timing read again on the filled layout.
    * - Scan fault coverage
      - Not measured. ``make sim-scan`` shifted, captured and unloaded one
        random pattern through all 40 chains with zero-delay cells.
