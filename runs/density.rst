@@ -39,7 +39,7 @@ holds for the block alone. At the top, the window rules ``M2Fil.h`` to
 400 um across the die. The deck reports no window in the partition, which is
 narrower (749.76 um) than one window. No layer is over its maximum. The
 partition took 1.5 minutes and the top 11, at four threads (``make density``
-at ``e23e5dd``, which fails as these lines show).
+as committed in ``a2ea983``, which fails as these lines show).
 
 What it means
 -------------
