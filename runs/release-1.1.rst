@@ -150,6 +150,25 @@ build folder: 6 passed, 0 failed, in 11 minutes (``function``,
 ``eco-source``, ``function-eco``, ``partition-flow``, ``early``,
 ``floorplan-top``).
 
+Clean run with the whole-chip checks
+------------------------------------
+
+After the release, ``make signoff`` gained two own checks for each release,
+``sim-gate-chip`` and ``sim-bist-map`` (``runs/gatesim-chip.rst``). A new
+checkout of ``e23e5dd`` with an empty build folder ran it to its end in 79
+minutes: SIGNOFF PASS on all four configurations, and every own check
+passed, the new ones included:
+
+::
+
+   sim-gate-chip: every run passed on the top's and the partition's final netlists
+   sim-bist-map: each of the 16 memories raised its own fail flag alone
+
+Each line came once for release 1.0 and once for the ECO. The final DEFs of
+all four levels had the same SHA-256 as in the release run above, and so had
+the netlists. ``.ci/run`` in a new clone at ``9a8c644`` with an empty
+``HOME``: 6 passed, 0 failed, in 12 minutes.
+
 Not run or not checked
 ----------------------
 
@@ -157,8 +176,10 @@ Not run or not checked
   release of over 10,000 cells. On the top's ECO layout they passed apart
   (``runs/top-drc-extra.rst``); on the partition's ECO layout they ran in
   ``make signoff`` above (862 rules, no marker).
-- The density rules, at both levels.
-- Scan fault coverage, the BIST fail-flag mapping to single SRAMs, and
-  ``rst_n`` in mid-operation on the netlists.
+- The density rules, at both levels, in the release run. Run later, they
+  fail at both levels for want of fill (``runs/density.rst``).
+- Scan fault coverage. The BIST fail-flag mapping and ``rst_n`` in
+  mid-operation on the netlists were not part of the release run, and passed
+  in the later clean run above.
 - No metal-only change has been tried on the spare cells.
 - The known weaknesses listed in the README.

@@ -79,3 +79,5 @@ eco-partition-final,port_partition_eco,sign-off,0.30,0.00,0.12,,0,348443,4f0b8ff
 eco-top-final,belukha_fce_eco,sign-off,0.24,0.00,0.11,,0,340630,1d4a1ce
 release-1.1,port_partition_eco,make signoff (clean checkout) and --release,0.30,0.00,0.12,,0,348443,f89fe73
 release-1.1,belukha_fce_eco,make signoff (clean checkout) and --release,0.24,0.00,0.11,,0,340632,f89fe73
+release-1.1-checks,port_partition_eco,make signoff (clean checkout) with sim-gate-chip and sim-bist-map,0.30,0.00,0.12,,0,348443,e23e5dd
+release-1.1-checks,belukha_fce_eco,make signoff (clean checkout) with sim-gate-chip and sim-bist-map,0.24,0.00,0.11,,0,340632,e23e5dd
