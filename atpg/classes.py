@@ -8,7 +8,7 @@ from collections import Counter, defaultdict
 
 FLOP_PINS = ["D", "SCD", "SCE", "CLK", "RESET_B"]
 ICG_PINS = ["CLK", "GATE", "SCE"]
-UNDETECTED = ("untestable_sram", "untestable_constraint", "untestable_nonscan", "undetectable_redundant",
+UNDETECTED = ("untestable_sram", "untestable_constraint", "untestable_nonscan", "undetectable_redundant", "undetectable_spare",
               "undetectable_tied", "undetectable_unused", "aborted")
 
 

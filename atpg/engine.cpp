@@ -592,6 +592,7 @@ enum Status {
   UNDETECTABLE_TIED,
   UNDETECTABLE_UNUSED,
   UNDETECTABLE_REDUNDANT,
+  UNDETECTABLE_SPARE,
   UNTESTABLE_SRAM,
   UNTESTABLE_CONSTRAINT,
   UNTESTABLE_NONSCAN,
@@ -600,7 +601,7 @@ enum Status {
 };
 
 static const char *status_name[] = {"undecided", "detected_chain", "detected", "undetectable_tied",
-  "undetectable_unused", "undetectable_redundant", "untestable_sram", "untestable_constraint", "untestable_nonscan",
+  "undetectable_unused", "undetectable_redundant", "undetectable_spare", "untestable_sram", "untestable_constraint", "untestable_nonscan",
   "aborted"};
 
 static string pin_name(const Model &m, const FaultSite &f) {
@@ -1456,6 +1457,23 @@ int main(int argc, char **argv) {
     }
   }
 
+  // spare cells and their ties are a class of their own
+  {
+    size_t spare = 0;
+    for (int r : reps) {
+      Fault &f = faults[r];
+      if (!m.cells[f.site.cell].spare) continue;
+      if (f.status == UNDETECTABLE_TIED || f.status == UNDETECTABLE_UNUSED || f.status == UNDETECTABLE_REDUNDANT) {
+        f.status = UNDETECTABLE_SPARE;
+        spare++;
+      } else {
+        printf("engine: spare cell fault %s/%s stuck-at-%d is %s\n", m.cells[f.site.cell].path.c_str(),
+               pin_name(m, f.site).c_str(), f.site.value, status_name[f.status]);
+      }
+    }
+    printf("engine: %zu collapsed faults on spare cells\n", spare);
+  }
+
   // drop patterns that the later ones make redundant
   size_t before_compaction = patterns.size();
   {
@@ -1622,17 +1640,12 @@ int main(int argc, char **argv) {
 
     // per level and class, collapsed and uncollapsed
     size_t counts[6][STATUS_COUNT][2] = {};
-    size_t spare_counts[6][2] = {};
     for (int r : reps) {
       const Fault &f = faults[r];
       int region = m.cells[f.site.cell].region;
       for (int level : {0, region + 1}) {
         counts[level][f.status][0] += 1;
         counts[level][f.status][1] += f.members;
-        if (m.cells[f.site.cell].spare) {
-          spare_counts[level][0] += 1;
-          spare_counts[level][1] += f.members;
-        }
       }
     }
     rep << "\n# level collapsed|all class count\n";
@@ -1643,11 +1656,10 @@ int main(int argc, char **argv) {
         for (int s = 0; s < STATUS_COUNT; s++) total += counts[level][s][form];
         detected = counts[level][DETECTED][form] + counts[level][DETECTED_CHAIN][form];
         undetectable = counts[level][UNDETECTABLE_TIED][form] + counts[level][UNDETECTABLE_UNUSED][form] +
-                       counts[level][UNDETECTABLE_REDUNDANT][form];
+                       counts[level][UNDETECTABLE_REDUNDANT][form] + counts[level][UNDETECTABLE_SPARE][form];
         const char *formname = form ? "all" : "collapsed";
         for (int s = 0; s < STATUS_COUNT; s++)
           rep << names[level] << " " << formname << " " << status_name[s] << " " << counts[level][s][form] << "\n";
-        rep << names[level] << " " << formname << " spare_cells " << spare_counts[level][form] << "\n";
         rep << names[level] << " " << formname << " total " << total << "\n";
         snprintf(line, sizeof line, "%s %s test_coverage %.3f\n%s %s fault_coverage %.3f\n", names[level], formname,
                  100.0 * detected / std::max<size_t>(1, total - undetectable), names[level], formname,
