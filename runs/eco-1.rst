@@ -149,7 +149,7 @@ Partition setup, slow                   +0.300 ns              +0.299 ns
 Partition hold, fast                    +0.118 ns              +0.115 ns
 Partition sign-off IR drop (VDD)        0.040%                 0.040%
 Partition power (workload, typical)     16.0 mW                16.08 mW
-Partition mutants, all and control      26/30, 16/20           26/30, 16/20
+Partition mutants, all and control      26/30, 16/20           26/30, 17/20
 Partition coverage, lines and branches  99.40%, 98.46%         99.42%, 98.49%
 Partition hold buffers                  2.39%                  2.37%
 Top setup, slow (func)                  +0.241 ns              +0.241 ns
@@ -172,7 +172,9 @@ What failed or was not run
   functional ECO changes by its nature.
 - The spare cells are not yet used by any fix, so no metal-only change was
   tried on them.
-- The kit's density rules were not run, as in release 1.0. The top's extra
-  DRC rules on the ECO layout are in ``runs/top-drc-extra.rst``.
+- The kit's density rules are not part of these runs, as in release 1.0.
+  They were run afterwards through sign-off's DRC with ``-D density=on``,
+  and fail at both levels for want of fill (``runs/density.rst``). The top's
+  extra DRC rules on the ECO layout are in ``runs/top-drc-extra.rst``.
 - The Murphi models leave out what ``doc/models.rst`` lists (the last data
   frame of a pipeline run never closes; table reads of a closed entry).

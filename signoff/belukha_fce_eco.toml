@@ -1,10 +1,13 @@
 # Top ECO sign-off
 
-include = ["signoff/belukha_fce.limits.toml", "signoff/belukha_fce.common.toml", "signoff/decks/$decks.toml"]
+include = ["signoff/belukha_fce.limits.toml", "signoff/belukha_fce.common.toml", "signoff/decks/$decks.toml",
+           "signoff/decks/density_$density.toml"]
 design = "build/eco/source/design.eco.json"
 
+# The DRC rule set, and the density rules with -D density=on
 [vars]
 decks = "release_rules"
+density = "off"
 
 [files]
 synth = "build/belukha_fce_eco/synth.v"

@@ -1,7 +1,12 @@
 # Port partition ECO sign-off
 
-include = ["signoff/port_partition.limits.toml", "signoff/port_partition.common.toml"]
+include = ["signoff/port_partition.limits.toml", "signoff/port_partition.common.toml",
+           "signoff/decks/density_$density.toml"]
 design = "build/eco/source/designs/port_partition.eco.json"
+
+# The density rules run with -D density=on
+[vars]
+density = "off"
 
 [files]
 synth = "build/port_partition_eco/synth.v"
