@@ -105,10 +105,11 @@ Open, none of them a sign-off miss:
 - A command behind runt commands was seen to wait four cycles at the shared
   tables, one more than the lookup buffer's sizing assumes, with the buffer at
   14 of 16 words; a wait of five cycles has not been seen or ruled out.
-- The kit's density rules, which sign-off leaves out, fail at both levels,
-  because neither layout carries fill: Activ and Metal1 to TopMetal1 are
-  under their minimum density (`make density`, `runs/density.rst`). Fill has
-  to be added before tape-out, and timing read again on the filled layout.
+- The kit's density rules, which a release run of sign-off leaves out, fail
+  at both levels when sign-off's DRC runs them on the ECO configurations with
+  `-D density=on` (`make density`, `runs/density.rst`). Neither layout carries
+  fill, so Activ and Metal1 to TopMetal1 are under their minimum density. Fill
+  has to be added before tape-out, and timing read again on the filled layout.
 - Not measured: scan fault coverage. No metal-only fix has been tried on the
   spare cells.
 
@@ -141,7 +142,7 @@ cache folder, and every result is rebuilt from the committed files by `make`.
 | `make signoff` | Both levels of release 1.0 from a clean checkout to GDS and their ECOs, the sign-off command on all four configurations, and the project's own checks on both sets of layouts |
 | `make handoff` | The hand-off set of both levels from the ECO layouts in `build/handoff/`: GDS, LEF, Liberty at three corners, netlists, SPEF, an SDC for each mode read back in a fresh timer session, the scan chain description and the simulation summaries, with a manifest |
 | `make sim-gate sim-gate-bench` | Scan, BIST, reset and testbench runs on the final netlists |
-| `make density` | The kit's density deck on both ECO layouts, each layer against its window (fails today: no fill) |
+| `make density` | Sign-off's DRC with the kit's density rules (`-D density=on --only drc`) on both ECO configurations, each layer against its window (fails today: no fill) |
 | `make sim-gate-chip sim-bist-map` | Every testbench run on both levels' final netlists together, and each SRAM's BIST fail flag (`make eco-sim-chip` on the ECO's) |
 | `make flat-timing clock-targets hold-buffers ir-shift ir-taps` | The project's own timing, clock-tree, hold-buffer, IR and supply-tap checks |
 
