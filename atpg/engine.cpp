@@ -335,6 +335,7 @@ static inline u64 eval_rpn(const Function &fn, const u64 *in) {
 // A frame: the values of every net for 64 patterns, static level and clock pulse
 struct Frame {
   vector<u64> s, p;
+  vector<u64> x;             // patterns in which the net's value is unknown
   u64 observe_po = 0;        // patterns whose outputs are strobed
   vector<char> observe_po_net;
 };
@@ -396,7 +397,64 @@ struct Engine {
       if (c.out < 0) continue;
       gather(c, f, s, p);
       eval_cell(c, s, p, f.s[c.out], f.p[c.out]);
+      if (!f.x.empty()) f.x[c.out] = unknown_out(c, f, s, p);
     }
+  }
+
+  // Patterns in which a cell's output is unknown: those in which some values of its unknown inputs give
+  // different outputs
+  u64 unknown_out(const Cell &c, const Frame &f, const u64 *s, const u64 *p) const {
+    int unknown[8];
+    int count = 0;
+    for (size_t i = 0; i < c.in.size(); i++)
+      if (c.in[i] >= 0 && f.x[c.in[i]]) unknown[count++] = i;
+    if (!count) return 0;
+    u64 trial[8];
+    u64 first_s = 0, first_p = 0, result = 0;
+    for (int assignment = 0; assignment < (1 << count); assignment++) {
+      for (size_t i = 0; i < c.in.size(); i++) trial[i] = s[i];
+      for (int k = 0; k < count; k++) {
+        u64 mask = f.x[c.in[unknown[k]]];
+        trial[unknown[k]] = (s[unknown[k]] & ~mask) | (((assignment >> k) & 1) ? mask : 0);
+      }
+      u64 out_s, out_p;
+      eval_cell(c, trial, p, out_s, out_p);
+      if (assignment == 0) {
+        first_s = out_s;
+        first_p = out_p;
+      } else {
+        result |= (out_s ^ first_s) | (out_p ^ first_p);
+      }
+    }
+    return result;
+  }
+
+  // Patterns in which a flop's next state is unknown
+  u64 unknown_next(const Cell &c, const Frame &f) const {
+    if (f.x.empty()) return 0;
+    u64 s[8], p[8];
+    gather(c, f, s, p);
+    int unknown[8];
+    int count = 0;
+    for (int i = 0; i < 5; i++)
+      if (c.in[i] >= 0 && f.x[c.in[i]]) unknown[count++] = i;
+    u64 q = c.out >= 0 ? f.s[c.out] : 0;
+    u64 qx = c.out >= 0 ? f.x[c.out] : 0;
+    if (!count && !qx) return 0;
+    u64 first = 0, result = 0;
+    u64 trial[8];
+    for (int assignment = 0; assignment < (1 << (count + 1)); assignment++) {
+      for (int i = 0; i < 5; i++) trial[i] = s[i];
+      for (int k = 0; k < count; k++) {
+        u64 mask = f.x[c.in[unknown[k]]];
+        trial[unknown[k]] = (s[unknown[k]] & ~mask) | (((assignment >> k) & 1) ? mask : 0);
+      }
+      u64 trial_q = (q & ~qx) | (((assignment >> count) & 1) ? qx : 0);
+      u64 next = flop_next(c.scan, trial, p, trial_q);
+      if (assignment == 0) first = next;
+      else result |= next ^ first;
+    }
+    return result;
   }
 
   u64 good_next(const Cell &c, const Frame &f) const {
@@ -434,7 +492,10 @@ struct Observe {
 
 // Propagate one fault through a simulated frame; returns the patterns that detect it. A fault that asserts a
 // flop's reset also clears its Q, so a further pass carries that forward before flops and outputs are compared.
-static u64 propagate(const Engine &e, const Frame &f, const FaultSite &fault, Scratch &x, const Observe &o) {
+using PointDiffs = std::unordered_map<int, u64>;
+
+static u64 propagate(const Engine &e, const Frame &f, const FaultSite &fault, Scratch &x, const Observe &o,
+                     PointDiffs *record = nullptr, const PointDiffs *other = nullptr) {
   const Model &m = e.m;
   x.current++;
   if (x.current == 0) {
@@ -559,7 +620,16 @@ static u64 propagate(const Engine &e, const Frame &f, const FaultSite &fault, Sc
     if (changed.empty()) break;
   }
 
+  // compare where the good value is known; with a second world, only where both worlds differ
   u64 detected = 0;
+  auto point = [&](int key, u64 difference) {
+    if (record) (*record)[key] = difference;
+    if (other) {
+      auto it = other->find(key);
+      difference &= it == other->end() ? 0 : it->second;
+    }
+    detected |= difference;
+  };
   if (o.flops)
     for (int ci : flops) {
       const Cell &c = m.cells[ci];
@@ -567,10 +637,22 @@ static u64 propagate(const Engine &e, const Frame &f, const FaultSite &fault, Sc
       u64 s[8], p[8];
       flop_inputs(ci, s, p);
       u64 q = c.out >= 0 ? value_s(c.out) : 0;
-      detected |= Engine::flop_next(c.scan, s, p, q) ^ e.good_next(c, f);
+      u64 difference = (Engine::flop_next(c.scan, s, p, q) ^ e.good_next(c, f)) & ~e.unknown_next(c, f);
+      if (difference || record) point(ci, difference);
     }
-  for (int net : outputs) detected |= (value_s(net) ^ f.s[net]) & o.po_mask;
+  for (int net : outputs) {
+    u64 difference = (value_s(net) ^ f.s[net]) & o.po_mask & (f.x.empty() ? ~0ull : ~f.x[net]);
+    if (difference || record) point(-1 - net, difference);
+  }
   return detected;
+}
+
+// A fault is detected where it changes a known value whatever the SRAMs' unknown outputs are: in both worlds
+static u64 propagate_both(const Engine &e, const Frame &zero, const Frame &one, const FaultSite &fault, Scratch &x,
+                          const Observe &o) {
+  PointDiffs record;
+  if (!propagate(e, one, fault, x, o, &record)) return 0;
+  return propagate(e, zero, fault, x, o, nullptr, &record);
 }
 
 // ------------------------------------------------------------------------------------------------------------
@@ -720,8 +802,22 @@ struct Context {
   }
 
   // capture and reset patterns, up to 64, into a frame
-  Frame capture_frame(const vector<Pattern> &patterns, size_t first, size_t count) const {
+  // A frame in which every SRAM output reads sram_value, its unknown plane marking what that choice decides
+  void set_srams(Frame &f, bool sram_value) const {
+    f.x.assign(m.net_names.size(), 0);
+    for (const Cell &c : m.cells) {
+      if (c.kind != SRAM) continue;
+      for (int net : c.sram_out) {
+        if (net < 0) continue;
+        f.s[net] = sram_value ? ~0ull : 0;
+        f.x[net] = ~0ull;
+      }
+    }
+  }
+
+  Frame capture_frame(const vector<Pattern> &patterns, size_t first, size_t count, bool sram_value = false) const {
     Frame f = new_frame();
+    set_srams(f, sram_value);
     u64 capture = 0;
     for (size_t b = 0; b < count; b++)
       if (patterns[first + b].kind == 1) capture |= 1ull << b;
@@ -759,22 +855,33 @@ static inline bool chain_bit(int x) { return ((x % 4) + 4) % 4 >= 2; }
 // SAT test generation
 
 struct SatModel {
-  bool relaxed = false;          // test_mode, scan_enable, SRAM outputs and the phase ring free
+  bool relaxed = false;          // test_mode, scan_enable and the phase ring free
   bool sram_observed = false;    // SRAM inputs observed
+  bool sram_free = false;        // SRAM outputs free instead of unknown
 };
 
 struct Sat {
   const Model &m;
   z3::context ctx;
   SatModel mode;
-  vector<std::optional<z3::expr>> gs, gp;
+  vector<std::optional<z3::expr>> gs_world[2], gp_world[2];
+  vector<std::optional<z3::expr>> *gs_now = &gs_world[0], *gp_now = &gp_world[0];
+  int world = 0;                 // the SRAM outputs' value in the constrained model
+
+  void set_world(int value) {
+    world = value;
+    gs_now = &gs_world[value];
+    gp_now = &gp_world[value];
+  }
   std::optional<z3::expr> capture;
   vector<int> pi_var_net;        // nets whose variables carry the pattern
   unsigned timeout_ms;
 
   Sat(const Model &model, SatModel settings, unsigned timeout) : m(model), mode(settings), timeout_ms(timeout) {
-    gs.resize(m.net_names.size());
-    gp.resize(m.net_names.size());
+    for (int w = 0; w < 2; w++) {
+      gs_world[w].resize(m.net_names.size());
+      gp_world[w].resize(m.net_names.size());
+    }
     capture = ctx.bool_const("capture");
   }
 
@@ -799,15 +906,15 @@ struct Sat {
   // good static value and pulse of a net
   z3::expr good_s(int net) {
     if (net < 0) return ctx.bool_val(false);
-    if (gs[net]) return *gs[net];
+    if ((*gs_now)[net]) return *(*gs_now)[net];
     build_good(net);
-    return *gs[net];
+    return *(*gs_now)[net];
   }
   z3::expr good_p(int net) {
     if (net < 0 || !m.clockish[net]) return ctx.bool_val(false);
-    if (gp[net]) return *gp[net];
+    if ((*gp_now)[net]) return *(*gp_now)[net];
     build_good(net);
-    return *gp[net];
+    return *(*gp_now)[net];
   }
 
   void build_good(int net) {
@@ -827,7 +934,7 @@ struct Sat {
       if (c.kind == FLOP) {
         if (c.chain >= 0 || (mode.relaxed && !c.spare)) s = var("q", net);
       } else if (c.kind == SRAM) {
-        if (mode.relaxed) s = var("sram", net);
+        s = mode.sram_free ? var("sram", net) : ctx.bool_val(world == 1);
       } else {
         vector<z3::expr> in_s, in_p;
         bool pulse = false;
@@ -839,8 +946,8 @@ struct Sat {
         eval(c, in_s, in_p, pulse, s, p);
       }
     }
-    gs[net] = s;
-    gp[net] = p;
+    (*gs_now)[net] = s;
+    (*gp_now)[net] = p;
   }
 
   void eval(const Cell &c, const vector<z3::expr> &in_s, const vector<z3::expr> &in_p, bool pulse, z3::expr &s,
@@ -962,21 +1069,43 @@ struct Sat {
       return result;
     };
 
-    vector<z3::expr> differences;
-    for (int ci : observed_flops) {
-      const Cell &c = m.cells[ci];
-      vector<z3::expr> s, p, f_s, f_p;
-      for (int i = 0; i < 5; i++) {
-        s.push_back(good_s(c.in[i]));
-        p.push_back(good_p(c.in[i]));
+    // In the constrained model the SRAM outputs are unknown: a point counts where the fault changes it both with
+    // every SRAM output 0 and with every one 1, and its good value is the same in both
+    int worlds = mode.sram_free ? 1 : 2;
+    vector<vector<z3::expr>> by_world(worlds);
+    vector<vector<z3::expr>> good_by_world(worlds);
+    for (int w = 0; w < worlds; w++) {
+      set_world(w);
+      faulty.clear();
+      for (int ci : observed_flops) {
+        const Cell &c = m.cells[ci];
+        vector<z3::expr> s, p, f_s, f_p;
+        for (int i = 0; i < 5; i++) {
+          s.push_back(good_s(c.in[i]));
+          p.push_back(good_p(c.in[i]));
+        }
+        flop_pins(ci, f_s, f_p);
+        z3::expr q = c.out >= 0 ? good_s(c.out) : ctx.bool_val(false);
+        z3::expr fq = c.out >= 0 ? bad(c.out).first : ctx.bool_val(false);
+        z3::expr good = next_state(c, s, p, q);
+        good_by_world[w].push_back(good);
+        by_world[w].push_back(good != next_state(c, f_s, f_p, fq));
       }
-      flop_pins(ci, f_s, f_p);
-      z3::expr q = c.out >= 0 ? good_s(c.out) : ctx.bool_val(false);
-      z3::expr fq = c.out >= 0 ? bad(c.out).first : ctx.bool_val(false);
-      differences.push_back(next_state(c, s, p, q) != next_state(c, f_s, f_p, fq));
+      for (int net : observed_outputs) {
+        good_by_world[w].push_back(good_s(net));
+        by_world[w].push_back(*capture && (good_s(net) != bad(net).first));
+      }
+      for (int net : observed_srams) {
+        good_by_world[w].push_back(good_s(net));
+        by_world[w].push_back(good_s(net) != bad(net).first);
+      }
     }
-    for (int net : observed_outputs) differences.push_back(*capture && (good_s(net) != bad(net).first));
-    for (int net : observed_srams) differences.push_back(good_s(net) != bad(net).first);
+    set_world(0);
+    vector<z3::expr> differences;
+    for (size_t k = 0; k < by_world[0].size(); k++) {
+      if (worlds == 1) differences.push_back(by_world[0][k]);
+      else differences.push_back(by_world[0][k] && by_world[1][k] && (good_by_world[0][k] == good_by_world[1][k]));
+    }
     if (differences.empty()) return 0;
 
     z3::solver solver(ctx);
@@ -1009,7 +1138,7 @@ struct Sat {
       Role role = m.pi_roles[i];
       if (role == FREE || role == RST_N || role == TRST_N) {
         int net = m.pi_nets[i];
-        pi[i] = gs[net] ? value(var("pi", net)) : (role == FREE ? (int)(random() & 1) : 1);
+        pi[i] = gs_world[0][net] ? value(var("pi", net)) : (role == FREE ? (int)(random() & 1) : 1);
       }
     }
     if (kind == 1) {
@@ -1018,7 +1147,7 @@ struct Sat {
     }
     for (int ci : cells_loaded) {
       int net = m.cells[ci].out;
-      load[ci] = (net >= 0 && gs[net]) ? value(var("q", net)) : (int)(random() & 1);
+      load[ci] = (net >= 0 && gs_world[0][net]) ? value(var("q", net)) : (int)(random() & 1);
     }
     return 1;
   }
@@ -1147,7 +1276,7 @@ int main(int argc, char **argv) {
   }
 
   // chain test frames: four ring states, four data offsets
-  Frame shift = cx.new_frame();
+  Frame shift = cx.new_frame(), shift_one;
   {
     // the phase ring from its reset state, one test_clk pulse a step
     vector<vector<char>> ring(5, vector<char>(m.cells.size(), 0));
@@ -1170,6 +1299,7 @@ int main(int argc, char **argv) {
     for (int ci : cx.nonchain_flops)
       if (ring[4][ci] != ring[0][ci]) fail("the phase ring does not return to its start after four pulses");
 
+    cx.set_srams(shift, false);
     for (size_t i = 0; i < m.pi_nets.size(); i++) {
       int net = m.pi_nets[i];
       switch (m.pi_roles[i]) {
@@ -1184,20 +1314,26 @@ int main(int argc, char **argv) {
         if (ring[k][ci]) word |= 0xfull << (4 * k);
       if (m.cells[ci].out >= 0) shift.s[m.cells[ci].out] = word;
     }
+    // Frame 4k + t is the pulse of phase k at offset t of the 0011 stream. By then the chains of the earlier
+    // phases have shifted once more than the others in the same test_clk round.
     for (auto &ch : m.chains) {
+      auto offset = [&](int b) { return b % 4 + (ch.phase < b / 4 ? 1 : 0); };
       u64 in_word = 0;
       for (int b = 0; b < 16; b++)
-        if (chain_bit(b % 4)) in_word |= 1ull << b;
+        if (chain_bit(offset(b))) in_word |= 1ull << b;
       shift.s[ch.scan_in_net] = in_word;
       for (size_t pos = 0; pos < ch.flops.size(); pos++) {
         u64 word = 0;
         for (int b = 0; b < 16; b++)
-          if (chain_bit((b % 4) - 1 - (int)pos)) word |= 1ull << b;
+          if (chain_bit(offset(b) - 1 - (int)pos)) word |= 1ull << b;
         int net = m.cells[ch.flops[pos]].out;
         if (net >= 0) shift.s[net] = word;
       }
     }
+    shift_one = shift;
+    cx.set_srams(shift_one, true);
     cx.e.simulate(shift);
+    cx.e.simulate(shift_one);
 
     // every chain shifts by one on its own phase and holds on the others
     size_t errors = 0;
@@ -1239,7 +1375,7 @@ int main(int argc, char **argv) {
     o.po_mask = 0xffff;
     vector<char> hit(reps.size(), 0), nonscan(reps.size(), 0);
     parallel_for(opt.threads, reps.size(), [&](int t, size_t i) {
-      u64 d = propagate(cx.e, shift, faults[reps[i]].site, scratch[t], o) & 0xffff;
+      u64 d = propagate_both(cx.e, shift, shift_one, faults[reps[i]].site, scratch[t], o) & 0xffff;
       hit[i] = d != 0;
       nonscan[i] = 0;
     });
@@ -1281,13 +1417,14 @@ int main(int argc, char **argv) {
   // simulate a block of patterns against the open faults, keeping patterns that detect something
   auto grade = [&](vector<Pattern> &block, bool keep_useful) -> size_t {
     Frame f = cx.capture_frame(block, 0, block.size());
+    Frame f_one = cx.capture_frame(block, 0, block.size(), true);
     Observe o;
     o.po_net = &po_net;
     o.po_mask = f.observe_po;
     vector<int> open = undetected();
     vector<u64> hits(open.size(), 0);
     parallel_for(opt.threads, open.size(), [&](int t, size_t i) {
-      hits[i] = propagate(cx.e, f, faults[open[i]].site, scratch[t], o);
+      hits[i] = propagate_both(cx.e, f, f_one, faults[open[i]].site, scratch[t], o);
     });
     u64 useful = 0;
     for (size_t i = 0; i < open.size(); i++)
@@ -1409,8 +1546,8 @@ int main(int argc, char **argv) {
       if (faults[r].status == UNDETECTABLE_REDUNDANT) todo.push_back(r);
     vector<std::unique_ptr<Sat>> relaxed, observed;
     for (int t = 0; t < opt.threads; t++) {
-      relaxed.emplace_back(new Sat(m, SatModel{true, true}, opt.sat_timeout_ms));
-      observed.emplace_back(new Sat(m, SatModel{false, true}, opt.sat_timeout_ms));
+      relaxed.emplace_back(new Sat(m, SatModel{true, true, true}, opt.sat_timeout_ms));
+      observed.emplace_back(new Sat(m, SatModel{false, true, true}, opt.sat_timeout_ms));
     }
     vector<int> outcome(todo.size(), 0);
     parallel_static(opt.threads, todo.size(), [&](int t, size_t k) {
@@ -1488,13 +1625,14 @@ int main(int argc, char **argv) {
     for (long end = patterns.size(); end > 1; end -= 64) {
       long first = std::max<long>(1, end - 64);
       Frame f = cx.capture_frame(patterns, first, end - first);
+      Frame f_one = cx.capture_frame(patterns, first, end - first, true);
       o.po_mask = f.observe_po;
       vector<int> live;
       for (int r : open)
         if (!done[r]) live.push_back(r);
       vector<u64> hits(live.size(), 0);
       parallel_for(opt.threads, live.size(), [&](int t, size_t i) {
-        hits[i] = propagate(cx.e, f, faults[live[i]].site, scratch[t], o);
+        hits[i] = propagate_both(cx.e, f, f_one, faults[live[i]].site, scratch[t], o);
       });
       // take the latest pattern of the block that a fault needs
       for (size_t i = 0; i < live.size(); i++) {
@@ -1524,11 +1662,12 @@ int main(int argc, char **argv) {
     for (size_t first = 1; first < patterns.size(); first += 64) {
       size_t count = std::min<size_t>(64, patterns.size() - first);
       Frame f = cx.capture_frame(patterns, first, count);
+      Frame f_one = cx.capture_frame(patterns, first, count, true);
       o.po_mask = f.observe_po;
       vector<int> open = undetected();
       vector<u64> hits(open.size(), 0);
       parallel_for(opt.threads, open.size(), [&](int t, size_t i) {
-        hits[i] = propagate(cx.e, f, faults[open[i]].site, scratch[t], o);
+        hits[i] = propagate_both(cx.e, f, f_one, faults[open[i]].site, scratch[t], o);
       });
       for (size_t i = 0; i < open.size(); i++)
         if (hits[i]) {
@@ -1562,8 +1701,9 @@ int main(int argc, char **argv) {
       out << "chain " << ch.index << " " << ch.scan_in << " " << ch.scan_out << " " << ch.phase << " "
           << ch.flops.size() << "\n";
     out << "patterns " << patterns.size() << "\n";
-    for (size_t first = 0; first < patterns.size(); first += 64) {
-      size_t count = std::min<size_t>(64, patterns.size() - first);
+    size_t masked_bits = 0;
+    for (size_t first = 0; first < patterns.size(); first = first ? first + 64 : 1) {
+      size_t count = first ? std::min<size_t>(64, patterns.size() - first) : 1;
       Frame f;
       if (first == 0) {
         // the chain test takes no capture
@@ -1571,6 +1711,14 @@ int main(int argc, char **argv) {
       } else {
         f = cx.capture_frame(patterns, first, count);
       }
+      vector<u64> unknown(m.cells.size(), 0);
+      size_t unknown_bits = 0;
+      if (first > 0)
+        for (int ci : cx.chain_flops) {
+          unknown[ci] = cx.e.unknown_next(m.cells[ci], f);
+          unknown_bits += __builtin_popcountll(unknown[ci]);
+        }
+      masked_bits += unknown_bits;
       for (size_t b = 0; b < count; b++) {
         const Pattern &p = patterns[first + b];
         bool chain_test = p.kind == 0;
@@ -1585,7 +1733,7 @@ int main(int argc, char **argv) {
         }
         out << "outputs ";
         for (int net : m.po_nets) {
-          if (chain_test || p.kind != 1) out << 'X';
+          if (chain_test || p.kind != 1 || ((f.x[net] >> b) & 1)) out << 'X';
           else out << ((f.s[net] >> b) & 1);
         }
         out << "\n";
@@ -1593,6 +1741,7 @@ int main(int argc, char **argv) {
           out << "unload " << ch.index << " ";
           for (int ci : ch.flops) {
             if (chain_test) out << (int)p.load[ci];
+            else if ((unknown[ci] >> b) & 1) out << 'X';
             else out << ((cx.e.good_next(m.cells[ci], f) >> b) & 1);
           }
           out << "\n";
@@ -1601,6 +1750,7 @@ int main(int argc, char **argv) {
       }
     }
     if (!out) fail("cannot write " + opt.patterns);
+    printf("engine: %zu unload bits are unknown, because an SRAM's output reaches them\n", masked_bits);
   }
 
   // classes by level
