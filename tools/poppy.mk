@@ -8,4 +8,7 @@ bench_simulator_run = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
 
 # Netlists with the kit's cell models, their specify blocks left out
 # gatesim_run FILE_LIST TOP SEED THREADS PLUSARGS
-gatesim_run = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(4) -nospecify $(5)
+gatesim_run = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(4) -nospecify $(GATESIM_STEADY) $(5)
+
+# Steady scheduling of the threads, which keeps long pattern runs from slowing down
+gatesim_steady_option := --repeat
