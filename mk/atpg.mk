@@ -83,3 +83,27 @@ atpg-negative: $(ATPG_DIR)/engine $(ATPG_NETLISTS) $(ATPG_CHAINS)
 	@grep -q "shift errors in the chain test frames" $(ATPG_DIR)/negative/engine.log || \
 	  { tail -5 $(ATPG_DIR)/negative/engine.log; echo "atpg-negative: FAIL, stopped for another reason"; exit 1; }
 	@echo "atpg-negative: refused, $$(grep -m1 'does not shift' $(ATPG_DIR)/negative/engine.log | sed 's/^engine: //')"
+
+# ----------------------------------------------------------------------------------------------------------------
+# patterns and their checks on the netlists of a release: generation, its negative case, the first patterns at the
+# pins, every pattern in parallel, the planted-fault sample, the pattern check's negative case, and the targets
+
+ATPG_CHECKS := atpg atpg-negative sim-atpg-serial sim-atpg sim-atpg-faults sim-atpg-negative atpg-coverage
+
+.PHONY: eco-atpg dft-atpg
+
+# Release 1.1, the coverage before the test-mode ECO
+eco-atpg: eco-view eco-source
+	@status=0; \
+	for check in gatesim-netlists $(ATPG_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $$check || { echo "eco-atpg: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Release 1.2, the netlists that ship
+dft-atpg: dft-view dft-source
+	@status=0; \
+	for check in gatesim-netlists $(ATPG_CHECKS); do \
+	  $(MAKE) --no-print-directory $(DFT_CHECK_SETTINGS) $$check || { echo "dft-atpg: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
