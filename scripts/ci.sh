@@ -30,6 +30,9 @@ step function signoff run signoff/belukha_fce.toml --only lock,design,bench,cove
 step eco-source make eco-source
 step function-eco signoff run signoff/belukha_fce_eco.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function_eco
+step dft-source make dft-source
+step function-dft signoff run signoff/belukha_fce_dft.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_function_dft
 step partition-flow make ci-flow
 step early make early
 step floorplan-top make flowcheck-top
