@@ -67,9 +67,13 @@ proc describe_first_chains {in_bus out_bus count description} {
   close $out
 }
 
-# Repair the ECO's logic on extracted wires timed with sign-off's slow-corner capacitance: sign-off extracts with
-# the same rules and scales the capacitance unit by the factor, so the late side is timed as sign-off times it
+# Repair the ECO's logic on extracted wires timed as sign-off times them at the slow corner: the same rules and cut
+# resistances, and the capacitance unit scaled by the factor
 proc repair_with_signoff_capacitance {rules factor rounds} {
+  # take the kit's cut resistances, as sign-off's extraction does, in place of the platform's
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   set extracted $::build_dir/eco_extracted.spef
   set scaled $::build_dir/eco_scaled.spef
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -79,6 +83,7 @@ proc repair_with_signoff_capacitance {rules factor rounds} {
     read_spef $scaled
     report_stage eco_routed_$round
     global_route -start_incremental
+    repair_design
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $::hold_margin
     detailed_placement

@@ -18,6 +18,122 @@ ROUNDS = 16
 # (an enable that is high one cycle in a hundred, say) is never taken for another that differs in a few cases
 MATCH_LEAST = 64
 
+# Limits of the decision diagrams that prove a match against a routed netlist. A match whose cones exceed them is
+# refused and its logic copied, which costs cells but never function.
+PROOF_NODES = 200000
+PROOF_INPUTS = 512
+
+
+class ProofBudget(Exception):
+    pass
+
+
+class Diagrams:
+    """Reduced ordered decision diagrams over cut inputs, ordered as first met"""
+
+    def __init__(self, budget):
+        self.budget = budget
+        self.level = [1 << 30, 1 << 30]
+        self.low = [0, 1]
+        self.high = [0, 1]
+        self.unique = {}
+        self.computed = {}
+        self.variables = {}
+        self.true = Function(self, 1)
+
+    def variable(self, cut):
+        if cut not in self.variables:
+            if len(self.variables) >= PROOF_INPUTS:
+                raise ProofBudget()
+            self.variables[cut] = Function(self, self.node(len(self.variables), 0, 1))
+        return self.variables[cut]
+
+    def node(self, level, low, high):
+        if low == high:
+            return low
+        key = (level, low, high)
+        index = self.unique.get(key)
+        if index is None:
+            if len(self.level) >= self.budget:
+                raise ProofBudget()
+            index = len(self.level)
+            self.level.append(level)
+            self.low.append(low)
+            self.high.append(high)
+            self.unique[key] = index
+        return index
+
+    def apply(self, operator, first, second):
+        # terminal cases
+        if operator == "and":
+            if first == 0 or second == 0:
+                return 0
+            if first == 1 or first == second:
+                return second
+            if second == 1:
+                return first
+        elif operator == "or":
+            if first == 1 or second == 1:
+                return 1
+            if first == 0 or first == second:
+                return second
+            if second == 0:
+                return first
+        else:
+            if first == second:
+                return 0
+            if first == 0:
+                return second
+            if second == 0:
+                return first
+        if first > second:
+            first, second = second, first
+        key = (operator, first, second)
+        result = self.computed.get(key)
+        if result is not None:
+            return result
+
+        # split on the top variable
+        level = min(self.level[first], self.level[second])
+        first_low, first_high = (self.low[first], self.high[first]) if self.level[first] == level else (first, first)
+        second_low, second_high = ((self.low[second], self.high[second]) if self.level[second] == level
+                                   else (second, second))
+        result = self.node(level, self.apply(operator, first_low, second_low),
+                           self.apply(operator, first_high, second_high))
+        self.computed[key] = result
+        return result
+
+
+class Function:
+    """A node of Diagrams with the operators of the compiled Liberty functions"""
+
+    __slots__ = ("diagrams", "index")
+
+    def __init__(self, diagrams, index):
+        self.diagrams = diagrams
+        self.index = index
+
+    def _other(self, other):
+        if isinstance(other, Function):
+            return other.index
+        return 1 if other else 0
+
+    def __and__(self, other):
+        return Function(self.diagrams, self.diagrams.apply("and", self.index, self._other(other)))
+
+    def __or__(self, other):
+        return Function(self.diagrams, self.diagrams.apply("or", self.index, self._other(other)))
+
+    def __xor__(self, other):
+        return Function(self.diagrams, self.diagrams.apply("xor", self.index, self._other(other)))
+
+    def __invert__(self):
+        return Function(self.diagrams, self.diagrams.apply("xor", self.index, 1))
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
 
 def read_liberty(path):
     """Cell pins, their directions and the functions of combinational outputs"""
@@ -145,9 +261,9 @@ class Design:
             return None
         return f"undriven:{net}"
 
-    def cone(self, net, cells, matched):
+    def cone(self, net, cells, matched, accept=None):
         """Add the combinational cells behind a net to cells, and return the cut inputs that it reaches. A net that
-        matches one of the database stops the walk too."""
+        matches one of the database stops the walk too, if accept (when given) takes the match."""
         inputs = set()
         stack = [net]
         seen = set()
@@ -156,7 +272,10 @@ class Design:
             if net in seen:
                 continue
             seen.add(net)
-            cut = f"match:{matched[net]}" if net in matched else self.cut_name(net)
+            if net in matched and (accept is None or accept(net)):
+                cut = f"match:{matched[net]}"
+            else:
+                cut = self.cut_name(net)
             if cut is not None:
                 inputs.add(cut)
                 continue
@@ -168,8 +287,8 @@ class Design:
                     stack.append(self.instances[name]["pins"][pin])
         return inputs
 
-    def evaluate(self, net, values, cache):
-        """Value of a net over the random cut values, as a bit vector"""
+    def evaluate(self, net, values, cache, ones=(1 << VECTOR_BITS) - 1):
+        """Value of a net over the random cut values, as a bit vector, or as a decision diagram with ones its 1"""
         stack = [net]
         while stack:
             current = stack[-1]
@@ -189,7 +308,7 @@ class Design:
                 stack.extend(missing)
                 continue
             scope = {p: cache[inst["pins"][p]] if p in inst["pins"] else 0 for p in cell["inputs"]}
-            scope["ONES"] = (1 << VECTOR_BITS) - 1
+            scope["ONES"] = ones
             cache[current] = eval(cell["compiled"][pin], {}, scope) & scope["ONES"]
             stack.pop()
         return cache[net]
@@ -221,6 +340,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--max-fanout", type=int, default=8, help="the kit's fanout limit")
+    parser.add_argument("--released-layout", action="store_true",
+                        help="the released netlist is a routed one: leave out its spare cells and scan inputs")
     args = parser.parse_args()
 
     print("eco_cones: reading Liberty")
@@ -231,6 +352,15 @@ def main():
         cell["compiled"] = {pin: compile_function(function) for pin, function in cell["outputs"].items() if function}
     print("eco_cones: reading the netlists")
     released = Design(args.released, library)
+    if args.released_layout:
+        # spare cells and their ties drive nothing, and a routed netlist's scan inputs have no synthesized twin
+        spares = [name for name in released.instances if name.startswith("spare_")]
+        for name in spares:
+            for pin, net in released.instances[name]["pins"].items():
+                if released.driver.get(net, (None,))[0] == name:
+                    del released.driver[net]
+            del released.instances[name]
+        print(f"eco_cones: {len(spares)} spare and tie cells of the released layout left out")
     patched = Design(args.patched, library)
     base = Design(args.base, library)
     unknown = {inst["cell"] for d in (released, patched, base) for inst in d.instances.values()
@@ -241,13 +371,28 @@ def main():
     # Compare every endpoint's function over random values of the cut inputs, which have the same names in both
     print("eco_cones: comparing the endpoints of both syntheses")
     released_ends = endpoints(released)
+    if args.released_layout:
+        released_ends = {point: net for point, net in released_ends.items()
+                         if not point.endswith(("/SCD", "/SCE")) and not point.startswith("port:scan_out")}
     patched_ends = endpoints(patched)
+    if args.released_layout:
+        patched_ends = {point: net for point, net in patched_ends.items() if not point.startswith("port:scan_out")}
     generator = random.Random(1)
     draws = {}
 
+    def draw(round_index):
+        word = generator.getrandbits(VECTOR_BITS)
+        if not args.released_layout or round_index < ROUNDS // 2:
+            return word
+        # Later rounds lean towards 0 or 1, so that wide conditions and rare enables take both values
+        for _ in range(2):
+            other = generator.getrandbits(VECTOR_BITS)
+            word = word & other if round_index % 2 else word | other
+        return word
+
     def values(cut):
         if cut not in draws:
-            draws[cut] = [generator.getrandbits(VECTOR_BITS) for _ in range(ROUNDS)]
+            draws[cut] = [draw(round_index) for round_index in range(ROUNDS)]
         return draws[cut][current_round[0]]
 
     current_round = [0]
@@ -266,6 +411,8 @@ def main():
     gone_registers = sorted(released.registers() - patched.registers())
     print(f"eco_cones: {len(changed)} endpoints changed, {len(added)} added, {len(removed)} removed; "
           f"{len(new_registers)} new registers, {len(gone_registers)} removed")
+    if args.released_layout and removed:
+        print(f"eco_cones: endpoints of the released layout that the patched synthesis lacks: {removed[:10]}")
     if gone_registers:
         sys.exit(f"eco_cones: registers removed by the patch are not handled: {gone_registers}")
     missing = [name for name in patched.registers() & released.registers() if name not in base.instances]
@@ -278,6 +425,7 @@ def main():
     print("eco_cones: matching the patched logic to the released logic")
     base_nets = set(base.driver) | set(base.loads)
     signature_of_released = {}
+    candidates_of = defaultdict(list)
     released_values = [dict() for _ in range(ROUNDS)]
     patched_values = [dict() for _ in range(ROUNDS)]
     for round_index in range(ROUNDS):
@@ -300,13 +448,73 @@ def main():
             key = signature(released_values, net)
             if key is not None:
                 signature_of_released.setdefault(key, net)
+                candidates_of[key].append(net)
     matched = {}
+    candidates = {}
     for net, (driver, _) in patched.driver.items():
         if patched.combinational(driver):
             key = signature(patched_values, net)
             if key in signature_of_released:
                 matched[net] = signature_of_released[key]
+                candidates[net] = candidates_of[key]
     print(f"eco_cones: {len(matched)} patched nets have a match in the database")
+
+    # Against a released layout, try first the candidates nearest their logic: a net behind the layout's buffers and
+    # hold delays carries the same function but arrives later
+    if args.released_layout:
+        depth = {}
+
+        def buffer_depth(net):
+            steps = 0
+            while net in released.driver and steps < 1000:
+                driver, _ = released.driver[net]
+                cell = released.instances[driver]["cell"]
+                if not cell.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                    break
+                net = released.instances[driver]["pins"].get("A")
+                steps += 1
+            return steps
+
+        for net in candidates:
+            for candidate in candidates[net]:
+                if candidate not in depth:
+                    depth[candidate] = buffer_depth(candidate)
+            candidates[net] = sorted(candidates[net], key=lambda candidate: depth[candidate])
+            matched[net] = candidates[net][0]
+
+    # Random values cannot separate two enables that differ only where several conditions meet (a table write while
+    # no lookup is pending, say). Against a released layout each match that a cone takes is therefore proved on
+    # decision diagrams of both cones back to the shared cut inputs, trying every released net of the same values in
+    # turn, and a match that is not proved within the limits is refused. The default mode keeps the random match
+    # alone, so that the edits of release 1.1 are rebuilt as they were.
+    proofs = {}
+
+    def prove(net):
+        if net not in proofs:
+            proofs[net] = None
+            diagrams = Diagrams(PROOF_NODES)
+
+            # an undriven net of one netlist is not an input of the other
+            def released_variable(cut):
+                return diagrams.variable(("released", cut) if cut.startswith("undriven:") else cut)
+
+            released_functions = {}
+            try:
+                function = patched.evaluate(net, diagrams.variable, {}, diagrams.true)
+                for candidate in candidates[net]:
+                    if released.evaluate(candidate, released_variable, released_functions, diagrams.true).index == \
+                            function.index:
+                        proofs[net] = candidate
+                        break
+            except ProofBudget:
+                pass
+        if proofs[net] is None:
+            del matched[net]
+            return False
+        matched[net] = proofs[net]
+        return True
+
+    accept = prove if args.released_layout else None
 
     # Collect the cones of changed endpoints and of the new registers' inputs
     targets = [point for point in changed]
@@ -315,11 +523,17 @@ def main():
     cone_inputs = set()
     for point in targets:
         net = patched_ends[point]
-        if net in matched:
+        if net in matched and (accept is None or accept(net)):
             # the endpoint's new function exists already: take that net as it stands
             cone_inputs.add(f"match:{matched[net]}")
             continue
-        cone_inputs |= patched.cone(net, cone_cells, matched)
+        cone_inputs |= patched.cone(net, cone_cells, matched, accept)
+    if args.released_layout:
+        moved = sum(1 for net, match in proofs.items() if match is not None and match != candidates[net][0])
+        matched = {net: match for net, match in proofs.items() if match is not None}
+        refused = len(proofs) - len(matched)
+        print(f"eco_cones: {len(matched)} matches that the cones take proved, {moved} of them on a released net other "
+              f"than the first of equal values; {refused} refused")
 
     # Map the cone inputs to nets of the database
     def base_net(cut):
@@ -352,6 +566,11 @@ def main():
         clock = patched.instances[name]["pins"].get("CLK")
         candidates = [other for other in released_registers
                       if patched.instances.get(other, {}).get("pins", {}).get("CLK") == clock and other in chain_of]
+        if args.released_layout:
+            # the neighbour lends its reset net too, so it must have the same reset
+            reset = patched.instances[name]["pins"].get("RESET_B")
+            candidates = [other for other in candidates
+                          if patched.instances.get(other, {}).get("pins", {}).get("RESET_B") == reset]
         if not candidates:
             sys.exit(f"eco_cones: no scan register shares the clock of {name}")
         candidates.sort(key=lambda other: (insertions[chain_of[other]], -len(_common_prefix(name, other)), other))
@@ -504,6 +723,8 @@ def main():
             report.write(f"  {cell} {number}\n")
         report.write(f"cone inputs {len(cone_inputs)}, of them nets of the released logic "
                      f"{sum(1 for cut in cone_inputs if cut.startswith('match:'))}\n")
+        if args.released_layout:
+            report.write(f"matches proved {len(matched)}, refused {refused}\n")
         report.write(f"released cells that drive only replaced inputs {len(exclusive)}\n")
         report.write(f"nets over the fanout limit of {args.max_fanout} with the new loads {len(over_fanout)}, "
                      f"buffers to split them {fanout_buffers}\n")
@@ -516,7 +737,8 @@ def scan_chains(design):
     """Chain of each scan flop, found by following scan inputs back through buffers to a scan_in port"""
     previous = {}
     for name, inst in design.instances.items():
-        if "SCD" not in inst["pins"]:
+        # spare flops hold their scan input tied and belong to no chain
+        if "SCD" not in inst["pins"] or name.startswith("spare_"):
             continue
         net = inst["pins"]["SCD"]
         while net in design.driver:

@@ -31,7 +31,7 @@ reason = "the test-mode ECO of release 1.2 adds eight shadow registers at each o
 # ECO size, derived in doc/flow.rst from the synthesized cones
 [[goal]]
 figure = "cells_added"
-max = 547
+max = 534
 
 [[goal]]
 figure = "cells_removed"
@@ -43,4 +43,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1528
+max = 1492

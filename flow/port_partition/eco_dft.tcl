@@ -50,7 +50,7 @@ puts "eco: [llength $changed] nets to route again"
 
 # Route in detail, repair on the extracted wires, and fill
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
-repair_with_signoff_capacitance $::platform/rcx_patterns.rules 1.12 2
+repair_with_signoff_capacitance $::platform/rcx_patterns.rules 1.12 4
 unlock_cells $released
 filler_placement $fill_cells
 global_connect
