@@ -321,8 +321,9 @@ pictures-routed: $(PARTITION)/final.def $(TOP)/final.def $(PARTITION)/port_parti
 SIGNOFF_THREADS := 8
 
 # Sign off each level of release 1.0 from its routed views, the partition first, with the project's own checks,
-# then the ECO of release 1.1 the same way, and fail at the end if anything failed
-signoff: views-partition views-top eco-views
+# then the ECOs of releases 1.1 and 1.2 the same way, then the stuck-at patterns and their checks on the netlists
+# of release 1.2, and fail at the end if anything failed
+signoff: views-partition views-top eco-views eco-dft-views
 	@status=0; \
 	signoff run signoff/port_partition.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition || status=1; \
 	signoff run signoff/belukha_fce.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce || status=1; \
@@ -336,6 +337,11 @@ signoff: views-partition views-top eco-views
 	  || status=1; \
 	signoff run signoff/belukha_fce_eco.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce_eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
+	signoff run signoff/port_partition_dft.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition_dft \
+	  || status=1; \
+	signoff run signoff/belukha_fce_dft.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce_dft || status=1; \
+	$(MAKE) --no-print-directory dft-checks || { echo "signoff: dft-checks failed"; status=1; }; \
+	$(MAKE) --no-print-directory dft-atpg || { echo "signoff: dft-atpg failed"; status=1; }; \
 	exit $$status
 
 signoff-partition: views-partition

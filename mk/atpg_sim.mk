@@ -4,7 +4,7 @@ ATPG_PATTERNS ?=
 ATPG_SAMPLE ?=
 ATPG_SIM_DIR ?= $(BUILD)/atpg/sim
 ATPG_SERIAL_PATTERNS := 32
-ATPG_FAULT_JOBS := 3
+ATPG_FAULT_JOBS := 2
 ATPG_FAULT_IDS ?=
 
 # This file is read ahead of gatesim.mk, so everything that names its variables is expanded in recipes only
@@ -71,9 +71,12 @@ atpg-fault-%:
 	@( $(call gatesim_check,sim-atpg-faults $* chain test,$(ATPG_SIM_DIR)/faults/$*/serial.f,atpg_tb,\
 	  $(ATPG_SIM_DIR)/faults/$*/serial.log,+mode=serial +first=0 +last=0 +mismatch_limit=1) ); \
 	  echo $$? > $(ATPG_SIM_DIR)/faults/$*/serial.status
-	@( $(call gatesim_check,sim-atpg-faults $* patterns,$(ATPG_SIM_DIR)/faults/$*/parallel.f,atpg_tb,\
+	@if [ "$$(cat $(ATPG_SIM_DIR)/faults/$*/serial.status)" = 0 ]; then \
+	  ( $(call gatesim_check,sim-atpg-faults $* patterns,$(ATPG_SIM_DIR)/faults/$*/parallel.f,atpg_tb,\
 	  $(ATPG_SIM_DIR)/faults/$*/parallel.log,+mode=parallel +mismatch_limit=1) ); \
-	  echo $$? > $(ATPG_SIM_DIR)/faults/$*/parallel.status
+	  echo $$? > $(ATPG_SIM_DIR)/faults/$*/parallel.status; \
+	else echo "sim-atpg-faults $*: the chain test failed, so the patterns are not run"; \
+	  echo skipped > $(ATPG_SIM_DIR)/faults/$*/parallel.status; fi
 
 # Plant the sample's first detected fault, which the parallel run must fail on a named chain bit
 sim-atpg-negative:

@@ -14,7 +14,8 @@ HANDOFF_LAYOUTS ?= release 1.0
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).gds $(level)/$(level).lef \
   $(HANDOFF_CORNERS:%=$(level)/$(level)_%.lib) $(level)/$(level).v $(level)/$(level).spef \
   $(HANDOFF_MODES:%=$(level)/$(level)_%.sdc)) scan/belukha_fce_scan_chains.txt \
-  simulation/sim_scan_summary.txt simulation/sim_bist_summary.txt
+  simulation/sim_scan_summary.txt simulation/sim_bist_summary.txt \
+  test/belukha_fce_patterns.txt test/belukha_fce_pins.txt test/belukha_fce_faults.txt
 
 # Each mode's SDC files, as the level's sign-off configuration lists them
 handoff_sdc = $(shell python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
@@ -80,8 +81,19 @@ handoff-set:
 	    test -s $(BUILD)/$$level/$$file || { echo "handoff: FAIL: no $(BUILD)/$$level/$$file"; exit 1; }; \
 	  done; \
 	done
+	@for file in patterns.txt pins.txt report.txt model.inputs; do \
+	  test -s $(BUILD)/atpg/$$file || { echo "handoff: FAIL: no $(BUILD)/atpg/$$file, run the pattern generation first"; \
+	    exit 1; }; \
+	done
+	@for level in $(HANDOFF_LEVELS); do \
+	  grep -q "^$$(sha256sum < $(BUILD)/$$level/final.v | cut -d' ' -f1) " $(BUILD)/atpg/model.inputs || \
+	    { echo "handoff: FAIL: the patterns in $(BUILD)/atpg were not made from $(BUILD)/$$level/final.v"; exit 1; }; \
+	done
 	@rm -rf $(HANDOFF_NEW) $(HANDOFF_WORK)
-	@mkdir -p $(addprefix $(HANDOFF_NEW)/,$(HANDOFF_LEVELS) scan simulation) $(HANDOFF_WORK)
+	@mkdir -p $(addprefix $(HANDOFF_NEW)/,$(HANDOFF_LEVELS) scan simulation test) $(HANDOFF_WORK)
+	@cp $(BUILD)/atpg/patterns.txt $(HANDOFF_NEW)/test/belukha_fce_patterns.txt
+	@cp $(BUILD)/atpg/pins.txt $(HANDOFF_NEW)/test/belukha_fce_pins.txt
+	@cp $(BUILD)/atpg/report.txt $(HANDOFF_NEW)/test/belukha_fce_faults.txt
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_copy,$(level)))
 	@python3 scripts/scan_description.py --top-chains $(BUILD)/belukha_fce/scan_chains.txt \
 	  --partition-chains $(BUILD)/port_partition/scan_chains.txt --top-netlist $(BUILD)/belukha_fce/final.v \

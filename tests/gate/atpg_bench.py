@@ -624,8 +624,13 @@ def describe(first):
 
 def judge(fault, folder):
     """A fault is detected when the chain test at the pins or the parallel run of every pattern fails on a named
-    bit, and undetected when both pass"""
-    outcomes = [judge_run(folder, name) for name in ("serial", "parallel")]
+    bit, and undetected when both pass. After a failed chain test the patterns are not run."""
+    outcomes = [judge_run(folder, "serial")]
+    try:
+        skipped = open(os.path.join(folder, "parallel.status")).read().strip() == "skipped"
+    except OSError:
+        skipped = False
+    outcomes.append(("pass", None) if skipped and outcomes[0][0] == "fail" else judge_run(folder, "parallel"))
     if any(verdict not in ("pass", "fail") for verdict, _ in outcomes):
         reason = next(verdict for verdict, _ in outcomes if verdict not in ("pass", "fail"))
         return False, reason, "-"
