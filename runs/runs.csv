@@ -81,3 +81,5 @@ release-1.1,port_partition_eco,make signoff (clean checkout) and --release,0.30,
 release-1.1,belukha_fce_eco,make signoff (clean checkout) and --release,0.24,0.00,0.11,,0,340632,f89fe73
 release-1.1-checks,port_partition_eco,make signoff (clean checkout) with sim-gate-chip and sim-bist-map,0.30,0.00,0.12,,0,348443,e23e5dd
 release-1.1-checks,belukha_fce_eco,make signoff (clean checkout) with sim-gate-chip and sim-bist-map,0.24,0.00,0.11,,0,340632,e23e5dd
+eco-dft-6,port_partition_dft,ECO of release 1.2 and full sign-off,0.28,0.00,0.11,,0,352750,28915dd
+eco-dft-6,belukha_fce_dft,ECO of release 1.2 and full sign-off,0.05,0.00,0.11,,0,347055,28915dd
