@@ -651,11 +651,81 @@ The goals of each ECO configuration bound its size, from the cone report and the
   moves with its new views: 192 cells added, none removed or moved. Nets rerouted: the 64 tie nets and three nets
   for each repair cell, 256.
 
+ECO of release 1.2
+------------------
+
+Release 1.2 makes the logic around the SRAMs testable by scan (:doc:`specification`, Test). The 1.1 layouts
+force every SRAM's read data to zero in test modes, so nothing observes the logic that drives the SRAM pins, and
+the logic behind the read data sees only zeros. The patch ``eco/dft/01_rtl.patch`` changes the two SRAM wrappers:
+eight new shadow registers at each SRAM take an XOR fold of its address, write data, write mask, enable and write
+inputs, one fold for each bit position modulo 8, and in test modes the read data repeats the shadow registers
+instead of zero. In func and bist the read data is the SRAM's, as before. The change is a second ECO, made the
+same way as the first on the routed databases of release 1.1, with the first ECO's scripts and sources left as
+they are. ``make dft-source`` applies ``eco/dft/*.patch`` to a copy of the 1.1 sources in
+``build/eco_dft/source/``.
+
+==============================  ==================================================================================
+Target                          What it does
+==============================  ==================================================================================
+``dft-source``                  Copies the 1.1 sources and applies ``eco/dft/*.patch``
+``synth-partition-dft``         Synthesizes the patched partition RTL
+``eco-dft-partition``           Cones, edits, placement, repair, routing, final database, GDS and views
+``eco-dft-top``                 The same for the top, against the partition's new views
+``eco-dft-views``               Both levels to their GDS and views
+==============================  ==================================================================================
+
+``scripts/eco_cones.py`` compares the patched synthesis with the 1.1 final netlist (``--released-layout``, which
+leaves out the spare cells and the scan inputs) and writes the edits, as in the first ECO. The 1.1 layout keeps
+the net names of the 1.0 synthesis, so its own netlist, not a new synthesis of the 1.1 RTL, is the reference
+whose nets the edits may tap. Random values cannot separate two enables that differ only where several
+conditions meet, so in this mode every match that a cone takes is proved on decision diagrams of both cones back
+to their shared inputs, trying each released net of equal values in turn, and a match that is not proved is
+refused. Among the released nets of equal function, the one with the fewest buffers and hold delays behind its
+logic is tried first, because it arrives earliest. The new registers take a neighbour with the same reset. The new registers go into the chains beside a register of their own module, one a chain while chains are
+left, so the partition's chains grow from 430 or 431 flops to 433 or 434 and the top's from 378 or 379 to 382 or 383.
+
+==================================================  ================  ================
+Cone figure (``cones.rpt`` of each level)           Partition         Top
+==================================================  ================  ================
+Endpoints whose function changed                    160               128
+New registers                                       24                32
+Cone cells copied                                   399               300
+Cone inputs, of them nets of the released logic     635, 405          252, 119
+Matches proved exactly                              429               149
+Buffers to split nets over the fanout limit         22                19
+Released cells that drive only replaced inputs      257               159
+New nets                                            423               332
+==================================================  ================  ================
+
+The goals of the two configurations (``signoff/port_partition_dft.toml``, ``signoff/belukha_fce_dft.toml``)
+follow from these figures by the rules of the first ECO:
+
+- Cells added: the cone cells, the registers, the split buffers and one repair buffer for each tapped released
+  net. Partition 399 + 24 + 22 + 405 = 850. Top 300 + 32 + 19 + 119 = 470, and 16 repair cells for each
+  partition, whose port timing moves with its new views: 534.
+- Cells removed: the released cells that drive only replaced inputs, 257 and 159. Cells moved: none.
+- Nets rerouted: the new nets, the tapped nets and the nets of their buffers, twice over for the neighbours that
+  the router rewires, and the clock, reset, scan-enable and two scan nets of each new register. Partition
+  (423 + 405 + 405) x 2 + 5 x 24 = 2,586. Top (332 + 119 + 119) x 2 + 5 x 32 = 1,300, and three nets for each
+  of the 64 repair cells: 1,492.
+
+The ``[frozen]`` table of each configuration starts from the 1.1 final DEF and keeps ports, pins, pin order,
+outline, placement and clock tree. Its exceptions are the ECO's own cells (``dft_*`` and the shadow registers)
+and the released cells that the ECO removed, which ``scripts/frozen_except.py`` lists from both layouts in
+``signoff/<level>_dft.frozen.toml`` (``make dft-frozen``).
+
+The repair does not add a setup margin. After detailed routing, ``flow/eco_dft.tcl`` extracts the wires with
+the rules that sign-off uses, scales the capacitance unit by 1.12 as sign-off's slow corner does, reads the
+result back and repairs setup and hold on it, for two rounds of repair and routing. The ECO's paths are thus
+timed with sign-off's capacitance. ``runs/eco-dft-1.rst`` compares the flow's slack on the ECO's worst paths
+with sign-off's.
+
 Open items
 ----------
 
 - The kit's extra DRC rules run apart from ``make signoff`` on the top (``-D decks=extra_rules``, over an hour
-  on one core). The density rules fail at both levels, because the flow adds no fill (``make density``,
-  ``runs/density.rst``).
+  on one core). The density rules run apart as well, in sign-off's DRC on the ECO configurations with
+  ``-D density=on`` (``make density``), and fail at both levels because the flow adds no fill
+  (``runs/density.rst``).
 - The top's global route ends with overflow in the north band between the SRAMs, where the register bus runs
   to all four partitions. Detailed routing clears it, but more logic there would need room.

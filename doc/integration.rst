@@ -304,6 +304,59 @@ at the top, the steering queues in the partitions) takes the capture pulse
 only when the gate's functional enable is high, and otherwise keeps its
 shifted bit.
 
+Stuck-at patterns
+-----------------
+
+The hand-off set carries stuck-at patterns for the whole block in
+``test/belukha_fce_patterns.txt``, the pin constraints in
+``test/belukha_fce_pins.txt`` and the fault report's summary in
+``test/belukha_fce_faults.txt``. The specification (Test) gives the protocol
+and the fault model, and ``runs/atpg-1.rst`` the coverage, pattern count and
+tester time of the release.
+
+The pattern file is plain text. It first lists the inputs that a pattern
+sets, the outputs that it strobes and the 40 chains (as in the scan chain
+description), then each pattern in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``pattern K KIND``
+     - Pattern K; KIND is ``shift`` (the chain test), ``capture`` or
+       ``reset``
+   * - ``inputs BITS``
+     - One character an input, in the order of the ``input`` lines, held
+       from the end of the load until the capture is over
+   * - ``load C BITS``
+     - The bit that each flop of chain C holds after the load, the flop
+       next to ``scan_in`` first
+   * - ``outputs BITS``
+     - The value of each output before the ``clk`` pulse, ``X`` where it is
+       not compared
+   * - ``unload C BITS``
+     - The bit that each flop of chain C holds after the capture, in the
+       same order as the load, ``X`` where it is unknown (a BIST fail flag
+       whose compare reads an SRAM output)
+   * - ``end``
+     - End of the pattern
+
+Pattern 0 is the chain test: load it, leave ``scan_enable`` high and unload
+it, and the unload must equal the load. For a capture pattern, lower
+``scan_enable`` with the clocks stopped, apply the inputs, strobe the
+outputs, give one ``clk`` pulse, then restore the inputs to their shift
+values and raise ``scan_enable``. A reset pattern asserts ``rst_n`` or
+``trst_n`` through its inputs instead of the ``clk`` pulse and releases them
+before ``scan_enable`` rises. Every load takes as many shift cycles as the
+longest chain, and the unload of one pattern is shifted out while the next is
+loaded. A chain of length L takes padding bits first and then its own bits,
+the bit of its flop L-1 first, and its unload comes out in the first L shift
+cycles, again from flop L-1. During shift every listed input other than
+``scan_in`` holds its shift value: ``rst_n`` and ``trst_n`` high, every other
+input low. The testbench ``tests/gate/atpg_tb.sv`` applies the file in this
+way (serial mode).
+
 TAP and memory BIST
 -------------------
 
@@ -663,11 +716,16 @@ not run:
    * - Density rules
      - Fail at both levels, because the layouts carry no fill. Activ and
        Metal1 to TopMetal1 are under their minimum, and TopMetal2 covers 59%
-       of the die (``make density``, ``runs/density.rst``). Fill must be
-       added before tape-out, and timing read again on the filled layout.
-   * - Scan fault coverage
-     - Not measured. ``make sim-scan`` shifted, captured and unloaded one
-       random pattern through all 40 chains with zero-delay cells.
+       of the die. Sign-off's DRC measures them on the ECO configurations
+       with ``-D density=on`` (``make density``, ``runs/density.rst``). Fill
+       must be added before tape-out, and timing read again on the filled
+       layout.
+   * - Stuck-at test coverage
+     - 96.88% for the block, 95.11% for the top's own logic and 97.31% for
+       each partition on the netlists of release 1.1, against targets of
+       98%, 97% and 97% (``make eco-atpg``, ``runs/atpg-1.rst``). The
+       patterns of the hand-off set pass on those netlists. Transition
+       coverage is not measured.
    * - BIST fail flag mapping
      - Checked on the netlists of both releases by ``make sim-bist-map``,
        which holds one SRAM's read bit 0 at zero at a time and gets that

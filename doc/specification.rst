@@ -333,4 +333,117 @@ Every flop but the phase counter's is a scan flop, and every clock gate has a
 test enable. Each partition has 8 chains on its own phase and the top has 8
 on ``shift_phase0``. Chains are ordered by placement, balanced within each
 instance, and never end on a synchronizer's first stage. In test modes the
-SRAM outputs are forced to zero, so no unknown value reaches a scan flop.
+SRAM outputs are forced to zero, so no unknown value reaches a scan flop
+through the read data. The BIST comparators read the SRAM outputs
+themselves, so the 16 BIST fail flags capture an unknown value in test modes
+whenever a compare is pending, and the stuck-at patterns leave those bits
+uncompared.
+
+From release 1.2 each SRAM wrapper also holds eight shadow registers. Every
+clock, shadow register k takes the XOR of the SRAM's address bit k, of every
+write-data and write-mask bit whose index is k modulo 8, and of the enable
+(k = 0) or the write strobe (k = 1). While ``test_mode`` is high, bit i of
+the wrapper's read data is shadow register i modulo 8 instead of zero. The
+shadow registers are scan flops in the chains of their level, so scan
+observes the logic that drives the SRAM pins and sets the read data that the
+logic behind the SRAM sees. With ``test_mode`` low the read data is the
+SRAM's, as before.
+
+Test protocol
+~~~~~~~~~~~~~
+
+A tester applies stuck-at patterns at the chip pins as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shift
+     - Capture
+     - Reset capture
+   * - ``test_mode``
+     - 1
+     - 1
+     - 1
+   * - ``scan_enable``
+     - 1
+     - 0
+     - 0
+   * - ``test_clk``
+     - 200 MHz, four pulses a shift cycle
+     - stopped low
+     - stopped low
+   * - ``clk``
+     - stopped low
+     - one pulse, aligned at every level
+     - stopped low
+   * - ``rst_n``, ``trst_n``
+     - 1
+     - 1
+     - the pattern's value, one of them 0
+   * - ``tck``
+     - 0
+     - 0
+     - 0
+   * - ``scan_in``
+     - chain data
+     - the pattern's value
+     - the pattern's value
+   * - Other inputs
+     - 0
+     - the pattern's value
+     - the pattern's value
+   * - Outputs
+     - ``scan_out`` compared
+     - strobed before the ``clk`` pulse
+     - not strobed
+
+``test_mode`` makes both resets bypass their synchronizers, so a reset
+capture pulls the flops of the asserted reset low with every clock stopped.
+The phase ring is held at phase 0 while ``scan_enable`` is low, so every
+shift starts on phase 0. The BIST controller is a set of scan flops like any
+other and takes no part. The TAP's registers are scan flops too, clocked from
+the top's clock mux in test modes, so the TAP's state is whatever the chains
+load. Each phase is a 50 MHz clock, so one shift cycle of every chain takes
+20 ns and a pattern takes as many shift cycles as the longest chain (431).
+
+Fault model
+~~~~~~~~~~~
+
+The fault list has a stuck-at-0 and a stuck-at-1 fault on every pin of every
+standard cell of the final netlists, the top's with the partition's in all
+four places, collapsed by equivalence (a controlling input with the output,
+and a net with one load with that load's pin). Filler, decap, tap and antenna
+diode cells carry none. The SRAMs are black boxes as the test modes make
+them: their outputs are 0 and their inputs are observed by nothing. Spare
+cells and their tie cells carry faults and are counted as a class of their
+own.
+
+A fault is detected when a pattern changes a value that the tester
+compares: an unloaded bit, a strobed output, or a bit of the chain test (a
+load of 0011 repeated, unloaded without capture), which finds the faults on
+the scan path, the scan enable and the shift clocks. The faults that no
+pattern detects fall in the usual classes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Meaning
+   * - Undetectable
+     - Tied to the value that a tie cell holds, unused (no path to any
+       register, SRAM or output), or redundant: proved to have no test by a
+       solver, even with ``test_mode`` and ``scan_enable`` free, the SRAM
+       outputs free and the SRAM inputs observed
+   * - ATPG-untestable
+     - Blocked by an SRAM (observable only at an SRAM input), by the test
+       constraints (``test_mode`` 1, ``scan_enable`` 0, SRAM outputs 0), or
+       by the phase ring, which is not scanned
+   * - Aborted
+     - The solver reached its time limit
+
+Test coverage is the detected faults over all faults less the undetectable
+ones, so ATPG-untestable and aborted faults count against it. Fault coverage
+is the detected faults over all faults. The target is a test coverage of at
+least 98% for the whole block and at least 97% for each partition instance
+and for the top's own logic, counted over the collapsed faults.

@@ -30,6 +30,23 @@ project's own checks passed on both sets of layouts. `signoff run --release`
 then passed on both ECO configurations, and `make handoff` wrote the hand-off
 set from the ECO layouts (`runs/release-1.1.rst`).
 
+### Release 1.2 in progress
+
+Release 1.2 adds stuck-at test patterns for the whole block and a test-mode
+ECO that makes the logic around the SRAMs visible to scan. It is not released
+and not signed off. The pattern generator (`atpg/`, `make atpg`) measured the
+1.1 netlists at 96.88% test coverage for the block, 95.11% for the top's own
+logic and 97.31% for each partition, against targets of 98%, 97% and 97%
+(`runs/atpg-1.rst`). Its 3,230 patterns pass on the 1.1 netlists, the first
+32 serially at the chip pins and every one with the chains loaded in
+parallel. The ECO (`eco/dft/01_rtl.patch`, `make eco-dft-views`) adds eight
+shadow registers at each SRAM that fold its inputs and stand in for its read
+data in test modes. Its layouts meet timing and pass equivalence at both
+levels, but the partition's sign-off misses its mutant count (24 of 30
+caught, 26 needed), and the coverage rises only to 97.06%, 96.18% and 97.27%
+(`runs/eco-dft-1.rst`), so the block and the top still miss their targets.
+`signoff/pending` lists each miss with its cause.
+
 ## Results
 
 Figures come from the release run of 1.1 at `f89fe73` (`runs/release-1.1.rst`):
@@ -88,9 +105,11 @@ on the ECO layouts in the same `make signoff`. The 1.0 figures are in
 ## What is closed and what is open
 
 Closed: everything that release 1.0 closed, on the ECO layouts too, and the
-measurement of the command behind a runt. `signoff/pending` is empty.
+measurement of the command behind a runt. `signoff/pending` holds the misses
+of the release 1.2 work: the 1.2 partition's mutant count and the block's and
+the top's stuck-at test coverage.
 
-Open, none of them a sign-off miss:
+Open, none of them a sign-off miss of release 1.1:
 
 - An exchange whose last frame is lost, or that ends without one, still keeps
   its way and, if it owns it, the set's bitmap, so while that way is least
@@ -110,8 +129,12 @@ Open, none of them a sign-off miss:
   `-D density=on` (`make density`, `runs/density.rst`). Neither layout carries
   fill, so Activ and Metal1 to TopMetal1 are under their minimum density. Fill
   has to be added before tape-out, and timing read again on the filled layout.
-- Not measured: scan fault coverage. No metal-only fix has been tried on the
-  spare cells.
+- Stuck-at test coverage misses its targets for the block and the top, on
+  the 1.1 netlists and on those of the 1.2 ECO (above). The BIST comparators
+  read the SRAMs' outputs directly, so in test modes the 16 BIST fail flags
+  capture unknown values, and the patterns leave those bits uncompared.
+- Transition (at-speed) coverage is not measured. No metal-only fix has been
+  tried on the spare cells.
 
 After the release, every testbench run (`rst_n` and `trst_n` in mid-traffic
 among them) passed on the whole chip's netlists, the top's with the
@@ -139,12 +162,16 @@ cache folder, and every result is rebuilt from the committed files by `make`.
 | `make runt-command` | The command behind a runt command at 2, 4 and 6 queue entries, on the ECO's copy |
 | `make word-rate` | The workload at 2, 4 and 6 queue entries |
 | `make model` | The Murphi models of release 1.0 and of the ECO (outside CI) |
-| `make signoff` | Both levels of release 1.0 from a clean checkout to GDS and their ECOs, the sign-off command on all four configurations, and the project's own checks on both sets of layouts |
+| `make signoff` | Both levels of release 1.0 from a clean checkout to GDS and the ECOs of 1.1 and 1.2, the sign-off command on all six configurations, the project's own checks on each set of layouts, and the stuck-at patterns of the 1.2 netlists with their checks |
 | `make handoff` | The hand-off set of both levels from the ECO layouts in `build/handoff/`: GDS, LEF, Liberty at three corners, netlists, SPEF, an SDC for each mode read back in a fresh timer session, the scan chain description and the simulation summaries, with a manifest |
 | `make sim-gate sim-gate-bench` | Scan, BIST, reset and testbench runs on the final netlists |
 | `make density` | Sign-off's DRC with the kit's density rules (`-D density=on --only drc`) on both ECO configurations, each layer against its window (fails today: no fill) |
 | `make sim-gate-chip sim-bist-map` | Every testbench run on both levels' final netlists together, and each SRAM's BIST fail flag (`make eco-sim-chip` on the ECO's) |
 | `make flat-timing clock-targets hold-buffers ir-shift ir-taps` | The project's own timing, clock-tree, hold-buffer, IR and supply-tap checks |
+| `make eco-atpg`, `make dft-atpg` | Stuck-at patterns of the 1.1 or the 1.2 netlists with every check of them: the generator and its negative case, the first 32 patterns serially at the pins, every pattern in parallel, the planted-fault sample, the pattern check's negative case, and the coverage targets |
+| `make atpg-tool` | The open ATPG tool on each level's 1.1 netlist (fails: it runs out of memory on the whole block) |
+| `make dft-source eco-dft-views dft-checks` | The 1.2 ECO's patched sources, its layouts of both levels, and the project's own checks on them |
+| `make equiv-dft` | Equivalence of the 1.2 netlists with the 1.1 RTL, `test_mode` and `scan_enable` at 0 |
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 port and register interface (`interface.rst`), the partition's pins
