@@ -24,10 +24,12 @@ release 1.0 from ``build/port_partition/`` and ``build/belukha_fce/``.
 
 The simulation summaries are not made by the hand-off. It copies those of the
 last ``make sim-scan`` and ``make sim-bist`` runs, and fails if either is
-missing, failed, or ran on other netlists than those of the set. After a new
-ECO layout you therefore run::
+missing, failed, or ran on other netlists than those of the set. The same holds
+for the stuck-at patterns, which come from the last ``make eco-atpg`` and are
+refused if they were made from other netlists. After a new ECO layout you
+therefore run::
 
-    make eco-view-checks
+    make eco-view-checks eco-atpg
     make handoff
 
 ``make handoff-set`` writes and checks eight SDC files, one timing session
@@ -63,6 +65,12 @@ File                                   Contents
                                        checksums, chains, bits checked and a row for each chain
 ``simulation/sim_bist_summary.txt``    Last BIST run: verdict, netlist checksums, memories tested and
                                        failing, fail flags and the table words read back
+``test/belukha_fce_patterns.txt``      Stuck-at patterns of the set's netlists (integration notes, Stuck-at
+                                       patterns)
+``test/belukha_fce_pins.txt``          The tester's pin constraints: each pin's value in shift, capture and
+                                       reset patterns
+``test/belukha_fce_faults.txt``        The fault report's summary: pattern count, tester time, data volume,
+                                       and the faults of each class, coverage by level
 ``MANIFEST``                           Size and SHA-256 of every file, commit, and whether tracked files
                                        had changes
 =====================================  ===================================================================

@@ -128,6 +128,13 @@ Top        ``lun_output[7]/D`` (+0.026, +0.046 ns)      100 ps, over 50 ps: ``u_
 The top's flow reads its long wires from the partitions to the north band as slower than sign-off does, so its
 repair works against a pessimistic figure there.
 
+The project's own checks on run 6's layouts and netlists (``build/eco_dft/view``): ``make flowcheck-dft`` passes
+(partition 171 checks, chains of 433 or 434 flops; top 195 checks, chains of 382 or 383, eight spare clusters);
+``make sim-scan`` shifts and captures through all 40 chains from the chain description, 50,216 bits, no unknown
+bit captured, PASS; ``make sim-bist`` (BIST done, flags clear) and ``make sim-reset`` pass. Flat timing, the clock
+targets, the hold-buffer share, the testbench on the netlists, the BIST flag map and the shift IR drop
+(``make dft-checks``) were not run this session.
+
 Equivalence with release 1.1 (``make equiv-dft EQUIV_DFT_NETLIST=final``, ``test_mode`` and ``scan_enable`` held at
 0) passes on both final netlists of run 6, with the 1.1 RTL as reference. The testbench passes on the patched copy
 at both levels (sign-off's bench check above, 11 runs each).
