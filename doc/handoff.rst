@@ -24,12 +24,12 @@ release 1.0 from ``build/port_partition/`` and ``build/belukha_fce/``.
 
 The simulation summaries are not made by the hand-off. It copies those of the
 last ``make sim-scan`` and ``make sim-bist`` runs, and fails if either is
-missing, failed, or ran on other netlists than those of the set. The same holds
-for the stuck-at patterns, which come from the last ``make eco-atpg`` and are
-refused if they were made from other netlists. After a new ECO layout you
-therefore run::
+missing, failed, or ran on other netlists than those of the set. ``make handoff``
+generates the stuck-at patterns of the set's netlists, or takes them as they
+stand when their inputs have not changed, and refuses patterns made from other
+netlists. After a new ECO layout you therefore run::
 
-    make eco-view-checks eco-atpg
+    make eco-view-checks
     make handoff
 
 ``make handoff-set`` writes and checks eight SDC files, one timing session

@@ -65,6 +65,7 @@ endef
 # Build both levels and their ECOs to their views, then collect the set from the ECO layouts, which the ECO's
 # view folder gives under the levels' names
 handoff: views-partition views-top eco-view
+	@$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) gatesim-netlists atpg
 	@$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) HANDOFF=$(abspath $(BUILD))/handoff \
 	  HANDOFF_LAYOUTS="ECO of release 1.1 on the 1.0 layouts (build/port_partition_eco, build/belukha_fce_eco)" handoff-set
 
