@@ -131,9 +131,20 @@ repair works against a pessimistic figure there.
 The project's own checks on run 6's layouts and netlists (``build/eco_dft/view``): ``make flowcheck-dft`` passes
 (partition 171 checks, chains of 433 or 434 flops; top 195 checks, chains of 382 or 383, eight spare clusters);
 ``make sim-scan`` shifts and captures through all 40 chains from the chain description, 50,216 bits, no unknown
-bit captured, PASS; ``make sim-bist`` (BIST done, flags clear) and ``make sim-reset`` pass. Flat timing, the clock
-targets, the hold-buffer share, the testbench on the netlists, the BIST flag map and the shift IR drop
-(``make dft-checks``) were not run this session.
+bit captured, PASS; ``make sim-bist`` (BIST done, flags clear) and ``make sim-reset`` pass. Of the checks of
+``make dft-checks`` these also ran:
+
+==================  ============================================================================================
+Check               Result on run 6
+==================  ============================================================================================
+``clock-targets``   every target met; ``clk`` spread 0.590 ns over 16,731 flops at the slow corner (0.6 ns)
+``hold-buffers``    partition 2.35%, top 1.32% of cell area (10% allowed)
+``ir-shift``        partition 4.78 mV of 9 mV, top 4.89 mV of 15 mV
+``flat-timing``     FAIL: capture mode, fast corner, hold -0.001 ns from ``u_tap_controller.tdo`` to ``tdo``
+                    (+0.032 ns on 1.1); worst setup +0.316 ns (func, slow), every other check met
+==================  ============================================================================================
+
+The testbench on the netlists, the whole-chip netlist runs and the BIST flag map were not run on run 6.
 
 Equivalence with release 1.1 (``make equiv-dft EQUIV_DFT_NETLIST=final``, ``test_mode`` and ``scan_enable`` held at
 0) passes on both final netlists of run 6, with the 1.1 RTL as reference. The testbench passes on the patched copy
