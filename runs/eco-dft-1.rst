@@ -5,7 +5,7 @@ The stuck-at coverage of release 1.1 (``runs/atpg-1.rst``) misses its targets be
 SRAMs is invisible to scan: nothing observes the logic that drives the SRAM pins, the read data is forced to zero
 in test modes, and the BIST comparators read the SRAMs' unknown outputs. This record covers the ECO that adds
 shadow registers at each SRAM (``doc/flow.rst``, ECO of release 1.2), its layouts and their sign-off, from the
-first attempt to the layouts that this session ended with.
+first attempt to the layouts of run 6.
 
 Layout attempts
 ---------------
