@@ -149,3 +149,13 @@ The testbench on the netlists, the whole-chip netlist runs and the BIST flag map
 Equivalence with release 1.1 (``make equiv-dft EQUIV_DFT_NETLIST=final``, ``test_mode`` and ``scan_enable`` held at
 0) passes on both final netlists of run 6, with the 1.1 RTL as reference. The testbench passes on the patched copy
 at both levels (sign-off's bench check above, 11 runs each).
+
+Next
+----
+
+Two attempts at the block's and the top's coverage targets have been made (runs 2 to 6 with the shadow registers,
+run 5 with the BIST compare on the read data). A third would address the three large classes that remain, in this
+order of size: the BIST compare logic behind the SRAMs' unknown outputs (a test-mode select after the 64-bit
+reduction, against a compare of the shadow registers, keeps the select off the 5.49 ns read path), the buffer
+trees between the write-data and mask registers and the SRAM pins (a fold that taps the nets at the SRAM pins, at
+the cost of the hold delays in front of them), and the BIST inputs of the SRAMs.
