@@ -155,7 +155,8 @@ Next
 
 Two attempts at the block's and the top's coverage targets have been made (runs 2 to 6 with the shadow registers,
 run 5 with the BIST compare on the read data). A third would address the three large classes that remain, in this
-order of size: the BIST compare logic behind the SRAMs' unknown outputs (a test-mode select after the 64-bit
-reduction, against a compare of the shadow registers, keeps the select off the 5.49 ns read path), the buffer
+order of size: the BIST compare logic behind the SRAMs' unknown outputs (run 5's compare of the read data, with
+the fail flag's hold and clear logic arranged so that the reduction enters the flag's last gate, to win back the
+0.048 ns that the select cost on the 5.49 ns read path), the buffer
 trees between the write-data and mask registers and the SRAM pins (a fold that taps the nets at the SRAM pins, at
 the cost of the hold delays in front of them), and the BIST inputs of the SRAMs.
