@@ -337,7 +337,9 @@ SRAM outputs are forced to zero, so no unknown value reaches a scan flop
 through the read data. The BIST comparators read the SRAM outputs
 themselves, so the 16 BIST fail flags capture an unknown value in test modes
 whenever a compare is pending, and the stuck-at patterns leave those bits
-uncompared.
+uncompared. ``test_mode`` holds off only the SRAMs' functional enables. The
+BIST step registers, which scan loads like any other, still drive the BIST
+ports, so patterns can read and write the arrays in shift and capture.
 
 From release 1.2 each SRAM wrapper also holds eight shadow registers. Every
 clock, shadow register k takes the XOR of the SRAM's address bit k, of every

@@ -133,6 +133,11 @@ Open, none of them a sign-off miss of release 1.1:
   the 1.1 netlists and on those of the 1.2 ECO (above). The BIST comparators
   read the SRAMs' outputs directly, so in test modes the 16 BIST fail flags
   capture unknown values, and the patterns leave those bits uncompared.
+- `test_mode` holds off only the SRAMs' functional enables: the BIST step
+  registers, loaded by scan, still drive the BIST ports, so the arrays are
+  accessed in shift and capture. Two of the planted faults that the pattern
+  generator calls untestable fail in simulation for this reason
+  (`runs/atpg-1.rst`).
 - Transition (at-speed) coverage is not measured. No metal-only fix has been
   tried on the spare cells.
 
