@@ -297,8 +297,11 @@ the scan testbench (``tests/gate/scan_shift_tb.sv``):
 #. Raise ``scan_enable`` again with both clocks stopped low, and shift the
    captured state out while the next pattern goes in.
 
-While ``test_mode`` is high the SRAM enables are held off and the SRAM
-outputs are forced to zero, so no unknown value reaches a scan flop. A flop
+While ``test_mode`` is high the SRAMs' functional enables are held off and
+the SRAM outputs are forced to zero on the read data. The BIST ports are not
+held off: the BIST step registers, which scan loads, drive them, so the
+arrays can be read and written in shift and capture, and the BIST fail flags,
+which compare the arrays' own outputs, capture unknown values. A flop
 behind a clock gate whose test enable is ``scan_enable`` (the output stages
 at the top, the steering queues in the partitions) takes the capture pulse
 only when the gate's functional enable is high, and otherwise keeps its
