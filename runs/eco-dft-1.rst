@@ -144,7 +144,9 @@ Check               Result on run 6
                     (+0.032 ns on 1.1); worst setup +0.316 ns (func, slow), every other check met
 ==================  ============================================================================================
 
-The testbench on the netlists, the whole-chip netlist runs and the BIST flag map were not run on run 6.
+``make sim-gate-bench`` runs all 11 testbench runs on the top's final netlist of run 6 with the partitions as
+their RTL, and every one passes; ``make sim-bist-map`` faults each of the 16 SRAMs alone and gets its own fail flag
+alone. The whole-chip netlist runs (``make sim-gate-chip``) were not run on run 6.
 
 Equivalence with release 1.1 (``make equiv-dft EQUIV_DFT_NETLIST=final``, ``test_mode`` and ``scan_enable`` held at
 0) passes on both final netlists of run 6, with the 1.1 RTL as reference. The testbench passes on the patched copy
