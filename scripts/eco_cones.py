@@ -314,6 +314,53 @@ class Design:
         return cache[net]
 
 
+def support_sets(design, nets, cut_ids):
+    """Cut inputs of each net's cone, as bit sets over the cut names in cut_ids, for the given nets and their cones"""
+    memo = {}
+    for root in nets:
+        stack = [root]
+        while stack:
+            net = stack[-1]
+            if net in memo:
+                stack.pop()
+                continue
+            cut = design.cut_name(net)
+            if cut is not None:
+                memo[net] = 1 << cut_ids.setdefault(cut, len(cut_ids))
+                stack.pop()
+                continue
+            name, _ = design.driver[net]
+            inst = design.instances[name]
+            cell = design.library[inst["cell"]]
+            inputs = [inst["pins"][pin] for pin in cell["inputs"] if pin in inst["pins"]]
+            missing = [n for n in inputs if n not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            value = 0
+            for n in inputs:
+                value |= memo[n]
+            memo[net] = value
+            stack.pop()
+    return memo
+
+
+def prove_equal(released, released_net, patched, patched_net):
+    """Whether two nets have the same function of their cut inputs, by decision diagrams; False if the proof exceeds
+    its limits"""
+    diagrams = Diagrams(PROOF_NODES)
+
+    def released_variable(cut):
+        return diagrams.variable(("released", cut) if cut.startswith("undriven:") else cut)
+
+    try:
+        new = patched.evaluate(patched_net, diagrams.variable, {}, diagrams.true)
+        old = released.evaluate(released_net, released_variable, {}, diagrams.true)
+    except (ProofBudget, RecursionError):
+        return False
+    return new.index == old.index
+
+
 def endpoints(design):
     """Every pin that a cone ends on: register and macro inputs, clock gate enables and output ports"""
     found = {}
@@ -342,6 +389,9 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=8, help="the kit's fanout limit")
     parser.add_argument("--released-layout", action="store_true",
                         help="the released netlist is a routed one: leave out its spare cells and scan inputs")
+    parser.add_argument("--tap-macro-pins", action="store_true",
+                        help="where a cone input drives a macro pin through buffers and hold delays only, connect the "
+                             "new logic to the net at that pin, so that it observes the whole path")
     args = parser.parse_args()
 
     print("eco_cones: reading Liberty")
@@ -384,8 +434,10 @@ def main():
         word = generator.getrandbits(VECTOR_BITS)
         if not args.released_layout or round_index < ROUNDS // 2:
             return word
-        # Later rounds lean towards 0 or 1, so that wide conditions and rare enables take both values
-        for _ in range(2):
+        # Later rounds lean towards 0 or 1, so that wide conditions and rare enables take both values; the last four
+        # lean so far (one value in 128) that a reduction of 64 inputs, such as a comparison with a repeated bit,
+        # takes both values too
+        for _ in range(7 if round_index >= ROUNDS - 4 else 2):
             other = generator.getrandbits(VECTOR_BITS)
             word = word & other if round_index % 2 else word | other
         return word
@@ -407,6 +459,26 @@ def main():
             if old != new:
                 changed.append(point)
                 break
+    if args.released_layout:
+        # Random values give a reduction of many inputs one value nearly always, so a comparison that now reads other
+        # data in test modes can look unchanged. An endpoint whose cone now reaches other cut inputs is therefore
+        # proved on decision diagrams, and taken as changed unless the proof shows it equal.
+        cut_ids = {}
+        released_support = support_sets(released, [released_ends[point] for point in released_ends], cut_ids)
+        patched_support = support_sets(patched, [patched_ends[point] for point in patched_ends], cut_ids)
+        proved_equal = 0
+        for point in sorted(set(patched_ends) & set(released_ends)):
+            if point in changed:
+                continue
+            if released_support[released_ends[point]] == patched_support[patched_ends[point]]:
+                continue
+            if not prove_equal(released, released_ends[point], patched, patched_ends[point]):
+                changed.append(point)
+            else:
+                proved_equal += 1
+        changed.sort()
+        print(f"eco_cones: endpoints with other cut inputs: {proved_equal} proved equal, "
+              f"{len(changed)} changed in all")
     new_registers = sorted(patched.registers() - released.registers())
     gone_registers = sorted(released.registers() - patched.registers())
     print(f"eco_cones: {len(changed)} endpoints changed, {len(added)} added, {len(removed)} removed; "
@@ -594,6 +666,66 @@ def main():
             return base_net(cut)
         return new_net(net)
 
+    # With --tap-macro-pins, a cone input that drives a pin of a macro takes the database net at that pin in place of
+    # the net at its source, where only buffers and hold delays lie between them, so that the new logic observes the
+    # buffer tree as well. Of several such pins, the one of the macro whose name shares the longest prefix with the
+    # registers that the new cell feeds is taken.
+    macro_loads = defaultdict(list)
+    if args.tap_macro_pins:
+        for net, loads in patched.loads.items():
+            for name, pin in loads:
+                if patched.instances[name]["cell"].startswith("RM_"):
+                    macro_loads[net].append((name, pin))
+    homes = {}
+
+    def home_registers(name):
+        """Registers that a cone cell's output reaches through other cone cells"""
+        if name not in homes:
+            found = set()
+            stack = [name]
+            seen = {name}
+            while stack:
+                current = stack.pop()
+                cell = library[patched.instances[current]["cell"]]
+                for pin, net in patched.instances[current]["pins"].items():
+                    if base_pin(pin) not in cell["outputs"]:
+                        continue
+                    for load, _ in patched.loads.get(net, []):
+                        if load in cone_cells and load not in seen:
+                            seen.add(load)
+                            stack.append(load)
+                        elif load not in cone_cells and not patched.combinational(load):
+                            found.add(load)
+            homes[name] = found
+        return homes[name]
+
+    pin_taps = {}
+
+    def consumer_net(net, consumer):
+        """Database net for an input of a new cell or register"""
+        default = target_net(net)
+        if not macro_loads.get(net):
+            return default
+        registers = {consumer} if consumer in new_registers else home_registers(consumer)
+        if not registers:
+            return default
+        choices = sorted(macro_loads[net], key=lambda load: (-max(len(_common_prefix(load[0], r)) for r in registers),
+                                                              load[0], load[1]))
+        macro, pin = choices[0]
+        pin_net = base.instances.get(macro, {}).get("pins", {}).get(pin)
+        if pin_net is None:
+            return default
+        current = pin_net
+        for _ in range(1000):
+            if db_name(current) == default:
+                pin_taps[(net, macro, pin)] = db_name(pin_net)
+                return db_name(pin_net)
+            driver = base.driver.get(current)
+            if driver is None or not base.instances[driver[0]]["cell"].startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                return default
+            current = base.instances[driver[0]]["pins"]["A"]
+        return default
+
     lines = ["# Generated by scripts/eco_cones.py: database edits of the functional ECO", ""]
     lines.append("set block [ord::get_db_block]")
     lines.append("proc eco_net {name} {")
@@ -634,7 +766,7 @@ def main():
             elif pin in ("Q", "Q_N"):
                 lines.append(f"eco_connect $inst {pin} {{{db_name(name)}_{pin}}}")
             else:
-                lines.append(f"eco_connect $inst {pin} {{{target_net(net)}}}")
+                lines.append(f"eco_connect $inst {pin} {{{consumer_net(net, name)}}}")
         if scan_cell != inst["cell"]:
             # take the neighbour's place in its chain: the neighbour's scan input now comes from this register
             neighbour_name = db_name(neighbours[name])
@@ -652,7 +784,7 @@ def main():
         lines.append(f"set inst [odb::dbInst_create $block [eco_master {inst['cell']}] {cell_name}]")
         lines.append("lappend eco_cells $inst")
         for pin, net in inst["pins"].items():
-            lines.append(f"eco_connect $inst {pin} {{{target_net(net)}}}")
+            lines.append(f"eco_connect $inst {pin} {{{consumer_net(net, name)}}}")
     lines.append("")
 
     # Endpoints that now take the new cones
@@ -696,12 +828,12 @@ def main():
         inst = patched.instances[name]
         for pin in library[inst["cell"]]["inputs"]:
             if pin in inst["pins"]:
-                new_loads[target_net(inst["pins"][pin])] += 1
+                new_loads[consumer_net(inst["pins"][pin], name)] += 1
     for name in new_registers:
         inst = patched.instances[name]
         for pin, net in inst["pins"].items():
             if pin in ("D",):
-                new_loads[target_net(net)] += 1
+                new_loads[consumer_net(net, name)] += 1
     base_loads = {db_name(net): len(loads) for net, loads in base.loads.items()}
     total_loads = {net: base_loads.get(net, 0) + loads for net, loads in new_loads.items()}
     over_fanout = sorted(net for net, loads in total_loads.items() if loads > args.max_fanout)
@@ -729,6 +861,8 @@ def main():
         report.write(f"nets over the fanout limit of {args.max_fanout} with the new loads {len(over_fanout)}, "
                      f"buffers to split them {fanout_buffers}\n")
         report.write(f"new nets {len(net_names) + len(new_registers)}\n")
+        if args.tap_macro_pins:
+            report.write(f"cone inputs tapped at macro pins {len(set(pin_taps.values()))}\n")
     print(f"eco_cones: {len(cone_cells)} cone cells, {len(new_registers)} registers, {len(cone_inputs)} cone inputs; "
           f"edits in {args.tcl}")
 
