@@ -655,14 +655,21 @@ ECO of release 1.2
 ------------------
 
 Release 1.2 makes the logic around the SRAMs testable by scan (:doc:`specification`, Test). The 1.1 layouts
-force every SRAM's read data to zero in test modes, so nothing observes the logic that drives the SRAM pins, and
-the logic behind the read data sees only zeros. The patch ``eco/dft/01_rtl.patch`` changes the two SRAM wrappers:
-eight new shadow registers at each SRAM take an XOR fold of its address, write data, write mask, enable and write
-inputs, one fold for each bit position modulo 8, and in test modes the read data repeats the shadow registers
-instead of zero. In func and bist the read data is the SRAM's, as before. The change is a second ECO, made the
-same way as the first on the routed databases of release 1.1, with the first ECO's scripts and sources left as
-they are. ``make dft-source`` applies ``eco/dft/*.patch`` to a copy of the 1.1 sources in
-``build/eco_dft/source/``.
+force every SRAM's read data to zero in test modes, so nothing observes the logic that drives the SRAM pins, the
+logic behind the read data sees only zeros, and the BIST comparators read the SRAMs' unknown outputs. Two patches
+change the two SRAM wrappers. ``eco/dft/01_rtl.patch`` adds eight shadow registers at each SRAM, which take an
+XOR fold of its address, write data, write mask, enable and write inputs, one fold for each bit position modulo
+8, and in test modes the read data repeats the shadow registers instead of zero. ``eco/dft/02_bist.patch`` gives
+the wrappers a parameter ``TEST_BIST``, set for the three SRAMs of each partition's exchange table. With it the
+fold also takes the BIST step's address, data, enable, write and read, and in test modes the comparator reads the
+write data XOR the write mask in place of the SRAM's output. The comparator's select is a kit multiplexer on every
+bit, because synthesis otherwise factors ``test_mode`` out behind the reduction and leaves the reduction tree on
+the unknown outputs. The top's four SRAMs keep the 1.1 comparator: with the selects and the step fold the top's
+ECO left 1,400 routing violations in the north band between its SRAMs, and without the selects its fold paths
+from the partitions still missed setup by 0.30 ns in the flow (``runs/eco-dft-1.rst``). In func and bist the read data and
+the comparators take the SRAM's output, as before. The change is a second ECO, made the same way as the first on
+the routed databases of release 1.1, with the first ECO's scripts and sources left as they are. ``make
+dft-source`` applies ``eco/dft/*.patch`` to a copy of the 1.1 sources in ``build/eco_dft/source/``.
 
 ==============================  ==================================================================================
 Target                          What it does
@@ -681,33 +688,42 @@ whose nets the edits may tap. Random values cannot separate two enables that dif
 conditions meet, so in this mode every match that a cone takes is proved on decision diagrams of both cones back
 to their shared inputs, trying each released net of equal values in turn, and a match that is not proved is
 refused. Among the released nets of equal function, the one with the fewest buffers and hold delays behind its
-logic is tried first, because it arrives earliest. The new registers take a neighbour with the same reset. The new registers go into the chains beside a register of their own module, one a chain while chains are
-left, so the partition's chains grow from 430 or 431 flops to 433 or 434 and the top's from 378 or 379 to 382 or 383.
+logic is tried first, because it arrives earliest. Random values also give a reduction of 64 inputs one value
+nearly always, so an endpoint whose cone now reaches other inputs (the fail flags) is proved on decision diagrams
+and taken as changed unless the proof shows it equal. With ``--tap-macro-pins``, which the partition's edits use, a
+cone input that reaches an SRAM pin through buffers and hold delays only is taken from the net at that pin, so
+that the fold and the comparator observe the buffer trees in front of the SRAM as well. The top's edits tap the
+registers, because its SRAM pins lie far from the shadow registers and folds taken there missed setup by 1.5 ns.
+The new registers take a neighbour with the
+same reset, and go into the chains beside a register of their own module, one a chain while chains are left, so
+the partition's chains grow from 430 or 431 flops to 433 or 434 and the top's from 378 or 379 to 382 or 383.
 
 ==================================================  ================  ================
 Cone figure (``cones.rpt`` of each level)           Partition         Top
 ==================================================  ================  ================
-Endpoints whose function changed                    160               128
+Endpoints whose function changed                    163               128
 New registers                                       24                32
-Cone cells copied                                   399               300
-Cone inputs, of them nets of the released logic     635, 405          252, 119
-Matches proved exactly                              429               149
-Buffers to split nets over the fanout limit         22                19
-Released cells that drive only replaced inputs      257               159
-New nets                                            423               332
+Cone cells copied                                   873               305
+Cone inputs, of them nets of the released logic     815, 450          257, 115
+Cone inputs taken at SRAM pins                      210               none
+Matches proved exactly                              506               145
+Buffers to split nets over the fanout limit         54                19
+Released cells that drive only replaced inputs      410               167
+New nets                                            897               337
 ==================================================  ================  ================
 
 The goals of the two configurations (``signoff/port_partition_dft.toml``, ``signoff/belukha_fce_dft.toml``)
-follow from these figures by the rules of the first ECO:
+follow from these figures by the rules of the first ECO, with the nets taken at SRAM pins counted as tapped
+released nets:
 
 - Cells added: the cone cells, the registers, the split buffers and one repair buffer for each tapped released
-  net. Partition 399 + 24 + 22 + 405 = 850. Top 300 + 32 + 19 + 119 = 470, and 16 repair cells for each
-  partition, whose port timing moves with its new views: 534.
-- Cells removed: the released cells that drive only replaced inputs, 257 and 159. Cells moved: none.
+  net. Partition 873 + 24 + 54 + (450 + 210) = 1,611. Top 305 + 32 + 19 + 115 = 471, and 16 repair cells for
+  each partition, whose port timing moves with its new views: 535.
+- Cells removed: the released cells that drive only replaced inputs, 410 and 167. Cells moved: none.
 - Nets rerouted: the new nets, the tapped nets and the nets of their buffers, twice over for the neighbours that
   the router rewires, and the clock, reset, scan-enable and two scan nets of each new register. Partition
-  (423 + 405 + 405) x 2 + 5 x 24 = 2,586. Top (332 + 119 + 119) x 2 + 5 x 32 = 1,300, and three nets for each
-  of the 64 repair cells: 1,492.
+  (897 + 660 + 660) x 2 + 5 x 24 = 4,554. Top (337 + 115 + 115) x 2 + 5 x 32 = 1,294, and three nets for each
+  of the 64 repair cells: 1,486.
 
 The ``[frozen]`` table of each configuration starts from the 1.1 final DEF and keeps ports, pins, pin order,
 outline, placement and clock tree. Its exceptions are the ECO's own cells (``dft_*`` and the shadow registers)

@@ -46,19 +46,22 @@ PARTITION_DFT := $(BUILD)/port_partition_dft
 
 synth-partition-dft: $(PARTITION_DFT)/synth.v
 
+# Synthesis depends on the patched RTL only, so a change of the bench patch leaves the layout as it is
 $(PARTITION_DFT)/synth.inputs: $(DFT_SOURCE)/design.json $(BUILD)/port_partition/flow.sdc FORCE
-	$(call stamp,$(DFT)/source.inputs $(BUILD)/port_partition/flow.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_THREADS))
+	$(call stamp,$(call eco_design_files,$(DFT_SOURCE)/designs/port_partition.dft.json) $(BUILD)/port_partition/flow.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_THREADS))
 
 $(PARTITION_DFT)/synth.v: $(PARTITION_DFT)/synth.inputs
 	$(call run_synth,port_partition_dft,port_partition,$(call eco_design_files,$(DFT_SOURCE)/designs/port_partition.dft.json),$(BUILD)/port_partition/flow.sdc,)
 
 # The cones that differ from the 1.1 layout's netlist, as edits of its database. The layout's own netlist is the
 # reference, because its internal nets keep the names of the 1.0 synthesis, not those of any later one.
+PARTITION_DFT_CONES := --released-layout --tap-macro-pins
+
 $(PARTITION_DFT)/edits.inputs: $(PARTITION_DFT)/synth.v $(PARTITION_ECO)/final.v FORCE
-	$(call stamp,$< $(PARTITION_ECO)/final.v scripts/eco_cones.py)
+	$(call stamp,$< $(PARTITION_ECO)/final.v scripts/eco_cones.py,$(PARTITION_DFT_CONES))
 
 $(PARTITION_DFT)/edits.tcl: $(PARTITION_DFT)/edits.inputs
-	@python3 scripts/eco_cones.py --released $(PARTITION_ECO)/final.v --released-layout --patched $(PARTITION_DFT)/synth.v \
+	@python3 scripts/eco_cones.py --released $(PARTITION_ECO)/final.v $(PARTITION_DFT_CONES) --patched $(PARTITION_DFT)/synth.v \
 	  --base $(PARTITION_ECO)/final.v --liberty $(ECO_LIBERTY) --tcl $@ --report $(PARTITION_DFT)/cones.rpt \
 	  --prefix dft_
 
@@ -116,16 +119,20 @@ TOP_DFT_VIEWS := $(PARTITION_DFT)/port_partition.lef $(foreach corner,slow fast,
 synth-top-dft: $(TOP_DFT)/synth.v
 
 $(TOP_DFT)/synth.inputs: $(DFT_SOURCE)/design.json $(BUILD)/belukha_fce/flow.sdc FORCE
-	$(call stamp,$(DFT)/source.inputs $(BUILD)/belukha_fce/flow.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_THREADS))
+	$(call stamp,$(call eco_design_files,$(DFT_SOURCE)/design.dft.json) $(BUILD)/belukha_fce/flow.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_THREADS))
 
 $(TOP_DFT)/synth.v: $(TOP_DFT)/synth.inputs
 	$(call run_synth,belukha_fce_dft,belukha_fce,$(call eco_design_files,$(DFT_SOURCE)/design.dft.json),$(BUILD)/belukha_fce/flow.sdc,port_partition)
 
+# The top's fold taps the registers: its SRAM pins lie up to a millimetre from the shadow registers, and folds taken
+# there missed setup by 1.5 ns
+TOP_DFT_CONES := --released-layout
+
 $(TOP_DFT)/edits.inputs: $(TOP_DFT)/synth.v $(TOP_ECO)/final.v FORCE
-	$(call stamp,$< $(TOP_ECO)/final.v $(PARTITION_ECO)/port_partition_slow.lib scripts/eco_cones.py)
+	$(call stamp,$< $(TOP_ECO)/final.v $(PARTITION_ECO)/port_partition_slow.lib scripts/eco_cones.py,$(TOP_DFT_CONES))
 
 $(TOP_DFT)/edits.tcl: $(TOP_DFT)/edits.inputs
-	@python3 scripts/eco_cones.py --released $(TOP_ECO)/final.v --released-layout --patched $(TOP_DFT)/synth.v \
+	@python3 scripts/eco_cones.py --released $(TOP_ECO)/final.v $(TOP_DFT_CONES) --patched $(TOP_DFT)/synth.v \
 	  --base $(TOP_ECO)/final.v --liberty $(ECO_LIBERTY) $(PARTITION_ECO)/port_partition_slow.lib --tcl $@ \
 	  --report $(TOP_DFT)/cones.rpt --prefix dft_
 

@@ -35,9 +35,27 @@ Run    Level      Change                                                        
                                                                                   to ``u_way0.bist_fail/D``; the
                                                                                   flow's repair stalls at -0.08 ns
                                                                                   over 8 rounds; dropped
-6      both       patch as in run 2; every match proved exactly; the sign-off     see below
-                  extraction's cut resistances in the routed repair; the
-                  earliest of equal released nets tapped
+6      both       patch as in run 2; every match proved exactly; the sign-off     signed off but for mutants
+                  extraction's cut resistances in the routed repair; the          (partition) and goals (top);
+                  earliest of equal released nets tapped                          block coverage 97.06%
+7      partition  third attempt (``02_bist.patch``): fold of the BIST step,       the fail flags were taken as
+                  comparator on write data XOR mask in test modes behind a        unchanged; once proved changed,
+                  plain select, fold inputs taken at the SRAM pins                synthesis had moved the select
+                                                                                  behind the reduction; flow
+                                                                                  -0.152 ns
+8      partition  select as a kit multiplexer on every bit                       flow 0.000 ns on the three fail
+                                                                                  flags, every other path met
+9      partition  select as three kit NAND gates on every bit                     flow -0.927 ns, read paths
+                                                                                  -0.70 ns
+10     partition  select as a kit AND-OR-invert on every bit                      flow -0.545 ns
+11     partition  as run 10, new cells placed by nets of 12 pins at most          flow -0.423 ns (fold chains
+                                                                                  legalized 125 um away)
+12     top        run 8's patch at the top too                                    1,400 routing violations left
+                                                                                  in the north band; stopped
+13     top        step fold and SRAM-pin taps, no selects                         flow -1.54 ns on the fold paths
+14     top        step fold, register taps                                        flow -0.296 ns
+15     both       ``TEST_BIST`` set for the partition's three SRAMs only, so      see below
+                  the partition is run 8 and the top has the patch of run 6
 =====  =========  ==============================================================  ================================
 
 Run 1 failed because the 1.1 layout keeps the net names of the 1.0 synthesis (the 1.1 ECO edited the 1.0
@@ -55,6 +73,19 @@ extraction sets the kit's cut resistances (Cont 22 ohm, Via1 to Via4 20 ohm, Top
 ECO path where sign-off read -0.048 ns. Tapping the equal net nearest its logic (run 6) took the top's worst ECO
 path from -0.694 ns back to +0.013 ns in the flow: the first proved candidate had been a net behind a hold delay
 cell in front of an SRAM pin.
+
+The third attempt (runs 7 to 15) takes the two largest classes left after run 6 at their cause: the BIST
+comparators that read the SRAMs' unknown outputs, and the buffer trees between the registers and the SRAM pins.
+In run 7 the edits first took the fail flags as unchanged, because random values give a reduction of 64 inputs one
+value nearly always; ``scripts/eco_cones.py`` now proves every endpoint whose cone reaches other inputs. The
+synthesized comparator of run 7 then fed the SRAM outputs straight into the NAND4 and NOR4 reduction and applied
+``test_mode`` behind it, which leaves the tree as untestable as before. Kit cells keep the select on every bit.
+The multiplexer cell (run 8) was the fastest of the three forms tried: the path from ``A_DOUT`` to the fail flag
+already holds the 5.5 ns access, and the NAND and AND-OR-invert forms (runs 9 and 10) drove their long wires with
+size-1 cells. Placing the new cells by their narrow nets (run 11) crowded them at the SRAM pins, where the
+legalizer found no room. At the top (runs 12 to 14) the selects did not route in the north band, and the SRAM-pin
+taps and the step fold lengthened the fold paths from the partitions' admission outputs beyond repair, so the top
+keeps run 6's logic and the parameter ``TEST_BIST`` selects the change for the exchange table's SRAMs alone.
 
 Coverage
 --------

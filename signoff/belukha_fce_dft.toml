@@ -31,11 +31,11 @@ reason = "the test-mode ECO of release 1.2 adds eight shadow registers at each o
 # ECO size, derived in doc/flow.rst from the synthesized cones
 [[goal]]
 figure = "cells_added"
-max = 534
+max = 535
 
 [[goal]]
 figure = "cells_removed"
-max = 159
+max = 167
 
 [[goal]]
 figure = "cells_moved"
@@ -43,4 +43,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1492
+max = 1486

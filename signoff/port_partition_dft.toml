@@ -18,16 +18,16 @@ gds = "build/port_partition_dft/port_partition.gds"
 [frozen]
 start = "build/port_partition_eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the test-mode ECO of release 1.2 adds eight shadow registers at each SRAM with the cones that fold the SRAM's inputs into them and the read-data selects behind it, with their repair buffers, in free rows; it removes the released gates that drove only the replaced read-data register inputs; the 24 new registers join the clock tree's leaf nets; released cells and spares keep their places, and the pins and outline stay those of the partition that the top holds"
+reason = "the test-mode ECO of release 1.2 adds eight shadow registers at each SRAM with the cones that fold the SRAM's inputs into them, the read-data selects behind it and the comparator's test-mode selects, with their repair buffers, in free rows; it removes the released gates that drove only the replaced read-data register and fail-flag inputs; the 24 new registers join the clock tree's leaf nets; released cells and spares keep their places, and the pins and outline stay those of the partition that the top holds"
 
 # ECO size, derived in doc/flow.rst from the synthesized cones
 [[goal]]
 figure = "cells_added"
-max = 850
+max = 1611
 
 [[goal]]
 figure = "cells_removed"
-max = 257
+max = 410
 
 [[goal]]
 figure = "cells_moved"
@@ -35,4 +35,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2586
+max = 4554
