@@ -7,17 +7,17 @@ four times as ``u_port0`` to ``u_port3``) and ``belukha_fce``, the scan chain
 description of the whole block, and the summaries of the gate-level scan and
 BIST runs on the final netlists. A ``MANIFEST`` lists every file with its
 size and SHA-256 sum, the layouts it comes from, and the commit of the tree
-that made the set. From release 1.1 the set comes from the ECO layouts
-(``build/port_partition_eco/`` and ``build/belukha_fce_eco/``), and the
-manifest says so on its ``layouts`` line.
+that made the set. From release 1.2 the set comes from the layouts of the
+test-mode ECO (``build/port_partition_dft/`` and ``build/belukha_fce_dft/``),
+and the manifest says so on its ``layouts`` line.
 
 Making the set
 --------------
 
 You make the set with ``make handoff``. It first builds both levels to their
-views, and their ECOs, as ``make signoff`` does, so a clean checkout runs the
-whole flow before it. Then it runs ``make handoff-set`` in the ECO's view
-folder (``build/eco/view/``), which links the ECO layouts under the levels'
+views, and both ECOs, as ``make signoff`` does, so a clean checkout runs the
+whole flow before it. Then it runs ``make handoff-set`` in the 1.2 ECO's view
+folder (``build/eco_dft/view/``), which links its layouts under the levels'
 names. ``make handoff-set`` builds nothing: it takes the levels as they stand
 and fails on a missing file. ``make handoff-release-1.0`` writes the set of
 release 1.0 from ``build/port_partition/`` and ``build/belukha_fce/``.
@@ -29,7 +29,7 @@ generates the stuck-at patterns of the set's netlists, or takes them as they
 stand when their inputs have not changed, and refuses patterns made from other
 netlists. After a new ECO layout you therefore run::
 
-    make eco-view-checks
+    make dft-checks
     make handoff
 
 ``make handoff-set`` writes and checks eight SDC files, one timing session

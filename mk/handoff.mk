@@ -62,12 +62,13 @@ endef
 
 .PHONY: handoff handoff-release-1.0 handoff-set handoff-negative
 
-# Build both levels and their ECOs to their views, then collect the set from the ECO layouts, which the ECO's
-# view folder gives under the levels' names
-handoff: views-partition views-top eco-view
-	@$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) gatesim-netlists atpg
-	@$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) HANDOFF=$(abspath $(BUILD))/handoff \
-	  HANDOFF_LAYOUTS="ECO of release 1.1 on the 1.0 layouts (build/port_partition_eco, build/belukha_fce_eco)" handoff-set
+# Build both levels and both ECOs to their views, then collect the set from the layouts of release 1.2, which the
+# ECO's view folder gives under the levels' names
+handoff: views-partition views-top eco-view dft-source dft-view
+	@$(MAKE) --no-print-directory $(DFT_CHECK_SETTINGS) gatesim-netlists atpg
+	@$(MAKE) --no-print-directory $(DFT_CHECK_SETTINGS) HANDOFF=$(abspath $(BUILD))/handoff \
+	  HANDOFF_LAYOUTS="release 1.2, the test-mode ECO on the 1.1 layouts (build/port_partition_dft, build/belukha_fce_dft)" \
+	  handoff-set
 
 # The set of release 1.0, from the levels' own folders
 handoff-release-1.0: views-partition views-top

@@ -98,6 +98,8 @@ Netlists                                     Block   Top     Partition
 Release 1.1                                  96.88%  95.11%  97.31%
 Runs 2 and 4 (shadow registers)              97.06%  96.17%  97.27%
 Run 5 partition with run 4's top             97.21%  96.17%  97.46%
+Run 6                                        97.06%  96.18%  97.27%
+Run 15 (third attempt)                       97.45%  96.15%  97.76%
 ===========================================  ======  ======  ==========
 
 The shadow registers make the read side of the SRAMs testable, but gain less than their size suggests:
@@ -109,6 +111,15 @@ The shadow registers make the read side of the SRAMs testable, but gain less tha
   read data instead (run 5) costs a select on a path that already holds the SRAM's 5.49 ns access time, and
   missed setup by 0.048 ns.
 - The BIST inputs of the SRAMs (``A_BIST_*``, 1,600 faults with their ties) are observed only by the BIST itself.
+
+Run 15 takes the first two of these in the partitions. In each partition the faults blocked by an SRAM fall from
+1,901 to 795, and those blocked by the test constraints rise from 493 to 1,228: the SRAM side of each comparator
+select (the select's input pin and the buffers on ``A_DOUT`` that feed it) now sits behind ``test_mode`` instead of
+behind an unknown value, and a fault there is found by the memory BIST, not by scan. What is left in a partition
+is that SRAM side of the read-data and comparator selects, the tied BIST masks, and the pins that one net drives
+through a buffer tree: the write mask of a way (one enable for 63 bits) and the 64 ``A_BIST_DIN`` pins of one step
+bit, of which the edits observe one pin net each. The top keeps run 6's logic
+(runs 12 to 14), so its 1,100 comparator faults stay behind the unknown outputs and its coverage stays at 96.15%.
 
 Results of run 6
 ----------------

@@ -168,7 +168,7 @@ cache folder, and every result is rebuilt from the committed files by `make`.
 | `make word-rate` | The workload at 2, 4 and 6 queue entries |
 | `make model` | The Murphi models of release 1.0 and of the ECO (outside CI) |
 | `make signoff` | Both levels of release 1.0 from a clean checkout to GDS and the ECOs of 1.1 and 1.2, the sign-off command on all six configurations, the project's own checks on each set of layouts, and the stuck-at patterns of the 1.2 netlists with their checks |
-| `make handoff` | The hand-off set of both levels from the ECO layouts of 1.1 in `build/handoff/`: GDS, LEF, Liberty at three corners, netlists, SPEF, an SDC for each mode read back in a fresh timer session, the scan chain description, the simulation summaries and the stuck-at patterns with their pin constraints and fault report, with a manifest |
+| `make handoff` | The hand-off set of both levels from the layouts of release 1.2 in `build/handoff/`: GDS, LEF, Liberty at three corners, netlists, SPEF, an SDC for each mode read back in a fresh timer session, the scan chain description, the simulation summaries and the stuck-at patterns with their pin constraints and fault report, with a manifest |
 | `make sim-gate sim-gate-bench` | Scan, BIST, reset and testbench runs on the final netlists |
 | `make density` | Sign-off's DRC with the kit's density rules (`-D density=on --only drc`) on both ECO configurations, each layer against its window (fails today: no fill) |
 | `make sim-gate-chip sim-bist-map` | Every testbench run on both levels' final netlists together, and each SRAM's BIST fail flag (`make eco-sim-chip` on the ECO's) |
