@@ -47,16 +47,31 @@ sim-atpg:
 	  $(ATPG_TB),$(ATPG_SIM_DIR)/parallel/bench)
 	@$(call atpg_run,sim-atpg,$(ATPG_SIM_DIR)/parallel/files.f,$(ATPG_SIM_DIR)/parallel/atpg.log,+mode=parallel)
 
-# Plant each fault of the sample in its own copy of the netlists, run them side by side, then compare every
-# verdict with the sample's expectation
+# Plant each detected fault of the sample in its own copy of the netlists, and the undetected ones in groups whose
+# cones share no cell (a full run of every pattern takes about 20 minutes), run them side by side, run the members
+# of a group that failed alone, then compare every verdict with the sample's expectation
+ATPG_GROUPS = $(ATPG_SIM_DIR)/faults/groups.txt
+
 sim-atpg-faults:
 	@[ -n "$(ATPG_SAMPLE)" ] || { echo "sim-atpg-faults: FAIL: no fault sample, set ATPG_SAMPLE"; exit 1; }
+	@rm -rf $(ATPG_SIM_DIR)/faults
 	$(call atpg_bench,$(ATPG_SIM_DIR)/faults)
 	$(call atpg_bench,$(ATPG_SIM_DIR)/faults/serial_bench,--serial-only)
-	@$(ATPG_BENCH) plant --sample $(ATPG_SAMPLE) $(ATPG_LEVELS) $(ATPG_CELLS) -o $(ATPG_SIM_DIR)/faults
-	@faults=$$($(ATPG_BENCH) list --sample $(ATPG_SAMPLE)) && \
-	$(MAKE) --no-print-directory -j$(ATPG_FAULT_JOBS) ATPG_FAULT_IDS="$$faults" atpg-fault-runs
-	@$(ATPG_BENCH) report --sample $(ATPG_SAMPLE) --runs $(ATPG_SIM_DIR)/faults
+	@detected=$$($(ATPG_BENCH) list --sample $(ATPG_SAMPLE) --expect detected) && \
+	$(ATPG_BENCH) plant --sample $(ATPG_SAMPLE) $$(printf -- '--fault %s ' $$detected) $(ATPG_LEVELS) $(ATPG_CELLS) \
+	  -o $(ATPG_SIM_DIR)/faults
+	@$(ATPG_BENCH) groups --sample $(ATPG_SAMPLE) --model $(ATPG_DIR)/model.txt -o $(ATPG_GROUPS)
+	@grep "^group " $(ATPG_GROUPS) | while read -r _ name members; do \
+	  $(ATPG_BENCH) plant --sample $(ATPG_SAMPLE) --together $$name $$(printf -- '--fault %s ' $$members) \
+	    $(ATPG_LEVELS) $(ATPG_CELLS) -o $(ATPG_SIM_DIR)/faults || exit 1; done
+	@runs="$$($(ATPG_BENCH) list --sample $(ATPG_SAMPLE) --expect detected) $$(awk '/^group / {print $$2}' $(ATPG_GROUPS))" && \
+	$(MAKE) --no-print-directory -j$(ATPG_FAULT_JOBS) ATPG_FAULT_IDS="$$runs" atpg-fault-runs
+	@alone=$$($(ATPG_BENCH) failed-members --groups $(ATPG_GROUPS) --runs $(ATPG_SIM_DIR)/faults) && \
+	if [ -n "$$alone" ]; then echo "sim-atpg-faults: groups failed, their members run alone:" $$alone; \
+	  $(ATPG_BENCH) plant --sample $(ATPG_SAMPLE) $$(printf -- '--fault %s ' $$alone) $(ATPG_LEVELS) $(ATPG_CELLS) \
+	    -o $(ATPG_SIM_DIR)/faults && \
+	  $(MAKE) --no-print-directory -j$(ATPG_FAULT_JOBS) ATPG_FAULT_IDS="$$alone" atpg-fault-runs; fi
+	@$(ATPG_BENCH) report --sample $(ATPG_SAMPLE) --runs $(ATPG_SIM_DIR)/faults --groups $(ATPG_GROUPS)
 
 atpg-fault-runs: $(ATPG_FAULT_IDS:%=atpg-fault-%)
 
