@@ -48,8 +48,8 @@ sim-atpg:
 	@$(call atpg_run,sim-atpg,$(ATPG_SIM_DIR)/parallel/files.f,$(ATPG_SIM_DIR)/parallel/atpg.log,+mode=parallel)
 
 # Plant each detected fault of the sample in its own copy of the netlists, and the undetected ones in groups whose
-# cones share no cell (a full run of every pattern takes about 20 minutes), run them side by side, run the members
-# of a group that failed alone, then compare every verdict with the sample's expectation
+# cones share no cell (a full run of every pattern takes about 20 minutes), run them side by side with the long group
+# runs first, run the members of a group that failed alone, then compare every verdict with the sample's expectation
 ATPG_GROUPS = $(ATPG_SIM_DIR)/faults/groups.txt
 
 sim-atpg-faults:
@@ -64,7 +64,7 @@ sim-atpg-faults:
 	@grep "^group " $(ATPG_GROUPS) | while read -r _ name members; do \
 	  $(ATPG_BENCH) plant --sample $(ATPG_SAMPLE) --together $$name $$(printf -- '--fault %s ' $$members) \
 	    $(ATPG_LEVELS) $(ATPG_CELLS) -o $(ATPG_SIM_DIR)/faults || exit 1; done
-	@runs="$$($(ATPG_BENCH) list --sample $(ATPG_SAMPLE) --expect detected) $$(awk '/^group / {print $$2}' $(ATPG_GROUPS))" && \
+	@runs="$$(awk '/^group / {print $$2}' $(ATPG_GROUPS)) $$($(ATPG_BENCH) list --sample $(ATPG_SAMPLE) --expect detected)" && \
 	$(MAKE) --no-print-directory -j$(ATPG_FAULT_JOBS) ATPG_FAULT_IDS="$$runs" atpg-fault-runs
 	@alone=$$($(ATPG_BENCH) failed-members --groups $(ATPG_GROUPS) --runs $(ATPG_SIM_DIR)/faults) && \
 	if [ -n "$$alone" ]; then echo "sim-atpg-faults: groups failed, their members run alone:" $$alone; \
