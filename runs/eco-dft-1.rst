@@ -5,7 +5,7 @@ The stuck-at coverage of release 1.1 (``runs/atpg-1.rst``) misses its targets be
 SRAMs is invisible to scan: nothing observes the logic that drives the SRAM pins, the read data is forced to zero
 in test modes, and the BIST comparators read the SRAMs' unknown outputs. This record covers the ECO that adds
 shadow registers at each SRAM (``doc/flow.rst``, ECO of release 1.2), its layouts and their sign-off, from the
-first attempt to the layouts of run 6.
+first attempt to the layouts of run 15, which ship.
 
 Layout attempts
 ---------------
@@ -121,86 +121,101 @@ through a buffer tree: the write mask of a way (one enable for 63 bits) and the 
 bit, of which the edits observe one pin net each. The top keeps run 6's logic
 (runs 12 to 14), so its 1,100 comparator faults stay behind the unknown outputs and its coverage stays at 96.15%.
 
-Results of run 6
-----------------
+Results of run 15
+-----------------
 
-Sign-off of both configurations, each run once with ``--record`` (``build/signoff/port_partition_dft``,
-``build/signoff/belukha_fce_dft``):
+Sign-off of both configurations, each run once with ``--record`` in the project's folder (``build/signoff/
+port_partition_dft``, ``build/signoff/belukha_fce_dft``), beside run 6's:
 
-=========================================  ======================  ======================
-Figure                                     Partition               Top
-=========================================  ======================  ======================
-Verdict                                    FAIL: mutants           FAIL: levels, goals
-Checks passed                              29                      29
-Setup, worst, slow                         +0.285 ns               +0.046 ns
-Hold, worst, fast                          +0.114 ns               +0.110 ns
-Equivalence with synthesis and RTL         pass                    pass
-Frozen: ports, pins, order, outline,       0 changes each          0 changes each
+=========================================  ==================  ==================  ==================  ==================
+Figure                                     Partition, run 6    Partition, run 15   Top, run 6          Top, run 15
+=========================================  ==================  ==================  ==================  ==================
+Verdict                                    FAIL: mutants       OPEN: mutants       FAIL: levels,       OPEN: levels,
+                                                                                   goals               goals
+Checks passed                              29                  29                  29                  29
+Setup, worst, slow                         +0.285 ns           +0.006 ns           +0.046 ns           +0.162 ns
+Hold, worst, fast                          +0.114 ns           +0.108 ns           +0.110 ns           +0.110 ns
+Equivalence with synthesis and RTL         pass                pass                pass                pass
+Frozen: ports, pins, order, outline,       0 changes each      0 changes each      0 changes each      0 changes each
 placement, clock tree
-Cells added (goal)                         513 (850)               606 (534), miss
-Cells removed (goal)                       257 (257)               159 (159)
-Cells moved                                0                       0
-Nets rerouted (goal)                       1,762 (2,586)           1,499 (1,492), miss
-Mutants, all and control                   24 of 30, miss; 17/20   27 of 30; 17 of 20
-Lines and branches covered                 99.43%, 98.51%          99.17%, 98.48%
-Power at the workload                      16.27 mW                85.22 mW
-Static IR drop                             0.042%                  0.35%
-DRC, LVS, router violations                0, pass, 0              0, pass, 0
-=========================================  ======================  ======================
+Cells added (goal)                         513 (850)           1,530 (1,611)       606 (534), miss     722 (535), miss
+Cells removed (goal)                       257 (257)           409 (410)           159 (159)           167 (167)
+Cells moved                                0                   0                   0                   0
+Nets rerouted (goal)                       1,762 (2,586)       3,776 (4,554)       1,499 (1,492),      1,717 (1,486),
+                                                                                   miss                miss
+Mutants, all and control                   24 of 30, miss;     24 of 30, miss;     27 of 30; 17 of 20  26 of 30; 16 of 20
+                                           17 of 20            16 of 20
+Lines and branches covered                 99.43%, 98.51%      99.43%, 98.55%      99.17%, 98.48%      99.17%, 98.50%
+Power at the workload                      16.27 mW            16.44 mW            85.22 mW            85.94 mW
+Static IR drop                             0.042%              0.042%              0.35%               0.35%
+DRC, LVS, router violations                0, pass, 0          0, pass, 0          0, pass, 0          0, pass, 0
+=========================================  ==================  ==================  ==================  ==================
 
-The partition's chains hold 433 or 434 flops and the top's 382 or 383, so a load takes 435 shift cycles. The
-partition misses its mutant count with the draw of this configuration: of the six survivors, four are those
-known from release 1.0, one inverts bit 0 of the exchange table's address (every read, write and sweep takes the
-same bit, so the pins cannot tell), and one inverts the fold inside ``u_bitmap``, which only scan observes. The
-testbench never runs a test mode, so no test at the pins can catch that one; the stuck-at pattern runs check the
-fold on the netlists. The top's goals miss because its routed repair took four rounds on the fold paths from the
-partitions' admission outputs.
+The verdict reads OPEN where every miss stands in ``signoff/pending``. The partition's worst path is the new
+comparator: ``u_bitmap.u_macro/A_DOUT[9]`` through its multiplexer and the reduction to ``u_bitmap.bist_fail``,
++0.006 ns at sign-off after the SRAM's 5.45 ns access. Its mutant survivors are those of run 6: four known from
+release 1.0, bit 0 of the exchange table's address inverted (every read, write and sweep takes the same bit, so
+the pins cannot tell), and the fold inverted inside ``u_bitmap``, which only scan observes. A checker bound into
+the wrappers was tried on a scratch copy: it catches an inverted fold in its own runs, but sign-off's design check
+refuses a testbench that reaches inside the design, and sign-off's mutation runs flatten the partition, where the
+checker finds no wrapper, so it did not raise the count and was not kept. The top's goals miss again, by more
+than in run 6, for the reason given with the slack below.
 
 Flow and sign-off slack on the ECO's endpoints (``scripts/eco_slack.tcl`` with sign-off's constraints of func at
 the slow corner, once with the flow's parasitics and once with sign-off's; ``scripts/eco_slack_compare.py``):
 
-=========  ==========================================  ==============================================
-Level      Worst ECO endpoint (flow, sign-off)         Largest difference on the 10 worst
-=========  ==========================================  ==============================================
-Partition  ``read_way1[49]/D`` (+0.430, +0.380 ns)      49 ps, within 50 ps
-Top        ``lun_output[7]/D`` (+0.026, +0.046 ns)      100 ps, over 50 ps: ``u_login_way0.shadow[5]/D``
-                                                       reads +0.018 ns in the flow and +0.118 ns at sign-off
-=========  ==========================================  ==============================================
+=========  ===============================================  ==================================================
+Level      Worst ECO endpoint (flow, sign-off)              Largest difference on the 10 worst
+=========  ===============================================  ==================================================
+Partition  ``u_bitmap.bist_fail/D`` (+0.006, +0.006 ns)      23 ps, within 50 ps
+Top        ``u_login_way1.shadow[2]/D`` (+0.038, +0.162 ns)  124 ps, over 50 ps
+=========  ===============================================  ==================================================
 
-The top's flow reads its long wires from the partitions to the north band as slower than sign-off does, so its
-repair works against a pessimistic figure there.
+On the top's worst path every stage reads 2 to 4% slower in the flow than at sign-off, from the partition's
+``admit_login_valid`` to the shadow register, 25 stages in all. The flow's extraction of the top gives its nets a
+median of 0.9% and its long nets over the partitions up to 11% more capacitance than sign-off's, while at the
+partition the two agree within 0.5%. The routed repair therefore works against a pessimistic figure on the fold
+paths from the partitions, adds buffers that sign-off does not need (sign-off then reads +0.162 ns) and misses
+the size goals.
 
-The project's own checks on run 6's layouts and netlists (``build/eco_dft/view``): ``make flowcheck-dft`` passes
-(partition 171 checks, chains of 433 or 434 flops; top 195 checks, chains of 382 or 383, eight spare clusters);
-``make sim-scan`` shifts and captures through all 40 chains from the chain description, 50,216 bits, no unknown
-bit captured, PASS; ``make sim-bist`` (BIST done, flags clear) and ``make sim-reset`` pass. Of the checks of
-``make dft-checks`` these also ran:
+The project's own checks on run 15's layouts and netlists (``make dft-checks``, ``build/eco_dft/view``):
 
 ==================  ============================================================================================
-Check               Result on run 6
+Check               Result on run 15
 ==================  ============================================================================================
-``clock-targets``   every target met; ``clk`` spread 0.590 ns over 16,731 flops at the slow corner (0.6 ns)
-``hold-buffers``    partition 2.35%, top 1.32% of cell area (10% allowed)
-``ir-shift``        partition 4.78 mV of 9 mV, top 4.89 mV of 15 mV
-``flat-timing``     FAIL: capture mode, fast corner, hold -0.001 ns from ``u_tap_controller.tdo`` to ``tdo``
-                    (+0.032 ns on 1.1); worst setup +0.316 ns (func, slow), every other check met
+``flowcheck-dft``   partition 171 checks, top 195 checks, all pass; chains of 433 or 434 flops in the partition
+                    and 382 or 383 at the top, eight spare clusters at the top and twelve in each partition
+``sim-scan``        40 chains from the chain description, 50,216 bits, no unknown bit captured: PASS
+``sim-bist``,       BIST done with the flags clear; each of the 16 SRAMs faulted alone raises its own flag
+``sim-bist-map``    alone: PASS
+``sim-reset``       RTL and netlist: PASS
+``sim-gate-bench``, every testbench run passes on the top's final netlist, with the partitions as RTL and as
+``sim-gate-chip``   their final netlist
+``hold-buffers``    partition 2.29%, top 1.33% of cell area (10% allowed)
+``ir-shift``        partition 4.78 mV of 9 mV, top 4.90 mV of 15 mV
+``clock-targets``   MISS: ``clk`` spread 0.631 ns over 16,731 flops at the slow corner (0.6 ns), 0.590 ns on run 6;
+                    every partition's insertion grew by 31 to 48 ps, within each level the spread is at most 0.351 ns
+``flat-timing``     MISS: capture mode, fast corner, hold -0.011 ns from ``u_tap_controller.tdo`` to ``tdo``;
+                    worst setup +0.131 ns (func, slow), every other check met
 ==================  ============================================================================================
 
-``make sim-gate-bench`` runs all 11 testbench runs on the top's final netlist of run 6 with the partitions as
-their RTL, and every one passes; ``make sim-bist-map`` faults each of the 16 SRAMs alone and gets its own fail flag
-alone. The whole-chip netlist runs (``make sim-gate-chip``) were not run on run 6.
+Both misses come from the partition's clock insertion, which run 15 made 35 ps longer at the latest flop (1.371
+to 1.406 ns in the flow's final report). The partition's clock nets carry 5% more capacitance than in run 6
+(14.12 to 14.82 pF in the flow's final SPEF, 16% more on the root net) from the 3,776 nets that the ECO routed
+beside them, while the top's clock tree, frozen, still reaches its own flops as early as before. The ``tdo``
+port's hold in capture counts from the ``clk`` arrival at a reference register inside a partition, so it loses
+the same amount. A tester strobes the outputs before the capture pulse, so this hold check is tighter than the
+test protocol needs, but it is kept and listed.
 
 Equivalence with release 1.1 (``make equiv-dft EQUIV_DFT_NETLIST=final``, ``test_mode`` and ``scan_enable`` held at
-0) passes on both final netlists of run 6, with the 1.1 RTL as reference. The testbench passes on the patched copy
-at both levels (sign-off's bench check above, 11 runs each).
+0) passes on both final netlists of run 15, with the 1.1 RTL as reference. The testbench passes on the patched copy
+at both levels (sign-off's bench check above).
 
-Next
-----
+Left after three attempts
+-------------------------
 
-Two attempts at the block's and the top's coverage targets have been made (runs 2 to 6 with the shadow registers,
-run 5 with the BIST compare on the read data). A third would address the three large classes that remain, in this
-order of size: the BIST compare logic behind the SRAMs' unknown outputs (run 5's compare of the read data, with
-the fail flag's hold and clear logic arranged so that the reduction enters the flag's last gate, to win back the
-0.048 ns that the select cost on the 5.49 ns read path), the buffer
-trees between the write-data and mask registers and the SRAM pins (a fold that taps the nets at the SRAM pins, at
-the cost of the hold delays in front of them), and the BIST inputs of the SRAMs.
+Three attempts at the coverage targets have been made: the shadow registers (run 6), the BIST compare on the read
+data (run 5, dropped on timing) and the comparator on the write data with the fold at the SRAM pins (run 15). The
+block stays at 97.45% and the top at 96.15%, and both stand in ``signoff/pending`` with their causes. What is left
+would need the top's four comparators changed in a layout with room for them in the north band, and test points
+for the SRAM side of the selects, which only the memory BIST reaches now.

@@ -15,72 +15,87 @@ placed four times in `belukha_fce`, with 16 SRAMs in all.
 
 ## Status
 
-Release 1.1 is an ECO on the signed-off layouts of release 1.0: the last
-frame of an exchange (EOFt with F_CTL Last_Sequence) now closes it and frees
-its way and the set's bitmap (`doc/interface.rst`, Closing an exchange), and
-both levels carry spare cells for later metal fixes. The released RTL and
-scripts stay as they were, so `make` still builds release 1.0, and the ECO is
-a script on its databases with its own sign-off configurations
-(`doc/flow.rst`, ECO of release 1.1; `runs/eco-1.rst`). Release 1.1 is
-commit `f89fe73`. From a clean checkout of it with an empty build folder,
-`make signoff` rebuilt release 1.0 and the ECO at both levels to GDS and gave
-**SIGNOFF PASS** on all four configurations (`port_partition`,
-`belukha_fce`, `port_partition_eco`, `belukha_fce_eco`), and every one of the
-project's own checks passed on both sets of layouts. `signoff run --release`
-then passed on both ECO configurations, and `make handoff` wrote the hand-off
-set from the ECO layouts (`runs/release-1.1.rst`).
-
-### Release 1.2 in progress
-
 Release 1.2 adds stuck-at test patterns for the whole block and a test-mode
-ECO that makes the logic around the SRAMs visible to scan. It is not released
-and not signed off. The pattern generator (`atpg/`, `make atpg`) measured the
-1.1 netlists at 96.88% test coverage for the block, 95.11% for the top's own
-logic and 97.31% for each partition, against targets of 98%, 97% and 97%
-(`runs/atpg-1.rst`). Its 3,230 patterns pass on the 1.1 netlists, the first
-32 serially at the chip pins and every one with the chains loaded in
-parallel. The ECO (`eco/dft/01_rtl.patch`, `make eco-dft-views`) adds eight
-shadow registers at each SRAM that fold its inputs and stand in for its read
-data in test modes. Its layouts meet timing and pass equivalence at both
-levels, but the partition's sign-off misses its mutant count (24 of 30
-caught, 26 needed), and the coverage rises only to 97.06%, 96.18% and 97.27%
-(`runs/eco-dft-1.rst`), so the block and the top still miss their targets.
-`signoff/pending` lists each miss with its cause.
+ECO on the signed-off layouts of release 1.1 that brings the logic around the
+SRAMs under scan (`doc/specification.rst`, Test; `doc/flow.rst`, ECO of
+release 1.2). The 1.0 and 1.1 RTL and scripts stay as they were, so `make`
+still builds both, and the ECO is a further set of patches on a copy
+(`eco/dft/`) with its own sign-off configurations, `port_partition_dft` and
+`belukha_fce_dft`. Release 1.2 is **not signed off**. Its partition's
+sign-off is open on its mutant count (24 of 30 caught, 26 needed: two
+survivors live in test-mode logic that only scan observes, four are known
+from release 1.0), and the top's on its ECO size goals (722 cells added of
+535) and on the partition. Stuck-at test coverage is 97.45% for the block,
+96.15% for the top's own logic and 97.76% for each partition, against targets
+of 98%, 97% and 97%, after three attempts (`runs/eco-dft-1.rst`). The 1.2
+layouts also miss two of the project's own clock targets by a little (the
+`clk` spread over all flops is 0.631 ns of 0.6 ns, and `tdo` holds 11 ps
+short in capture). `signoff/pending` lists every miss with its cause, and
+`runs/release-1.2.rst` records the clean-checkout runs.
+
+Release 1.1 (`f89fe73`) is the last signed-off release: from a clean
+checkout, `make signoff` gave **SIGNOFF PASS** on its four configurations and
+`signoff run --release` passed on both ECO configurations
+(`runs/release-1.1.rst`). Its layouts are the base of release 1.2.
+
+![Top level of release 1.2, the ECO's cells in red](doc/images/belukha_fce_dft.png)
 
 ## Results
 
-Figures come from the release run of 1.1 at `f89fe73` (`runs/release-1.1.rst`):
-the sign-off command on the ECO configurations, and the project's own checks
-on the ECO layouts in the same `make signoff`. The 1.0 figures are in
-`runs/release-1.0.rst`.
+Figures of release 1.2 come from its clean-checkout run of `make signoff`
+(`runs/release-1.2.rst`): the sign-off command on the 1.2 configurations and
+the project's own checks on the 1.2 layouts and netlists. Release 1.1's are
+in `runs/release-1.1.rst`.
 
-| Target | Measured | Run |
+| Target | Measured on release 1.2 | Run |
 |---|---|---|
-| Setup closed in every mode at slow, 0.25 ns uncertainty, 5% OCV | partition +0.299 ns; top +0.241 ns (func), +2.066 ns (shift) | release 1.1 |
-| Hold closed at slow and fast, 0.05 ns uncertainty | partition +0.115 ns; top +0.110 ns (fast) | release 1.1 |
-| Flat timing across the hierarchy, every mode, slow and fast | met; worst setup +0.444 ns (func, slow), worst hold +0.032 ns (capture, fast, `tdo`) | `make eco-checks`, release 1.1 |
-| Adjacent shift phases at least 4.0 ns apart at flops, both corners | at least 4.471 ns (slow) and 4.713 ns (fast) | `make eco-checks`, release 1.1 |
-| Skew within any clock or phase 0.6 ns; insertion 5.1 ns | clk spread 0.565 ns (slow) and 0.305 ns (fast) over 16,603 flops; phases at most 0.435 ns; insertion at most 2.59 ns | `make eco-checks`, release 1.1 |
-| Hold buffers under 10% of cell area | partition 2.37%, top 1.30% | `make eco-checks`, release 1.1 |
-| Starting utilization 52% in partitions | 51.6% (the ECO keeps the 1.0 floorplan) | floorplan, `runs/sizing.rst` |
-| Plain channels between partitions at most 40 um | 30.24 um | floorplan |
-| Outline of the RTL freeze (goal) | partition 899,712 of 900,000 um2; die 5,024,577 of 5,030,000 um2, both unchanged by the ECO (`[frozen]` outline) | `goals`, release 1.1 |
-| Static IR drop 24 mV (2%) a rail at 1.25 x the higher power, shared 9 mV partition and 15 mV top | partition 4.78 mV, top 4.86 mV (VDD) from six taps a rail | `make eco-checks`, release 1.1 |
-| Sign-off IR drop at the workload, 0.6% partition and 1.0% top | partition 0.040%; top 0.34% (4.10 mV) VDD and 0.30% VSS | release 1.1 |
-| Six TopMetal2 taps a rail, two each on north, east and west | unchanged from 1.0, pins kept by `[frozen]` | release 1.1 |
-| DRC, LVS, router violations | 0, pass, 0 at both levels; the top's extra rules apart on the ECO layout too (862 rules, no marker, `runs/top-drc-extra.rst`) | release 1.1 |
-| ECO size within its goals (`doc/flow.rst`, Size budget) | partition 313 cells added of 350, 13 removed of 13, none moved, 455 nets rerouted of 608; top 143 of 192, 0, 0, 115 of 256 | `frozen`, `goals`, release 1.1 |
-| Spare clusters by region | 12 in each partition, 8 at the top, each whole and tied; refused without one | `make flowcheck-eco flowcheck-spares-negative`, release 1.1 |
-| Cells, about 73,000 placed | 73,437 at placement in 1.0; 86,184 in the ECO's final netlists (4 x 16,761 + 19,140) | `make eco-checks` |
-| Offered words per cycle at least 4.0, delivered ratio at least 1.0 | 4.000 and 1.0000 | `+test=workload`, release 1.1 |
-| LUN word to decision within 16 cycles | 10 alone; a command behind runts at most 14 | `+test=latency`, `+test=short_commands`, release 1.1 |
-| Coverage 90% of lines and branches | partition 99.42% and 98.49%; top 99.16% and 98.47% | release 1.1 |
-| Mutants 26 of 30 and 14 of 20 | partition 26 and 17; top 27 and 17 | release 1.1 |
-| Functional power | partition 16.08 mW; top with its partitions 84.1 mW (typical, workload) | release 1.1 |
-| Scan shift and capture through all 40 chains, from the chain description | pass, 49,832 bits | `make eco-checks`, release 1.1 |
-| BIST and four-state reset on the final netlists | pass (BIST done after 2,839 cycles, flags 0000) | `make eco-checks`, release 1.1 |
+| Setup closed in every mode at slow, 0.25 ns uncertainty, 5% OCV | partition +0.006 ns; top +0.162 ns | sign-off |
+| Hold closed at slow and fast, 0.05 ns uncertainty | partition +0.108 ns; top +0.110 ns (fast) | sign-off |
+| Flat timing across the hierarchy, every mode, slow and fast | **missed**: hold -0.011 ns at `tdo` (capture, fast); every other check met, worst setup +0.131 ns (func, slow) | `make dft-checks` |
+| Adjacent shift phases at least 4.0 ns apart at flops, both corners | at least 4.406 ns (slow) and 4.691 ns (fast) | `make dft-checks` |
+| Skew within any clock or phase 0.6 ns; insertion 5.1 ns | **missed**: `clk` spread 0.631 ns (slow) over 16,731 flops, 0.328 ns (fast); within each level at most 0.351 ns; phases at most 0.476 ns; insertion at most 2.67 ns | `make dft-checks` |
+| Hold buffers under 10% of cell area | partition 2.29%, top 1.33% | `make dft-checks` |
+| Outline of the RTL freeze (goal) | partition 899,712 of 900,000 um2; die 5,024,577 of 5,030,000 um2, unchanged (`[frozen]` outline) | `goals` |
+| Static IR drop 24 mV (2%) a rail at 1.25 x the higher power, shared 9 mV partition and 15 mV top | partition 4.78 mV, top 4.90 mV (VDD) | `make dft-checks` |
+| Sign-off IR drop at the workload, 0.6% partition and 1.0% top | partition 0.042%; top 0.35% VDD and 0.30% VSS | sign-off |
+| DRC, LVS, router violations | 0, pass, 0 at both levels | sign-off |
+| ECO size within its goals (`doc/flow.rst`, ECO of release 1.2) | partition 1,530 cells added of 1,611, 409 removed of 410, none moved, 3,776 nets rerouted of 4,554; top **722 of 535**, 167 of 167, 0, **1,717 of 1,486** | `frozen`, `goals` |
+| Equivalence with release 1.1, `test_mode` and `scan_enable` at 0 | both final netlists equivalent to the 1.1 RTL | `make equiv-dft` |
+| Cells, about 73,000 placed | 91,227 in the final netlists (4 x 17,883 + 19,695) | `make dft-checks` |
+| Offered words per cycle at least 4.0, delivered ratio at least 1.0 | 4.000 and 1.0000 | `+test=workload` |
+| LUN word to decision within 16 cycles | 10 alone; a command behind runts at most 14 | `+test=latency`, `+test=short_commands` |
+| Coverage 90% of lines and branches | partition 99.43% and 98.55%; top 99.17% and 98.50% | sign-off |
+| Mutants 26 of 30 and 14 of 20 | partition **24** and 16; top 26 and 16 | sign-off |
+| Functional power | partition 16.44 mW; top with its partitions 85.94 mW (typical, workload) | sign-off |
+| Scan shift and capture through all 40 chains, from the chain description | pass, 50,216 bits | `make dft-checks` |
+| BIST and four-state reset on the final netlists; each SRAM's fail flag alone | pass; 16 of 16 | `make dft-checks` |
+| Stuck-at test coverage 98% block, 97% each partition and the top | **97.45%** block, **96.15%** top, 97.76% each partition; 4,362 patterns, 435 shift cycles a load, 38.2 ms at the 50 MHz phases | `make dft-atpg` |
+| Patterns match the netlists bit for bit | first 32 serially at the pins (547,661 bits) and all 4,361 capture patterns in parallel (75,276,674 bits): no mismatch | `make dft-atpg` |
 
-## What changed since 1.0
+## What changed since 1.1
+
+- Test: the test protocol, the fault model, the coverage classes and targets
+  in `doc/specification.rst` (Test), and the pattern file format and the
+  tester's procedure in `doc/integration.rst` (Stuck-at patterns).
+- The pattern generator (`atpg/`, `make atpg`): a flat model of both final
+  netlists with each cell's function from the kit's Liberty, 64-pattern fault
+  simulation, a solver top-off and compaction; seed and threads pinned. The
+  open tool that was tried first runs out of memory on the whole block
+  (`runs/atpg-1.rst`).
+- The pattern checks on the netlists: serially at the pins, every pattern in
+  parallel, the planted-fault sample and the negative cases (`make dft-atpg`).
+- The test-mode ECO (`eco/dft/01_rtl.patch`, `eco/dft/02_bist.patch`): eight
+  shadow registers at each SRAM fold its inputs and stand in for its read data
+  in test modes; the partitions' three SRAMs also fold the BIST step, their
+  comparators read the write data in test modes, and their folds take the
+  SRAM pins. It is made on the 1.1 databases by `make eco-dft-views`, checked by
+  `make dft-checks` and signed off with `signoff/port_partition_dft.toml` and
+  `signoff/belukha_fce_dft.toml`. Pictures: `make picture-dft`.
+- `make handoff` now writes the set from the 1.2 layouts and adds the
+  patterns, the tester's pin constraints and the fault report.
+- `make density` runs the kit's density deck through sign-off's DRC.
+
+### In release 1.1
 
 - Function: the exchange close, specified in `doc/interface.rst`, reviewed
   before its RTL (`doc/design_review.rst`, E1 to E5), checked in both Murphi
@@ -104,12 +119,15 @@ on the ECO layouts in the same `make signoff`. The 1.0 figures are in
 
 ## What is closed and what is open
 
-Closed: everything that release 1.0 closed, on the ECO layouts too, and the
-measurement of the command behind a runt. `signoff/pending` holds the misses
-of the release 1.2 work: the 1.2 partition's mutant count and the block's and
-the top's stuck-at test coverage.
+Closed in release 1.2: the stuck-at patterns of the block, checked on the
+final netlists, and the DFT fixes that the first coverage figures called for.
+`signoff/pending` holds the misses of release 1.2: the partition's mutant
+count, the top's ECO size goals, the block's and the top's stuck-at test
+coverage, the `clk` spread and the `tdo` hold in capture on the 1.2 layouts,
+and the flow's slack on the top's ECO paths, which reads up to 124 ps below
+sign-off's.
 
-Open, none of them a sign-off miss of release 1.1:
+Open as well:
 
 - An exchange whose last frame is lost, or that ends without one, still keeps
   its way and, if it owns it, the set's bitmap, so while that way is least
@@ -129,15 +147,14 @@ Open, none of them a sign-off miss of release 1.1:
   `-D density=on` (`make density`, `runs/density.rst`). Neither layout carries
   fill, so Activ and Metal1 to TopMetal1 are under their minimum density. Fill
   has to be added before tape-out, and timing read again on the filled layout.
-- Stuck-at test coverage misses its targets for the block and the top, on
-  the 1.1 netlists and on those of the 1.2 ECO (above). The BIST comparators
-  read the SRAMs' outputs directly, so in test modes the 16 BIST fail flags
-  capture unknown values, and the patterns leave those bits uncompared.
+- Stuck-at test coverage misses its targets for the block and the top (above).
+  The top's four BIST comparators read the SRAMs' outputs directly, so in test
+  modes their fail flags capture unknown values, and the patterns leave those
+  bits uncompared.
 - `test_mode` holds off only the SRAMs' functional enables: the BIST step
   registers, loaded by scan, still drive the BIST ports, so the arrays are
-  accessed in shift and capture. Two of the planted faults that the pattern
-  generator calls untestable fail in simulation for this reason
-  (`runs/atpg-1.rst`).
+  accessed in shift and capture, and their outputs become known in simulation
+  where the pattern generator takes them as unknown (`runs/atpg-1.rst`).
 - Transition (at-speed) coverage is not measured. No metal-only fix has been
   tried on the spare cells.
 
@@ -159,11 +176,11 @@ cache folder, and every result is rebuilt from the committed files by `make`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: runs `make ci` (testbench sign-off with coverage and mutants on release 1.0 and on the ECO's copy, partition flow through placement with equivalence, early sign-off of both levels, floorplan checks) |
+| `bash .ci/run` | The test command: runs `make ci` (testbench sign-off with coverage and mutants on release 1.0 and on the copies of the 1.1 and 1.2 ECOs, partition flow through placement with equivalence, early sign-off of both levels, floorplan checks) |
 | `make bench` | The testbench runs of release 1.0 |
 | `make eco-checks` | The project's own checks on the ECO layouts and netlists |
 | `make eco-source` | The ECO's patched copy of the RTL, testbench and models in `build/eco/source/` |
-| `make picture-eco` | Pictures of both ECO layouts with the added, spare and removed cells marked, in `doc/images/` |
+| `make picture-eco`, `make picture-dft` | Pictures of the 1.1 or the 1.2 ECO layouts with the added, spare and removed cells marked, in `doc/images/` |
 | `make runt-command` | The command behind a runt command at 2, 4 and 6 queue entries, on the ECO's copy |
 | `make word-rate` | The workload at 2, 4 and 6 queue entries |
 | `make model` | The Murphi models of release 1.0 and of the ECO (outside CI) |
