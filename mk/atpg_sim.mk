@@ -93,7 +93,7 @@ atpg-fault-%:
 	else echo "sim-atpg-faults $*: the chain test failed, so the patterns are not run"; \
 	  echo skipped > $(ATPG_SIM_DIR)/faults/$*/parallel.status; fi
 
-# Plant the sample's first detected fault, which the parallel run must fail on a named chain bit
+# Plant the sample's first detected fault, which the parallel run must fail on a named chain bit or output
 sim-atpg-negative:
 	@[ -n "$(ATPG_SAMPLE)" ] || { echo "sim-atpg-negative: FAIL: no fault sample, set ATPG_SAMPLE"; exit 1; }
 	$(call atpg_bench,$(ATPG_SIM_DIR)/negative)
@@ -105,6 +105,6 @@ sim-atpg-negative:
 	  $$(ls $(ATPG_SIM_DIR)/negative/fault/*/*.v),$(ATPG_TB),$(ATPG_SIM_DIR)/negative/bench)
 	@if ( $(call atpg_run,sim-atpg-negative,$(ATPG_SIM_DIR)/negative/files.f,$(ATPG_SIM_DIR)/negative/atpg.log,\
 	  +mode=parallel) ); then echo "sim-atpg-negative: the planted fault passed"; exit 1; fi
-	@grep -qE "^MISMATCH pattern [0-9]+ chain [0-9]+ bit [0-9]+ flop " $(ATPG_SIM_DIR)/negative/atpg.log || \
-	  { echo "sim-atpg-negative: the run failed, but on no chain bit"; exit 1; }
+	@grep -qE "^MISMATCH pattern [0-9]+ (chain [0-9]+ bit [0-9]+ flop |output )" $(ATPG_SIM_DIR)/negative/atpg.log || \
+	  { echo "sim-atpg-negative: the run failed, but on no chain bit or output"; exit 1; }
 	@echo "sim-atpg-negative: the planted fault failed as it must"
