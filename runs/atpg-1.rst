@@ -119,58 +119,67 @@ shifted once more by the time a later phase pulses.
 The DFT fix and the netlists of release 1.2
 -------------------------------------------
 
-``runs/eco-dft-1.rst`` covers the test-mode ECO: eight shadow registers at each SRAM fold its inputs and stand in
-for its read data in test modes. ``make dft-atpg`` on its final netlists (run 6, ``9fb5365fc78f`` and
-``656ff1699113``), collapsed faults:
+``runs/eco-dft-1.rst`` covers the test-mode ECO. Its first form (run 6) adds eight shadow registers at each SRAM
+that fold its inputs and stand in for its read data in test modes. Its final form (run 15, the netlists that ship)
+also gives the comparators of the partitions' three SRAMs the write data XOR the write mask in test modes, folds
+the BIST step into their shadow registers and takes the fold's inputs at the SRAM pins. ``make dft-atpg`` on the
+final netlists of run 15 (``72e32e36b7c7`` partition, ``1e7d7e1393ac`` top), collapsed faults:
 
 =====================================  =========  ========  ========
 Class                                   Block      Top       u_port0
 =====================================  =========  ========  ========
-All faults                             442,160    85,978    89,010
-Detected by the chain test             151,535    27,010    31,134
-Detected by capture and reset patterns 271,458    54,282    54,259
-Undetectable (tied, unused, redundant, 6,362      1,459     1,223
+All faults                             451,674    86,016    91,379
+Detected by the chain test             151,268    27,015    31,066
+Detected by capture and reset patterns 282,719    54,287    57,073
+Undetectable (tied, unused, redundant, 6,338      1,459     1,217
 spare cells)
-ATPG-untestable: blocked by an SRAM    9,977      2,373     1,901
-ATPG-untestable: test constraints      2,797      823       493
+ATPG-untestable: blocked by an SRAM    5,577      2,397     795
+ATPG-untestable: test constraints      5,740      826       1,228
 ATPG-untestable: phase ring            26         26        0
-Aborted                                5          5         0
-Test coverage                          97.06%     96.18%    97.27%
-Fault coverage                         95.67%     94.55%    95.94%
+Aborted                                6          6         0
+Test coverage                          97.45%     96.15%    97.76%
+Fault coverage                         96.08%     94.52%    96.45%
 =====================================  =========  ========  ========
 
-=============================  ===========================  ===========================
-Figure                         Release 1.1                  Release 1.2 ECO
-=============================  ===========================  ===========================
-Test coverage, block           96.88%                       97.06% (target 98%)
-Test coverage, top             95.11%                       96.18% (target 97%)
-Test coverage, each partition  97.31%                       97.27% (target 97%)
-Patterns                       3,230                        3,259
-Shift cycles a load            432                          435
-Tester time                    28.1 ms                      28.6 ms
-Data volume                    110 Mbit                     112 Mbit
-Unknown unload bits            6,483                        6,391
-=============================  ===========================  ===========================
+=============================  ==================  ==================  ==================
+Figure                         Release 1.1         1.2 ECO, run 6      1.2 ECO, run 15
+=============================  ==================  ==================  ==================
+Test coverage, block           96.88%              97.06%              97.45% (target 98%)
+Test coverage, top             95.11%              96.18%              96.15% (target 97%)
+Test coverage, each partition  97.31%              97.27%              97.76% (target 97%)
+Patterns                       3,230               3,259               4,362
+Shift cycles a load            432                 435                 435
+Tester time                    28.1 ms             28.6 ms             38.2 ms
+Data volume                    110 Mbit            112 Mbit            150 Mbit
+Unknown unload bits            6,483               6,391               2,862
+=============================  ==================  ==================  ==================
 
-The read side of the SRAMs became testable, but the fold taps the write-data and mask registers ahead of their
-buffer trees, and the BIST comparators still read the SRAMs' unknown outputs, so the block and the top still miss
-their targets (``signoff/pending``). The partition's coverage falls by 0.04 points because its new logic adds
-faults of which some are blocked by ``test_mode`` (the select's SRAM side).
+Run 6 made the read side of the SRAMs testable, but its fold tapped the write-data and mask registers ahead of
+their buffer trees, and the BIST comparators still read the SRAMs' unknown outputs. Run 15 takes both at their
+cause in the partitions, which lifts each partition to 97.76% and the block to 97.45%, and brings the unknown
+unload bits down to the top's four fail flags. The top keeps run 6's logic, so it stays at 96.15%. The block
+and the top miss their targets after three attempts (``signoff/pending``). The patterns grow by a third, because
+each compared bit of a fail flag needs a pattern of its own.
 
-Pattern checks on the 1.2 netlists (``make dft-atpg``, run 6):
+Pattern checks on the 1.2 netlists of run 15 (``make dft-atpg`` in the project's folder; the clean-checkout run
+of ``runs/release-1.2.rst`` repeats them on byte-identical netlists and patterns):
 
 ============================  =============================================================  ================
 Check                         Result                                                         Run time
 ============================  =============================================================  ================
-``atpg-negative``             chain description with two flops swapped: refused              5 s
-``sim-atpg-serial``           patterns 0 to 31 at the chip pins: PASS, 547,655 bits          61 s
-``sim-atpg``                  every pattern in parallel: PASS, 3,258 patterns, 56,232,056    21.9 min
-                              bits, no mismatch
-``sim-atpg-negative``         fault 0 of the sample planted (``_17866_`` pin A2 stuck at 1): about 2 min
-                              refused, first at pattern 79, chain 7 bit 210
-                              (``u_crossbar.u_stage7.gen_entry[0].data[25]``)
-``sim-atpg-faults``           see below
+``atpg-negative``             chain description with two flops swapped: refused (chain 0     5 s
+                              position 0 does not shift)
+``sim-atpg-serial``           patterns 0 to 31 at the chip pins: PASS, 547,661 bits          41 s
+``sim-atpg``                  every capture pattern in parallel: PASS, 4,361 patterns,       24.0 min
+                              75,276,674 bits, no mismatch
+``sim-atpg-faults``           PASS, 70 of 70 as expected (below)                             about 75 min
+``sim-atpg-negative``         fault 0 of the sample planted (``hold7824`` output stuck at    11 s
+                              1): refused, first at pattern 1, output ``queue2_data[13]``
 ============================  =============================================================  ================
+
+The negative case first failed as a check: the new sample's first detected fault sits on an output port, and the
+check wanted a mismatch on a chain bit. It now takes a mismatch at a named output as well, as the sample's report
+always did.
 
 At-speed test
 -------------
@@ -190,26 +199,35 @@ alone in a copy of the netlists (an input pin tied, or an output disconnected an
 test serially at the pins and, if that passes, every pattern in parallel up to the first mismatch. A detected
 fault must fail on a named chain bit or output, an undetected one must pass both runs.
 
-Results on the 1.2 netlists (``build/eco_dft/view/atpg/sim/faults``):
+Run 6's netlists gave a first sample: all 50 faults called detected failed at a named bit; of the 20 called
+undetectable or ATPG-untestable, seven passed, two failed (inputs of read-data selects stuck at 1, which let an
+SRAM's own output through in test modes: the patterns reach the SRAMs' BIST ports, which ``test_mode`` does not
+hold off, so the arrays' outputs become known in simulation, where the generator takes them as unknown), and
+eleven were not run, because a full run of every pattern takes about 20 minutes.
 
-- All 50 faults that the generator calls detected make the run fail at a named chain and bit: 20 in the chain
-  test at the pins (scan path, scan enable and shift clock faults, and faults that disturb a shift), 30 in the
-  patterns, from pattern 1 to pattern 1,626. Fault 0 also serves as the negative case of the pattern check.
-- Of the 20 that it calls undetectable or ATPG-untestable, 9 ran to the end. Seven pass both runs (faults 50 to
-  54, 56 and 69: tie cells at SRAM pins, buffers and gates that only an SRAM observes, a tied input). Two fail:
-  faults 55 and 68, inputs of read-data selects stuck at 1, which let an SRAM's own output through in test modes.
-  Their first mismatches are unknown bits (``u_port0/u_exchange.read_bitmap[14]``, pattern 1, seen x), but a run
-  without a mismatch limit also shows definite ones from pattern 14 on (310 of 467 mismatches for fault 55). The
-  cause is in the design and the generator's model together: the patterns load the BIST step registers, whose
-  outputs drive the SRAMs' BIST enables, and ``test_mode`` holds off only the functional enables, so the arrays
-  are read and written through their BIST ports in capture and shift, and their outputs become known in the
-  simulation. The generator takes SRAM outputs as unknown, so it does not count such a fault, which errs on the
-  safe side; the check still fails on these two, and 11 of the 20 did not run (about 20 minutes each). This is
-  listed in ``signoff/pending``.
+``make sim-atpg-faults`` therefore runs the undetected faults in groups. ``tests/gate/atpg_bench.py groups``
+puts faults together only where their cones share no cell: the cone runs from the fault's cell through the logic
+behind it to the scan flops, which the next load replaces, and on through the SRAMs, whose contents carry an
+effect from one pattern to the next, and through the phase ring, which scan does not load. Faults whose cones
+are disjoint cannot mask or sensitize each other, so a group passes only if each member would pass alone, and a
+group that fails has its members run alone. The detected faults run alone, each to its first mismatch.
+
+Results on the netlists of run 15 (sample with seed 1001, ``build/eco_dft/view/atpg/sim/faults``):
+
+- All 50 faults that the generator calls detected make the run fail at a named chain and bit or output: 16 in the
+  chain test at the pins, 34 in the patterns, from pattern 1 to pattern 3,680.
+- The 20 that it calls undetectable or ATPG-untestable (9 blocked by an SRAM, 10 by the test constraints, 1 tied)
+  ran in three groups of 12, 6 and 2 faults, and every group passed the chain test and all 4,361 patterns (15,
+  19 and 28 minutes).
+
+``sim-atpg-faults: PASS: 70 faults, 50 expected detected and 20 undetected, 70 as expected``
+
+The design issue behind run 6's two exceptions remains: ``test_mode`` does not hold off the BIST ports, so a
+fault that lets an SRAM's output through can fail in simulation although the generator, which takes the outputs
+as unknown, does not count it. None of run 15's sample is of that kind.
 
 Not run
 -------
 
 - Transition faults, bridging faults and IDDQ.
-- A clean-checkout ``make signoff`` with the stuck-at checks in it, ``make handoff`` with the pattern files, and
-  ``signoff run --release``: release 1.2 is not signed off.
+- The clean-checkout runs of release 1.2 are in ``runs/release-1.2.rst``.
