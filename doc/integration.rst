@@ -298,10 +298,12 @@ the scan testbench (``tests/gate/scan_shift_tb.sv``):
    captured state out while the next pattern goes in.
 
 While ``test_mode`` is high the SRAMs' functional enables are held off and
-the SRAM outputs are forced to zero on the read data. The BIST ports are not
-held off: the BIST step registers, which scan loads, drive them, so the
-arrays can be read and written in shift and capture, and the BIST fail flags,
-which compare the arrays' own outputs, capture unknown values. A flop
+the read data repeats the wrapper's shadow registers in place of the SRAM
+outputs. The BIST ports are not held off: the BIST step registers, which scan
+loads, drive them, so the arrays can be read and written in shift and
+capture. The fail flags of the partitions' SRAMs compare the write data in
+test modes and capture known values, but the four fail flags of the top's
+SRAMs compare the arrays' own outputs and capture unknown values. A flop
 behind a clock gate whose test enable is ``scan_enable`` (the output stages
 at the top, the steering queues in the partitions) takes the capture pulse
 only when the gate's functional enable is high, and otherwise keeps its
@@ -724,11 +726,11 @@ not run:
        must be added before tape-out, and timing read again on the filled
        layout.
    * - Stuck-at test coverage
-     - 96.88% for the block, 95.11% for the top's own logic and 97.31% for
-       each partition on the netlists of release 1.1, against targets of
-       98%, 97% and 97% (``make eco-atpg``, ``runs/atpg-1.rst``). The
-       patterns of the hand-off set pass on those netlists. Transition
-       coverage is not measured.
+     - 97.45% for the block, 96.15% for the top's own logic and 97.76% for
+       each partition on the netlists of release 1.2, against targets of
+       98%, 97% and 97% (``make dft-atpg``, ``runs/atpg-1.rst``; 96.88%,
+       95.11% and 97.31% on release 1.1). The patterns of the hand-off set
+       pass on those netlists. Transition coverage is not measured.
    * - BIST fail flag mapping
      - Checked on the netlists of both releases by ``make sim-bist-map``,
        which holds one SRAM's read bit 0 at zero at a time and gets that
