@@ -83,3 +83,10 @@ release-1.1-checks,port_partition_eco,make signoff (clean checkout) with sim-gat
 release-1.1-checks,belukha_fce_eco,make signoff (clean checkout) with sim-gate-chip and sim-bist-map,0.24,0.00,0.11,,0,340632,e23e5dd
 eco-dft-6,port_partition_dft,ECO of release 1.2 and full sign-off,0.28,0.00,0.11,,0,352750,28915dd
 eco-dft-6,belukha_fce_dft,ECO of release 1.2 and full sign-off,0.05,0.00,0.11,,0,347055,28915dd
+eco-dft-8,port_partition_dft,ECO of release 1.2 third attempt: comparator through kit multiplexers (flow slack with sign-off capacitance); patch variant not committed,0.00,0.00,,,0,,
+eco-dft-9,port_partition_dft,third attempt: comparator through kit NAND gates (flow); patch variant not committed,-0.93,-11.36,,,0,,
+eco-dft-10,port_partition_dft,third attempt: comparator through kit AND-OR-invert cells (flow); patch variant not committed,-0.55,-1.78,,,0,,
+eco-dft-12,belukha_fce_dft,third attempt at the top: selects and step fold; detailed route left about 1400 violations; patch variant not committed,,,,,1400,,
+eco-dft-14,belukha_fce_dft,third attempt at the top: step fold and register taps (flow); patch variant not committed,-0.30,-0.76,,,,,
+eco-dft-15,port_partition_dft,ECO of release 1.2 as it ships and full sign-off,0.01,0.00,0.11,,0,363500,2ee94e1
+eco-dft-15,belukha_fce_dft,ECO of release 1.2 as it ships and full sign-off,0.16,0.00,0.11,,0,348560,2ee94e1
