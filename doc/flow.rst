@@ -582,15 +582,15 @@ The new registers are scan flops. Each takes the clock, reset and scan-enable ne
 and goes into that register's chain just ahead of it, one new register a chain while chains are left, so the
 chains stay within one flop of each other. The cells that drove only the replaced inputs are then removed.
 
-==================================================  ============================================================
-Cone figure (``build/port_partition_eco/cones.rpt``)  Count
-==================================================  ============================================================
-Endpoints whose function changed                    6 (``read_way0``, ``read_way1``, ``write_data``, bits 63, 43)
-New registers                                       8
-Cone cells copied                                   72
-Cone inputs                                         78, of which 37 are nets of the released logic
-Released cells that drive only replaced inputs      13
-==================================================  ============================================================
+====================================================  ============================================================
+Cone figure (``build/port_partition_eco/cones.rpt``)    Count
+====================================================  ============================================================
+Endpoints whose function changed                      6 (``read_way0``, ``read_way1``, ``write_data``, bits 63, 43)
+New registers                                         8
+Cone cells copied                                     72
+Cone inputs                                           78, of which 37 are nets of the released logic
+Released cells that drive only replaced inputs        13
+====================================================  ============================================================
 
 The ECO script removes the fillers, locks every released cell in place and keeps repair from resizing or removing
 it or buffering a net that joins only released cells. It places each new cell at the mean of the placed pins it

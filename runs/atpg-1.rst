@@ -58,23 +58,23 @@ Coverage of release 1.1
 ``make eco-atpg`` (``make atpg`` on ``build/eco/view``), netlists ``5f9d064f7b74`` and ``bad589201b8d``, collapsed
 faults:
 
-=====================================  =========  ========  ========
-Class                                   Block      Top       u_port0
-=====================================  =========  ========  ========
-All faults                             435,452    84,614    87,673
-Detected by the chain test             150,143    26,751    30,842
-Detected by capture and reset patterns 265,632    52,352    53,284
-Undetectable: tied                     1,704      356       337
-Undetectable: unused                   76         76        0
-Undetectable: redundant                1,603      595       258
-Undetectable: spare cells              2,912      416       624
-ATPG-untestable: blocked by an SRAM    10,790     3,234     1,889
-ATPG-untestable: test constraints      2,559      801       439
-ATPG-untestable: phase ring            26         26        0
-Aborted                                7          7         0
-Test coverage                          96.88%     95.11%    97.31%
-Fault coverage                         95.48%     93.49%    95.95%
-=====================================  =========  ========  ========
+======================================  =========  ========  ========
+Class                                    Block      Top       u_port0
+======================================  =========  ========  ========
+All faults                              435,452    84,614    87,673
+Detected by the chain test              150,143    26,751    30,842
+Detected by capture and reset patterns  265,632    52,352    53,284
+Undetectable: tied                      1,704      356       337
+Undetectable: unused                    76         76        0
+Undetectable: redundant                 1,603      595       258
+Undetectable: spare cells               2,912      416       624
+ATPG-untestable: blocked by an SRAM     10,790     3,234     1,889
+ATPG-untestable: test constraints       2,559      801       439
+ATPG-untestable: phase ring             26         26        0
+Aborted                                 7          7         0
+Test coverage                           96.88%     95.11%    97.31%
+Fault coverage                          95.48%     93.49%    95.95%
+======================================  =========  ========  ========
 
 The other three partitions are within 0.01 points of ``u_port0`` (97.31% test coverage).
 
@@ -125,21 +125,21 @@ also gives the comparators of the partitions' three SRAMs the write data XOR the
 the BIST step into their shadow registers and takes the fold's inputs at the SRAM pins. ``make dft-atpg`` on the
 final netlists of run 15 (``72e32e36b7c7`` partition, ``1e7d7e1393ac`` top), collapsed faults:
 
-=====================================  =========  ========  ========
-Class                                   Block      Top       u_port0
-=====================================  =========  ========  ========
-All faults                             451,674    86,016    91,379
-Detected by the chain test             151,268    27,015    31,066
-Detected by capture and reset patterns 282,719    54,287    57,073
-Undetectable (tied, unused, redundant, 6,338      1,459     1,217
+======================================  =========  ========  ========
+Class                                    Block      Top       u_port0
+======================================  =========  ========  ========
+All faults                              451,674    86,016    91,379
+Detected by the chain test              151,268    27,015    31,066
+Detected by capture and reset patterns  282,719    54,287    57,073
+Undetectable (tied, unused, redundant,  6,338      1,459     1,217
 spare cells)
-ATPG-untestable: blocked by an SRAM    5,577      2,397     795
-ATPG-untestable: test constraints      5,740      826       1,228
-ATPG-untestable: phase ring            26         26        0
-Aborted                                6          6         0
-Test coverage                          97.45%     96.15%    97.76%
-Fault coverage                         96.08%     94.52%    96.45%
-=====================================  =========  ========  ========
+ATPG-untestable: blocked by an SRAM     5,577      2,397     795
+ATPG-untestable: test constraints       5,740      826       1,228
+ATPG-untestable: phase ring             26         26        0
+Aborted                                 6          6         0
+Test coverage                           97.45%     96.15%    97.76%
+Fault coverage                          96.08%     94.52%    96.45%
+======================================  =========  ========  ========
 
 =============================  ==================  ==================  ==================
 Figure                         Release 1.1         1.2 ECO, run 6      1.2 ECO, run 15

@@ -43,7 +43,7 @@ Run    Level      Change                                                        
                   plain select, fold inputs taken at the SRAM pins                synthesis had moved the select
                                                                                   behind the reduction; flow
                                                                                   -0.152 ns
-8      partition  select as a kit multiplexer on every bit                       flow 0.000 ns on the three fail
+8      partition  select as a kit multiplexer on every bit                        flow 0.000 ns on the three fail
                                                                                   flags, every other path met
 9      partition  select as three kit NAND gates on every bit                     flow -0.927 ns, read paths
                                                                                   -0.70 ns
@@ -164,12 +164,12 @@ than in run 6, for the reason given with the slack below.
 Flow and sign-off slack on the ECO's endpoints (``scripts/eco_slack.tcl`` with sign-off's constraints of func at
 the slow corner, once with the flow's parasitics and once with sign-off's; ``scripts/eco_slack_compare.py``):
 
-=========  ===============================================  ==================================================
-Level      Worst ECO endpoint (flow, sign-off)              Largest difference on the 10 worst
-=========  ===============================================  ==================================================
-Partition  ``u_bitmap.bist_fail/D`` (+0.006, +0.006 ns)      23 ps, within 50 ps
-Top        ``u_login_way1.shadow[2]/D`` (+0.038, +0.162 ns)  124 ps, over 50 ps
-=========  ===============================================  ==================================================
+=========  ================================================  ==================================================
+Level      Worst ECO endpoint (flow, sign-off)               Largest difference on the 10 worst
+=========  ================================================  ==================================================
+Partition  ``u_bitmap.bist_fail/D`` (+0.006, +0.006 ns)       23 ps, within 50 ps
+Top        ``u_login_way1.shadow[2]/D`` (+0.038, +0.162 ns)   124 ps, over 50 ps
+=========  ================================================  ==================================================
 
 On the top's worst path every stage reads 2 to 4% slower in the flow than at sign-off, from the partition's
 ``admit_login_valid`` to the shadow register, 25 stages in all. The flow's extraction of the top gives its nets a
@@ -180,24 +180,24 @@ the size goals.
 
 The project's own checks on run 15's layouts and netlists (``make dft-checks``, ``build/eco_dft/view``):
 
-==================  ============================================================================================
-Check               Result on run 15
-==================  ============================================================================================
-``flowcheck-dft``   partition 171 checks, top 195 checks, all pass; chains of 433 or 434 flops in the partition
-                    and 382 or 383 at the top, eight spare clusters at the top and twelve in each partition
-``sim-scan``        40 chains from the chain description, 50,216 bits, no unknown bit captured: PASS
-``sim-bist``,       BIST done with the flags clear; each of the 16 SRAMs faulted alone raises its own flag
-``sim-bist-map``    alone: PASS
-``sim-reset``       RTL and netlist: PASS
-``sim-gate-bench``, every testbench run passes on the top's final netlist, with the partitions as RTL and as
-``sim-gate-chip``   their final netlist
-``hold-buffers``    partition 2.29%, top 1.33% of cell area (10% allowed)
-``ir-shift``        partition 4.78 mV of 9 mV, top 4.90 mV of 15 mV
-``clock-targets``   MISS: ``clk`` spread 0.631 ns over 16,731 flops at the slow corner (0.6 ns), 0.590 ns on run 6;
-                    every partition's insertion grew by 31 to 48 ps, within each level the spread is at most 0.351 ns
-``flat-timing``     MISS: capture mode, fast corner, hold -0.011 ns from ``u_tap_controller.tdo`` to ``tdo``;
-                    worst setup +0.131 ns (func, slow), every other check met
-==================  ============================================================================================
+====================  ============================================================================================
+Check                 Result on run 15
+====================  ============================================================================================
+``flowcheck-dft``     partition 171 checks, top 195 checks, all pass; chains of 433 or 434 flops in the partition
+                      and 382 or 383 at the top, eight spare clusters at the top and twelve in each partition
+``sim-scan``          40 chains from the chain description, 50,216 bits, no unknown bit captured: PASS
+``sim-bist``,         BIST done with the flags clear; each of the 16 SRAMs faulted alone raises its own flag
+``sim-bist-map``      alone: PASS
+``sim-reset``         RTL and netlist: PASS
+``sim-gate-bench``,   every testbench run passes on the top's final netlist, with the partitions as RTL and as
+``sim-gate-chip``     their final netlist
+``hold-buffers``      partition 2.29%, top 1.33% of cell area (10% allowed)
+``ir-shift``          partition 4.78 mV of 9 mV, top 4.90 mV of 15 mV
+``clock-targets``     MISS: ``clk`` spread 0.631 ns over 16,731 flops at the slow corner (0.6 ns), 0.590 ns on run 6;
+                      every partition's insertion grew by 31 to 48 ps, within each level the spread is at most 0.351 ns
+``flat-timing``       MISS: capture mode, fast corner, hold -0.011 ns from ``u_tap_controller.tdo`` to ``tdo``;
+                      worst setup +0.131 ns (func, slow), every other check met
+====================  ============================================================================================
 
 Both misses come from the partition's clock insertion, which run 15 made 35 ps longer at the latest flop (1.371
 to 1.406 ns in the flow's final report). The partition's clock nets carry 5% more capacitance than in run 6

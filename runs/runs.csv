@@ -90,3 +90,5 @@ eco-dft-12,belukha_fce_dft,third attempt at the top: selects and step fold; deta
 eco-dft-14,belukha_fce_dft,third attempt at the top: step fold and register taps (flow); patch variant not committed,-0.30,-0.76,,,,,
 eco-dft-15,port_partition_dft,ECO of release 1.2 as it ships and full sign-off,0.01,0.00,0.11,,0,363500,2ee94e1
 eco-dft-15,belukha_fce_dft,ECO of release 1.2 as it ships and full sign-off,0.16,0.00,0.11,,0,348560,2ee94e1
+release-1.2,port_partition_dft,make signoff (clean checkout) and --release: not signed off (mutants),0.01,0.00,0.11,,0,363500,2ee94e1
+release-1.2,belukha_fce_dft,make signoff (clean checkout) and --release: not signed off (levels and goals),0.16,0.00,0.11,,0,348560,2ee94e1

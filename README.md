@@ -42,10 +42,12 @@ checkout, `make signoff` gave **SIGNOFF PASS** on its four configurations and
 
 ## Results
 
-Figures of release 1.2 come from its clean-checkout run of `make signoff`
-(`runs/release-1.2.rst`): the sign-off command on the 1.2 configurations and
-the project's own checks on the 1.2 layouts and netlists. Release 1.1's are
-in `runs/release-1.1.rst`.
+Figures of release 1.2 come from its clean-checkout run of `make signoff`,
+started at commit `2ee94e1` (`runs/release-1.2.rst`): the sign-off command on
+the 1.2 configurations and the project's own checks on the 1.2 layouts and
+netlists. The same figures came from the project's folder, whose layouts,
+netlists and patterns are byte for byte those of the clean run. Release 1.1's
+are in `runs/release-1.1.rst`.
 
 | Target | Measured on release 1.2 | Run |
 |---|---|---|
@@ -60,7 +62,7 @@ in `runs/release-1.1.rst`.
 | Sign-off IR drop at the workload, 0.6% partition and 1.0% top | partition 0.042%; top 0.35% VDD and 0.30% VSS | sign-off |
 | DRC, LVS, router violations | 0, pass, 0 at both levels | sign-off |
 | ECO size within its goals (`doc/flow.rst`, ECO of release 1.2) | partition 1,530 cells added of 1,611, 409 removed of 410, none moved, 3,776 nets rerouted of 4,554; top **722 of 535**, 167 of 167, 0, **1,717 of 1,486** | `frozen`, `goals` |
-| Equivalence with release 1.1, `test_mode` and `scan_enable` at 0 | both final netlists equivalent to the 1.1 RTL | `make equiv-dft` |
+| Equivalence with release 1.1, `test_mode` and `scan_enable` at 0 | both final netlists equivalent to the 1.1 RTL | `make equiv-dft`, in the project's folder |
 | Cells, about 73,000 placed | 91,227 in the final netlists (4 x 17,883 + 19,695) | `make dft-checks` |
 | Offered words per cycle at least 4.0, delivered ratio at least 1.0 | 4.000 and 1.0000 | `+test=workload` |
 | LUN word to decision within 16 cycles | 10 alone; a command behind runts at most 14 | `+test=latency`, `+test=short_commands` |
@@ -71,6 +73,7 @@ in `runs/release-1.1.rst`.
 | BIST and four-state reset on the final netlists; each SRAM's fail flag alone | pass; 16 of 16 | `make dft-checks` |
 | Stuck-at test coverage 98% block, 97% each partition and the top | **97.45%** block, **96.15%** top, 97.76% each partition; 4,362 patterns, 435 shift cycles a load, 38.2 ms at the 50 MHz phases | `make dft-atpg` |
 | Patterns match the netlists bit for bit | first 32 serially at the pins (547,661 bits) and all 4,361 capture patterns in parallel (75,276,674 bits): no mismatch | `make dft-atpg` |
+| Planted faults: 50 detected fail at a named bit, 20 undetected pass | 70 of 70 as expected; the negative case fails at pattern 1 | `make dft-atpg` |
 
 ## What changed since 1.1
 
