@@ -22,10 +22,11 @@ release 1.2). The 1.0 and 1.1 RTL and scripts stay as they were, so `make`
 still builds both, and the ECO is a further set of patches on a copy
 (`eco/dft/`) with its own sign-off configurations, `port_partition_dft` and
 `belukha_fce_dft`. Release 1.2 is **not signed off**. Its partition's
-sign-off is open on its mutant count (24 of 30 caught, 26 needed: two
-survivors live in test-mode logic that only scan observes, four are known
-from release 1.0), and the top's on its ECO size goals (722 cells added of
-535) and on the partition. Stuck-at test coverage is 97.45% for the block,
+sign-off is open on its mutant count (24 of 30 caught, 26 needed: one
+survivor lives in test-mode logic that only scan observes, one inverts an
+address bit everywhere it is used, so the pins cannot tell, and four are
+known from release 1.0), and the top's on its ECO size goals (722 cells added
+of 535) and on the partition. Stuck-at test coverage is 97.45% for the block,
 96.15% for the top's own logic and 97.76% for each partition, against targets
 of 98%, 97% and 97%, after three attempts (`runs/eco-dft-1.rst`). The 1.2
 layouts also miss two of the project's own clock targets by a little (the
