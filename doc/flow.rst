@@ -730,11 +730,23 @@ outline, placement and clock tree. Its exceptions are the ECO's own cells (``dft
 and the released cells that the ECO removed, which ``scripts/frozen_except.py`` lists from both layouts in
 ``signoff/<level>_dft.frozen.toml`` (``make dft-frozen``).
 
-The repair does not add a setup margin. After detailed routing, ``flow/eco_dft.tcl`` extracts the wires with
-the rules that sign-off uses, scales the capacitance unit by 1.12 as sign-off's slow corner does, reads the
-result back and repairs setup and hold on it, for two rounds of repair and routing. The ECO's paths are thus
-timed with sign-off's capacitance. ``runs/eco-dft-1.rst`` compares the flow's slack on the ECO's worst paths
-with sign-off's.
+The repair does not add a setup margin. After detailed routing, the partition's ECO (``flow/eco_dft.tcl``)
+extracts the wires with the router, using the rules and cut resistances that sign-off uses, scales the
+capacitance unit by 1.12 as sign-off's slow corner does, reads the result back and repairs setup and hold on it,
+for four rounds of repair and routing. The ECO's paths are thus timed with sign-off's capacitance.
+``runs/eco-dft-1.rst`` compares the flow's slack on the ECO's worst paths with sign-off's.
+
+At the top, the router's extraction gives the small nets about 3% more capacitance than sign-off's, and over the
+25 stages of the fold paths from the partitions the flow's slack read 124 ps below sign-off's. The top's ECO
+therefore extracts with OpenROAD, the program that sign-off runs, on a DEF of the routed database
+(``flow/signoff_parasitics.tcl``), and reads the result at each corner with sign-off's scale (1.12 at the slow
+corner, 0.88 at the fast one). Its routed hold repair aims just under zero, because with a positive margin the
+repair pads every end that meets hold narrowly against wire estimates, which sign-off's own parasitics leave
+out.
+
+The top's ECO also puts a delay cell (``dft_tdo_hold``) ahead of the ``tdo`` port buffer. In capture mode the
+port's hold counts from the ``clk`` pin of a register inside a partition, and the partition's ECO made that
+insertion 35 ps longer.
 
 Open items
 ----------

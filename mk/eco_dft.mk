@@ -138,7 +138,8 @@ $(TOP_DFT)/edits.tcl: $(TOP_DFT)/edits.inputs
 
 $(TOP_DFT)/eco.inputs: $(TOP_DFT)/edits.tcl $(TOP_ECO)/final.odb $(TOP_DFT_VIEWS) FORCE
 	$(call stamp,$(TOP_DFT)/edits.tcl $(TOP_ECO)/final.odb $(TOP_DFT_VIEWS) $(BUILD)/belukha_fce/flow.sdc $(FLOW_COMMON) \
-	  flow/eco.tcl flow/eco_dft.tcl scripts/scale_spef.py flow/belukha_fce/setup.tcl flow/belukha_fce/eco_dft.tcl,$(FLOW_CORNERS))
+	  flow/eco.tcl flow/eco_dft.tcl flow/signoff_parasitics.tcl scripts/scale_spef.py flow/belukha_fce/setup.tcl \
+	  flow/belukha_fce/eco_dft.tcl,$(FLOW_CORNERS))
 
 $(TOP_DFT)/eco.odb: $(TOP_DFT)/eco.inputs
 	$(call dft_stage,belukha_fce,$(TOP_DFT),belukha_fce/eco_dft,$(TOP_ECO)/final.odb,\

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco.tcl
 source $::env(FLOW_DIR)/eco_dft.tcl
+source $::env(FLOW_DIR)/signoff_parasitics.tcl
 source $::env(FLOW_DIR)/belukha_fce/setup.tcl
 load_design
 set_propagated_clock [all_clocks]
@@ -21,6 +22,22 @@ source $::env(ECO_EDITS)
 sweep_dead_logic_by_name $eco_old_nets
 set released [protect_locked_cells]
 puts "eco: [llength $eco_cells] cells added, [llength $eco_registers] of them registers"
+
+# Delay tdo ahead of its port buffer. In capture mode its hold counts from a clock pin inside a partition, and the
+# partition's ECO made that insertion 35 ps longer.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "eco: [$net getName] has no driver"
+}
+set port_buffer [net_driver [[$block findBTerm tdo] getNet]]
+set port_input [[$port_buffer findITerm A] getNet]
+unset_dont_touch [list [$port_buffer getName] [$port_input getName]]
+insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list [$port_buffer getName]/A] \
+  -buffer_name dft_tdo_hold -net_name dft_tdo_hold
+set_dont_touch [list [$port_buffer getName] [$port_input getName]]
+lappend eco_cells [net_driver [[$port_buffer findITerm A] getNet]]
 
 # Place the new cells by their pins and legalize them alone
 set eco_place_rounds 20
@@ -50,7 +67,7 @@ puts "eco: [llength $changed] nets to route again"
 
 # Route in detail, repair on the extracted wires, and fill
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
-repair_with_signoff_capacitance $::platform/rcx_patterns.rules 1.12 4
+repair_on_signoff_parasitics $::platform/rcx_patterns.rules {slow 1.12 fast 0.88} 4
 unlock_cells $released
 filler_placement $fill_cells
 global_connect
