@@ -4,8 +4,9 @@ ATPG_PATTERNS ?=
 ATPG_SAMPLE ?=
 ATPG_SIM_DIR ?= $(BUILD)/atpg/sim
 ATPG_SERIAL_PATTERNS := 32
-ATPG_FAULT_JOBS := 2
+ATPG_FAULT_JOBS := 4
 ATPG_FAULT_IDS ?=
+ATPG_CHAIN_IDS ?=
 
 # This file is read ahead of gatesim.mk, so everything that names its variables is expanded in recipes only
 ATPG_TB = $(GATESIM_TESTS)/atpg_tb.sv
@@ -13,10 +14,11 @@ ATPG_BENCH = python3 $(GATESIM_TESTS)/atpg_bench.py
 ATPG_LEVELS = --top-netlist $(GATESIM_DIR)/belukha_fce/final.v --partition-netlist $(GATESIM_DIR)/port_partition/final.v
 ATPG_CELLS = --cells $(KIT_CELL_DIR)/sg13g2_stdcell.v $(GATESIM_SRAM_MODELS)
 
-.PHONY: sim-atpg-serial sim-atpg sim-atpg-faults sim-atpg-negative atpg-fault-runs
+.PHONY: sim-atpg-serial sim-atpg sim-atpg-faults sim-atpg-faults-refine sim-atpg-negative atpg-fault-runs atpg-chain-runs
 
 # Long pattern runs keep their threads steady
-sim-atpg-serial sim-atpg sim-atpg-faults atpg-fault-runs atpg-fault-% sim-atpg-negative: \
+sim-atpg-serial sim-atpg sim-atpg-faults sim-atpg-faults-refine atpg-fault-runs atpg-fault-% atpg-chain-runs \
+  atpg-chain-% sim-atpg-negative: \
   GATESIM_STEADY = $(gatesim_steady_option)
 
 # Make sure of the netlists and the description, then write a run's includes and pattern memories
@@ -66,14 +68,35 @@ sim-atpg-faults:
 	    $(ATPG_LEVELS) $(ATPG_CELLS) -o $(ATPG_SIM_DIR)/faults || exit 1; done
 	@runs="$$(awk '/^group / {print $$2}' $(ATPG_GROUPS)) $$($(ATPG_BENCH) list --sample $(ATPG_SAMPLE) --expect detected)" && \
 	$(MAKE) --no-print-directory -j$(ATPG_FAULT_JOBS) ATPG_FAULT_IDS="$$runs" atpg-fault-runs
-	@alone=$$($(ATPG_BENCH) failed-members --groups $(ATPG_GROUPS) --runs $(ATPG_SIM_DIR)/faults) && \
-	if [ -n "$$alone" ]; then echo "sim-atpg-faults: groups failed, their members run alone:" $$alone; \
-	  $(ATPG_BENCH) plant --sample $(ATPG_SAMPLE) $$(printf -- '--fault %s ' $$alone) $(ATPG_LEVELS) $(ATPG_CELLS) \
-	    -o $(ATPG_SIM_DIR)/faults && \
-	  $(MAKE) --no-print-directory -j$(ATPG_FAULT_JOBS) ATPG_FAULT_IDS="$$alone" atpg-fault-runs; fi
+	@$(MAKE) --no-print-directory sim-atpg-faults-refine
 	@$(ATPG_BENCH) report --sample $(ATPG_SAMPLE) --runs $(ATPG_SIM_DIR)/faults --groups $(ATPG_GROUPS)
 
+# Narrow down the failed groups until each failure rests on one fault: chain tests alone after a failed chain test,
+# halves after failed patterns
+sim-atpg-faults-refine:
+	@while :; do \
+	  runs="$$($(ATPG_BENCH) refine --groups $(ATPG_GROUPS) --runs $(ATPG_SIM_DIR)/faults)" || exit 1; \
+	  [ -n "$$runs" ] || break; \
+	  echo "sim-atpg-faults: narrowing down the failed groups:"; echo "$$runs" | sed 's/^/  /'; \
+	  echo "$$runs" | while read -r kind name members; do \
+	    $(ATPG_BENCH) plant --sample $(ATPG_SAMPLE) --together $$name $$(printf -- '--fault %s ' $$members) \
+	      $(ATPG_LEVELS) $(ATPG_CELLS) -o $(ATPG_SIM_DIR)/faults > /dev/null || exit 1; done || exit 1; \
+	  $(MAKE) --no-print-directory -j$(ATPG_FAULT_JOBS) \
+	    ATPG_FAULT_IDS="$$(echo "$$runs" | awk '$$1 == "group" {print $$2}')" \
+	    ATPG_CHAIN_IDS="$$(echo "$$runs" | awk '$$1 == "chain" {print $$2}')" atpg-fault-runs atpg-chain-runs; \
+	done
+
 atpg-fault-runs: $(ATPG_FAULT_IDS:%=atpg-fault-%)
+atpg-chain-runs: $(ATPG_CHAIN_IDS:%=atpg-chain-%)
+
+# Run the chain test alone
+atpg-chain-%:
+	$(call gatesim_list,$(ATPG_SIM_DIR)/faults/$*/serial.f,$(GATESIM_SRAM_CORE),$(GATESIM_DIR)/port_partition/final.v \
+	  $$(ls $(ATPG_SIM_DIR)/faults/$*/*.v),$(ATPG_TB),$(ATPG_SIM_DIR)/faults/serial_bench/bench)
+	@rm -f $(ATPG_SIM_DIR)/faults/$*/serial.status
+	@( $(call gatesim_check,sim-atpg-faults $* chain test,$(ATPG_SIM_DIR)/faults/$*/serial.f,atpg_tb,\
+	  $(ATPG_SIM_DIR)/faults/$*/serial.log,+mode=serial +first=0 +last=0 +mismatch_limit=1) ); \
+	  echo $$? > $(ATPG_SIM_DIR)/faults/$*/serial.status
 
 # Run the chain test serially at the pins, where faults of the scan path show, then every pattern in parallel up to
 # the first mismatch. Keep going whatever the verdicts, and leave them for the report.

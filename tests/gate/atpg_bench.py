@@ -709,16 +709,28 @@ def groups(args):
     print(f"atpg_bench: {len(faults)} undetected faults in {len(chosen)} groups of {sizes} faults")
 
 
-def read_groups(path):
-    found = {}
+def read_runs(path):
+    """The groups file in order: 'group NAME ID...' runs the chain test and the patterns, 'chain NAME ID' the chain
+    test of one fault alone, and 'split NAME' marks a failed group that smaller runs have taken over"""
+    entries = []
+    split = set()
     for number, line in enumerate(read_text(path, "fault groups").splitlines(), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
-        if fields[0] != "group" or len(fields) < 3:
-            raise BenchError(f"{path}:{number}: 'group NAME ID...' expected")
-        found[fields[1]] = fields[2:]
-    return found
+        if fields[0] == "split" and len(fields) == 2:
+            split.add(fields[1])
+        elif fields[0] in ("group", "chain") and len(fields) >= 3 and (fields[0] == "group" or len(fields) == 3):
+            if any(name == fields[1] for _, name, _ in entries):
+                raise BenchError(f"{path}:{number}: run {fields[1]} given twice")
+            entries.append((fields[0], fields[1], fields[2:]))
+        else:
+            raise BenchError(f"{path}:{number}: 'group NAME ID...', 'chain NAME ID' or 'split NAME' expected")
+    return entries, split
+
+
+def read_groups(path):
+    return {name: members for kind, name, members in read_runs(path)[0] if kind == "group"}
 
 
 # ----------------------------------------------------------------------------------------------------------------
@@ -779,21 +791,24 @@ def judge(fault, folder):
 
 def report(args):
     faults = read_sample(args.sample)
-    group_of = {}
-    if args.groups:
-        for name, members in read_groups(args.groups).items():
-            for member in members:
-                group_of[member] = name
+    entries, split = read_runs(args.groups) if args.groups else ([], set())
     rows = []
     for fault in faults:
-        # A fault run alone counts; otherwise its group's run, which passes only if no member fails
+        # A fault run alone counts, then a failed chain test of its own; otherwise the last group run that holds
+        # it, which passes only if no member fails
         folder = os.path.join(args.runs, fault["id"])
         alone = os.path.exists(os.path.join(folder, "serial.status"))
-        if not alone and fault["id"] in group_of:
-            good, outcome, where = judge(fault, os.path.join(args.runs, group_of[fault["id"]]))
-            outcome = f"{outcome} (group {group_of[fault['id']]})"
-        else:
+        own_chain = [name for kind, name, members in entries if kind == "chain" and members == [fault["id"]]]
+        groups_of = [name for kind, name, members in entries if kind == "group" and fault["id"] in members]
+        if alone or not (own_chain or groups_of):
             good, outcome, where = judge(fault, folder)
+        elif own_chain and judge_run(os.path.join(args.runs, own_chain[-1]), "serial")[0] != "pass":
+            verdict, first = judge_run(os.path.join(args.runs, own_chain[-1]), "serial")
+            good = verdict == "fail" and fault["expect"] == "detected"
+            outcome, where = f"{verdict} (chain test alone, {own_chain[-1]})", describe(first)
+        else:
+            good, outcome, where = judge(fault, os.path.join(args.runs, groups_of[-1]))
+            outcome = f"{outcome} (group {groups_of[-1]})"
         rows.append((fault, good, outcome, where))
     width = max(len(fault["id"]) for fault in faults + [{"id": "fault"}])
     outcome_width = max(len(outcome) for _, _, outcome, _ in rows + [(None, None, "outcome", None)])
@@ -802,23 +817,77 @@ def report(args):
         mark = "" if good else "   <- not as expected"
         print(f"{fault['id']:<{width}}  {fault['expect']:<10}  {outcome:<{outcome_width}}  {where}{mark}")
     wrong = [fault["id"] for fault, good, _, _ in rows if not good]
+
+    # A group that failed must leave a member that fails in a smaller run
+    failing = {fault["id"] for fault, _, outcome, _ in rows if outcome.startswith("fail")}
+    unexplained = [name for kind, name, members in entries if kind == "group" and name in split
+                   and not failing & set(members)]
+    for name in unexplained:
+        print(f"atpg_bench: group {name} failed, but none of its members fails in a smaller run")
+
     detected = sum(1 for fault in faults if fault["expect"] == "detected")
     summary = (f"{len(faults)} faults, {detected} expected detected and {len(faults) - detected} undetected, "
                f"{len(faults) - len(wrong)} as expected")
-    if wrong:
-        print(f"sim-atpg-faults: FAIL: {summary}, not as expected: {' '.join(wrong)}")
+    if wrong or unexplained:
+        extra = f", groups failing with no failing member: {' '.join(unexplained)}" if unexplained else ""
+        print(f"sim-atpg-faults: FAIL: {summary}, not as expected: {' '.join(wrong) or 'none'}{extra}")
         sys.exit(1)
     print(f"sim-atpg-faults: PASS: {summary}")
 
 
-def failed_members(args):
-    """Members of the groups whose run did not pass, to be run alone"""
-    members = []
-    for name, group in read_groups(args.groups).items():
-        verdicts = [judge_run(os.path.join(args.runs, name), run)[0] for run in ("serial", "parallel")]
-        if verdicts != ["pass", "pass"]:
-            members += group
-    print("\n".join(members))
+def run_verdicts(folder):
+    """Verdicts of a run's chain test and patterns: pass, fail, skipped or a reason that there is none"""
+    serial = judge_run(folder, "serial")[0]
+    try:
+        skipped = open(os.path.join(folder, "parallel.status")).read().strip() == "skipped"
+    except OSError:
+        skipped = False
+    return serial, "skipped" if skipped else judge_run(folder, "parallel")[0]
+
+
+def refine(args):
+    """Narrow down the groups whose run failed. After a failed chain test each member runs the chain test alone,
+    and the members that pass it run the patterns again as a group. After failed patterns the group runs again in
+    two halves. The new runs are appended to the groups file and printed."""
+    entries, split = read_runs(args.groups)
+    names = {name for _, name, _ in entries}
+    chains = {name: members for kind, name, members in entries if kind == "chain"}
+    new = []
+    for kind, name, members in entries:
+        if kind != "group" or name in split or len(members) < 2:
+            continue
+        serial, parallel = run_verdicts(os.path.join(args.runs, name))
+        if serial == "fail":
+            singles = {member: f"{name}-{member}" for member in members}
+            missing = [member for member, single in singles.items() if single not in chains]
+            if missing:
+                new += [("chain", singles[member], [member]) for member in missing]
+                continue
+            verdicts = {member: judge_run(os.path.join(args.runs, single), "serial")[0]
+                        for member, single in singles.items()}
+            if any(verdict not in ("pass", "fail") for verdict in verdicts.values()):
+                continue
+            passing = [member for member in members if verdicts[member] == "pass"]
+            if len(passing) == len(members):
+                continue
+            split.add(name)
+            new.append(("split", name, []))
+            if passing:
+                new.append(("group", f"{name}p", passing))
+        elif serial == "pass" and parallel == "fail":
+            half = (len(members) + 1) // 2
+            split.add(name)
+            new += [("split", name, []), ("group", f"{name}a", members[:half]), ("group", f"{name}b", members[half:])]
+    for kind, name, _ in new:
+        if kind != "split" and name in names:
+            raise BenchError(f"{args.groups}: run {name} exists already")
+    if new:
+        with open(args.groups, "a") as handle:
+            for kind, name, members in new:
+                handle.write(" ".join([kind, name] + members) + "\n")
+    for kind, name, members in new:
+        if kind != "split":
+            print(" ".join([kind, name] + members))
 
 
 def main():
@@ -843,7 +912,7 @@ def main():
     grouper.add_argument("--sample", required=True)
     grouper.add_argument("--model", required=True, help="flat model of the pattern generator")
     grouper.add_argument("-o", "--output", required=True)
-    splitter = commands.add_parser("failed-members", help="print the members of the groups whose run failed")
+    splitter = commands.add_parser("refine", help="append and print the runs that narrow down the failed groups")
     splitter.add_argument("--groups", required=True)
     splitter.add_argument("--runs", required=True)
     lister = commands.add_parser("list", help="print the ids of a sample's faults")
@@ -863,8 +932,8 @@ def main():
             report(args)
         elif args.command == "groups":
             groups(args)
-        elif args.command == "failed-members":
-            failed_members(args)
+        elif args.command == "refine":
+            refine(args)
         elif args.command == "list":
             chosen = [fault["id"] for fault in read_sample(args.sample) if args.expect in (None, fault["expect"])]
             if not chosen:
