@@ -5,7 +5,7 @@ The stuck-at coverage of release 1.1 (``runs/atpg-1.rst``) misses its targets be
 SRAMs is invisible to scan: nothing observes the logic that drives the SRAM pins, the read data is forced to zero
 in test modes, and the BIST comparators read the SRAMs' unknown outputs. This record covers the ECO that adds
 shadow registers at each SRAM (``doc/flow.rst``, ECO of release 1.2), its layouts and their sign-off, from the
-first attempt to the layouts of run 15, which ship.
+first attempt to the layouts that ship: run 15's partition and run 16's top.
 
 Layout attempts
 ---------------
@@ -56,6 +56,9 @@ Run    Level      Change                                                        
 14     top        step fold, register taps                                        flow -0.296 ns
 15     both       ``TEST_BIST`` set for the partition's three SRAMs only, so      see below
                   the partition is run 8 and the top has the patch of run 6
+16     top        run 15's top, its routed repair on OpenROAD's extraction at     flow and sign-off slack equal;
+                  both corners without hold padding, a delay cell ahead of        596 cells added of 535, 1,539
+                  ``tdo``                                                         nets of 1,486; see below
 =====  =========  ==============================================================  ================================
 
 Run 1 failed because the 1.1 layout keeps the net names of the 1.0 synthesis (the 1.1 ECO edited the 1.0
@@ -100,6 +103,7 @@ Runs 2 and 4 (shadow registers)              97.06%  96.17%  97.27%
 Run 5 partition with run 4's top             97.21%  96.17%  97.46%
 Run 6                                        97.06%  96.18%  97.27%
 Run 15 (third attempt)                       97.45%  96.15%  97.76%
+Run 16 (the top on sign-off's parasitics)    97.46%  96.17%  97.76%
 ===========================================  ======  ======  ==========
 
 The shadow registers make the read side of the SRAMs testable, but gain less than their size suggests:
@@ -210,6 +214,67 @@ test protocol needs, but it is kept and listed.
 Equivalence with release 1.1 (``make equiv-dft EQUIV_DFT_NETLIST=final``, ``test_mode`` and ``scan_enable`` held at
 0) passes on both final netlists of run 15, with the 1.1 RTL as reference. The testbench passes on the patched copy
 at both levels (sign-off's bench check above).
+
+Run 16: the top on sign-off's parasitics
+----------------------------------------
+
+Run 15's gap between the flow's slack and sign-off's at the top came from the extraction program, not from the
+timer. The router's extraction and OpenROAD's, run on the same DEF of run 15's top with the same rules and cut
+resistances, differ: the router's gives the small nets a median of 2.7% more capacitance (0.5% on nets over
+50 fF), puts 35% less of the total to ground and 49% more into coupling. Run on the router's database or on its
+DEF, the router's figures are the same, and OpenROAD's equal sign-off's file net for net. The partition shows the
+same 2.4% on its small nets, but its ECO paths are short, and flow and sign-off agree there within 23 ps.
+
+The top's ECO (``flow/signoff_parasitics.tcl``) now writes a DEF after each round of routing, extracts it with
+OpenROAD as sign-off does, and reads the result at each corner with sign-off's scale, 1.12 at the slow corner and
+0.88 at the fast one (run 15 read 1.12 at both). The routed hold repair aims at -0.001 ns: with the flow's margin
+of 0.10 ns it padded 110 ends that met hold with 35 buffers, against wire estimates that sign-off's own parasitics
+leave out. A delay cell ahead of the ``tdo`` port buffer (``dft_tdo_hold``) gives the capture-mode hold check the
+35 ps that the partitions' longer insertion took. The partition's layout is run 15's, unchanged.
+
+============================================  ====================  ====================
+Top figure                                    Run 15                Run 16
+============================================  ====================  ====================
+Cells added (goal 535)                        722                   596
+Of them edits, and repair on global routes    337 and 252           338 and 252
+Repair on the routed wires                    about 135             6 buffers, 3 resized
+Nets rerouted (goal 1,486)                    1,717                 1,539
+Flow slack, first routed round                -0.294 ns             -0.090 ns
+Setup at sign-off (func, slow)                +0.162 ns             +0.036 ns
+Hold at sign-off (fast)                       +0.110 ns             +0.110 ns
+Flow against sign-off, 10 worst ECO ends      124 ps                0 ps
+Mutants, control mutants                      26 of 30, 16 of 20    26 of 30, 16 of 20
+Verdict                                       OPEN (levels, goals)  OPEN (levels, goals)
+============================================  ====================  ====================
+
+The sign-off figures come from ``signoff run signoff/belukha_fce_dft.toml --record`` in the project's folder. Its
+worst setup path ends at ``u_admission.lun_output[31]/D``, and every check but levels and goals passes. The slack
+comparison (``scripts/eco_slack_compare.py`` on 160 ECO endpoints) reads::
+
+   u_admission.lun_output[31]$_DFF_PP0_/D                          0.036    0.036      0.000
+   u_admission.u_login_way0.shadow[5]$_DFF_PP0_/D                  0.054    0.054      0.000
+   u_admission.u_login_way1.shadow[2]$_DFF_PP0_/D                  0.129    0.129      0.000
+   eco_slack_compare: 160 endpoints, largest difference on the 10 worst 0 ps, within 50 ps
+
+The goals still miss. The cones that the ECO copies run from the partitions' admission outputs to the login and
+LUN shadow registers, 25 stages that missed setup by 3.9 ns once placed, so the repair on the global routes adds
+129 buffers for fanout and capacitance and 125 for setup, against the 179 repair cells that the goal allows. The
+routed repair, which overshot in run 15, now adds 6. Run 6 (606 of 534), run 15 (722) and run 16 (596) are three
+layouts of the goal, and run 16's is the best figure.
+
+``make dft-checks`` on run 16: flat timing meets every target (capture mode, fast corner, hold +0.027 ns, now at
+``queue0_data[21]``; ``tdo`` is no longer the worst end). The ``clk`` spread over all flops is 0.624 ns, 0.6 ns
+allowed. The partitions' insertion is run 15's: the partition's ECO rerouted its clock trunks around the new wires
+(``clknet_0__00203_`` gained ten jogs on Metal4 and Metal5), and the coupling capacitance of its clock nets rose
+from 0.43 to 1.18 pF in sign-off's extraction, while the top's frozen tree reaches its own earliest flops at
+1.882 ns as before. Every other check of ``make dft-checks`` passes as on run 15 (hold buffers 1.28% of the top's
+cell area, shift IR drop 4.90 mV of 15 mV at the top).
+
+One survivor of the partition was misread under run 15. Bit 0 of the exchange table's address is inverted on the
+value that the register holds between accesses, not on every access (Yosys's multiplexer at
+``memory_address <= table_set``, its hold input). The bit then toggles in idle cycles, which changes the SRAMs'
+address pins while they are disabled and the value that the shadow registers fold. Only scan reads the shadow
+registers, so no test at the pins can catch it.
 
 Left after three attempts
 -------------------------

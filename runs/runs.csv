@@ -92,3 +92,6 @@ eco-dft-15,port_partition_dft,ECO of release 1.2 as it ships and full sign-off,0
 eco-dft-15,belukha_fce_dft,ECO of release 1.2 as it ships and full sign-off,0.16,0.00,0.11,,0,348560,2ee94e1
 release-1.2,port_partition_dft,make signoff (clean checkout) and --release: not signed off (mutants),0.01,0.00,0.11,,0,363500,2ee94e1
 release-1.2,belukha_fce_dft,make signoff (clean checkout) and --release: not signed off (levels and goals),0.16,0.00,0.11,,0,348560,2ee94e1
+eco-dft-16,belukha_fce_dft,ECO of release 1.2: the top's routed repair on sign-off's parasitics and full sign-off,0.04,0.00,0.11,,0,346661,e242d7f
+release-1.2-b,port_partition_dft,make signoff (clean checkout) and --release: not signed off (mutants),0.01,0.00,0.11,,0,363500,2cc9cf9
+release-1.2-b,belukha_fce_dft,make signoff (clean checkout) and --release: not signed off (levels and goals),0.04,0.00,0.11,,0,346661,2cc9cf9

@@ -27,7 +27,7 @@ belukha_fce_dft,bench_runt_command_wait,14
 belukha_fce_dft,bench_runt_command_wait_behind_runt,14
 belukha_fce_dft,bench_traffic_end_ns,42400
 belukha_fce_dft,bench_traffic_start_ns,5581
-belukha_fce_dft,cell_area_um2,348564
+belukha_fce_dft,cell_area_um2,346661
 belukha_fce_dft,core_area_um2,4.94103e+06
 belukha_fce_dft,die_area_um2,5.02458e+06
 belukha_fce_dft,excepted_endpoints,3558
@@ -35,11 +35,11 @@ belukha_fce_dft,exceptions,21
 belukha_fce_dft,hold_slack_ns,0.110397
 belukha_fce_dft,max_delays_ns,8.33
 belukha_fce_dft,period_ns,8.33
-belukha_fce_dft,power_mw,85.9379
-belukha_fce_dft,setup_slack_ns,0.16191
+belukha_fce_dft,power_mw,85.9188
+belukha_fce_dft,setup_slack_ns,0.035638
 belukha_fce_dft,synth_cells,12478
 belukha_fce_dft,timed_endpoints,35425
-belukha_fce_dft,wire_length_um,2.27451e+06
+belukha_fce_dft,wire_length_um,2.27109e+06
 belukha_fce_eco,bench_delivered_word_ratio,1
 belukha_fce_eco,bench_lun_decision_cycles,10
 belukha_fce_eco,bench_offered_words_per_cycle,4
