@@ -726,7 +726,7 @@ not run:
        must be added before tape-out, and timing read again on the filled
        layout.
    * - Stuck-at test coverage
-     - 97.45% for the block, 96.15% for the top's own logic and 97.76% for
+     - 97.46% for the block, 96.17% for the top's own logic and 97.76% for
        each partition on the netlists of release 1.2, against targets of
        98%, 97% and 97% (``make dft-atpg``, ``runs/atpg-1.rst``; 96.88%,
        95.11% and 97.31% on release 1.1). The patterns of the hand-off set

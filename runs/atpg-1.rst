@@ -120,61 +120,64 @@ The DFT fix and the netlists of release 1.2
 -------------------------------------------
 
 ``runs/eco-dft-1.rst`` covers the test-mode ECO. Its first form (run 6) adds eight shadow registers at each SRAM
-that fold its inputs and stand in for its read data in test modes. Its final form (run 15, the netlists that ship)
-also gives the comparators of the partitions' three SRAMs the write data XOR the write mask in test modes, folds
-the BIST step into their shadow registers and takes the fold's inputs at the SRAM pins. ``make dft-atpg`` on the
-final netlists of run 15 (``72e32e36b7c7`` partition, ``1e7d7e1393ac`` top), collapsed faults:
+that fold its inputs and stand in for its read data in test modes. Its final form (run 15's partition and run 16's
+top, the netlists that ship) also gives the comparators of the partitions' three SRAMs the write data XOR the write
+mask in test modes, folds the BIST step into their shadow registers and takes the fold's inputs at the SRAM pins.
+Run 16 changed only the top's repair buffers and added a delay cell ahead of ``tdo``. ``make dft-atpg`` on the
+final netlists (``72e32e36b7c7`` partition, ``2912642d00e6`` top), collapsed faults:
 
 ======================================  =========  ========  ========
 Class                                    Block      Top       u_port0
 ======================================  =========  ========  ========
-All faults                              451,674    86,016    91,379
+All faults                              451,656    85,998    91,379
 Detected by the chain test              151,268    27,015    31,066
-Detected by capture and reset patterns  282,719    54,287    57,073
+Detected by capture and reset patterns  282,717    54,285    57,073
 Undetectable (tied, unused, redundant,  6,338      1,459     1,217
 spare cells)
-ATPG-untestable: blocked by an SRAM     5,577      2,397     795
-ATPG-untestable: test constraints       5,740      826       1,228
+ATPG-untestable: blocked by an SRAM     5,565      2,385     795
+ATPG-untestable: test constraints       5,736      822       1,228
 ATPG-untestable: phase ring             26         26        0
 Aborted                                 6          6         0
-Test coverage                           97.45%     96.15%    97.76%
-Fault coverage                          96.08%     94.52%    96.45%
+Test coverage                           97.46%     96.17%    97.76%
+Fault coverage                          96.09%     94.54%    96.45%
 ======================================  =========  ========  ========
 
-=============================  ==================  ==================  ==================
-Figure                         Release 1.1         1.2 ECO, run 6      1.2 ECO, run 15
-=============================  ==================  ==================  ==================
-Test coverage, block           96.88%              97.06%              97.45% (target 98%)
-Test coverage, top             95.11%              96.18%              96.15% (target 97%)
-Test coverage, each partition  97.31%              97.27%              97.76% (target 97%)
-Patterns                       3,230               3,259               4,362
-Shift cycles a load            432                 435                 435
-Tester time                    28.1 ms             28.6 ms             38.2 ms
-Data volume                    110 Mbit            112 Mbit            150 Mbit
-Unknown unload bits            6,483               6,391               2,862
-=============================  ==================  ==================  ==================
+=============================  ==============  ==============  ==============  ==============
+Figure                         Release 1.1     Run 6           Run 15          Run 16
+=============================  ==============  ==============  ==============  ==============
+Test coverage, block           96.88%          97.06%          97.45%          97.46% (98%)
+Test coverage, top             95.11%          96.18%          96.15%          96.17% (97%)
+Test coverage, each partition  97.31%          97.27%          97.76%          97.76% (97%)
+Patterns                       3,230           3,259           4,362           4,378
+Shift cycles a load            432             435             435             435
+Tester time                    28.1 ms         28.6 ms         38.2 ms         38.4 ms
+Data volume                    110 Mbit        112 Mbit        150 Mbit        151 Mbit
+Unknown unload bits            6,483           6,391           2,862           2,914
+=============================  ==============  ==============  ==============  ==============
 
 Run 6 made the read side of the SRAMs testable, but its fold tapped the write-data and mask registers ahead of
 their buffer trees, and the BIST comparators still read the SRAMs' unknown outputs. Run 15 takes both at their
 cause in the partitions, which lifts each partition to 97.76% and the block to 97.45%, and brings the unknown
-unload bits down to the top's four fail flags. The top keeps run 6's logic, so it stays at 96.15%. The block
-and the top miss their targets after three attempts (``signoff/pending``). The patterns grow by a third, because
-each compared bit of a fail flag needs a pattern of its own.
+unload bits down to the top's four fail flags. The top keeps run 6's logic, so it stays near 96.2%, and run 16's
+new buffers move its figures by a few hundredths. The block and the top miss their targets after three attempts
+(``signoff/pending``). The patterns grow by a third from run 6, because each compared bit of a fail flag needs a
+pattern of its own.
 
-Pattern checks on the 1.2 netlists of run 15 (``make dft-atpg`` in the project's folder; the clean-checkout run
-of ``runs/release-1.2.rst`` repeats them on byte-identical netlists and patterns):
+Pattern checks on the 1.2 netlists of run 16 (the clean-checkout run of ``runs/release-1.2.rst``; the project's
+folder repeated them on byte-identical netlists and patterns):
 
 ============================  =============================================================  ================
 Check                         Result                                                         Run time
 ============================  =============================================================  ================
 ``atpg-negative``             chain description with two flops swapped: refused (chain 0     5 s
                               position 0 does not shift)
-``sim-atpg-serial``           patterns 0 to 31 at the chip pins: PASS, 547,661 bits          41 s
-``sim-atpg``                  every capture pattern in parallel: PASS, 4,361 patterns,       24.0 min
-                              75,276,674 bits, no mismatch
-``sim-atpg-faults``           PASS, 70 of 70 as expected (below)                             about 75 min
-``sim-atpg-negative``         fault 0 of the sample planted (``hold7824`` output stuck at    11 s
-                              1): refused, first at pattern 1, output ``queue2_data[13]``
+``sim-atpg-serial``           patterns 0 to 31 at the chip pins: PASS, 547,661 bits          44 s
+``sim-atpg``                  every capture and reset pattern in parallel: PASS, 4,377       18 min
+                              patterns, 75,552,830 bits, no mismatch
+``sim-atpg-faults``           FAIL, 66 of 70 as expected (below)                             127 min
+``sim-atpg-negative``         fault 0 of the sample planted (``u_crossbar.u_stage4.           58 s
+                              gen_entry[2].data[30]`` output stuck at 1): refused, first at
+                              pattern 4, chain 5 bit 170
 ============================  =============================================================  ================
 
 The negative case first failed as a check: the new sample's first detected fault sits on an output port, and the
@@ -209,22 +212,54 @@ eleven were not run, because a full run of every pattern takes about 20 minutes.
 puts faults together only where their cones share no cell: the cone runs from the fault's cell through the logic
 behind it to the scan flops, which the next load replaces, and on through the SRAMs, whose contents carry an
 effect from one pattern to the next, and through the phase ring, which scan does not load. Faults whose cones
-are disjoint cannot mask or sensitize each other, so a group passes only if each member would pass alone, and a
-group that fails has its members run alone. The detected faults run alone, each to its first mismatch.
+are disjoint cannot mask or sensitize each other, so a group passes only if each member would pass alone. The
+detected faults run alone, each to its first mismatch.
 
-Results on the netlists of run 15 (sample with seed 1001, ``build/eco_dft/view/atpg/sim/faults``):
+A group that fails is narrowed down (``atpg_bench.py refine``). After a failed chain test each member runs the chain
+test alone (about 10 s), and the members that pass it run the patterns again as a group. After failed patterns the
+group runs again in two halves. A failing patterns run usually stops within seconds, so the search costs about one
+full run of 20 minutes a level. A group that fails while none of its members fails in a smaller run fails the
+check. Until run 16 every member of a failed group ran all patterns alone, which for run 16's groups of 13 and 4
+faults would have taken about two and a half hours at two runs at a time.
 
-- All 50 faults that the generator calls detected make the run fail at a named chain and bit or output: 16 in the
-  chain test at the pins, 34 in the patterns, from pattern 1 to pattern 3,680.
-- The 20 that it calls undetectable or ATPG-untestable (9 blocked by an SRAM, 10 by the test constraints, 1 tied)
-  ran in three groups of 12, 6 and 2 faults, and every group passed the chain test and all 4,361 patterns (15,
-  19 and 28 minutes).
+Results on the netlists of run 16 (sample with seed 1001, ``build/eco_dft/view/atpg/sim/faults``, 127 minutes at
+four runs at a time, in the project's folder at ``f8083d4``):
 
-``sim-atpg-faults: PASS: 70 faults, 50 expected detected and 20 undetected, 70 as expected``
+- All 50 faults that the generator calls detected make the run fail at a named chain and bit: 16 in the chain test
+  at the pins, 34 in the patterns, from pattern 1 to pattern 3,724.
+- Of the 20 that it calls undetectable or ATPG-untestable (9 blocked by an SRAM, 7 by the test constraints, 3
+  tied, 1 redundant), 16 pass the chain test and every pattern. They ran in four groups of 13, 4, 2 and 1 faults;
+  the groups of 13 and 4 failed and were narrowed down to the four faults below, in 13 chain tests alone and 19
+  group runs.
 
-The design issue behind run 6's two exceptions remains: ``test_mode`` does not hold off the BIST ports, so a
-fault that lets an SRAM's output through can fail in simulation although the generator, which takes the outputs
-as unknown, does not count it. None of run 15's sample is of that kind.
+::
+
+   50  undetected  fail (patterns) (group g0paaaa)  pattern 1 chain 28 bit 50 flop u_port2/u_exchange.read_way1[43]
+   51  undetected  fail (chain test alone, g0-51)   pattern 0 chain 7 bit 379 flop u_admission.u_lun_low.step_address[2]
+   62  undetected  fail (patterns) (group g1ba)     pattern 1120 chain 15 bit 4 flop u_port0/u_exchange.u_bitmap.bist_fail
+   65  undetected  fail (patterns) (group g0pbbab)  pattern 1 chain 10 bit 69 flop u_port0/u_exchange.read_way0[28]
+   sim-atpg-faults: FAIL: 70 faults, 50 expected detected and 20 undetected, 66 as expected, not as expected: 50 51 62 65
+
+Each exception is a fault that the patterns detect, or may detect, although the generator does not count it, so
+none of them overstates the coverage:
+
+- Fault 51, ``SCE`` stuck at 0 on ``u_crossbar.u_stage7.gen_entry[3].data[30]``, called redundant. The flop's
+  ``D`` is ``u_stage7.input_data[30]``, seven places further down the same chain, and its ``SCD`` the flop just
+  ahead of it. With ``SCE`` stuck the flop takes ``D`` in shift, so the eight flops from it on form a loop that
+  keeps its old contents, and the chain test at the pins fails after 88 bits. The generator's chain-test model
+  takes the chains as already filled with the ``0011`` stream, whose period of 4 gives both pins the same bit,
+  and capture cannot see an ``SCE`` fault, so it called the fault redundant. This is a defect of the generator,
+  whose fix is a chain-test model that starts from the chains' earlier contents.
+- Faults 50, 62 and 65, called blocked by an SRAM. Each lets an SRAM's output through to a scan flop in test
+  modes: 50 and 65 in the read-data merge of the exchange table, 62 as the SRAM side of a comparator select
+  (``dft_cell_8``, the ECO's copy of ``g_test_compare.g_bit[i].u_select``). At pattern 1 the arrays are not yet
+  written, so simulation captures an unknown value, which the pattern check counts as a mismatch. By pattern
+  1,120 the patterns have written the array through the BIST ports, which ``test_mode`` does not hold off, so the
+  output is known and differs. The generator takes every SRAM output as unknown. This is the issue behind run 6's
+  two exceptions, now in four faults, and it stays listed with the first in ``signoff/pending``.
+
+Run 15's sample, on its own netlists, had passed 70 of 70 with the same seed: the sample is drawn by position
+from the fault list, so a change of the top's netlist draws other faults in every level.
 
 Not run
 -------
