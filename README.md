@@ -22,17 +22,20 @@ release 1.2). The 1.0 and 1.1 RTL and scripts stay as they were, so `make`
 still builds both, and the ECO is a further set of patches on a copy
 (`eco/dft/`) with its own sign-off configurations, `port_partition_dft` and
 `belukha_fce_dft`. Release 1.2 is **not signed off**. Its partition's
-sign-off is open on its mutant count (24 of 30 caught, 26 needed: one
-survivor lives in test-mode logic that only scan observes, one inverts an
-address bit everywhere it is used, so the pins cannot tell, and four are
-known from release 1.0), and the top's on its ECO size goals (722 cells added
-of 535) and on the partition. Stuck-at test coverage is 97.45% for the block,
-96.15% for the top's own logic and 97.76% for each partition, against targets
-of 98%, 97% and 97%, after three attempts (`runs/eco-dft-1.rst`). The 1.2
-layouts also miss two of the project's own clock targets by a little (the
-`clk` spread over all flops is 0.631 ns of 0.6 ns, and `tdo` holds 11 ps
-short in capture). `signoff/pending` lists every miss with its cause, and
-`runs/release-1.2.rst` records the clean-checkout runs.
+sign-off is open on its mutant count (24 of 30 caught, 26 needed: two
+survivors change only values that scan alone can check, a fold bit and the
+address that the exchange table holds between accesses, and four are known
+from release 1.0),
+and the top's on its ECO size goals (596 cells added of 535, 1,539 nets
+rerouted of 1,486) and on the partition. Stuck-at test coverage is 97.46% for
+the block, 96.17% for the top's own logic and 97.76% for each partition,
+against targets of 98%, 97% and 97%, after three attempts
+(`runs/eco-dft-1.rst`). The 1.2 layouts also miss the project's own `clk`
+spread target over all flops by a little (0.624 ns of 0.6 ns), because the
+partition's ECO rerouted its clock trunks, and four of the 20 undetected
+faults of the planted-fault sample fail in simulation. `signoff/pending` lists
+every miss with its cause, and `runs/release-1.2.rst` records the
+clean-checkout runs.
 
 Release 1.1 (`f89fe73`) is the last signed-off release: from a clean
 checkout, `make signoff` gave **SIGNOFF PASS** on its four configurations and
@@ -43,38 +46,38 @@ checkout, `make signoff` gave **SIGNOFF PASS** on its four configurations and
 
 ## Results
 
-Figures of release 1.2 come from its clean-checkout run of `make signoff`,
-started at commit `2ee94e1` (`runs/release-1.2.rst`): the sign-off command on
-the 1.2 configurations and the project's own checks on the 1.2 layouts and
-netlists. The same figures came from the project's folder, whose layouts,
-netlists and patterns are byte for byte those of the clean run. Release 1.1's
-are in `runs/release-1.1.rst`.
+Figures of release 1.2 come from its clean-checkout run of `make signoff` at
+commit `2cc9cf9` (`runs/release-1.2.rst`): the sign-off command on the 1.2
+configurations and the project's own checks on the 1.2 layouts and netlists.
+The planted-fault sample ran in the project's folder at `f8083d4`, whose
+layouts, netlists and patterns are byte for byte those of the clean run.
+Release 1.1's figures are in `runs/release-1.1.rst`.
 
 | Target | Measured on release 1.2 | Run |
 |---|---|---|
-| Setup closed in every mode at slow, 0.25 ns uncertainty, 5% OCV | partition +0.006 ns; top +0.162 ns | sign-off |
+| Setup closed in every mode at slow, 0.25 ns uncertainty, 5% OCV | partition +0.006 ns; top +0.036 ns | sign-off |
 | Hold closed at slow and fast, 0.05 ns uncertainty | partition +0.108 ns; top +0.110 ns (fast) | sign-off |
-| Flat timing across the hierarchy, every mode, slow and fast | **missed**: hold -0.011 ns at `tdo` (capture, fast); every other check met, worst setup +0.131 ns (func, slow) | `make dft-checks` |
-| Adjacent shift phases at least 4.0 ns apart at flops, both corners | at least 4.406 ns (slow) and 4.691 ns (fast) | `make dft-checks` |
-| Skew within any clock or phase 0.6 ns; insertion 5.1 ns | **missed**: `clk` spread 0.631 ns (slow) over 16,731 flops, 0.328 ns (fast); within each level at most 0.351 ns; phases at most 0.476 ns; insertion at most 2.67 ns | `make dft-checks` |
-| Hold buffers under 10% of cell area | partition 2.29%, top 1.33% | `make dft-checks` |
+| Flat timing across the hierarchy, every mode, slow and fast | every check met; worst setup +0.131 ns (func, slow), worst hold +0.026 ns (func, fast) | `make dft-checks` |
+| Adjacent shift phases at least 4.0 ns apart at flops, both corners | at least 4.412 ns (slow) and 4.694 ns (fast) | `make dft-checks` |
+| Skew within any clock or phase 0.6 ns; insertion 5.1 ns | **missed**: `clk` spread 0.624 ns (slow) over 16,731 flops, 0.324 ns (fast); within each level at most 0.351 ns; phases at most 0.475 ns; insertion at most 2.67 ns | `make dft-checks` |
+| Hold buffers under 10% of cell area | partition 2.29%, top 1.28% | `make dft-checks` |
 | Outline of the RTL freeze (goal) | partition 899,712 of 900,000 um2; die 5,024,577 of 5,030,000 um2, unchanged (`[frozen]` outline) | `goals` |
 | Static IR drop 24 mV (2%) a rail at 1.25 x the higher power, shared 9 mV partition and 15 mV top | partition 4.78 mV, top 4.90 mV (VDD) | `make dft-checks` |
 | Sign-off IR drop at the workload, 0.6% partition and 1.0% top | partition 0.042%; top 0.35% VDD and 0.30% VSS | sign-off |
 | DRC, LVS, router violations | 0, pass, 0 at both levels | sign-off |
-| ECO size within its goals (`doc/flow.rst`, ECO of release 1.2) | partition 1,530 cells added of 1,611, 409 removed of 410, none moved, 3,776 nets rerouted of 4,554; top **722 of 535**, 167 of 167, 0, **1,717 of 1,486** | `frozen`, `goals` |
+| ECO size within its goals (`doc/flow.rst`, ECO of release 1.2) | partition 1,530 cells added of 1,611, 409 removed of 410, none moved, 3,776 nets rerouted of 4,554; top **596 of 535**, 167 of 167, 0, **1,539 of 1,486** | `frozen`, `goals` |
 | Equivalence with release 1.1, `test_mode` and `scan_enable` at 0 | both final netlists equivalent to the 1.1 RTL | `make equiv-dft`, in the project's folder |
-| Cells, about 73,000 placed | 91,227 in the final netlists (4 x 17,883 + 19,695) | `make dft-checks` |
+| Cells, about 73,000 placed | 91,101 in the final netlists (4 x 17,883 + 19,569) | `make dft-checks` |
 | Offered words per cycle at least 4.0, delivered ratio at least 1.0 | 4.000 and 1.0000 | `+test=workload` |
 | LUN word to decision within 16 cycles | 10 alone; a command behind runts at most 14 | `+test=latency`, `+test=short_commands` |
 | Coverage 90% of lines and branches | partition 99.43% and 98.55%; top 99.17% and 98.50% | sign-off |
 | Mutants 26 of 30 and 14 of 20 | partition **24** and 16; top 26 and 16 | sign-off |
-| Functional power | partition 16.44 mW; top with its partitions 85.94 mW (typical, workload) | sign-off |
+| Functional power | partition 16.44 mW; top with its partitions 85.92 mW (typical, workload) | sign-off |
 | Scan shift and capture through all 40 chains, from the chain description | pass, 50,216 bits | `make dft-checks` |
 | BIST and four-state reset on the final netlists; each SRAM's fail flag alone | pass; 16 of 16 | `make dft-checks` |
-| Stuck-at test coverage 98% block, 97% each partition and the top | **97.45%** block, **96.15%** top, 97.76% each partition; 4,362 patterns, 435 shift cycles a load, 38.2 ms at the 50 MHz phases | `make dft-atpg` |
-| Patterns match the netlists bit for bit | first 32 serially at the pins (547,661 bits) and all 4,361 capture patterns in parallel (75,276,674 bits): no mismatch | `make dft-atpg` |
-| Planted faults: 50 detected fail at a named bit, 20 undetected pass | 70 of 70 as expected; the negative case fails at pattern 1 | `make dft-atpg` |
+| Stuck-at test coverage 98% block, 97% each partition and the top | **97.46%** block, **96.17%** top, 97.76% each partition; 4,378 patterns, 435 shift cycles a load, 38.4 ms at the 50 MHz phases | `make dft-atpg` |
+| Patterns match the netlists bit for bit | first 32 serially at the pins (547,661 bits) and all 4,377 capture and reset patterns in parallel (75,552,830 bits): no mismatch | `make dft-atpg` |
+| Planted faults: 50 detected fail at a named bit, 20 undetected pass | **66 of 70**: the 50 detected fail; four undetected ones fail too, one through a gap in the generator's chain-test model and three through SRAM outputs that the generator takes as unknown (`runs/atpg-1.rst`); the negative case fails at pattern 4 | `make dft-atpg` |
 
 ## What changed since 1.1
 
@@ -88,6 +91,8 @@ are in `runs/release-1.1.rst`.
   (`runs/atpg-1.rst`).
 - The pattern checks on the netlists: serially at the pins, every pattern in
   parallel, the planted-fault sample and the negative cases (`make dft-atpg`).
+  The sample runs its undetected faults in groups of disjoint cones and
+  narrows a failed group down by chain tests alone and by halves.
 - The test-mode ECO (`eco/dft/01_rtl.patch`, `eco/dft/02_bist.patch`): eight
   shadow registers at each SRAM fold its inputs and stand in for its read data
   in test modes; the partitions' three SRAMs also fold the BIST step, their
@@ -95,6 +100,11 @@ are in `runs/release-1.1.rst`.
   SRAM pins. It is made on the 1.1 databases by `make eco-dft-views`, checked by
   `make dft-checks` and signed off with `signoff/port_partition_dft.toml` and
   `signoff/belukha_fce_dft.toml`. Pictures: `make picture-dft`.
+- The top's test-mode ECO repairs its routed wires on parasitics that
+  OpenROAD extracts as sign-off does, read at both corners with sign-off's
+  scale, because the router's own extraction read the top's small nets 3%
+  heavier (`doc/flow.rst`, `tools/README.rst`), and puts a delay cell ahead of
+  the `tdo` port buffer for capture-mode hold.
 - `make handoff` now writes the set from the 1.2 layouts and adds the
   patterns, the tester's pin constraints and the fault report.
 - `make density` runs the kit's density deck through sign-off's DRC.
