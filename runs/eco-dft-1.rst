@@ -274,7 +274,12 @@ One survivor of the partition was misread under run 15. Bit 0 of the exchange ta
 value that the register holds between accesses, not on every access (Yosys's multiplexer at
 ``memory_address <= table_set``, its hold input). The bit then toggles in idle cycles, which changes the SRAMs'
 address pins while they are disabled and the value that the shadow registers fold. Only scan reads the shadow
-registers, so no test at the pins can catch it.
+registers, so no test at the pins can catch it. The other test-mode survivor, the fold's ``not`` in
+``u_bitmap``, flips shadow bit 2, which the read data repeats in test modes, but there the pending slots and the
+write-data register load every cycle through their test-enabled clock gates, so no testbench can know the value
+that it flips. Of the four survivors of release 1.0, ``admit_lun_valid`` without reset shows only at the
+partition's pins: a testbench of the partition's own, which sign-off allows, could check the reset rule of
+``doc/partition.rst`` there and catch it, which would give 25 of 30, still short of 26. It is not written.
 
 Left after three attempts
 -------------------------
