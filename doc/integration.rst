@@ -729,8 +729,12 @@ not run:
      - 97.46% for the block, 96.17% for the top's own logic and 97.76% for
        each partition on the netlists of release 1.2, against targets of
        98%, 97% and 97% (``make dft-atpg``, ``runs/atpg-1.rst``; 96.88%,
-       95.11% and 97.31% on release 1.1). The patterns of the hand-off set
-       pass on those netlists. Transition coverage is not measured.
+       95.11% and 97.31% on release 1.1). The generator calls 1,291
+       ``SCE`` stuck-at-0 faults of chain flops redundant that a chain test
+       with a stream of another period would detect. Counted as undetected,
+       the figures are 97.17%, 95.69% and at least 97.51%. The patterns of
+       the hand-off set pass on those netlists. Transition coverage is not
+       measured.
    * - BIST fail flag mapping
      - Checked on the netlists of both releases by ``make sim-bist-map``,
        which holds one SRAM's read bit 0 at zero at a time and gets that

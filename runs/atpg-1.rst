@@ -258,6 +258,18 @@ none of them overstates the coverage:
   output is known and differs. The generator takes every SRAM output as unknown. This is the issue behind run 6's
   two exceptions, now in four faults, and it stays listed with the first in ``signoff/pending``.
 
+Fault 51 points at a larger class. The generator calls 1,311 ``SCE`` stuck-at-0 faults on chain flops
+redundant, and for 1,291 of them the flop's ``D`` is not its ``SCD`` behind buffers (counted on the model of run
+16). The chain-test model sees only four steady states of the ``0011`` stream for each flop, and in about one case
+in sixteen ``D`` equals ``SCD`` in all four by chance; capture cannot reach an ``SCE`` fault, so the proof then
+calls the fault redundant and takes it out of the test coverage's denominator. These faults are not redundant.
+Some are detected by the chain test at the pins, as fault 51 is, and the others would be detected by a chain test
+with a stream of another period. Counted as undetected, the test coverage of run 16 would be 97.17% for the block
+(97.46% as reported), 95.69% for the top (96.17%) and 97.51% to 97.53% for the partitions (97.76%), which still
+meet their 97%. The figures of release 1.1 and of the earlier runs carry the same error. The fix is a second chain
+test pattern with a stream of period 3 or a pseudo-random one, and a generator that calls an ``SCE`` fault that no
+chain test detects untestable rather than redundant; neither is made yet.
+
 Run 15's sample, on its own netlists, had passed 70 of 70 with the same seed: the sample is drawn by position
 from the fault list, so a change of the top's netlist draws other faults in every level.
 

@@ -93,8 +93,9 @@ sample of the clean run (same SHA-256), four runs at a time, in 127 minutes (``r
 
 All 50 detected faults fail at a named bit. Four of the 20 undetected ones fail too: fault 51 breaks the chain
 test, which the generator's chain-test model misses, and faults 50, 62 and 65 let an SRAM's output reach a scan
-flop, which the generator takes as unknown and simulation does not. Each of them is detected, or may be, so the
-coverage figures are not overstated. The negative case (``sim-atpg-negative``) and the coverage report ran in
+flop, which the generator takes as unknown and simulation does not. Fault 51 also shows that the generator calls
+1,291 testable ``SCE`` faults redundant, which puts the reported test coverage up to 0.29 points too high for the
+block and 0.48 for the top (``runs/atpg-1.rst``). The negative case (``sim-atpg-negative``) and the coverage report ran in
 both folders with the same result.
 
 Hand-off
@@ -116,7 +117,8 @@ What is open
 - The top's ECO size goals: 596 cells added of 535 and 1,539 nets rerouted of 1,486, after three layouts. The
   copied fold cones need repair on the global routes beyond what the goals allow.
 - Stuck-at test coverage: block 97.46% (98% needed), top 96.17% (97% needed); each partition 97.76% meets its
-  97%.
+  97%. With the 1,291 ``SCE`` faults that the generator wrongly calls redundant counted as undetected: 97.17%,
+  95.69% and at least 97.51%.
 - The planted-fault sample: 66 of 70 as expected, four undetected faults that fail (above).
 - The ``clk`` spread over all flops, 0.624 ns of 0.6 ns, from the partition's clock trunks that its ECO rerouted.
 - As in release 1.1: density without fill, transition coverage not measured, no metal-only fix tried on the

@@ -75,7 +75,7 @@ Release 1.1's figures are in `runs/release-1.1.rst`.
 | Functional power | partition 16.44 mW; top with its partitions 85.92 mW (typical, workload) | sign-off |
 | Scan shift and capture through all 40 chains, from the chain description | pass, 50,216 bits | `make dft-checks` |
 | BIST and four-state reset on the final netlists; each SRAM's fail flag alone | pass; 16 of 16 | `make dft-checks` |
-| Stuck-at test coverage 98% block, 97% each partition and the top | **97.46%** block, **96.17%** top, 97.76% each partition; 4,378 patterns, 435 shift cycles a load, 38.4 ms at the 50 MHz phases | `make dft-atpg` |
+| Stuck-at test coverage 98% block, 97% each partition and the top | **97.46%** block, **96.17%** top, 97.76% each partition; 4,378 patterns, 435 shift cycles a load, 38.4 ms at the 50 MHz phases; 97.17%, 95.69% and at least 97.51% with 1,291 `SCE` faults that the generator wrongly calls redundant counted as undetected (`runs/atpg-1.rst`) | `make dft-atpg` |
 | Patterns match the netlists bit for bit | first 32 serially at the pins (547,661 bits) and all 4,377 capture and reset patterns in parallel (75,552,830 bits): no mismatch | `make dft-atpg` |
 | Planted faults: 50 detected fail at a named bit, 20 undetected pass | **66 of 70**: the 50 detected fail; four undetected ones fail too, one through a gap in the generator's chain-test model and three through SRAM outputs that the generator takes as unknown (`runs/atpg-1.rst`); the negative case fails at pattern 4 | `make dft-atpg` |
 
