@@ -270,6 +270,9 @@ from 0.43 to 1.18 pF in sign-off's extraction, while the top's frozen tree reach
 1.882 ns as before. Every other check of ``make dft-checks`` passes as on run 15 (hold buffers 1.28% of the top's
 cell area, shift IR drop 4.90 mV of 15 mV at the top).
 
+Equivalence with release 1.1 (``make equiv-dft-top EQUIV_DFT_NETLIST=final``, ``test_mode`` and ``scan_enable`` held
+at 0) passes on run 16's top netlist; the partition's netlist is run 15's.
+
 One survivor of the partition was misread under run 15. Bit 0 of the exchange table's address is inverted on the
 value that the register holds between accesses, not on every access (Yosys's multiplexer at
 ``memory_address <= table_set``, its hold input). The bit then toggles in idle cycles, which changes the SRAMs'

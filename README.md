@@ -66,7 +66,7 @@ Release 1.1's figures are in `runs/release-1.1.rst`.
 | Sign-off IR drop at the workload, 0.6% partition and 1.0% top | partition 0.042%; top 0.35% VDD and 0.30% VSS | sign-off |
 | DRC, LVS, router violations | 0, pass, 0 at both levels | sign-off |
 | ECO size within its goals (`doc/flow.rst`, ECO of release 1.2) | partition 1,530 cells added of 1,611, 409 removed of 410, none moved, 3,776 nets rerouted of 4,554; top **596 of 535**, 167 of 167, 0, **1,539 of 1,486** | `frozen`, `goals` |
-| Equivalence with release 1.1, `test_mode` and `scan_enable` at 0 | both final netlists equivalent to the 1.1 RTL | `make equiv-dft`, in the project's folder |
+| Equivalence with release 1.1, `test_mode` and `scan_enable` at 0 | both final netlists equivalent to the 1.1 RTL (the top's proved again on run 16) | `make equiv-dft`, in the project's folder |
 | Cells, about 73,000 placed | 91,101 in the final netlists (4 x 17,883 + 19,569) | `make dft-checks` |
 | Offered words per cycle at least 4.0, delivered ratio at least 1.0 | 4.000 and 1.0000 | `+test=workload` |
 | LUN word to decision within 16 cycles | 10 alone; a command behind runts at most 14 | `+test=latency`, `+test=short_commands` |
