@@ -255,7 +255,7 @@ none of them overstates the coverage:
   (``dft_cell_8``, the ECO's copy of ``g_test_compare.g_bit[i].u_select``). At pattern 1 the arrays are not yet
   written, so simulation captures an unknown value, which the pattern check counts as a mismatch. By pattern
   1,120 the patterns have written the array through the BIST ports, which ``test_mode`` does not hold off, so the
-  output is known and differs. The generator takes every SRAM output as unknown. This is the issue behind run 6's
+  output is known and differs. The generator takes every SRAM output as unknown. This is the cause of run 6's
   two exceptions, now in four faults, and it stays listed with the first in ``signoff/pending``.
 
 Fault 51 points at a larger class. The generator calls 1,311 ``SCE`` stuck-at-0 faults on chain flops

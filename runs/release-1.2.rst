@@ -36,7 +36,7 @@ netlists, ``f96a525b339c`` and ``f48af38c3b34`` for the 1.2 DEFs), and so did th
 
 The planted-fault sample (``sim-atpg-faults``) was stopped in the clean run as soon as it started. At ``2cc9cf9``
 it ran every member of a failed group through all patterns, about 20 minutes each, and the project's folder had
-already found groups of 13 and 4 faults failing, which would have taken the run past the end of the session.
+already found groups of 13 and 4 faults failing, which would have added about two and a half hours to the run.
 ``f8083d4`` narrows a failed group down instead (chain tests alone after a failed chain test, halves after failed
 patterns), and the sample ran with it in the project's folder, on the same netlists, patterns and sample. Every
 other check of ``make signoff`` ran to its end.
