@@ -172,6 +172,15 @@ the same signal, expects no answer to it. The steering queues are empty after
 reset, so the first ``egress_request`` pulse of a queue is for a word written
 after the reset.
 
+The reset test of the partition's unit testbench (``+test=reset`` in
+``tests/unit/partition_tb.sv``) checks this rule at the partition's pins. It
+drops ``rst_n`` between two clock edges in mid-traffic, each time while
+another of these outputs is high, and sends a command and a register read in
+the first cycle after the release. ``tests/unit/run_partition.sh`` runs it on
+each RTL folder that you give (``rtl`` by default, ``build/eco/source/rtl``
+for release 1.1), and also on a copy of the parser in which
+``admit_lun_valid`` has no reset, where the test must fail.
+
 Memory BIST
 -----------
 

@@ -201,14 +201,15 @@ module partition_tb;
   int reply_extra = 0;
   logic reply_random = 1'b0;
 
+  // the top takes no request while it is in reset
   always @(posedge clk) begin
     reply_t reply;
-    if (admit_login_valid) begin
+    if (admit_login_valid && rst_n) begin
       login_sid = admit_login_sid;
       logins++;
       if (logins != lun_requests + 1) fail("login request without its LUN request");
     end
-    if (admit_lun_valid) begin
+    if (admit_lun_valid && rst_n) begin
       lun_requests++;
       if (logins != lun_requests) fail("LUN request without a login request");
       reply.due = cycle + 2 + (reply_random ? $urandom_range(0, 3) : reply_extra);
@@ -234,6 +235,7 @@ module partition_tb;
   // crossbar of the top: count requests, allow one counted word a cycle
   int counted [8];
   logic [7:0] stall = '0;
+  logic [7:0] stale_allow = '0;
   int stall_percent = 0;
   int allowed_queue = -1;
   int previous_queue = -1;
@@ -314,7 +316,7 @@ module partition_tb;
     previous_queue = allowed_queue;
 
     for (int queue = 0; queue < 8; queue++) begin
-      available[queue] = counted[queue] + int'(egress_request[queue]);
+      available[queue] = counted[queue] + int'(egress_request[queue] && rst_n);
       if (egress_request[queue] && request_cycle[queue] < 0) request_cycle[queue] = cycle;
     end
     chosen = -1;
@@ -326,7 +328,7 @@ module partition_tb;
     end
     for (int queue = 0; queue < 8; queue++) counted[queue] = available[queue] - ((queue == chosen) ? 1 : 0);
     if (chosen >= 0) round_robin = (chosen + 1) % 8;
-    egress_allow <= (chosen >= 0) ? (8'h01 << chosen) : 8'h00;
+    egress_allow <= ((chosen >= 0) ? (8'h01 << chosen) : 8'h00) | stale_allow;
     allowed_queue = chosen;
   end
 
@@ -851,19 +853,294 @@ module partition_tb;
     write_register(12'h000, 32'h0000_0007);
   endtask
 
-  // watchdog
-  initial begin
-    #3ms;
-    $display("BENCH FAIL watchdog");
-    $finish;
+  // reset at the pins
+  logic [11:0] answers;
+  bit reset_test = 1'b0;
+  bit reset_held = 1'b0;
+  bit answers_barred = 1'b0;
+  int held_edges = 0;
+  int held_faults = 0;
+  int reg_owed = 0;
+
+  assign answers = {egress_request, egress_valid, admit_login_valid, admit_lun_valid, reg_done};
+
+  function automatic string answer_names(input logic [11:0] outputs);
+    string names;
+    names = "";
+    if (outputs[11:4] != 0) names = {names, $sformatf(" egress_request %b", outputs[11:4])};
+    if (outputs[3]) names = {names, " egress_valid"};
+    if (outputs[2]) names = {names, " admit_login_valid"};
+    if (outputs[1]) names = {names, " admit_lun_valid"};
+    if (outputs[0]) names = {names, " reg_done"};
+    return (names == "") ? " none" : names;
+  endfunction
+
+  task automatic held_fault(input string when);
+    if (held_faults == 0) fail($sformatf("%s with rst_n low:%s", when, answer_names(answers)));
+    held_faults++;
+  endtask
+
+  // watch the outputs at both clock edges and at every change between them
+  always @(posedge clk or negedge clk) begin
+    if (reset_held) begin
+      held_edges++;
+      if (answers != 0) held_fault(clk ? "high at a rising edge" : "high at a falling edge");
+    end
   end
 
-  initial begin
-    $display("partition testbench, QUEUE_ENTRIES = %0d", QUEUE_ENTRIES);
-    repeat (5) @(posedge clk);
-    rst_n <= 1'b1;
-    repeat (3) @(posedge clk);
+  always @(answers) begin
+    if (reset_held && answers != 0) held_fault("rose between edges");
+  end
 
+  // From the release until the first frame after the sweep nothing was asked, so nothing may answer.
+  always @(posedge clk) begin
+    if (answers_barred && answers[11:1] != 0) begin
+      fail($sformatf("answer with nothing asked since the reset:%s", answer_names({answers[11:1], 1'b0})));
+      answers_barred = 1'b0;
+    end
+  end
+
+  // each reg_done answers an access made since the reset
+  always @(posedge clk) begin
+    if (reset_test && rst_n) begin
+      if (reg_done) begin
+        if (reg_owed == 0) fail("reg_done for no access since the reset");
+        else reg_owed--;
+      end
+      if (reg_valid) reg_owed++;
+    end
+  end
+
+  // The top is reset by the same rst_n, so it forgets every count, reply and frame it was waiting for.
+  function automatic void forget_traffic();
+    for (int queue = 0; queue < 8; queue++) begin
+      expected[queue].delete();
+      assembling[queue].delete();
+      counted[queue] = 0;
+    end
+    replies.delete();
+    logins = 0;
+    lun_requests = 0;
+    previous_queue = -1;
+    allowed_queue = -1;
+    reg_owed = 0;
+    stall = '0;
+    stall_percent = 0;
+    reply_random = 1'b0;
+  endfunction
+
+  // mixed traffic with random egress stalls: openings to queue 0, commands to queue 1, exceptions to queue 6
+  task automatic reset_traffic(input int count);
+    logic [23:0] s_id;
+    for (int number = 0; number < count; number++) begin
+      s_id = {8'h20 + 8'($urandom_range(0, 15)), 8'($urandom), 8'($urandom_range(0, 254))};
+      case (number % 4)
+        0: begin
+          frame = opening(s_id, free_ox_id(s_id), $urandom_range(0, 6));
+          expect_frame(0, frame, REASON_NEW_EXCHANGE, 8'h00, 1'b1, 1'b1);
+        end
+        1, 3: begin
+          s_id[14:12] = 3'd1;
+          frame = command(s_id, free_ox_id(s_id), 32'h0003_0000, (number % 4 == 1) ? 3 : 20);
+          expect_frame(1, frame, REASON_NEW_EXCHANGE, 8'h00, 1'b1, 1'b1);
+        end
+        default: begin
+          frame = new_frame({s_id[23:8], 8'hFF}, 16'($urandom), $urandom_range(0, 6));
+          expect_frame(6, frame, REASON_UNKNOWN_EXCHANGE, 8'h00, 1'b1, 1'b1);
+        end
+      endcase
+      send(frame, $urandom_range(0, 2));
+    end
+  endtask
+
+  string counter_names [10] = '{"FRAMES_RECEIVED", "FRAMES_STEERED", "FRAMES_CUT", "FRAMES_DROPPED_ABORT",
+                                "FRAMES_DROPPED_SWEEP", "CRC_ERRORS", "RUNTS", "EXCEPTIONS", "OUT_OF_ORDER", "LATE"};
+
+  function automatic int held_words();
+    int words;
+    words = 0;
+    for (int queue = 0; queue < 8; queue++) words += counted[queue];
+    return words;
+  endfunction
+
+  function automatic int outstanding_frames();
+    int frames;
+    frames = 0;
+    for (int queue = 0; queue < 8; queue++) frames += expected[queue].size();
+    return frames;
+  endfunction
+
+  // Drive the read between two edges, because a task's write at an edge can reach the design at that same edge.
+  // Count the edges up to reg_done.
+  task automatic read_between_edges(input logic [11:0] address, output logic [31:0] data, output int cycles);
+    reg_valid <= 1'b1;
+    reg_write <= 1'b0;
+    reg_address <= address;
+    @(posedge clk);
+    #1;
+    reg_valid <= 1'b0;
+    cycles = 0;
+    do begin
+      @(posedge clk);
+      cycles++;
+    end while (!reg_done && cycles < 20);
+    if (!reg_done) fail($sformatf("register read %h never done", address));
+    data = reg_read_data;
+  endtask
+
+  task automatic reset_mid_traffic(input int number, input string trigger, input logic [11:0] mask,
+                                   input realtime fall_delay, input int hold, input realtime release_delay);
+    logic [11:0] high_before;
+    realtime fall_time;
+    int waited;
+    int stale_queue;
+    int release_cycle;
+    int quiet_cycles;
+    int words;
+    int frames;
+    int owed;
+    int ready;
+    string stale;
+    int first_latency;
+    int latency;
+    logic [31:0] read_value;
+    logic [31:0] first_control;
+    logic [31:0] control;
+
+    // load the queues and the admission path
+    write_register(12'h000, 32'h0000_0006);
+    stall_percent = 50;
+    reply_random = 1'b1;
+
+    // fall between two edges while the chosen output is high and the queues hold words
+    waited = 0;
+    do begin
+      if (rx_items.size() < 40) reset_traffic(4);
+      @(posedge clk);
+      #(fall_delay);
+      waited++;
+      reg_valid <= 1'b0;
+      // keep an exchange way read going once the traffic is up, one at a time
+      if (mask[0] && reg_owed == 0 && !reg_done && !reg_valid && waited > 20) begin
+        reg_valid <= 1'b1;
+        reg_write <= 1'b0;
+        reg_address <= 12'h800 + 12'($urandom_range(0, 511));
+      end
+    end while (((answers & mask) == 0 || held_words() == 0) && waited < 3000);
+    reg_valid <= 1'b0;
+    if ((answers & mask) == 0 || held_words() == 0)
+      fail($sformatf("reset %0d: %s never rose while the queues held words", number, trigger));
+    high_before = answers;
+    words = held_words();
+    frames = outstanding_frames();
+    owed = replies.size() + logins - lun_requests + int'(admit_login_valid);
+    stale_queue = 0;
+    for (int queue = 1; queue < 8; queue++) if (counted[queue] > counted[stale_queue]) stale_queue = queue;
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    $display("reset %0d, on %s: rst_n falls %.3f ns after an edge, high before:%s", number, trigger, fall_delay,
+             answer_names(high_before));
+    $display("reset %0d: %0d words in the queues, %0d frames outstanding, %0d admission replies owed",
+             number, words, frames, owed);
+    if (words == 0 || frames == 0) fail($sformatf("reset %0d: no traffic in flight at the fall", number));
+
+    // the outputs must go low in the time step of the fall
+    fork
+      wait (answers == 0);
+      #0.001;
+    join_any
+    disable fork;
+    if ($realtime != fall_time) begin
+      fail($sformatf("still high 1 ps after rst_n fell:%s", answer_names(answers)));
+      held_faults = 1;
+    end else begin
+      held_faults = 0;
+    end
+    held_edges = 0;
+    reset_held = 1'b1;
+    forget_traffic();
+
+    // Hold an allow of the fullest queue through the reset, which the partition must ignore. It ends with the
+    // last edge in reset, because an allow in the first cycle after it would be for a word that nobody counted.
+    stale_allow = 8'h01 << stale_queue;
+    stale = (hold > 1) ? $sformatf(", queue %0d allowed through the last edge in reset", stale_queue) : "";
+
+    // The link keeps sending while the partition is in reset. Just before the last edge in reset, start a
+    // command whose SOF is at the pins in the first cycle after it, beside a register read.
+    repeat (hold - 1) @(posedge clk);
+    #1;
+    stale_allow = '0;
+    rx_items.delete();
+    frame = command(24'h0C1D0E, 16'h0C01, 32'h0003_0000, 3);
+    send(frame, 4);
+    fork
+      begin
+        @(posedge clk);
+        #(release_delay);
+        rst_n = 1'b1;
+        read_between_edges(12'h000, first_control, first_latency);
+      end
+      begin
+        repeat (2) @(posedge clk);
+        reset_held = 1'b0;
+        answers_barred = 1'b1;
+        release_cycle = cycle;
+      end
+    join
+    if (held_faults == 0)
+      $display("reset %0d: outputs low at the fall and at the %0d clock edges up to the first after the release%s",
+               number, held_edges, $sformatf(", which was %.3f ns after an edge", release_delay));
+
+    // the sweep drops the command, and no counter keeps a count from before the reset
+    do read_register(12'h001, read_value); while (read_value[0]);
+    ready = cycle;
+    @(posedge clk);
+    #(release_delay);
+    read_between_edges(12'h000, control, latency);
+    if (first_control != 32'h0000_0007 || first_latency != latency)
+      fail($sformatf("CONTROL read in the first cycle out of reset gives %h after %0d cycles, later %h after %0d",
+                     first_control, first_latency, control, latency));
+    $display("reset %0d: first cycle out of reset: a command's SOF and a read of CONTROL, %h in %0d cycles%s",
+             number, first_control, first_latency, stale);
+    for (int offset = 2; offset < 12; offset++) begin
+      read_register(12'(offset), read_value);
+      if (read_value != ((offset == 2 || offset == 6) ? 1 : 0))
+        fail($sformatf("%s reads %0d after the sweep", counter_names[offset - 2], read_value));
+    end
+    quiet_cycles = cycle - release_cycle;
+
+    // the first request of each queue is for a frame sent after the reset
+    for (int queue = 0; queue < 8; queue++) request_cycle[queue] = -1;
+    frame = opening(24'h0C2D0E, free_ox_id(24'h0C2D0E), 2);
+    expect_frame(0, frame, REASON_NEW_EXCHANGE);
+    send(frame, 0, 1);
+    follow = command(24'h0C4D0E, free_ox_id(24'h0C4D0E), 32'h0003_0000, 3);
+    expect_frame(4, follow, REASON_NEW_EXCHANGE);
+    send(follow, 0);
+    follow = new_frame(24'h0C2DFF, 16'h0C03, 1);
+    expect_frame(7, follow, REASON_UNKNOWN_EXCHANGE);
+    send(follow, 0);
+    answers_barred = 1'b0;
+    waited = 0;
+    while (outstanding_frames() != 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (outstanding_frames() != 0) begin
+      fail($sformatf("reset %0d: %0d frames sent after the reset not delivered in 1000 cycles", number,
+                     outstanding_frames()));
+      return;
+    end
+    drain();
+    check_all_received($sformatf("reset %0d", number));
+    if (held_words() != 0) fail($sformatf("reset %0d: %0d requested words never allowed", number, held_words()));
+    $display("reset %0d: no answer in the %0d cycles before the first frame after the sweep (%0d cycles long)",
+             number, quiet_cycles, ready - release_cycle);
+    $display("reset %0d: first request of queue 0 %0d cycles after word 1 of its frame, all frames delivered", number,
+             request_cycle[0] - mark_cycle);
+  endtask
+
+  task automatic test_phases();
     phase_sweep();
     phase_reasons();
     phase_crc();
@@ -882,10 +1159,51 @@ module partition_tb;
     aborted_frames = 0;
     vanished_frames = 0;
     phase_stress(600, 60);
+  endtask
 
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d errors", errors);
-    $finish;
+  // Stop at the first reset that fails, since the phases after it would only wait for a broken partition.
+  task automatic test_reset();
+    reset_test = 1'b1;
+    do read_register(12'h001, value); while (value[0]);
+    reset_mid_traffic(1, "admit_lun_valid", 12'h002, 2.9, 3, 0.3);
+    if (errors == 0) phase_reasons();
+    if (errors == 0) reset_mid_traffic(2, "admit_login_valid", 12'h004, 6.1, 1, 0.7);
+    if (errors == 0) phase_commands();
+    if (errors == 0) reset_mid_traffic(3, "egress_valid", 12'h008, 1.3, 5, 0.2);
+    if (errors == 0) phase_crc();
+    if (errors == 0) reset_mid_traffic(4, "egress_request", 12'hFF0, 5.0, 2, 1.1);
+    if (errors == 0) phase_latency();
+    if (errors == 0) reset_mid_traffic(5, "reg_done", 12'h001, 3.7, 8, 0.5);
+    if (errors == 0) phase_runts();
+    if (errors == 0) phase_stress(200, 30);
+  endtask
+
+  // watchdog
+  initial begin
+    #3ms;
+    $display("BENCH FAIL watchdog");
+    $fatal(1, "the testbench failed");
+  end
+
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test)) test = "phases";
+    $display("partition testbench, QUEUE_ENTRIES = %0d%s", QUEUE_ENTRIES, (test == "phases") ? "" : {", test ", test});
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+
+    if (test == "phases") test_phases();
+    else if (test == "reset") test_reset();
+    else fail($sformatf("no test named %s", test));
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "the testbench failed");
+    end
   end
 
 endmodule
