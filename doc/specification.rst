@@ -323,8 +323,16 @@ the functional peak power and the shift power, shared as 1.25% for the top and
 0.75% for a partition. Sign-off measures at the functional workload's power,
 so its limits are 1.0% at the top and 0.6% in a partition. Shift power can be
 the higher, because every flop toggles at 50 MHz with random fill, so both are
-estimated at placement and the grid is sized for the higher. SRAM enables are
-held off in shift.
+estimated at placement and the grid is sized for the higher. In shift the
+SRAMs' functional enables are held off, but their BIST ports are not. The BIST
+step registers take scan data like any other flop, so a pattern load can hold a
+write-through access (write and read enabled together) on every shift clock.
+The shift estimate counts that access in every SRAM on every shift clock,
+because it costs the most energy a clock of any access in the kit's Liberty
+(72.6 pJ in a 256x64 and 37.7 pJ in a 256x32 at the typical corner). At 50 MHz
+that adds 9.1 mW to a partition and 11.0 mW to the top's own cells. The IR
+check solves the grid at both powers, because the lower total can still put
+the worse hot spot on a rail.
 
 Test
 ----

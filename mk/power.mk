@@ -19,6 +19,11 @@ SHIFT_FILL_ACTIVITY := 0.5
 shift_clock_port_partition := clk
 shift_clock_belukha_fce := shift_phase0
 
+# Share of shift clocks on which every SRAM makes a write-through access (write and read enabled) through its BIST
+# port. The BIST step registers shift like any scan flop, so a load can keep them all high, and a write-through
+# access costs the most energy a clock of any access in the kit's Liberty.
+SHIFT_BIST_DUTY := 1.0
+
 # A register output without its own activity counts as missing
 MIN_ANNOTATED_PCT := 90
 
@@ -75,7 +80,7 @@ $(POWER_DIR)/%/workload.vcd: $(POWER_DIR)/trace/workload.vcd scripts/flatten_vcd
 
 $(POWER_DIR)/%/database.inputs: FORCE
 	$(call stamp,$(POWER_DB_$*) $(power_lefs_$*) $(foreach corner,$(POWER_CORNERS),$(call power_libs_$*,$(corner))) \
-	  $(call mode_sdc,$*,func) $(call mode_sdc,$*,shift),$(POWER_DB_$*))
+	  $(call mode_sdc,$*,func) $(call mode_sdc,$*,shift),$(POWER_DB_$*) $(SHIFT_FILL_ACTIVITY) $(SHIFT_BIST_DUTY))
 
 # power_run LEVEL MODE CORNER
 define power_run
@@ -83,7 +88,8 @@ define power_run
 @$(call power_session,$(1),$(3)) POWER_DB=$(POWER_DB_$(1)) POWER_MODE=$(2) POWER_SDC="$(call mode_sdc,$(1),$(2))" \
   POWER_OUT=$(POWER_DIR)/$(1)/$(2)_$(3) POWER_VCD=$(POWER_DIR)/$(1)/workload.vcd \
   POWER_SCOPE=$(subst .,/,$(vcd_scope_$(1))) POWER_SHIFT_CLOCK=$(shift_clock_$(1)) \
-  POWER_SHIFT_ACTIVITY=$(SHIFT_FILL_ACTIVITY) POWER_MIN_ANNOTATED_PCT=$(MIN_ANNOTATED_PCT) \
+  POWER_SHIFT_ACTIVITY=$(SHIFT_FILL_ACTIVITY) POWER_SHIFT_BIST_DUTY=$(SHIFT_BIST_DUTY) \
+  POWER_MIN_ANNOTATED_PCT=$(MIN_ANNOTATED_PCT) \
   POWER_BLOCK_MASTER=$(ir_block_$(1)) $(call run_pnr,scripts/power_estimate.tcl,$(POWER_DIR)/$(1)/$(2)_$(3).log)
 @grep -h "register outputs annotated\|power_estimate: .* mW" $(POWER_DIR)/$(1)/$(2)_$(3).log
 endef
@@ -104,7 +110,7 @@ power-estimate: $(POWER_SUMMARIES)
 	@python3 scripts/power_table.py $(POWER_DIR) --corners $(POWER_CORNERS)
 
 # ----------------------------------------------------------------------------------------------------------------
-# static IR drop at the higher power
+# static IR drop at both powers
 
 # ir_run LEVEL DATABASE SHARE_PCT NAME [SCALE] [MODE]
 ir_run = $(call power_session,$(1),typ) IR_DB=$(2) IR_SHARE_PCT=$(3) IR_SCALE=$(or $(5),$(IR_SCALE)) IR_SUPPLY_V=$(IR_SUPPLY_V) \
@@ -123,12 +129,12 @@ top_powers := $(POWER_DIR)/belukha_fce/func_typ.summary $(POWER_DIR)/belukha_fce
 ir-shift: ir-shift-partition ir-shift-top
 
 ir-shift-partition: $(partition_powers)
-	@echo "port_partition: static IR drop at $(IR_SCALE) times the higher power"
+	@echo "port_partition: static IR drop at $(IR_SCALE) times the functional and the shift power"
 	@( $(call ir_run,port_partition,$(POWER_DB_port_partition),$(IR_SHARE_PCT_port_partition),ir_shift) ); \
 	status=$$?; $(call ir_report,port_partition,ir_shift); exit $$status
 
 ir-shift-top: $(top_powers) $(partition_powers)
-	@echo "belukha_fce: static IR drop at $(IR_SCALE) times the higher power"
+	@echo "belukha_fce: static IR drop at $(IR_SCALE) times the functional and the shift power"
 	@( $(call ir_run,belukha_fce,$(POWER_DB_belukha_fce),$(IR_SHARE_PCT_belukha_fce),ir_shift) ); \
 	status=$$?; $(call ir_report,belukha_fce,ir_shift); exit $$status
 

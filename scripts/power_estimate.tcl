@@ -60,10 +60,41 @@ if {$mode eq "func"} {
   set_power_activity -pins [get_pins -of_objects $scan_flops -filter "direction == output"] \
     -activity $fill -duty 0.5 -clock $shift_clock
 
-  # Hold the SRAM enables off, as the test mode does
-  set enables [get_pins -quiet -of_objects [get_cells -quiet * -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ A_*MEN"]
+  # Hold the functional enables off, as the test mode does
+  set macros [get_cells -quiet * -filter "ref_name =~ RM_IHPSG13_*"]
+  set enables [get_pins -quiet -of_objects $macros -filter "name == A_MEN || name == A_WEN || name == A_REN"]
+  if {[llength $enables] != 3 * [llength $macros]} {
+    error "power_estimate: [llength $macros] SRAMs have [llength $enables] functional enables, not three each"
+  }
   if {[llength $enables]} { set_power_activity -pins $enables -activity 0.0 -duty 0.0 }
-  puts "power_estimate: [llength $enables] SRAM enables held off"
+  puts "power_estimate: [llength $enables] functional enables of [llength $macros] SRAMs held off"
+
+  # Enable the BIST port for a write-through access on every shift clock. The step registers are scan flops, so a
+  # load can hold step_enable, step_write and step_read high for as long as its bits say.
+  set bist_duty $::env(POWER_SHIFT_BIST_DUTY)
+  if {![string is double -strict $bist_duty] || $bist_duty < 0 || $bist_duty > 1} {
+    error "power_estimate: the BIST duty must lie between 0 and 1, not $bist_duty"
+  }
+  set bist_enables [get_pins -quiet -of_objects $macros \
+    -filter "name == A_BIST_EN || name == A_BIST_MEN || name == A_BIST_WEN || name == A_BIST_REN"]
+  if {[llength $bist_enables] != 4 * [llength $macros]} {
+    error "power_estimate: [llength $macros] SRAMs have [llength $bist_enables] BIST enables, not four each"
+  }
+  if {[llength $bist_enables]} { set_power_activity -pins $bist_enables -activity 0.0 -duty $bist_duty }
+
+  # Clock each SRAM at the rate of the clock that reaches it. The top's clock muxes see the test controls at 0 in
+  # this propagation, so its SRAM clock pins would otherwise read as stopped.
+  foreach pin [get_pins -quiet -of_objects $macros -filter "name == A_CLK || name == A_BIST_CLK"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      error "power_estimate: [get_full_name $pin] is reached by [llength $clocks] clocks of the shift constraints, not one"
+    }
+    set clock [lindex $clocks 0]
+    lassign [$clock waveform] rise fall
+    set high [expr {$fall > $rise ? $fall - $rise : $fall - $rise + [$clock period]}]
+    set_power_activity -pins $pin -activity 2.0 -duty [expr {$high / [$clock period]}] -clock [get_property $clock name]
+  }
+  puts "power_estimate: BIST ports of [llength $macros] SRAMs enabled with duty $bist_duty on every shift clock"
 
 } else {
   error "power_estimate: POWER_MODE must be func or shift, not $mode"
@@ -94,13 +125,16 @@ report_power -digits 4 > $out.rpt
 set table [open $out.tsv w]
 puts $table "instance\tmaster\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 set total 0.0
+set sram_total 0.0
 foreach inst [get_cells *] {
   set power [sta::instance_power $inst [sta::cmd_scene]]
   set total [expr {$total + [lindex $power 3]}]
+  if {[string match RM_IHPSG13_* [get_property $inst ref_name]]} { set sram_total [expr {$sram_total + [lindex $power 3]}] }
   puts $table [join [list [get_full_name $inst] [get_property $inst ref_name] {*}$power] \t]
 }
 close $table
 if {$total <= 0} { error "power_estimate: the power of [[ord::get_db_block] getName] is zero" }
+puts [format "power_estimate: SRAMs draw %.3f mW of it" [expr {$sram_total * 1e3}]]
 
 # Write the summary that the IR script reads
 set summary [open $out.summary w]
