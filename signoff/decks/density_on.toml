@@ -1,3 +1,3 @@
-# The kit's density rules on the layout as routed, which carries no fill
+# The kit's density rules
 [decks]
 density = true
