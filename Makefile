@@ -321,10 +321,16 @@ pictures-routed: $(PARTITION)/final.def $(TOP)/final.def $(PARTITION)/port_parti
 SIGNOFF_THREADS := 8
 
 # Sign off each level of release 1.0 from its routed views, the partition first, with the project's own checks,
-# then the ECOs of releases 1.1 and 1.2 the same way, then the stuck-at patterns and their checks on the netlists
-# of release 1.2, and fail at the end if anything failed
-signoff: views-partition views-top eco-views eco-dft-views
-	@status=0; \
+# then the ECO of release 1.1 and its fill stage the same way, and fail at the end if anything failed. The stuck-at
+# patterns of the netlists that ship and their checks run beside them from the start, in a view folder of their
+# own, because they take the longest and read only the netlists.
+SIGNOFF_ATPG_LOG := $(BUILD)/signoff/atpg.log
+
+signoff: views-partition views-top eco-views fill-views
+	@mkdir -p $(dir $(SIGNOFF_ATPG_LOG))
+	@$(MAKE) --no-print-directory ECO_VIEW=$(ATPG_VIEW) eco-atpg > $(SIGNOFF_ATPG_LOG) 2>&1 & atpg=$$!; \
+	echo "signoff: stuck-at patterns and their checks running beside, log in $(SIGNOFF_ATPG_LOG)"; \
+	status=0; \
 	signoff run signoff/port_partition.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition || status=1; \
 	signoff run signoff/belukha_fce.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce || status=1; \
 	for check in flowcheck-top flowcheck-taps-negative gatesim-netlists sim-gate sim-gate-bench sim-gate-chip \
@@ -337,11 +343,14 @@ signoff: views-partition views-top eco-views eco-dft-views
 	  || status=1; \
 	signoff run signoff/belukha_fce_eco.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce_eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
-	signoff run signoff/port_partition_dft.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition_dft \
+	signoff run signoff/port_partition_fill.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition_fill \
 	  || status=1; \
-	signoff run signoff/belukha_fce_dft.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce_dft || status=1; \
-	$(MAKE) --no-print-directory dft-checks || { echo "signoff: dft-checks failed"; status=1; }; \
-	$(MAKE) --no-print-directory dft-atpg || { echo "signoff: dft-atpg failed"; status=1; }; \
+	signoff run signoff/port_partition_fill.toml -D density=off --only drc,lvs -j $(SIGNOFF_THREADS) \
+	  --out $(BUILD)/signoff/port_partition_fill_decks || status=1; \
+	signoff run signoff/belukha_fce_fill.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce_fill || status=1; \
+	$(MAKE) --no-print-directory fill-checks || { echo "signoff: fill-checks failed"; status=1; }; \
+	wait $$atpg || { echo "signoff: eco-atpg failed"; status=1; }; \
+	grep -E "^(atpg|sim-atpg|atpg-coverage|atpg-negative)[a-z-]*: " $(SIGNOFF_ATPG_LOG) || true; \
 	exit $$status
 
 signoff-partition: views-partition

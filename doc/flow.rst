@@ -194,10 +194,13 @@ VSS   y = 67.56, 747.56 um                y = 67.56, 747.56 um                x 
 Grid budget
 ~~~~~~~~~~~
 
-The grid is sized for 1.25 times the functional power, which is above the shift power (92.1 against 82.2 mW at
-typical, ``make power-estimate``): 115.1 mW, or 95.9 mA a rail, about 16 mA a tap. The partitions draw 82.5 mA
+The grid was sized for 1.25 times the functional power, which was above the shift power as first estimated (92.1
+against 82.2 mW at typical, ``make power-estimate``): 115.1 mW, or 95.9 mA a rail, about 16 mA a tap. The partitions draw 82.5 mA
 (20.6 mA each), the north band 7.0 mA (0.7 mA of it in the SRAMs), the south band 6.4 mA and the channels under
-0.1 mA. The kit gives these resistances and current limits:
+0.1 mA. Since release 1.3 the shift estimate counts an SRAM access through the BIST ports on every shift clock
+(``doc/specification.rst``, Power), which makes the shift power the higher, 129.7 mW for the whole block at
+typical on the 1.1 layouts. ``make ir-shift`` solves both powers, and the top's worst drop is 6.45 mV of 15 mV at
+1.25 times the shift power. The kit gives these resistances and current limits:
 
 =================  ========================  ==============================
 Layer or cut       Resistance                Current limit (DC, average)
@@ -651,109 +654,91 @@ The goals of each ECO configuration bound its size, from the cone report and the
   moves with its new views: 192 cells added, none removed or moved. Nets rerouted: the 64 tie nets and three nets
   for each repair cell, 256.
 
-ECO of release 1.2
-------------------
+Fill
+----
 
-Release 1.2 makes the logic around the SRAMs testable by scan (:doc:`specification`, Test). The 1.1 layouts
-force every SRAM's read data to zero in test modes, so nothing observes the logic that drives the SRAM pins, the
-logic behind the read data sees only zeros, and the BIST comparators read the SRAMs' unknown outputs. Two patches
-change the two SRAM wrappers. ``eco/dft/01_rtl.patch`` adds eight shadow registers at each SRAM, which take an
-XOR fold of its address, write data, write mask, enable and write inputs, one fold for each bit position modulo
-8, and in test modes the read data repeats the shadow registers instead of zero. ``eco/dft/02_bist.patch`` gives
-the wrappers a parameter ``TEST_BIST``, set for the three SRAMs of each partition's exchange table. With it the
-fold also takes the BIST step's address, data, enable, write and read, and in test modes the comparator reads the
-write data XOR the write mask in place of the SRAM's output. The comparator's select is a kit multiplexer on every
-bit, because synthesis otherwise factors ``test_mode`` out behind the reduction and leaves the reduction tree on
-the unknown outputs. The top's four SRAMs keep the 1.1 comparator: with the selects and the step fold the top's
-ECO left 1,400 routing violations in the north band between its SRAMs, and without the selects its fold paths
-from the partitions still missed setup by 0.30 ns in the flow (``runs/eco-dft-1.rst``). In func and bist the read data and
-the comparators take the SRAM's output, as before. The change is a second ECO, made the same way as the first on
-the routed databases of release 1.1, with the first ECO's scripts and sources left as they are. ``make
-dft-source`` applies ``eco/dft/*.patch`` to a copy of the 1.1 sources in ``build/eco_dft/source/``.
+Release 1.3 adds fill to the signed-off layouts of release 1.1 in a stage of its own, which changes no cell, pin
+or wire. Each level has a fill folder (``build/port_partition_fill/``, ``build/belukha_fce_fill/``) and a sign-off
+configuration (``signoff/port_partition_fill.toml``, ``signoff/belukha_fce_fill.toml``) with the level's locked
+limits, the kit's density rules (``[decks] density = true``), a ``[frozen]`` table against the 1.1 final DEF and
+goals of no cell added, removed or moved. The table keeps ports, pins, pin order, outline, placement, clock tree and
+netlist, and every routing and cut layer with the fill as its only change. Sign-off's wire comparison counts the
+fill as one net named ``fill``, so the goal on rerouted nets is 1.
 
 ==============================  ==================================================================================
 Target                          What it does
 ==============================  ==================================================================================
-``dft-source``                  Copies the 1.1 sources and applies ``eco/dft/*.patch``
-``synth-partition-dft``         Synthesizes the patched partition RTL
-``eco-dft-partition``           Cones, edits, placement, repair, routing, final database, GDS and views
-``eco-dft-top``                 The same for the top, against the partition's new views
-``eco-dft-views``               Both levels to their GDS and views
+``fill-views``                  Both levels filled, extracted, merged to GDS with base-layer fill, and their views
+``fill-view``                   Links the filled layouts under the levels' names for the project's checks
+``fill-checks``                 Netlists, floorplan, the negative case, flat timing with fill, clock targets, hold
+                                share and shift IR drop on the filled layouts
+``fill-negative``               Shows the stage refusing a fill that breaks the router's rules
+``fill-timing-unfilled``        The same flat timing on the extraction without fill, for comparison
 ==============================  ==================================================================================
 
-``scripts/eco_cones.py`` compares the patched synthesis with the 1.1 final netlist (``--released-layout``, which
-leaves out the spare cells and the scan inputs) and writes the edits, as in the first ECO. The 1.1 layout keeps
-the net names of the 1.0 synthesis, so its own netlist, not a new synthesis of the 1.1 RTL, is the reference
-whose nets the edits may tap. Random values cannot separate two enables that differ only where several
-conditions meet, so in this mode every match that a cone takes is proved on decision diagrams of both cones back
-to their shared inputs, trying each released net of equal values in turn, and a match that is not proved is
-refused. Among the released nets of equal function, the one with the fewest buffers and hold delays behind its
-logic is tried first, because it arrives earliest. Random values also give a reduction of 64 inputs one value
-nearly always, so an endpoint whose cone now reaches other inputs (the fail flags) is proved on decision diagrams
-and taken as changed unless the proof shows it equal. With ``--tap-macro-pins``, which the partition's edits use, a
-cone input that reaches an SRAM pin through buffers and hold delays only is taken from the net at that pin, so
-that the fold and the comparator observe the buffer trees in front of the SRAM as well. The top's edits tap the
-registers, because its SRAM pins lie far from the shadow registers and folds taken there missed setup by 1.5 ns.
-The new registers take a neighbour with the
-same reset, and go into the chains beside a register of their own module, one a chain while chains are left, so
-the partition's chains grow from 430 or 431 flops to 433 or 434 and the top's from 378 or 379 to 382 or 383.
+Metal fill
+~~~~~~~~~~
 
-==================================================  ================  ================
-Cone figure (``cones.rpt`` of each level)           Partition         Top
-==================================================  ================  ================
-Endpoints whose function changed                    163               128
-New registers                                       24                32
-Cone cells copied                                   873               305
-Cone inputs, of them nets of the released logic     815, 450          257, 115
-Cone inputs taken at SRAM pins                      210               none
-Matches proved exactly                              506               145
-Buffers to split nets over the fanout limit         54                19
-Released cells that drive only replaced inputs      410               167
-New nets                                            897               337
-==================================================  ================  ================
+``flow/fill.tcl`` reads the routed 1.1 database and runs ``density_fill`` with rules that
+``scripts/fill_rules.py`` writes into the build folder at run time from the platform's fill rules (``fill.json`` in
+the platform) and the kit's filler limits. The platform's tiles (2 x 5 um, 1 um from other metal) raised Metal2 of
+the partition only from 15.9% to 19.9% against the kit's 35%, so on Metal1 to Metal5 the gaps also take square
+tiles of 5, 3, 2 and 1 um, 0.42 um apart and 0.42 um from other metal (the kit's ``MFil_a2``, ``MFil_c`` and the
+filler width and space of its extra deck). Metal1 keeps the platform's 1 um from other metal, because its fill
+lies between the cells' rails next to their transistors. TopMetal2 carries the top's supply straps over the whole
+die, partitions included, so the partition may draw nothing there and neither level fills it. The straps cover
+59% of the die, within the kit's 25% to 70%.
 
-The goals of the two configurations (``signoff/port_partition_dft.toml``, ``signoff/belukha_fce_dft.toml``)
-follow from these figures by the rules of the first ECO, with the nets taken at SRAM pins counted as tapped
-released nets:
+Fill adds capacitance to the wires beside it, so the stage takes it off again where timing has no room:
 
-- Cells added: the cone cells, the registers, the split buffers and one repair buffer for each tapped released
-  net. Partition 873 + 24 + 54 + (450 + 210) = 1,611. Top 305 + 32 + 19 + 115 = 471, and 16 repair cells for
-  each partition, whose port timing moves with its new views: 535.
-- Cells removed: the released cells that drive only replaced inputs, 410 and 167. Cells moved: none.
-- Nets rerouted: the new nets, the tapped nets and the nets of their buffers, twice over for the neighbours that
-  the router rewires, and the clock, reset, scan-enable and two scan nets of each new register. Partition
-  (897 + 660 + 660) x 2 + 5 x 24 = 4,554. Top (337 + 115 + 115) x 2 + 5 x 32 = 1,294, and three nets for each
-  of the 64 repair cells: 1,486.
+- ``make`` first extracts the 1.1 layouts as sign-off does and lists the nets of every path within 0.35 ns of
+  setup at the slow corner or 0.05 ns of hold at the fast one, in func and capture mode across the hierarchy
+  (``scripts/fill_critical_nets.tcl``, ``build/fill/critical_nets.txt``): 140 nets, 138 of them the top's.
+- ``scripts/fill_prune.py`` lists every fill shape within 2 um of those nets on their own layer, or within 1 um
+  of them on the layers above and below, and the same round the clock wires, and the stage removes them.
+- At the top this holds for every clock wire. The partition's clock leaves take so much of Metal2 to Metal4 that
+  any space round them left those layers under 35% (Metal2 33.1% with 0.8 um), so there only the clock wires on
+  Metal5 keep their space, and the partition's clock insertion grows with its fill.
 
-The ``[frozen]`` table of each configuration starts from the 1.1 final DEF and keeps ports, pins, pin order,
-outline, placement and clock tree. Its exceptions are the ECO's own cells (``dft_*`` and the shadow registers)
-and the released cells that the ECO removed, which ``scripts/frozen_except.py`` lists from both layouts in
-``signoff/<level>_dft.frozen.toml`` (``make dft-frozen``).
+The fill shapes stand in the database, so the DEF carries them (``FILLS``) and the GDS merge maps them to the
+filler datatype. The stage then runs the router's own check on the filled database and stops on any violation,
+and ``make fill-negative`` shows it stopping on a Metal2 fill planted across the partition's core. At the top the
+partitions' abstracts block Metal1 to TopMetal1 over their outlines, so the top's fill stays off them.
 
-The repair does not add a setup margin. After detailed routing, the partition's ECO (``flow/eco_dft.tcl``)
-extracts the wires with the router, using the rules and cut resistances that sign-off uses, scales the
-capacitance unit by 1.12 as sign-off's slow corner does, reads the result back and repairs setup and hold on it,
-for four rounds of repair and routing. The ECO's paths are thus timed with sign-off's capacitance.
-``runs/eco-dft-1.rst`` compares the flow's slack on the ECO's worst paths with sign-off's.
+Base-layer fill
+~~~~~~~~~~~~~~~
 
-At the top, the router's extraction gives the small nets about 3% more capacitance than sign-off's, and over the
-25 stages of the fold paths from the partitions the flow's slack read 124 ps below sign-off's. The top's ECO
-therefore extracts with OpenROAD, the program that sign-off runs, on a DEF of the routed database
-(``flow/signoff_parasitics.tcl``), and reads the result at each corner with sign-off's scale (1.12 at the slow
-corner, 0.88 at the fast one). Its routed hold repair aims just under zero, because with a positive margin the
-repair pads every end that meets hold narrowly against wire estimates, which sign-off's own parasitics leave
-out.
+``scripts/base_fill.py`` adds Activ and GatPoly fill to the merged GDS, in tiles in the level's top cell, with the
+sizes, spacings and offsets of the kit's rule values read at run time. The tiles keep off the outline of every
+instance, filler cells and SRAMs included, and at the top off the partitions, because the kit's decks allow no
+device layer over a cell. Rows full of cells therefore take no base-layer fill, and Activ stays under the kit's
+35% at both levels (``runs/fill-1.rst``).
 
-The top's ECO also puts a delay cell (``dft_tdo_hold``) ahead of the ``tdo`` port buffer. In capture mode the
-port's hold counts from the ``clk`` pin of a register inside a partition, and the partition's ECO made that
-insertion 35 ps longer.
+Parasitics with fill
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's extraction leaves fill out: on the partition's filled layout it writes the same SPEF as on the 1.1
+layout, apart from the date line. ``flow/fill_extract.tcl`` therefore extracts each filled level with OpenROAD as
+sign-off does (the same rules and cut resistances, and the same result net for net without fill), after it has
+joined every fill shape to ``VSS``. Grounded fill gives every neighbouring wire at least the capacitance that
+floating fill would, so this extraction bounds the fill's effect from above and sign-off's, without fill, from
+below. Hold that depends on a clock that fill slows can be worse with fill, so the project's checks read both. The
+partition's views and both levels' hand-off SPEF come from the extraction with fill, and ``make fill-checks`` reads
+flat timing on it at each corner with sign-off's scale (1.12 slow, 0.88 fast). ``make fill-timing-unfilled`` reads
+the same on the extraction without fill.
+
+Later changes
+~~~~~~~~~~~~~
+
+A metal-only ECO on a filled layout removes the fill within the fill rules' spacing of its edits (1 um on Metal1
+to Metal5, 4.9 um on TopMetal1) before it routes, or starts from the ECO's database without fill, and then runs
+the fill stage again on its result.
 
 Open items
 ----------
 
 - The kit's extra DRC rules run apart from ``make signoff`` on the top (``-D decks=extra_rules``, over an hour
-  on one core). The density rules run apart as well, in sign-off's DRC on the ECO configurations with
-  ``-D density=on`` (``make density``), and fail at both levels because the flow adds no fill
-  (``runs/density.rst``).
+  on one core). The density rules run in the fill configurations' sign-off, and the rules that fill inside the
+  block cannot meet stand in ``signoff/pending`` (``runs/fill-1.rst``).
 - The top's global route ends with overflow in the north band between the SRAMs, where the register bus runs
   to all four partitions. Detailed routing clears it, but more logic there would need room.

@@ -7,18 +7,18 @@ four times as ``u_port0`` to ``u_port3``) and ``belukha_fce``, the scan chain
 description of the whole block, and the summaries of the gate-level scan and
 BIST runs on the final netlists. A ``MANIFEST`` lists every file with its
 size and SHA-256 sum, the layouts it comes from, and the commit of the tree
-that made the set. From release 1.2 the set comes from the layouts of the
-test-mode ECO (``build/port_partition_dft/`` and ``build/belukha_fce_dft/``),
+that made the set. From release 1.3 the set comes from the layouts of release
+1.1 with fill (``build/port_partition_fill/`` and ``build/belukha_fce_fill/``),
 and the manifest says so on its ``layouts`` line.
 
 Making the set
 --------------
 
 You make the set with ``make handoff``. It first builds both levels to their
-views, and both ECOs, as ``make signoff`` does, so a clean checkout runs the
-whole flow before it. Then it runs ``make handoff-set`` in the 1.2 ECO's view
-folder (``build/eco_dft/view/``), which links its layouts under the levels'
-names. ``make handoff-set`` builds nothing: it takes the levels as they stand
+views, the ECO and its fill stage, as ``make signoff`` does, so a clean
+checkout runs the whole flow before it. Then it runs ``make handoff-set`` in
+the fill stage's view folder (``build/fill/view/``), which links the filled
+layouts under the levels' names. ``make handoff-set`` builds nothing: it takes the levels as they stand
 and fails on a missing file. ``make handoff-release-1.0`` writes the set of
 release 1.0 from ``build/port_partition/`` and ``build/belukha_fce/``.
 
@@ -27,9 +27,11 @@ last ``make sim-scan`` and ``make sim-bist`` runs, and fails if either is
 missing, failed, or ran on other netlists than those of the set. ``make handoff``
 generates the stuck-at patterns of the set's netlists, or takes them as they
 stand when their inputs have not changed, and refuses patterns made from other
-netlists. After a new ECO layout you therefore run::
+netlists. The fill stage keeps the ECO's netlists (``make fill-netlists``), so
+the patterns and simulations of the ECO's view folder serve the filled
+layouts. After a new layout you therefore run::
 
-    make dft-checks
+    make eco-checks
     make handoff
 
 ``make handoff-set`` writes and checks eight SDC files, one timing session
@@ -53,11 +55,11 @@ File                                   Contents
 ``LEVEL/LEVEL_slow.lib``               Timing view at ``slow_1p08V_125C``
 ``LEVEL/LEVEL_typ.lib``                Timing view at ``typ_1p20V_25C``
 ``LEVEL/LEVEL_fast.lib``               Timing view at ``fast_1p32V_m40C``
-``LEVEL/LEVEL.v``                      Final netlist (``build/LEVEL/final.v``), written from the same
-                                       database as ``final.def``, the layout that ``signoff/LEVEL.toml``
-                                       names under ``[files]`` and whose netlist sign-off compares with
-                                       the RTL
-``LEVEL/LEVEL.spef``                   Parasitics of the routed level, from the one extraction corner
+``LEVEL/LEVEL.v``                      Final netlist (``build/LEVEL_fill/final.v``, the ECO's netlist),
+                                       written from the same database as ``final.def``, the layout that
+                                       ``signoff/LEVEL_fill.toml`` names under ``[files]`` and whose
+                                       netlist sign-off compares with the RTL
+``LEVEL/LEVEL.spef``                   Parasitics of the filled level, from the one extraction corner
 ``LEVEL/LEVEL_MODE.sdc``               Constraints of one mode, ``MODE`` being ``func``, ``shift``,
                                        ``capture`` or ``bist``
 ``scan/belukha_fce_scan_chains.txt``   The 40 scan chains and the shift and capture protocol
@@ -78,9 +80,14 @@ File                                   Contents
 Parasitics
 ----------
 
-The flow extracts each level once, in ``flow/final.tcl``, with the
-platform's OpenRCX rules (``rcx_patterns.rules``, the kit's
-``IHP_rcx_patterns.rules``). Those rules hold a single model, so the kit and
+The fill stage extracts each filled level once, in
+``flow/fill_extract.tcl``, with the platform's OpenRCX rules
+(``rcx_patterns.rules``, the kit's ``IHP_rcx_patterns.rules``) and the cut
+resistances that sign-off takes. The extractor leaves fill shapes out, so the
+stage joins them to ``VSS`` for the extraction, which gives every wire at
+least the capacitance that floating fill would (``doc/flow.rst``, Fill). The
+SPEF and the timing views of the set come from that extraction. The rules
+hold a single model, so the kit and
 flow give one extraction corner, and each level's one SPEF stands for every
 timing corner. The manifest step reads the rules file and fails if it ever
 holds more than one model, because each would then have to be extracted and

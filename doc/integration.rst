@@ -88,7 +88,10 @@ The currents are those that each pin carries at the block's functional power
 (91.9 mW) and shift power (82.2 mW), both at the typical corner (1.2 V, 25 C)
 from the power estimate of the routed layout. They come from ``make ir-taps``
 (``runs/top-grid.rst``), which solves the routed top's grid from the six pins
-without scaling the power.
+without scaling the power. Since release 1.3 the shift estimate also counts
+an SRAM access through the BIST ports on every shift clock, and the block's
+shift power is 129.7 mW, above the functional power, so in shift the pins
+carry about 1.6 times the shift currents of that record.
 
 .. list-table::
    :header-rows: 1
@@ -298,12 +301,10 @@ the scan testbench (``tests/gate/scan_shift_tb.sv``):
    captured state out while the next pattern goes in.
 
 While ``test_mode`` is high the SRAMs' functional enables are held off and
-the read data repeats the wrapper's shadow registers in place of the SRAM
-outputs. The BIST ports are not held off: the BIST step registers, which scan
-loads, drive them, so the arrays can be read and written in shift and
-capture. The fail flags of the partitions' SRAMs compare the write data in
-test modes and capture known values, but the four fail flags of the top's
-SRAMs compare the arrays' own outputs and capture unknown values. A flop
+the read data is forced to zero. The BIST ports are not held off: the BIST
+step registers, which scan loads, drive them, so the arrays can be read and
+written in shift and capture. The 16 fail flags compare the arrays' own
+outputs and capture unknown values whenever a compare is pending. A flop
 behind a clock gate whose test enable is ``scan_enable`` (the output stages
 at the top, the steering queues in the partitions) takes the capture pulse
 only when the gate's functional enable is high, and otherwise keeps its
@@ -316,7 +317,7 @@ The hand-off set carries stuck-at patterns for the whole block in
 ``test/belukha_fce_patterns.txt``, the pin constraints in
 ``test/belukha_fce_pins.txt`` and the fault report's summary in
 ``test/belukha_fce_faults.txt``. The specification (Test) gives the protocol
-and the fault model, and ``runs/atpg-1.rst`` the coverage, pattern count and
+and the fault model, and ``runs/atpg-2.rst`` the coverage, pattern count and
 tester time of the release.
 
 The pattern file is plain text. It first lists the inputs that a pattern
@@ -342,13 +343,18 @@ description), then each pattern in turn.
        not compared
    * - ``unload C BITS``
      - The bit that each flop of chain C holds after the capture, in the
-       same order as the load, ``X`` where it is unknown (a BIST fail flag
-       whose compare reads an SRAM output)
+       same order as the load, ``X`` where it is unknown because an SRAM
+       output reaches it
    * - ``end``
      - End of the pattern
 
-Pattern 0 is the chain test: load it, leave ``scan_enable`` high and unload
-it, and the unload must equal the load. For a capture pattern, lower
+Patterns 0 to 2 are chain tests, which repeat ``0011``, a 15-bit and a 7-bit
+m-sequence along every chain: load each, leave ``scan_enable`` high and
+unload it, and the unload must equal the load. The generator takes every
+SRAM output as unknown in every pattern, although the patterns write the
+arrays through the BIST ports, because what an array holds depends on the
+order of the patterns and on how they are applied. Compare every bit given
+as 0 or 1, and none given as ``X``. For a capture pattern, lower
 ``scan_enable`` with the clocks stopped, apply the inputs, strobe the
 outputs, give one ``clk`` pulse, then restore the inputs to their shift
 values and raise ``scan_enable``. A reset pattern asserts ``rst_n`` or

@@ -340,7 +340,7 @@ Test
 Every flop but the phase counter's is a scan flop, and every clock gate has a
 test enable. Each partition has 8 chains on its own phase and the top has 8
 on ``shift_phase0``. Chains are ordered by placement, balanced within each
-instance, and never end on a synchronizer's first stage. In release 1.1 the
+instance, and never end on a synchronizer's first stage. The
 SRAM outputs are forced to zero in test modes, so no unknown value reaches a
 scan flop through the read data, but the BIST comparators read the SRAM
 outputs themselves, so the 16 BIST fail flags capture an unknown value in
@@ -349,28 +349,6 @@ those bits uncompared. ``test_mode`` holds off only the SRAMs' functional
 enables. The BIST step registers, which scan loads like any other, still
 drive the BIST ports, so patterns can read and write the arrays in shift and
 capture.
-
-From release 1.2 each SRAM wrapper also holds eight shadow registers. Every
-clock, shadow register k takes the XOR of the SRAM's address bit k, of every
-write-data and write-mask bit whose index is k modulo 8, and of the enable
-(k = 0) or the write strobe (k = 1). While ``test_mode`` is high, bit i of
-the wrapper's read data is shadow register i modulo 8 instead of zero. The
-shadow registers are scan flops in the chains of their level, so scan
-observes the logic that drives the SRAM pins and sets the read data that the
-logic behind the SRAM sees. With ``test_mode`` low the read data is the
-SRAM's, as before.
-
-The three SRAMs of each partition's exchange table (both ways and the
-bitmap) also bring their BIST logic under scan. Their shadow register k
-takes, in addition, the BIST step's address bit k and its enable (k = 0),
-write (k = 1), read (k = 2) or data bit (k = 3). While ``test_mode`` is high
-their comparator reads write-data bit i XOR write-mask bit i in place of the
-SRAM's output bit i, so the fail flag captures a known value that the
-patterns set. The flag keeps its rule: ``bist_clear`` clears it, and it is set
-when a compare is pending and any compared bit differs from the expected
-value. The four SRAMs of the top (login and LUN tables) keep the comparator
-of release 1.1, so their four fail flags still capture unknown values in test
-modes.
 
 Test protocol
 ~~~~~~~~~~~~~

@@ -62,12 +62,14 @@ endef
 
 .PHONY: handoff handoff-release-1.0 handoff-set handoff-negative
 
-# Build both levels and both ECOs to their views, then collect the set from the layouts of release 1.2, which the
-# ECO's view folder gives under the levels' names
-handoff: views-partition views-top eco-view dft-source dft-view
-	@$(MAKE) --no-print-directory $(DFT_CHECK_SETTINGS) gatesim-netlists atpg
-	@$(MAKE) --no-print-directory $(DFT_CHECK_SETTINGS) HANDOFF=$(abspath $(BUILD))/handoff \
-	  HANDOFF_LAYOUTS="release 1.2, the test-mode ECO on the 1.1 layouts (build/port_partition_dft, build/belukha_fce_dft)" \
+# Build both levels, the ECO and its fill stage to their views, then collect the set from the filled layouts, which
+# the fill stage's view folder gives under the levels' names. The patterns and simulations are those of the ECO's
+# netlists, which the fill stage keeps.
+handoff: views-partition views-top eco-view eco-source fill-view
+	@$(MAKE) --no-print-directory fill-netlists
+	@$(MAKE) --no-print-directory atpg-shipping
+	@$(MAKE) --no-print-directory $(FILL_CHECK_SETTINGS) HANDOFF=$(abspath $(BUILD))/handoff \
+	  HANDOFF_LAYOUTS="release 1.3, the 1.1 layouts with fill (build/port_partition_fill, build/belukha_fce_fill), parasitics with the fill joined to VSS" \
 	  handoff-set
 
 # The set of release 1.0, from the levels' own folders

@@ -56,25 +56,3 @@ picture-eco: $(BUILD)/port_partition/final.def $(BUILD)/port_partition_eco/final
 	@convert $(BUILD)/pictures/belukha_fce_eco.png -draw "$$(cat $(BUILD)/pictures/belukha_fce_eco.draw)" \
 	  -colors 64 PNG8:doc/images/belukha_fce_eco.png
 	@echo "pictures: doc/images/port_partition_eco.png doc/images/belukha_fce_eco.png"
-
-.PHONY: picture-dft
-
-# The same for the 1.2 ECO, against the 1.1 layouts: its added cells red, the 1.1 cells it removed yellow
-picture-dft: $(BUILD)/port_partition_eco/final.def $(BUILD)/port_partition_dft/final.def \
-  $(BUILD)/belukha_fce_eco/final.def $(BUILD)/belukha_fce_dft/final.def $(BUILD)/port_partition_dft/port_partition.lef
-	@mkdir -p doc/images $(BUILD)/pictures
-	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BUILD)/port_partition_dft/final.def \
-	  PICTURE_PNG=$(BUILD)/pictures/port_partition_dft.png PICTURE_WIDTH=800 \
-	  openroad -no_init scripts/eco_picture.tcl > $(BUILD)/pictures/port_partition_dft.log 2>&1
-	@$(PYTHON_EXE) scripts/eco_picture.py $(BUILD)/port_partition_eco/final.def $(BUILD)/port_partition_dft/final.def \
-	  800 $(BUILD)/pictures/port_partition_dft.draw
-	@convert $(BUILD)/pictures/port_partition_dft.png -draw "$$(cat $(BUILD)/pictures/port_partition_dft.draw)" \
-	  -resize 480x -colors 64 PNG8:doc/images/port_partition_dft.png
-	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(BUILD)/port_partition_dft/port_partition.lef" \
-	  PICTURE_DEF=$(BUILD)/belukha_fce_dft/final.def PICTURE_PNG=$(BUILD)/pictures/belukha_fce_dft.png \
-	  PICTURE_WIDTH=1200 openroad -no_init scripts/eco_picture.tcl > $(BUILD)/pictures/belukha_fce_dft.log 2>&1
-	@$(PYTHON_EXE) scripts/eco_picture.py $(BUILD)/belukha_fce_eco/final.def $(BUILD)/belukha_fce_dft/final.def \
-	  1200 $(BUILD)/pictures/belukha_fce_dft.draw
-	@convert $(BUILD)/pictures/belukha_fce_dft.png -draw "$$(cat $(BUILD)/pictures/belukha_fce_dft.draw)" \
-	  -colors 64 PNG8:doc/images/belukha_fce_dft.png
-	@echo "pictures: doc/images/port_partition_dft.png doc/images/belukha_fce_dft.png"

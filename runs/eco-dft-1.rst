@@ -292,3 +292,40 @@ data (run 5, dropped on timing) and the comparator on the write data with the fo
 block stays at 97.45% and the top at 96.15%, and both stand in ``signoff/pending`` with their causes. What is left
 would need the top's four comparators changed in a layout with room for them in the north band, and test points
 for the SRAM side of the selects, which only the memory BIST reaches now.
+
+Closing
+-------
+
+The test-mode ECO is not shipped. Release 1.3 ships the signed-off 1.1 layouts with fill, and the ECO's inputs
+(``eco/dft/``, its flow scripts, make targets and sign-off configurations) left the tree with it. Commit
+``1eb53c6`` still builds and checks it.
+
+=====================================  ==================  ==================  ===============================
+Figure                                 Release 1.1         Test-mode ECO       Target
+=====================================  ==================  ==================  ===============================
+Block stuck-at test coverage           96.88%              97.46% (97.17%)     98%
+Top's own logic                        95.11%              96.17% (95.69%)     97%
+Each partition                         97.31%              97.76% (97.51%)     97%
+``clk`` spread over all flops, slow    0.565 ns            0.624 ns            0.6 ns
+Partition setup slack at sign-off      +0.299 ns           +0.006 ns           0
+Partition mutants caught               26 of 30            24 of 30            26
+Top ECO size, cells and nets added     within goals        596 and 1,539       535 and 1,486
+=====================================  ==================  ==================  ===============================
+
+The figures in parentheses count the 1,291 ``SCE`` faults that the 1.2 generator called redundant as undetected
+(``runs/atpg-1.rst``). The ECO gained about half a point of coverage at the block, and cost a target of the
+specification that release 1.1 meets (the ``clk`` spread, from the partition's clock trunks that its routing
+moved), the partition's setup margin on the new comparator path, two mutants that only scan observes, and the top's
+ECO size goals in three layouts. Coverage that misses its targets either way does not pay for a hand-off that is
+not signed off.
+
+A later RTL revision can make the memory logic testable from the start, where the floorplan and the clock tree
+leave room for it:
+
+- read data that scan controls at full width in test modes, from registers in the wrappers, rather than a fold
+  repeated over the word;
+- comparators that never read the SRAMs' unknown outputs in test modes, with their selects in the RTL and placed
+  beside the comparators;
+- the fold's taps at the SRAM pins planned into the floorplan, so that its registers sit at the pins and its cones
+  need no repair over long wires;
+- clock trunks and leaf nets fixed before the test logic is routed, so that the tree's insertion stays as built.
