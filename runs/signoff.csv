@@ -63,6 +63,29 @@ belukha_fce_eco,setup_slack_ns,0.240869
 belukha_fce_eco,synth_cells,12414
 belukha_fce_eco,timed_endpoints,34849
 belukha_fce_eco,wire_length_um,2.14567e+06
+belukha_fce_fill,bench_delivered_word_ratio,1
+belukha_fce_fill,bench_lun_decision_cycles,10
+belukha_fce_fill,bench_offered_words_per_cycle,4
+belukha_fce_fill,bench_runt_command_alone,10
+belukha_fce_fill,bench_runt_command_cut,0
+belukha_fce_fill,bench_runt_command_peak_words,14
+belukha_fce_fill,bench_runt_command_wait,14
+belukha_fce_fill,bench_runt_command_wait_behind_runt,14
+belukha_fce_fill,bench_traffic_end_ns,42400
+belukha_fce_fill,bench_traffic_start_ns,5581
+belukha_fce_fill,cell_area_um2,340632
+belukha_fce_fill,core_area_um2,4.94103e+06
+belukha_fce_fill,die_area_um2,5.02458e+06
+belukha_fce_fill,excepted_endpoints,3526
+belukha_fce_fill,exceptions,21
+belukha_fce_fill,hold_slack_ns,0.110397
+belukha_fce_fill,max_delays_ns,8.33
+belukha_fce_fill,period_ns,8.33
+belukha_fce_fill,power_mw,84.1349
+belukha_fce_fill,setup_slack_ns,0.240869
+belukha_fce_fill,synth_cells,12414
+belukha_fce_fill,timed_endpoints,34849
+belukha_fce_fill,wire_length_um,2.14567e+06
 port_partition,bench_delivered_word_ratio,1
 port_partition,bench_lun_decision_cycles,10
 port_partition,bench_offered_words_per_cycle,4
@@ -124,3 +147,25 @@ port_partition_eco,setup_slack_ns,0.299404
 port_partition_eco,synth_cells,12272
 port_partition_eco,timed_endpoints,42878
 port_partition_eco,wire_length_um,1.10036e+06
+port_partition_fill,bench_delivered_word_ratio,1
+port_partition_fill,bench_lun_decision_cycles,10
+port_partition_fill,bench_offered_words_per_cycle,4
+port_partition_fill,bench_runt_command_alone,10
+port_partition_fill,bench_runt_command_cut,0
+port_partition_fill,bench_runt_command_peak_words,14
+port_partition_fill,bench_runt_command_wait,14
+port_partition_fill,bench_runt_command_wait_behind_runt,14
+port_partition_fill,bench_traffic_end_ns,42400
+port_partition_fill,bench_traffic_start_ns,5581
+port_partition_fill,cell_area_um2,348443
+port_partition_fill,core_area_um2,863219
+port_partition_fill,die_area_um2,899712
+port_partition_fill,excepted_endpoints,0
+port_partition_fill,exceptions,8
+port_partition_fill,hold_slack_ns,0.115495
+port_partition_fill,period_ns,8.33
+port_partition_fill,power_mw,16.0831
+port_partition_fill,setup_slack_ns,0.299404
+port_partition_fill,synth_cells,12272
+port_partition_fill,timed_endpoints,42878
+port_partition_fill,wire_length_um,1.10036e+06
