@@ -8,8 +8,8 @@ from collections import Counter, defaultdict
 
 FLOP_PINS = ["D", "SCD", "SCE", "CLK", "RESET_B"]
 ICG_PINS = ["CLK", "GATE", "SCE"]
-UNDETECTED = ("untestable_sram", "untestable_constraint", "untestable_nonscan", "undetectable_redundant", "undetectable_spare",
-              "undetectable_tied", "undetectable_unused", "aborted")
+UNDETECTED = ("possible_detect", "untestable_sram", "untestable_constraint", "untestable_nonscan", "untestable_shift",
+              "undetectable_redundant", "undetectable_spare", "undetectable_tied", "undetectable_unused", "aborted")
 
 
 def module_of(path):
@@ -26,6 +26,8 @@ def main():
     parser.add_argument("--model", required=True)
     parser.add_argument("--faults", required=True)
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--relabel-sce", metavar="FAULTS",
+                        help="write a copy of the fault list with one detected SCE stuck-at-0 fault called redundant")
     args = parser.parse_args()
 
     # read the model
@@ -33,6 +35,8 @@ def main():
     loads = defaultdict(list)
     driver = {}
     functions = {}
+    identity = set()
+    chain_flops = set()
     po = set()
     for line in open(args.model):
         fields = line.split()
@@ -42,6 +46,8 @@ def main():
         if key == "func":
             count = int(fields[3])
             functions[fields[1]] = (fields[2], fields[4:4 + count])
+            if count == 1 and fields[5:] == ["a0"]:
+                identity.add(fields[1])
         elif key == "po":
             po.add(int(fields[1]))
         elif key in ("comb", "flop", "icg"):
@@ -59,6 +65,8 @@ def main():
             for pin, net in zip(pins, nets[1:]):
                 if net >= 0:
                     loads[net].append((fields[1], pin))
+        elif key == "chain":
+            chain_flops.update(fields[6:])
         elif key == "sram":
             index = fields.index("in")
             for pair in fields[index + 2:]:
@@ -93,7 +101,41 @@ def main():
         memo[net] = found
         return found
 
+    # a net's source behind buffers
+    def source(net):
+        while net in driver:
+            kind, cell_type, _, pins = cells[driver[net]]
+            if kind != "comb" or cell_type not in identity:
+                break
+            net = pins[0][1]
+        return net
+
+    def sce_testable(instance):
+        if instance not in chain_flops:
+            return False
+        pins = dict(cells[instance][3])
+        return source(pins["D"]) != source(pins["SCD"])
+
+    # A copy of the list with the first detected SCE stuck-at-0 fault of a chain flop whose D is not its SCD
+    # called redundant, for the check's negative case
+    if args.relabel_sce:
+        lines = open(args.faults).read().splitlines()
+        for index, line in enumerate(lines):
+            fields = line.split()
+            if line.startswith("#") or fields[0] not in ("detected", "detected_chain") or fields[2:4] != ["SCE", "0"]:
+                continue
+            if sce_testable(fields[1]):
+                lines[index] = " ".join(["undetectable_redundant"] + fields[1:])
+                print(f"classes: {fields[1]} SCE stuck-at-0, {fields[0]}, now called redundant")
+                break
+        else:
+            sys.exit("classes: no detected SCE stuck-at-0 fault to relabel")
+        with open(args.relabel_sce, "w") as out:
+            out.write("\n".join(lines) + "\n")
+        return
+
     summary = defaultdict(Counter)
+    wrongly_redundant = []
     places = defaultdict(Counter)
     modules = defaultdict(Counter)
     for line in open(args.faults):
@@ -103,6 +145,8 @@ def main():
         status, instance, pin, value, members = fields[0], fields[1], fields[2], fields[3], int(fields[4])
         if status not in UNDETECTED:
             continue
+        if status == "undetectable_redundant" and pin == "SCE" and value == "0" and sce_testable(instance):
+            wrongly_redundant.append(instance)
         region = instance.split("/")[0] if instance.startswith("u_port") else "top"
         if instance not in cells:
             sys.exit(f"classes: {instance} is not in the model")
@@ -138,6 +182,11 @@ def main():
             for name, count in modules[status].most_common(12):
                 out.write(f"    {count:7d}  {name}\n")
     print(f"classes: wrote {args.output}")
+    if wrongly_redundant:
+        print(f"classes: FAIL, {len(wrongly_redundant)} SCE stuck-at-0 faults of chain flops are called redundant "
+              f"although D is not SCD behind buffers, first {wrongly_redundant[0]}")
+        sys.exit(1)
+    print("classes: no SCE stuck-at-0 fault of a chain flop whose D is not its SCD is called redundant")
 
 
 if __name__ == "__main__":

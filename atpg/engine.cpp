@@ -332,12 +332,12 @@ static inline u64 eval_rpn(const Function &fn, const u64 *in) {
   return stack[0];
 }
 
-// A frame: the values of every net for 64 patterns, static level and clock pulse
+// A frame: the values of every net for 64 lanes (patterns or shift states), static level, clock pulse and the
+// lanes in which the value is unknown. Static level and pulse are 0 wherever the value is unknown.
 struct Frame {
-  vector<u64> s, p;
-  vector<u64> x;             // patterns in which the net's value is unknown
-  u64 observe_po = 0;        // patterns whose outputs are strobed
-  vector<char> observe_po_net;
+  vector<u64> s, p, x;
+  vector<u64> next, next_x;  // good next state and its unknown lanes, chain flops only
+  u64 observe_po = 0;        // lanes whose outputs are strobed
 };
 
 struct FaultSite {
@@ -377,96 +377,121 @@ struct Engine {
     return s[4] & ((p[3] & captured) | (~p[3] & q));
   }
 
-  void gather(const Cell &c, const Frame &f, u64 *s, u64 *p) const {
+  // Try every value of the unknown inputs (and of the pulse on a clock input); the lanes in which the result
+  // changes are unknown. Past 10 unknown bits every lane with an unknown input is taken as unknown.
+  template <typename Evaluate>
+  static u64 enumerate(const Model &m, const Cell &c, int pins, const u64 *s, const u64 *p, const u64 *x,
+                       const Evaluate &evaluate, u64 &out_s, u64 &out_p) {
+    int unknown[8], pulsed[8];
+    int count = 0, bits = 0;
+    u64 any = 0;
+    for (int i = 0; i < pins; i++)
+      if (x[i]) {
+        unknown[count] = i;
+        pulsed[count] = c.in[i] >= 0 && m.clockish[c.in[i]];
+        bits += 1 + pulsed[count];
+        any |= x[i];
+        count++;
+      }
+    evaluate(s, p, out_s, out_p);
+    if (!count) return 0;
+    if (bits > 10) return any;
+    u64 trial_s[8], trial_p[8], result = 0;
+    for (int assignment = 1; assignment < (1 << bits); assignment++) {
+      for (int i = 0; i < pins; i++) {
+        trial_s[i] = s[i];
+        trial_p[i] = p[i];
+      }
+      int bit = 0;
+      for (int k = 0; k < count; k++) {
+        u64 mask = x[unknown[k]];
+        if ((assignment >> bit++) & 1) trial_s[unknown[k]] |= mask;
+        if (pulsed[k] && ((assignment >> bit++) & 1)) trial_p[unknown[k]] |= mask;
+      }
+      u64 os, op;
+      evaluate(trial_s, trial_p, os, op);
+      result |= (os ^ out_s) | (op ^ out_p);
+    }
+    return result;
+  }
+
+  // three-valued cell output
+  void eval3(const Cell &c, const u64 *s, const u64 *p, const u64 *x, u64 &out_s, u64 &out_p, u64 &out_x) const {
+    out_x = enumerate(m, c, c.in.size(), s, p, x,
+                      [&](const u64 *ts, const u64 *tp, u64 &os, u64 &op) { eval_cell(c, ts, tp, os, op); },
+                      out_s, out_p);
+    out_s &= ~out_x;
+    out_p &= ~out_x;
+  }
+
+  // three-valued next state of a flop from its pins D SCD SCE CLK RESET_B and its Q; only the pulse of CLK counts
+  u64 next3(const Cell &c, const u64 *s, const u64 *p, const u64 *x, u64 q, u64 qx, u64 &next) const {
+    u64 all_s[6] = {s[0], s[1], s[2], s[3], s[4], q};
+    u64 all_p[6] = {p[0], p[1], p[2], p[3], p[4], 0};
+    u64 all_x[6] = {x[0], x[1], x[2], x[3], x[4], qx};
+    int unknown[6], count = 0;
+    u64 any = 0;
+    for (int i = 0; i < 6; i++)
+      if (all_x[i]) {
+        unknown[count++] = i;
+        any |= all_x[i];
+      }
+    next = flop_next(c.scan, all_s, all_p, q);
+    if (!count) return 0;
+    u64 trial_s[6], trial_p[6], result = 0;
+    for (int assignment = 1; assignment < (1 << count); assignment++) {
+      for (int i = 0; i < 6; i++) {
+        trial_s[i] = all_s[i];
+        trial_p[i] = all_p[i];
+      }
+      for (int k = 0; k < count; k++)
+        if ((assignment >> k) & 1) {
+          if (unknown[k] == 3) trial_p[3] |= all_x[3];
+          else trial_s[unknown[k]] |= all_x[unknown[k]];
+        }
+      result |= flop_next(c.scan, trial_s, trial_p, trial_s[5]) ^ next;
+    }
+    next &= ~result;
+    return result;
+  }
+
+  void gather(const Cell &c, const Frame &f, u64 *s, u64 *p, u64 *x) const {
     for (size_t i = 0; i < c.in.size(); i++) {
       int net = c.in[i];
       if (net < 0) {
-        s[i] = 0;
-        p[i] = 0;
+        s[i] = p[i] = x[i] = 0;
       } else {
         s[i] = f.s[net];
         p[i] = f.p[net];
+        x[i] = f.x[net];
       }
     }
   }
 
+  // Simulate the logic, then take every chain flop's next state
   void simulate(Frame &f) const {
-    u64 s[8], p[8];
+    u64 s[8], p[8], x[8];
     for (int ci : m.order) {
       const Cell &c = m.cells[ci];
       if (c.out < 0) continue;
-      gather(c, f, s, p);
-      eval_cell(c, s, p, f.s[c.out], f.p[c.out]);
-      if (!f.x.empty()) f.x[c.out] = unknown_out(c, f, s, p);
+      gather(c, f, s, p, x);
+      eval3(c, s, p, x, f.s[c.out], f.p[c.out], f.x[c.out]);
     }
-  }
-
-  // Patterns in which a cell's output is unknown: those in which some values of its unknown inputs give
-  // different outputs
-  u64 unknown_out(const Cell &c, const Frame &f, const u64 *s, const u64 *p) const {
-    int unknown[8];
-    int count = 0;
-    for (size_t i = 0; i < c.in.size(); i++)
-      if (c.in[i] >= 0 && f.x[c.in[i]]) unknown[count++] = i;
-    if (!count) return 0;
-    u64 trial[8];
-    u64 first_s = 0, first_p = 0, result = 0;
-    for (int assignment = 0; assignment < (1 << count); assignment++) {
-      for (size_t i = 0; i < c.in.size(); i++) trial[i] = s[i];
-      for (int k = 0; k < count; k++) {
-        u64 mask = f.x[c.in[unknown[k]]];
-        trial[unknown[k]] = (s[unknown[k]] & ~mask) | (((assignment >> k) & 1) ? mask : 0);
-      }
-      u64 out_s, out_p;
-      eval_cell(c, trial, p, out_s, out_p);
-      if (assignment == 0) {
-        first_s = out_s;
-        first_p = out_p;
-      } else {
-        result |= (out_s ^ first_s) | (out_p ^ first_p);
-      }
+    f.next.assign(m.cells.size(), 0);
+    f.next_x.assign(m.cells.size(), 0);
+    for (size_t ci = 0; ci < m.cells.size(); ci++) {
+      const Cell &c = m.cells[ci];
+      if (c.kind != FLOP) continue;
+      gather(c, f, s, p, x);
+      u64 q = c.out >= 0 ? f.s[c.out] : 0, qx = c.out >= 0 ? f.x[c.out] : 0;
+      f.next_x[ci] = next3(c, s, p, x, q, qx, f.next[ci]);
     }
-    return result;
-  }
-
-  // Patterns in which a flop's next state is unknown
-  u64 unknown_next(const Cell &c, const Frame &f) const {
-    if (f.x.empty()) return 0;
-    u64 s[8], p[8];
-    gather(c, f, s, p);
-    int unknown[8];
-    int count = 0;
-    for (int i = 0; i < 5; i++)
-      if (c.in[i] >= 0 && f.x[c.in[i]]) unknown[count++] = i;
-    u64 q = c.out >= 0 ? f.s[c.out] : 0;
-    u64 qx = c.out >= 0 ? f.x[c.out] : 0;
-    if (!count && !qx) return 0;
-    u64 first = 0, result = 0;
-    u64 trial[8];
-    for (int assignment = 0; assignment < (1 << (count + 1)); assignment++) {
-      for (int i = 0; i < 5; i++) trial[i] = s[i];
-      for (int k = 0; k < count; k++) {
-        u64 mask = f.x[c.in[unknown[k]]];
-        trial[unknown[k]] = (s[unknown[k]] & ~mask) | (((assignment >> k) & 1) ? mask : 0);
-      }
-      u64 trial_q = (q & ~qx) | (((assignment >> count) & 1) ? qx : 0);
-      u64 next = flop_next(c.scan, trial, p, trial_q);
-      if (assignment == 0) first = next;
-      else result |= next ^ first;
-    }
-    return result;
-  }
-
-  u64 good_next(const Cell &c, const Frame &f) const {
-    u64 s[8], p[8];
-    gather(c, f, s, p);
-    return flop_next(c.scan, s, p, c.out >= 0 ? f.s[c.out] : 0);
   }
 };
 
 // per-thread scratch for fault propagation
 struct Scratch {
-  vector<u64> s, p;
+  vector<u64> s, p, x;
   vector<uint32_t> stamp;
   vector<uint32_t> queued;
   uint32_t current = 0;
@@ -474,6 +499,7 @@ struct Scratch {
   explicit Scratch(const Model &m) {
     s.resize(m.net_names.size());
     p.resize(m.net_names.size());
+    x.resize(m.net_names.size());
     stamp.assign(m.net_names.size(), 0);
     queued.assign(m.cells.size(), 0);
     int levels = 0;
@@ -484,18 +510,24 @@ struct Scratch {
 
 // observation settings of a frame
 struct Observe {
-  bool flops = true;            // chain flops' next state
-  bool sram_inputs = false;     // relaxed model only (not used in simulation)
   vector<char> *po_net = nullptr;
   u64 po_mask = 0;
+  u64 lanes = ~0ull;            // lanes compared at all
 };
 
-// Propagate one fault through a simulated frame; returns the patterns that detect it. A fault that asserts a
-// flop's reset also clears its Q, so a further pass carries that forward before flops and outputs are compared.
-using PointDiffs = std::unordered_map<int, u64>;
+// What a fault does in a frame: lanes in which a compared bit is known and wrong, and lanes in which a compared
+// bit whose good value is known becomes unknown
+struct Effect {
+  u64 detected = 0, possible = 0;
+};
 
-static u64 propagate(const Engine &e, const Frame &f, const FaultSite &fault, Scratch &x, const Observe &o,
-                     PointDiffs *record = nullptr, const PointDiffs *other = nullptr) {
+// compared points where the fault leaves an unknown value: a chain flop (its cell index) or an output (-1 - net)
+using Points = std::unordered_map<int, u64>;
+
+// Propagate one fault through a simulated frame, three-valued. A fault that asserts a flop's reset also clears its
+// Q, so a further pass carries that forward before flops and outputs are compared.
+static Effect propagate(const Engine &e, const Frame &f, const FaultSite &fault, Scratch &x, const Observe &o,
+                        Points *unknown_points = nullptr) {
   const Model &m = e.m;
   x.current++;
   if (x.current == 0) {
@@ -506,21 +538,24 @@ static u64 propagate(const Engine &e, const Frame &f, const FaultSite &fault, Sc
   uint32_t cur = x.current;
   int min_level = 1 << 30, max_level = -1;
   vector<int> changed, flops, outputs;
-  vector<char> cleared_done;
 
   auto value_s = [&](int net) -> u64 { return net < 0 ? 0 : (x.stamp[net] == cur ? x.s[net] : f.s[net]); };
   auto value_p = [&](int net) -> u64 { return net < 0 ? 0 : (x.stamp[net] == cur ? x.p[net] : f.p[net]); };
+  auto value_x = [&](int net) -> u64 { return net < 0 ? 0 : (x.stamp[net] == cur ? x.x[net] : f.x[net]); };
 
-  auto set_net = [&](int net, u64 vs, u64 vp) {
+  auto set_net = [&](int net, u64 vs, u64 vp, u64 vx) {
     if (net < 0) return;
+    vs &= ~vx;
+    vp &= ~vx;
     if (x.stamp[net] == cur) {
-      if (x.s[net] == vs && x.p[net] == vp) return;
-    } else if (vs == f.s[net] && vp == f.p[net]) {
+      if (x.s[net] == vs && x.p[net] == vp && x.x[net] == vx) return;
+    } else if (vs == f.s[net] && vp == f.p[net] && vx == f.x[net]) {
       return;
     }
     x.stamp[net] = cur;
     x.s[net] = vs;
     x.p[net] = vp;
+    x.x[net] = vx;
     changed.push_back(net);
   };
 
@@ -544,34 +579,34 @@ static u64 propagate(const Engine &e, const Frame &f, const FaultSite &fault, Sc
   const Cell &site = m.cells[fault.cell];
   u64 stuck = fault.value ? ~0ull : 0;
   int site_output = -1;
-  auto flop_inputs = [&](int ci, u64 *s, u64 *p) {
+  auto inputs = [&](int ci, int pins, u64 *s, u64 *p, u64 *u) {
     const Cell &c = m.cells[ci];
-    for (int i = 0; i < 5; i++) {
+    for (int i = 0; i < pins; i++) {
       s[i] = value_s(c.in[i]);
       p[i] = value_p(c.in[i]);
+      u[i] = value_x(c.in[i]);
     }
     if (ci == fault.cell && fault.pin >= 0) {
       s[fault.pin] = stuck;
       p[fault.pin] = 0;
+      u[fault.pin] = 0;
     }
   };
 
   if (fault.pin < 0) {
-    if (site.out < 0) return 0;
+    if (site.out < 0) return {};
     site_output = site.out;
-    set_net(site.out, stuck, 0);
+    set_net(site.out, stuck, 0, 0);
   } else if (site.kind == FLOP) {
     x.queued[fault.cell] = cur;
     flops.push_back(fault.cell);
   } else if (site.kind == COMB || site.kind == ICG) {
-    if (site.out < 0) return 0;
-    u64 s[8], p[8];
-    e.gather(site, f, s, p);
-    s[fault.pin] = stuck;
-    p[fault.pin] = 0;
-    u64 os, op;
-    e.eval_cell(site, s, p, os, op);
-    set_net(site.out, os, op);
+    if (site.out < 0) return {};
+    u64 s[8], p[8], u[8];
+    inputs(fault.cell, site.in.size(), s, p, u);
+    u64 os, op, ox;
+    e.eval3(site, s, p, u, os, op, ox);
+    set_net(site.out, os, op, ox);
   }
 
   size_t reset_checked = 0;
@@ -585,19 +620,12 @@ static u64 propagate(const Engine &e, const Frame &f, const FaultSite &fault, Sc
         const Cell &c = m.cells[ci];
         x.queued[ci] = 0;
         if (c.out < 0 || c.out == site_output) continue;
-        u64 s[8], p[8];
-        for (size_t i = 0; i < c.in.size(); i++) {
-          s[i] = value_s(c.in[i]);
-          p[i] = value_p(c.in[i]);
-        }
-        if (ci == fault.cell && fault.pin >= 0) {
-          s[fault.pin] = stuck;
-          p[fault.pin] = 0;
-        }
-        u64 os, op;
-        e.eval_cell(c, s, p, os, op);
+        u64 s[8], p[8], u[8];
+        inputs(ci, c.in.size(), s, p, u);
+        u64 os, op, ox;
+        e.eval3(c, s, p, u, os, op, ox);
         size_t mark = changed.size();
-        set_net(c.out, os, op);
+        set_net(c.out, os, op, ox);
         for (size_t k2 = mark; k2 < changed.size(); k2++) schedule_loads(changed[k2]);
         changed.resize(mark);
       }
@@ -606,53 +634,40 @@ static u64 propagate(const Engine &e, const Frame &f, const FaultSite &fault, Sc
     min_level = 1 << 30;
     max_level = -1;
 
-    // flops whose reset the fault asserts read 0 from then on
+    // flops whose reset the fault asserts read 0 from then on, or an unknown value where it makes the reset unknown
     for (; reset_checked < flops.size(); reset_checked++) {
       int ci = flops[reset_checked];
       const Cell &c = m.cells[ci];
       if (c.chain < 0 || c.out < 0) continue;
-      u64 s[8], p[8];
-      flop_inputs(ci, s, p);
-      u64 good_reset = c.in[4] >= 0 ? f.s[c.in[4]] : 0;
-      u64 forced = good_reset & ~s[4];
-      if (forced) set_net(c.out, value_s(c.out) & ~forced, 0);
+      u64 s[8], p[8], u[8];
+      inputs(ci, 5, s, p, u);
+      u64 good_reset = c.in[4] >= 0 ? f.s[c.in[4]] & ~f.x[c.in[4]] : 0;
+      u64 forced = good_reset & ~s[4] & ~u[4];
+      u64 unsure = good_reset & u[4];
+      if (forced || unsure) set_net(c.out, value_s(c.out) & ~forced, 0, value_x(c.out) | unsure);
     }
     if (changed.empty()) break;
   }
 
-  // compare where the good value is known; with a second world, only where both worlds differ
-  u64 detected = 0;
-  auto point = [&](int key, u64 difference) {
-    if (record) (*record)[key] = difference;
-    if (other) {
-      auto it = other->find(key);
-      difference &= it == other->end() ? 0 : it->second;
-    }
-    detected |= difference;
+  // compare where the good value is known
+  Effect effect;
+  auto point = [&](int key, u64 good, u64 good_x, u64 bad, u64 bad_x, u64 mask) {
+    effect.detected |= (good ^ bad) & ~good_x & ~bad_x & mask;
+    u64 unsure = bad_x & ~good_x & mask;
+    effect.possible |= unsure;
+    if (unknown_points && unsure) (*unknown_points)[key] |= unsure;
   };
-  if (o.flops)
-    for (int ci : flops) {
-      const Cell &c = m.cells[ci];
-      if (c.chain < 0) continue;
-      u64 s[8], p[8];
-      flop_inputs(ci, s, p);
-      u64 q = c.out >= 0 ? value_s(c.out) : 0;
-      u64 difference = (Engine::flop_next(c.scan, s, p, q) ^ e.good_next(c, f)) & ~e.unknown_next(c, f);
-      if (difference || record) point(ci, difference);
-    }
-  for (int net : outputs) {
-    u64 difference = (value_s(net) ^ f.s[net]) & o.po_mask & (f.x.empty() ? ~0ull : ~f.x[net]);
-    if (difference || record) point(-1 - net, difference);
+  for (int ci : flops) {
+    const Cell &c = m.cells[ci];
+    if (c.chain < 0) continue;
+    u64 s[8], p[8], u[8];
+    inputs(ci, 5, s, p, u);
+    u64 next;
+    u64 next_x = e.next3(c, s, p, u, value_s(c.out), value_x(c.out), next);
+    point(ci, f.next[ci], f.next_x[ci], next, next_x, o.lanes);
   }
-  return detected;
-}
-
-// A fault is detected where it changes a known value whatever the SRAMs' unknown outputs are: in both worlds
-static u64 propagate_both(const Engine &e, const Frame &zero, const Frame &one, const FaultSite &fault, Scratch &x,
-                          const Observe &o) {
-  PointDiffs record;
-  if (!propagate(e, one, fault, x, o, &record)) return 0;
-  return propagate(e, zero, fault, x, o, nullptr, &record);
+  for (int net : outputs) point(-1 - net, f.s[net], f.x[net], value_s(net), value_x(net), o.po_mask & o.lanes);
+  return effect;
 }
 
 // ------------------------------------------------------------------------------------------------------------
@@ -671,6 +686,7 @@ enum Status {
   UNDECIDED = 0,
   DETECTED_CHAIN,
   DETECTED,
+  POSSIBLE_DETECT,
   UNDETECTABLE_TIED,
   UNDETECTABLE_UNUSED,
   UNDETECTABLE_REDUNDANT,
@@ -678,13 +694,14 @@ enum Status {
   UNTESTABLE_SRAM,
   UNTESTABLE_CONSTRAINT,
   UNTESTABLE_NONSCAN,
+  UNTESTABLE_SHIFT,
   ABORTED,
   STATUS_COUNT
 };
 
-static const char *status_name[] = {"undecided", "detected_chain", "detected", "undetectable_tied",
-  "undetectable_unused", "undetectable_redundant", "undetectable_spare", "untestable_sram", "untestable_constraint", "untestable_nonscan",
-  "aborted"};
+static const char *status_name[] = {"undecided", "detected_chain", "detected", "possible_detect", "undetectable_tied",
+  "undetectable_unused", "undetectable_redundant", "undetectable_spare", "untestable_sram", "untestable_constraint",
+  "untestable_nonscan", "untestable_shift", "aborted"};
 
 static string pin_name(const Model &m, const FaultSite &f) {
   const Cell &c = m.cells[f.cell];
@@ -797,27 +814,29 @@ struct Context {
     Frame f;
     f.s.assign(m.net_names.size(), 0);
     f.p.assign(m.net_names.size(), 0);
+    f.x.assign(m.net_names.size(), 0);
     if (m.const1 >= 0) f.s[m.const1] = ~0ull;
     return f;
   }
 
-  // capture and reset patterns, up to 64, into a frame
-  // A frame in which every SRAM output reads sram_value, its unknown plane marking what that choice decides
-  void set_srams(Frame &f, bool sram_value) const {
+  // Every SRAM output is unknown: the arrays' contents depend on what earlier loads and captures wrote through
+  // the BIST ports, which differs between serial and parallel application and from one pattern order to another
+  void set_srams(Frame &f) const {
     f.x.assign(m.net_names.size(), 0);
     for (const Cell &c : m.cells) {
       if (c.kind != SRAM) continue;
-      for (int net : c.sram_out) {
-        if (net < 0) continue;
-        f.s[net] = sram_value ? ~0ull : 0;
-        f.x[net] = ~0ull;
-      }
+      for (int net : c.sram_out)
+        if (net >= 0) {
+          f.s[net] = 0;
+          f.x[net] = ~0ull;
+        }
     }
   }
 
-  Frame capture_frame(const vector<Pattern> &patterns, size_t first, size_t count, bool sram_value = false) const {
+  // capture and reset patterns, up to 64, into a frame
+  Frame capture_frame(const vector<Pattern> &patterns, size_t first, size_t count) const {
     Frame f = new_frame();
-    set_srams(f, sram_value);
+    set_srams(f);
     u64 capture = 0;
     for (size_t b = 0; b < count; b++)
       if (patterns[first + b].kind == 1) capture |= 1ull << b;
@@ -849,7 +868,6 @@ struct Context {
   }
 };
 
-static inline bool chain_bit(int x) { return ((x % 4) + 4) % 4 >= 2; }
 
 // ------------------------------------------------------------------------------------------------------------
 // SAT test generation
@@ -858,6 +876,7 @@ struct SatModel {
   bool relaxed = false;          // test_mode, scan_enable and the phase ring free
   bool sram_observed = false;    // SRAM inputs observed
   bool sram_free = false;        // SRAM outputs free instead of unknown
+  bool shift = false;            // test_clk and tck pulse freely, resets and clocks in any combination
 };
 
 struct Sat {
@@ -924,7 +943,7 @@ struct Sat {
     } else if (m.pi_of_net[net] >= 0) {
       switch (m.pi_roles[m.pi_of_net[net]]) {
         case CLK: p = *capture; break;
-        case TEST_CLK: case TCK: break;
+        case TEST_CLK: case TCK: if (mode.shift) p = var("pulse", net); break;
         case TEST_MODE: s = mode.relaxed ? var("pi", net) : ctx.bool_val(true); break;
         case SCAN_ENABLE: s = mode.relaxed ? var("pi", net) : ctx.bool_val(false); break;
         default: s = var("pi", net);
@@ -1093,7 +1112,7 @@ struct Sat {
       }
       for (int net : observed_outputs) {
         good_by_world[w].push_back(good_s(net));
-        by_world[w].push_back(*capture && (good_s(net) != bad(net).first));
+        by_world[w].push_back((mode.shift ? ctx.bool_val(true) : *capture) && (good_s(net) != bad(net).first));
       }
       for (int net : observed_srams) {
         good_by_world[w].push_back(good_s(net));
@@ -1122,7 +1141,7 @@ struct Sat {
       if (m.pi_roles[i] == TRST_N) trst = m.pi_nets[i];
     }
     z3::expr released = good_s(rst) && good_s(trst);
-    solver.add(*capture == released);
+    if (!mode.shift) solver.add(*capture == released);
     z3::check_result result = solver.check();
     if (result == z3::unsat) return 0;
     if (result == z3::unknown) return -1;
@@ -1163,6 +1182,8 @@ struct Options {
   int max_random_batches = 400;
   unsigned sat_timeout_ms = 20000;
   int sample_detected = 50, sample_undetected = 20;
+  unsigned sample_seed = 0;
+  string sample_points;
 };
 
 // work item i always goes to thread i % threads, so that each solver sees the same sequence on every run
@@ -1202,6 +1223,8 @@ int main(int argc, char **argv) {
     else if (a == "--report") opt.report = next();
     else if (a == "--faults") opt.faults_out = next();
     else if (a == "--sample") opt.sample = next();
+    else if (a == "--sample-seed") opt.sample_seed = std::stoul(next());
+    else if (a == "--sample-points") opt.sample_points = next();
     else if (a == "--pins") opt.pins = next();
     else if (a == "--seed") opt.seed = std::stoul(next());
     else if (a == "--threads") opt.threads = std::stoi(next());
@@ -1275,8 +1298,15 @@ int main(int argc, char **argv) {
     printf("engine: %zu collapsed faults reach the phase ring\n", count);
   }
 
-  // chain test frames: four ring states, four data offsets
-  Frame shift = cx.new_frame(), shift_one;
+  // Chain tests: a load of a repeated stream, unloaded without capture. Pattern 0 repeats 0011, which moves every
+  // flop both ways. A flop whose D follows a flop a multiple of four places away reads the same bit at D as at SCD
+  // all through that stream, so an SCE stuck-at-0 fault goes unseen. Patterns 1 and 2 repeat m-sequences of 15 and
+  // 7 bits, which leave only the multiples of 420 places. The streams are in shift order, and a flop's load bit is
+  // the stream read backwards.
+  const vector<string> chain_streams = {"1100", "000100110101111", "0010111"};
+  const size_t chain_tests = chain_streams.size();
+  vector<Frame> shift_frames;
+  vector<u64> shift_lanes;
   {
     // the phase ring from its reset state, one test_clk pulse a step
     vector<vector<char>> ring(5, vector<char>(m.cells.size(), 0));
@@ -1294,70 +1324,78 @@ int main(int argc, char **argv) {
         if (m.cells[ci].out >= 0) f.s[m.cells[ci].out] = ring[step][ci] ? ~0ull : 0;
       cx.e.simulate(f);
       if (step == 4) break;
-      for (int ci : cx.nonchain_flops) ring[step + 1][ci] = cx.e.good_next(m.cells[ci], f) & 1;
+      for (int ci : cx.nonchain_flops) ring[step + 1][ci] = f.next[ci] & 1;
     }
     for (int ci : cx.nonchain_flops)
       if (ring[4][ci] != ring[0][ci]) fail("the phase ring does not return to its start after four pulses");
 
-    cx.set_srams(shift, false);
-    for (size_t i = 0; i < m.pi_nets.size(); i++) {
-      int net = m.pi_nets[i];
-      switch (m.pi_roles[i]) {
-        case TEST_CLK: shift.p[net] = 0xffff; break;
-        case TEST_MODE: case SCAN_ENABLE: case RST_N: case TRST_N: shift.s[net] = ~0ull; break;
-        default: break;
-      }
-    }
-    for (int ci : cx.nonchain_flops) {
-      u64 word = 0;
-      for (int k = 0; k < 4; k++)
-        if (ring[k][ci]) word |= 0xfull << (4 * k);
-      if (m.cells[ci].out >= 0) shift.s[m.cells[ci].out] = word;
-    }
-    // Frame 4k + t is the pulse of phase k at offset t of the 0011 stream. By then the chains of the earlier
-    // phases have shifted once more than the others in the same test_clk round.
-    for (auto &ch : m.chains) {
-      auto offset = [&](int b) { return b % 4 + (ch.phase < b / 4 ? 1 : 0); };
-      u64 in_word = 0;
-      for (int b = 0; b < 16; b++)
-        if (chain_bit(offset(b))) in_word |= 1ull << b;
-      shift.s[ch.scan_in_net] = in_word;
-      for (size_t pos = 0; pos < ch.flops.size(); pos++) {
-        u64 word = 0;
-        for (int b = 0; b < 16; b++)
-          if (chain_bit(offset(b) - 1 - (int)pos)) word |= 1ull << b;
-        int net = m.cells[ch.flops[pos]].out;
-        if (net >= 0) shift.s[net] = word;
-      }
-    }
-    shift_one = shift;
-    cx.set_srams(shift_one, true);
-    cx.e.simulate(shift);
-    cx.e.simulate(shift_one);
-
-    // every chain shifts by one on its own phase and holds on the others
     size_t errors = 0;
-    for (auto &ch : m.chains) {
-      u64 phase_bits = 0xfull << (4 * ch.phase);
-      for (size_t pos = 0; pos < ch.flops.size(); pos++) {
-        const Cell &c = m.cells[ch.flops[pos]];
-        u64 before = pos == 0 ? shift.s[ch.scan_in_net] : shift.s[m.cells[ch.flops[pos - 1]].out];
-        u64 own = c.out >= 0 ? shift.s[c.out] : 0;
-        u64 expected = ((before & phase_bits) | (own & ~phase_bits)) & 0xffff;
-        u64 next = cx.e.good_next(c, shift) & 0xffff;
-        if (next != expected) {
-          if (errors < 10) printf("engine: chain %d position %zu (%s) does not shift\n", ch.index, pos, c.path.c_str());
+    for (const string &stream : chain_streams) {
+      int period = stream.size();
+      u64 lanes = 4 * period == 64 ? ~0ull : (1ull << (4 * period)) - 1;
+      u64 phase_lanes = (1ull << period) - 1;
+      auto bit = [&](int t) { return stream[((t % period) + period) % period] == '1'; };
+      Frame shift = cx.new_frame();
+      cx.set_srams(shift);
+      for (size_t i = 0; i < m.pi_nets.size(); i++) {
+        int net = m.pi_nets[i];
+        switch (m.pi_roles[i]) {
+          case TEST_CLK: shift.p[net] = lanes; break;
+          case TEST_MODE: case SCAN_ENABLE: case RST_N: case TRST_N: shift.s[net] = ~0ull; break;
+          default: break;
+        }
+      }
+      for (int ci : cx.nonchain_flops) {
+        u64 word = 0;
+        for (int k = 0; k < 4; k++)
+          if (ring[k][ci]) word |= phase_lanes << (period * k);
+        if (m.cells[ci].out >= 0) shift.s[m.cells[ci].out] = word;
+      }
+      // Lane period * k + t is the pulse of phase k at offset t of the stream. By then the chains of the earlier
+      // phases have shifted once more than the others in the same test_clk round.
+      for (auto &ch : m.chains) {
+        auto offset = [&](int b) { return b % period + (ch.phase < b / period ? 1 : 0); };
+        u64 in_word = 0;
+        for (int b = 0; b < 4 * period; b++)
+          if (bit(offset(b))) in_word |= 1ull << b;
+        shift.s[ch.scan_in_net] = in_word;
+        for (size_t pos = 0; pos < ch.flops.size(); pos++) {
+          u64 word = 0;
+          for (int b = 0; b < 4 * period; b++)
+            if (bit(offset(b) - 1 - (int)pos)) word |= 1ull << b;
+          int net = m.cells[ch.flops[pos]].out;
+          if (net >= 0) shift.s[net] = word;
+        }
+      }
+      cx.e.simulate(shift);
+
+      // every chain shifts by one on its own phase and holds on the others
+      for (auto &ch : m.chains) {
+        u64 own_phase = phase_lanes << (period * ch.phase);
+        for (size_t pos = 0; pos < ch.flops.size(); pos++) {
+          int ci = ch.flops[pos];
+          const Cell &c = m.cells[ci];
+          u64 before = pos == 0 ? shift.s[ch.scan_in_net] : shift.s[m.cells[ch.flops[pos - 1]].out];
+          u64 held = c.out >= 0 ? shift.s[c.out] : 0;
+          u64 expected = ((before & own_phase) | (held & ~own_phase)) & lanes;
+          if ((shift.next[ci] & lanes) != expected || (shift.next_x[ci] & lanes)) {
+            if (errors < 10)
+              printf("engine: chain %d position %zu (%s) does not shift\n", ch.index, pos, c.path.c_str());
+            errors++;
+          }
+        }
+        int last = m.cells[ch.flops.back()].out;
+        if (((shift.s[ch.scan_out_net] ^ shift.s[last]) & lanes) != 0) {
+          printf("engine: chain %d scan_out is not its last flop\n", ch.index);
           errors++;
         }
       }
-      int last = m.cells[ch.flops.back()].out;
-      if (((shift.s[ch.scan_out_net] ^ shift.s[last]) & 0xffff) != 0) {
-        printf("engine: chain %d scan_out is not its last flop\n", ch.index);
-        errors++;
-      }
+      shift_frames.push_back(std::move(shift));
+      shift_lanes.push_back(lanes);
     }
     if (errors) fail(std::to_string(errors) + " shift errors in the chain test frames");
-    printf("engine: chain test frames shift all %zu chains correctly\n", m.chains.size());
+    printf("engine: chain test frames shift all %zu chains correctly, %zu streams\n", m.chains.size(),
+           chain_streams.size());
   }
 
   // outputs strobed in shift: scan_out only
@@ -1368,33 +1406,46 @@ int main(int argc, char **argv) {
   vector<Scratch> scratch;
   for (int t = 0; t < opt.threads; t++) scratch.emplace_back(m);
 
-  // faults found by the chain test
+  // faults found by the chain tests, and those that only make a shifted bit unknown
+  vector<char> possible(faults.size(), 0);
+  vector<int> possible_pattern(faults.size(), -1);
   {
-    Observe o;
-    o.po_net = &scan_out_net;
-    o.po_mask = 0xffff;
-    vector<char> hit(reps.size(), 0), nonscan(reps.size(), 0);
+    vector<int> found(reps.size(), -1), unsure(reps.size(), -1);
     parallel_for(opt.threads, reps.size(), [&](int t, size_t i) {
-      u64 d = propagate_both(cx.e, shift, shift_one, faults[reps[i]].site, scratch[t], o) & 0xffff;
-      hit[i] = d != 0;
-      nonscan[i] = 0;
+      for (size_t k = 0; k < chain_tests; k++) {
+        Observe o;
+        o.po_net = &scan_out_net;
+        o.po_mask = shift_lanes[k];
+        o.lanes = shift_lanes[k];
+        Effect effect = propagate(cx.e, shift_frames[k], faults[reps[i]].site, scratch[t], o);
+        if (effect.detected) {
+          found[i] = k;
+          return;
+        }
+        if (effect.possible && unsure[i] < 0) unsure[i] = k;
+      }
     });
-    size_t count = 0;
+    vector<size_t> count(chain_tests, 0);
     for (size_t i = 0; i < reps.size(); i++) {
-      if (nonscan[i]) faults[reps[i]].nonscan = true;
-      if (hit[i]) {
+      if (found[i] >= 0) {
         faults[reps[i]].status = DETECTED_CHAIN;
-        faults[reps[i]].pattern = 0;
-        count++;
+        faults[reps[i]].pattern = found[i];
+        count[found[i]]++;
+      } else if (unsure[i] >= 0) {
+        possible[reps[i]] = 1;
+        possible_pattern[reps[i]] = unsure[i];
       }
     }
-    printf("engine: chain test detects %zu faults (%.1f s)\n", count, now() - start);
+    for (size_t k = 0; k < chain_tests; k++)
+      printf("engine: chain test %zu (%s repeated) detects %zu faults%s (%.1f s)\n", k, chain_streams[k].c_str(),
+             count[k], k ? " more" : "", now() - start);
     fflush(stdout);
   }
 
-  // pattern 0 is the chain test
+  // the chain tests come first
   vector<Pattern> patterns;
-  {
+  for (const string &stream : chain_streams) {
+    int period = stream.size();
     Pattern p;
     p.kind = 0;
     p.pi.assign(m.pi_nets.size(), 0);
@@ -1402,7 +1453,8 @@ int main(int argc, char **argv) {
       if (m.pi_roles[i] == RST_N || m.pi_roles[i] == TRST_N) p.pi[i] = 1;
     p.load.assign(m.cells.size(), 0);
     for (auto &ch : m.chains)
-      for (size_t pos = 0; pos < ch.flops.size(); pos++) p.load[ch.flops[pos]] = chain_bit(pos);
+      for (int pos = 0; pos < (int)ch.flops.size(); pos++)
+        p.load[ch.flops[pos]] = stream[(((-1 - pos) % period) + period) % period] == '1';
     patterns.push_back(p);
   }
 
@@ -1417,14 +1469,13 @@ int main(int argc, char **argv) {
   // simulate a block of patterns against the open faults, keeping patterns that detect something
   auto grade = [&](vector<Pattern> &block, bool keep_useful) -> size_t {
     Frame f = cx.capture_frame(block, 0, block.size());
-    Frame f_one = cx.capture_frame(block, 0, block.size(), true);
     Observe o;
     o.po_net = &po_net;
     o.po_mask = f.observe_po;
     vector<int> open = undetected();
     vector<u64> hits(open.size(), 0);
     parallel_for(opt.threads, open.size(), [&](int t, size_t i) {
-      hits[i] = propagate_both(cx.e, f, f_one, faults[open[i]].site, scratch[t], o);
+      hits[i] = propagate(cx.e, f, faults[open[i]].site, scratch[t], o).detected;
     });
     u64 useful = 0;
     for (size_t i = 0; i < open.size(); i++)
@@ -1488,7 +1539,7 @@ int main(int argc, char **argv) {
   vector<std::unique_ptr<Sat>> solvers;
   for (int t = 0; t < opt.threads; t++) solvers.emplace_back(new Sat(m, SatModel{}, opt.sat_timeout_ms));
   {
-    size_t proved = 0, aborted = 0;
+    size_t proved = 0, aborted = 0, unconfirmed = 0;
     int round = 0;
     while (true) {
       vector<int> open = undetected();
@@ -1522,9 +1573,10 @@ int main(int argc, char **argv) {
       size_t detected = block.empty() ? 0 : grade(block, true);
       for (size_t k = 0; k < take; k++)
         if (result[k] == 1 && faults[open[k]].status == UNDECIDED) {
-          printf("engine: the test found for %s/%s stuck-at-%d does not detect it in simulation\n",
-                 m.cells[faults[open[k]].site.cell].path.c_str(), pin_name(m, faults[open[k]].site).c_str(),
-                 faults[open[k]].site.value);
+          if (unconfirmed++ < 10)
+            printf("engine: the test found for %s/%s stuck-at-%d does not detect it in simulation\n",
+                   m.cells[faults[open[k]].site.cell].path.c_str(), pin_name(m, faults[open[k]].site).c_str(),
+                   faults[open[k]].site.value);
           faults[open[k]].status = ABORTED;
           aborted++;
         }
@@ -1534,19 +1586,24 @@ int main(int argc, char **argv) {
       fflush(stdout);
       round++;
     }
-    printf("engine: deterministic phase done: %zu without a test, %zu undecided, %zu patterns (%.1f s)\n", proved,
-           aborted, patterns.size(), now() - start);
+    printf("engine: deterministic phase done: %zu without a test, %zu undecided (%zu of them with a solver's test "
+           "that leaves the compared bits unknown in simulation), %zu patterns (%.1f s)\n", proved, aborted,
+           unconfirmed, patterns.size(), now() - start);
   }
   solvers.clear();
 
-  // classify faults without a test: relaxed model, then SRAM observation
+  // Classify the faults without a test. With test_mode, scan_enable and the SRAM outputs free and the SRAM inputs
+  // observed, a fault with no test there is tried once more with test_clk and tck pulsing as well, since an SCE or
+  // clock gate fault shows only in shift; one that has a test only then is left to the chain tests. The others
+  // are tried with only the SRAMs freed.
   {
     vector<int> todo;
     for (int r : reps)
       if (faults[r].status == UNDETECTABLE_REDUNDANT) todo.push_back(r);
-    vector<std::unique_ptr<Sat>> relaxed, observed;
+    vector<std::unique_ptr<Sat>> relaxed, shifted, observed;
     for (int t = 0; t < opt.threads; t++) {
       relaxed.emplace_back(new Sat(m, SatModel{true, true, true}, opt.sat_timeout_ms));
+      shifted.emplace_back(new Sat(m, SatModel{true, true, true, true}, opt.sat_timeout_ms));
       observed.emplace_back(new Sat(m, SatModel{false, true, true}, opt.sat_timeout_ms));
     }
     vector<int> outcome(todo.size(), 0);
@@ -1562,14 +1619,20 @@ int main(int argc, char **argv) {
       }
       int any = relaxed[t]->solve(f.site, pi, load, kind, none, fill);
       if (any == 0) {
-        outcome[k] = UNDETECTABLE_REDUNDANT;
+        int shift = shifted[t]->solve(f.site, pi, load, kind, none, fill);
+        outcome[k] = shift == 0 ? UNDETECTABLE_REDUNDANT : shift == 1 ? UNTESTABLE_SHIFT : ABORTED;
         return;
       }
       int sram = observed[t]->solve(f.site, pi, load, kind, none, fill);
       outcome[k] = sram == 1 ? UNTESTABLE_SRAM : (any == 1 ? UNTESTABLE_CONSTRAINT : ABORTED);
     });
-    for (size_t k = 0; k < todo.size(); k++) faults[todo[k]].status = outcome[k];
-    printf("engine: classified %zu faults without a test (%.1f s)\n", todo.size(), now() - start);
+    size_t shift_only = 0;
+    for (size_t k = 0; k < todo.size(); k++) {
+      faults[todo[k]].status = outcome[k];
+      shift_only += outcome[k] == UNTESTABLE_SHIFT;
+    }
+    printf("engine: classified %zu faults without a test, %zu of them testable in shift alone (%.1f s)\n",
+           todo.size(), shift_only, now() - start);
   }
 
   // structural subclasses of the undetectable faults
@@ -1615,24 +1678,23 @@ int main(int argc, char **argv) {
   size_t before_compaction = patterns.size();
   {
     vector<char> keep(patterns.size(), 0);
-    keep[0] = 1;
+    for (size_t k = 0; k < chain_tests; k++) keep[k] = 1;
     vector<int> open;
     for (int r : reps)
       if (faults[r].status == DETECTED) open.push_back(r);
     vector<char> done(faults.size(), 0);
     Observe o;
     o.po_net = &po_net;
-    for (long end = patterns.size(); end > 1; end -= 64) {
-      long first = std::max<long>(1, end - 64);
+    for (long end = patterns.size(); end > (long)chain_tests; end -= 64) {
+      long first = std::max<long>(chain_tests, end - 64);
       Frame f = cx.capture_frame(patterns, first, end - first);
-      Frame f_one = cx.capture_frame(patterns, first, end - first, true);
       o.po_mask = f.observe_po;
       vector<int> live;
       for (int r : open)
         if (!done[r]) live.push_back(r);
       vector<u64> hits(live.size(), 0);
       parallel_for(opt.threads, live.size(), [&](int t, size_t i) {
-        hits[i] = propagate_both(cx.e, f, f_one, faults[live[i]].site, scratch[t], o);
+        hits[i] = propagate(cx.e, f, faults[live[i]].site, scratch[t], o).detected;
       });
       // take the latest pattern of the block that a fault needs
       for (size_t i = 0; i < live.size(); i++) {
@@ -1653,35 +1715,71 @@ int main(int argc, char **argv) {
       if (!done[r]) fail("a detected fault lost its pattern in compaction");
   }
 
-  // final fault simulation of the kept set
+  // Simulate the kept set again on every fault that the chain tests miss. A fault that it detects must have been
+  // detected before, or have been left undecided. The others note the first pattern that makes a compared bit
+  // unknown.
   {
     for (int r : reps)
       if (faults[r].status == DETECTED) faults[r].status = UNDECIDED;
+    vector<int> watch;
+    for (int r : reps)
+      if (faults[r].status != DETECTED_CHAIN) watch.push_back(r);
+    size_t fortunate = 0, contradicted = 0;
     Observe o;
     o.po_net = &po_net;
-    for (size_t first = 1; first < patterns.size(); first += 64) {
+    for (size_t first = chain_tests; first < patterns.size(); first += 64) {
       size_t count = std::min<size_t>(64, patterns.size() - first);
       Frame f = cx.capture_frame(patterns, first, count);
-      Frame f_one = cx.capture_frame(patterns, first, count, true);
       o.po_mask = f.observe_po;
-      vector<int> open = undetected();
-      vector<u64> hits(open.size(), 0);
-      parallel_for(opt.threads, open.size(), [&](int t, size_t i) {
-        hits[i] = propagate_both(cx.e, f, f_one, faults[open[i]].site, scratch[t], o);
+      vector<Effect> effects(watch.size());
+      parallel_for(opt.threads, watch.size(), [&](int t, size_t i) {
+        effects[i] = propagate(cx.e, f, faults[watch[i]].site, scratch[t], o);
       });
-      for (size_t i = 0; i < open.size(); i++)
-        if (hits[i]) {
-          faults[open[i]].status = DETECTED;
-          faults[open[i]].pattern = first + __builtin_ctzll(hits[i]);
+      vector<int> still;
+      for (size_t i = 0; i < watch.size(); i++) {
+        Fault &fault = faults[watch[i]];
+        if (effects[i].detected) {
+          if (fault.status == ABORTED) fortunate++;
+          else if (fault.status != UNDECIDED) contradicted++;
+          fault.status = DETECTED;
+          fault.pattern = first + __builtin_ctzll(effects[i].detected);
+          continue;
         }
+        if (fault.status != UNDECIDED && effects[i].possible && !possible[watch[i]]) {
+          possible[watch[i]] = 1;
+          possible_pattern[watch[i]] = first + __builtin_ctzll(effects[i].possible);
+        }
+        still.push_back(watch[i]);
+      }
+      watch = std::move(still);
     }
     size_t lost = undetected().size();
     if (lost) fail(std::to_string(lost) + " detected faults are not detected by the final pattern set");
-    printf("engine: %zu patterns kept of %zu, every detected fault checked again (%.1f s)\n", patterns.size(),
-           before_compaction, now() - start);
+    if (contradicted)
+      printf("engine: %zu faults with a proof that no test exists are detected in simulation\n", contradicted);
+    printf("engine: %zu patterns kept of %zu, every detected fault checked again, %zu aborted faults detected "
+           "(%.1f s)\n", patterns.size(), before_compaction, fortunate, now() - start);
+
+    // a fault without a proof that only makes compared bits unknown is a possible detect
+    size_t unsure = 0, proved_unsure = 0;
+    for (int r : reps) {
+      Fault &fault = faults[r];
+      if (!possible[r] || fault.status == DETECTED || fault.status == DETECTED_CHAIN) continue;
+      if (fault.status == UNDETECTABLE_TIED || fault.status == UNDETECTABLE_UNUSED ||
+          fault.status == UNDETECTABLE_REDUNDANT || fault.status == UNDETECTABLE_SPARE) {
+        proved_unsure++;
+        continue;
+      }
+      fault.status = POSSIBLE_DETECT;
+      fault.pattern = possible_pattern[r];
+      unsure++;
+    }
+    printf("engine: %zu possible detects, %zu undetectable faults that make a compared bit unknown in simulation\n",
+           unsure, proved_unsure);
   }
 
   // expected values and the pattern file
+  size_t masked_bits = 0, masked_outputs = 0;
   {
     vector<size_t> listed_inputs;
     for (size_t i = 0; i < m.pi_nets.size(); i++) {
@@ -1701,24 +1799,16 @@ int main(int argc, char **argv) {
       out << "chain " << ch.index << " " << ch.scan_in << " " << ch.scan_out << " " << ch.phase << " "
           << ch.flops.size() << "\n";
     out << "patterns " << patterns.size() << "\n";
-    size_t masked_bits = 0;
-    for (size_t first = 0; first < patterns.size(); first = first ? first + 64 : 1) {
-      size_t count = first ? std::min<size_t>(64, patterns.size() - first) : 1;
-      Frame f;
-      if (first == 0) {
-        // the chain test takes no capture
-        f = cx.new_frame();
-      } else {
-        f = cx.capture_frame(patterns, first, count);
+    for (size_t first = 0; first < patterns.size(); first = first < chain_tests ? first + 1 : first + 64) {
+      bool shift_only = first < chain_tests;
+      size_t count = shift_only ? 1 : std::min<size_t>(64, patterns.size() - first);
+      // the chain tests take no capture
+      Frame f = shift_only ? cx.new_frame() : cx.capture_frame(patterns, first, count);
+      u64 lanes = count == 64 ? ~0ull : (1ull << count) - 1;
+      if (!shift_only) {
+        for (int ci : cx.chain_flops) masked_bits += __builtin_popcountll(f.next_x[ci] & lanes);
+        for (int net : m.po_nets) masked_outputs += __builtin_popcountll(f.x[net] & f.observe_po);
       }
-      vector<u64> unknown(m.cells.size(), 0);
-      size_t unknown_bits = 0;
-      if (first > 0)
-        for (int ci : cx.chain_flops) {
-          unknown[ci] = cx.e.unknown_next(m.cells[ci], f);
-          unknown_bits += __builtin_popcountll(unknown[ci]);
-        }
-      masked_bits += unknown_bits;
       for (size_t b = 0; b < count; b++) {
         const Pattern &p = patterns[first + b];
         bool chain_test = p.kind == 0;
@@ -1741,8 +1831,8 @@ int main(int argc, char **argv) {
           out << "unload " << ch.index << " ";
           for (int ci : ch.flops) {
             if (chain_test) out << (int)p.load[ci];
-            else if ((unknown[ci] >> b) & 1) out << 'X';
-            else out << ((cx.e.good_next(m.cells[ci], f) >> b) & 1);
+            else if ((f.next_x[ci] >> b) & 1) out << 'X';
+            else out << ((f.next[ci] >> b) & 1);
           }
           out << "\n";
         }
@@ -1750,7 +1840,8 @@ int main(int argc, char **argv) {
       }
     }
     if (!out) fail("cannot write " + opt.patterns);
-    printf("engine: %zu unload bits are unknown, because an SRAM's output reaches them\n", masked_bits);
+    printf("engine: %zu unload bits and %zu strobed output bits are unknown, because an SRAM's output reaches "
+           "them\n", masked_bits, masked_outputs);
   }
 
   // classes by level
@@ -1778,7 +1869,7 @@ int main(int argc, char **argv) {
     double bits = (double)pattern_count * (2.0 * flops + listed + m.po_nets.size());
     rep << "# Stuck-at fault report of belukha_fce, generated by atpg/engine.cpp\n";
     rep << "model " << opt.model << "\nseed " << opt.seed << "\nthreads " << opt.threads << "\n";
-    rep << "patterns " << pattern_count << " (1 chain test, " << capture_patterns << " capture, " << reset_patterns
+    rep << "patterns " << pattern_count << " (" << chain_tests << " chain tests, " << capture_patterns << " capture, " << reset_patterns
         << " reset; " << before_compaction << " before compaction)\n";
     rep << "longest_chain " << longest << "\nshift_cycles_per_pattern " << longest << "\n";
     char line[256];
@@ -1787,6 +1878,7 @@ int main(int argc, char **argv) {
     rep << line;
     snprintf(line, sizeof line, "data_volume_mbit %.2f (load, unload, inputs and outputs)\n", bits / 1e6);
     rep << line;
+    rep << "unknown_bits " << masked_bits << " unload, " << masked_outputs << " strobed outputs\n";
 
     // per level and class, collapsed and uncollapsed
     size_t counts[6][STATUS_COUNT][2] = {};
@@ -1862,12 +1954,13 @@ int main(int argc, char **argv) {
     }
   }
 
-  // a sample for planting in the gate simulation: detected faults from every level, and faults without a test
+  // A sample for planting in the gate simulation: detected faults from every level, and faults without a test.
+  // For a possible detect it lists the compared bits that the fault leaves unknown.
   if (!opt.sample.empty()) {
-    std::mt19937_64 pick(opt.seed + 1000);
+    unsigned sample_seed = opt.sample_seed ? opt.sample_seed : opt.seed + 1000;
+    std::mt19937_64 pick(sample_seed);
     std::ofstream out(opt.sample);
-    out << "# Faults to plant in the gate simulation, drawn with seed " << opt.seed + 1000
-        << " by atpg/engine.cpp\n";
+    out << "# Faults to plant in the gate simulation, drawn with seed " << sample_seed << " by atpg/engine.cpp\n";
     int id = 0;
     for (int level = 0; level < 5; level++) {
       vector<int> pool;
@@ -1885,21 +1978,85 @@ int main(int argc, char **argv) {
             << f.site.value << "\n";
       }
     }
-    vector<int> pool;
+    vector<int> pool, unsure;
     for (int r : reps) {
       int s = faults[r].status;
       if (s == UNDETECTABLE_REDUNDANT || s == UNDETECTABLE_TIED || s == UNTESTABLE_SRAM ||
-          s == UNTESTABLE_CONSTRAINT)
+          s == UNTESTABLE_CONSTRAINT || s == UNTESTABLE_SHIFT || s == POSSIBLE_DETECT)
         if (!m.cells[faults[r].site.cell].spare) pool.push_back(r);
     }
+    vector<std::pair<int, int>> drawn;
     for (int k = 0; k < opt.sample_undetected && !pool.empty(); k++) {
       size_t j = pick() % pool.size();
       int r = pool[j];
       pool.erase(pool.begin() + j);
       const Fault &f = faults[r];
+      bool maybe = f.status == POSSIBLE_DETECT;
       out << "# " << status_name[f.status] << "\n";
-      out << "fault " << id++ << " undetected " << m.cells[f.site.cell].path << " " << pin_name(m, f.site) << " "
-          << f.site.value << "\n";
+      out << "fault " << id << " " << (maybe ? "possible" : "undetected") << " " << m.cells[f.site.cell].path << " "
+          << pin_name(m, f.site) << " " << f.site.value << "\n";
+      if (maybe) drawn.push_back({id, r});
+      id++;
+    }
+
+    // the unknown compared bits of each possible detect, pattern by pattern
+    if (!opt.sample_points.empty()) {
+      std::ofstream points(opt.sample_points);
+      points << "# Compared bits that the sample's possible detects leave unknown, generated by atpg/engine.cpp\n";
+      points << "# unknown FAULT PATTERN chain C [bit B] | unknown FAULT PATTERN output K\n";
+      std::map<int, int> output_index;
+      for (size_t k = 0; k < m.po_nets.size(); k++) output_index[m.po_nets[k]] = k;
+      size_t lines = 0;
+      for (auto &[fault_id, r] : drawn) {
+        // a chain test carries an unknown bit on to scan_out, so every bit of the chain is open
+        for (size_t k = 0; k < chain_tests; k++) {
+          Observe o;
+          o.po_net = &scan_out_net;
+          o.po_mask = shift_lanes[k];
+          o.lanes = shift_lanes[k];
+          Points where;
+          propagate(cx.e, shift_frames[k], faults[r].site, scratch[0], o, &where);
+          std::set<int> chains;
+          for (auto &[key, lanes] : where) {
+            if (key >= 0) chains.insert(m.cells[key].chain);
+            else
+              for (auto &ch : m.chains)
+                if (-1 - key == ch.scan_out_net) chains.insert(ch.index);
+          }
+          for (int chain : chains) {
+            points << "unknown " << fault_id << " " << k << " chain " << chain << "\n";
+            lines++;
+          }
+        }
+        Observe o;
+        o.po_net = &po_net;
+        for (size_t first = chain_tests; first < patterns.size(); first += 64) {
+          size_t count = std::min<size_t>(64, patterns.size() - first);
+          Frame f = cx.capture_frame(patterns, first, count);
+          o.po_mask = f.observe_po;
+          Points where;
+          propagate(cx.e, f, faults[r].site, scratch[0], o, &where);
+          std::map<std::pair<size_t, int>, string> ordered;
+          for (auto &[key, lanes] : where)
+            for (size_t b = 0; b < count; b++) {
+              if (!((lanes >> b) & 1)) continue;
+              string place;
+              if (key >= 0)
+                place = "chain " + std::to_string(m.chains[m.cells[key].chain].index) + " bit " +
+                        std::to_string(m.cells[key].position);
+              else
+                place = "output " + std::to_string(output_index.at(-1 - key));
+              ordered[{first + b, key}] = place;
+            }
+          for (auto &[at, place] : ordered) {
+            points << "unknown " << fault_id << " " << at.first << " " << place << "\n";
+            lines++;
+          }
+        }
+      }
+      if (!points) fail("cannot write " + opt.sample_points);
+      printf("engine: sample of %d faults, %zu possible detects with %zu unknown compared bits\n", id,
+             drawn.size(), lines);
     }
   }
   printf("engine: done (%.1f s)\n", now() - start);

@@ -25,20 +25,35 @@ module atpg_tb;
   bit [LONGEST_CHAIN-1:0] load_memory [CHAIN_WORDS + 1];
   bit [LONGEST_CHAIN-1:0] unload_value_memory [CHAIN_WORDS + 1];
   bit [LONGEST_CHAIN-1:0] unload_care_memory [CHAIN_WORDS + 1];
+  bit [LONGEST_CHAIN-1:0] unload_open_memory [CHAIN_WORDS];
+  bit [OUTPUT_WIDTH-1:0] output_open_memory [PATTERN_COUNT];
+  bit [LONGEST_CHAIN-1:0] chain_mask [CHAIN_COUNT];
 
   string mode = "";
+
+  // The file names of the open bits are kept here, because a string local to an automatic task and filled by
+  // $value$plusargs makes the simulator slow down and grow by gigabytes over a run
+  string open_path = "";
+
   int first = 0;
   int last = -1;
   int mismatch_limit = 20;
+  int known_limit = 0;
+  bit unmasked = 0;
   int progress = 0;
   int mismatches = 0;
+  int known_mismatches = 0;
+  int open_mismatches = 0;
   int applied = 0;
   int skipped = 0;
   longint bits_compared = 0;
 
   task automatic finish(string failure);
     if (failure == "" && mismatches > 0)
-      failure = $sformatf("%0d of %0d bits compared mismatch, in %0d patterns", mismatches, bits_compared, applied);
+      failure = $sformatf("%0d of %0d bits compared mismatch (%0d of them 0 or 1), in %0d patterns", mismatches,
+                          bits_compared, known_mismatches, applied);
+    if (open_mismatches > 0)
+      $display("atpg: %0d mismatches at bits that the planted faults may leave unknown", open_mismatches);
     // A bare verdict follows the counted one on a pass, because the make macro that runs the testbench takes
     // only a last verdict line ending in PASS as a pass
     if (failure == "") begin
@@ -52,12 +67,24 @@ module atpg_tb;
     wait (0);
   endtask
 
-  // Count a wrong or unknown bit, print it while under the limit, and stop at the limit
-  task automatic mismatch(int pattern, string place, logic expected, logic seen);
+  // Count a wrong or unknown bit, print it while under the limit, and stop at the limit. A bit that the planted
+  // faults may leave unknown is only noted. Known mismatches have a limit of their own.
+  task automatic mismatch(int pattern, string place, logic expected, logic seen, bit open, bit cared);
+    string note = cared ? "" : ", a bit the file leaves unknown";
+    if (open) begin
+      open_mismatches++;
+      $display("OPEN pattern %0d %s: expected %b, seen %b", pattern, place, expected, seen);
+      return;
+    end
     mismatches++;
-    $display("MISMATCH pattern %0d %s: expected %b, seen %b", pattern, place, expected, seen);
+    if (seen === 1'b0 || seen === 1'b1)
+      known_mismatches++;
+    $display("MISMATCH pattern %0d %s: expected %b, seen %b%s", pattern, place, expected, seen, note);
     if (mismatches >= mismatch_limit)
       finish($sformatf("mismatch limit %0d reached at pattern %0d, %0d bits compared", mismatch_limit, pattern,
+                       bits_compared));
+    if (known_limit > 0 && known_mismatches >= known_limit)
+      finish($sformatf("%0d mismatches of 0 or 1 at pattern %0d, %0d bits compared", known_mismatches, pattern,
                        bits_compared));
   endtask
 
@@ -84,6 +111,16 @@ module atpg_tb;
         finish($sformatf("pattern %0d has no kind in %s/kind.mem", pattern, PATTERN_FOLDER));
   endtask
 
+  // Bits that planted faults may leave unknown, as sparse memories with an address ahead of each word
+  task automatic read_open_bits();
+    if ($value$plusargs("open_unload=%s", open_path)) begin
+      $readmemh(open_path, unload_open_memory);
+      $display("atpg: bits left open by the planted faults from %s", open_path);
+    end
+    if ($value$plusargs("open_outputs=%s", open_path))
+      $readmemh(open_path, output_open_memory);
+  endtask
+
   function automatic void report_progress(int pattern);
     if (progress > 0 && (pattern - first + 1) % progress == 0)
       $display("[%0t] pattern %0d, %0d of %0d done, %0d mismatches, %0d bits compared", $realtime, pattern,
@@ -93,12 +130,13 @@ module atpg_tb;
   // Strobe every output the outputs line cares about
   task automatic compare_outputs(int pattern);
     bit [OUTPUT_WIDTH-1:0] value = output_value_memory[pattern];
-    bit [OUTPUT_WIDTH-1:0] care = output_care_memory[pattern];
+    bit [OUTPUT_WIDTH-1:0] care = unmasked ? '1 : output_care_memory[pattern];
     bits_compared += $countones(care);
     if (((output_pins ^ value) & care) !== '0)
       for (int index = 0; index < OUTPUT_COUNT; index++)
         if (care[index] && output_pins[index] !== value[index])
-          mismatch(pattern, $sformatf("output %s", output_name[index]), value[index], output_pins[index]);
+          mismatch(pattern, $sformatf("output %s", output_name[index]), value[index], output_pins[index],
+                   output_open_memory[pattern][index], output_care_memory[pattern][index]);
   endtask
 
   // Capture or reset window, between two shifts, with both clocks stopped low
@@ -129,11 +167,12 @@ module atpg_tb;
   task automatic compare_out(int pattern, int chain, int shifts);
     int word = pattern * CHAIN_COUNT + chain;
     int position = CHAIN_LENGTH[chain] - 1 - shifts;
-    if (!unload_care_memory[word][position])
+    if (!unload_care_memory[word][position] && !unmasked)
       return;
     bits_compared++;
     if (scan_out[chain] !== unload_value_memory[word][position])
-      mismatch(pattern, flop_place(chain, position), unload_value_memory[word][position], scan_out[chain]);
+      mismatch(pattern, flop_place(chain, position), unload_value_memory[word][position], scan_out[chain],
+               unload_open_memory[word][position], unload_care_memory[word][position]);
   endtask
 
   // Shift one pattern in at scan_in while the last one comes out at scan_out; -1 stands for none
@@ -195,12 +234,14 @@ module atpg_tb;
   task automatic compare_chains(int pattern);
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       bit [LONGEST_CHAIN-1:0] value = unload_value_memory[pattern * CHAIN_COUNT + chain];
-      bit [LONGEST_CHAIN-1:0] care = unload_care_memory[pattern * CHAIN_COUNT + chain];
+      bit [LONGEST_CHAIN-1:0] care = unmasked ? chain_mask[chain] : unload_care_memory[pattern * CHAIN_COUNT + chain];
       bits_compared += $countones(care);
       if (((chain_state[chain] ^ value) & care) !== '0)
         for (int position = 0; position < CHAIN_LENGTH[chain]; position++)
           if (care[position] && chain_state[chain][position] !== value[position])
-            mismatch(pattern, flop_place(chain, position), value[position], chain_state[chain][position]);
+            mismatch(pattern, flop_place(chain, position), value[position], chain_state[chain][position],
+                     unload_open_memory[pattern * CHAIN_COUNT + chain][position],
+                     unload_care_memory[pattern * CHAIN_COUNT + chain][position]);
     end
   endtask
 
@@ -242,6 +283,10 @@ module atpg_tb;
     void'($value$plusargs("mode=%s", mode));
     void'($value$plusargs("first=%d", first));
     void'($value$plusargs("mismatch_limit=%d", mismatch_limit));
+    void'($value$plusargs("known_limit=%d", known_limit));
+    unmasked = $test$plusargs("unmasked");
+    for (int chain = 0; chain < CHAIN_COUNT; chain++)
+      chain_mask[chain] = {LONGEST_CHAIN{1'b1}} >> (LONGEST_CHAIN - CHAIN_LENGTH[chain]);
     if (!$value$plusargs("last=%d", last))
       last = mode == "serial" ? first + 31 : PATTERN_COUNT - 1;
     if (!$value$plusargs("progress=%d", progress))
@@ -260,10 +305,16 @@ module atpg_tb;
     if (mode == "parallel" && !PARALLEL_LOAD)
       finish("the bench files were written for the serial mode alone and hold no forces for the parallel load");
     read_memories();
+    read_open_bits();
+    if ($test$plusargs("chain_tests")) begin
+      last = first;
+      while (last + 1 < PATTERN_COUNT && kind_memory[last + 1] == SHIFT)
+        last++;
+    end
     name_flops();
     name_outputs();
-    $display("atpg: %s mode, patterns %0d to %0d of %0d from %s, mismatch limit %0d", mode, first, last,
-             PATTERN_COUNT, PATTERN_SOURCE, mismatch_limit);
+    $display("atpg: %s mode, patterns %0d to %0d of %0d from %s, mismatch limit %0d%s", mode, first, last,
+             PATTERN_COUNT, PATTERN_SOURCE, mismatch_limit, unmasked ? ", every bit compared" : "");
 
     // Reset every flop, and hold the phase ring by scan_enable, with the clocks stopped
     shift_inputs();
