@@ -705,6 +705,29 @@ and one in the north band at each partition's centre line
 (``doc/flow.rst``, Spare cells). The spare flops are held in reset and are on
 no chain, and the spare outputs drive nothing.
 
+Fill and density
+----------------
+
+Both levels carry fill from release 1.3 on. Metal1 to TopMetal1 hold fill on
+the kit's filler datatype, which the block's DEF also lists (``FILLS``), and
+the GDS holds Activ and GatPoly fill in tiles off every cell. TopMetal2 holds
+no fill: it carries the top's supply straps, which cover 59% of the die. Fill
+is floating. The hand-off SPEF and timing views count it as joined to ``VSS``,
+which is its worst case for setup.
+
+The block meets every density rule of the kit but one, the global minimum of
+Activ (``AFil.g``, 35%). Over the whole die, partitions included, Activ covers
+33.06%, because the rows are full of cells and filler cells, over which no
+base-layer fill may lie. The rule is judged over the whole chip, so the
+Activ outside the block must exceed 35% of the chip area outside the block
+by at least 97,477 um2, for example with fill in the pad ring's free space
+and in the chip's channels. Each partition alone reads 34.72% Activ and no TopMetal2, which the
+top's straps provide.
+
+A metal edit at chip level near the block must keep the kit's spacing from
+the block's fill, and a metal-only ECO inside the block removes the fill
+round its edits and fills again (``doc/flow.rst``, Fill).
+
 What is not signed off
 ----------------------
 
@@ -725,12 +748,9 @@ not run:
        was run on the top's GDS at ``9d486c4``, outside ``make signoff``, and
        reported no violation.
    * - Density rules
-     - Fail at both levels, because the layouts carry no fill. Activ and
-       Metal1 to TopMetal1 are under their minimum, and TopMetal2 covers 59%
-       of the die. Sign-off's DRC measures them on the ECO configurations
-       with ``-D density=on`` (``make density``, ``runs/density.rst``). Fill
-       must be added before tape-out, and timing read again on the filled
-       layout.
+     - Measured in the fill configurations' sign-off (``runs/fill-1.rst``).
+       Every rule passes but the global Activ minimum at both levels and
+       TopMetal2 in the partition alone (Fill and density above).
    * - Stuck-at test coverage
      - 97.46% for the block, 96.17% for the top's own logic and 97.76% for
        each partition on the netlists of release 1.2, against targets of
