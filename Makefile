@@ -345,7 +345,7 @@ signoff: views-partition views-top eco-views fill-views
 	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
 	signoff run signoff/port_partition_fill.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition_fill \
 	  || status=1; \
-	signoff run signoff/port_partition_fill.toml -D density=off --only drc,lvs -j $(SIGNOFF_THREADS) \
+	signoff run signoff/port_partition_fill_decks.toml --only drc,lvs -j $(SIGNOFF_THREADS) \
 	  --out $(BUILD)/signoff/port_partition_fill_decks || status=1; \
 	signoff run signoff/belukha_fce_fill.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce_fill || status=1; \
 	$(MAKE) --no-print-directory fill-checks || { echo "signoff: fill-checks failed"; status=1; }; \

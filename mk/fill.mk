@@ -285,7 +285,7 @@ fill-netlists: fill-views
 # Floorplan, scan and spare cells of the filled layouts
 flowcheck-fill: fill-views
 	python3 scripts/check_floorplan.py port_partition $(PARTITION_FILL)/final.def \
-	  --floorplan $(BUILD)/port_partition/floorplan.def --spares
+	  --floorplan $(BUILD)/port_partition/floorplan.def --chains $(PARTITION_ECO)/scan_chains.txt --spares
 	python3 scripts/check_floorplan.py belukha_fce $(TOP_FILL)/final.def --floorplan $(BUILD)/belukha_fce/floorplan.def \
 	  --chains $(BUILD)/belukha_fce/scan_chains.txt --partition-lef $(PARTITION_FILL)/port_partition.lef --spares
 

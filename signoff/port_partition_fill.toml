@@ -1,13 +1,7 @@
 # Port partition sign-off with fill
 
-include = ["signoff/port_partition.limits.toml", "signoff/port_partition.common.toml",
-           "signoff/decks/density_$density.toml"]
+include = ["signoff/port_partition.limits.toml", "signoff/port_partition.common.toml", "signoff/decks/density_on.toml"]
 design = "build/eco/source/designs/port_partition.eco.json"
-
-# The kit's density rules run on the filled layout. -D density=off leaves them out, for the run of the main rules
-# and LVS that the top's decks take the partition's GDS from; the top's density deck reads the partitions too.
-[vars]
-density = "on"
 
 [files]
 synth = "build/port_partition_eco/synth.v"
