@@ -665,6 +665,11 @@ goals of no cell added, removed or moved. The table keeps ports, pins, pin order
 netlist, and every routing and cut layer with the fill as its only change. Sign-off's wire comparison counts the
 fill as one net named ``fill``, so the goal on rerouted nets is 1.
 
+The top's DRC and LVS take the partition's GDS as clean only from a sign-off run in which ``drc`` and ``lvs`` passed
+on that file. The partition's full fill sign-off cannot be that run while its global Activ and TopMetal2 minimums
+stay open, because both are judged at the top, so ``signoff/port_partition_fill_decks.toml`` checks the same GDS
+with the main rules and LVS alone (``--only drc,lvs``). ``make signoff`` runs it before the top.
+
 ==============================  ==================================================================================
 Target                          What it does
 ==============================  ==================================================================================
