@@ -95,3 +95,5 @@ release-1.2,belukha_fce_dft,make signoff (clean checkout) and --release: not sig
 eco-dft-16,belukha_fce_dft,ECO of release 1.2: the top's routed repair on sign-off's parasitics and full sign-off,0.04,0.00,0.11,,0,346661,e242d7f
 release-1.2-b,port_partition_dft,make signoff (clean checkout) and --release: not signed off (mutants),0.01,0.00,0.11,,0,363500,2cc9cf9
 release-1.2-b,belukha_fce_dft,make signoff (clean checkout) and --release: not signed off (levels and goals),0.04,0.00,0.11,,0,346661,2cc9cf9
+release-1.3,port_partition_fill,make signoff (clean checkout) and --release: not signed off (Activ and TopMetal2 density),0.30,0.00,0.12,,2,348443,e015d43
+release-1.3,belukha_fce_fill,make signoff (clean checkout) and --release: not signed off (Activ density and the partition),0.24,0.00,0.11,,1,340632,e015d43
