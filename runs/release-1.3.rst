@@ -39,8 +39,8 @@ Command                                                             Time      Re
 ``make signoff`` at ``5093c66``                                     101 min   exit 2: releases 1.0 and 1.1 pass; the
                                                                               fill sign-offs and checks open (below)
 ``make flowcheck-fill``                                             1 min     check_floorplan: 171 and 195 passed
-``signoff run signoff/port_partition_fill_decks.toml --only         7 min     SIGNOFF PARTIAL: drc and lvs passed
-drc,lvs -j 8``
+``signoff run signoff/port_partition_fill_decks.toml``              7 min     SIGNOFF PARTIAL: drc and lvs passed
+``--only drc,lvs -j 8``
 ``signoff run signoff/belukha_fce_fill.toml -j 8``                  18 min    SIGNOFF OPEN: drc (AFil.g), levels
 ``make fill-timing-unfilled``                                       7 min     the figures without fill; ``clk``
                                                                               spread 0.647 ns, missed
@@ -119,14 +119,14 @@ Every layout of the clean run equals the one built in the project's folder befor
 shapes on every layer, base-layer fill gave the same densities, and the pattern file and sample have the same
 SHA-256 (``ee517bee99a7`` and ``c3cceadc05b2``). The shipping files of the run:
 
-==========================================  ==============
-File                                        SHA-256
-==========================================  ==============
-``build/port_partition_fill/final.def``     ``3c8003b3707c``
-``build/belukha_fce_fill/final.def``        ``7f6d1e4a6262``
+================================================  ================
+File                                              SHA-256
+================================================  ================
+``build/port_partition_fill/final.def``           ``3c8003b3707c``
+``build/belukha_fce_fill/final.def``              ``7f6d1e4a6262``
 ``build/port_partition_fill/port_partition.gds``  ``fd268df8f981``
-``build/belukha_fce_fill/belukha_fce.gds``  ``a33719f66220``
-==========================================  ==============
+``build/belukha_fce_fill/belukha_fce.gds``        ``a33719f66220``
+================================================  ================
 
 What was not run
 ----------------
