@@ -20,7 +20,7 @@ help:
 
 FORCE:
 
-include tools/tools.mk
+include tools/tools.mk tools/equiv.mk
 
 # Other parts of the project add their targets here.
 -include mk/*.mk
@@ -321,12 +321,13 @@ pictures-routed: $(PARTITION)/final.def $(TOP)/final.def $(PARTITION)/port_parti
 SIGNOFF_THREADS := 8
 
 # Sign off each level of release 1.0 from its routed views, the partition first, with the project's own checks,
-# then the ECO of release 1.1 and its fill stage the same way, and fail at the end if anything failed. The stuck-at
-# patterns of the netlists that ship and their checks run beside them from the start, in a view folder of their
-# own, because they take the longest and read only the netlists.
+# then the ECO of release 1.1, the top's clock ECO and the fill stage the same way, and fail at the end if anything
+# failed. The own timing checks of release 1.0 read sign-off's parasitics. The stuck-at patterns of the netlists
+# that ship and their checks run beside them from the start, in a view folder of their own, because they take the
+# longest and read only the netlists.
 SIGNOFF_ATPG_LOG := $(BUILD)/signoff/atpg.log
 
-signoff: views-partition views-top eco-views fill-views
+signoff: views-partition views-top eco-views clock-views fill-views
 	@mkdir -p $(dir $(SIGNOFF_ATPG_LOG))
 	@$(MAKE) --no-print-directory ECO_VIEW=$(ATPG_VIEW) eco-atpg > $(SIGNOFF_ATPG_LOG) 2>&1 & atpg=$$!; \
 	echo "signoff: stuck-at patterns and their checks running beside, log in $(SIGNOFF_ATPG_LOG)"; \
@@ -335,7 +336,7 @@ signoff: views-partition views-top eco-views fill-views
 	signoff run signoff/belukha_fce.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce || status=1; \
 	for check in flowcheck-top flowcheck-taps-negative gatesim-netlists sim-gate sim-gate-bench sim-gate-chip \
 	  sim-bist-map timing-snapshot flat-timing clock-targets hold-buffers; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory TIMING_FROM=signoff $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory ir-shift POWER_DB_port_partition=$(PARTITION)/final.odb \
 	  POWER_DB_belukha_fce=$(TOP)/final.odb || { echo "signoff: ir-shift failed"; status=1; }; \
@@ -343,6 +344,8 @@ signoff: views-partition views-top eco-views fill-views
 	  || status=1; \
 	signoff run signoff/belukha_fce_eco.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce_eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
+	signoff run signoff/belukha_fce_clk.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce_clk || status=1; \
+	$(MAKE) --no-print-directory clock-checks || { echo "signoff: clock-checks failed"; status=1; }; \
 	signoff run signoff/port_partition_fill.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition_fill \
 	  || status=1; \
 	signoff run signoff/port_partition_fill_decks.toml --only drc,lvs -j $(SIGNOFF_THREADS) \

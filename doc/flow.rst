@@ -505,6 +505,28 @@ exits 1 when a check fails and 2 when it cannot read its inputs. ``make flowchec
 cells in a keep-out, pins on the wrong edge and layer and unbalanced chains, and passes only if the check
 refuses it.
 
+Parasitics of the project's checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's checks that read parasitics (flat timing, clock targets, shift phases and the hold share) read
+sign-off's extraction at each corner's scale, 1.12 at the slow corner and 0.88 at the fast one, on every set of
+layouts. The flow's own ``final.spef`` is one file at nominal capacitance for both corners and serves only the
+views and the flow's reports.
+
+==========================  ==========================================================================================
+Layouts                     Parasitics that the checks read
+==========================  ==========================================================================================
+Release 1.0                 sign-off's own files, ``build/signoff/<level>/parasitics/<corner>.spef``, because
+                            ``make signoff`` runs the checks after each level's sign-off (``TIMING_FROM=signoff``)
+1.1 ECO and clock ECO       ``extracted.spef`` of each level, written by ``flow/fill_extract.tcl`` with sign-off's
+                            rules and scaled for each corner into the view folder. It equals sign-off's file apart
+                            from the date line (compared on the 1.1 partition at the slow corner).
+Filled layouts              the same extraction with every fill shape joined to ``VSS`` (``make fill-checks``) and
+                            without fill (``make fill-timing-unfilled``); floating fill lies between the two
+==========================  ==========================================================================================
+
+Shift IR drop reads the routed databases and the shift activity, and no parasitics.
+
 Results
 -------
 
@@ -653,6 +675,56 @@ The goals of each ECO configuration bound its size, from the cone report and the
 - Top: the 128 spare and tie cells plus an allowance of 16 repair cells for each partition, whose port timing
   moves with its new views: 192 cells added, none removed or moved. Nets rerouted: the 64 tie nets and three nets
   for each repair cell, 256.
+
+Clock ECO of release 1.4
+------------------------
+
+On sign-off's extraction the ``clk`` spread over all 16,603 flops of the 1.1 layouts is 0.647 ns at the slow
+corner, against the specification's 0.6 ns. Within each level it is at most 0.366 ns. The miss is an offset between
+the levels. The top's flops are clocked from 1.971 to 2.341 ns (early and late arrivals, with the 5% derates), and
+the partitions' from 2.078 ns (``u_port0``) to 2.618 ns (``u_port3``). The partitions' own envelope of 0.540 ns
+comes from the arrival at their four clock pins, which the ECO leaves as it is.
+
+The top fits inside that envelope when its tree is delayed by a nominal Δ with
+2.078 <= 1.971 + 0.95 Δ and 2.341 + 1.05 Δ <= 2.618, that is 0.113 ns <= Δ <= 0.264 ns at the slow corner. With
+fill the partitions' latest arrival grows to 2.694 ns while the top's tree, whose fill keeps off its clock wires,
+keeps its times, which allows up to 0.336 ns. One ``sg13g2_buf_1`` between the top's clock mux
+(``u_clock_control.u_mux_top``) and the root buffer of the top's own tree adds about 0.17 ns at the slow corner
+and 0.06 ns at the fast one, in the middle of that range.
+
+Every top flop, the eight SRAMs of the north band and the TAP's clock mux lie below that root buffer, and no
+partition does. A delay there moves the whole top together, so no path between two top registers or between a
+register and a top SRAM changes, and only the interface paths move:
+
+- Paths from a partition or an input port into the top are captured later. Setup gains, and hold loses up to the
+  fast-corner delay. The top's least hold slack at its flops fell from 0.152 to 0.120 ns.
+- Paths from the top into a partition or an output port are launched later. Hold gains, including ``tdo`` in
+  capture mode (+0.002 to +0.052 ns at the fast corner), and setup loses up to the slow-corner delay. The least
+  setup slack of any path launched at a top flop stays 0.318 ns, on a path inside the top.
+
+A delay on some branches only would have moved the top's spread instead of its place, and the interface paths
+leave room for the whole tree, so the root takes it. The spare clusters lie 300 um or more from the root, so the
+buffer is a new cell placed by query next to the root buffer.
+
+``flow/belukha_fce/eco_clock.tcl`` runs on the routed database of the 1.1 top ECO: it removes the fillers, locks
+every released cell, inserts the buffer, legalises it, takes the wires off the two nets whose pins changed, and
+routes them in detail. ``signoff/belukha_fce_clk.toml`` signs it off with the locked limits, the partition's 1.1
+views, a ``[frozen]`` table against the 1.1 top's final DEF that excepts only the buffer and the mux's output net,
+and goals of one cell added and two nets rerouted.
+
+==============================  ==================================================================================
+Target                          What it does
+==============================  ==================================================================================
+``eco-clock``                   The clock ECO's database, netlist, parasitics and GDS (``build/belukha_fce_clk/``)
+``clock-checks``                Floorplan, equivalence with the 1.1 top netlist and its negative case, the
+                                histograms, and every check of the ECO's view folder on the new top
+``clock-timing``                Flat timing and clock targets alone
+``clock-histogram``             Insertion-delay histograms and the least slack by level, before and after
+``equiv-clock``                 The new top netlist against the 1.1 netlist, register by register
+==============================  ==================================================================================
+
+The fill stage then fills the clock ECO's top (``FILL_TOP_SOURCE``), and the partition keeps the fill of release
+1.3. The record is ``runs/eco-clock-1.rst``.
 
 Fill
 ----

@@ -62,7 +62,7 @@ define eco_stage
 endef
 
 # Find the changed registers and write their cones as database edits
-$(PARTITION_ECO)/edits.inputs: $(PARTITION_ECO)/synth.v FORCE
+$(PARTITION_ECO)/edits.inputs: $(PARTITION_ECO)/synth.v $(BUILD)/port_partition/final.def FORCE
 	$(call stamp,$< $(BUILD)/port_partition/synth.v $(BUILD)/port_partition/final.v scripts/eco_cones.py)
 
 $(PARTITION_ECO)/edits.tcl: $(PARTITION_ECO)/edits.inputs
@@ -179,6 +179,35 @@ eco-views: views-partition-eco $(TOP_ECO)/synth.v $(TOP_ECO)/belukha_fce.gds $(T
   $(foreach corner,slow typ fast,$(TOP_ECO)/belukha_fce_$(corner).lib)
 
 # ----------------------------------------------------------------------------------------------------------------
+# extraction for the project's own timing checks
+
+# Extract the routed levels as sign-off does. The checks read it at sign-off's scale for each corner.
+$(PARTITION_ECO)/extract.inputs: $(PARTITION_ECO)/final.def FORCE
+	$(call stamp,$< flow/fill_extract.tcl $(FILL_RCX_RULES))
+
+$(PARTITION_ECO)/extracted.spef: $(PARTITION_ECO)/extract.inputs
+	$(call fill_extract,$(PARTITION_ECO),,0,$@)
+
+$(TOP_ECO)/extract.inputs: $(TOP_ECO)/final.def $(PARTITION_ECO)/port_partition.lef FORCE
+	$(call stamp,$< $(PARTITION_ECO)/port_partition.lef flow/fill_extract.tcl $(FILL_RCX_RULES))
+
+$(TOP_ECO)/extracted.spef: $(TOP_ECO)/extract.inputs
+	$(call fill_extract,$(TOP_ECO),$(abspath $(PARTITION_ECO)/port_partition.lef),0,$@)
+
+# Give a view folder a level's files where the checks take sign-off's: the netlist, the DEF and each timing corner's
+# parasitics at sign-off's scale. signoff_rc_view VIEW LEVEL SPEF
+define signoff_rc_view
+@mkdir -p $(1)/signoff/$(2)/layout $(1)/signoff/$(2)/parasitics
+@ln -sfn $(abspath $(1))/$(2)/final.v $(1)/signoff/$(2)/layout/final.v
+@ln -sfn $(abspath $(1))/$(2)/final.def $(1)/signoff/$(2)/layout/final.def
+@$(foreach corner,slow fast,$(call fill_corner_spef,$(3),\
+  $(1)/signoff/$(2)/parasitics/$(fill_spef_corner_$(corner)).spef,$(corner)) > /dev/null &&) true
+endef
+signoff_rc_files = $(foreach level,port_partition belukha_fce,$(1)/signoff/$(level)/layout/final.v \
+  $(1)/signoff/$(level)/layout/final.def $(foreach corner,slow fast,\
+  $(1)/signoff/$(level)/parasitics/$(fill_spef_corner_$(corner)).spef))
+
+# ----------------------------------------------------------------------------------------------------------------
 # floorplan, scan and spare-cell check of the ECO layouts
 
 .PHONY: flowcheck-eco flowcheck-spares-negative
@@ -207,13 +236,15 @@ flowcheck-spares-negative: $(PARTITION_ECO)/final.def
 # pre-repair netlist and the floorplan from release 1.0, which the ECO keeps, and the top's chains, which it leaves
 # alone), and the checks run in a make of their own with BUILD set to it and the patched copy's sources.
 ECO_VIEW := $(ECO)/view
-ECO_LINKED := $(foreach file,final.v final.def final.spef final.odb final.inputs scan_chains.txt port_partition.lef \
+ECO_VIEW_TOP := $(TOP_ECO)
+ECO_LINKED = $(foreach file,final.v final.def final.spef final.odb final.inputs scan_chains.txt port_partition.lef \
     port_partition_slow.lib port_partition_typ.lib port_partition_fast.lib port_partition.gds gate.v floorplan.def,\
     $(ECO_VIEW)/port_partition/$(file)) \
   $(foreach file,final.v final.def final.spef final.odb final.inputs scan_chains.txt belukha_fce.gds belukha_fce.lef \
-    belukha_fce_slow.lib belukha_fce_typ.lib belukha_fce_fast.lib gate.v floorplan.def,$(ECO_VIEW)/belukha_fce/$(file))
+    belukha_fce_slow.lib belukha_fce_typ.lib belukha_fce_fast.lib gate.v floorplan.def,$(ECO_VIEW)/belukha_fce/$(file)) \
+  $(call signoff_rc_files,$(ECO_VIEW))
 eco_field = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(" ".join($(2)))')
-ECO_CHECK_SETTINGS = BUILD=$(ECO_VIEW) $(foreach file,$(ECO_LINKED),-o $(file)) \
+ECO_CHECK_SETTINGS = BUILD=$(ECO_VIEW) $(foreach file,$(ECO_LINKED),-o $(file)) TIMING_FROM=signoff \
   BENCH_RTL="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d["files"])" \
   BENCH_FILES="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d["bench"]["files"])" \
   GATESIM_RTL="$(call eco_field,$(ECO_SOURCE)/design.eco.json,d["files"])" \
@@ -226,7 +257,7 @@ ECO_CHECKS := flowcheck-eco flowcheck-spares-negative eco-view-checks
 
 .PHONY: eco-view eco-checks eco-view-checks eco-sim-chip
 
-eco-view: eco-views
+eco-view: eco-views $(PARTITION_ECO)/extracted.spef $(ECO_VIEW_TOP)/extracted.spef
 	@rm -rf $(ECO_VIEW)/port_partition $(ECO_VIEW)/belukha_fce $(ECO_VIEW)/bench
 	@mkdir -p $(ECO_VIEW)/port_partition $(ECO_VIEW)/belukha_fce
 	@for file in final.v final.def final.spef final.odb final.inputs scan_chains.txt port_partition.lef \
@@ -234,10 +265,13 @@ eco-view: eco-views
 	  ln -s $(abspath $(PARTITION_ECO))/$$file $(ECO_VIEW)/port_partition/$$file; done
 	@for file in final.v final.def final.spef final.odb final.inputs belukha_fce.gds belukha_fce.lef \
 	  belukha_fce_slow.lib belukha_fce_typ.lib belukha_fce_fast.lib; do \
-	  ln -s $(abspath $(TOP_ECO))/$$file $(ECO_VIEW)/belukha_fce/$$file; done
+	  ln -s $(abspath $(ECO_VIEW_TOP))/$$file $(ECO_VIEW)/belukha_fce/$$file; done
 	@for level in port_partition belukha_fce; do for file in gate.v floorplan.def; do \
 	  ln -s $(abspath $(BUILD))/$$level/$$file $(ECO_VIEW)/$$level/$$file; done; done
 	@ln -s $(abspath $(BUILD))/belukha_fce/scan_chains.txt $(ECO_VIEW)/belukha_fce/scan_chains.txt
+	@rm -rf $(ECO_VIEW)/signoff
+	$(call signoff_rc_view,$(ECO_VIEW),port_partition,$(PARTITION_ECO)/extracted.spef)
+	$(call signoff_rc_view,$(ECO_VIEW),belukha_fce,$(ECO_VIEW_TOP)/extracted.spef)
 	@for file in $(ECO_LINKED); do test -e $$file || { echo "eco-view: $$file is missing"; exit 1; }; done
 	@echo "eco-view: $(ECO_VIEW) links the ECO layouts for the checks"
 
@@ -263,3 +297,8 @@ eco-checks: eco-source
 	  $(MAKE) --no-print-directory $$check || { echo "eco-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Flat timing and clock targets alone
+.PHONY: eco-timing
+eco-timing: eco-view
+	@$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) timing-snapshot flat-timing clock-targets

@@ -178,3 +178,13 @@ What failed or was not run
   extra DRC rules on the ECO layout are in ``runs/top-drc-extra.rst``.
 - The Murphi models leave out what ``doc/models.rst`` lists (the last data
   frame of a pipeline run never closes; table reads of a closed entry).
+
+Correction of 2026-12-22
+------------------------
+
+The ``clk`` spreads in this record (0.636, 0.563 and 0.565 ns) were read on the flow's own extraction, one SPEF
+at nominal capacitance for both corners. Sign-off's extraction, at its slow-corner scale of 1.12, reads 0.647 ns on
+the final 1.1 layouts, which misses the project's 0.6 ns (``runs/fill-1.rst``). The project's own timing checks
+now read sign-off's extraction at each corner's scale wherever they run (``doc/flow.rst``, Parasitics of the
+project's checks), and the clock ECO of release 1.4 (``runs/eco-clock-1.rst``) brings the spread within the
+target.

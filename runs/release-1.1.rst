@@ -183,3 +183,12 @@ Not run or not checked
   in the later clean run above.
 - No metal-only change has been tried on the spare cells.
 - The known weaknesses listed in the README.
+
+Correction of 2026-12-22
+------------------------
+
+The ``clk`` spread above was read on the flow's own extraction, one SPEF at nominal capacitance for both corners.
+Sign-off's extraction, at its slow-corner scale of 1.12, reads 0.647 ns on the same layouts, which misses the
+project's 0.6 ns (``runs/fill-1.rst``). The project's own timing checks now read sign-off's extraction at each
+corner's scale wherever they run, and the clock ECO of release 1.4 (``runs/eco-clock-1.rst``) brings the spread
+within the target.
