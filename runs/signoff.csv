@@ -17,6 +17,29 @@ belukha_fce,setup_slack_ns,0.240846
 belukha_fce,synth_cells,12414
 belukha_fce,timed_endpoints,34849
 belukha_fce,wire_length_um,2.14474e+06
+belukha_fce_clk,bench_delivered_word_ratio,1
+belukha_fce_clk,bench_lun_decision_cycles,10
+belukha_fce_clk,bench_offered_words_per_cycle,4
+belukha_fce_clk,bench_runt_command_alone,10
+belukha_fce_clk,bench_runt_command_cut,0
+belukha_fce_clk,bench_runt_command_peak_words,14
+belukha_fce_clk,bench_runt_command_wait,14
+belukha_fce_clk,bench_runt_command_wait_behind_runt,14
+belukha_fce_clk,bench_traffic_end_ns,42400
+belukha_fce_clk,bench_traffic_start_ns,5581
+belukha_fce_clk,cell_area_um2,340639
+belukha_fce_clk,core_area_um2,4.94103e+06
+belukha_fce_clk,die_area_um2,5.02458e+06
+belukha_fce_clk,excepted_endpoints,3526
+belukha_fce_clk,exceptions,21
+belukha_fce_clk,hold_slack_ns,0.110397
+belukha_fce_clk,max_delays_ns,8.33
+belukha_fce_clk,period_ns,8.33
+belukha_fce_clk,power_mw,84.1273
+belukha_fce_clk,setup_slack_ns,0.223573
+belukha_fce_clk,synth_cells,12414
+belukha_fce_clk,timed_endpoints,34849
+belukha_fce_clk,wire_length_um,2.14569e+06
 belukha_fce_dft,bench_delivered_word_ratio,1
 belukha_fce_dft,bench_lun_decision_cycles,10
 belukha_fce_dft,bench_offered_words_per_cycle,4

@@ -25,8 +25,8 @@ lib = { slow = "build/port_partition_eco/port_partition_slow.lib", typical = "bu
 [frozen]
 start = "build/belukha_fce_eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
-except = ["top_clock_delay*", "_00649_"]
-reason = "the clock ECO inserts one buffer (top_clock_delay) between the top's clock mux and the root buffer of the top's own tree, so that the top's flops are clocked within the partitions' spread; the mux's output net _00649_ now drives the new buffer, every other cell, pin and net keeps its 1.1 place and wiring"
+except = ["top_clock_delay*", "clkbuf_0__00649_"]
+reason = "the clock ECO inserts one buffer (top_clock_delay) between the top's clock mux and the root buffer of the top's own tree, so that the top's flops are clocked within the partitions' spread; the root buffer clkbuf_0__00649_ keeps its place and now takes its input from the new buffer, and every other cell, pin and net keeps its 1.1 place, connection and wiring"
 
 # ECO size: one cell, and the two nets at its pins
 [[goal]]
