@@ -165,8 +165,8 @@ from the clock ECO, on sign-off's extraction at each corner's scale:
    ir_shift: port_partition PASS, worst 4.78 mV of 9.00 mV at 1.25 times the func power
    ir_shift: belukha_fce PASS, worst 6.45 mV of 15.00 mV at 1.25 times the shift power
 
-The hold share and the IR drop are those of release 1.1: the buffer adds 3.7 um2 at the top and draws no
-measurable current.
+The hold share and the IR drop are those of release 1.1. The buffer adds 7 um2 to the top (sign-off's cell area
+340,632 and 340,639 um2), and its current does not move the worst drop.
 
 Not checked here
 ----------------
