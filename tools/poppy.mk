@@ -12,3 +12,8 @@ gatesim_run = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(4) -nospec
 
 # Steady scheduling of the threads, which keeps long pattern runs from slowing down
 gatesim_steady_option := --repeat
+
+# Every flop and latch of the kit's cell models (their sequential tables) started at 0 or 1 rather than unknown; the
+# variables of the testbench and of the memory models keep their own start
+# gatesim_initial_option VALUE
+gatesim_initial_option = -initreg $(1)
