@@ -223,3 +223,75 @@ Not checked, and weaknesses that remain
 - Each cell takes every value of its own unknown inputs, but unknown values that meet again behind several cells are
   taken as unknown, so a few possible detects may be detections.
 - Transition faults, bridging faults and IDDQ are not measured.
+
+Faults that stop a clock
+------------------------
+
+A detected fault whose planted run fails on unknown values only, as fault 26 does, now runs twice more, once with
+every flop and latch of the netlists started at 0 and once at 1, and counts as detected only where both runs fail
+with a 0 or 1 at a named bit. The fault-free netlists run the same stages at 0 and at 1 and must pass them (the
+chain tests, and the patterns too where a fault's run reached them). Every other fault keeps its single run from
+unknown flops. The start is the simulator's option for the flops' and latches' tables (``gatesim_initial_option``
+in ``tools/poppy.mk``), which leaves the variables of the testbench and of the SRAM models unknown as before, so the
+arrays stay unknown as the generator models them. The testbench takes ``+initial=0`` or ``1`` beside it, and a flop
+and a latch of the kit whose clocks never move show the start: a run whose probes do not start at the value that
+it claims (unknown without ``+initial``, on every other run) stops, and the report takes a run at 0 or 1 only with
+the probes' line in its log. A run that claims ``+initial=1`` without the simulator's option stopped with ``every
+flop and latch should start at 1, but the probe flop and latch start at x and x``, and one with the option but no
+``+initial`` stopped the same way.
+
+``make atpg-shipping`` on 22 December 2026, then ``sim-atpg-faults`` and ``sim-atpg-faults-negative`` with the
+settings of ``eco-atpg`` (``ECO_VIEW=build/eco/atpg_view``), ``ATPG_FAULT_JOBS=4``, netlists ``5f9d064f7b74`` and
+``bad589201b8d``, pattern file ``ee517bee99a7`` as above. The generator ran with its 8 threads held to four cores (7.5
+minutes) and gave the same coverage figures. The sample file it wrote is ``0026c0bc288b``, not the ``c3cceadc05b2``
+recorded above: its 50 detected faults are the faults named above (fault 26 among them), but its possible detect
+is fault 60 (group g8 with 62 and 68, 1,510 differences at bits listed for fault 60), not fault 58.
+
+::
+
+   sim-atpg-faults 26 chain tests: ATPG FAIL: 1293 of 50388 bits compared mismatch (0 of them 0 or 1), in 3 patterns (9 s)
+   sim-atpg-faults: detected faults that failed on unknown values only, run again with every flop and latch at 0 and at 1: 26
+   sim-atpg-faults 26 at 0 chain tests: ATPG FAIL: 1 mismatches of 0 or 1 at pattern 0, 17 bits compared (4 s)
+   sim-atpg-faults 26 at 1 chain tests: ATPG FAIL: 1 mismatches of 0 or 1 at pattern 0, 57 bits compared (4 s)
+   sim-atpg-faults: the fault-free netlists with every flop and latch at 0 and at 1, the chain tests alone
+   sim-atpg-faults fault-free at 1 chain tests: ATPG PASS (8 s)
+   sim-atpg-faults fault-free at 0 chain tests: ATPG PASS (9 s)
+   26  detected  fail (chain tests) on unknown values only; at 0 and at 1: fail (chain tests), fault-free at 0 and at 1: pass
+       at 0: pattern 0 chain 16 bit 430 flop u_port1/u_buffer.reply_queue_q[0]$_DFF_PN0_, expected 1, seen 0;
+       at 1: pattern 0 chain 16 bit 429 flop u_port1/u_buffer.reply_queue_q[1]$_DFF_PN0_, expected 0, seen 1
+   sim-atpg-faults: PASS: 70 faults, 50 expected detected, 1 possibly detected and 19 undetected, 70 as expected; 1 detected fault failing on unknown values only judged by the runs with every flop and latch at 0 and at 1: 26
+
+At 0 the two stopped flops of chain 16 hold 0, and the first unload bit of the chain that the ``0011`` stream
+expects as 1 comes out 0. At 1 they hold 1, and the first bit expected as 0 comes out 1. The fault-free netlists
+pass all three chain tests (50,388 bits) at 0 and at 1. No other detected fault failed on unknown values only, so
+the other 49 kept their single run, each failing at a named bit with a 0 or 1.
+
+The negative case is ``sim-atpg-faults-initial-negative``, which ``sim-atpg-faults-negative`` now runs after its own
+case, so ``make eco-atpg`` runs both. In a copy of the runs, fault 26's run at 1 is replaced by the fault-free
+netlists' run at 1, a real run at 1 in which no bit fails, and the report must refuse fault 26 for that run:
+
+::
+
+   sim-atpg-faults-negative: refused with fault 0 expected undetected: 0 undetected fail (patterns) pattern 44 chain 1 bit 108 flop u_crossbar.u_stage0.input_data[34]$_DFF_PP0_, seen 1 <- not as expected
+   sim-atpg-faults-initial-negative: refused with fault 26's run at 1 taken from the fault-free netlists: 26 detected fail (chain tests) on unknown values only; at 1: no failing bit (chain tests pass, patterns not run) pattern 0 chain 16 bit 430 flop u_port1/u_buffer.reply_queue_q[0]$_DFF_PN0_, seen x <- not as expected
+
+The report also refuses a fault whose run at 0 or 1 is missing, fails on unknown values only, or lacks the probes'
+line, or where the fault-free netlists do not pass at that start (tried on hand-made run folders only).
+
+======================================  ===========================================================  ==========
+Check                                   Result                                                       Run time
+======================================  ===========================================================  ==========
+``sim-atpg-faults``                     the planted-fault sample, seed 1001: 70 of 70 as expected,   97 min
+                                        fault 26 detected at 0 and at 1; four simulations at a time
+                                        on a machine that other builds shared
+``sim-atpg-faults-negative``            fault 0 expected undetected: refused; fault 26 with its run  9 s
+                                        at 1 failing nowhere: refused
+``sim-atpg-serial``                     patterns 0 to 31 at the pins: PASS, 542,540 bits             25 s
+``sim-atpg-unmasked``                   refused at pattern 3, ``u_admission.u_lun_high.bist_fail``   4 s
+``sim-atpg-negative``                   fails at pattern 44, chain 1 bit 108                         10 s
+======================================  ===========================================================  ==========
+
+Not checked: the parallel run of every pattern (``sim-atpg``) after the testbench change, and a fault-free run of
+the patterns at 0 and at 1, which only a fault whose run at 0 or 1 reaches the patterns needs. The two starts stand
+in for every start that a tester may see: a start with a mix of 0s and 1s in the stopped flops is not simulated.
+The negative case puts a real run in place of another, and is not a planted fault that one of the starts hides.

@@ -853,37 +853,141 @@ def judge_run(folder, name):
     return "fail", first, known, opens
 
 
-def describe(first):
+def describe(first, expected=False):
     if first is None:
         return "-"
-    seen = f", seen {first.group(7)}"
+    seen = f", expected {first.group(6)}, seen {first.group(7)}" if expected else f", seen {first.group(7)}"
     if first.group(2) is not None:
         return f"pattern {first.group(1)} chain {first.group(2)} bit {first.group(3)} flop {first.group(4)}{seen}"
     return f"pattern {first.group(1)} output {first.group(5)}{seen}"
 
 
-def judge(fault, folder):
-    """A detected fault must make the chain tests at the pins or the parallel run of every pattern fail with a
-    0 or 1 at a named bit. An undetected fault and a possible detect must pass both; a possible detect may
-    differ only at the bits that the generator leaves unknown for it, which the runs take as open. After a failed
-    chain test the patterns are not run."""
+def stage_outcomes(folder):
+    """The outcomes of a run's chain tests and patterns, as judge_run gives them. After a failed chain test the
+    patterns are not run, and count as passed."""
     outcomes = [judge_run(folder, "serial")]
     try:
         skipped = open(os.path.join(folder, "parallel.status")).read().strip() == "skipped"
     except OSError:
         skipped = False
     outcomes.append(("pass", None, None, 0) if skipped and outcomes[0][0] == "fail" else judge_run(folder, "parallel"))
-    if any(outcome[0] not in ("pass", "fail") for outcome in outcomes):
-        return False, next(outcome[0] for outcome in outcomes if outcome[0] not in ("pass", "fail")), "-"
-    opens = sum(outcome[3] for outcome in outcomes)
+    return list(zip(("chain tests", "patterns"), outcomes))
+
+
+def judge(fault, folder, alone=False):
+    """A detected fault must make the chain tests at the pins or the parallel run of every pattern fail with a
+    0 or 1 at a named bit. An undetected fault and a possible detect must pass both; a possible detect may
+    differ only at the bits that the generator leaves unknown for it, which the runs take as open. After a failed
+    chain test the patterns are not run. A detected fault run alone whose run fails on unknown values only, as one
+    that stops a clock does, is judged by its runs with every flop and latch started at 0 and at 1."""
+    outcomes = stage_outcomes(folder)
+    if any(outcome[0] not in ("pass", "fail") for _, outcome in outcomes):
+        return False, next(outcome[0] for _, outcome in outcomes if outcome[0] not in ("pass", "fail")), "-"
+    opens = sum(outcome[3] for _, outcome in outcomes)
     noted = f", {opens} at open bits" if opens else ""
-    failed = [(name, outcome) for name, outcome in zip(("chain tests", "patterns"), outcomes) if outcome[0] == "fail"]
+    failed = [(name, outcome) for name, outcome in outcomes if outcome[0] == "fail"]
     if failed:
         name, (_, first, known, _) = failed[0]
         if fault["expect"] == "detected" and known is None:
-            return False, f"fail ({name}) on unknown values only{noted}", describe(first)
+            unknown = f"fail ({name}) on unknown values only{noted}"
+            if alone:
+                return judge_initial(folder, unknown, describe(first))
+            return False, unknown, describe(first)
         return fault["expect"] == "detected", f"fail ({name}){noted}", describe(known or first)
     return fault["expect"] != "detected", f"pass{noted}", "-"
+
+
+# ----------------------------------------------------------------------------------------------------------------
+# runs with every flop and latch started at 0 and at 1
+
+# A detected fault whose run fails on unknown values only runs again in folders init0 and init1 below its own, and
+# the fault-free netlists run in the same way in INITIAL_CONTROL below the runs' folder
+INITIAL_VALUES = ("0", "1")
+INITIAL_CONTROL = "initial_control"
+INITIAL_SHOWN = "atpg: every flop and latch started at {value}, as the probe flop and latch show"
+
+
+def initial_run(folder, value):
+    return os.path.join(folder, f"init{value}")
+
+
+def shows_start(folder, name, value):
+    """Whether a log shows its flops and latches started at the value, by the testbench's probes"""
+    try:
+        return INITIAL_SHOWN.format(value=value) in open(os.path.join(folder, f"{name}.log")).read()
+    except OSError:
+        return False
+
+
+def unknown_only(fault, folder):
+    """Whether a detected fault run alone failed on unknown values only, and so needs the runs at 0 and at 1"""
+    if fault["expect"] != "detected" or not os.path.exists(os.path.join(folder, "serial.status")):
+        return False
+    outcomes = stage_outcomes(folder)
+    failed = [outcome for _, outcome in outcomes if outcome[0] == "fail"]
+    return bool(failed) and failed[0][2] is None and all(outcome[0] in ("pass", "fail") for _, outcome in outcomes)
+
+
+def judge_initial(folder, unknown, where):
+    """A fault whose run fails on unknown values only counts as detected only where its run with every flop and latch
+    started at 0 and its run with them at 1 both fail with a 0 or 1 at a named bit, each run showing by the
+    testbench's probes that it started so, and the fault-free netlists pass the same runs at 0 and at 1."""
+    found = []
+    for value in INITIAL_VALUES:
+        run = initial_run(folder, value)
+        if not os.path.exists(os.path.join(run, "serial.status")):
+            return False, f"{unknown}; not run at {value}", where
+        outcomes = stage_outcomes(run)
+        failed = [(name, outcome) for name, outcome in outcomes if outcome[0] == "fail"]
+        if not failed and outcomes[0][1][0] == "pass" and run_verdicts(run)[1] == "skipped":
+            return False, f"{unknown}; at {value}: no failing bit (chain tests pass, patterns not run)", where
+        for name, outcome in outcomes:
+            if outcome[0] not in ("pass", "fail"):
+                return False, f"{unknown}; at {value}: {name} {outcome[0]}", where
+        if not failed:
+            return False, f"{unknown}; at {value}: pass, no failing bit", where
+        name, (_, first, known, _) = failed[0]
+        if known is None:
+            return False, f"{unknown}; at {value}: fail ({name}) on unknown values only", describe(first, True)
+        if not shows_start(run, "serial" if name == "chain tests" else "parallel", value):
+            return False, f"{unknown}; at {value}: the {name}' log does not show the flops started at {value}", where
+        found.append((value, name, known))
+    control = os.path.join(os.path.dirname(os.path.normpath(folder)), INITIAL_CONTROL)
+    for value, name, _ in found:
+        run = initial_run(control, value)
+        stages = ["chain tests"] + (["patterns"] if name == "patterns" else [])
+        verdicts = dict(stage_outcomes(run)) if os.path.exists(os.path.join(run, "serial.status")) else {}
+        for stage in stages:
+            verdict = verdicts[stage][0] if stage in verdicts else "not run"
+            if verdict != "pass" or not shows_start(run, "serial" if stage == "chain tests" else "parallel", value):
+                return False, f"{unknown}; the fault-free netlists at {value}: {stage} {verdict}", where
+    stages = sorted({name for _, name, _ in found})
+    return True, (f"{unknown}; at 0 and at 1: fail ({' and '.join(stages)}), fault-free at 0 and at 1: pass"), \
+        "; ".join(f"at {value}: {describe(known, True)}" for value, _, known in found)
+
+
+def initial(args):
+    """Print the detected faults run alone whose run failed on unknown values only, or with --control-patterns
+    whether one of their runs at 0 or at 1 reached the patterns, which the fault-free runs must then take too"""
+    faults = [fault for fault in read_sample(args.sample)
+              if unknown_only(fault, os.path.join(args.runs, fault["id"]))]
+    if any(fault["id"] == INITIAL_CONTROL for fault in read_sample(args.sample)):
+        raise BenchError(f"{args.sample}: fault ID {INITIAL_CONTROL} names the fault-free runs' folder")
+    if args.control_patterns:
+        reached = False
+        for fault in faults:
+            for value in INITIAL_VALUES:
+                try:
+                    status = open(os.path.join(initial_run(os.path.join(args.runs, fault["id"]), value),
+                                               "parallel.status")).read().strip()
+                except OSError:
+                    continue
+                reached = reached or status != "skipped"
+        print("yes" if reached else "no")
+        return
+    chosen = [fault["id"] for fault in faults]
+    if chosen:
+        print("\n".join(chosen[:1] if args.first else chosen))
 
 
 def report(args):
@@ -898,7 +1002,7 @@ def report(args):
         own_chain = [name for kind, name, members in entries if kind == "chain" and members == [fault["id"]]]
         groups_of = [name for kind, name, members in entries if kind == "group" and fault["id"] in members]
         if alone or not (own_chain or groups_of):
-            good, outcome, where = judge(fault, folder)
+            good, outcome, where = judge(fault, folder, alone)
         elif own_chain and judge_run(os.path.join(args.runs, own_chain[-1]), "serial")[0] != "pass":
             verdict, first, known, _ = judge_run(os.path.join(args.runs, own_chain[-1]), "serial")
             good = verdict == "fail" and fault["expect"] == "detected" and known is not None
@@ -925,6 +1029,10 @@ def report(args):
     expected = {name: sum(1 for fault in faults if fault["expect"] == name) for name in EXPECTATIONS}
     summary = (f"{len(faults)} faults, {expected['detected']} expected detected, {expected['possible']} possibly "
                f"detected and {expected['undetected']} undetected, {len(faults) - len(wrong)} as expected")
+    twice = [fault["id"] for fault, _, outcome, _ in rows if "on unknown values only;" in outcome]
+    if twice:
+        summary += (f"; {len(twice)} detected {'fault' if len(twice) == 1 else 'faults'} failing on unknown values "
+                    f"only judged by the runs with every flop and latch at 0 and at 1: {' '.join(twice)}")
     if wrong or unexplained:
         extra = f", groups failing with no failing member: {' '.join(unexplained)}" if unexplained else ""
         print(f"sim-atpg-faults: FAIL: {summary}, not as expected: {' '.join(wrong) or 'none'}{extra}")
@@ -1019,6 +1127,13 @@ def main():
     lister.add_argument("--sample", required=True)
     lister.add_argument("--expect", choices=EXPECTATIONS, help="only the faults expected so")
     lister.add_argument("--first", action="store_true", help="only the first of them")
+    starter = commands.add_parser("initial", help="print the detected faults whose run failed on unknown values "
+                                  "only, which run again with every flop and latch at 0 and at 1")
+    starter.add_argument("--sample", required=True)
+    starter.add_argument("--runs", required=True, help="folder with one folder a fault")
+    starter.add_argument("--first", action="store_true", help="only the first of them")
+    starter.add_argument("--control-patterns", action="store_true",
+                         help="print yes if a run at 0 or at 1 reached the patterns, no otherwise")
     reporter = commands.add_parser("report", help="compare the fault runs' verdicts with the sample")
     reporter.add_argument("--sample", required=True)
     reporter.add_argument("--runs", required=True, help="folder with one folder a fault")
@@ -1034,6 +1149,8 @@ def main():
             groups(args)
         elif args.command == "refine":
             refine(args)
+        elif args.command == "initial":
+            initial(args)
         elif args.command == "list":
             chosen = [fault["id"] for fault in read_sample(args.sample) if args.expect in (None, fault["expect"])]
             if not chosen:

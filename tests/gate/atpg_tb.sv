@@ -40,6 +40,8 @@ module atpg_tb;
   int mismatch_limit = 20;
   int known_limit = 0;
   bit unmasked = 0;
+  // Start of every flop and latch, which the simulator sets: X unless +initial gives 0 or 1
+  string initial_state = "x";
   int progress = 0;
   int mismatches = 0;
   int known_mismatches = 0;
@@ -275,6 +277,33 @@ module atpg_tb;
       report_progress(pattern);
     end
   endtask
+
+  // ----------------------------------------------------------------------------------------------------------------
+  // start of the sequential cells
+
+  // A flop and a latch of the kit whose clocks never move keep the value that the simulator starts every flop and
+  // latch with. +initial=0 or 1 says that the run starts them so (the simulator's option does it, the make target
+  // passes both), and without it they must start unknown, as on every other run. Either way a run whose start is
+  // not the one it claims stops.
+  wire initial_flop_q, initial_latch_q;
+  sg13g2_dfrbpq_1 initial_flop (.Q(initial_flop_q), .CLK(1'b0), .D(1'b0), .RESET_B(1'b1));
+  sg13g2_dlhq_1 initial_latch (.Q(initial_latch_q), .D(1'b0), .GATE(1'b0));
+
+  initial begin
+    logic expected;
+    void'($value$plusargs("initial=%s", initial_state));
+    if (initial_state != "0" && initial_state != "1" && initial_state != "x")
+      finish($sformatf("+initial must be 0 or 1, not '%s'", initial_state));
+    expected = initial_state == "0" ? 1'b0 : initial_state == "1" ? 1'b1 : 1'bx;
+    #(SAMPLE_DELAY);
+    if (initial_flop_q !== expected || initial_latch_q !== expected)
+      finish($sformatf("every flop and latch should start at %s, but the probe flop and latch start at %b and %b",
+                       initial_state, initial_flop_q, initial_latch_q));
+    if (initial_state == "x")
+      $display("atpg: every flop and latch started unknown, as the probe flop and latch show");
+    else
+      $display("atpg: every flop and latch started at %s, as the probe flop and latch show", initial_state);
+  end
 
   // ----------------------------------------------------------------------------------------------------------------
 
