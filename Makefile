@@ -326,11 +326,16 @@ SIGNOFF_THREADS := 8
 # that ship and their checks run beside them from the start, in a view folder of their own, because they take the
 # longest and read only the netlists.
 SIGNOFF_ATPG_LOG := $(BUILD)/signoff/atpg.log
+SIGNOFF_DENSITY_LOG := $(BUILD)/signoff/density.log
 
 signoff: views-partition views-top eco-views clock-views fill-views
 	@mkdir -p $(dir $(SIGNOFF_ATPG_LOG))
-	@$(MAKE) --no-print-directory ECO_VIEW=$(ATPG_VIEW) eco-atpg > $(SIGNOFF_ATPG_LOG) 2>&1 & atpg=$$!; \
+	@$(MAKE) --no-print-directory ECO_VIEW=$(ATPG_VIEW) ECO_VIEW_TOP=$(FILL_TOP_SOURCE) eco-atpg > $(SIGNOFF_ATPG_LOG) 2>&1 & \
+	atpg=$$!; \
 	echo "signoff: stuck-at patterns and their checks running beside, log in $(SIGNOFF_ATPG_LOG)"; \
+	$(MAKE) --no-print-directory fill-density base-fill-negative fill-density-negative > $(SIGNOFF_DENSITY_LOG) 2>&1 & \
+	density=$$!; \
+	echo "signoff: density maps of the filled layouts running beside, log in $(SIGNOFF_DENSITY_LOG)"; \
 	status=0; \
 	signoff run signoff/port_partition.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition || status=1; \
 	signoff run signoff/belukha_fce.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce || status=1; \
@@ -352,6 +357,9 @@ signoff: views-partition views-top eco-views clock-views fill-views
 	  --out $(BUILD)/signoff/port_partition_fill_decks || status=1; \
 	signoff run signoff/belukha_fce_fill.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce_fill || status=1; \
 	$(MAKE) --no-print-directory fill-checks || { echo "signoff: fill-checks failed"; status=1; }; \
+	wait $$density || { echo "signoff: the density maps failed"; status=1; }; \
+	grep -E "^(fill-density|base-fill-negative)[a-z-]*: |^[A-Za-z0-9.]+ +[A-Za-z0-9]+ +[0-9.]+ +(global|worst)" \
+	  $(SIGNOFF_DENSITY_LOG) || true; \
 	wait $$atpg || { echo "signoff: eco-atpg failed"; status=1; }; \
 	grep -E "^(atpg|sim-atpg|atpg-coverage|atpg-negative)[a-z-]*: " $(SIGNOFF_ATPG_LOG) || true; \
 	exit $$status

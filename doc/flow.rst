@@ -730,16 +730,18 @@ Fill
 ----
 
 Release 1.3 adds fill to the signed-off layouts of release 1.1 in a stage of its own, which changes no cell, pin
-or wire. Each level has a fill folder (``build/port_partition_fill/``, ``build/belukha_fce_fill/``) and a sign-off
+or wire. From release 1.4 the top's fill starts from the database of its clock ECO, and the partition's is that of
+release 1.3. Each level has a fill folder (``build/port_partition_fill/``, ``build/belukha_fce_fill/``) and a sign-off
 configuration (``signoff/port_partition_fill.toml``, ``signoff/belukha_fce_fill.toml``) with the level's locked
-limits, the kit's density rules (``[decks] density = true``), a ``[frozen]`` table against the 1.1 final DEF and
+limits, the kit's density rules (``[decks] density = true``), a ``[frozen]`` table against the final DEF that it
+fills (the 1.1 partition's and the clock ECO's top) and
 goals of no cell added, removed or moved. The table keeps ports, pins, pin order, outline, placement, clock tree and
 netlist, and every routing and cut layer with the fill as its only change. Sign-off's wire comparison counts the
 fill as one net named ``fill``, so the goal on rerouted nets is 1.
 
 The top's DRC and LVS take the partition's GDS as clean only from a sign-off run in which ``drc`` and ``lvs`` passed
-on that file. The partition's full fill sign-off cannot be that run while its global Activ and TopMetal2 minimums
-stay open, because both are judged at the top, so ``signoff/port_partition_fill_decks.toml`` checks the same GDS
+on that file. The partition's full fill sign-off cannot be that run while its global TopMetal2 minimum stays open,
+because it is judged at the top, so ``signoff/port_partition_fill_decks.toml`` checks the same GDS
 with the main rules and LVS alone (``--only drc,lvs``). ``make signoff`` runs it before the top.
 
 ==============================  ==================================================================================
@@ -756,7 +758,7 @@ Target                          What it does
 Metal fill
 ~~~~~~~~~~
 
-``flow/fill.tcl`` reads the routed 1.1 database and runs ``density_fill`` with rules that
+``flow/fill.tcl`` reads the routed database and runs ``density_fill`` with rules that
 ``scripts/fill_rules.py`` writes into the build folder at run time from the platform's fill rules (``fill.json`` in
 the platform) and the kit's filler limits. The platform's tiles (2 x 5 um, 1 um from other metal) raised Metal2 of
 the partition only from 15.9% to 19.9% against the kit's 35%, so on Metal1 to Metal5 the gaps also take square
@@ -770,7 +772,11 @@ Fill adds capacitance to the wires beside it, so the stage takes it off again wh
 
 - ``make`` first extracts the 1.1 layouts as sign-off does and lists the nets of every path within 0.35 ns of
   setup at the slow corner or 0.05 ns of hold at the fast one, in func and capture mode across the hierarchy
-  (``scripts/fill_critical_nets.tcl``, ``build/fill/critical_nets.txt``): 140 nets, 138 of them the top's.
+  (``scripts/fill_critical_nets.tcl``, ``build/fill/critical_nets.txt``): 140 nets, 138 of them the top's. The
+  partition's fill keeps this list. The top is filled after its clock ECO, with a list of its own made on the
+  clock ECO's layout with a setup margin of 0.7 ns (``build/fill/critical_top_nets.txt``, 398 nets). Within
+  0.35 ns the list held 49 nets, and the grounded fill then slowed the unlisted input ``config_data[9]``, a long
+  net behind small buffers, by 0.49 ns to -0.086 ns.
 - ``scripts/fill_prune.py`` lists every fill shape within 2 um of those nets on their own layer, or within 1 um
   of them on the layers above and below, and the same round the clock wires, and the stage removes them.
 - At the top this holds for every clock wire. The partition's clock leaves take so much of Metal2 to Metal4 that
@@ -785,11 +791,21 @@ partitions' abstracts block Metal1 to TopMetal1 over their outlines, so the top'
 Base-layer fill
 ~~~~~~~~~~~~~~~
 
-``scripts/base_fill.py`` adds Activ and GatPoly fill to the merged GDS, in tiles in the level's top cell, with the
-sizes, spacings and offsets of the kit's rule values read at run time. The tiles keep off the outline of every
-instance, filler cells and SRAMs included, and at the top off the partitions, because the kit's decks allow no
-device layer over a cell. Rows full of cells therefore take no base-layer fill, and Activ stays under the kit's
-35% at both levels (``runs/fill-1.rst``).
+``scripts/base_fill.py`` adds Activ and GatPoly fill to the merged GDS, in tiles in the level's top cell. The tiles
+keep off the outline of every instance, filler cells and SRAMs included, and at the top off the partitions,
+because the kit's decks allow no device layer over a cell. Rows full of cells therefore take no base-layer fill,
+and the fill goes into the free areas round the SRAMs, the channels and the die's edges.
+
+Release 1.3 placed the kit's fixed pattern of 3.4 um tiles there, which covered 42% of the free area and left
+Activ at 34.72% in the partition and 33.06% over the die, under the kit's 35%. From release 1.4 the tiles are
+designed from the kit's filler rules, read at run time from its rule file and from the filler checks of its
+deck. Each free area is cut into rectangles, which take Activ tiles of 1 to 5 um (``AFil.a1``, ``AFil.a``), as
+large as the rectangle allows, 0.42 um apart (``AFil.b`` as the deck checks it), kept from Activ, Cont, GatPoly and
+NWell by their rules. Every other tile of at least 3.4 um takes a GatPoly bar 1.4 um wide across it, which keeps
+GatPoly over its 15% minimum. The report in the fill folder lists each rule value with its source.
+``make base-fill-negative`` shows the script stopping on a rule file or deck that lacks one of its rules.
+``make fill-density`` measures every density rule of the kit's deck on the filled GDS, the global figures and the
+worst 800 um window, and at the top a table of Activ by region (``runs/fill-2.rst``).
 
 Parasitics with fill
 ~~~~~~~~~~~~~~~~~~~~

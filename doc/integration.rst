@@ -715,14 +715,12 @@ no fill: it carries the top's supply straps, which cover 59% of the die. Fill
 is floating. The hand-off SPEF and timing views count it as joined to ``VSS``,
 which is its worst case for setup.
 
-The block meets every density rule of the kit but one, the global minimum of
-Activ (``AFil.g``, 35%). Over the whole die, partitions included, Activ covers
-33.06%, because the rows are full of cells and filler cells, over which no
-base-layer fill may lie. The rule is judged over the whole chip, so the
-Activ outside the block must exceed 35% of the chip area outside the block
-by at least 97,477 um2, for example with fill in the pad ring's free space
-and in the chip's channels. Each partition alone reads 34.72% Activ and no TopMetal2, which the
-top's straps provide.
+The block meets every density rule of the kit from release 1.4 on. Activ
+covers 40.94% of the die with the four partitions inside it, and 40.24% of
+each partition alone, against the kit's 35% minimum, and every 800 um window
+lies within its limits (``runs/fill-2.rst``). A partition alone has no
+TopMetal2, which the top's straps provide, so its own run of the density
+rules stays open on ``TM2.c`` only.
 
 A metal edit at chip level near the block must keep the kit's spacing from
 the block's fill, and a metal-only ECO inside the block removes the fill
@@ -748,9 +746,9 @@ not run:
        was run on the top's GDS at ``9d486c4``, outside ``make signoff``, and
        reported no violation.
    * - Density rules
-     - Measured in the fill configurations' sign-off (``runs/fill-1.rst``).
-       Every rule passes but the global Activ minimum at both levels and
-       TopMetal2 in the partition alone (Fill and density above).
+     - Measured in the fill configurations' sign-off (``runs/fill-2.rst``).
+       Every rule passes but TopMetal2 in the partition alone, which the top's
+       straps meet (Fill and density above).
    * - Stuck-at test coverage
      - 97.46% for the block, 96.17% for the top's own logic and 97.76% for
        each partition on the netlists of release 1.2, against targets of

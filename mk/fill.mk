@@ -1,8 +1,9 @@
-# Fill of the release 1.1 layouts
+# Fill of the release 1.1 partition and of the top after its clock ECO
 
 FILL := $(BUILD)/fill
 PARTITION_FILL := $(BUILD)/port_partition_fill
 TOP_FILL := $(BUILD)/belukha_fce_fill
+FILL_TOP_SOURCE := $(TOP_CLOCK)
 
 # TopMetal2 is the top's supply layer over the whole die, partitions included, so neither level fills it. The gaps
 # of Metal1 to Metal5 take smaller tiles within the kit's filler rules.
@@ -21,7 +22,7 @@ FILL_KEEP_COVER := 1.0
 fill_clock_layers_port_partition := Metal5
 fill_clock_layers_belukha_fce := $(FILL_LAYERS)
 fill_settings = FILL_RULES=$(abspath $(FILL_RULES)) FILL_PRUNE_SCRIPT=$(abspath scripts/fill_prune.py) \
-  FILL_CRITICAL=$(abspath $(FILL_CRITICAL)) FILL_LAYERS="$(FILL_LAYERS)" FILL_KEEP_SPACE=$(FILL_KEEP_SPACE) \
+  FILL_CRITICAL=$(abspath $(fill_critical_$(1))) FILL_LAYERS="$(FILL_LAYERS)" FILL_KEEP_SPACE=$(FILL_KEEP_SPACE) \
   FILL_KEEP_COVER=$(FILL_KEEP_COVER) FILL_CLOCK_LAYERS="$(fill_clock_layers_$(1))"
 
 # Extraction as sign-off makes it, with sign-off's capacitance scale for each timing corner
@@ -57,38 +58,49 @@ $(FILL_RULES): FORCE
 FILL_SETUP_MARGIN := 0.35
 FILL_HOLD_MARGIN := 0.05
 FILL_CRITICAL := $(FILL)/critical_nets.txt
-fill_margin_slow := $(FILL_SETUP_MARGIN)
-fill_margin_fast := $(FILL_HOLD_MARGIN)
 fill_critical_modes := func capture
+fill_critical_port_partition = $(FILL_CRITICAL)
+fill_critical_belukha_fce = $(FILL_CRITICAL_TOP)
 
-# One session of the list: fill_critical_run MODE CORNER
+# One session of the list: fill_critical_run MODE CORNER FOLDER TOP SETUP_MARGIN
 define fill_critical_run
-@echo "fill: paths within the margin, $(1) mode at the $(2) corner"
-@( $(call timing_command,fill_critical_nets,$(1),$(2),$(FILL)/critical/$(1)_$(2).txt,\
-  TIMING_TOP_NETLIST=$(TOP_ECO)/final.v TIMING_BLOCK_NETLIST=$(PARTITION_ECO)/final.v \
-  TIMING_TOP_SPEF=$(FILL)/critical/belukha_fce_$(2).spef TIMING_BLOCK_SPEF=$(FILL)/critical/port_partition_$(2).spef \
-  FILL_MARGIN=$(fill_margin_$(2))) ) || { grep -h "FAIL" $(FILL)/critical/$(1)_$(2).txt.log; exit 1; }
-@grep -h "^fill_critical: .*\(endpoints\|nets\)" $(FILL)/critical/$(1)_$(2).txt.log
-@cat $(FILL)/critical/$(1)_$(2).txt >> $@.new
+@echo "fill: paths within the margin, $(1) mode at the $(2) corner, $(notdir $(4))"
+@( $(call timing_command,fill_critical_nets,$(1),$(2),$(3)/$(1)_$(2).txt,\
+  TIMING_TOP_NETLIST=$(4)/final.v TIMING_BLOCK_NETLIST=$(PARTITION_ECO)/final.v \
+  TIMING_TOP_SPEF=$(3)/belukha_fce_$(2).spef TIMING_BLOCK_SPEF=$(3)/port_partition_$(2).spef \
+  FILL_MARGIN=$(if $(filter slow,$(2)),$(5),$(FILL_HOLD_MARGIN))) ) || { grep -h "FAIL" $(3)/$(1)_$(2).txt.log; exit 1; }
+@grep -h "^fill_critical: .*\(endpoints\|nets\)" $(3)/$(1)_$(2).txt.log
+@cat $(3)/$(1)_$(2).txt >> $@.new
 
 endef
 
-$(FILL)/critical.inputs: $(PARTITION_ECO)/final.def $(TOP_ECO)/final.def $(PARTITION_ECO)/port_partition.lef FORCE
-	$(call stamp,$(PARTITION_ECO)/final.def $(TOP_ECO)/final.def $(PARTITION_ECO)/port_partition.lef \
-	  $(PARTITION_ECO)/final.v $(TOP_ECO)/final.v flow/fill_extract.tcl scripts/fill_critical_nets.tcl \
-	  scripts/flat_load.tcl $(foreach mode,$(fill_critical_modes),$(timing_sdc_$(mode))),\
-	  $(FILL_SETUP_MARGIN) $(FILL_HOLD_MARGIN) $(fill_critical_modes))
+# The list of the critical nets with a given top: fill_critical_rule LIST FOLDER TOP SETUP_MARGIN
+define fill_critical_rule
+$(1:.txt=.inputs): $(PARTITION_ECO)/final.def $(3)/final.def $(PARTITION_ECO)/port_partition.lef FORCE
+	$$(call stamp,$(PARTITION_ECO)/final.def $(3)/final.def $(PARTITION_ECO)/port_partition.lef \
+	  $(PARTITION_ECO)/final.v $(3)/final.v flow/fill_extract.tcl scripts/fill_critical_nets.tcl \
+	  scripts/flat_load.tcl $$(foreach mode,$$(fill_critical_modes),$$(timing_sdc_$$(mode))),\
+	  $(4) $$(FILL_HOLD_MARGIN) $$(fill_critical_modes))
 
-$(FILL_CRITICAL): $(FILL)/critical.inputs
-	@mkdir -p $(FILL)/critical
-	$(call fill_extract,$(PARTITION_ECO),,0,$(FILL)/critical/port_partition.spef)
-	$(call fill_extract,$(TOP_ECO),$(abspath $(PARTITION_ECO)/port_partition.lef),0,$(FILL)/critical/belukha_fce.spef)
-	@$(foreach level,port_partition belukha_fce,$(foreach corner,slow fast,$(call fill_corner_spef,\
-	  $(FILL)/critical/$(level).spef,$(FILL)/critical/$(level)_$(corner).spef,$(corner)) > /dev/null &&)) true
-	@rm -f $@.new
-	$(foreach mode,$(fill_critical_modes),$(foreach corner,slow fast,$(call fill_critical_run,$(mode),$(corner))))
-	@sort -u $@.new > $@ && rm -f $@.new
-	@echo "fill: $$(wc -l < $@) nets on paths within the margins"
+$(1): $(1:.txt=.inputs)
+	@mkdir -p $(2)
+	$$(call fill_extract,$(PARTITION_ECO),,0,$(2)/port_partition.spef)
+	$$(call fill_extract,$(3),$$(abspath $(PARTITION_ECO)/port_partition.lef),0,$(2)/belukha_fce.spef)
+	@$$(foreach level,port_partition belukha_fce,$$(foreach corner,slow fast,$$(call fill_corner_spef,\
+	  $(2)/$$(level).spef,$(2)/$$(level)_$$(corner).spef,$$(corner)) > /dev/null &&)) true
+	@rm -f $$@.new
+	$$(foreach mode,$$(fill_critical_modes),$$(foreach corner,slow fast,$$(call fill_critical_run,$$(mode),$$(corner),$(2),$(3),$(4))))
+	@sort -u $$@.new > $$@ && rm -f $$@.new
+	@echo "fill: $$$$(wc -l < $$@) nets on paths within the margins"
+endef
+
+# The partition keeps the fill of release 1.3, whose list was made with the 1.1 top. The top's fill keeps off the
+# critical nets of the top after its clock ECO, within a wider setup margin, because grounded fill slowed the input
+# config_data[9], a long net behind small buffers at +0.41 ns without fill, by 0.49 ns.
+FILL_CRITICAL_TOP := $(FILL)/critical_top_nets.txt
+FILL_TOP_SETUP_MARGIN := 0.7
+$(eval $(call fill_critical_rule,$(FILL_CRITICAL),$(FILL)/critical,$(TOP_ECO),$(FILL_SETUP_MARGIN)))
+$(eval $(call fill_critical_rule,$(FILL_CRITICAL_TOP),$(FILL)/critical_top,$(FILL_TOP_SOURCE),$(FILL_TOP_SETUP_MARGIN)))
 
 # Run a fill-stage script in a level's fill folder: fill_stage LEVEL FOLDER SCRIPT INPUT [SETTINGS]
 define fill_stage
@@ -176,12 +188,12 @@ TOP_FILL_VIEWS := $(PARTITION_FILL)/port_partition.lef $(PARTITION_FILL)/port_pa
 
 fill-top: $(TOP_FILL)/belukha_fce.gds $(TOP_FILL)/belukha_fce.lef $(FILL_VIEW_CORNERS:%=$(TOP_FILL)/belukha_fce_%.lib)
 
-$(TOP_FILL)/fill.inputs: $(TOP_ECO)/final.odb $(FILL_RULES) $(FILL_CRITICAL) FORCE
-	$(call stamp,$(TOP_ECO)/final.odb $(FILL_RULES) $(FILL_CRITICAL) $(BUILD)/belukha_fce/flow.sdc $(FLOW_COMMON) \
+$(TOP_FILL)/fill.inputs: $(FILL_TOP_SOURCE)/final.odb $(FILL_RULES) $(FILL_CRITICAL_TOP) FORCE
+	$(call stamp,$(FILL_TOP_SOURCE)/final.odb $(FILL_RULES) $(FILL_CRITICAL_TOP) $(BUILD)/belukha_fce/flow.sdc $(FLOW_COMMON) \
 	  flow/fill.tcl scripts/fill_prune.py,$(FILL_LAYERS) $(FILL_KEEP_SPACE) $(FILL_KEEP_COVER) $(fill_clock_layers_belukha_fce))
 
 $(TOP_FILL)/final.odb $(TOP_FILL)/final.def $(TOP_FILL)/final.v &: $(TOP_FILL)/fill.inputs
-	$(call fill_stage,belukha_fce,$(TOP_FILL),fill,$(TOP_ECO)/final.odb,$(call fill_settings,belukha_fce))
+	$(call fill_stage,belukha_fce,$(TOP_FILL),fill,$(FILL_TOP_SOURCE)/final.odb,$(call fill_settings,belukha_fce))
 
 $(TOP_FILL)/extract.inputs: $(TOP_FILL)/final.def $(PARTITION_FILL)/port_partition.lef FORCE
 	$(call stamp,$< $(PARTITION_FILL)/port_partition.lef flow/fill_extract.tcl scripts/scale_spef.py \
@@ -224,14 +236,14 @@ fill-views: fill-partition fill-top $(PARTITION_FILL)/unfilled.spef $(TOP_FILL)/
 # ----------------------------------------------------------------------------------------------------------------
 # the project's own checks on the filled layouts
 
-# The stuck-at patterns of the ECO's netlists are made in a view folder of their own, so that they can run beside
-# the checks of the ECO's view folder
+# The stuck-at patterns of the shipping netlists, the partition ECO's and the clock ECO's, are made in a view folder
+# of their own, so that they can run beside the checks of the other view folders
 ATPG_VIEW := $(ECO)/atpg_view
 
 .PHONY: atpg-shipping
 atpg-shipping:
-	@$(MAKE) --no-print-directory ECO_VIEW=$(ATPG_VIEW) eco-view
-	@$(MAKE) --no-print-directory ECO_VIEW=$(ATPG_VIEW) atpg-current
+	@$(MAKE) --no-print-directory ECO_VIEW=$(ATPG_VIEW) ECO_VIEW_TOP=$(FILL_TOP_SOURCE) eco-view
+	@$(MAKE) --no-print-directory ECO_VIEW=$(ATPG_VIEW) ECO_VIEW_TOP=$(FILL_TOP_SOURCE) atpg-current
 
 .PHONY: atpg-current
 atpg-current:
@@ -239,8 +251,8 @@ atpg-current:
 
 # The checks read a level's files from $(BUILD)/<level>/ as in the ECO's view folder, and the flat timing takes
 # each corner's parasitics at sign-off's scale from $(BUILD)/signoff/<level>/. FILL_PARASITICS=unfilled gives the
-# same extraction without fill, for comparison. The netlists are the 1.1 ECO's, so the stuck-at patterns of the
-# ATPG view and the simulations of the ECO's view serve here too.
+# same extraction without fill, for comparison. The netlists are the partition ECO's and the clock ECO's, so the
+# stuck-at patterns of the ATPG view and the simulations of the clock ECO's view serve here too.
 FILL_PARASITICS ?= final
 FILL_VIEW := $(FILL)/view$(if $(filter unfilled,$(FILL_PARASITICS)),_unfilled)
 FILL_LINKED := $(foreach level,port_partition belukha_fce,$(foreach file,final.v final.def final.spef final.odb \
@@ -270,16 +282,17 @@ fill-view: fill-views
 	@ln -s $(abspath $(PARTITION_ECO))/scan_chains.txt $(FILL_VIEW)/port_partition/scan_chains.txt
 	@ln -s $(abspath $(BUILD))/belukha_fce/scan_chains.txt $(FILL_VIEW)/belukha_fce/scan_chains.txt
 	@ln -s $(abspath $(ATPG_VIEW))/atpg $(FILL_VIEW)/atpg
-	@ln -s $(abspath $(ECO_VIEW))/gatesim $(FILL_VIEW)/gatesim
+	@ln -s $(abspath $(CLOCK_VIEW))/gatesim $(FILL_VIEW)/gatesim
 	@for file in $(FILL_LINKED); do test -e $$file || { echo "fill-view: $$file is missing"; exit 1; }; done
 	@echo "fill-view: $(FILL_VIEW) links the filled layouts ($(FILL_PARASITICS) parasitics) for the checks"
 
 # The fill stage keeps the netlists, so every check of the ECO's netlists holds for the filled layouts
 fill-netlists: fill-views
-	@for level in port_partition belukha_fce; do \
-	  cmp -s $(BUILD)/$${level}_eco/final.v $(BUILD)/$${level}_fill/final.v || \
-	    { echo "fill-netlists: FAIL, the filled $$level's netlist differs from the ECO's"; exit 1; }; \
-	  echo "fill-netlists: $$level $$(sha256sum < $(BUILD)/$${level}_fill/final.v | cut -c1-12), as the ECO's"; \
+	@for pair in port_partition:$(PARTITION_ECO) belukha_fce:$(FILL_TOP_SOURCE); do \
+	  level=$${pair%%:*}; source=$${pair#*:}; \
+	  cmp -s $$source/final.v $(BUILD)/$${level}_fill/final.v || \
+	    { echo "fill-netlists: FAIL, the filled $$level's netlist differs from $$source's"; exit 1; }; \
+	  echo "fill-netlists: $$level $$(sha256sum < $(BUILD)/$${level}_fill/final.v | cut -c1-12), as $$source's"; \
 	done
 
 # Floorplan, scan and spare cells of the filled layouts

@@ -62,14 +62,14 @@ endef
 
 .PHONY: handoff handoff-release-1.0 handoff-set handoff-negative
 
-# Build both levels, the ECO and its fill stage to their views, then collect the set from the filled layouts, which
-# the fill stage's view folder gives under the levels' names. The patterns and simulations are those of the ECO's
-# netlists, which the fill stage keeps.
-handoff: views-partition views-top eco-view eco-source fill-view
+# Build both levels, the ECO, the top's clock ECO and the fill stage to their views, then collect the set from the
+# filled layouts, which the fill stage's view folder gives under the levels' names. The patterns and simulations are
+# those of the netlists of the partition's ECO and the top's clock ECO, which the fill stage keeps.
+handoff: views-partition views-top clock-view eco-source fill-view
 	@$(MAKE) --no-print-directory fill-netlists
 	@$(MAKE) --no-print-directory atpg-shipping
 	@$(MAKE) --no-print-directory $(FILL_CHECK_SETTINGS) HANDOFF=$(abspath $(BUILD))/handoff \
-	  HANDOFF_LAYOUTS="release 1.3, the 1.1 layouts with fill (build/port_partition_fill, build/belukha_fce_fill), parasitics with the fill joined to VSS" \
+	  HANDOFF_LAYOUTS="release 1.4, the 1.1 partition and the top after its clock ECO, with fill (build/port_partition_fill, build/belukha_fce_fill), parasitics with the fill joined to VSS" \
 	  handoff-set
 
 # The set of release 1.0, from the levels' own folders

@@ -1,9 +1,11 @@
 """Activ and GatPoly fill"""
 
 import argparse
+import bisect
 import fnmatch
 import json
 import os
+import re
 import struct
 import sys
 import time
@@ -14,39 +16,49 @@ import klayout.db as db
 
 RULE_FILES = ("libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json",
               "libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json")
+DECK_FILE = "libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc"
 LAYER_FILE = "libs.tech/klayout/tech/sg13g2.lyp"
+
+# The rule file holds AFil.b at 1.0 um, which the kit's SG13G2 Layout Rules (5.6) changed to 0.42 um in revision
+# 0.4, and its GFil_j is not the end cap. Width, space and end cap of the fillers are therefore taken from the extra
+# rules deck, which checks them, and every other spacing from the rule file.
+DECK_RULES = ("AFil.a", "AFil.a1", "AFil.b", "GFil.a", "GFil.b", "GFil.c", "GFil.j")
+FILE_RULES = ("grid", "AFil.c", "AFil.c1", "AFil.d", "AFil.e", "AFil.i", "AFil.g", "AFil_size_y",
+              "GFil.d", "GFil.e", "GFil.f", "GFil.g", "GFil_size_y")
 
 # Spacing rule of each filler to the layers that a placed cell or the top cell can hold
 SPACINGS = {
     "Activ.filler": {
-        "Activ.drawing": "AFil_c1",
-        "GatPoly.drawing": "AFil_c",
-        "Cont.drawing": "AFil_c",
-        "NWell.drawing": "AFil_d",
-        "nBuLay.drawing": "AFil_d",
-        "TRANS.drawing": "AFil_e",
-        "PWell.block": "AFil_i",
-        "Activ.filler": "AFil_b",
+        "Activ.drawing": "AFil.c1",
+        "GatPoly.drawing": "AFil.c",
+        "Cont.drawing": "AFil.c",
+        "NWell.drawing": "AFil.d",
+        "nBuLay.drawing": "AFil.d",
+        "TRANS.drawing": "AFil.e",
+        "PWell.block": "AFil.i",
+        "Activ.filler": "AFil.b",
         "Activ.nofill": None,
     },
     "GatPoly.filler": {
-        "Activ.drawing": "GFil_d",
-        "GatPoly.drawing": "GFil_d",
-        "Cont.drawing": "GFil_d",
-        "pSD.drawing": "GFil_d",
-        "nSD.block": "GFil_d",
-        "SalBlock.drawing": "GFil_d",
-        "NWell.drawing": "GFil_e",
-        "nBuLay.drawing": "GFil_e",
-        "TRANS.drawing": "GFil_f",
-        "GatPoly.filler": "GFil_c",
+        "Activ.drawing": "GFil.d",
+        "GatPoly.drawing": "GFil.d",
+        "Cont.drawing": "GFil.d",
+        "pSD.drawing": "GFil.d",
+        "nSD.block": "GFil.d",
+        "SalBlock.drawing": "GFil.d",
+        "NWell.drawing": "GFil.e",
+        "nBuLay.drawing": "GFil.e",
+        "TRANS.drawing": "GFil.f",
+        "GatPoly.filler": "GFil.c",
         "GatPoly.nofill": None,
     },
 }
-FILLER_SPACE = {"Activ.filler": "AFil_b", "GatPoly.filler": "GFil_c"}
+FILLER_SPACE = {"Activ.filler": "AFil.b", "GatPoly.filler": "GFil.c"}
 DENSITY_LAYERS = {"Activ": ("Activ.drawing", "Activ.filler", "Activ.mask"),
                   "GatPoly": ("GatPoly.drawing", "GatPoly.filler")}
+DENSITY_RULES = {"Activ": "AFil.g", "GatPoly": "GFil.g"}
 BOUNDARY_LAYERS = ("prBoundary.drawing", "prBoundary.boundary")
+PASSES = 4
 
 
 class FillError(Exception):
@@ -63,10 +75,12 @@ def parse_args():
     parser.add_argument("--top", required=True, help="cell that receives the fill")
     parser.add_argument("--out", required=True, help="filled GDS")
     parser.add_argument("--keep-out", nargs="+", action="extend", default=[], metavar="CELLNAME_GLOB",
-                        help="keep fill off the instances of these cells only (default: every instance); "
-                             "instances of cells that hold a base layer or a prBoundary are kept out always")
+                        help="also keep fill off the instances of these cells; instances of cells that hold a "
+                             "base layer or a prBoundary are kept out always")
     parser.add_argument("--report", required=True, help="text report")
     parser.add_argument("--kit", help="kit folder (default: $PDK_ROOT/ihp-sg13g2)")
+    parser.add_argument("--rules", help="rule file (default: the kit's)")
+    parser.add_argument("--deck", help="DRC deck with the filler width and space checks (default: the kit's)")
     return parser.parse_args()
 
 
@@ -82,14 +96,19 @@ def kit_folder(option):
     return folder
 
 
-def read_rules(kit):
+def read_rule_file(kit, option):
     # Take the rule file that the kit's DRC runner takes, the technology's own ahead of the deck's default
-    for name in RULE_FILES:
-        path = kit / name
-        if path.is_file():
-            break
+    if option:
+        path = Path(option)
+        if not path.is_file():
+            raise FillError(f"rule file {path} not found")
     else:
-        raise FillError(f"no rule file in {kit}: {', '.join(RULE_FILES)}")
+        for name in RULE_FILES:
+            path = kit / name
+            if path.is_file():
+                break
+        else:
+            raise FillError(f"no rule file in {kit}: {', '.join(RULE_FILES)}")
     try:
         rules = json.loads(path.read_text())["drc_rules"]
     except (ValueError, KeyError) as error:
@@ -97,13 +116,55 @@ def read_rules(kit):
     return path, rules
 
 
-def rule(rules, name):
-    if name not in rules:
-        raise FillError(f"rule {name} is missing from the kit's rule file")
-    value = rules[name]
+def file_value(rules, name):
+    key = name.replace(".", "_")
+    if key not in rules:
+        raise FillError(f"rule {key} is missing from the kit's rule file")
+    value = rules[key]
     if isinstance(value, bool) or not isinstance(value, (int, float)):
-        raise FillError(f"rule {name} cannot be read from the kit's rule file (value {value!r})")
+        raise FillError(f"rule {key} cannot be read from the kit's rule file (value {value!r})")
     return float(value)
+
+
+def read_deck(kit, option):
+    """Values of the filler checks, such as Activ_filler.ext_space(0.42.um) ahead of output("AFil.b")"""
+    path = Path(option) if option else kit / DECK_FILE
+    if not path.is_file():
+        raise FillError(f"DRC deck {path} not found")
+    checks = {}
+    for block in re.split(r"->\s*(?:\(;\w+\)\s*)?do\b", path.read_text()):
+        found = re.search(r"end\.\(\)\.output\(\"([^\"]+)\"", block)
+        if found:
+            checks.setdefault(found.group(1), []).append(block[:found.start()])
+    values = {}
+    for name in DECK_RULES:
+        layer = "Activ_filler" if name.startswith("AFil") else "GatPoly_filler"
+        bodies = checks.get(name, [])
+        if len(bodies) != 1 or layer not in bodies[0]:
+            raise FillError(f"rule {name} is missing from the kit's deck {path.name} "
+                            f"({len(bodies)} checks of that name on {layer})")
+        numbers = {float(number) for number in re.findall(r"(\d+(?:\.\d+)?)\.um\b", bodies[0])}
+        if len(numbers) != 1:
+            raise FillError(f"rule {name} cannot be read from the kit's deck {path.name} "
+                            f"({len(numbers)} values in its check)")
+        values[name] = numbers.pop()
+    return path, values
+
+
+def read_rules(args, kit):
+    rule_path, rules = read_rule_file(kit, args.rules)
+    deck_path, checks = read_deck(kit, args.deck)
+    value = {name: file_value(rules, name) for name in FILE_RULES}
+    value.update(checks)
+    disagree = []
+    for name in DECK_RULES:
+        key = name.replace(".", "_")
+        if isinstance(rules.get(key), (int, float)) and float(rules[key]) != value[name] and name != "GFil.j":
+            disagree.append(f"{name} {value[name]:g} um in the deck, {float(rules[key]):g} um in the rule file")
+    for name, number in value.items():
+        if name != "grid" and abs(number / value["grid"] - round(number / value["grid"])) > 1e-6:
+            raise FillError(f"rule {name} = {number} um is off the kit's grid of {value['grid']} um")
+    return rule_path, deck_path, value, disagree
 
 
 def read_layer_table(kit):
@@ -133,42 +194,18 @@ def to_dbu(value, dbu, name):
     return units
 
 
-def pattern(rules, dbu):
-    """Tile sizes and steps in database units, checked against the kit's own fill rules"""
-    value = {name: rule(rules, name) for name in (
-        "grid", "AFil_a", "AFil_a1", "AFil_b", "AFil_size_x", "AFil_size_y", "AFil_space", "AFil_offset",
-        "GFil_a", "GFil_b", "GFil_c", "GFil_size_x", "GFil_size_y", "GFil_space", "GFil_offset",
-        "GFil_space_GFil")}
-    for name, number in value.items():
-        if name != "grid" and abs(number / value["grid"] - round(number / value["grid"])) > 1e-6:
-            raise FillError(f"rule {name} = {number} um is off the kit's grid of {value['grid']} um")
-    size = {name: to_dbu(number, dbu, name) for name, number in value.items()}
-
-    # Check the tiles against width and space, and that a GatPoly bar crosses its Activ tile
+def check_values(value):
     problems = []
-    for axis in ("x", "y"):
-        if not value["AFil_a1"] <= value[f"AFil_size_{axis}"] <= value["AFil_a"]:
-            problems.append(f"AFil_size_{axis} outside AFil.a1 to AFil.a")
-    if not value["GFil_b"] <= min(value["GFil_size_x"], value["GFil_size_y"]) <= value["GFil_a"]:
-        problems.append("GatPoly bar outside GFil.b to GFil.a")
-    if value["AFil_space"] < value["AFil_b"]:
-        problems.append("AFil_space below AFil.b")
-    if min(value["GFil_space"], value["GFil_space_GFil"] - value["GFil_size_x"]) < value["GFil_c"]:
-        problems.append("GatPoly bar spacing below GFil.c")
-    activ_step_y = size["AFil_size_y"] + size["AFil_space"]
-    activ_step_x = size["AFil_size_x"] + size["AFil_space"]
-    overhang = (size["GFil_size_x"] - size["AFil_size_x"]) // 2
-    if size["GFil_size_y"] + size["GFil_space"] != activ_step_y:
-        problems.append("GatPoly row step differs from the Activ row step")
-    if size["GFil_space_GFil"] % activ_step_x or size["GFil_offset"] != size["AFil_offset"]:
-        problems.append("GatPoly column step or offset does not land on the Activ tiles")
-    if overhang <= 0 or size["GFil_size_y"] >= size["AFil_size_y"] or (size["GFil_size_x"] - size["AFil_size_x"]) % 2:
-        problems.append("GatPoly bar does not cross an Activ tile")
-    if overhang >= size["AFil_space"]:
-        problems.append("GatPoly bar reaches the next Activ tile")
+    if not value["AFil.a1"] < value["AFil.a"]:
+        problems.append("AFil.a1 is not below AFil.a")
+    if not value["GFil.b"] <= value["GFil_size_y"] <= value["GFil.a"]:
+        problems.append("the GatPoly bar is outside GFil.b to GFil.a")
+    if value["GFil_size_y"] >= value["AFil_size_y"]:
+        problems.append("the GatPoly bar is as wide as the kit's Activ tile")
+    if value["GFil.j"] >= value["AFil.b"]:
+        problems.append("a GatPoly end cap would reach the next Activ tile")
     if problems:
         raise FillError("the kit's fill values give no usable pattern: " + "; ".join(problems))
-    return value, size
 
 
 def cell_layers(layout, cell, table):
@@ -203,7 +240,7 @@ def density(layout, top, table, area_box):
     return result
 
 
-def keep_out(layout, top, table, rules, globs):
+def keep_out(layout, top, table, value, globs):
     """Blocked region of each filler: grown instance outlines and the top cell's own shapes"""
     device = {name for names in SPACINGS.values() for name in names if not name.endswith(".filler")}
     device.update(BOUNDARY_LAYERS)
@@ -212,16 +249,18 @@ def keep_out(layout, top, table, rules, globs):
     exempt = set()
     margins = {}
 
-    # Grow each instance by the largest spacing between the filler and what its cell holds
+    # Grow each cell, macro and partition by the largest spacing between the filler and what it holds. Via cells
+    # and the metal fill cell hold no base layer, and the metal fill cell spans the whole core, so they are filled
+    # under unless named.
     for instance in top.each_inst():
         cell = instance.cell
         if cell.cell_index() not in margins:
             held = cell_layers(layout, cell, table) & device
-            wanted = not globs or any(fnmatch.fnmatchcase(cell.name, glob) for glob in globs)
-            if held or wanted:
+            named = any(fnmatch.fnmatchcase(cell.name, glob) for glob in globs)
+            if held or named:
                 margins[cell.cell_index()] = {
-                    filler: max([rule(rules, FILLER_SPACE[filler]) / 2]
-                                + [rule(rules, key) for name, key in spacing.items() if key and name in held])
+                    filler: max([value[FILLER_SPACE[filler]] / 2]
+                                + [value[key] for name, key in spacing.items() if key and name in held])
                     for filler, spacing in SPACINGS.items()}
             else:
                 margins[cell.cell_index()] = None
@@ -241,7 +280,7 @@ def keep_out(layout, top, table, rules, globs):
             index = layout.find_layer(*layer_of(table, name))
             if index is None or top.shapes(index).is_empty():
                 continue
-            grow = round(rule(rules, key) / layout.dbu) if key else 0
+            grow = round(value[key] / layout.dbu) if key else 0
             blocked[filler].insert(db.Region(top.shapes(index)).sized(grow))
     for region in blocked.values():
         region.merge()
@@ -249,88 +288,138 @@ def keep_out(layout, top, table, rules, globs):
     return blocked, counts, sorted(exempt), used
 
 
-def free_spans(free, die, size, grid, phase):
-    """Stretches of each tile row that a whole Activ tile height can use, by row"""
-    step_y = size["AFil_size_y"] + size["AFil_space"]
-    height = size["AFil_size_y"]
-    rows = range(-(-(die.bottom - phase) // step_y), (die.top - height - phase) // step_y + 1)
-    bands = db.Region([db.Box(die.left, row * step_y + phase, die.right, row * step_y + phase + height)
-                       for row in rows])
-    taken = {row: [] for row in rows}
-    for polygon in (bands - free).each():
-        box = polygon.bbox()
-        taken[(box.bottom - phase) // step_y].append((box.left, box.right))
-    spans = {}
-    for row in rows:
-        left, found = die.left, []
-        for start, stop in sorted(taken[row]) + [(die.right, die.right)]:
-            if start > left:
-                found.append((-(-left // grid) * grid, start // grid * grid))
-            left = max(left, stop)
-        spans[row] = [(start, stop) for start, stop in found if stop - start >= size["AFil_size_x"]]
-    return spans
+def shared_sides(boxes):
+    """For each box, whether another box of the same decomposition touches its bottom, top, left and right side"""
+    def index(pairs):
+        table = {}
+        for key, start, stop in pairs:
+            table.setdefault(key, []).append((start, stop))
+        for spans in table.values():
+            spans.sort()
+        return table
+
+    # Sides at one height never overlap, so only the last span that starts before the side's end can touch it
+    def touches(table, key, start, stop):
+        spans = table.get(key, [])
+        position = bisect.bisect_left(spans, (stop, stop))
+        return position > 0 and spans[position - 1][1] > start
+
+    bottoms = index((box.bottom, box.left, box.right) for box in boxes)
+    tops = index((box.top, box.left, box.right) for box in boxes)
+    lefts = index((box.left, box.bottom, box.top) for box in boxes)
+    rights = index((box.right, box.bottom, box.top) for box in boxes)
+    return [(touches(tops, box.bottom, box.left, box.right), touches(bottoms, box.top, box.left, box.right),
+             touches(rights, box.left, box.bottom, box.top), touches(lefts, box.right, box.bottom, box.top))
+            for box in boxes]
+
+
+def spread(start, stop, size, largest, space, grid):
+    """Tile positions and width along one side: as few tiles as the largest size allows, the stretch used up"""
+    start = -(-start // grid) * grid
+    stop = stop // grid * grid
+    length = stop - start
+    if length < size:
+        return [], 0
+    count = -(-(length + space) // (largest + space))
+    width = (length - (count - 1) * space) // count // grid * grid
+    slack = (length - count * width - (count - 1) * space) // 2 // grid * grid
+    return [start + slack + number * (width + space) for number in range(count)], width
+
+
+def tiles_in(polygon, mode, size):
+    """Tiles of one free polygon, cut into rectangles across the given direction"""
+    pieces = [piece.bbox() for piece in polygon.decompose_trapezoids(mode) if piece.is_box()]
+    half = -(-size["AFil.b"] // 2 // size["grid"]) * size["grid"]
+    tiles = []
+    for box, (bottom, top, left, right) in zip(pieces, shared_sides(pieces)):
+        xs, width = spread(box.left + half * left, box.right - half * right, size["AFil.a1"], size["AFil.a"],
+                           size["AFil.b"], size["grid"])
+        ys, height = spread(box.bottom + half * bottom, box.top - half * top, size["AFil.a1"], size["AFil.a"],
+                            size["AFil.b"], size["grid"])
+        tiles += [(db.Box(x, y, x + width, y + height), column + row)
+                  for column, x in enumerate(xs) for row, y in enumerate(ys)]
+    return tiles
+
+
+def bar_over(tile, size):
+    """A GatPoly bar across a tile at least as tall as the kit's own, with the end cap on both sides"""
+    if tile.height() < size["AFil_size_y"]:
+        return None
+    rise = (tile.height() - size["GFil_size_y"]) // 2 // size["grid"] * size["grid"]
+    return db.Box(tile.left - size["GFil.j"], tile.bottom + rise, tile.right + size["GFil.j"],
+                  tile.bottom + rise + size["GFil_size_y"])
+
+
+def apart(boxes, space):
+    """Keep the boxes, in order, that lie at least the space from every box kept before"""
+    bucket = 20000
+    kept, grid = [], {}
+    for box in boxes:
+        near = box.enlarged(space, space)
+        cells = [(i, j) for i in range(near.left // bucket, near.right // bucket + 1)
+                 for j in range(near.bottom // bucket, near.top // bucket + 1)]
+        clash = False
+        for cell in cells:
+            for other in grid.get(cell, []):
+                dx = max(0, other.left - box.right, box.left - other.right)
+                dy = max(0, other.bottom - box.top, box.bottom - other.top)
+                if dx * dx + dy * dy < space * space:
+                    clash = True
+                    break
+            if clash:
+                break
+        if not clash:
+            kept.append(box)
+            for cell in cells:
+                grid.setdefault(cell, []).append(box)
+    return kept
 
 
 def place(die, blocked, size):
-    """Activ tiles row by row in the free stretches, and a GatPoly bar across every other tile"""
+    """Activ tiles in each free area, as large and as close as the rules allow, and GatPoly bars across them"""
     free = {}
     for filler, region in blocked.items():
-        inset = round(size[FILLER_SPACE[filler]] / 2)
+        inset = -(-size[FILLER_SPACE[filler]] // 2 // size["grid"]) * size["grid"]
         free[filler] = db.Region(die.enlarged(-inset, -inset)) - region
-    grid = size["grid"]
-    step_x = size["AFil_size_x"] + size["AFil_space"]
-    step_y = size["AFil_size_y"] + size["AFil_space"]
-    bar_every = size["GFil_space_GFil"] // step_x
-    overhang = (size["GFil_size_x"] - size["AFil_size_x"]) // 2
-    rise = (size["AFil_size_y"] - size["GFil_size_y"]) // 2
-    offset = size["AFil_offset"]
-    phases = [0, offset, offset // 2 // grid * grid, (offset + offset // 2) // grid * grid]
+    open_activ, open_gatpoly = free["Activ.filler"].dup(), free["GatPoly.filler"].dup()
     tiles, bars = db.Region(), db.Region()
     tiles.merged_semantics = False
     bars.merged_semantics = False
-    open_activ, open_gatpoly = free["Activ.filler"].dup(), free["GatPoly.filler"].dup()
     passes = []
 
-    # Fill the rows at the grid's own height first, then at shifted heights in what is left
-    for phase in sorted(set(phases), key=phases.index):
-        new_tiles, new_bars, on_grid = [], [], 0
-        for row, spans in free_spans(open_activ, die, size, grid, phase).items():
-            shift = offset if row % 2 else 0
-            y = row * step_y + phase
-            for start, stop in spans:
-                count = (stop - start + size["AFil_space"]) // step_x
-                first = -(-(start - shift) // step_x)
-                last = (stop - size["AFil_size_x"] - shift) // step_x
+    # Cut each free polygon into rectangles along the direction that takes more tiles, then fill what is left
+    for number in range(1, PASSES + 1):
+        new_tiles, candidates, across = [], [], 0
+        for polygon in open_activ.each():
+            options = [tiles_in(polygon, mode, size) for mode in (db.Polygon.TD_htrapezoids,
+                                                                  db.Polygon.TD_vtrapezoids)]
+            areas = [sum(tile.area() for tile, _ in option) for option in options]
+            best = options[0] if areas[0] >= areas[1] else options[1]
+            across += areas[1] > areas[0]
+            new_tiles += [tile for tile, _ in best]
+            candidates += [bar for bar in (bar_over(tile, size) for tile, parity in best if parity % 2 == 0) if bar]
+        if not new_tiles:
+            break
 
-                # Take the kit's staggered grid where it holds as many tiles as the stretch, else centre them
-                if last - first + 1 == count:
-                    columns = [(column, column * step_x + shift) for column in range(first, last + 1)]
-                    on_grid += count
-                else:
-                    slack = stop - start - (count * step_x - size["AFil_space"])
-                    left = start + slack // 2 // grid * grid
-                    columns = [(index + row, left + index * step_x) for index in range(count)]
-                for column, x in columns:
-                    new_tiles.append(db.Box(x, y, x + size["AFil_size_x"], y + size["AFil_size_y"]))
-                    if column % bar_every == 0:
-                        new_bars.append(db.Box(x - overhang, y + rise, x + size["AFil_size_x"] + overhang,
-                                               y + rise + size["GFil_size_y"]))
-
-        # Keep the bars that lie wholly in what is left of their free region
+        # Keep the bars that lie in what is left of their free region and clear of each other
         added = db.Region(new_tiles)
         added.merged_semantics = False
         if added.inside(open_activ).count() != len(new_tiles):
             raise FillError("an Activ tile left its free region")
-        candidates = db.Region(new_bars)
-        candidates.merged_semantics = False
-        kept = candidates.inside(open_gatpoly)
+        inside = db.Region(candidates)
+        inside.merged_semantics = False
+        inside = inside.inside(open_gatpoly)
+        kept = apart(sorted(polygon.bbox() for polygon in inside.each()), size["GFil.c"])
+        kept_region = db.Region(kept)
+        kept_region.merged_semantics = False
         tiles += added
-        bars += kept
-        open_activ -= added.sized(size["AFil_space"])
-        open_gatpoly -= kept.sized(size["GFil_c"])
-        passes.append((phase, len(new_tiles), on_grid, kept.count()))
-        say(f"rows at {phase * 1e-3:.3f} um: {len(new_tiles)} Activ tiles ({on_grid} on the kit's grid), "
-            f"{kept.count()} of {len(new_bars)} GatPoly bars")
+        bars += kept_region
+        open_activ -= added.sized(size["AFil.b"])
+        open_gatpoly -= kept_region.sized(size["GFil.c"])
+        area = sum(tile.area() for tile in new_tiles) * 1e-6
+        passes.append((number, len(new_tiles), across, area, len(kept)))
+        say(f"pass {number}: {len(new_tiles)} Activ tiles, {area:.1f} um2 ({across} areas cut across), "
+            f"{len(kept)} of {len(candidates)} GatPoly bars")
 
     # Drop a bar that reaches any tile but its own
     crossing = bars.overlapping(tiles, 1, 1)
@@ -341,6 +430,28 @@ def place(die, blocked, size):
               "GatPoly.filler": sorted((box.left, box.bottom, box.right, box.top)
                                        for box in (polygon.bbox() for polygon in crossing.each()))}
     return placed, free, passes
+
+
+def check_placed(placed, free, size):
+    """The fillers' own width, space and end cap rules, checked on the placed shapes as the kit's decks do"""
+    tiles = db.Region([db.Box(*box) for box in placed["Activ.filler"]])
+    bars = db.Region([db.Box(*box) for box in placed["GatPoly.filler"]])
+    problems = []
+    largest = max([0] + [min(box[2] - box[0], box[3] - box[1]) for box in placed["Activ.filler"]])
+    if largest > size["AFil.a"]:
+        problems.append(f"AFil.a: a tile of {largest} nm width")
+    if not tiles.sized(-size["AFil.a"] // 2).is_empty():
+        problems.append("AFil.a: tiles merge wider than the largest width")
+    checks = [("AFil.a1", tiles.width_check(size["AFil.a1"])), ("AFil.b", tiles.space_check(size["AFil.b"])),
+              ("GFil.b", bars.width_check(size["GFil.b"])), ("GFil.c", bars.space_check(size["GFil.c"])),
+              ("GFil.j", tiles.enclosed_check(bars, size["GFil.j"]))]
+    problems += [f"{name}: {pairs.count()} violations" for name, pairs in checks if pairs.count()]
+    if tiles.not_inside(free["Activ.filler"]).count():
+        problems.append("Activ tiles outside the free region")
+    if bars.not_inside(free["GatPoly.filler"]).count():
+        problems.append("GatPoly bars outside the free region")
+    if problems:
+        raise FillError("the placed fill breaks the rules: " + "; ".join(problems))
 
 
 def gds_records(data):
@@ -394,17 +505,18 @@ def boundary(layer, datatype, box):
 def run(args):
     start = time.time()
     kit = kit_folder(args.kit)
-    rule_file, rules = read_rules(kit)
+    rule_file, deck_file, value, disagree = read_rules(args, kit)
+    check_values(value)
     table = read_layer_table(kit)
     for spacing in SPACINGS.values():
-        for name, key in spacing.items():
+        for name in spacing:
             layer_of(table, name)
-            if key:
-                rule(rules, key)
     for names in DENSITY_LAYERS.values():
         for name in names:
             layer_of(table, name)
-    say(f"rules from {rule_file}")
+    say(f"rules from {rule_file}, filler width, space and end cap from {deck_file}")
+    for text in disagree:
+        say(f"rule values differ: {text}; the deck's value is used")
 
     # Read the layout
     source = Path(args.gds)
@@ -419,7 +531,8 @@ def run(args):
     if top is None:
         raise FillError(f"top cell {args.top} not found in {source}")
     dbu = layout.dbu
-    value, size = pattern(rules, dbu)
+    size = {name: to_dbu(number, dbu, name) for name, number in value.items()
+            if name not in ("AFil.g", "GFil.g")}
     say(f"read {source} in {time.time() - start:.1f} s: {layout.cells()} cells, top {top.name}, "
         f"{top.child_instances()} instances")
 
@@ -429,11 +542,13 @@ def run(args):
     before = density(layout, top, table, area_box)
     say(f"density before: Activ {before['Activ']:.2f}%, GatPoly {before['GatPoly']:.2f}%")
 
-    # Find the free area
-    blocked, counts, exempt, margins = keep_out(layout, top, table, rules, args.keep_out)
+    # Find the free area and fill it
+    blocked, counts, exempt, margins = keep_out(layout, top, table, value, args.keep_out)
     say(f"die from {die_source}: {die.to_dtype(dbu)}; {counts['kept out']} instances kept out, "
-        f"{counts['filled under']} filled under")
+        f"{counts['filled under']} filled under (instances of {len(exempt)} cells without a base layer)")
     placed, free, passes = place(die, blocked, size)
+    check_placed(placed, free, size)
+    say("placed fill checked: AFil.a, AFil.a1, AFil.b, GFil.b, GFil.c, GFil.j, all within the free regions")
 
     # Write the tiles into the top cell and keep every other byte of the input
     fill_layers = {filler: layer_of(table, filler) for filler in SPACINGS}
@@ -459,14 +574,20 @@ def run(args):
     if filled.bbox() != area_box:
         raise FillError(f"{args.out}: the fill changed the cell's bounding box")
     after = density(check, filled, table, area_box)
+    if before["GatPoly"] >= 100.0 * value["GFil.g"] > after["GatPoly"]:
+        raise FillError(f"the fill took GatPoly under GFil.g ({after['GatPoly']:.2f}%)")
     partial.replace(target)
-    say(f"wrote {target}: {len(payload)} bytes of fill inserted at byte {insert_at}")
-    say(f"density after: Activ {after['Activ']:.2f}%, GatPoly {after['GatPoly']:.2f}%")
 
     # Report
     area_scale = dbu * dbu
+    die_area = area_box.area() * area_scale
     tile_area = {filler: sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes) * area_scale
                  for filler, boxes in placed.items()}
+    sizes = {}
+    for box in placed["Activ.filler"]:
+        side = min(box[2] - box[0], box[3] - box[1]) * dbu
+        label = "5 um" if side >= value["AFil.a"] else f"{int(side)} to {int(side) + 1} um"
+        sizes[label] = sizes.get(label, 0) + 1
     lines = [
         "Base-layer fill report, generated by scripts/base_fill.py",
         "",
@@ -474,19 +595,31 @@ def run(args):
         f"output         {args.out}",
         f"top cell       {top.name}",
         f"rules          {rule_file}",
+        f"filler checks  {deck_file}",
         f"die            {die.to_dtype(dbu)} ({die_source})",
-        f"density area   {area_box.to_dtype(dbu)}, {area_box.area() * area_scale:.2f} um2",
-        f"keep-out       {counts['kept out']} instances"
-        + (f"; filled under {counts['filled under']} instances of {', '.join(exempt)}" if exempt else ""),
+        f"density area   {area_box.to_dtype(dbu)}, {die_area:.2f} um2",
+        f"keep-out       {counts['kept out']} instances; filled under {counts['filled under']} instances of "
+        f"{len(exempt)} cells without a base layer",
         "",
-        "pattern (um)   Activ tile {AFil_size_x} x {AFil_size_y}, space {AFil_space}, row offset {AFil_offset}; "
-        "GatPoly bar {GFil_size_x} x {GFil_size_y}, row space {GFil_space}, column step {GFil_space_GFil}, "
-        "row offset {GFil_offset}".format(**value),
-        "",
-        f"{'rows at um':16}{'Activ':>8}{'on grid':>9}{'GatPoly':>9}",
+        f"{'rule':16}{'um':>8}  source",
     ]
-    for phase, tiles, on_grid, bars in passes:
-        lines.append(f"{phase * dbu:<16.3f}{tiles:8d}{on_grid:9d}{bars:9d}")
+    for name in DECK_RULES + ("AFil.c", "AFil.c1", "AFil.d", "AFil.e", "AFil.i", "GFil.d", "GFil.e", "GFil.f"):
+        lines.append(f"{name:16}{value[name]:8.2f}  {'deck' if name in DECK_RULES else 'rule file'}")
+    lines += [f"differs         {text}" for text in disagree]
+    lines += [
+        "",
+        "pattern        Activ tiles of {a1:g} to {a:g} um, {b:g} um apart, as large as each free rectangle allows; "
+        "GatPoly bars {bar:g} um wide across every other tile of at least {tile:g} um, end caps {cap:g} um".format(
+            a1=value["AFil.a1"], a=value["AFil.a"], b=value["AFil.b"], bar=value["GFil_size_y"],
+            tile=value["AFil_size_y"], cap=value["GFil.j"]),
+        "",
+        f"{'pass':16}{'Activ':>8}{'across':>9}{'Activ um2':>12}{'GatPoly':>9}",
+    ]
+    for number, count, across, area, kept in passes:
+        lines.append(f"{number:<16d}{count:8d}{across:9d}{area:12.1f}{kept:9d}")
+    lines += ["", f"{'tile side':16}{'tiles':>8}"]
+    for label in sorted(sizes, key=lambda text: float(text.split()[0])):
+        lines.append(f"{label:16}{sizes[label]:8d}")
     lines += [
         "",
         f"{'layer':16}{'tiles':>8}{'tile um2':>12}{'free um2':>12}{'of free %':>11}{'margin um':>11}",
@@ -495,11 +628,19 @@ def run(args):
         free_area = free[filler].area() * area_scale
         lines.append(f"{filler:16}{len(placed[filler]):8d}{tile_area[filler]:12.1f}{free_area:12.1f}"
                      f"{100.0 * tile_area[filler] / free_area if free_area else 0.0:11.2f}{margins[filler]:11.2f}")
-    lines += ["", f"{'density %':16}{'before':>8}{'after':>8}"]
+    lines += ["", f"{'density %':16}{'before':>8}{'after':>8}{'minimum':>9}{'rule':>8}{'over it um2':>13}"]
     for level in DENSITY_LAYERS:
-        lines.append(f"{level:16}{before[level]:8.2f}{after[level]:8.2f}")
+        rule = DENSITY_RULES[level]
+        over = (after[level] - 100.0 * value[rule]) / 100.0 * die_area
+        lines.append(f"{level:16}{before[level]:8.2f}{after[level]:8.2f}{100.0 * value[rule]:9.2f}{rule:>8}"
+                     f"{over:13.1f}")
     lines += ["", f"run time {time.time() - start:.1f} s"]
     Path(args.report).write_text("\n".join(lines) + "\n")
+    say(f"wrote {target}: {len(payload)} bytes of fill inserted at byte {insert_at}")
+    say(f"{len(placed['Activ.filler'])} Activ tiles ({tile_area['Activ.filler']:.1f} um2), "
+        f"{len(placed['GatPoly.filler'])} GatPoly bars ({tile_area['GatPoly.filler']:.1f} um2)")
+    say(f"density after: Activ {after['Activ']:.2f}% (AFil.g {100.0 * value['AFil.g']:.2f}%), "
+        f"GatPoly {after['GatPoly']:.2f}% (GFil.g {100.0 * value['GFil.g']:.2f}%)")
     say(f"report {args.report}; done in {time.time() - start:.1f} s")
 
 

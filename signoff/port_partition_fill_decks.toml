@@ -1,8 +1,8 @@
 # Port partition fill, main rules and LVS
 
 # The top's DRC and LVS take the partition's GDS as clean from a run in which drc and lvs passed on it. The full
-# fill sign-off cannot be that run while the global Activ and TopMetal2 minimums stay open in the partition, since
-# both are judged at the top, so this run checks the same GDS without the density rules.
+# fill sign-off cannot be that run while the global TopMetal2 minimum stays open in the partition, since it is
+# judged at the top, so this run checks the same GDS without the density rules.
 include = ["signoff/port_partition.limits.toml", "signoff/port_partition.common.toml", "signoff/decks/density_off.toml"]
 design = "build/eco/source/designs/port_partition.eco.json"
 
