@@ -96,7 +96,7 @@ belukha_fce_fill,bench_runt_command_wait,14
 belukha_fce_fill,bench_runt_command_wait_behind_runt,14
 belukha_fce_fill,bench_traffic_end_ns,42400
 belukha_fce_fill,bench_traffic_start_ns,5581
-belukha_fce_fill,cell_area_um2,340632
+belukha_fce_fill,cell_area_um2,340639
 belukha_fce_fill,core_area_um2,4.94103e+06
 belukha_fce_fill,die_area_um2,5.02458e+06
 belukha_fce_fill,excepted_endpoints,3526
@@ -104,11 +104,11 @@ belukha_fce_fill,exceptions,21
 belukha_fce_fill,hold_slack_ns,0.110397
 belukha_fce_fill,max_delays_ns,8.33
 belukha_fce_fill,period_ns,8.33
-belukha_fce_fill,power_mw,84.1349
-belukha_fce_fill,setup_slack_ns,0.240869
+belukha_fce_fill,power_mw,84.1377
+belukha_fce_fill,setup_slack_ns,0.223573
 belukha_fce_fill,synth_cells,12414
 belukha_fce_fill,timed_endpoints,34849
-belukha_fce_fill,wire_length_um,2.14567e+06
+belukha_fce_fill,wire_length_um,2.14569e+06
 port_partition,bench_delivered_word_ratio,1
 port_partition,bench_lun_decision_cycles,10
 port_partition,bench_offered_words_per_cycle,4
