@@ -232,7 +232,7 @@ every flop and latch of the netlists started at 0 and once at 1, and counts as d
 with a 0 or 1 at a named bit. The fault-free netlists run the same stages at 0 and at 1 and must pass them (the
 chain tests, and the patterns too where a fault's run reached them). Every other fault keeps its single run from
 unknown flops. The start is the simulator's option for the flops' and latches' tables (``gatesim_initial_option``
-in ``tools/poppy.mk``), which leaves the variables of the testbench and of the SRAM models unknown as before, so the
+in ``tools/``), which leaves the variables of the testbench and of the SRAM models unknown as before, so the
 arrays stay unknown as the generator models them. The testbench takes ``+initial=0`` or ``1`` beside it, and a flop
 and a latch of the kit whose clocks never move show the start: a run whose probes do not start at the value that
 it claims (unknown without ``+initial``, on every other run) stops, and the report takes a run at 0 or 1 only with
