@@ -831,7 +831,9 @@ Open items
 ----------
 
 - The kit's extra DRC rules run apart from ``make signoff`` on the top (``-D decks=extra_rules``, over an hour
-  on one core). The density rules run in the fill configurations' sign-off, and the rules that fill inside the
-  block cannot meet stand in ``signoff/pending`` (``runs/fill-1.rst``).
+  on one core). The density rules run in the fill configurations' sign-off. Only TopMetal2 in the partition, which
+  the top's straps meet, stands in ``signoff/pending`` (``runs/fill-2.rst``).
+- The ``clk`` spread over all flops keeps about 0.05 ns of margin with grounded fill. Most of it is the 0.17 ns
+  between the arrivals at the four partitions' clock pins, which the clock ECO leaves as it is.
 - The top's global route ends with overflow in the north band between the SRAMs, where the register bus runs
   to all four partitions. Detailed routing clears it, but more logic there would need room.
