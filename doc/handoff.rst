@@ -7,15 +7,17 @@ four times as ``u_port0`` to ``u_port3``) and ``belukha_fce``, the scan chain
 description of the whole block, and the summaries of the gate-level scan and
 BIST runs on the final netlists. A ``MANIFEST`` lists every file with its
 size and SHA-256 sum, the layouts it comes from, and the commit of the tree
-that made the set. From release 1.3 the set comes from the layouts of release
-1.1 with fill (``build/port_partition_fill/`` and ``build/belukha_fce_fill/``),
-and the manifest says so on its ``layouts`` line.
+that made the set. From release 1.4 the set comes from the partition of
+release 1.1 and the top after its clock ECO, both with fill
+(``build/port_partition_fill/`` and ``build/belukha_fce_fill/``), and the
+manifest says so on its ``layouts`` line. The stuck-at patterns are those of
+the clock ECO's top netlist.
 
 Making the set
 --------------
 
 You make the set with ``make handoff``. It first builds both levels to their
-views, the ECO and its fill stage, as ``make signoff`` does, so a clean
+views, the ECO, the top's clock ECO and the fill stage, as ``make signoff`` does, so a clean
 checkout runs the whole flow before it. Then it runs ``make handoff-set`` in
 the fill stage's view folder (``build/fill/view/``), which links the filled
 layouts under the levels' names. ``make handoff-set`` builds nothing: it takes the levels as they stand
