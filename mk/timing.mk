@@ -8,9 +8,10 @@ TIMING_CORNERS := slow fast
 TIMING_BLOCKS := u_port0 u_port1 u_port2 u_port3
 TIMING_SCRIPTS := scripts/flat_load.tcl
 
-# Layouts to copy: build takes the flow's final files, whose one SPEF then serves both corners, and signoff takes
-# the sign-off run's netlist and its SPEF for each corner. TIMING_FROM_<level> sets one level apart.
-TIMING_FROM ?= build
+# Layouts to copy: signoff takes the sign-off run's netlist and its SPEF for each corner, which every check of the
+# project reads, and build takes the flow's final files, whose one SPEF at nominal capacitance then serves both
+# corners, for a look before sign-off has run. TIMING_FROM_<level> sets one level apart.
+TIMING_FROM ?= signoff
 timing_from = $(or $(TIMING_FROM_$(1)),$(TIMING_FROM))
 timing_corner_slow := slow_1p08V_125C
 timing_corner_fast := fast_1p32V_m40C
