@@ -97,3 +97,6 @@ release-1.2-b,port_partition_dft,make signoff (clean checkout) and --release: no
 release-1.2-b,belukha_fce_dft,make signoff (clean checkout) and --release: not signed off (levels and goals),0.04,0.00,0.11,,0,346661,2cc9cf9
 release-1.3,port_partition_fill,make signoff (clean checkout) and --release: not signed off (Activ and TopMetal2 density),0.30,0.00,0.12,,2,348443,e015d43
 release-1.3,belukha_fce_fill,make signoff (clean checkout) and --release: not signed off (Activ density and the partition),0.24,0.00,0.11,,1,340632,e015d43
+eco-clock-1,belukha_fce_clk,clock ECO: one buffer ahead of the top tree's root; sign-off pass; flat clk spread 0.647 to 0.541 ns,0.22,0.00,0.11,,0,340639,00ae4ff
+fill-2,port_partition_fill,designed base-layer fill; sign-off open on TM2.c alone (Activ 40.24%),0.30,0.00,0.12,,1,348443,b9e3ee7
+fill-2,belukha_fce_fill,fill of the clock ECO's top with designed base-layer fill; sign-off open on levels alone (Activ 40.94%),0.22,0.00,0.11,,0,340639,5eac9ea
