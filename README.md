@@ -44,7 +44,35 @@ signed off without fill (`runs/release-1.1.rst`).
 
 ## Results
 
-RESULTS_TABLE
+Figures come from the clean-checkout run of `make signoff` at commit
+`5eac9ea` (`runs/release-1.4.rst`). The layouts are the 1.1 partition and
+the clock ECO's top, both with fill, so sign-off's figures read on them, and
+the project's own timing checks read sign-off's extraction at each corner's
+scale, with the fill left out and with it joined to ground
+(`runs/fill-2.rst`).
+
+| Target | Measured on release 1.4 | Run |
+|---|---|---|
+| Setup closed in every mode at slow, 0.25 ns uncertainty, 5% OCV | partition +0.299 ns; top +0.224 ns | sign-off (fill configurations) |
+| Hold closed at slow and fast, 0.05 ns uncertainty | partition +0.116 ns; top +0.110 ns (fast) | sign-off (fill configurations) |
+| Flat timing across the hierarchy, every mode, slow and fast | with grounded fill: worst setup +0.178 ns (func, slow), worst hold +0.062 ns (func, fast), `tdo` in capture +0.068 ns; without fill +0.244, +0.083 and +0.052 ns | `make fill-checks`, `make fill-timing-unfilled` |
+| Adjacent shift phases at least 4.0 ns apart at flops, both corners | at least 4.454 ns (slow) and 4.693 ns (fast) | `make fill-checks` |
+| Skew within any clock or phase 0.6 ns; insertion 5.1 ns | `clk` spread over all 16,603 flops 0.555 ns with grounded fill and 0.541 ns without (slow); insertion at most 2.85 ns | `make fill-checks`, `make fill-timing-unfilled` |
+| Hold buffers under 10% of cell area | partition 2.37%, top 1.30% | `make fill-checks` |
+| Outline of the RTL freeze (goal) | partition 899,712 of 900,000 um2; die 5,024,580 of 5,030,000 um2, unchanged (`[frozen]` outline) | sign-off |
+| The clock ECO and the fill change no other cell or wire | clock ECO: 1 cell added, 2 nets rerouted, netlist equal to 1.1's; fill: 0 cells added, removed or moved, one net (the fill) | sign-off (`frozen`, `goals`), `make equiv-clock` |
+| Static IR drop 24 mV (2%) a rail at 1.25 x the higher power, shared 9 mV partition and 15 mV top | partition 4.78 mV (functional power the higher); top 6.45 mV (shift power the higher) | `make fill-checks` |
+| Sign-off IR drop at the workload, 0.6% partition and 1.0% top | pass at both levels | sign-off |
+| DRC, LVS, router violations | pass at both levels, density rules included, but TopMetal2 in the partition alone | sign-off |
+| The kit's density rules | Activ 40.24% partition and 40.94% die (35% needed); Metal1 to Metal5 35.24% to 47.05% and every 800 um window within its limits; **TopMetal2 0%** in the partition, 59.06% over the die | sign-off, `make fill-density` |
+| Cells, about 73,000 placed | 73,437 at placement; 86,185 in the final netlists (4 x 16,761 + 19,141) | `runs/sizing.rst`, `make fill-checks` |
+| Offered words per cycle at least 4.0, delivered ratio at least 1.0 | 4.000 and 1.0000 | sign-off (`bench`) |
+| LUN word to decision within 16 cycles | 10 alone; a command behind runts at most 14 | sign-off (`bench`) |
+| Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | met at both levels | sign-off |
+| Functional power | partition 16.08 mW; top with its partitions 84.13 mW (typical, workload) | sign-off |
+| Stuck-at test coverage 98% block, 97% each partition and the top | **96.89%** block, **95.13%** top, 97.31% to 97.32% each partition; 3,248 patterns, 432 shift cycles a load, 28.3 ms at the 50 MHz phases, 111 Mbit | `make eco-atpg` |
+| Patterns match the netlists bit for bit | first 32 serially at the pins and all capture and reset patterns in parallel: no mismatch; the run without the X mask refused | `make eco-atpg` |
+| Planted faults: 50 detected fail at a named bit, 20 undetected pass | 70 of 70 on the 1.1 netlists, fault 26 (a stopped clock) from flops at 0 and at 1; on the 1.4 netlists not finished at this release's record (`runs/release-1.4.rst`) | `make eco-atpg` |
 
 ## What changed since 1.3
 
