@@ -31,6 +31,9 @@ Command                                                             Time      Re
 ``make fill-timing-unfilled`` in the same folder                    2 min     every target met, ``clk`` spread 0.541 ns
 ``bash .ci/run`` in another new clone of ``5eac9ea``, empty         12 min    7 passed, 0 failed
 ``HOME``
+``make handoff`` in the working build folder at ``501d2ba``          10 min    28 files and the manifest from the
+                                                                              filled 1.4 layouts, clean tree; the
+                                                                              patterns of the 1.4 top netlist (3,248)
 ==================================================================  ========  ==========================================
 
 Verdicts and own checks, in the order they ran:
@@ -102,8 +105,9 @@ three detected faults were still in their later pattern parts. Its verdict, the 
 and the coverage check are not in this record. On the 1.1 netlists the same check passed 70 of 70
 (``runs/atpg-2.rst``).
 
-``make handoff`` needs the same pattern folder, so it ran in the working build folder instead, after the clean run's
-layouts had been found equal to it (below).
+``make handoff`` needs the same pattern folder, so it ran in the working build folder instead, whose layouts equal
+the clean run's. Its generator run on the 1.4 netlists gave the same 3,248 patterns, and the set's SDCs read back
+with every mode passing at both levels (``handoff: MANIFEST lists 28 files at 501d2ba67bf5 (clean tree)``).
 
 Not run or not checked
 ----------------------
