@@ -78,7 +78,8 @@
       "+test=tap_bist",
       "+test=review",
       "+test=model_cases",
-      "+test=short_commands"
+      "+test=short_commands",
+      "+test=exchange_close"
     ]
   },
   "spec": "doc/interface.rst",

@@ -61,7 +61,8 @@
       "+test=tap_bist",
       "+test=review",
       "+test=model_cases",
-      "+test=short_commands"
+      "+test=short_commands",
+      "+test=exchange_close"
     ],
     "instance": "dut.u_port0"
   },

@@ -29,6 +29,7 @@ module exchange_lookup
   input  logic [2:0] update_queue,
   input  logic update_withdraw,
   input  logic update_commit,
+  input  logic update_close,
 
   // table reads for the register bus
   input  logic table_read_valid,
@@ -371,6 +372,7 @@ module exchange_lookup
     .queue(update_queue),
     .withdraw(update_withdraw),
     .commit(update_commit),
+    .close(update_close),
     .match_enable(stage1),
     .match_index(lookup_index),
     .forward_way0(forward_way0),
@@ -499,6 +501,7 @@ module exchange_lookup
   // check the partition's lookup timing
   assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || functional);
   assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || !(stage1 || stage2 || stage3 || decide));
+  assert property (@(posedge clk) disable iff (!rst_n) !update_close || !(stage1 || stage2 || stage3 || decide));
   assert property (@(posedge clk) disable iff (!rst_n) !table_read_valid || !(table_pending || table_stage1 || table_stage2 || table_stage3));
 
 endmodule

@@ -23,6 +23,7 @@ module exchange_pending
   input  logic [2:0] queue,
   input  logic withdraw,
   input  logic commit,
+  input  logic close,
 
   // forwarding into a lookup
   input  logic match_enable,
@@ -64,6 +65,7 @@ module exchange_pending
   slot_t [PENDING_SLOTS-1:0] slot_data;
   logic [2:0] slot_queue [PENDING_SLOTS];
   logic [PENDING_SLOTS-1:0] slot_write;
+  logic [PENDING_SLOTS-1:0] slot_close;
 
   logic [SLOT_BITS-1:0] head;
   logic [SLOT_BITS-1:0] tail;
@@ -90,12 +92,13 @@ module exchange_pending
   logic [SLOT_BITS-1:0] forward_slot1;
   logic [SLOT_BITS-1:0] forward_slot_bitmap;
 
-  function automatic exchange_entry_t slot_entry(input slot_t data, input logic [2:0] steering, input logic lru);
+  function automatic exchange_entry_t slot_entry(input slot_t data, input logic closed, input logic [2:0] steering,
+                                                 input logic lru);
     exchange_entry_t entry;
-    entry.valid = 1'b1;
+    entry.valid = !closed;
     entry.tag = data.tag;
     entry.lru = lru;
-    entry.owner = data.owner;
+    entry.owner = data.owner && !closed;
     entry.rx_id = data.rx_id;
     entry.seq_id = data.seq_id;
     entry.seq_cnt = data.seq_cnt;
@@ -152,6 +155,22 @@ module exchange_pending
           slot_write[slot] <= 1'b0;
         end else if (pop && head == SLOT_BITS'(slot)) begin
           slot_write[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Mark the youngest slot closed when its frame ends with EOFt. The mark stays after the pop, like the
+  // slot's other contents, for the forwarding a cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_close <= '0;
+    end else begin
+      for (int slot = 0; slot < PENDING_SLOTS; slot++) begin
+        if (fill_now && fill_slot == SLOT_BITS'(slot)) begin
+          slot_close[slot] <= 1'b0;
+        end else if (close && youngest == SLOT_BITS'(slot)) begin
+          slot_close[slot] <= 1'b1;
         end
       end
     end
@@ -275,14 +294,16 @@ module exchange_pending
   end
 
   // select forwarded contents
-  assign forward_entry0 = slot_entry(slot_data[forward_slot0], slot_queue[forward_slot0], !forward_recent_way);
-  assign forward_entry1 = slot_entry(slot_data[forward_slot1], slot_queue[forward_slot1], forward_recent_way);
+  assign forward_entry0 = slot_entry(slot_data[forward_slot0], slot_close[forward_slot0], slot_queue[forward_slot0],
+                                     !forward_recent_way);
+  assign forward_entry1 = slot_entry(slot_data[forward_slot1], slot_close[forward_slot1], slot_queue[forward_slot1],
+                                     forward_recent_way);
   assign forward_bitmap_data = slot_data[forward_slot_bitmap].bitmap;
 
   // present the oldest slot for writing
   assign write_index = slot_data[head].index;
   assign write_way = slot_data[head].way;
-  assign write_entry = slot_entry(slot_data[head], slot_queue[head], 1'b1);
+  assign write_entry = slot_entry(slot_data[head], slot_close[head], slot_queue[head], 1'b1);
   assign write_bitmap = slot_data[head].bitmap;
   assign write_bitmap_write = slot_data[head].bitmap_write;
 
@@ -293,5 +314,6 @@ module exchange_pending
   assert property (@(posedge clk) disable iff (!rst_n) !commit || slot_count > commit_count + 3'(withdraw));
   assert property (@(posedge clk) disable iff (!rst_n) !(commit && fill_live) || slot_count > commit_count + 3'd1);
   assert property (@(posedge clk) disable iff (!rst_n) !queue_valid || (slot_count != 3'd0 && !fill_live));
+  assert property (@(posedge clk) disable iff (!rst_n) !close || (slot_count > commit_count && !fill_live && !withdraw));
 
 endmodule

@@ -36,6 +36,7 @@ package fce_pkg;
   localparam logic [7:0] R_CTL_UNSOLICITED_COMMAND = 8'h06;
   localparam logic [7:0] TYPE_FCP = 8'h08;
   localparam int F_CTL_FIRST_SEQUENCE = 21;
+  localparam int F_CTL_LAST_SEQUENCE = 20;
 
   // unassigned RX_ID
   localparam logic [15:0] RX_ID_UNASSIGNED = 16'hFFFF;

@@ -18,6 +18,7 @@ module lookup_buffer
   // exchange lookup
   input  logic lookup_valid,
   input  logic lookup_command,
+  input  logic lookup_last_sequence,
   input  logic result_valid,
   input  logic [3:0] result_reason,
   input  logic [2:0] result_queue,
@@ -27,6 +28,7 @@ module lookup_buffer
   output logic [2:0] update_queue,
   output logic update_withdraw,
   output logic update_commit,
+  output logic update_close,
 
   // admission reply, straight from the pins
   input  logic lun_discard,
@@ -153,6 +155,9 @@ module lookup_buffer
   logic context_decided;
   logic context_steer;
   logic context_withdrawn;
+  logic context_last_sequence;
+  logic context_terminates;
+  logic context_closes;
   logic [3:0] context_reason;
   logic [2:0] context_queue;
   logic [7:0] context_gap;
@@ -243,6 +248,12 @@ module lookup_buffer
                            && ((context_active && result_ready && withdraw_due) || (decide && !decision_now.commit));
   assign context_done = context_active && !context_arriving && (context_decided || context_gone)
                         && (context_withdrawn || (context_steer && context_ended && !context_bad));
+
+  // The last frame of an exchange closes it once it is sure to commit: EOFt in a sequence marked last. Only
+  // frames steered in order or with a gap close, because a command opens its exchange and ends with EOFt too,
+  // and a late frame changes nothing.
+  assign update_close = context_done && !context_withdrawn && !withdraw_due && context_terminates
+                        && context_last_sequence && context_closes;
 
   // drain the head
   logic [STORED_BITS-1:0] head_word;
@@ -421,6 +432,9 @@ module lookup_buffer
       context_decided <= 1'b0;
       context_steer <= 1'b0;
       context_withdrawn <= 1'b0;
+      context_last_sequence <= 1'b0;
+      context_terminates <= 1'b0;
+      context_closes <= 1'b0;
       context_reason <= '0;
       context_queue <= '0;
       context_gap <= '0;
@@ -429,6 +443,7 @@ module lookup_buffer
       // The lookup comes with header word 5 in the parser's output register.
       context_active <= 1'b1;
       context_command <= lookup_command;
+      context_last_sequence <= lookup_last_sequence;
       context_arriving <= 1'b1;
       context_gone <= arriving_discard || (word_valid && cut_whole);
       context_cut <= 1'b0;
@@ -439,6 +454,8 @@ module lookup_buffer
       context_decided <= 1'b0;
       context_steer <= 1'b0;
       context_withdrawn <= 1'b0;
+      context_terminates <= 1'b0;
+      context_closes <= 1'b0;
     end else begin
       if (context_word) begin
         if (cut_whole || removes_runt) begin
@@ -452,6 +469,7 @@ module lookup_buffer
           context_ended <= 1'b1;
           context_bad <= word_bad;
           context_no_lun <= word_short;
+          context_terminates <= (word_data[15:8] == EOF_T) && (word_data[23:16] inside {8'h95, 8'hB5});
         end
       end
       if (result_valid) begin
@@ -464,6 +482,7 @@ module lookup_buffer
       if (decide) begin
         context_decided <= 1'b1;
         context_steer <= decision_now.commit;
+        context_closes <= decision_now.reason inside {REASON_IN_ORDER, REASON_GAP_TRACKED, REASON_GAP_NOT_TRACKED};
       end
       if (update_withdraw) begin
         context_withdrawn <= 1'b1;

@@ -58,6 +58,7 @@ module port_partition
   logic lookup_valid;
   logic lookup_opens;
   logic lookup_command;
+  logic lookup_last_sequence;
   logic [23:0] lookup_s_id;
   logic [15:0] lookup_ox_id;
   logic [15:0] lookup_rx_id;
@@ -72,6 +73,7 @@ module port_partition
   logic [2:0] update_queue;
   logic update_withdraw;
   logic update_commit;
+  logic update_close;
   logic table_read_valid;
   logic [1:0] table_read_select;
   logic [7:0] table_read_set;
@@ -130,6 +132,7 @@ module port_partition
     .lookup_valid(lookup_valid),
     .lookup_opens(lookup_opens),
     .lookup_command(lookup_command),
+    .lookup_last_sequence(lookup_last_sequence),
     .lookup_s_id(lookup_s_id),
     .lookup_ox_id(lookup_ox_id),
     .lookup_rx_id(lookup_rx_id),
@@ -167,6 +170,7 @@ module port_partition
     .update_queue(update_queue),
     .update_withdraw(update_withdraw),
     .update_commit(update_commit),
+    .update_close(update_close),
     .table_read_valid(table_read_valid),
     .table_read_select(table_read_select),
     .table_read_set(table_read_set),
@@ -196,6 +200,7 @@ module port_partition
     .word_data(word_data),
     .lookup_valid(lookup_valid),
     .lookup_command(lookup_command),
+    .lookup_last_sequence(lookup_last_sequence),
     .result_valid(result_valid),
     .result_reason(result_reason),
     .result_queue(result_queue),
@@ -205,6 +210,7 @@ module port_partition
     .update_queue(update_queue),
     .update_withdraw(update_withdraw),
     .update_commit(update_commit),
+    .update_close(update_close),
     .lun_discard(lun_discard),
     .admit_reply_valid(admit_reply_valid),
     .admit_reply_known(admit_reply_known),

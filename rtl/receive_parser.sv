@@ -33,6 +33,7 @@ module receive_parser
   output logic [15:0] lookup_rx_id,
   output logic [7:0] lookup_seq_id,
   output logic [15:0] lookup_seq_cnt,
+  output logic lookup_last_sequence,
 
   // admission requests
   output logic admit_login_valid,
@@ -170,11 +171,15 @@ module receive_parser
       lookup_s_id <= '0;
       lookup_seq_id <= '0;
       lookup_seq_cnt <= '0;
+      lookup_last_sequence <= 1'b0;
       lookup_ox_id <= '0;
       lookup_rx_id <= '0;
     end else if (frame_word) begin
       if (position == 4'd2) begin
         lookup_s_id <= rx_data_q[23:0];
+      end
+      if (position == 4'd3) begin
+        lookup_last_sequence <= rx_data_q[F_CTL_LAST_SEQUENCE];
       end
       if (position == 4'd4) begin
         lookup_seq_id <= rx_data_q[31:24];

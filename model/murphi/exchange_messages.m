@@ -13,7 +13,7 @@ const
   STRICT_REASONS : false;
 
 type
-  Key : 0..2;
+  Key : scalarset(3);
   Way : 0..1;
   Exchange : 0..1;
   Count : 0..COUNT_MODULUS - 1;
@@ -39,6 +39,7 @@ type
   Frame : record
     tag : Key;
     opens : boolean;
+    ends_exchange : boolean;
     rx : RxId;
     seq : Seq;
     cnt : Count;
@@ -53,6 +54,7 @@ type
     lost : array [FrameIndex] of boolean;
     untracked : boolean;
     evicted : boolean;
+    finished : boolean;
   end;
 
 var
@@ -65,16 +67,17 @@ begin
   return x = 0 ? RX_X : RX_Y;
 end;
 
+-- The table reads the owner bit without the valid bit.
 function owner_way_exists() : boolean;
 begin
-  return exists w : Way do ways[w].valid & ways[w].owner endexists;
+  return exists w : Way do ways[w].owner endexists;
 end;
 
 -- Write the bitmap, only from its owner
 procedure write_bitmap(w : Way; b : Bit; value : boolean);
 begin
   assert ways[w].valid & ways[w].owner "bitmap written by a way that does not own it";
-  assert !(ways[1 - w].valid & ways[1 - w].owner) "bitmap written while the other way owns it";
+  assert !ways[1 - w].owner "bitmap written while the other way owns it";
   bitmap[b] := value;
 end;
 
@@ -96,8 +99,25 @@ begin
   ways[1 - w].lru := false;
 end;
 
+-- Write the way invalid and without the bitmap, keeping its lru bit
+procedure close_way(w : Way);
+var
+  recent : boolean;
+begin
+  cover "close frees the bitmap" ways[w].owner;
+  if ways[w].owner then
+    give_up_bitmap(w);
+  endif;
+  recent := ways[w].lru;
+  undefine ways[w];
+  ways[w].valid := false;
+  ways[w].lru := recent;
+  ways[w].owner := false;
+end;
+
 -- Look up one frame and update the set
-procedure lookup(f : Frame; var last_reason : Reason; var last_gap : Count);
+procedure lookup(f : Frame; var last_reason : Reason; var last_gap : Count;
+                 var last_way : Way);
 var
   hit : boolean;
   w : Way;
@@ -128,12 +148,14 @@ begin
       else
         w := 1;
       endif;
-      if ways[w].valid & ways[w].owner then
+      last_way := w;
+      if ways[w].owner then
         last_reason := TABLE_FULL;
         return;
       endif;
     endif;
-    if ways[w].valid & ways[w].owner then
+    last_way := w;
+    if ways[w].owner then
       give_up_bitmap(w);
     endif;
     ways[w].valid := true;
@@ -151,6 +173,7 @@ begin
     last_reason := UNKNOWN_EXCHANGE;
     return;
   endif;
+  last_way := w;
 
   if ways[w].rx != UNASSIGNED & f.rx != ways[w].rx then
     last_reason := RX_ALIAS;
@@ -170,6 +193,9 @@ begin
       give_up_bitmap(w);
     endif;
     last_reason := IN_ORDER;
+    if f.ends_exchange then
+      close_way(w);
+    endif;
     return;
   endif;
 
@@ -216,6 +242,11 @@ begin
     endif;
   else
     last_reason := LATE;
+  endif;
+
+  -- Close after the last frame in order or with a gap
+  if f.ends_exchange & last_reason != LATE then
+    close_way(w);
   endif;
 end;
 
@@ -282,26 +313,35 @@ begin
   exchanges[x].untracked := false;
 end;
 
+-- Replaced, refused or closed, so the table holds no entry
+function forgotten(x : Exchange) : boolean;
+begin
+  return exchanges[x].evicted | exchanges[x].finished;
+end;
+
 -- Deliver frame i of exchange x and check its reason
-procedure deliver(x : Exchange; i : FrameIndex);
+procedure deliver(x : Exchange; i : FrameIndex; ends_exchange : boolean);
 var
   f : Frame;
   m : Sent;
   last_reason : Reason;
   last_gap : Count;
+  last_way : Way;
 begin
   alias e : exchanges[x] do
     f.tag := e.tag;
     f.opens := false;
+    f.ends_exchange := ends_exchange;
     f.rx := e.seq = 0 ? UNASSIGNED : own_rx(x);
     f.seq := e.seq;
     f.cnt := i;
     m := first_missing(x);
-    lookup(f, last_reason, last_gap);
+    lookup(f, last_reason, last_gap, last_way);
     e.arrived[i] := true;
 
-    if e.evicted then
-      assert last_reason = UNKNOWN_EXCHANGE "frame of a replaced exchange was steered";
+    if forgotten(x) then
+      cover "missing frame of a closed exchange" !e.evicted;
+      assert last_reason = UNKNOWN_EXCHANGE "frame of a replaced or closed exchange was steered";
     elsif !e.untracked then
       if i = m then
         assert last_reason = IN_ORDER "in-order frame was not steered in order";
@@ -323,6 +363,9 @@ begin
     if last_reason = GAP_UNTRACKED then
       e.untracked := true;
     endif;
+    if ends_exchange then
+      e.finished := true;
+    endif;
   endalias;
 end;
 
@@ -338,32 +381,56 @@ ruleset x : Exchange do
       replaced : array [Way] of Entry;
       last_reason : Reason;
       last_gap : Count;
+      last_way : Way;
     begin
       undefine exchanges[x];
       exchanges[x].active := true;
       exchanges[x].tag := t;
       exchanges[x].evicted := false;
+      exchanges[x].finished := false;
       start_sequence(x, 0);
+
+      -- A command ends with EOFt and must not close, even with Last_Sequence
       f.tag := t;
       f.opens := true;
+      f.ends_exchange := true;
       f.rx := UNASSIGNED;
       f.seq := 0;
       f.cnt := 0;
       for w : Way do
         replaced[w] := ways[w];
       endfor;
-      lookup(f, last_reason, last_gap);
+      lookup(f, last_reason, last_gap, last_way);
       for w : Way do
         if replaced[w].valid & ways[w].valid & replaced[w].tag != ways[w].tag then
           note_replacement(replaced[w].tag, x);
         endif;
       endfor;
+
+      -- Refuse only for a valid victim that owns the bitmap
       if last_reason = TABLE_FULL then
-        assert exists w : Way do ways[w].valid & ways[w].owner endexists
-          "table full without an owner";
+        assert replaced[last_way].valid & replaced[last_way].owner
+          "table full without a valid owner";
+        cover "table full" true;
+        assert !exists y : Exchange do
+                 exchanges[y].active & exchanges[y].finished & !exchanges[y].evicted &
+                 exchanges[y].tag = replaced[last_way].tag
+               endexists "table full for the way of a closed exchange";
         exchanges[x].evicted := true;
       else
         assert last_reason = NEW_EXCHANGE "opening frame not taken as a new exchange";
+        cover "closed way taken beside the bitmap owner"
+          last_way = 0 & !replaced[0].valid & replaced[1].valid & replaced[1].owner;
+      endif;
+
+      -- Take the first invalid way on a miss
+      if !exists w : Way do replaced[w].valid & replaced[w].tag = t endexists then
+        for w : Way do
+          if !replaced[w].valid & (w = 0 | replaced[0].valid) then
+            assert last_reason = NEW_EXCHANGE & last_way = w
+              "opening frame did not take the first invalid way";
+          endif;
+        endfor;
       endif;
     endrule;
   endruleset;
@@ -374,7 +441,16 @@ ruleset x : Exchange do
       !exchanges[x].arrived[i] & !exchanges[x].lost[i]
     ==>
     begin
-      deliver(x, i);
+      deliver(x, i, false);
+    endrule;
+
+    -- The exchange's last frame, with EOFt and Last_Sequence
+    rule "deliver last"
+      i = SEQUENCE_FRAMES - 1 & exchanges[x].active &
+      !exchanges[x].arrived[i] & !exchanges[x].lost[i]
+    ==>
+    begin
+      deliver(x, i, true);
     endrule;
 
     -- Lose a frame: bad CRC, runt, cut or dropped, so its update is withdrawn
@@ -387,34 +463,50 @@ ruleset x : Exchange do
     endrule;
   endruleset;
 
-  -- Start the next sequence once the last one is delivered
-  rule "new sequence"
-    exchanges[x].active & exchanges[x].seq + 1 < SEQUENCES &
-    (forall i : FrameIndex do
-       exchanges[x].arrived[i] | exchanges[x].lost[i]
-     endforall)
-  ==>
-  var
-    f : Frame;
-    last_reason : Reason;
-    last_gap : Count;
-  begin
-    start_sequence(x, exchanges[x].seq + 1);
-    f.tag := exchanges[x].tag;
-    f.opens := false;
-    f.rx := own_rx(x);
-    f.seq := exchanges[x].seq;
-    f.cnt := 0;
-    lookup(f, last_reason, last_gap);
-    if exchanges[x].evicted then
-      assert last_reason = UNKNOWN_EXCHANGE "frame of a replaced exchange was steered";
-    else
-      assert last_reason = IN_ORDER "new sequence not steered in order";
-    endif;
-  endrule;
+  -- Start the next sequence once the last one is delivered. A last sequence of
+  -- one frame closes the exchange with that frame.
+  ruleset single : boolean do
+    rule "new sequence"
+      exchanges[x].active & !exchanges[x].finished & exchanges[x].seq + 1 < SEQUENCES &
+      (forall i : FrameIndex do
+         exchanges[x].arrived[i] | exchanges[x].lost[i]
+       endforall)
+    ==>
+    var
+      f : Frame;
+      last_reason : Reason;
+      last_gap : Count;
+      last_way : Way;
+    begin
+      start_sequence(x, exchanges[x].seq + 1);
+      f.tag := exchanges[x].tag;
+      f.opens := false;
+      f.ends_exchange := single;
+      f.rx := own_rx(x);
+      f.seq := exchanges[x].seq;
+      f.cnt := 0;
+      lookup(f, last_reason, last_gap, last_way);
+      if exchanges[x].evicted then
+        assert last_reason = UNKNOWN_EXCHANGE "frame of a replaced exchange was steered";
+      else
+        assert last_reason = IN_ORDER "new sequence not steered in order";
+      endif;
+
+      -- Frames that a single-frame sequence does not send count as lost
+      if single then
+        cover "single-frame last sequence closes" !exchanges[x].evicted;
+        for i : FrameIndex do
+          if i > 0 then
+            exchanges[x].lost[i] := true;
+          endif;
+        endfor;
+        exchanges[x].finished := true;
+      endif;
+    endrule;
+  endruleset;
 
   -- End the exchange once nothing is in flight
-  rule "close"
+  rule "end"
     exchanges[x].active &
     (forall i : FrameIndex do
        exchanges[x].arrived[i] | exchanges[x].lost[i]
@@ -427,7 +519,7 @@ ruleset x : Exchange do
 
   -- A foreign exchange aliases this one after it learned its RX_ID
   rule "alias"
-    exchanges[x].active & !exchanges[x].evicted & entry_of(x) != 2 &
+    exchanges[x].active & !forgotten(x) & entry_of(x) != 2 &
     ways[entry_of(x)].rx != UNASSIGNED
   ==>
   var
@@ -435,14 +527,16 @@ ruleset x : Exchange do
     before : array [Way] of Entry;
     last_reason : Reason;
     last_gap : Count;
+    last_way : Way;
   begin
     f.tag := exchanges[x].tag;
     f.opens := false;
+    f.ends_exchange := false;
     f.rx := RX_FOREIGN;
     f.seq := 0;
     f.cnt := 0;
     before := ways;
-    lookup(f, last_reason, last_gap);
+    lookup(f, last_reason, last_gap, last_way);
     assert last_reason = RX_ALIAS "aliasing frame was steered";
     assert forall w : Way do same_entry(ways[w], before[w]) endforall
       "aliasing frame changed the table";
@@ -456,6 +550,7 @@ begin
     undefine ways[w];
     ways[w].valid := false;
     ways[w].lru := false;
+    ways[w].owner := false;
   endfor;
   undefine bitmap;
   for x : Exchange do
@@ -466,7 +561,10 @@ end;
 
 -- Ownership
 invariant "at most one bitmap owner"
-  !(ways[0].valid & ways[0].owner & ways[1].valid & ways[1].owner);
+  !(ways[0].owner & ways[1].owner);
+
+invariant "invalid way owns no bitmap"
+  forall w : Way do !ways[w].valid -> !ways[w].owner endforall;
 
 invariant "bitmap is kept only while owned"
   owner_way_exists() | forall b : Bit do isundefined(bitmap[b]) endforall;
@@ -474,7 +572,7 @@ invariant "bitmap is kept only while owned"
 -- Data
 invariant "entry matches the frames that arrived"
   forall x : Exchange do
-    (exchanges[x].active & !exchanges[x].evicted & !exchanges[x].untracked) ->
+    (exchanges[x].active & !forgotten(x) & !exchanges[x].untracked) ->
     (entry_of(x) != 2 &
      ways[entry_of(x)].seq = exchanges[x].seq &
      ways[entry_of(x)].cnt = first_missing(x) &
@@ -492,7 +590,7 @@ invariant "entry matches the frames that arrived"
 
 invariant "expected count never passes a missing frame"
   forall x : Exchange do
-    (exchanges[x].active & !exchanges[x].evicted) ->
+    (exchanges[x].active & !forgotten(x)) ->
     (entry_of(x) != 2 & ways[entry_of(x)].cnt <= first_missing(x) &
      (ways[entry_of(x)].owner ->
       forall b : Bit do
@@ -503,8 +601,13 @@ invariant "expected count never passes a missing frame"
 
 invariant "entry keeps its own RX_ID"
   forall x : Exchange do
-    (exchanges[x].active & !exchanges[x].evicted & entry_of(x) != 2) ->
+    (exchanges[x].active & !forgotten(x) & entry_of(x) != 2) ->
     (ways[entry_of(x)].rx = UNASSIGNED | ways[entry_of(x)].rx = own_rx(x))
+  endforall;
+
+invariant "closed exchange has no entry"
+  forall x : Exchange do
+    (exchanges[x].active & exchanges[x].finished & !exchanges[x].evicted) -> entry_of(x) = 2
   endforall;
 
 -- Order

@@ -57,6 +57,7 @@ type
   Content : record
     key : Key;
     opens : boolean;
+    ends_exchange : boolean;
     seq : Seq;
     cnt : Count;
     rx_learned : boolean;
@@ -65,6 +66,7 @@ type
   Update : record
     way : Way;
     entry : Entry;
+    close : boolean;
     bitmap_write : boolean;
     bitmap : boolean;
   end;
@@ -117,6 +119,7 @@ begin
     undefine s.way[w];
     s.way[w].valid := false;
     s.way[w].lru := false;
+    s.way[w].owner := false;
   endfor;
   undefine s.bitmap;
 end;
@@ -164,7 +167,7 @@ begin
       else
         w := 1;
       endif;
-      if s.way[w].valid & s.way[w].owner then
+      if s.way[w].owner then
         r.reason := TABLE_FULL;
         return r;
       endif;
@@ -190,7 +193,7 @@ begin
       e.rx_learned := true;
     endif;
     r.update.bitmap_write := false;
-    other_owns := s.way[1 - w].valid & s.way[1 - w].owner;
+    other_owns := s.way[1 - w].owner;
     if f.seq != e.seq then
       e.seq := f.seq;
       e.cnt := plus_one(f.cnt);
@@ -232,18 +235,28 @@ begin
   e.lru := true;
   r.update.way := w;
   r.update.entry := e;
+  r.update.close := f.ends_exchange &
+                    (r.reason = IN_ORDER | r.reason = GAP_TRACKED | r.reason = GAP_UNTRACKED);
   return r;
 end;
 
 -- Write one update into a set
 procedure apply_update(var s : SetState; u : Update; clear_other_lru : boolean);
+var
+  e : Entry;
 begin
-  s.way[u.way] := u.entry;
-  if clear_other_lru then
+  e := u.entry;
+  if u.close then
+    undefine e;
+    e.valid := false;
+    e.owner := false;
+  endif;
+  s.way[u.way] := e;
+  if clear_other_lru & s.way[1 - u.way].valid then
     s.way[1 - u.way].lru := false;
   endif;
   if u.bitmap_write then
-    if u.entry.owner then
+    if e.owner then
       s.bitmap := u.bitmap;
     else
       undefine s.bitmap;
@@ -279,7 +292,7 @@ end;
 
 function owns_bitmap(s : SetState) : boolean;
 begin
-  return exists w : Way do s.way[w].valid & s.way[w].owner endexists;
+  return exists w : Way do s.way[w].owner endexists;
 end;
 
 function same_set(a : SetState; b : SetState) : boolean;
@@ -340,7 +353,7 @@ begin
     j := 0;
     for i : PendingIndex do
       if i < pending_count then
-        if pending[i].owner_frame = s & !pending[i].committed then
+        if !pending[i].committed & pending[i].owner_frame = s then
           assert !pending[i].used "withdrawn update was forwarded to a later lookup";
         else
           if j != i then
@@ -364,8 +377,10 @@ procedure mark_committed(s : Slot);
 begin
   for i : PendingIndex do
     if i < pending_count then
-      if pending[i].owner_frame = s & !pending[i].committed then
+      if !pending[i].committed & pending[i].owner_frame = s then
         pending[i].committed := true;
+        pending[i].used := false;
+        undefine pending[i].owner_frame;
       endif;
     endif;
   endfor;
@@ -383,6 +398,8 @@ begin
       assert same_result(f.result, expected) "lookup differs from the sequential reference";
       if commits then
         assert expected.has_update "commit without an update";
+        assert f.result.update.close = expected.update.close
+          "close differs from the sequential reference";
         apply_update(reference, expected.update, true);
       endif;
     endif;
@@ -459,8 +476,25 @@ begin
     if p < frame_count then
       s := slot_of(p);
       if frames[s].stage = COMPARE then
+        cover "lookup after a close is written"
+          exists w : Way do !sram.way[w].valid endexists;
+        cover "lookup while a close is written"
+          !read_busy & pending_count > 0 & pending[0].committed & pending[0].update.close;
+        cover "lookup while a close is pending"
+          exists i : PendingIndex do
+            i < pending_count & pending[i].update.close &
+            !(i = 0 & pending[0].committed & !read_busy)
+          endexists;
         view := forward(sram);
         r := lookup(view, frames[s].content);
+        cover "late last frame" r.reason = LATE & frames[s].content.ends_exchange;
+        cover "opening frame takes a closed way"
+          r.reason = NEW_EXCHANGE & exists w : Way do !view.way[w].valid endexists;
+
+        -- The close is marked on the pending update after the frame's EOF.
+        if r.has_update then
+          r.update.close := false;
+        endif;
         frames[s].result := r;
         frames[s].stage := DONE;
         if abort_pending then
@@ -543,6 +577,27 @@ begin
     endif;
   endfor;
 
+  -- Mark the close one cycle after the EOF. A bad CRC verdict after the mark
+  -- still withdraws the update, close included.
+  for p : 0..FRAME_SLOTS - 1 do
+    if p < frame_count then
+      s := slot_of(p);
+      alias f : frames[s] do
+        if f.words_in = FRAME_WORDS & f.stage = DONE & f.has_pending &
+           f.content.ends_exchange & !f.result.update.close &
+           (f.result.reason = IN_ORDER | f.result.reason = GAP_TRACKED |
+            f.result.reason = GAP_UNTRACKED) then
+          assert !pending[pending_count - 1].committed &
+                 pending[pending_count - 1].owner_frame = s
+            "close marked on another frame's update";
+          assert !pending[pending_count - 1].used "close marked after a later lookup used the update";
+          pending[pending_count - 1].update.close := true;
+          f.result.update.close := true;
+        endif;
+      endalias;
+    endif;
+  endfor;
+
   -- Take the receive word
   occupancy := buffer_words();
   if new_frame then
@@ -614,18 +669,22 @@ ruleset preset : Preset do
   endstartstate;
 endruleset;
 
--- Start a frame with its SOF
-ruleset key : Key; kind : Kind; cnt : Count; ready : boolean do
+-- Start a frame with its SOF. A command is given EOFt and Last_Sequence, which
+-- must not close. The last frame of a run never closes, because no later lookup
+-- of the run would meet the close.
+ruleset key : Key; kind : Kind; cnt : Count; ends_exchange : boolean; ready : boolean do
   rule "sof"
     !in_frame() & frame_count < FRAME_SLOTS & started < FRAMES_PER_RUN &
-    (kind = DATA -> ((cnt = 1 | cnt = 2) & key != 2)) &
-    (kind = OPEN -> cnt = 0)
+    (kind = DATA -> ((cnt = 1 | cnt = 2) & key != 2 &
+                     (ends_exchange -> started + 1 < FRAMES_PER_RUN))) &
+    (kind = OPEN -> (cnt = 0 & ends_exchange))
   ==>
   var
     c : Content;
   begin
     c.key := key;
     c.opens := kind = OPEN;
+    c.ends_exchange := ends_exchange;
     c.seq := 0;
     c.cnt := cnt;
     c.rx_learned := kind != OPEN;
@@ -685,6 +744,12 @@ invariant "one bitmap owner"
 invariant "reference has one bitmap owner"
   !(reference.way[0].valid & reference.way[0].owner &
     reference.way[1].valid & reference.way[1].owner);
+
+invariant "invalid way owns no bitmap"
+  forall w : Way do
+    (!sram.way[w].valid -> !sram.way[w].owner) &
+    (!reference.way[w].valid -> !reference.way[w].owner)
+  endforall;
 
 invariant "SRAM equals the reference when quiet"
   (frame_count = 0 & pending_count = 0) -> same_set(sram, reference);
