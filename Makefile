@@ -281,7 +281,7 @@ $(TOP)/belukha_fce.gds: $(TOP)/gds.inputs
 	$(call merge_gds,belukha_fce,$(PARTITION)/port_partition.lef,$(PARTITION)/port_partition.gds)
 	@$(PYTHON_EXE) scripts/check_pin_reach.py --gds $@ --def $(TOP)/final.def --block port_partition
 
-$(TOP)/abstract.inputs: $(TOP)/final.odb $(TOP)/views.sdc FORCE
+$(TOP)/abstract.inputs: $(TOP)/final.odb $(TOP)/views.sdc $(VIEW_CORNERS:%=$(PARTITION)/port_partition_%.lib) FORCE
 	$(call stamp,$< $(TOP)/final.spef $(TOP)/views.sdc $(TOP_VIEWS) $(FLOW_COMMON) flow/abstract.tcl)
 
 $(TOP)/belukha_fce.lef $(TOP)/belukha_fce_slow.lib &: $(TOP)/abstract.inputs
@@ -320,17 +320,18 @@ pictures-routed: $(PARTITION)/final.def $(TOP)/final.def $(PARTITION)/port_parti
 
 SIGNOFF_THREADS := 8
 
-# Sign off each level of release 1.0 from its routed views, the partition first, with the project's own checks,
-# then the ECO of release 1.1, the top's clock ECO and the fill stage the same way, and fail at the end if anything
-# failed. The own timing checks of release 1.0 read sign-off's parasitics. The stuck-at patterns of the netlists
-# that ship and their checks run beside them from the start, in a view folder of their own, because they take the
-# longest and read only the netlists.
+# Sign off each level from its routed views, the partition first, with the project's own checks, then the filled
+# layouts the same way, and fail at the end if anything failed. The own timing checks read sign-off's parasitics.
+# The stuck-at patterns of the netlists and their checks, and the density maps of the filled layouts, run beside
+# them from the start, in folders of their own, because they take the longest.
 SIGNOFF_ATPG_LOG := $(BUILD)/signoff/atpg.log
 SIGNOFF_DENSITY_LOG := $(BUILD)/signoff/density.log
+SIGNOFF_CHECKS := flowcheck-top flowcheck-taps-negative gatesim-netlists sim-gate sim-gate-bench sim-gate-chip \
+  sim-bist-map timing-snapshot flat-timing clock-targets hold-buffers scan-enable-arrival
 
-signoff: views-partition views-top eco-views clock-views fill-views
+signoff: views-partition views-top fill-views
 	@mkdir -p $(dir $(SIGNOFF_ATPG_LOG))
-	@$(MAKE) --no-print-directory ECO_VIEW=$(ATPG_VIEW) ECO_VIEW_TOP=$(FILL_TOP_SOURCE) eco-atpg > $(SIGNOFF_ATPG_LOG) 2>&1 & \
+	@$(MAKE) --no-print-directory atpg-release > $(SIGNOFF_ATPG_LOG) 2>&1 & \
 	atpg=$$!; \
 	echo "signoff: stuck-at patterns and their checks running beside, log in $(SIGNOFF_ATPG_LOG)"; \
 	$(MAKE) --no-print-directory fill-density base-fill-negative fill-density-negative > $(SIGNOFF_DENSITY_LOG) 2>&1 & \
@@ -339,18 +340,11 @@ signoff: views-partition views-top eco-views clock-views fill-views
 	status=0; \
 	signoff run signoff/port_partition.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition || status=1; \
 	signoff run signoff/belukha_fce.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce || status=1; \
-	for check in flowcheck-top flowcheck-taps-negative gatesim-netlists sim-gate sim-gate-bench sim-gate-chip \
-	  sim-bist-map timing-snapshot flat-timing clock-targets hold-buffers; do \
+	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory TIMING_FROM=signoff $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory ir-shift POWER_DB_port_partition=$(PARTITION)/final.odb \
 	  POWER_DB_belukha_fce=$(TOP)/final.odb || { echo "signoff: ir-shift failed"; status=1; }; \
-	signoff run signoff/port_partition_eco.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition_eco \
-	  || status=1; \
-	signoff run signoff/belukha_fce_eco.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce_eco || status=1; \
-	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
-	signoff run signoff/belukha_fce_clk.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce_clk || status=1; \
-	$(MAKE) --no-print-directory clock-checks || { echo "signoff: clock-checks failed"; status=1; }; \
 	signoff run signoff/port_partition_fill.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition_fill \
 	  || status=1; \
 	signoff run signoff/port_partition_fill_decks.toml --only drc,lvs -j $(SIGNOFF_THREADS) \
@@ -360,7 +354,7 @@ signoff: views-partition views-top eco-views clock-views fill-views
 	wait $$density || { echo "signoff: the density maps failed"; status=1; }; \
 	grep -E "^(fill-density|base-fill-negative)[a-z-]*: |^[A-Za-z0-9.]+ +[A-Za-z0-9]+ +[0-9.]+ +(global|worst)" \
 	  $(SIGNOFF_DENSITY_LOG) || true; \
-	wait $$atpg || { echo "signoff: eco-atpg failed"; status=1; }; \
+	wait $$atpg || { echo "signoff: atpg-release failed"; status=1; }; \
 	grep -E "^(atpg|sim-atpg|atpg-coverage|atpg-negative)[a-z-]*: " $(SIGNOFF_ATPG_LOG) || true; \
 	exit $$status
 

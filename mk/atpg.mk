@@ -111,13 +111,3 @@ atpg-negative: $(ATPG_DIR)/engine $(ATPG_NETLISTS) $(ATPG_CHAINS)
 
 ATPG_CHECKS := atpg atpg-negative atpg-classes-negative sim-atpg-serial sim-atpg sim-atpg-unmasked sim-atpg-faults \
   sim-atpg-faults-negative sim-atpg-negative atpg-coverage
-
-.PHONY: eco-atpg
-
-# Release 1.1's netlists, which ship with fill added to their layouts
-eco-atpg: eco-view eco-source
-	@status=0; \
-	for check in gatesim-netlists $(ATPG_CHECKS); do \
-	  $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $$check || { echo "eco-atpg: $$check failed"; status=1; }; \
-	done; \
-	exit $$status

@@ -1,9 +1,10 @@
-# Fill of the release 1.1 partition and of the top after its clock ECO
+# Fill of the routed levels
 
 FILL := $(BUILD)/fill
 PARTITION_FILL := $(BUILD)/port_partition_fill
 TOP_FILL := $(BUILD)/belukha_fce_fill
-FILL_TOP_SOURCE := $(TOP_CLOCK)
+FILL_PARTITION_SOURCE := $(BUILD)/port_partition
+FILL_TOP_SOURCE := $(BUILD)/belukha_fce
 
 # TopMetal2 is the top's supply layer over the whole die, partitions included, so neither level fills it. The gaps
 # of Metal1 to Metal5 take smaller tiles within the kit's filler rules.
@@ -53,7 +54,7 @@ $(FILL_RULES): FORCE
 # ----------------------------------------------------------------------------------------------------------------
 # paths that fill may not slow
 
-# Extract the 1.1 layouts as sign-off does, and list the nets of the paths within a margin of setup at the slow
+# Extract the routed levels as sign-off does, and list the nets of the paths within a margin of setup at the slow
 # corner and of hold at the fast one, across the hierarchy. The fill keeps away from them as from the clock wires.
 FILL_SETUP_MARGIN := 0.35
 FILL_HOLD_MARGIN := 0.05
@@ -66,7 +67,7 @@ fill_critical_belukha_fce = $(FILL_CRITICAL_TOP)
 define fill_critical_run
 @echo "fill: paths within the margin, $(1) mode at the $(2) corner, $(notdir $(4))"
 @( $(call timing_command,fill_critical_nets,$(1),$(2),$(3)/$(1)_$(2).txt,\
-  TIMING_TOP_NETLIST=$(4)/final.v TIMING_BLOCK_NETLIST=$(PARTITION_ECO)/final.v \
+  TIMING_TOP_NETLIST=$(4)/final.v TIMING_BLOCK_NETLIST=$(FILL_PARTITION_SOURCE)/final.v \
   TIMING_TOP_SPEF=$(3)/belukha_fce_$(2).spef TIMING_BLOCK_SPEF=$(3)/port_partition_$(2).spef \
   FILL_MARGIN=$(if $(filter slow,$(2)),$(5),$(FILL_HOLD_MARGIN))) ) || { grep -h "FAIL" $(3)/$(1)_$(2).txt.log; exit 1; }
 @grep -h "^fill_critical: .*\(endpoints\|nets\)" $(3)/$(1)_$(2).txt.log
@@ -76,16 +77,16 @@ endef
 
 # The list of the critical nets with a given top: fill_critical_rule LIST FOLDER TOP SETUP_MARGIN
 define fill_critical_rule
-$(1:.txt=.inputs): $(PARTITION_ECO)/final.def $(3)/final.def $(PARTITION_ECO)/port_partition.lef FORCE
-	$$(call stamp,$(PARTITION_ECO)/final.def $(3)/final.def $(PARTITION_ECO)/port_partition.lef \
-	  $(PARTITION_ECO)/final.v $(3)/final.v flow/fill_extract.tcl scripts/fill_critical_nets.tcl \
+$(1:.txt=.inputs): $(FILL_PARTITION_SOURCE)/final.def $(3)/final.def $(FILL_PARTITION_SOURCE)/port_partition.lef FORCE
+	$$(call stamp,$(FILL_PARTITION_SOURCE)/final.def $(3)/final.def $(FILL_PARTITION_SOURCE)/port_partition.lef \
+	  $(FILL_PARTITION_SOURCE)/final.v $(3)/final.v flow/fill_extract.tcl scripts/fill_critical_nets.tcl \
 	  scripts/flat_load.tcl $$(foreach mode,$$(fill_critical_modes),$$(timing_sdc_$$(mode))),\
 	  $(4) $$(FILL_HOLD_MARGIN) $$(fill_critical_modes))
 
 $(1): $(1:.txt=.inputs)
 	@mkdir -p $(2)
-	$$(call fill_extract,$(PARTITION_ECO),,0,$(2)/port_partition.spef)
-	$$(call fill_extract,$(3),$$(abspath $(PARTITION_ECO)/port_partition.lef),0,$(2)/belukha_fce.spef)
+	$$(call fill_extract,$(FILL_PARTITION_SOURCE),,0,$(2)/port_partition.spef)
+	$$(call fill_extract,$(3),$$(abspath $(FILL_PARTITION_SOURCE)/port_partition.lef),0,$(2)/belukha_fce.spef)
 	@$$(foreach level,port_partition belukha_fce,$$(foreach corner,slow fast,$$(call fill_corner_spef,\
 	  $(2)/$$(level).spef,$(2)/$$(level)_$$(corner).spef,$$(corner)) > /dev/null &&)) true
 	@rm -f $$@.new
@@ -94,20 +95,19 @@ $(1): $(1:.txt=.inputs)
 	@echo "fill: $$$$(wc -l < $$@) nets on paths within the margins"
 endef
 
-# The partition keeps the fill of release 1.3, whose list was made with the 1.1 top. The top's fill keeps off the
-# critical nets of the top after its clock ECO, within a wider setup margin, because grounded fill slowed the input
-# config_data[9], a long net behind small buffers at +0.41 ns without fill, by 0.49 ns.
+# The top's fill keeps off the critical nets within a wider setup margin than the partition's, because grounded fill
+# slowed the input config_data[9], a long net behind small buffers at +0.41 ns without fill, by 0.49 ns.
 FILL_CRITICAL_TOP := $(FILL)/critical_top_nets.txt
 FILL_TOP_SETUP_MARGIN := 0.7
-$(eval $(call fill_critical_rule,$(FILL_CRITICAL),$(FILL)/critical,$(TOP_ECO),$(FILL_SETUP_MARGIN)))
+$(eval $(call fill_critical_rule,$(FILL_CRITICAL),$(FILL)/critical,$(FILL_TOP_SOURCE),$(FILL_SETUP_MARGIN)))
 $(eval $(call fill_critical_rule,$(FILL_CRITICAL_TOP),$(FILL)/critical_top,$(FILL_TOP_SOURCE),$(FILL_TOP_SETUP_MARGIN)))
 
 # Run a fill-stage script in a level's fill folder: fill_stage LEVEL FOLDER SCRIPT INPUT [SETTINGS]
 define fill_stage
 @echo "$(1): $(notdir $(3)) stage in $(notdir $(2))"
-@DESIGN=$(1) BUILD_DIR=$(abspath $(2)) FLOW_DIR=$(abspath flow) NETLIST=$(BUILD)/$(1)_eco/synth.v STAGE_INPUT=$(4) \
+@DESIGN=$(1) BUILD_DIR=$(abspath $(2)) FLOW_DIR=$(abspath flow) NETLIST=$(BUILD)/$(1)/synth.v STAGE_INPUT=$(4) \
   FLOW_SDC=$(BUILD)/$(1)/flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
-  EXTRA_LEFS="$($(1)_eco_lefs)" EXTRA_LIBS="$($(1)_eco_libs)" PNR_THREADS=$(PNR_THREADS) $(5) \
+  EXTRA_LEFS="$($(1)_lefs)" EXTRA_LIBS="$($(1)_libs)" PNR_THREADS=$(PNR_THREADS) $(5) \
   $(call run_pnr,flow/$(3).tcl,$(2)/$(notdir $(3)).log)
 @grep -h "^fill: " $(2)/$(notdir $(3)).log
 endef
@@ -139,12 +139,12 @@ endef
 fill-partition: $(PARTITION_FILL)/port_partition.gds $(PARTITION_FILL)/port_partition.lef \
   $(FILL_VIEW_CORNERS:%=$(PARTITION_FILL)/port_partition_%.lib)
 
-$(PARTITION_FILL)/fill.inputs: $(PARTITION_ECO)/final.odb $(FILL_RULES) $(FILL_CRITICAL) FORCE
-	$(call stamp,$(PARTITION_ECO)/final.odb $(FILL_RULES) $(FILL_CRITICAL) $(BUILD)/port_partition/flow.sdc \
+$(PARTITION_FILL)/fill.inputs: $(FILL_PARTITION_SOURCE)/final.odb $(FILL_RULES) $(FILL_CRITICAL) FORCE
+	$(call stamp,$(FILL_PARTITION_SOURCE)/final.odb $(FILL_RULES) $(FILL_CRITICAL) $(BUILD)/port_partition/flow.sdc \
 	  $(FLOW_COMMON) flow/fill.tcl scripts/fill_prune.py,$(FILL_LAYERS) $(FILL_KEEP_SPACE) $(FILL_KEEP_COVER) $(fill_clock_layers_port_partition))
 
 $(PARTITION_FILL)/final.odb $(PARTITION_FILL)/final.def $(PARTITION_FILL)/final.v &: $(PARTITION_FILL)/fill.inputs
-	$(call fill_stage,port_partition,$(PARTITION_FILL),fill,$(PARTITION_ECO)/final.odb,$(call fill_settings,port_partition))
+	$(call fill_stage,port_partition,$(PARTITION_FILL),fill,$(FILL_PARTITION_SOURCE)/final.odb,$(call fill_settings,port_partition))
 
 # The extraction that the views and the hand-off take, and the timing corners with and without fill
 $(PARTITION_FILL)/extract.inputs: $(PARTITION_FILL)/final.def FORCE
@@ -172,12 +172,12 @@ $(PARTITION_FILL)/abstract.inputs: $(PARTITION_FILL)/final.odb $(PARTITION_FILL)
 	$(call stamp,$< $(PARTITION_FILL)/final.spef $(BUILD)/port_partition/views.sdc $(FLOW_COMMON) flow/abstract.tcl)
 
 $(PARTITION_FILL)/port_partition.lef $(PARTITION_FILL)/port_partition_slow.lib &: $(PARTITION_FILL)/abstract.inputs
-	$(call eco_stage,port_partition,$(PARTITION_FILL),abstract,$(PARTITION_FILL)/final.odb,LIB_CORNER=slow \
+	$(call folder_stage,port_partition,$(PARTITION_FILL),abstract,$(PARTITION_FILL)/final.odb,LIB_CORNER=slow \
 	  VIEWS_SDC=$(BUILD)/port_partition/views.sdc VIEWS_SPEF=$(PARTITION_FILL)/final.spef)
 
 $(PARTITION_FILL)/port_partition_typ.lib $(PARTITION_FILL)/port_partition_fast.lib: \
   $(PARTITION_FILL)/port_partition_%.lib: $(PARTITION_FILL)/abstract.inputs
-	$(call eco_stage,port_partition,$(PARTITION_FILL),abstract,$(PARTITION_FILL)/final.odb,LIB_CORNER=$* \
+	$(call folder_stage,port_partition,$(PARTITION_FILL),abstract,$(PARTITION_FILL)/final.odb,LIB_CORNER=$* \
 	  VIEWS_SDC=$(BUILD)/port_partition/views.sdc VIEWS_SPEF=$(PARTITION_FILL)/final.spef)
 
 # ----------------------------------------------------------------------------------------------------------------
@@ -222,12 +222,12 @@ $(TOP_FILL)/abstract.inputs: $(TOP_FILL)/final.odb $(TOP_FILL)/final.spef $(BUIL
 	$(call stamp,$< $(TOP_FILL)/final.spef $(BUILD)/belukha_fce/views.sdc $(TOP_FILL_VIEWS) $(FLOW_COMMON) flow/abstract.tcl)
 
 $(TOP_FILL)/belukha_fce.lef $(TOP_FILL)/belukha_fce_slow.lib &: $(TOP_FILL)/abstract.inputs
-	$(call eco_stage,belukha_fce,$(TOP_FILL),abstract,$(TOP_FILL)/final.odb,LIB_CORNER=slow \
+	$(call folder_stage,belukha_fce,$(TOP_FILL),abstract,$(TOP_FILL)/final.odb,LIB_CORNER=slow \
 	  VIEWS_SDC=$(BUILD)/belukha_fce/views.sdc VIEWS_SPEF=$(TOP_FILL)/final.spef \
 	  EXTRA_LEFS="$(belukha_fce_fill_lefs)" EXTRA_LIBS="$(belukha_fce_fill_libs)")
 
 $(TOP_FILL)/belukha_fce_typ.lib $(TOP_FILL)/belukha_fce_fast.lib: $(TOP_FILL)/belukha_fce_%.lib: $(TOP_FILL)/abstract.inputs
-	$(call eco_stage,belukha_fce,$(TOP_FILL),abstract,$(TOP_FILL)/final.odb,LIB_CORNER=$* \
+	$(call folder_stage,belukha_fce,$(TOP_FILL),abstract,$(TOP_FILL)/final.odb,LIB_CORNER=$* \
 	  VIEWS_SDC=$(BUILD)/belukha_fce/views.sdc VIEWS_SPEF=$(TOP_FILL)/final.spef \
 	  EXTRA_LEFS="$(belukha_fce_fill_lefs)" EXTRA_LIBS="$(belukha_fce_fill_libs)")
 
@@ -236,23 +236,10 @@ fill-views: fill-partition fill-top $(PARTITION_FILL)/unfilled.spef $(TOP_FILL)/
 # ----------------------------------------------------------------------------------------------------------------
 # the project's own checks on the filled layouts
 
-# The stuck-at patterns of the shipping netlists, the partition ECO's and the clock ECO's, are made in a view folder
-# of their own, so that they can run beside the checks of the other view folders
-ATPG_VIEW := $(ECO)/atpg_view
-
-.PHONY: atpg-shipping
-atpg-shipping:
-	@$(MAKE) --no-print-directory ECO_VIEW=$(ATPG_VIEW) ECO_VIEW_TOP=$(FILL_TOP_SOURCE) eco-view
-	@$(MAKE) --no-print-directory ECO_VIEW=$(ATPG_VIEW) ECO_VIEW_TOP=$(FILL_TOP_SOURCE) atpg-current
-
-.PHONY: atpg-current
-atpg-current:
-	@$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) gatesim-netlists atpg
-
-# The checks read a level's files from $(BUILD)/<level>/ as in the ECO's view folder, and the flat timing takes
-# each corner's parasitics at sign-off's scale from $(BUILD)/signoff/<level>/. FILL_PARASITICS=unfilled gives the
-# same extraction without fill, for comparison. The netlists are the partition ECO's and the clock ECO's, so the
-# stuck-at patterns of the ATPG view and the simulations of the clock ECO's view serve here too.
+# The checks read a level's files from $(BUILD)/<level>/, here linked to the filled layouts, and the flat timing
+# takes each corner's parasitics at sign-off's scale from $(BUILD)/signoff/<level>/. FILL_PARASITICS=unfilled gives
+# the same extraction without fill, for comparison. The fill stage keeps the netlists, so the stuck-at patterns of
+# the ATPG view and the simulations of the build folder serve here too.
 FILL_PARASITICS ?= final
 FILL_VIEW := $(FILL)/view$(if $(filter unfilled,$(FILL_PARASITICS)),_unfilled)
 FILL_LINKED := $(foreach level,port_partition belukha_fce,$(foreach file,final.v final.def final.spef final.odb \
@@ -279,35 +266,35 @@ fill-view: fill-views
 	  $(foreach corner,slow fast,$(call fill_corner_spef,$(BUILD)/$${level}_fill/$(FILL_PARASITICS).spef,\
 	    $(FILL_VIEW)/signoff/$$level/parasitics/$(fill_spef_corner_$(corner)).spef,$(corner)) > /dev/null &&) true; \
 	done
-	@ln -s $(abspath $(PARTITION_ECO))/scan_chains.txt $(FILL_VIEW)/port_partition/scan_chains.txt
+	@ln -s $(abspath $(FILL_PARTITION_SOURCE))/scan_chains.txt $(FILL_VIEW)/port_partition/scan_chains.txt
 	@ln -s $(abspath $(BUILD))/belukha_fce/scan_chains.txt $(FILL_VIEW)/belukha_fce/scan_chains.txt
 	@ln -s $(abspath $(ATPG_VIEW))/atpg $(FILL_VIEW)/atpg
-	@ln -s $(abspath $(CLOCK_VIEW))/gatesim $(FILL_VIEW)/gatesim
+	@ln -s $(abspath $(BUILD))/gatesim $(FILL_VIEW)/gatesim
 	@for file in $(FILL_LINKED); do test -e $$file || { echo "fill-view: $$file is missing"; exit 1; }; done
 	@echo "fill-view: $(FILL_VIEW) links the filled layouts ($(FILL_PARASITICS) parasitics) for the checks"
 
-# The fill stage keeps the netlists, so every check of the ECO's netlists holds for the filled layouts
+# The fill stage keeps the netlists, so every check of the routed netlists holds for the filled layouts
 fill-netlists: fill-views
-	@for pair in port_partition:$(PARTITION_ECO) belukha_fce:$(FILL_TOP_SOURCE); do \
+	@for pair in port_partition:$(FILL_PARTITION_SOURCE) belukha_fce:$(FILL_TOP_SOURCE); do \
 	  level=$${pair%%:*}; source=$${pair#*:}; \
 	  cmp -s $$source/final.v $(BUILD)/$${level}_fill/final.v || \
 	    { echo "fill-netlists: FAIL, the filled $$level's netlist differs from $$source's"; exit 1; }; \
 	  echo "fill-netlists: $$level $$(sha256sum < $(BUILD)/$${level}_fill/final.v | cut -c1-12), as $$source's"; \
 	done
 
-# Floorplan, scan and spare cells of the filled layouts
+# Floorplan and scan of the filled layouts
 flowcheck-fill: fill-views
 	python3 scripts/check_floorplan.py port_partition $(PARTITION_FILL)/final.def \
-	  --floorplan $(BUILD)/port_partition/floorplan.def --chains $(PARTITION_ECO)/scan_chains.txt --spares
+	  --floorplan $(BUILD)/port_partition/floorplan.def --chains $(FILL_PARTITION_SOURCE)/scan_chains.txt
 	python3 scripts/check_floorplan.py belukha_fce $(TOP_FILL)/final.def --floorplan $(BUILD)/belukha_fce/floorplan.def \
-	  --chains $(BUILD)/belukha_fce/scan_chains.txt --partition-lef $(PARTITION_FILL)/port_partition.lef --spares
+	  --chains $(BUILD)/belukha_fce/scan_chains.txt --partition-lef $(PARTITION_FILL)/port_partition.lef
 
 # The fill stage must stop on a fill that breaks the router's rules
-fill-negative: $(PARTITION_ECO)/final.odb $(FILL_RULES) $(FILL_CRITICAL)
+fill-negative: $(FILL_PARTITION_SOURCE)/final.odb $(FILL_RULES) $(FILL_CRITICAL)
 	@rm -rf $(FILL)/negative && mkdir -p $(FILL)/negative
 	@echo "fill-negative: a Metal2 fill planted across the partition's core"
 	@if ( DESIGN=port_partition BUILD_DIR=$(abspath $(FILL))/negative FLOW_DIR=$(abspath flow) \
-	  STAGE_INPUT=$(PARTITION_ECO)/final.odb FLOW_SDC=$(BUILD)/port_partition/flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  STAGE_INPUT=$(FILL_PARTITION_SOURCE)/final.odb FLOW_SDC=$(BUILD)/port_partition/flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" EXTRA_LEFS= EXTRA_LIBS= PNR_THREADS=$(PNR_THREADS) \
 	  $(call fill_settings,port_partition) FILL_PLANT_SHORT=1 \
 	  $(call run_pnr,flow/fill.tcl,$(FILL)/negative/fill.log) ) > /dev/null; then \

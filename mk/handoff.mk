@@ -8,7 +8,7 @@ HANDOFF_MODES := func shift capture bist
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_THREADS := 4
 HANDOFF_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-HANDOFF_LAYOUTS ?= release 1.0
+HANDOFF_LAYOUTS ?= release 1.5 without fill
 
 # Files of a level: GDS, LEF, Liberty at three corners, netlist, SPEF and an SDC for each mode
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).gds $(level)/$(level).lef \
@@ -60,20 +60,21 @@ define handoff_sdc_rule
 
 endef
 
-.PHONY: handoff handoff-release-1.0 handoff-set handoff-negative
+.PHONY: handoff handoff-unfilled handoff-set handoff-negative
 
-# Build both levels, the ECO, the top's clock ECO and the fill stage to their views, then collect the set from the
-# filled layouts, which the fill stage's view folder gives under the levels' names. The patterns and simulations are
-# those of the netlists of the partition's ECO and the top's clock ECO, which the fill stage keeps.
-handoff: views-partition views-top clock-view eco-source fill-view
+# Build both levels and the fill stage to their views, then collect the set from the filled layouts, which the fill
+# stage's view folder gives under the levels' names. The patterns come from the ATPG view of the same netlists,
+# which the fill stage keeps, and the simulation summaries from the build folder.
+handoff: views-partition views-top fill-view
 	@$(MAKE) --no-print-directory fill-netlists
-	@$(MAKE) --no-print-directory atpg-shipping
+	@$(MAKE) --no-print-directory atpg-view
+	@$(MAKE) --no-print-directory $(ATPG_VIEW_SETTINGS) gatesim-netlists atpg
 	@$(MAKE) --no-print-directory $(FILL_CHECK_SETTINGS) HANDOFF=$(abspath $(BUILD))/handoff \
-	  HANDOFF_LAYOUTS="release 1.4, the 1.1 partition and the top after its clock ECO, with fill (build/port_partition_fill, build/belukha_fce_fill), parasitics with the fill joined to VSS" \
+	  HANDOFF_LAYOUTS="release 1.5 with fill (build/port_partition_fill, build/belukha_fce_fill), parasitics with the fill joined to VSS" \
 	  handoff-set
 
-# The set of release 1.0, from the levels' own folders
-handoff-release-1.0: views-partition views-top
+# The set without fill, from the levels' own folders
+handoff-unfilled: views-partition views-top
 	@$(MAKE) --no-print-directory handoff-set
 
 # The set from the levels as they stand, without building anything. The simulation summaries come from the last

@@ -2,8 +2,6 @@
 
 MODEL_SOURCE ?= model/murphi
 MODEL_BUILD ?= build/model
-MODEL_ECO_SOURCE := $(ECO_SOURCE)/model/murphi
-MODEL_ECO_BUILD ?= build/model_eco
 MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
 RUMUR ?= rumur
@@ -31,28 +29,13 @@ define run_model
 	fi
 endef
 
-.PHONY: model model-release model-eco $(MODELS:%=model-%) $(MODELS:%=model-eco-%)
+.PHONY: model $(MODELS:%=model-%)
 
 # Run the checkers one after the other to stay within the thread count
-model: eco-source
+model:
 	$(call run_model,release,$(MODEL_SOURCE),$(MODEL_BUILD),exchange_messages)
 	$(call run_model,release,$(MODEL_SOURCE),$(MODEL_BUILD),lookup_pipeline)
-	$(call run_model,eco,$(MODEL_ECO_SOURCE),$(MODEL_ECO_BUILD),exchange_messages)
-	$(call run_model,eco,$(MODEL_ECO_SOURCE),$(MODEL_ECO_BUILD),lookup_pipeline)
-	@echo "model: all models passed, release and eco"
-
-model-release:
-	$(call run_model,release,$(MODEL_SOURCE),$(MODEL_BUILD),exchange_messages)
-	$(call run_model,release,$(MODEL_SOURCE),$(MODEL_BUILD),lookup_pipeline)
-	@echo "model: release models passed"
-
-model-eco: eco-source
-	$(call run_model,eco,$(MODEL_ECO_SOURCE),$(MODEL_ECO_BUILD),exchange_messages)
-	$(call run_model,eco,$(MODEL_ECO_SOURCE),$(MODEL_ECO_BUILD),lookup_pipeline)
-	@echo "model: eco models passed"
+	@echo "model: all models passed"
 
 $(MODELS:%=model-%): model-%:
 	$(call run_model,release,$(MODEL_SOURCE),$(MODEL_BUILD),$*)
-
-$(MODELS:%=model-eco-%): model-eco-%: eco-source
-	$(call run_model,eco,$(MODEL_ECO_SOURCE),$(MODEL_ECO_BUILD),$*)

@@ -33,26 +33,3 @@ picture-grid: $(BUILD)/belukha_fce/power.def $(BUILD)/port_partition/port_partit
 	@convert $(BUILD)/pictures/belukha_fce_grid.png -colors 32 PNG8:doc/images/belukha_fce_grid.png
 	@convert $(BUILD)/pictures/belukha_fce_grid_north.png -colors 16 PNG8:doc/images/belukha_fce_grid_north.png
 	@echo "pictures: doc/images/belukha_fce_grid.png doc/images/belukha_fce_grid_north.png"
-
-.PHONY: picture-eco
-
-# Draw each level's ECO layout with the cells that the ECO added (red), its spare cells (blue) and the released
-# cells it removed (yellow), from the final DEFs of release 1.0 and of the ECO
-picture-eco: $(BUILD)/port_partition/final.def $(BUILD)/port_partition_eco/final.def \
-  $(BUILD)/belukha_fce/final.def $(BUILD)/belukha_fce_eco/final.def $(BUILD)/port_partition_eco/port_partition.lef
-	@mkdir -p doc/images $(BUILD)/pictures
-	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BUILD)/port_partition_eco/final.def \
-	  PICTURE_PNG=$(BUILD)/pictures/port_partition_eco.png PICTURE_WIDTH=800 \
-	  openroad -no_init scripts/eco_picture.tcl > $(BUILD)/pictures/port_partition_eco.log 2>&1
-	@$(PYTHON_EXE) scripts/eco_picture.py $(BUILD)/port_partition/final.def $(BUILD)/port_partition_eco/final.def \
-	  800 $(BUILD)/pictures/port_partition_eco.draw
-	@convert $(BUILD)/pictures/port_partition_eco.png -draw "$$(cat $(BUILD)/pictures/port_partition_eco.draw)" \
-	  -resize 480x -colors 64 PNG8:doc/images/port_partition_eco.png
-	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(BUILD)/port_partition_eco/port_partition.lef" \
-	  PICTURE_DEF=$(BUILD)/belukha_fce_eco/final.def PICTURE_PNG=$(BUILD)/pictures/belukha_fce_eco.png \
-	  PICTURE_WIDTH=1200 openroad -no_init scripts/eco_picture.tcl > $(BUILD)/pictures/belukha_fce_eco.log 2>&1
-	@$(PYTHON_EXE) scripts/eco_picture.py $(BUILD)/belukha_fce/final.def $(BUILD)/belukha_fce_eco/final.def \
-	  1200 $(BUILD)/pictures/belukha_fce_eco.draw
-	@convert $(BUILD)/pictures/belukha_fce_eco.png -draw "$$(cat $(BUILD)/pictures/belukha_fce_eco.draw)" \
-	  -colors 64 PNG8:doc/images/belukha_fce_eco.png
-	@echo "pictures: doc/images/port_partition_eco.png doc/images/belukha_fce_eco.png"

@@ -27,10 +27,7 @@ step() {
 mkdir -p build/ci
 
 step function signoff run signoff/belukha_fce.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-step eco-source make eco-source
-step partition-unit tests/unit/run_partition.sh rtl build/eco/source/rtl
-step function-eco signoff run signoff/belukha_fce_eco.toml --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci_function_eco
+step partition-unit tests/unit/run_partition.sh rtl
 step partition-flow make ci-flow
 step early make early
 step floorplan-top make flowcheck-top

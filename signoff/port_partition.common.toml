@@ -1,4 +1,4 @@
-# Port partition modes, macros, budgets and power, for the release and the ECO configurations
+# Port partition modes, macros, budgets and power, for the release and the fill configurations
 
 [[mode]]
 name = "func"

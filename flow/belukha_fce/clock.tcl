@@ -20,6 +20,24 @@ foreach name $partitions {
     -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
 }
 
+# Delay the top's own tree by one cell ahead of its root buffer, the one load of the top's clock mux. Every top flop,
+# the top's SRAMs and the TAP's clock mux lie below that root and no partition does, so the top's flops are clocked
+# within the partitions' spread. The cell is sized in doc/flow.rst from the insertion delays of both levels.
+set block [ord::get_db_block]
+set mux [$block findInst $top_clock_mux]
+if {$mux eq "NULL"} { error "clock: no clock mux $top_clock_mux" }
+set root_net [[$mux findITerm X] getNet]
+set loads [lmap iterm [$root_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+if {[llength $loads] != 1} { error "clock: [$root_net getName] has [llength $loads] loads, the root buffer alone expected" }
+set root [[lindex $loads 0] getInst]
+if {![string match sg13g2_buf* [[$root getMaster] getName]]} { error "clock: [$root getName] is no buffer" }
+insert_buffer -buffer_cell $top_clock_delay_cell -load_pins [get_pins [$root getName]/A] \
+  -buffer_name top_clock_delay -net_name top_clock_delay
+set added [lmap inst [$block getInsts] { expr {[string match top_clock_delay* [$inst getName]] ? $inst : [continue]} }]
+if {[llength $added] != 1} { error "clock: [llength $added] top delay cells inserted, 1 expected" }
+[lindex $added 0] setLocation {*}[$root getLocation]
+puts "clock: [[lindex $added 0] getName] ahead of root buffer [$root getName] on [$root_net getName]"
+
 # Time the ports against the built tree, then repair
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

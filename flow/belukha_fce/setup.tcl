@@ -57,6 +57,8 @@ set place_density 0.55
 # clock tree and repair
 set clock_skew_bound 0.2
 set partition_clock_buffer sg13g2_buf_4
+set top_clock_mux u_clock_control.u_mux_top.u_cell
+set top_clock_delay_cell sg13g2_buf_1
 set hold_margin 0.10
 
 # routing capacity kept back on each layer

@@ -1,5 +1,8 @@
 # Release 1.4 clock-balance ECO of the top, on the routed database of the 1.1 top ECO
 
+# Kept as the record of the earlier releases. It runs at commit 5da04d2, where rtl/ holds release 1.0, eco/ the
+# patches of release 1.1, and mk/ this file.
+
 TOP_CLOCK := $(BUILD)/belukha_fce_clk
 CLOCK_VIEW := $(ECO)/clock_view
 

@@ -1,5 +1,8 @@
 # Layer density of the ECO layouts
 
+# Kept as the record of the earlier releases. It runs at commit 5da04d2, where rtl/ holds release 1.0, eco/ the
+# patches of release 1.1, and mk/ this file.
+
 DENSITY_LEVELS := port_partition belukha_fce
 DENSITY_THREADS := 4
 DENSITY_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2

@@ -1,5 +1,8 @@
 # Release 1.1 ECO
 
+# Kept as the record of the earlier releases. It runs at commit 5da04d2, where rtl/ holds release 1.0, eco/ the
+# patches of release 1.1, and mk/ this file.
+
 ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -302,3 +305,40 @@ eco-checks: eco-source
 .PHONY: eco-timing
 eco-timing: eco-view
 	@$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) timing-snapshot flat-timing clock-targets
+
+# ----------------------------------------------------------------------------------------------------------------
+# pictures of the ECO layouts
+
+# Draw each level's ECO layout with the cells that the ECO added (red), its spare cells (blue) and the released
+# cells it removed (yellow), from the final DEFs of release 1.0 and of the ECO
+picture-eco: $(BUILD)/port_partition/final.def $(BUILD)/port_partition_eco/final.def \
+  $(BUILD)/belukha_fce/final.def $(BUILD)/belukha_fce_eco/final.def $(BUILD)/port_partition_eco/port_partition.lef
+	@mkdir -p doc/images $(BUILD)/pictures
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BUILD)/port_partition_eco/final.def \
+	  PICTURE_PNG=$(BUILD)/pictures/port_partition_eco.png PICTURE_WIDTH=800 \
+	  openroad -no_init scripts/eco_picture.tcl > $(BUILD)/pictures/port_partition_eco.log 2>&1
+	@$(PYTHON_EXE) scripts/eco_picture.py $(BUILD)/port_partition/final.def $(BUILD)/port_partition_eco/final.def \
+	  800 $(BUILD)/pictures/port_partition_eco.draw
+	@convert $(BUILD)/pictures/port_partition_eco.png -draw "$$(cat $(BUILD)/pictures/port_partition_eco.draw)" \
+	  -resize 480x -colors 64 PNG8:doc/images/port_partition_eco.png
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(BUILD)/port_partition_eco/port_partition.lef" \
+	  PICTURE_DEF=$(BUILD)/belukha_fce_eco/final.def PICTURE_PNG=$(BUILD)/pictures/belukha_fce_eco.png \
+	  PICTURE_WIDTH=1200 openroad -no_init scripts/eco_picture.tcl > $(BUILD)/pictures/belukha_fce_eco.log 2>&1
+	@$(PYTHON_EXE) scripts/eco_picture.py $(BUILD)/belukha_fce/final.def $(BUILD)/belukha_fce_eco/final.def \
+	  1200 $(BUILD)/pictures/belukha_fce_eco.draw
+	@convert $(BUILD)/pictures/belukha_fce_eco.png -draw "$$(cat $(BUILD)/pictures/belukha_fce_eco.draw)" \
+	  -colors 64 PNG8:doc/images/belukha_fce_eco.png
+	@echo "pictures: doc/images/port_partition_eco.png doc/images/belukha_fce_eco.png"
+
+# ----------------------------------------------------------------------------------------------------------------
+# stuck-at patterns of the ECO netlists
+
+.PHONY: eco-atpg
+
+# Release 1.1's netlists, which ship with fill added to their layouts
+eco-atpg: eco-view eco-source
+	@status=0; \
+	for check in gatesim-netlists $(ATPG_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $$check || { echo "eco-atpg: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
