@@ -79,7 +79,11 @@
       "+test=review",
       "+test=model_cases",
       "+test=short_commands",
-      "+test=exchange_close"
+      "+test=exchange_close",
+      "+test=valid_low_runts",
+      "+test=nine_word_commands",
+      "+test=bist_traffic",
+      "+test=tap_resets"
     ]
   },
   "spec": "doc/interface.rst",

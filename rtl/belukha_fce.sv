@@ -421,6 +421,8 @@ module belukha_fce
   register_hub u_register_hub (
     .clk(top_clk),
     .rst_n(core_rst_n),
+    .trst_n(trst_n),
+    .test_mode(test_mode),
     .config_request(config_request),
     .config_address(config_address),
     .config_write_data(config_write_data),
@@ -465,6 +467,8 @@ module belukha_fce
   bist_controller u_bist_controller (
     .clk(top_clk),
     .rst_n(core_rst_n),
+    .trst_n(trst_n),
+    .test_mode(test_mode),
     .status_request(status_request),
     .status_start(status_start),
     .status_acknowledge(status_acknowledge),
@@ -491,7 +495,7 @@ module belukha_fce
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
-    .core_rst_n(core_rst_n),
+    .rst_n(rst_n),
     .access_request(access_request),
     .access_write(access_write),
     .access_address(access_address),

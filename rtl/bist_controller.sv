@@ -5,6 +5,8 @@ module bist_controller
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic trst_n,
+  input  logic test_mode,
 
   // status handshake with the TAP, which may carry a start
   input  logic status_request,
@@ -50,14 +52,29 @@ module bist_controller
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_acknowledge <= 1'b0;
-      status_hold <= '0;
     end else begin
       status_acknowledge <= request_synced;
-      if (start) begin
-        status_hold <= {1'b0, 1'b1, 16'h0000};
-      end else if (accept) begin
-        status_hold <= {done, running, fail};
-      end
+    end
+  end
+
+  // Clear the snapshot with trst_n instead of the core reset, so that a core reset never
+  // changes it while the TAP may still take it. The TAP's own result is in reset with trst_n.
+  logic tap_side_rst_n;
+
+  reset_sync u_reset_tap (
+    .clk(clk),
+    .rst_n_in(trst_n),
+    .test_mode(test_mode),
+    .rst_n_out(tap_side_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge tap_side_rst_n) begin
+    if (!tap_side_rst_n) begin
+      status_hold <= '0;
+    end else if (start) begin
+      status_hold <= {1'b0, 1'b1, 16'h0000};
+    end else if (accept) begin
+      status_hold <= {done, running, fail};
     end
   end
 

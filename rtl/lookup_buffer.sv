@@ -12,7 +12,7 @@ module lookup_buffer
   input  logic word_end,
   input  logic word_bad,
   input  logic word_runt,
-  input  logic word_short,
+  input  logic word_ninth,
   input  logic [31:0] word_data,
 
   // exchange lookup
@@ -150,7 +150,7 @@ module lookup_buffer
   logic context_cut;
   logic context_ended;
   logic context_bad;
-  logic context_no_lun;
+  logic context_sized;
   logic context_result;
   logic context_decided;
   logic context_steer;
@@ -204,14 +204,16 @@ module lookup_buffer
   assign live_index = result_valid ? result_index : context_index;
   assign result_ready = context_result || result_valid;
 
-  assign decide = context_active && !context_decided && !context_gone && !gone_now
-                  && (context_command ? (reply_for_context && result_ready) : result_valid);
+  // Decide a frame only once it has 9 words, so that a runt never starts at the head. Word 8 comes before
+  // the result unless valid-low cycles hold it back, and always before the reply of a command.
+  assign decide = context_active && !context_decided && !context_gone && !gone_now && context_sized
+                  && (context_command ? (reply_for_context && result_ready) : result_ready);
 
   always_comb begin
     if (context_command) begin
       if (!reply_known_q) begin
         decided_reason = REASON_UNKNOWN_SOURCE;
-      end else if (!reply_permit_q || context_no_lun) begin
+      end else if (!reply_permit_q) begin
         decided_reason = REASON_MASKED_LUN;
       end else begin
         decided_reason = live_reason;
@@ -427,7 +429,7 @@ module lookup_buffer
       context_cut <= 1'b0;
       context_ended <= 1'b0;
       context_bad <= 1'b0;
-      context_no_lun <= 1'b0;
+      context_sized <= 1'b0;
       context_result <= 1'b0;
       context_decided <= 1'b0;
       context_steer <= 1'b0;
@@ -449,7 +451,7 @@ module lookup_buffer
       context_cut <= 1'b0;
       context_ended <= 1'b0;
       context_bad <= 1'b0;
-      context_no_lun <= 1'b0;
+      context_sized <= 1'b0;
       context_result <= 1'b0;
       context_decided <= 1'b0;
       context_steer <= 1'b0;
@@ -464,11 +466,13 @@ module lookup_buffer
         if (cut_partial) begin
           context_cut <= 1'b1;
         end
+        if (word_ninth) begin
+          context_sized <= 1'b1;
+        end
         if (word_end) begin
           context_arriving <= 1'b0;
           context_ended <= 1'b1;
           context_bad <= word_bad;
-          context_no_lun <= word_short;
           context_terminates <= (word_data[15:8] == EOF_T) && (word_data[23:16] inside {8'h95, 8'hB5});
         end
       end
@@ -518,10 +522,12 @@ module lookup_buffer
     if (rst_n) begin
       // every update is resolved before the next lookup
       assert (!lookup_valid || !context_active || context_done);
-      // one lookup in flight, and the reply never comes before the result of a frame still held
+      // one lookup in flight, and the reply never comes before the result and word 8 of a frame still held
       assert (!result_valid || context_active);
       assert (!(reply_for_context && context_active && context_command && !context_decided
-                && !context_gone && !result_ready));
+                && !context_gone && !(result_ready && context_sized)));
+      // a runt is removed before any of its words leave
+      assert (!(removes_runt && arriving_left));
       // the head holds a SOF whenever it starts a frame
       assert (!(head_present && !head_busy && !head_word[32]));
       assert (!(push_decision && !pop_decision && (decision_write - decision_read) == 2'(DECISIONS)));

@@ -86,7 +86,7 @@ module port_partition
   logic word_end;
   logic word_bad;
   logic word_runt;
-  logic word_short;
+  logic word_ninth;
   logic [31:0] word_data;
 
   // lookup buffer to steering queues
@@ -127,7 +127,7 @@ module port_partition
     .word_end(word_end),
     .word_bad(word_bad),
     .word_runt(word_runt),
-    .word_short(word_short),
+    .word_ninth(word_ninth),
     .word_data(word_data),
     .lookup_valid(lookup_valid),
     .lookup_opens(lookup_opens),
@@ -196,7 +196,7 @@ module port_partition
     .word_end(word_end),
     .word_bad(word_bad),
     .word_runt(word_runt),
-    .word_short(word_short),
+    .word_ninth(word_ninth),
     .word_data(word_data),
     .lookup_valid(lookup_valid),
     .lookup_command(lookup_command),

@@ -21,7 +21,7 @@ module receive_parser
   output logic word_end,
   output logic word_bad,
   output logic word_runt,
-  output logic word_short,
+  output logic word_ninth,
   output logic [31:0] word_data,
 
   // exchange lookup request
@@ -122,19 +122,24 @@ module receive_parser
     .good(crc_good)
   );
 
-  // A terminator at position 7 or less ends a runt, and one at 8 or less leaves a command without a LUN word.
+  // A terminator at position 7 or less ends a runt.
   logic ends_runt;
-  logic ends_short;
   logic ends_bad;
 
   assign ends_runt = (position <= 4'd7);
-  assign ends_short = (position <= 4'd8);
   assign ends_bad = !is_eof || !crc_good;
+
+  // A lookup that would meet BIST or the sweep is refused, and its frame is dropped whole. The sweep
+  // register covers every cycle but the first of BIST, which only the pin shows.
+  logic lookup_request;
+  logic refused;
+
+  assign lookup_valid = lookup_request && !bist_enable && !sweep_q;
+  assign refused = lookup_request && (bist_enable || sweep_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame <= 1'b0;
-      dropped <= 1'b0;
       position <= '0;
       opens_sof <= 1'b0;
       command_control <= 1'b0;
@@ -142,7 +147,6 @@ module receive_parser
       command <= 1'b0;
     end else if (frame_begins) begin
       in_frame <= 1'b1;
-      dropped <= sweep_q;
       position <= 4'd1;
       opens_sof <= opening_sof;
       command_control <= 1'b0;
@@ -162,6 +166,17 @@ module receive_parser
       end
     end else if (frame_ends) begin
       in_frame <= 1'b0;
+    end
+  end
+
+  // drop from the SOF in the sweep or BIST, or from a refused lookup
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= 1'b0;
+    end else if (frame_begins) begin
+      dropped <= sweep_q;
+    end else if (refused) begin
+      dropped <= 1'b1;
     end
   end
 
@@ -200,9 +215,33 @@ module receive_parser
   assign command_now = opens_sof && rx_data_q[F_CTL_FIRST_SEQUENCE] && command_control
                        && (rx_data_q[31:24] == TYPE_FCP);
 
+  // The LUN request goes out with the word after word 7, which the pins show a cycle ahead. A data
+  // word makes word 7 the LUN word, and a terminator leaves the command without one.
+  logic lun_word;
+  logic lun_waiting;
+  logic lun_due;
+  logic [7:0] lun_value;
+  logic [7:0] lun_held;
+
+  assign lun_word = frame_word && (position == 4'd7);
+  assign lun_due = lun_word || lun_waiting;
+  assign lun_value = lun_waiting ? lun_held : {(rx_data_q[31:23] != 9'd0), rx_data_q[22:16]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_valid <= 1'b0;
+      lun_waiting <= 1'b0;
+      lun_held <= '0;
+    end else begin
+      lun_waiting <= !dropped && command && lun_due && !rx_valid;
+      if (lun_word) begin
+        lun_held <= lun_value;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_request <= 1'b0;
       lookup_opens <= 1'b0;
       lookup_command <= 1'b0;
       admit_login_valid <= 1'b0;
@@ -210,21 +249,21 @@ module receive_parser
       admit_lun <= '0;
       admit_lun_discard <= 1'b0;
     end else begin
-      lookup_valid <= frame_word && !dropped && (position == 4'd5);
+      lookup_request <= frame_word && !dropped && (position == 4'd5);
       if (frame_word && (position == 4'd5)) begin
         lookup_opens <= opens;
         lookup_command <= command;
       end
       admit_login_valid <= frame_word && !dropped && (position == 4'd3) && command_now;
 
-      // A command that ends before word 7 still sends its LUN request, so that requests stay in pairs.
+      // A command that is dropped after its login request still sends its LUN request, so that requests
+      // stay in pairs, and the reply to it is thrown away.
       admit_lun_valid <= !dropped && command
-                         && ((frame_word && (position == 4'd7)) || (frame_ends && (position <= 4'd7)));
-      // A runt command is dropped whole, so the reply to its LUN request is thrown away.
-      admit_lun_discard <= !dropped && command && frame_ends && (position <= 4'd7);
-      if (frame_word && (position == 4'd7)) begin
-        admit_lun <= {(rx_data_q[31:23] != 9'd0), rx_data_q[22:16]};
-      end else if (frame_ends) begin
+                         && ((lun_due && rx_valid) || (frame_ends && (position <= 4'd7)) || refused);
+      admit_lun_discard <= !dropped && command && ((frame_ends && (position <= 4'd7)) || refused);
+      if (lun_due && rx_valid) begin
+        admit_lun <= rx_ctrl[3] ? 8'h80 : lun_value;
+      end else if (frame_ends || refused) begin
         admit_lun <= 8'h80;
       end
     end
@@ -238,15 +277,16 @@ module receive_parser
       word_end <= 1'b0;
       word_bad <= 1'b0;
       word_runt <= 1'b0;
-      word_short <= 1'b0;
+      word_ninth <= 1'b0;
       word_data <= '0;
     end else begin
-      word_valid <= (frame_begins && !sweep_q) || ((frame_word || frame_ends) && !dropped);
+      // A refused frame ends at once as a runt does, which takes its words out of the lookup buffer.
+      word_valid <= (frame_begins && !sweep_q) || ((frame_word || frame_ends) && !dropped) || refused;
       word_start <= frame_begins;
-      word_end <= frame_ends;
+      word_end <= frame_ends || refused;
       word_bad <= frame_ends && ends_bad;
-      word_runt <= frame_ends && ends_runt;
-      word_short <= frame_ends && ends_short;
+      word_runt <= (frame_ends && ends_runt) || refused;
+      word_ninth <= (frame_word || frame_ends) && (position == 4'd8);
       word_data <= (frame_ends && ends_bad) ? EOF_INVALID_WORD : rx_data_q;
     end
   end
@@ -260,9 +300,9 @@ module receive_parser
       runt <= 1'b0;
     end else begin
       frame_received <= frame_begins;
-      frame_dropped_sweep <= frame_begins && sweep_q;
+      frame_dropped_sweep <= (frame_begins && sweep_q) || refused;
       crc_error <= frame_ends && !dropped && !ends_runt && ends_bad;
-      runt <= frame_ends && !dropped && ends_runt;
+      runt <= frame_ends && !dropped && !refused && ends_runt;
     end
   end
 

@@ -5,6 +5,8 @@ module register_hub
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic trst_n,
+  input  logic test_mode,
 
   // configuration decoder, writes only
   input  logic config_request,
@@ -63,6 +65,17 @@ module register_hub
     .rst_n(rst_n),
     .d(tap_request),
     .q(tap_request_synced)
+  );
+
+  // Clear the read data with trst_n instead of the core reset, so that a core reset never
+  // changes it while the TAP may still take it. The TAP's own result is in reset with trst_n.
+  logic tap_side_rst_n;
+
+  reset_sync u_reset_tap (
+    .clk(clk),
+    .rst_n_in(trst_n),
+    .test_mode(test_mode),
+    .rst_n_out(tap_side_rst_n)
   );
 
   // access state
@@ -146,7 +159,6 @@ module register_hub
       config_done <= 1'b0;
       config_error <= 1'b0;
       tap_acknowledge <= 1'b0;
-      tap_read_data <= '0;
     end else begin
       reg_valid <= '0;
       table_start <= 1'b0;
@@ -217,13 +229,21 @@ module register_hub
           state <= HUB_IDLE;
           if (serving_tap) begin
             tap_acknowledge <= 1'b1;
-            tap_read_data <= result;
           end else begin
             config_done <= 1'b1;
             config_error <= access_error;
           end
         end
       endcase
+    end
+  end
+
+  // load the read data with the acknowledge
+  always_ff @(posedge clk or negedge tap_side_rst_n) begin
+    if (!tap_side_rst_n) begin
+      tap_read_data <= '0;
+    end else if (state == HUB_FINISH && serving_tap) begin
+      tap_read_data <= result;
     end
   end
 

@@ -10,8 +10,8 @@ module tap_controller
   input  logic tdi,
   output logic tdo,
 
-  // core reset state, from the core clock
-  input  logic core_rst_n,
+  // core reset pin
+  input  logic rst_n,
 
   // register access handshake
   output logic access_request,
@@ -91,15 +91,27 @@ module tap_controller
     end
   end
 
+  // Clear the handshake side with the core reset alone. The TAP's requests and their data then
+  // outlive trst_n, and the hub or BIST is always in reset when they change outside the handshake.
+  logic handshake_rst_n;
+
+  reset_sync u_reset_core (
+    .clk(tap_clk),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(handshake_rst_n)
+  );
+
   // synchronize the core side
   logic core_alive;
   logic access_acknowledge_synced;
   logic status_acknowledge_synced;
 
+  // A core reset of any length holds handshake_rst_n low across at least two edges, so it is seen here.
   sync_cell u_sync_core_reset (
     .clk(tap_clk),
     .rst_n(tap_rst_n),
-    .d(core_rst_n),
+    .d(handshake_rst_n),
     .q(core_alive)
   );
 
@@ -137,6 +149,7 @@ module tap_controller
   end
 
   // register access and BIST status kept on this side
+  logic access_open;
   logic access_busy;
   logic access_error;
   logic [15:0] result_address;
@@ -145,7 +158,7 @@ module tap_controller
   logic start_pending;
   logic [49:0] data_shift;
 
-  assign access_busy = access_request | access_acknowledge_synced;
+  assign access_busy = access_open | access_request | access_acknowledge_synced;
 
   // shared data register, tdi enters at the selected length
   logic [49:0] capture_value;
@@ -180,52 +193,70 @@ module tap_controller
   // decode the updates
   logic update_regacc;
   logic update_bist;
+  logic access_start;
+  logic shift_done;
 
   assign update_regacc = (state == UPDATE_DR) & (instruction == IR_REGACC) & data_shift[49];
   assign update_bist = (state == UPDATE_DR) & (instruction == IR_BIST) & data_shift[0];
+  assign access_start = update_regacc & ~access_busy & core_alive;
+  assign shift_done = (state == EXIT1_DR) | (state == EXIT2_DR);
 
-  // A go while busy is ignored. An access is refused, or abandoned, with
-  // error set while the core is in reset, since no answer would come.
-  always_ff @(posedge tap_clk or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  // Request side, cleared by the core reset only. The data follow the shift register out
+  // of Exit1-DR and Exit2-DR, so they are set a cycle before the request rises, and trst_n
+  // arriving with the request can drop the request but never change the data under it.
+  always_ff @(posedge tap_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       access_request <= 1'b0;
       access_write <= 1'b0;
       access_address <= '0;
       access_write_data <= '0;
+    end else begin
+      if (shift_done && !access_request) begin
+        access_write <= data_shift[48];
+        access_address <= data_shift[47:32];
+        access_write_data <= data_shift[31:0];
+      end
+      if (access_start) begin
+        access_request <= 1'b1;
+      end else if (access_acknowledge_synced) begin
+        access_request <= 1'b0;
+      end
+    end
+  end
+
+  // Result side. A go while busy is ignored. An access is refused, or abandoned, with
+  // error set and data zero once the core is seen in reset. The read data is taken on
+  // the acknowledge alone, because the hub keeps it through the core reset.
+  always_ff @(posedge tap_clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      access_open <= 1'b0;
       access_error <= 1'b0;
       result_address <= '0;
       result_data <= '0;
     end else if (update_regacc && !access_busy) begin
-      access_write <= data_shift[48];
-      access_address <= data_shift[47:32];
-      access_write_data <= data_shift[31:0];
       result_address <= data_shift[47:32];
       result_data <= '0;
       access_error <= ~core_alive;
-      access_request <= core_alive;
-    end else if (access_request && access_acknowledge_synced) begin
-      access_request <= 1'b0;
+      access_open <= core_alive;
+    end else if (access_open && access_acknowledge_synced) begin
+      access_open <= 1'b0;
       result_data <= access_read_data;
-    end else if (access_request && !core_alive) begin
-      access_request <= 1'b0;
+    end else if (access_open && !core_alive) begin
+      access_open <= 1'b0;
       access_error <= 1'b1;
     end
   end
 
-  // Status loop: request again once the last acknowledge is gone. A start
-  // rides on the next request, and the reply that crossed before it is
-  // dropped so that a finished earlier run does not read as this one.
-  always_ff @(posedge tap_clk or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  // Status loop: request again once the last acknowledge is gone. A start rides on
+  // the next request and, like the request, is kept through trst_n.
+  always_ff @(posedge tap_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       status_request <= 1'b0;
       status_start <= 1'b0;
-      status_copy <= '0;
       start_pending <= 1'b0;
     end else begin
       if (update_bist) begin
         start_pending <= 1'b1;
-        status_copy[17] <= 1'b0;
-        status_copy[16] <= 1'b1;
       end
       if (!status_request && !status_acknowledge_synced) begin
         status_request <= 1'b1;
@@ -233,10 +264,20 @@ module tap_controller
         start_pending <= 1'b0;
       end else if (status_request && status_acknowledge_synced) begin
         status_request <= 1'b0;
-        if (!start_pending && !update_bist) begin
-          status_copy <= status_hold;
-        end
       end
+    end
+  end
+
+  // Drop the reply that crossed before a start, so that a finished earlier run
+  // does not read as this one.
+  always_ff @(posedge tap_clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      status_copy <= '0;
+    end else if (update_bist) begin
+      status_copy[17] <= 1'b0;
+      status_copy[16] <= 1'b1;
+    end else if (status_request && status_acknowledge_synced && !start_pending) begin
+      status_copy <= status_hold;
     end
   end
 

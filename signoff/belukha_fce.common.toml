@@ -1,4 +1,4 @@
-# Top modes, macros, power and crossings, for the release and the ECO configurations
+# Top modes, macros, power and crossings, for the release and the fill configurations
 
 [[mode]]
 name = "func"
@@ -55,31 +55,34 @@ sources.VSS = [["TopMetal2", 6.0, 67.56], ["TopMetal2", 6.0, 747.56],
                ["TopMetal2", 3163.92, 67.56], ["TopMetal2", 3163.92, 747.56],
                ["TopMetal2", 1077.0, 1579.08], ["TopMetal2", 2133.0, 1579.08]]
 
-# Test modes bypass the TAP's reset synchronizer, so that scan controls the reset. rst_n is held released there.
+# Test modes bypass the reset synchronizers of trst_n, so that scan controls the reset. rst_n is held released there.
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
 modes = ["shift", "capture"]
-reason = "in shift and capture the TAP's reset synchronizer is bypassed so that scan controls the reset, and the tester changes trst_n only while the clocks are stopped"
+reason = "in shift and capture the synchronizers of trst_n in the TAP, the register hub and the BIST controller are bypassed so that scan controls the reset, and the tester changes trst_n only while the clocks are stopped"
 
 # Resets into their synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "trst_n"]
-to = ["u_reset_core.u_sync.u_stage1", "u_reset_core.u_sync.u_stage2", "u_reset_tap.u_sync.u_stage1", "u_reset_tap.u_sync.u_stage2"]
-reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+to = ["u_reset_core.u_sync.u_stage1", "u_reset_core.u_sync.u_stage2", "u_reset_tap.u_sync.u_stage1", "u_reset_tap.u_sync.u_stage2",
+      "u_tap_controller.u_reset_core.u_sync.u_stage1", "u_tap_controller.u_reset_core.u_sync.u_stage2",
+      "u_register_hub.u_reset_tap.u_sync.u_stage1", "u_register_hub.u_reset_tap.u_sync.u_stage2",
+      "u_bist_controller.u_reset_tap.u_sync.u_stage1", "u_bist_controller.u_reset_tap.u_sync.u_stage2"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every clock domain that it clears: rst_n also clears the TAP's side of the handshakes on TCK, and trst_n also clears the hub's read data and the BIST snapshot on the core clock"
 
 # TAP handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap_controller.access_request", "u_tap_controller.status_request", "u_register_hub.tap_acknowledge", "u_bist_controller.status_acknowledge", "u_reset_core.u_sync.u_stage2"]
-reason = "request and acknowledge of the TAP's register access and BIST status, and the core reset state that the TAP reports, each pass a two-stage sync_cell"
+from = ["u_tap_controller.access_request", "u_tap_controller.status_request", "u_register_hub.tap_acknowledge", "u_bist_controller.status_acknowledge"]
+reason = "request and acknowledge of the TAP's register access and BIST status each pass a two-stage sync_cell, and both return to zero, so a reset of either side alone never reads as a new transfer"
 
 # Data held across the TAP handshakes
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap_controller.access_address", "u_tap_controller.access_write", "u_tap_controller.access_write_data", "u_tap_controller.status_start", "u_register_hub.tap_read_data", "u_bist_controller.status_hold"]
-reason = "held stable from before the request rises until the acknowledge returns, and taken only after the synchronized request or acknowledge is seen"
+reason = "held stable from before the request rises until the acknowledge returns, and taken only after the synchronized request or acknowledge is seen. Each side's held data is cleared only by the reset of the side that takes it: trst_n leaves the TAP's request, start, address and data in place, and rst_n leaves the hub's read data and the BIST snapshot in place, so neither reset alone changes data that the other side may still take"
 
 # Scan inputs outside shift
 [[crossing]]

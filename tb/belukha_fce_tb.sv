@@ -2925,6 +2925,488 @@ class fce_bench;
     runt_command_cases(1, rounds);
   endtask
 
+  // ---- runts and nine-word commands with valid-low cycles, and BIST started in traffic (partition cases)
+
+  // a frame of the initiator's exchange cut to the given length by its EOF, its header valid as far as it goes
+  function fce_frame exchange_runt(int initiator, logic [15:0] ox_id, logic [15:0] rx_id, logic [15:0] seq_cnt,
+                                   int length, logic [7:0] sof);
+    fce_frame frame = builder.build(sof, 8'h01, initiator_sid(initiator), 8'h08, 0, 8'h00, seq_cnt, ox_id, rx_id, 0,
+                                    32'h0, EOF_N_WORD, 0);
+    while (frame.length() > length - 1) begin
+      void'(frame.data.pop_back());
+      void'(frame.ctrl.pop_back());
+    end
+    frame.data.push_back(EOF_N_WORD);
+    frame.ctrl.push_back(4'b1000);
+    return frame;
+  endfunction
+
+  // Each port opens an exchange, then sends 10-word frames of it in order, each followed at once by a
+  // runt of 7 or 8 words with up to 8 invalid words after one of its words. The runts carry the next
+  // SEQ_CNT, so an update that a runt left behind would turn the next frame late.
+  task run_valid_low_runts();
+    logic [7:0] sofs [3] = '{SOF_F, SOF_N3, SOF_I3};
+    int sent = 0;
+    standard_setup();
+    $display("[%0d] valid_low_runts: runts of 7 and 8 words with 0 to 8 invalid words, behind 10-word frames",
+             pins.cycle);
+    for (int p = 0; p < 4; p++)
+      send(p, command_frame(2 * p, 16'h0B30, 3), 3);
+    wait_quiet();
+
+    for (int p = 0; p < 4; p++) begin
+      int a = 2 * p;
+      logic [15:0] rx_id = 16'h0B00 + 16'(p);
+      logic [15:0] seq_cnt = 16'd1;
+      int turn = p;
+      for (int length = 7; length <= 8; length++)
+        for (int after = 1; after <= length - 2; after++)
+          for (int gap = 0; gap <= 8; gap++) begin
+            send(p, data_frame(a, 16'h0B30, rx_id, 8'h00, seq_cnt, 1), 0);
+            seq_cnt++;
+            send_gapped(p, exchange_runt(a, 16'h0B30, rx_id, seq_cnt, length, sofs[turn % 3]), after, gap);
+            turn++;
+            sent++;
+          end
+
+      // runt commands with invalid words after word 5, whose LUN replies are thrown away
+      for (int gap = 0; gap <= 8; gap++) begin
+        send(p, data_frame(a, 16'h0B30, rx_id, 8'h00, seq_cnt, 1), 0);
+        seq_cnt++;
+        send_gapped(p, runt_command(a + 1, 16'h0B40 + 16'(gap), 7 + gap % 2), 5, gap);
+        sent++;
+      end
+      send(p, data_frame(a, 16'h0B30, rx_id, 8'h00, seq_cnt, 1), 0);
+      send(p, command_frame(a + 1, 16'h0B50, 4), 0);
+    end
+    wait_quiet(20000);
+    board.settle("valid-low runts");
+    $display("[%0d] valid_low_runts: %0d runts sent, checking counters and exchange sets", pins.cycle, sent);
+    for (int p = 0; p < 4; p++) begin
+      check_port_counters(p);
+      check_exchange_set(p, 8'h3B);
+    end
+    check_top_counters();
+  endtask
+
+  // a nine-word command whose CRC word reads as an in-range LUN when in_range is set, else as out of range
+  function fce_frame nine_word_command(logic [23:0] s_id, logic [15:0] ox_id, bit in_range);
+    fce_frame frame;
+    do
+      frame = builder.build(SOF_I3, 8'h06, s_id, 8'h08, 1, 8'h00, 16'h0000, ox_id, RX_ID_NONE, 0, 32'h0,
+                            EOF_T_WORD, 0);
+    while ((frame.data[7][31:23] == 9'd0) != in_range);
+    return frame;
+  endfunction
+
+  // state the steering of a frame sent next on the port
+  function void expect_next(int port, int queue, int reason);
+    case_descriptors[port * 65536 + frame_count[port]] = {4'(queue), 4'h0, 4'(reason), 4'h0, 8'd0};
+  endfunction
+
+  task read_lun_denies(output longint value);
+    logic [31:0] word;
+    reg_read(REG_LUN_DENIES, word);
+    value = word;
+  endtask
+
+  // Nine-word commands with the EOF 0 to 4 cycles late and CRC words that read as permitted, masked and
+  // out-of-range LUNs, then longer commands whose word 8 is late. Each port logs in one more initiator
+  // with every even LUN permitted. A data frame after each nine-word command shows that it opened nothing.
+  task run_nine_word_commands();
+    logic [23:0] report_sid = 24'hC56A71;
+    longint denies_before;
+    longint denies_after;
+    int number;
+    int wait_alone;
+    standard_setup();
+    config_write(16'h5000 + 16'(login_index(report_sid)), {1'b1, 3'd2, 4'h0, 8'd40, report_sid[23:8]});
+    lun_all(40, 1);
+    for (int p = 0; p < 4; p++)
+      for (int word = 0; word < 4; word++)
+        config_write(16'h6000 + 16'(4 * (2 * p + 1) + word), 32'h5555_5555);
+    config_drain();
+
+    // the reported case: port 1, CRC word in range, EOF four cycles late
+    $display("[%0d] nine_word_commands: S_ID C56A71 on port 1, EOF after 4 invalid words", pins.cycle);
+    expect_next(1, port_queue(1, 1), 12);
+    send_gapped(1, nine_word_command(report_sid, 16'hCF50, 1), 7, 4);
+    expect_next(1, port_queue(1, 1), 8);
+    send(1, builder.build(SOF_N3, 8'h01, report_sid, 8'h08, 0, 8'h00, 16'd1, 16'hCF50, 16'h0001, 1, 32'h0,
+                          EOF_N_WORD, 0), 3);
+    wait_quiet();
+
+    // eight with the EOF on time, each a LUN deny
+    read_lun_denies(denies_before);
+    for (int k = 0; k < 8; k++) begin
+      expect_next(1, port_queue(1, 1), 12);
+      send(1, nine_word_command(report_sid, 16'hCF60 + 16'(k), 1), 0);
+    end
+    wait_quiet();
+    read_lun_denies(denies_after);
+    $display("[%0d] nine_word_commands: LUN_DENIES %0d before and %0d after eight nine-word commands", pins.cycle,
+             denies_before, denies_after);
+    if (denies_after - denies_before != 8)
+      fail($sformatf("eight nine-word commands add %0d LUN denies, expected 8", denies_after - denies_before));
+
+    // every port at once: delays 0 to 4 with each kind of CRC word, then a data frame of the exchange
+    $display("[%0d] nine_word_commands: EOF 0 to 4 cycles late on every port", pins.cycle);
+    for (int p = 0; p < 4; p++)
+      for (int delay = 0; delay <= 4; delay++)
+        for (int kind = 0; kind < 3; kind++) begin
+          int initiator = 2 * p + (kind == 1);
+          logic [15:0] ox_id = 16'h0C00 + 16'(16 * delay + kind);
+          expect_next(p, port_queue(p, 1), 12);
+          send_gapped(p, nine_word_command(initiator_sid(initiator), ox_id, kind < 2), 7, delay);
+          expect_next(p, port_queue(p, 1), 8);
+          send(p, data_frame(initiator, ox_id, 16'h0001, 8'h00, 16'd1), 0);
+        end
+    wait_quiet();
+    for (int p = 0; p < 4; p++)
+      check_exchange_set(p, 8'h0C);
+
+    // longer commands with word 8 late: the LUN word decides
+    $display("[%0d] nine_word_commands: commands of 10 to 12 words with word 8 0 to 4 cycles late", pins.cycle);
+    for (int p = 0; p < 4; p++)
+      for (int delay = 0; delay <= 4; delay++)
+        for (int lun = 4; lun <= 5; lun++) begin
+          int initiator = 2 * p + 1;
+          logic [15:0] ox_id = 16'h0D00 + 16'(16 * delay + lun);
+          expect_next(p, port_queue(p, 1), lun == 4 ? 1 : 12);
+          send_gapped(p, command_frame(initiator, ox_id, lun, 1 + (delay + lun) % 3), 7, delay);
+          expect_next(p, port_queue(p, 1), lun == 4 ? 0 : 8);
+          send(p, data_frame(initiator, ox_id, 16'h0001, 8'h00, 16'd1), 0);
+        end
+    wait_quiet();
+
+    // a lone ten-word command, then one whose word 8 is three cycles late
+    for (int delay = 0; delay <= 3; delay += 3) begin
+      number = frame_count[0];
+      send_gapped(0, command_frame(0, 16'h0E70 + 16'(delay), 6, 1), 7, delay);
+      wait_quiet();
+      wait_alone = descriptor_wait(0, number);
+      $display("[%0d] nine_word_commands: a lone command with word 8 %0d cycles late waits %0d cycles", pins.cycle,
+               delay, wait_alone);
+      if (wait_alone != 10 + delay)
+        fail($sformatf("a lone command with word 8 %0d cycles late waits %0d cycles, expected %0d", delay, wait_alone,
+                       10 + delay));
+    end
+    board.settle("nine-word commands");
+    for (int p = 0; p < 4; p++)
+      check_port_counters(p);
+    check_top_counters();
+  endtask
+
+  // BIST in traffic: frames whose SOF comes after the first cycle of config_ready low, and frames whose
+  // header word 5 comes from the cycle before, are dropped
+  fce_frame bist_frames [$];
+  int bist_refused_frames = 0;
+  int bist_delivered_across = 0;
+
+  // queue a frame of the run without gaps, so that its word 5 comes five cycles after its SOF
+  task bist_send(int port, fce_frame frame);
+    send(port, frame, 0);
+    bist_frames.push_back(frame);
+  endtask
+
+  // Mark the frames of the run once config_ready has fallen, in cycle fall: the bench sees every later SOF in
+  // the sweep window, and the model drops the refused frames and counts a refused command's requests.
+  task bist_mark(longint fall);
+    foreach (bist_frames[i]) begin
+      fce_frame frame = bist_frames[i];
+      bit refused;
+      if (frame.sof_cycle < 0 || frame.in_sweep)
+        continue;
+      refused = frame.sof_cycle + 5 >= fall - 1;
+      if (frame.sof_cycle >= fall + 1) begin
+        frame.in_sweep = 1;
+      end else if (refused) begin
+        admit_t outcomes [$];
+        frame.in_sweep = 1;
+        bist_refused_frames++;
+        if (frame.is_command()) begin
+          model.admission.admit(frame.s_id(), 0, 32'h0, frame.sof_cycle + 3, frame.sof_cycle + 5, outcomes);
+          model.admission.count(outcomes, 1);
+        end
+        $display("[%0d] bist_traffic: port %0d frame %0d, SOF at fall %0d, word 5 at fall %0d, dropped", pins.cycle,
+                 frame.port, frame.number, frame.sof_cycle - fall, frame.sof_cycle + 5 - fall);
+      end else if (frame.sof_cycle + frame.length() > fall) begin
+        bist_delivered_across++;
+        $display("[%0d] bist_traffic: port %0d frame %0d, SOF at fall %0d, word 5 at fall %0d, delivered", pins.cycle,
+                 frame.port, frame.number, frame.sof_cycle - fall, frame.sof_cycle + 5 - fall);
+      end
+    end
+  endtask
+
+  // Queue commands of 10 to 12 words and data frames of 9 to 12 words back to back on every port, start a BIST
+  // run, and follow the run and its sweep. The ports start at their own offsets, which move on each try.
+  task bist_traffic_try(int attempt);
+    logic [17:0] status;
+    longint fall = -1;
+    int polls = 0;
+    int spent = 0;
+    bist_frames.delete();
+    standard_setup();
+    for (int p = 0; p < 4; p++)
+      send(p, command_frame(2 * p, 16'h0A00 + 16'(attempt), 1), 0);
+    wait_quiet();
+
+    // decide frames late enough to mark them first
+    decide_delay = 40;
+    @(negedge pins.tck);
+    wait_cycles(attempt % 6);
+    for (int p = 0; p < 4; p++) begin
+      int a = 2 * p;
+      logic [15:0] seq_cnt = 16'd1;
+      send_idle(p, (attempt * 3 + p * 5) % 11);
+      for (int k = 0; k < 40; k++) begin
+        int length = 9 + random.below(4);
+        if (k % 4 == 3)
+          bist_send(p, command_frame(a + 1, 16'h0A40 + 16'(64 * attempt + k), k % 128, length - 9));
+        else
+          bist_send(p, data_frame(a, 16'h0A00 + 16'(attempt), 16'h0001, 8'h00, seq_cnt++, length - 9));
+      end
+    end
+
+    // start the run in mid-traffic
+    wait_cycles(60 + 7 * attempt);
+    fork
+      begin
+        while (fall < 0 && spent < 2000) begin
+          @(negedge pins.clk);
+          #2;
+          spent++;
+          if (pins.config_ready === 1'b0)
+            fall = pins.cycle;
+        end
+      end
+      bist_scan(1, status);
+    join
+    if (fall < 0) begin
+      fail("config_ready did not fall after the BIST start");
+      return;
+    end
+
+    // Every SOF from the cycle after the fall is dropped. Mark the frames seen so far after the next
+    // cycle's words are noted, and let the sweep window take the later ones.
+    while (pins.cycle < fall + 1)
+      @(negedge pins.clk);
+    @(negedge pins.clk);
+    #3;
+    sweep_window = 1;
+    bist_mark(fall);
+
+    // the login and LUN words read as cleared from the run on
+    for (int p = 0; p < 4; p++)
+      for (int initiator = 2 * p; initiator < 2 * p + 2; initiator++) begin
+        logic [23:0] s_id = initiator_sid(initiator);
+        for (int way = 0; way < 2; way++)
+          void'(model.admission.write(16'h5000 + 16'(way) * 16'h100 + 16'(login_index(s_id)), 32'h0, fall - 9));
+        for (int word = 0; word < 4; word++)
+          void'(model.admission.write(16'h6000 + 16'(4 * initiator + word), 32'h0, fall - 9));
+      end
+
+    // poll the run, then the tables are clear
+    wait_cycles(100);
+    foreach (model.ports[p])
+      model.ports[p].clear_tables();
+    do begin
+      bist_scan(0, status);
+      polls++;
+    end while ((status[17] !== 1'b1 || status[16] !== 1'b0) && polls < 100);
+    if (status[17] !== 1'b1 || status[15:0] !== 16'h0)
+      fail($sformatf("BIST try %0d ends with status %05h", attempt, status));
+    wait_sweep_done();
+    wait_quiet();
+    decide_delay = 0;
+    model.admission.clear();
+    clear_shadows();
+    board.settle($sformatf("BIST try %0d", attempt));
+    $display("[%0d] bist_traffic: try %0d, config_ready fell in cycle %0d, %0d frames refused in all so far",
+             pins.cycle, attempt, fall, bist_refused_frames);
+  endtask
+
+  task run_bist_traffic();
+    for (int attempt = 0; attempt < 6; attempt++)
+      bist_traffic_try(attempt);
+    $display("[%0d] bist_traffic: %0d frames dropped at their lookup, %0d delivered across the start", pins.cycle,
+             bist_refused_frames, bist_delivered_across);
+    if (bist_refused_frames == 0 || bist_delivered_across == 0)
+      fail("the runs met no frame in flight");
+
+    // traffic after the last run
+    standard_setup();
+    send_command_stream(8, 5);
+    wait_quiet();
+    for (int p = 0; p < 4; p++)
+      check_port_counters(p);
+    check_top_counters();
+  endtask
+  // ---- end of partition cases
+
+  // ---- TAP accesses across a reset of one clock domain
+  // assert rst_n at once, with the bookkeeping of core_reset_assert
+  task core_reset_now();
+    pins.rst_n = 0;
+    foreach (pending[p])
+      while (pending[p].size() > 0)
+        decide(pending[p].pop_front());
+    board.reset_flush();
+    model.reset();
+    config_fifo.delete();
+    clear_shadows();
+    foreach (board.words_taken[q])
+      board.words_taken[q] = 0;
+    config_writes_done = 0;
+    config_errors_sent = 0;
+  endtask
+
+  // pulse trst_n with tms high, then walk the TAP to Run-Test/Idle
+  task tap_reset_pulse(real offset_ns, real low_ns);
+    #(offset_ns);
+    pins.trst_n = 0;
+    pins.tms = 1;
+    #(low_ns);
+    pins.trst_n = 1;
+    tap_ir = 4'b0001;
+    tap_reset();
+  endtask
+
+  // poll REGACC without go until busy is clear
+  task regacc_poll(output logic [49:0] captured);
+    bit went;
+    int polls = 0;
+    do begin
+      regacc_scan('0, 0, captured, went);
+      polls++;
+    end while (captured[49] !== 1'b0 && polls < 20);
+    if (captured[49] !== 1'b0)
+      fail("REGACC stayed busy after the reset");
+  endtask
+
+  // A REGACC write, then trst_n a few ns after the edge that leaves Update-DR. The write must be done.
+  task write_across_trst(output logic [15:0] addresses [$], output logic [31:0] values [$]);
+    logic [31:0] controls [4];
+    logic [31:0] value;
+    int index = 0;
+    for (int p = 0; p < 4; p++)
+      reg_read(16'(p) * 16'h1000, controls[p]);
+    for (int offset = 0; offset <= 30; offset += 2) begin
+      logic [15:0] address = 16'h6000 + 16'(4 * (40 + index) + index % 4);
+      logic [31:0] data = {8'hA0 + 8'(index), 8'h5C, 8'(offset), 8'h3E};
+      logic [49:0] captured;
+      bit went;
+      if (tap_ir != 4'b1001)
+        tap_load_ir(4'b1001);
+      regacc_scan({1'b1, address, data}, 1, captured, went);
+      if (!went)
+        fail($sformatf("REGACC write of %04h was not started", address));
+      tap_reset_pulse(offset, 5 + 5 * (index % 3));
+      reg_read(address, value);
+      $display("[%0d] tap_resets: trst_n %0d ns after the write of %04h, word reads %08h", pins.cycle, offset, address,
+               value);
+      if (value !== data)
+        fail($sformatf("write of %08h to %04h with trst_n %0d ns after Update-DR left %08h", data, address, offset,
+                       value));
+      addresses.push_back(address);
+      values.push_back(data);
+      index++;
+    end
+
+    // nothing else written
+    for (int i = 0; i < addresses.size(); i++) begin
+      reg_read(addresses[i], value);
+      if (value !== values[i])
+        fail($sformatf("word %04h reads %08h at the end, expected %08h", addresses[i], value, values[i]));
+    end
+    for (int p = 0; p < 4; p++) begin
+      reg_read(16'(p) * 16'h1000, value);
+      if (value !== controls[p])
+        fail($sformatf("CONTROL of port %0d reads %08h after the trst_n cases, expected %08h", p, value, controls[p]));
+    end
+  endtask
+
+  // A REGACC read of a word holding V, then rst_n for 3 to 8 cycles at an offset after Update-DR.
+  // The access must end with V and error clear, or with error set and data zero.
+  task read_across_rst();
+    int offsets [$];
+    int index = 0;
+    int good = 0;
+    int refused = 0;
+    for (int offset = 0; offset <= 250; offset += 10) begin
+      offsets.push_back(offset);
+      if (offset == 0 || offset == 50)
+        offsets.push_back(offset + 5);
+    end
+    foreach (offsets[i]) begin
+      logic [15:0] address = 16'h6000 + 16'(4 * (100 + i) + i % 4);
+      logic [31:0] data = {8'h5A, 8'(i), 8'hC0 + 8'(offsets[i] % 64), 8'h01};
+      logic [49:0] captured;
+      bit went;
+      int low_cycles = 3 + i % 6;
+      reg_write(address, data);
+      regacc_scan({1'b0, address, 32'h0}, 1, captured, went);
+      if (!went)
+        fail($sformatf("REGACC read of %04h was not started", address));
+      #(offsets[i]);
+      core_reset_now();
+      wait_cycles(low_cycles);
+      core_reset_release();
+      regacc_poll(captured);
+      $display("[%0d] tap_resets: rst_n %0d ns after the read of %04h for %0d cycles, error %b data %08h", pins.cycle,
+               offsets[i], address, low_cycles, captured[48], captured[31:0]);
+      if (captured[47:32] !== address)
+        fail($sformatf("REGACC result for %04h carries address %04h", address, captured[47:32]));
+      if (captured[48] === 1'b0 && captured[31:0] === data)
+        good++;
+      else if (captured[48] === 1'b1 && captured[31:0] === 32'h0)
+        refused++;
+      else
+        fail($sformatf("read of %04h with rst_n %0d ns after Update-DR ended with error %b data %08h, expected %08h",
+                       address, offsets[i], captured[48], captured[31:0], data));
+      wait_sweep_done();
+    end
+    $display("[%0d] tap_resets: %0d reads returned the word, %0d ended with error", pins.cycle, good, refused);
+  endtask
+
+  // A BIST start, then trst_n a few ns after the edge that leaves Update-DR. The run must start and pass.
+  task bist_across_trst();
+    logic [17:0] status;
+    logic [31:0] value;
+    for (int offset = 0; offset <= 30; offset += 5) begin
+      int polls = 0;
+      bist_scan(1, status);
+      tap_reset_pulse(offset, 10);
+      reg_read(REG_TOP_STATUS, value);
+      if (value[1] !== 1'b1)
+        fail($sformatf("BIST with trst_n %0d ns after Update-DR did not start, TOP_STATUS %08h", offset, value));
+      do begin
+        bist_scan(0, status);
+        polls++;
+      end while ((status[17] !== 1'b1 || status[16] !== 1'b0) && polls < 100);
+      $display("[%0d] tap_resets: BIST with trst_n %0d ns after Update-DR, TOP_STATUS %08h, done %b fail %04h", pins.cycle,
+               offset, value, status[17], status[15:0]);
+      if (status[17] !== 1'b1 || status[16] !== 1'b0 || status[15:0] !== 16'h0)
+        fail($sformatf("BIST with trst_n %0d ns after Update-DR ended with status %05h", offset, status));
+      sweep_window = 1;
+      wait_sweep_done();
+    end
+  endtask
+
+  task run_tap_resets();
+    logic [15:0] addresses [$];
+    logic [31:0] values [$];
+    $display("[%0d] tap_resets: REGACC writes with trst_n after Update-DR", pins.cycle);
+    write_across_trst(addresses, values);
+    $display("[%0d] tap_resets: REGACC reads with rst_n after Update-DR", pins.cycle);
+    read_across_rst();
+    $display("[%0d] tap_resets: BIST starts with trst_n after Update-DR", pins.cycle);
+    drop_window = 1;
+    bist_across_trst();
+    drop_window = 0;
+  endtask
+  // ---- end of TAP reset cases
+
   // main
 
   task main();
@@ -2969,6 +3451,10 @@ class fce_bench;
       "short_commands": watchdog_cycles = 75000;
       "exchange_close": watchdog_cycles = 150000;
       "runt_command": watchdog_cycles = 2000000;
+      "valid_low_runts": watchdog_cycles = 200000;
+      "nine_word_commands": watchdog_cycles = 200000;
+      "bist_traffic": watchdog_cycles = 300000;
+      "tap_resets": watchdog_cycles = 300000;
       default: watchdog_cycles = 1000;
     endcase
 
@@ -2990,6 +3476,10 @@ class fce_bench;
       "short_commands": run_short_commands();
       "exchange_close": run_exchange_close();
       "runt_command": run_runt_command();
+      "valid_low_runts": run_valid_low_runts();
+      "nine_word_commands": run_nine_word_commands();
+      "bist_traffic": run_bist_traffic();
+      "tap_resets": run_tap_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
