@@ -19,6 +19,13 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset [expr {$strap_tm1_pitch / 2}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
+# Lay Metal5 straps between the rails, fed from TopMetal1
+define_pdn_grid -name core_metal5 -voltage_domains CORE
+add_pdn_stripe -grid core_metal5 -layer Metal5 -width $strap_m5_width -spacing [expr {$row_height - $strap_m5_width}] \
+  -pitch $strap_m5_core_pitch -offset $strap_m5_core_offset
+add_pdn_stripe -grid core_metal5 -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset [expr {$strap_tm1_pitch / 2}]
+add_pdn_connect -grid core_metal5 -layers {Metal5 TopMetal1}
+
 # Reach the upright SRAMs, whose Metal4 stripes now run east to west, from TopMetal1 by stacked vias
 define_pdn_grid -name sram_upright -macro -cells $exchange_sram -orient {R90 R270 MXR90 MYR90} -halo 0 -grid_over_boundary
 add_pdn_connect -grid sram_upright -layers {Metal4 TopMetal1}

@@ -31,6 +31,9 @@ set top_supply_layer TopMetal1
 set rail_width 0.44
 set strap_m5_width 1.80
 set strap_m5_pitch 22.68
+set row_height 3.78
+set strap_m5_core_pitch 45.36
+set strap_m5_core_offset 13.23
 set strap_tm1_width 3.28
 set strap_tm1_pitch 45.60
 
