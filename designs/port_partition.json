@@ -63,10 +63,7 @@
       "+test=model_cases",
       "+test=short_commands",
       "+test=exchange_close",
-      "+test=valid_low_runts",
-      "+test=nine_word_commands",
-      "+test=bist_traffic",
-      "+test=tap_resets"
+      "+test=interface_cases"
     ],
     "instance": "dut.u_port0"
   },

@@ -36,7 +36,9 @@ ATPG_VIEW_SETTINGS = BUILD=$(ATPG_VIEW) $(foreach file,$(ATPG_LINKED),-o $(file)
 
 .PHONY: atpg-view atpg-release
 
-atpg-view: views-partition views-top
+# Link the built levels; the views are built first by the caller, since a second make on them beside another would
+# race on their stamps
+atpg-view:
 	@rm -rf $(ATPG_VIEW)/port_partition $(ATPG_VIEW)/belukha_fce
 	@for level in port_partition belukha_fce; do \
 	  mkdir -p $(ATPG_VIEW)/$$level; \

@@ -3244,6 +3244,25 @@ class fce_bench;
   endtask
   // ---- end of partition cases
 
+  // ---- every case above in one run, the runt and command cases first
+  task restart_core();
+    wait_quiet();
+    core_reset_assert();
+    wait_cycles(4);
+    core_reset_release();
+    wait_sweep_done();
+  endtask
+
+  task run_interface_cases();
+    run_valid_low_runts();
+    restart_core();
+    run_nine_word_commands();
+    restart_core();
+    run_bist_traffic();
+    restart_core();
+    run_tap_resets();
+  endtask
+
   // ---- TAP accesses across a reset of one clock domain
   // assert rst_n at once, with the bookkeeping of core_reset_assert
   task core_reset_now();
@@ -3455,6 +3474,7 @@ class fce_bench;
       "nine_word_commands": watchdog_cycles = 200000;
       "bist_traffic": watchdog_cycles = 300000;
       "tap_resets": watchdog_cycles = 300000;
+      "interface_cases": watchdog_cycles = 1000000;
       default: watchdog_cycles = 1000;
     endcase
 
@@ -3480,6 +3500,7 @@ class fce_bench;
       "nine_word_commands": run_nine_word_commands();
       "bist_traffic": run_bist_traffic();
       "tap_resets": run_tap_resets();
+      "interface_cases": run_interface_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3518,13 +3539,27 @@ module belukha_fce_tb;
     config_valid <= pins.config_valid;
   end
 
+  // Copy the receive pins 1 ns after the falling edge, once the bench class has written them, for the same reason:
+  // the netlist simulator did not carry those writes into the partitions' logic that reads rx_valid and rx_ctrl
+  // before a register.
+  logic [31:0] rx_data [4] = '{default: '0};
+  logic [3:0] rx_ctrl [4] = '{default: '0};
+  logic rx_valid [4] = '{default: 1'b0};
+
+  always @(negedge pins.clk) begin
+    #1;
+    rx_data = pins.rx_data;
+    rx_ctrl = pins.rx_ctrl;
+    rx_valid = pins.rx_valid;
+  end
+
   belukha_fce dut (
     .clk(pins.clk),
     .rst_n(pins.rst_n),
-    .rx0_data(pins.rx_data[0]), .rx0_ctrl(pins.rx_ctrl[0]), .rx0_valid(pins.rx_valid[0]),
-    .rx1_data(pins.rx_data[1]), .rx1_ctrl(pins.rx_ctrl[1]), .rx1_valid(pins.rx_valid[1]),
-    .rx2_data(pins.rx_data[2]), .rx2_ctrl(pins.rx_ctrl[2]), .rx2_valid(pins.rx_valid[2]),
-    .rx3_data(pins.rx_data[3]), .rx3_ctrl(pins.rx_ctrl[3]), .rx3_valid(pins.rx_valid[3]),
+    .rx0_data(rx_data[0]), .rx0_ctrl(rx_ctrl[0]), .rx0_valid(rx_valid[0]),
+    .rx1_data(rx_data[1]), .rx1_ctrl(rx_ctrl[1]), .rx1_valid(rx_valid[1]),
+    .rx2_data(rx_data[2]), .rx2_ctrl(rx_ctrl[2]), .rx2_valid(rx_valid[2]),
+    .rx3_data(rx_data[3]), .rx3_ctrl(rx_ctrl[3]), .rx3_valid(rx_valid[3]),
     .queue0_data(pins.queue_data[0]), .queue0_valid(pins.queue_valid[0]), .queue0_ready(pins.queue_ready[0]),
     .queue1_data(pins.queue_data[1]), .queue1_valid(pins.queue_valid[1]), .queue1_ready(pins.queue_ready[1]),
     .queue2_data(pins.queue_data[2]), .queue2_valid(pins.queue_valid[2]), .queue2_ready(pins.queue_ready[2]),
