@@ -326,6 +326,8 @@ SIGNOFF_THREADS := 8
 # them from the start, in folders of their own, because they take the longest.
 SIGNOFF_ATPG_LOG := $(BUILD)/signoff/atpg.log
 SIGNOFF_DENSITY_LOG := $(BUILD)/signoff/density.log
+# SIGNOFF_FLAGS=--record renews the figures of runs/signoff.csv after a change that moves them
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := flowcheck-top flowcheck-taps-negative gatesim-netlists sim-gate sim-gate-bench sim-gate-chip \
   sim-bist-map timing-snapshot flat-timing clock-targets hold-buffers scan-enable-arrival
 
@@ -338,18 +340,18 @@ signoff: views-partition views-top fill-views
 	density=$$!; \
 	echo "signoff: density maps of the filled layouts running beside, log in $(SIGNOFF_DENSITY_LOG)"; \
 	status=0; \
-	signoff run signoff/port_partition.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition || status=1; \
-	signoff run signoff/belukha_fce.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce || status=1; \
+	signoff run signoff/port_partition.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition || status=1; \
+	signoff run signoff/belukha_fce.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory TIMING_FROM=signoff $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory ir-shift POWER_DB_port_partition=$(PARTITION)/final.odb \
 	  POWER_DB_belukha_fce=$(TOP)/final.odb || { echo "signoff: ir-shift failed"; status=1; }; \
-	signoff run signoff/port_partition_fill.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition_fill \
+	signoff run signoff/port_partition_fill.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/port_partition_fill \
 	  || status=1; \
 	signoff run signoff/port_partition_fill_decks.toml --only drc,lvs -j $(SIGNOFF_THREADS) \
 	  --out $(BUILD)/signoff/port_partition_fill_decks || status=1; \
-	signoff run signoff/belukha_fce_fill.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce_fill || status=1; \
+	signoff run signoff/belukha_fce_fill.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/belukha_fce_fill || status=1; \
 	$(MAKE) --no-print-directory fill-checks || { echo "signoff: fill-checks failed"; status=1; }; \
 	wait $$density || { echo "signoff: the density maps failed"; status=1; }; \
 	grep -E "^(fill-density|base-fill-negative)[a-z-]*: |^[A-Za-z0-9.]+ +[A-Za-z0-9]+ +[0-9.]+ +(global|worst)" \

@@ -24,19 +24,21 @@ set sram_short [to_um [[[lindex $exchange 0] getMaster] getHeight]]
 set bitmap_long [to_um [[[lindex $bitmap 0] getMaster] getWidth]]
 set bitmap_short [to_um [[[lindex $bitmap 0] getMaster] getHeight]]
 
-# Size the outline: the height is fixed by the SRAM column and the receive band, the width gives the target utilization
+# Keep the outline of the RTL freeze: the height is fixed by the SRAM column and the receive band, and the width was
+# sized then for the target utilization. Stop if the cells have outgrown it by more than the tolerance.
 set row_height 3.78
-set site_width 0.48
 set core_height [expr {floor(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
 set keepout [expr {2 * ($sram_short + $halo_pin_side) * ($sram_long + $halo_other_side) \
   + ($bitmap_long + $halo_other_side) * ($bitmap_short + $halo_pin_side)}]
-set core_width [expr {($cell_area / $target_utilization + $keepout) / $core_height}]
-set core_width [expr {max($core_width, $minimum_width - 2 * $core_margin_x)}]
-set core_width [expr {ceil($core_width / $site_width / 10) * 10 * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
 set free_area [expr {$core_width * $core_height - $keepout}]
+set utilization [expr {$cell_area / $free_area}]
 puts [format "floorplan: cells %.0f um2, keep-out %.0f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
-  $cell_area $keepout $core_width $core_height [expr {100 * $cell_area / $free_area}]]
+  $cell_area $keepout $core_width $core_height [expr {100 * $utilization}]]
+if {$utilization > $target_utilization + $utilization_tolerance} {
+  error [format "floorplan: starting utilization %.1f%% is over %.0f%% and the frozen outline" [expr {100 * $utilization}] \
+    [expr {100 * ($target_utilization + $utilization_tolerance)}]]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

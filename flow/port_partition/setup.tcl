@@ -2,11 +2,11 @@
 
 set design port_partition
 
-# outline
+# outline of the RTL freeze
 set die_height 1200.0
 set target_utilization 0.52
 set utilization_tolerance 0.02
-set minimum_width 600.0
+set die_width 749.76
 set core_margin_x 10.08
 set core_margin_y 7.56
 
