@@ -309,6 +309,7 @@ pictures-routed: $(PARTITION)/final.def $(TOP)/final.def $(PARTITION)/port_parti
 	  openroad -no_init $(PICTURE_SCRIPT) > $(BUILD)/pictures/belukha_fce_routed.log 2>&1
 	@convert $(BUILD)/pictures/port_partition_routed.png -resize 400x -colors 64 PNG8:doc/images/port_partition_routed.png
 	@convert $(BUILD)/pictures/belukha_fce_routed.png -colors 64 PNG8:doc/images/belukha_fce_routed.png
+	@convert $(BUILD)/pictures/belukha_fce_routed.png -resize 600x -colors 64 PNG8:doc/images/belukha_fce_small.png
 	@echo "pictures: doc/images/port_partition_routed.png doc/images/belukha_fce_routed.png"
 
 # ----------------------------------------------------------------------------------------------------------------

@@ -2,21 +2,26 @@ name,figure,value
 belukha_fce,bench_delivered_word_ratio,1
 belukha_fce,bench_lun_decision_cycles,10
 belukha_fce,bench_offered_words_per_cycle,4
+belukha_fce,bench_runt_command_alone,10
+belukha_fce,bench_runt_command_cut,0
+belukha_fce,bench_runt_command_peak_words,14
+belukha_fce,bench_runt_command_wait,14
+belukha_fce,bench_runt_command_wait_behind_runt,14
 belukha_fce,bench_traffic_end_ns,42400
 belukha_fce,bench_traffic_start_ns,5581
-belukha_fce,cell_area_um2,339073
+belukha_fce,cell_area_um2,343123
 belukha_fce,core_area_um2,4.94103e+06
 belukha_fce,die_area_um2,5.02458e+06
-belukha_fce,excepted_endpoints,3526
+belukha_fce,excepted_endpoints,3470
 belukha_fce,exceptions,21
-belukha_fce,hold_slack_ns,0.110397
+belukha_fce,hold_slack_ns,0.115417
 belukha_fce,max_delays_ns,8.33
 belukha_fce,period_ns,8.33
-belukha_fce,power_mw,83.7967
-belukha_fce,setup_slack_ns,0.240846
-belukha_fce,synth_cells,12414
-belukha_fce,timed_endpoints,34849
-belukha_fce,wire_length_um,2.14474e+06
+belukha_fce,power_mw,87.1895
+belukha_fce,setup_slack_ns,0.277796
+belukha_fce,synth_cells,12409
+belukha_fce,timed_endpoints,34917
+belukha_fce,wire_length_um,2.17954e+06
 belukha_fce_clk,bench_delivered_word_ratio,1
 belukha_fce_clk,bench_lun_decision_cycles,10
 belukha_fce_clk,bench_offered_words_per_cycle,4
@@ -96,36 +101,41 @@ belukha_fce_fill,bench_runt_command_wait,14
 belukha_fce_fill,bench_runt_command_wait_behind_runt,14
 belukha_fce_fill,bench_traffic_end_ns,42400
 belukha_fce_fill,bench_traffic_start_ns,5581
-belukha_fce_fill,cell_area_um2,340639
+belukha_fce_fill,cell_area_um2,343123
 belukha_fce_fill,core_area_um2,4.94103e+06
 belukha_fce_fill,die_area_um2,5.02458e+06
-belukha_fce_fill,excepted_endpoints,3526
+belukha_fce_fill,excepted_endpoints,3470
 belukha_fce_fill,exceptions,21
-belukha_fce_fill,hold_slack_ns,0.110397
+belukha_fce_fill,hold_slack_ns,0.115417
 belukha_fce_fill,max_delays_ns,8.33
 belukha_fce_fill,period_ns,8.33
-belukha_fce_fill,power_mw,84.1377
-belukha_fce_fill,setup_slack_ns,0.223573
-belukha_fce_fill,synth_cells,12414
-belukha_fce_fill,timed_endpoints,34849
-belukha_fce_fill,wire_length_um,2.14569e+06
+belukha_fce_fill,power_mw,87.1896
+belukha_fce_fill,setup_slack_ns,0.277796
+belukha_fce_fill,synth_cells,12409
+belukha_fce_fill,timed_endpoints,34917
+belukha_fce_fill,wire_length_um,2.17954e+06
 port_partition,bench_delivered_word_ratio,1
 port_partition,bench_lun_decision_cycles,10
 port_partition,bench_offered_words_per_cycle,4
+port_partition,bench_runt_command_alone,10
+port_partition,bench_runt_command_cut,0
+port_partition,bench_runt_command_peak_words,14
+port_partition,bench_runt_command_wait,14
+port_partition,bench_runt_command_wait_behind_runt,14
 port_partition,bench_traffic_end_ns,42400
 port_partition,bench_traffic_start_ns,5581
-port_partition,cell_area_um2,344897
+port_partition,cell_area_um2,345371
 port_partition,core_area_um2,863219
 port_partition,die_area_um2,899712
 port_partition,excepted_endpoints,0
 port_partition,exceptions,8
-port_partition,hold_slack_ns,0.118302
+port_partition,hold_slack_ns,0.114168
 port_partition,period_ns,8.33
-port_partition,power_mw,16.0013
-port_partition,setup_slack_ns,0.300439
-port_partition,synth_cells,12353
-port_partition,timed_endpoints,42782
-port_partition,wire_length_um,1.07905e+06
+port_partition,power_mw,16.4248
+port_partition,setup_slack_ns,0.589851
+port_partition,synth_cells,12335
+port_partition,timed_endpoints,42986
+port_partition,wire_length_um,1.09278e+06
 port_partition_dft,bench_delivered_word_ratio,1
 port_partition_dft,bench_lun_decision_cycles,10
 port_partition_dft,bench_offered_words_per_cycle,4
@@ -180,15 +190,15 @@ port_partition_fill,bench_runt_command_wait,14
 port_partition_fill,bench_runt_command_wait_behind_runt,14
 port_partition_fill,bench_traffic_end_ns,42400
 port_partition_fill,bench_traffic_start_ns,5581
-port_partition_fill,cell_area_um2,348443
+port_partition_fill,cell_area_um2,345371
 port_partition_fill,core_area_um2,863219
 port_partition_fill,die_area_um2,899712
 port_partition_fill,excepted_endpoints,0
 port_partition_fill,exceptions,8
-port_partition_fill,hold_slack_ns,0.115495
+port_partition_fill,hold_slack_ns,0.114168
 port_partition_fill,period_ns,8.33
-port_partition_fill,power_mw,16.0831
-port_partition_fill,setup_slack_ns,0.299404
-port_partition_fill,synth_cells,12272
-port_partition_fill,timed_endpoints,42878
-port_partition_fill,wire_length_um,1.10036e+06
+port_partition_fill,power_mw,16.4248
+port_partition_fill,setup_slack_ns,0.589851
+port_partition_fill,synth_cells,12335
+port_partition_fill,timed_endpoints,42986
+port_partition_fill,wire_length_um,1.09278e+06
