@@ -166,8 +166,11 @@ Power grid
 ----------
 
 In the partition, Metal1 rails follow the rows and reach TopMetal1 straps (3.28 um wide at a 45.6 um pitch) by
-stacked vias. The TopMetal1 straps are the partition's supply pins. Metal5 runs east to west like the rails,
-so it cannot tie into them, and is laid only where it crosses something: over the flat bitmap SRAM, Metal5 straps
+stacked vias. The TopMetal1 straps are the partition's supply pins. Metal5 runs east to west like the rails, so
+its core straps (1.8 um, a VDD and a VSS strap every 45.36 um, which is twelve rows) tie only into TopMetal1 and
+carry current between the TopMetal1 straps. Each lies midway between two rails: laid over a rail, a strap met the
+Metal5 landings of the other net's rail-to-TopMetal1 via stacks, which left 556 Metal5 shorts after routing, and
+midway it keeps 0.7 um from them. They take 8% of Metal5. Over the flat bitmap SRAM, Metal5 straps
 (1.8 um at 22.68 um) cross its Metal4 supply stripes and are fed from TopMetal1. Over the upright SRAMs the
 Metal4 stripes run east to west, and the TopMetal1 straps reach them by stacked vias through a macro grid.
 
@@ -418,6 +421,19 @@ earliest registers about 0.2 ns ahead of the top's. A ``sg13g2_buf_4`` is theref
 partition's clock pin once the tree is built, which moves the partition's registers 0.12 ns later at the slow
 corner.
 
+The partitions' own envelope then still reaches later than the top's registers. On sign-off's extraction of the
+release 1.1 layouts the top's flops were clocked from 1.971 to 2.341 ns at the slow corner (early and late
+arrivals, with the 5% derates), and the partitions' from 2.078 ns (``u_port0``) to 2.618 ns (``u_port3``), a
+spread of 0.647 ns against 0.6 ns. The partitions' envelope comes from the arrival at their four clock pins. The top
+fits inside it when its own tree is delayed by a nominal Δ with 2.078 <= 1.971 + 0.95 Δ and 2.341 + 1.05 Δ <= 2.618,
+that is 0.113 ns <= Δ <= 0.264 ns. One ``sg13g2_buf_1`` (``top_clock_delay``) between the top's clock mux
+(``u_clock_control.u_mux_top``) and the root buffer of the top's own tree adds about 0.17 ns at the slow corner
+and 0.06 ns at the fast one, in the middle of that range, and the clock stage inserts it once the tree is built.
+Every top flop, the eight SRAMs of the north band and the TAP's clock mux lie below that root buffer and no
+partition does, so the delay moves the whole top together and only interface paths change: paths into the top
+gain setup and lose up to the fast-corner delay of hold, and paths out of it gain hold, ``tdo`` in capture mode
+among them.
+
 After the tree the SDC is read again with ``::clock_tree_built`` set, so that the port budgets count from the mean
 clock arrival at the registers (``at_mean_arrival``), and setup and hold are repaired with both corners loaded,
 hold with a margin of 0.1 ns. The SRAMs' hold times (0.4 ns at the fast corner, 0.9 ns at the slow one) make
@@ -516,11 +532,8 @@ views and the flow's reports.
 ==========================  ==========================================================================================
 Layouts                     Parasitics that the checks read
 ==========================  ==========================================================================================
-Release 1.0                 sign-off's own files, ``build/signoff/<level>/parasitics/<corner>.spef``, because
+Routed levels               sign-off's own files, ``build/signoff/<level>/parasitics/<corner>.spef``, because
                             ``make signoff`` runs the checks after each level's sign-off (``TIMING_FROM=signoff``)
-1.1 ECO and clock ECO       ``extracted.spef`` of each level, written by ``flow/fill_extract.tcl`` with sign-off's
-                            rules and scaled for each corner into the view folder. It equals sign-off's file apart
-                            from the date line (compared on the 1.1 partition at the slow corner).
 Filled layouts              the same extraction with every fill shape joined to ``VSS`` (``make fill-checks``) and
                             without fill (``make fill-timing-unfilled``); floating fill lies between the two
 ==========================  ==========================================================================================
@@ -530,30 +543,36 @@ Shift IR drop reads the routed databases and the shift activity, and no parasiti
 Results
 -------
 
-The run records are in ``runs/``, with one row a run in ``runs/runs.csv``. The figures below are those of the
-routed levels on the extracted wires of the RTL at commit aa1d5c6, with 5% derates and 0.25 ns of setup
-uncertainty. Clock spreads count the SRAMs' clock pins, and at the top the partitions' registers.
+The run records are in ``runs/``, with one row a run in ``runs/runs.csv``. The figures below are those of
+release 1.5 from ``make signoff`` at ``4b9b3a1`` (``runs/release-1.5.rst``): sign-off's slacks, with 5% derates and
+0.25 ns of setup uncertainty, and the project's flat checks on sign-off's extraction without fill. Clock spreads
+count the SRAMs' clock pins, and at the top the partitions' registers.
 
-==========================  ==============  ==============  ==============  ==============
-Figure                      Partition slow  Partition fast  Top slow        Top fast
-==========================  ==============  ==============  ==============  ==============
-Setup WNS                   +0.46 ns        +2.76 ns        +0.41 ns        +1.55 ns
-Setup TNS                   0               0               0               0
-Hold WNS                    +0.34 ns        +0.14 ns        +0.33 ns        +0.12 ns
-``clk`` insertion           0.96-1.50 ns    0.42-0.67 ns    1.87-2.52 ns    0.81-1.14 ns
-``clk`` spread              0.54 ns         0.25 ns         0.65 ns         0.33 ns
-``shift_phase0`` spread                                     0.63 ns         0.34 ns
-Adjacent phases, least                                      4.41 ns         4.69 ns
-==========================  ==============  ==============  ==============  ==============
+==========================  ==============  ==============
+Figure                      Partition       Top
+==========================  ==============  ==============
+Setup WNS (sign-off)        +0.590 ns       +0.278 ns
+Setup TNS                   0               0
+Hold WNS (sign-off)         +0.114 ns       +0.115 ns
+==========================  ==============  ==============
+
+============================================  ==============  ==============
+Figure, across the hierarchy                  Slow            Fast
+============================================  ==============  ==============
+``clk`` insertion at the flops                2.22-2.78 ns    0.92-1.21 ns
+``clk`` spread over all flops                 0.564 ns        0.291 ns
+``shift_phase0`` spread                       0.546 ns        0.270 ns
+Adjacent phases, least                        4.503 ns        4.743 ns
+============================================  ==============  ==============
 
 =====================================  ==================  ==================
 Figure                                 Partition           Top
 =====================================  ==================  ==================
-Global route overflow (gcell edges)    10                  1,285
+Global route overflow (gcell edges)    7                   1,427
 Router markers after detailed routing  0                   0
 Antenna violations                     0                   0
-Cell and macro area                    579,314 um²         4,214,191 um²
-Utilization                            67%                 85%
+Cell and macro area                    581,221 um²         4,227,309 um²
+Utilization                            67%                 86%
 =====================================  ==================  ==================
 
 .. image:: images/port_partition_routed.png
@@ -566,175 +585,25 @@ Utilization                            67%                 85%
 macros. Each level goes from placement to its final database in one to two minutes, and the partition's
 sign-off run takes about 16 minutes, the top's about 20.
 
-ECO of release 1.1
-------------------
+Earlier ECOs
+------------
 
-Release 1.1 changes the partition's RTL (the close of an exchange by its last frame) as an ECO on the signed-off
-1.0 layouts, which make still builds from the released RTL and scripts. The RTL and testbench changes are patches
-in ``eco/``, which ``make eco-source`` applies in order to a copy of ``rtl/``, ``tb/``, ``model/`` and the design
-files in ``build/eco/source/``. Each level has its own ECO script and build folder, and its own sign-off
-configuration (``signoff/port_partition_eco.toml``, ``signoff/belukha_fce_eco.toml``) with the level's locked
-limits, a ``[frozen]`` table against the 1.0 final DEF and goals on the ECO's size.
-
-==============================  ==================================================================================
-Target                          What it does
-==============================  ==================================================================================
-``eco-source``                  Copies the released sources and applies ``eco/*.patch``
-``synth-partition-eco``         Synthesizes the patched partition RTL with the release's synthesis script
-``eco-partition``               Cones, edits, placement, repair, routing, final database, GDS and views
-``eco-top``                     The top's spare cells and repair against the partition's new views, final database
-                                and GDS
-``flowcheck-eco``               Floorplan, scan and spare-cell check of both ECO layouts
-``flowcheck-spares-negative``   Shows the spare check refusing a partition without cluster ``r1c1``
-==============================  ==================================================================================
-
-Functional patch
-~~~~~~~~~~~~~~~~
-
-No tool computes a functional patch, so ``scripts/eco_cones.py`` builds one from two syntheses. It compares every
-register input, macro input and output port of the released and the patched synthesis over 4,096 random values of
-their cut points (register outputs, ports and macro outputs, which have the same names in both), and lists the
-endpoints whose function changed and the registers that are new. It then walks the fan-in cone of each of these
-in the patched netlist, back to registers, ports and macro outputs, and stops early at every net whose values over
-the same random inputs equal those of a net of the released synthesis that the routed database still holds. Such
-a net is taken as it stands, so the patch copies only the logic that is really new. A net is matched only if each
-of its two values occurs at least 64 times among the vectors, because a rare function, such as an enable that is
-high in one vector of a hundred, can agree with another that differs from it in a few cases. The equivalence check
-of the final netlist against the patched synthesis proves every match. The edits are a Tcl file of database commands (``build/port_partition_eco/edits.tcl``), which
-``flow/port_partition/eco.tcl`` runs.
-
-The new registers are scan flops. Each takes the clock, reset and scan-enable nets of a register of its own module
-and goes into that register's chain just ahead of it, one new register a chain while chains are left, so the
-chains stay within one flop of each other. The cells that drove only the replaced inputs are then removed.
-
-====================================================  ============================================================
-Cone figure (``build/port_partition_eco/cones.rpt``)    Count
-====================================================  ============================================================
-Endpoints whose function changed                      6 (``read_way0``, ``read_way1``, ``write_data``, bits 63, 43)
-New registers                                         8
-Cone cells copied                                     72
-Cone inputs                                           78, of which 37 are nets of the released logic
-Released cells that drive only replaced inputs        13
-====================================================  ============================================================
-
-The ECO script removes the fillers, locks every released cell in place and keeps repair from resizing or removing
-it or buffering a net that joins only released cells. It places each new cell at the mean of the placed pins it
-connects to, pulls the new cells together in 20 rounds in which each moves to the mean of all the cells it
-connects to, and legalizes the new cells alone. It repairs design rules, setup and hold on the global routes,
-takes the detailed wires off every net whose pins changed or moved, routes in detail, repairs on the extracted
-wires, fills the rows again and writes the scan chain description.
-
-Sign-off's slow corner takes 1.12 times the extracted capacitance, and the flow's repair works on the nominal
-figure. On paths of the ECO's logic, whose new wires run between cells placed apart, that put sign-off up to
-0.64 ns below the flow's slack, against about 0.25 ns on the released paths. The ECO's setup repair therefore
-aims at 0.6 ns on its own paths (``eco_setup_margin``), in both the global-route and the routed repair, which
-cannot touch the released logic. ``flow/final.tcl`` then writes the final database, netlist and parasitics as in the release.
-
-The top's RTL is unchanged. Its ECO script reads the partition's new views, adds the top's spare cells, and repairs
-and routes as the partition's does, so the top's flat netlist holds the new partitions only through their views
-and GDS.
-
-Spare cells
-~~~~~~~~~~~
-
-A later change that may not touch the base layers is made from spare cells by metal edits. A likely metal fix is
-a missed qualifier or a wrong polarity in one cone, which takes an inverter or two, a NAND or NOR gate to add a
-term, a multiplexer to choose between an old and a new signal, and now and then a flop to delay a signal by a
-cycle. Each cluster therefore holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
-``sg13g2_mux2_1`` and one ``sg13g2_sdfrbpq_1``. Every input of a spare is tied low by a ``sg13g2_tielo`` of its
-own, which keeps each tie within the kit's fanout limit of 8 and lets a fix take one spare without touching
-another. The spare flop is held in reset by its tied ``RESET_B``. Spares are dont-touch in the flow, so repair
-neither sizes nor removes them, and sign-off checks them as any other cell.
-
-A metal fix can reach a spare over about 150 um without a repeater at the slow corner, so the clusters are spread
-over the logic. The partition has twelve, in three columns between the exchange SRAMs and four rows over the core
-height (regions ``r0c0`` to ``r3c2``, 150 by 296 um each). The top's logic lies in the south band and the north
-band, so it has one cluster in each band above and below each partition (``south_u_port0`` to ``north_u_port3``).
-``scripts/check_floorplan.py --spares`` counts the clusters by region and requires each to be whole, inside its
-region and tied.
-
-=============  ========  ================  ===========
-Level          Clusters  Spares and ties   Area
-=============  ========  ================  ===========
-Partition      12        96 and 96         2,156 um²
-Top            8         64 and 64         1,437 um²
-=============  ========  ================  ===========
-
-Size budget
-~~~~~~~~~~~
-
-The goals of each ECO configuration bound its size, from the cone report and the spare set:
-
-- Cells added, partition: the 72 cone cells and 8 registers, one repair buffer for each of the 78 nets that the
-  cones tap (a new load can lie far from a net's other loads, or take it over the fanout limit), and the 192
-  spare and tie cells: 80 + 78 + 192 = 350.
-- Cells removed, partition: the 13 released cells that drive only replaced inputs. Cells moved: none.
-- Nets rerouted, partition: the 80 new nets, the 78 tapped nets and the 78 nets of their buffers, twice over
-  because the router also rewires neighbours of new pins in the same tracks (472), plus the 96 tie nets and the
-  clock, reset, scan-enable and two scan nets of each new register (40): 608.
-- Top: the 128 spare and tie cells plus an allowance of 16 repair cells for each partition, whose port timing
-  moves with its new views: 192 cells added, none removed or moved. Nets rerouted: the 64 tie nets and three nets
-  for each repair cell, 256.
-
-Clock ECO of release 1.4
-------------------------
-
-On sign-off's extraction the ``clk`` spread over all 16,603 flops of the 1.1 layouts is 0.647 ns at the slow
-corner, against the specification's 0.6 ns. Within each level it is at most 0.366 ns. The miss is an offset between
-the levels. The top's flops are clocked from 1.971 to 2.341 ns (early and late arrivals, with the 5% derates), and
-the partitions' from 2.078 ns (``u_port0``) to 2.618 ns (``u_port3``). The partitions' own envelope of 0.540 ns
-comes from the arrival at their four clock pins, which the ECO leaves as it is.
-
-The top fits inside that envelope when its tree is delayed by a nominal Δ with
-2.078 <= 1.971 + 0.95 Δ and 2.341 + 1.05 Δ <= 2.618, that is 0.113 ns <= Δ <= 0.264 ns at the slow corner. With
-fill the partitions' latest arrival grows to 2.694 ns while the top's tree, whose fill keeps off its clock wires,
-keeps its times, which allows up to 0.336 ns. One ``sg13g2_buf_1`` between the top's clock mux
-(``u_clock_control.u_mux_top``) and the root buffer of the top's own tree adds about 0.17 ns at the slow corner
-and 0.06 ns at the fast one, in the middle of that range.
-
-Every top flop, the eight SRAMs of the north band and the TAP's clock mux lie below that root buffer, and no
-partition does. A delay there moves the whole top together, so no path between two top registers or between a
-register and a top SRAM changes, and only the interface paths move:
-
-- Paths from a partition or an input port into the top are captured later. Setup gains, and hold loses up to the
-  fast-corner delay. The top's least hold slack at its flops fell from 0.152 to 0.120 ns.
-- Paths from the top into a partition or an output port are launched later. Hold gains, including ``tdo`` in
-  capture mode (+0.002 to +0.052 ns at the fast corner), and setup loses up to the slow-corner delay. The least
-  setup slack of any path launched at a top flop stays 0.318 ns, on a path inside the top.
-
-A delay on some branches only would have moved the top's spread instead of its place, and the interface paths
-leave room for the whole tree, so the root takes it. The spare clusters lie 300 um or more from the root, so the
-buffer is a new cell placed by query next to the root buffer.
-
-``flow/belukha_fce/eco_clock.tcl`` runs on the routed database of the 1.1 top ECO: it removes the fillers, locks
-every released cell, inserts the buffer, legalises it, takes the wires off the two nets whose pins changed, and
-routes them in detail. ``signoff/belukha_fce_clk.toml`` signs it off with the locked limits, the partition's 1.1
-views, a ``[frozen]`` table against the 1.1 top's final DEF that excepts only the buffer and the mux's output net,
-and goals of one cell added and two nets rerouted.
-
-==============================  ==================================================================================
-Target                          What it does
-==============================  ==================================================================================
-``eco-clock``                   The clock ECO's database, netlist, parasitics and GDS (``build/belukha_fce_clk/``)
-``clock-checks``                Floorplan, equivalence with the 1.1 top netlist and its negative case, the
-                                histograms, and every check of the ECO's view folder on the new top
-``clock-timing``                Flat timing and clock targets alone
-``clock-histogram``             Insertion-delay histograms and the least slack by level, before and after
-``equiv-clock``                 The new top netlist against the 1.1 netlist, register by register
-==============================  ==================================================================================
-
-The fill stage then fills the clock ECO's top (``FILL_TOP_SOURCE``), and the partition keeps the fill of release
-1.3. The record is ``runs/eco-clock-1.rst``.
+Releases 1.1 to 1.4 changed the routed layouts of release 1.0 by ECO: the exchange close in the partition, with
+spare cells at both levels (release 1.1), and one clock delay cell at the top (release 1.4). Release 1.5 takes both
+into the RTL and the clock stage and lays both levels out again from synthesis, so no ECO runs in the build. The ECO
+scripts (``flow/eco.tcl``, ``flow/<level>/eco.tcl``, ``flow/belukha_fce/eco_clock.tcl``), their make files and
+sign-off configurations (``eco/``) and the patches of release 1.1 stay as the record of those releases. They run at
+commit ``5da04d2``, where ``rtl/`` holds release 1.0; their runs are in ``runs/eco-1.rst`` and
+``runs/eco-clock-1.rst``.
 
 Fill
 ----
 
-Release 1.3 adds fill to the signed-off layouts of release 1.1 in a stage of its own, which changes no cell, pin
-or wire. From release 1.4 the top's fill starts from the database of its clock ECO, and the partition's is that of
-release 1.3. Each level has a fill folder (``build/port_partition_fill/``, ``build/belukha_fce_fill/``) and a sign-off
+The fill stage adds fill to the routed layouts of both levels in a stage of its own, which changes no cell, pin
+or wire. Each level has a fill folder (``build/port_partition_fill/``, ``build/belukha_fce_fill/``) and a sign-off
 configuration (``signoff/port_partition_fill.toml``, ``signoff/belukha_fce_fill.toml``) with the level's locked
 limits, the kit's density rules (``[decks] density = true``), a ``[frozen]`` table against the final DEF that it
-fills (the 1.1 partition's and the clock ECO's top) and
+fills and
 goals of no cell added, removed or moved. The table keeps ports, pins, pin order, outline, placement, clock tree and
 netlist, and every routing and cut layer with the fill as its only change. Sign-off's wire comparison counts the
 fill as one net named ``fill``, so the goal on rerouted nets is 1.
@@ -770,13 +639,12 @@ die, partitions included, so the partition may draw nothing there and neither le
 
 Fill adds capacitance to the wires beside it, so the stage takes it off again where timing has no room:
 
-- ``make`` first extracts the 1.1 layouts as sign-off does and lists the nets of every path within 0.35 ns of
+- ``make`` first extracts the routed levels as sign-off does and lists the nets of every path within 0.35 ns of
   setup at the slow corner or 0.05 ns of hold at the fast one, in func and capture mode across the hierarchy
-  (``scripts/fill_critical_nets.tcl``, ``build/fill/critical_nets.txt``): 140 nets, 138 of them the top's. The
-  partition's fill keeps this list. The top is filled after its clock ECO, with a list of its own made on the
-  clock ECO's layout with a setup margin of 0.7 ns (``build/fill/critical_top_nets.txt``, 398 nets). Within
-  0.35 ns the list held 49 nets, and the grounded fill then slowed the unlisted input ``config_data[9]``, a long
-  net behind small buffers, by 0.49 ns to -0.086 ns.
+  (``scripts/fill_critical_nets.tcl``, ``build/fill/critical_nets.txt``). The partition's fill keeps off these.
+  The top's fill keeps off the nets of a second list made with a setup margin of 0.7 ns
+  (``build/fill/critical_top_nets.txt``), because with 0.35 ns the grounded fill slowed an unlisted input,
+  ``config_data[9]``, a long net behind small buffers, by 0.49 ns (``runs/fill-2.rst``).
 - ``scripts/fill_prune.py`` lists every fill shape within 2 um of those nets on their own layer, or within 1 um
   of them on the layers above and below, and the same round the clock wires, and the stage removes them.
 - At the top this holds for every clock wire. The partition's clock leaves take so much of Metal2 to Metal4 that
@@ -796,9 +664,8 @@ keep off the outline of every instance, filler cells and SRAMs included, and at 
 because the kit's decks allow no device layer over a cell. Rows full of cells therefore take no base-layer fill,
 and the fill goes into the free areas round the SRAMs, the channels and the die's edges.
 
-Release 1.3 placed the kit's fixed pattern of 3.4 um tiles there, which covered 42% of the free area and left
-Activ at 34.72% in the partition and 33.06% over the die, under the kit's 35%. From release 1.4 the tiles are
-designed from the kit's filler rules, read at run time from its rule file and from the filler checks of its
+The kit's fixed pattern of 3.4 um tiles covers only 42% of the free area and leaves Activ under the kit's 35%
+(``runs/fill-2.rst``), so the tiles are designed from the kit's filler rules, read at run time from its rule file and from the filler checks of its
 deck. Each free area is cut into rectangles, which take Activ tiles of 1 to 5 um (``AFil.a1``, ``AFil.a``), as
 large as the rectangle allows, 0.42 um apart (``AFil.b`` as the deck checks it), kept from Activ, Cont, GatPoly and
 NWell by their rules. Every other tile of at least 3.4 um takes a GatPoly bar 1.4 um wide across it, which keeps
@@ -810,8 +677,8 @@ worst 800 um window, and at the top a table of Activ by region (``runs/fill-2.rs
 Parasitics with fill
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's extraction leaves fill out: on the partition's filled layout it writes the same SPEF as on the 1.1
-layout, apart from the date line. ``flow/fill_extract.tcl`` therefore extracts each filled level with OpenROAD as
+Sign-off's extraction leaves fill out: on the partition's filled layout it writes the same SPEF as on the layout
+without fill, apart from the date line. ``flow/fill_extract.tcl`` therefore extracts each filled level with OpenROAD as
 sign-off does (the same rules and cut resistances, and the same result net for net without fill), after it has
 joined every fill shape to ``VSS``. Grounded fill gives every neighbouring wire at least the capacitance that
 floating fill would, so this extraction bounds the fill's effect from above and sign-off's, without fill, from
@@ -830,10 +697,10 @@ the fill stage again on its result.
 Open items
 ----------
 
-- The kit's extra DRC rules run apart from ``make signoff`` on the top (``-D decks=extra_rules``, over an hour
-  on one core). The density rules run in the fill configurations' sign-off. Only TopMetal2 in the partition, which
-  the top's straps meet, stands in ``signoff/pending`` (``runs/fill-2.rst``).
-- The ``clk`` spread over all flops keeps about 0.05 ns of margin with grounded fill. Most of it is the 0.17 ns
-  between the arrivals at the four partitions' clock pins, which the clock ECO leaves as it is.
+- The kit's extra DRC rules run apart from ``make signoff`` on the filled top (``make drc-extra-top``, over an
+  hour on one core, ``runs/release-1.5.rst``). The density rules run in the fill configurations' sign-off. Only
+  TopMetal2 in the partition, which the top's straps meet, stands in ``signoff/pending``.
+- The ``clk`` spread over all flops keeps 0.009 ns of margin with grounded fill (0.591 ns) and 0.036 ns without.
+  Most of it is the 0.17 ns between the arrivals at the four partitions' clock pins.
 - The top's global route ends with overflow in the north band between the SRAMs, where the register bus runs
   to all four partitions. Detailed routing clears it, but more logic there would need room.

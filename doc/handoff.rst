@@ -7,33 +7,34 @@ four times as ``u_port0`` to ``u_port3``) and ``belukha_fce``, the scan chain
 description of the whole block, and the summaries of the gate-level scan and
 BIST runs on the final netlists. A ``MANIFEST`` lists every file with its
 size and SHA-256 sum, the layouts it comes from, and the commit of the tree
-that made the set. From release 1.4 the set comes from the partition of
-release 1.1 and the top after its clock ECO, both with fill
+that made the set. The set comes from the filled layouts of both levels
 (``build/port_partition_fill/`` and ``build/belukha_fce_fill/``), and the
 manifest says so on its ``layouts`` line. The stuck-at patterns are those of
-the clock ECO's top netlist.
+the levels' final netlists, which the fill stage keeps.
 
 Making the set
 --------------
 
 You make the set with ``make handoff``. It first builds both levels to their
-views, the ECO, the top's clock ECO and the fill stage, as ``make signoff`` does, so a clean
-checkout runs the whole flow before it. Then it runs ``make handoff-set`` in
-the fill stage's view folder (``build/fill/view/``), which links the filled
-layouts under the levels' names. ``make handoff-set`` builds nothing: it takes the levels as they stand
-and fails on a missing file. ``make handoff-release-1.0`` writes the set of
-release 1.0 from ``build/port_partition/`` and ``build/belukha_fce/``.
+views and the fill stage, as ``make signoff`` does, so a clean checkout runs
+the whole flow before it. Then it runs ``make handoff-set`` in the fill
+stage's view folder (``build/fill/view/``), which links the filled layouts
+under the levels' names. ``make handoff-set`` builds nothing: it takes the
+levels as they stand and fails on a missing file. ``make handoff-unfilled``
+writes the set of the layouts without fill from ``build/port_partition/`` and
+``build/belukha_fce/``.
 
 The simulation summaries are not made by the hand-off. It copies those of the
 last ``make sim-scan`` and ``make sim-bist`` runs, and fails if either is
 missing, failed, or ran on other netlists than those of the set. ``make handoff``
 generates the stuck-at patterns of the set's netlists, or takes them as they
 stand when their inputs have not changed, and refuses patterns made from other
-netlists. The fill stage keeps the ECO's netlists (``make fill-netlists``), so
-the patterns and simulations of the ECO's view folder serve the filled
-layouts. After a new layout you therefore run::
+netlists. The fill stage keeps the routed netlists (``make fill-netlists``), so
+the patterns of the ATPG view (``build/atpg_view/``) and the simulations of
+the build folder serve the filled layouts. After a new layout you therefore
+run::
 
-    make eco-checks
+    make signoff
     make handoff
 
 ``make handoff-set`` writes and checks eight SDC files, one timing session
@@ -57,7 +58,7 @@ File                                   Contents
 ``LEVEL/LEVEL_slow.lib``               Timing view at ``slow_1p08V_125C``
 ``LEVEL/LEVEL_typ.lib``                Timing view at ``typ_1p20V_25C``
 ``LEVEL/LEVEL_fast.lib``               Timing view at ``fast_1p32V_m40C``
-``LEVEL/LEVEL.v``                      Final netlist (``build/LEVEL_fill/final.v``, the ECO's netlist),
+``LEVEL/LEVEL.v``                      Final netlist (``build/LEVEL_fill/final.v``, the routed netlist),
                                        written from the same database as ``final.def``, the layout that
                                        ``signoff/LEVEL_fill.toml`` names under ``[files]`` and whose
                                        netlist sign-off compares with the RTL

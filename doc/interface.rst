@@ -53,7 +53,8 @@ Ports
      - out
      - 1
      - ``clk``
-     - A word is offered
+     - A word is offered. Once high, it stays high, with ``queueQ_data``
+       unchanged, until the word moves
    * - ``queueQ_ready``
      - in
      - 1
@@ -188,7 +189,8 @@ is out of range and is denied.
 
 A frame of fewer than 9 words (SOF, six header words, CRC and EOF) is a runt.
 It is dropped whole and counted, and nothing of it is delivered. A command of
-9 words has no LUN word and is denied with the masked-LUN reason. There is no
+9 words has no LUN word and is denied with the masked-LUN reason, whatever its
+CRC word reads as and however late its EOF comes. There is no
 upper length limit and no minimum gap between frames: an EOF can be followed
 at once by the next SOF, on every port at once.
 
@@ -375,7 +377,9 @@ both hit. With the hit entry E and the frame's fields:
 
 Every frame that is steered with reasons 0 to 4 sets its way's lru bit and
 clears the other way's. Only a way that owns the bitmap reads or writes it,
-so a bitmap left by an owner that gave it up is never read again.
+so a bitmap left by an owner that gave it up is never read again. Until a
+frame takes such a bitmap, the value that a table read of it shows is not
+specified.
 
 Updates and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -471,8 +475,10 @@ Latency
 
 Without contention the descriptor of a command is valid at its queue pins 10
 cycles after the LUN word is at the receive pins (the specification's bound is
-16). A frame that is not a command is no slower than a command of the same
-length.
+16). A command is decided only once the word after its LUN word has arrived,
+so valid-low cycles between the two add to this latency cycle for cycle. A
+frame leaves the lookup buffer only once it holds 9 words or has ended. A
+frame that is not a command is no slower than a command of the same length.
 
 Back-end queues
 ---------------
@@ -503,25 +509,35 @@ Configuration stream
 
 The configuration stream only writes. A packet is two words: a header
 ``{opcode[31:28], 12'h000, address[15:0]}`` with opcode ``0x1``, then the data
-word. A header with another opcode is counted as an error and dropped, and the
-next word is taken as a header. A write to an address that is read-only or not
-mapped is counted as an error and has no effect. ``config_ready`` is low
-during reset, during the clearing sweep and while the previous write is being
-done. A write to a port's CONTROL register applies to the frames whose
+word. Bits 27 to 16 of a header are ignored. A header with another opcode is
+counted as an error and dropped, and the next word is taken as a header. A
+write to an address that is read-only or not mapped is counted as an error
+and has no effect. ``config_ready`` is low during reset, during the clearing
+sweep and while the previous write is being done. A write to a port's CONTROL register applies to the frames whose
 steering is decided after the write is done, and for frames in flight the
 outcome is free.
 
 A configuration write to a table entry waits for a cycle in which no lookup
 uses that SRAM, because lookups always win. A lookup whose SRAM read comes
-before the write sees the old entry, and one after it the new entry. The write
-is done within 8 cycles of the data word being taken, so a lookup that starts
-later sees the new entry, and for an earlier one the outcome is free.
+before the write sees the old entry, and one after it the new entry. With
+runt commands of five words back to back on all four ports and one REGACC
+access served first, the entry is written within 20 cycles of the data word
+being taken, and ``config_ready`` is high again within 24 cycles. Other
+legal traffic can hold a table longer: a write behind an exchange-table
+REGACC read while that port commits its own frames was seen at 22 cycles
+(``config_ready`` at 26), and a LUN mask write behind runt commands of mixed
+lengths has no derived bound. A lookup that starts after the write sees the
+new entry, and for an earlier one the outcome is free.
 
 Address map
 -----------
 
 Addresses are 16-bit word addresses. The TAP's register access reaches every
-address. The configuration stream writes the writable ones.
+address. The configuration stream writes the writable ones. A register access
+to a table during the clearing sweep waits until the sweep ends and is then
+done, and so does one to an exchange table during a BIST run. A REGACC access
+to the login or LUN table during a BIST run is reported done but does not
+reach the SRAM, so make those accesses only while ``config_ready`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -574,31 +590,39 @@ address. The configuration stream writes the writable ones.
    * - ``0x005``
      - FRAMES_DROPPED_ABORT
      - read
-     - Frames dropped while their queue's abort EOF was pending
+     - Frames dropped while their queue's abort EOF was pending. A frame
+       whose drop was decided before it was cut counts here and in
+       FRAMES_CUT
    * - ``0x006``
      - FRAMES_DROPPED_SWEEP
      - read
-     - Frames whose SOF came during the clearing sweep or a BIST run
+     - Frames whose SOF came during the clearing sweep or a BIST run, and
+       frames in flight whose exchange lookup would meet a BIST run
    * - ``0x007``
      - CRC_ERRORS
      - read
-     - Frames of 9 words or more with a bad CRC or a framing error
+     - Frames of 9 words or more with a bad CRC or a framing error, also
+       when the frame is cut or dropped, but not when its SOF came during the
+       sweep or a BIST run
    * - ``0x008``
      - RUNTS
      - read
-     - Runts dropped (counted here only)
+     - Runts dropped. A runt whose SOF came during the sweep or a BIST run
+       counts in FRAMES_DROPPED_SWEEP instead, and one that is cut at a word
+       before its EOF because the lookup buffer is full counts in FRAMES_CUT
+       too
    * - ``0x009``
      - EXCEPTIONS
      - read
-     - Frames steered to the exception queue
+     - Descriptors written with reasons 8 to 12
    * - ``0x00A``
      - OUT_OF_ORDER
      - read
-     - Frames with reason 2 or 3
+     - Descriptors written with reason 2 or 3
    * - ``0x00B``
      - LATE
      - read
-     - Frames with reason 4
+     - Descriptors written with reason 4
    * - ``0x800`` + ``0x200`` x way + 2 x set + half
      - Exchange entry, half 0 is ``[31:0]``
      - read
@@ -638,14 +662,21 @@ address. The configuration stream writes the writable ones.
    * - ``0x4005``
      - LUN_DENIES
      - read
-     - Commands from a known source denied by the LUN mask or range
+     - Commands from a known source denied by the LUN mask or range,
+       commands of 9 words included
    * - ``0x4010`` + Q
      - QUEUE_WORDS
      - read
      - Words taken by back-end queue Q
 
 Counters are 16 bits wide, saturate, and are cleared only by reset. Unused
-bits read zero, and an unmapped address reads zero.
+bits read zero, and an unmapped address reads zero. EXCEPTIONS, OUT_OF_ORDER
+and LATE count descriptors, so a frame that is dropped, or cut before its
+descriptor is written, is in none of them. LOGIN_LOOKUPS, LOGIN_MISSES and
+LUN_DENIES also count the requests of runt commands and of commands that are
+cut or dropped at their queue. A command whose SOF came during the sweep or a
+BIST run makes no request. CONFIG_WRITES and CONFIG_ERRORS count the
+configuration stream only.
 
 Test access port
 ----------------
@@ -673,7 +704,8 @@ selects IDCODE.
      - 1 bit
 
 BIST register. Capture-DR loads ``{done, running, fail[15:0]}``. Update-DR
-with bit 0 set starts a run unless one is running. The fail bits are
+with bit 0 set starts a run unless one is running. Once that Update-DR has
+been left, ``trst_n`` no longer cancels the start. The fail bits are
 ``[3P+2:3P]`` for port P (exchange way 0, way 1, bitmap), then ``[12]`` and
 ``[13]`` for login ways 0 and 1, ``[14]`` for the LUN mask of LUNs 0 to 63 and
 ``[15]`` for LUNs 64 to 127.
@@ -681,8 +713,9 @@ with bit 0 set starts a run unless one is running. The fail bits are
 REGACC register. Update-DR with ``[49]`` (go) set starts an access with
 ``[48]`` write, ``[47:32]`` address and ``[31:0]`` write data. Capture-DR loads
 ``{busy, error, address[15:0], read_data[31:0]}`` of the last access. Poll
-until busy is clear. An access made while the core is in reset ends with
-error set and read data zero.
+until busy is clear. An access that is made while the core is in reset, or
+meets a core reset, ends as described under Reset and clearing sweep. A write to a read-only or unmapped address has
+no effect and sets no error bit.
 
 Memory BIST
 -----------
@@ -691,15 +724,37 @@ A BIST run tests all 16 SRAMs at once with March C- (write 0 up, read 0 write
 1 up, read 1 write 0 up, read 0 write 1 down, read 1 write 0 down, read 0),
 about 2,600 cycles. A run cannot be stopped except by ``rst_n``, and
 ``trst_n`` alone leaves it running. Every run ends with a clearing sweep,
-because the tables then hold test data. From the cycle in which the run starts
-until the sweep ends, frames whose SOF arrives are dropped and counted as in
-the sweep, and ``config_ready`` is low without a break between the run and its
-sweep. The fail flags stay until the next run or reset.
+because the tables then hold test data. ``config_ready`` falls in the cycle in
+which the run starts and stays low without a break until its sweep ends. A
+frame whose SOF arrives in the second cycle in which ``config_ready`` is low,
+or later while it is low, is dropped and counted as in the sweep. A SOF in the
+first low cycle is not dropped at its SOF.
+
+A frame in flight at the start is dropped whole and counted in
+FRAMES_DROPPED_SWEEP if its header word 5 arrives in the cycle before
+``config_ready`` first reads low or later. A command among these has already
+sent its login request, so it counts in LOGIN_LOOKUPS and, from a known
+source, in LUN_DENIES, as a runt command does. A frame whose header word 5
+arrived earlier is steered against the tables as they were when the run
+started, and its table update is lost when the tables are cleared. A command
+whose login or LUN request is served after the run has started gets reason 11
+or 12.
+
+``done`` is set and ``running`` cleared when the march ends, before
+the run's clearing sweep, so TOP_STATUS reads sweep active and done during it.
+Frames and configuration words are taken again when ``config_ready`` rises.
+The fail flags stay until the next run or reset.
+
+A run started during a clearing sweep stops the sweep, which starts over
+when the run ends. A core reset ends a run, and cancels a start that the core
+has not yet taken.
 
 Reset and clearing sweep
 ------------------------
 
-``rst_n`` resets the whole core domain and ``trst_n`` the TAP. No port takes a
+``rst_n`` resets the whole core domain and ``trst_n`` the TAP. After
+``trst_n`` rises the TAP stays in Test-Logic-Reset for the next two rising
+edges of ``tck``, and TMS must be held high for them. No port takes a
 transfer while the logic behind it is in reset: the receive ports are
 ignored, ``queueQ_valid`` and ``config_ready`` are low.
 
@@ -709,12 +764,24 @@ LUN mask, which then denies every LUN. During the sweep each port drops and
 counts the frames whose SOF arrives, and ``config_ready`` is low. It rises in
 the first cycle after the sweep, and a frame whose SOF arrives in that cycle
 is handled normally. The core counts as in reset until the second rising edge
-of ``clk`` after ``rst_n`` is released.
+of ``clk`` after ``rst_n`` is released. A SOF at the pins on the first or
+second rising edge of ``clk`` after ``rst_n`` rises is ignored. From the third
+edge on, frames are dropped and counted until the sweep ends.
 
-``rst_n`` alone, with ``trst_n`` high, leaves the TAP running. A register
-access started during the core's reset ends with the error bit. ``trst_n``
-alone leaves the core running: frames flow, and an access that was in flight
-completes in the core while its result is lost.
+``rst_n`` alone, with ``trst_n`` high, leaves the TAP running. A REGACC
+access that meets a core reset ends either with the register's data and error
+clear, or with error set and read data zero. The TAP counts the core as in
+reset until the fourth rising edge of ``tck`` after ``rst_n`` is released, and
+an access whose Update-DR is left before then ends with error set and read
+data zero.
+
+``trst_n`` alone leaves the core running: frames flow, and an access is done
+in the core, with its result lost, whenever ``trst_n`` falls after the rising
+edge of ``tck`` that leaves its Update-DR. REGACC then reads busy until the
+core has finished that access, and afterwards busy and error clear with
+address and data zero. A BIST start whose Update-DR was left before ``trst_n``
+falls still starts the run. After ``trst_n`` the BIST register reads zero until
+the TAP takes its first status snapshot after ``trst_n`` is released.
 
 Scan
 ----
@@ -726,8 +793,11 @@ on ``shift_phaseN`` and the top on ``shift_phase0``. While ``scan_enable`` is
 low the phase generator is held at phase 0, so the first ``test_clk`` pulse
 after ``scan_enable`` rises is a ``shift_phase0`` pulse, and pulse k is one of
 ``shift_phase`` (k mod 4) from then on, whatever ``test_clk`` did before.
-``scan_enable`` must rise at least one ``test_clk`` period before the first
-pulse. ``scan_phase`` shows the same state at the pins, so a tester that
+``scan_enable`` must rise at least 10 ns (two ``test_clk`` periods) before the
+first ``test_clk`` pulse, stay high for at least 5 ns after the rising edge of
+the last shift pulse, and fall at least 8.33 ns (one ``clk`` period) before the
+capture pulse, all at the pins. ``make scan-enable-arrival`` checks these
+times against the arrival of ``scan_enable`` at its loads on the layout. ``scan_phase`` shows the same state at the pins, so a tester that
 counts pulses from another start can find phase 0 by it. In capture
 (``scan_enable`` low) every level takes one aligned pulse of ``clk``. SRAM
 enables are held off and SRAM outputs are forced to zero while ``test_mode``

@@ -4,7 +4,9 @@ Port partition interface
 ``port_partition`` is hardened once and placed four times as ``u_port0`` to
 ``u_port3``. Every output comes from a register. Every input goes to a
 register, except ``egress_allow``, which drives the steering queues' pop and
-write-enable logic, and the clock, reset and test inputs. The partition does
+write-enable logic, ``rx_valid`` and ``rx_ctrl[3]``, which also go through one
+gate into the LUN request register, ``bist_enable``, which also holds off the
+exchange lookup request, and the clock, reset and test inputs. The partition does
 not know its port number: the top adds it to each queue word.
 
 Ports
@@ -90,8 +92,9 @@ Admission
 
 A partition sends a login request in the cycle after frame word 3 of a command
 is in its input register, and a LUN request in the cycle after word 7 is
-there. If a command ends before word 7, the LUN request goes out after its EOF
-with ``out_of_range`` set. Requests come strictly in pairs, login then LUN,
+there and word 8 is at the pins, with ``out_of_range`` set when word 8 is not a
+data word. If a command ends before word 7, the LUN request goes out after its
+EOF with ``out_of_range`` set. Requests come strictly in pairs, login then LUN,
 so the top keeps each partition's login result until its LUN request. The top
 answers each LUN request with exactly one ``admit_reply_valid`` pulse. For a
 command that reaches word 7 the reply is at the partition pins two cycles

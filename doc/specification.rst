@@ -311,7 +311,8 @@ Power
 -----
 
 The partition grid has Metal1 rails, Metal5 straps and TopMetal1 straps, and
-its supply pins are on TopMetal1. Over the upright exchange SRAMs, whose
+its supply pins are on TopMetal1. The Metal5 straps run between the rails
+over the whole core and are fed from TopMetal1. Over the upright exchange SRAMs, whose
 Metal4 supply stripes run east to west, TopMetal1 straps cross the stripes
 with stacked vias. Over the flat bitmap SRAM, Metal5 straps cross its
 stripes. The top grid uses TopMetal2 and TopMetal1. The chip grid feeds six

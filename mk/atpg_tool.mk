@@ -25,7 +25,7 @@ $(ATPG_TOOL):
 	  > $(ATPG_TOOL_DIR)/install.log 2>&1 || { tail -20 $(ATPG_TOOL_DIR)/install.log; exit 1; }
 
 $(ATPG_TOOL_NETLIST_DIR)/%/final.v:
-	@echo "atpg-tool: no netlist $@, which the ECO checks copy (make eco-view-checks)"; exit 1
+	@echo "atpg-tool: no netlist $@, which make atpg-release links"; exit 1
 
 # Flat network of each level, the top with its four partitions
 $(ATPG_TOOL_DIR)/port_partition.blif: $(ATPG_TOOL_NETLIST_DIR)/port_partition/final.v $(ATPG_TOOL_SCRIPTS)

@@ -100,3 +100,8 @@ release-1.3,belukha_fce_fill,make signoff (clean checkout) and --release: not si
 eco-clock-1,belukha_fce_clk,clock ECO: one buffer ahead of the top tree's root; sign-off pass; flat clk spread 0.647 to 0.541 ns,0.22,0.00,0.11,,0,340639,00ae4ff
 fill-2,port_partition_fill,designed base-layer fill; sign-off open on TM2.c alone (Activ 40.24%),0.30,0.00,0.12,,1,348443,b9e3ee7
 fill-2,belukha_fce_fill,fill of the clock ECO's top with designed base-layer fill; sign-off open on levels alone (Activ 40.94%),0.22,0.00,0.11,,0,340639,5eac9ea
+release-1.5-a,port_partition,make signoff: sign-off failed on gatesim (every gate-level run; pins written by the bench class not seen by logic before a register) and the outline goal (die 905470 um2),0.61,0.00,0.13,,0,905470,ce25823
+release-1.5,port_partition,make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS,0.59,0.00,0.11,,0,899712,4b9b3a1
+release-1.5,belukha_fce,make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS,0.28,0.00,0.12,,0,5024580,4b9b3a1
+release-1.5,port_partition_fill,make signoff SIGNOFF_FLAGS=--record: open on TM2.c alone,0.59,0.00,0.11,,1,899712,4b9b3a1
+release-1.5,belukha_fce_fill,make signoff SIGNOFF_FLAGS=--record: open on levels alone,0.28,0.00,0.12,,0,5024580,4b9b3a1
