@@ -289,16 +289,25 @@ the scan testbench (``tests/gate/scan_shift_tb.sv``):
 #. Hold ``test_mode`` high for the whole test. With the clocks stopped,
    assert and release ``rst_n`` and ``trst_n``, then keep ``rst_n`` high.
 #. Raise ``scan_enable`` with ``clk`` and ``test_clk`` stopped low, at least
-   one ``test_clk`` period before the first pulse.
+   10 ns (two ``test_clk`` periods) before the first ``test_clk`` pulse.
 #. Give four ``test_clk`` pulses for every bit of the longest chain. Change a
    chain's ``scan_in`` and sample its ``scan_out`` after a pulse of that
    chain's own phase (the testbench does both 1 ns after ``test_clk`` falls).
    Check that ``scan_phase`` is high before each phase-0 pulse.
-#. Lower ``scan_enable`` with both clocks stopped low. ``test_clk`` may pulse
-   afterwards without moving the ring.
+#. Lower ``scan_enable`` with both clocks stopped low, at least 5 ns after the
+   rising edge of the last shift pulse and at least 8.33 ns (one ``clk``
+   period) before the capture pulse. ``test_clk`` may pulse afterwards without
+   moving the ring.
 #. Give one ``clk`` pulse to capture.
 #. Raise ``scan_enable`` again with both clocks stopped low, and shift the
    captured state out while the next pattern goes in.
+
+These times rest on the latest arrival of ``scan_enable`` at its loads (the
+scan-enable pins, the clock gates' test enables, the clock mux selects and the
+phase ring's reset) at the slow corner, which ``make scan-enable-arrival``
+reports and checks on the layout. ``test_mode`` and ``scan_enable`` have no
+budget in the shift table below, because every mode holds them by case
+analysis.
 
 While ``test_mode`` is high the SRAMs' functional enables are held off and
 the read data is forced to zero. The BIST ports are not held off: the BIST
@@ -413,8 +422,11 @@ is clear. In ``make sim-bist`` on the final netlists built at ``68d964e``,
 the status read done at the poll 2,839 cycles after the start
 (``runs/gatesim.rst``). Every run ends with a clearing sweep. From the start
 of the run to the end of its sweep, ``config_ready`` is low and arriving
-frames are dropped and counted. The fail flags stay until the next run or
-reset.
+frames are dropped and counted. Done is set and running cleared when the
+march ends, before the sweep, so a poll can find the run done while the
+tables are still being cleared. Frames and configuration words are taken
+again when ``config_ready`` rises, and you should wait for it before you
+write the tables. The fail flags stay until the next run or reset.
 
 .. list-table:: BIST fail flags
    :header-rows: 1
@@ -591,8 +603,7 @@ at 8 ns (40% of the 20 ns phase):
      - ``shift_phaseN``
      - 8.0
      - 0.0
-   * - ``queueQ_ready``, ``config_data``, ``config_valid``, ``test_mode``,
-       ``scan_enable``, ``tms``, ``tdi``
+   * - ``queueQ_ready``, ``config_data``, ``config_valid``, ``tms``, ``tdi``
      - in
      - ``shift_phase0``
      - 8.0
@@ -679,36 +690,29 @@ analysis of the mode's SDC. The port delays of ``views.sdc`` count from the
 mean clock arrival of the built tree, as in the mode files.
 
 Placement is closed at the slow corner, and the clock tree and routing stages
-repair the slow and fast corners together. In top sign-off run 7
-(``runs/top-grid.rst``) the worst setup slack at the slow corner was
-+0.241 ns in func and +2.066 ns in shift, and the worst hold slack was
-+0.110 ns. Flat timing across the hierarchy (``make flat-timing`` at
-``2bd4210``) met every mode, with a worst setup slack of +0.445 ns (func,
-slow) and a worst hold slack of +0.003 ns (capture, fast, at ``tdo``).
+repair the slow and fast corners together. In the top's sign-off of release
+1.5 (``runs/release-1.5.rst``) the worst setup slack at the slow corner was
++0.278 ns and the worst hold slack +0.115 ns. Flat timing across the
+hierarchy met every mode, with a worst setup slack of +0.298 ns (func, slow)
+and a worst hold slack of +0.057 ns (capture, fast, at ``tdo``), and with the
+fill joined to ground +0.245 ns and +0.090 ns.
 
-Release 1.1 and spare cells
----------------------------
+Release 1.5
+-----------
 
-Release 1.1 is an ECO on the layouts of release 1.0. The outline, the pins
-and their order, the supply pins and the six taps a rail, the clock and scan
-ports and the port budgets are those of release 1.0, and every released cell
-keeps its place. Each partition gains eight registers of the exchange close,
-which join its scan chains one a chain, so the partition chains hold 430 or
-431 flops (429 or 430 in release 1.0). The scan chain description of the
-hand-off set gives them.
-
-Both levels carry spare cells for a later metal-only fix: clusters of two
-inverters, two NAND2, two NOR2, a MUX2 and a scan flop, each input tied low
-by its own tie cell. A partition has twelve clusters, in three columns
-between its exchange SRAMs and four rows; the top has one in the south band
-and one in the north band at each partition's centre line
-(``doc/flow.rst``, Spare cells). The spare flops are held in reset and are on
-no chain, and the spare outputs drive nothing.
+Release 1.5 lays both levels out again from synthesis, with the exchange
+close of release 1.1 and the mends of release 1.5 in the RTL. The outline,
+the pins and their order, the supply pins and the six taps a rail, the clock
+and scan ports and the port budgets are those of release 1.0. A partition's
+8 chains hold 431 or 432 flops (3,451 in all) and the top's 379 or 380
+(3,035), which the scan chain description of the hand-off set gives. The
+layouts carry no spare cells. The partition grid has Metal5 straps over its
+core (``doc/flow.rst``, Power grid).
 
 Fill and density
 ----------------
 
-Both levels carry fill from release 1.3 on. Metal1 to TopMetal1 hold fill on
+Both levels carry fill. Metal1 to TopMetal1 hold fill on
 the kit's filler datatype, which the block's DEF also lists (``FILLS``), and
 the GDS holds Activ and GatPoly fill in tiles off every cell. TopMetal2 holds
 no fill: it carries the top's supply straps, which cover 59% of the die. Fill
@@ -729,11 +733,9 @@ round its edits and fills again (``doc/flow.rst``, Fill).
 What is not signed off
 ----------------------
 
-The partition passed sign-off in run 8 (``runs/partition-signoff-8.rst``).
-The top passed every check but ``levels`` in run 7, which waited for the
-partition, and the release run (``runs/release-1.0.rst``) gives the verdict of
-both levels from a clean checkout. These items lie outside sign-off or were
-not run:
+Both levels of release 1.5 pass sign-off without fill, and the fill
+configurations are open on TopMetal2 in the partition alone
+(``runs/release-1.5.rst``). These items lie outside sign-off or were not run:
 
 .. list-table::
    :header-rows: 1
@@ -741,24 +743,21 @@ not run:
    * - Item
      - State
    * - The kit's extra DRC rules at the top
-     - Run apart from ``make signoff`` (over an hour on one core), recorded in
-       ``runs/top-drc-extra.rst``. A stricter copy of the kit's antenna deck
-       was run on the top's GDS at ``9d486c4``, outside ``make signoff``, and
-       reported no violation.
+     - Run apart from ``make signoff`` by ``make drc-extra-top`` (over an hour
+       on one core). On the filled top of release 1.5 the 862 main and extra rules and the
+       density rules gave no marker (``runs/release-1.5.rst``). The
+       partitions are black boxes there, and their own fill sign-off runs
+       the same rules.
    * - Density rules
      - Measured in the fill configurations' sign-off (``runs/fill-2.rst``).
        Every rule passes but TopMetal2 in the partition alone, which the top's
        straps meet (Fill and density above).
    * - Stuck-at test coverage
-     - 97.46% for the block, 96.17% for the top's own logic and 97.76% for
-       each partition on the netlists of release 1.2, against targets of
-       98%, 97% and 97% (``make dft-atpg``, ``runs/atpg-1.rst``; 96.88%,
-       95.11% and 97.31% on release 1.1). The generator calls 1,291
-       ``SCE`` stuck-at-0 faults of chain flops redundant that a chain test
-       with a stream of another period would detect. Counted as undetected,
-       the figures are 97.17%, 95.69% and at least 97.51%. The patterns of
-       the hand-off set pass on those netlists. Transition coverage is not
-       measured.
+     - 97.02% for the block, 95.23% for the top's own logic and 97.45% for
+       each partition on the netlists of release 1.5, against targets of
+       98%, 97% and 97% (``make atpg-release``, ``runs/release-1.5.rst``).
+       The patterns of the hand-off set pass on those netlists. Transition
+       coverage is not measured.
    * - BIST fail flag mapping
      - Checked on the netlists of both releases by ``make sim-bist-map``,
        which holds one SRAM's read bit 0 at zero at a time and gets that
@@ -795,3 +794,12 @@ These weaknesses are known and not fixed:
   partitions' request outputs, which take an asynchronous reset, so a reset
   that falls just before a clock edge can move the enables near the edge. The
   clearing sweep after reset rewrites both tables.
+* A REGACC access to the login or LUN table during a BIST run is reported
+  done but does not reach the SRAM, because it can go in the cycle after the
+  run while the SRAM is still held in BIST. Make such accesses while
+  ``config_ready`` is high (``doc/interface.rst``, Address map).
+* The configuration write bound is derived for runt commands on all four
+  ports with one REGACC access served first (``doc/interface.rst``,
+  Configuration stream). A LUN mask write behind runt commands of mixed
+  lengths has no derived bound.
+* A BIST start given while the core is in reset is cancelled.

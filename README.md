@@ -15,120 +15,111 @@ placed four times in `belukha_fce`, with 16 SRAMs in all.
 
 ## Status
 
-Release 1.4 is the shipping release. It takes the signed-off partition of
-release 1.1 and its fill from release 1.3 unchanged, and changes the top by
-one buffer: a clock-balance ECO that delays the top's own clock tree at its
-root, so that the top's flops are clocked within the partitions' spread
-(`runs/eco-clock-1.rst`). The top is then filled again, and both levels get a
-base-layer fill designed from the kit's filler rules (`runs/fill-2.rst`). The
-pattern check now shows a fault that stops a clock (`runs/atpg-2.rst`).
+Release 1.5 is the shipping release. It mends five faults of the interface
+that legal input at the pins could reach, in the RTL: runts of 7 or 8 words
+with valid-low cycles, nine-word commands whose EOF comes late, a BIST run
+started while frames arrive, and REGACC accesses and BIST starts across a
+reset of the TAP or of the core alone. Each has a testbench case that fails
+on the RTL of release 1.4 and passes now. Both levels are laid out again from
+synthesis, with the top's clock delay cell of release 1.4 in the clock stage
+and Metal5 straps over the partition's core, and then filled
+(`runs/release-1.5.rst`).
 
-Release 1.4 is **not signed off**. The releases before it, their ECOs and the
-clock ECO pass sign-off, and the two fill configurations are open on one
-rule only: TopMetal2 in the partition, which draws nothing on that layer
-because the top's supply straps cover it. The block's and the top's stuck-at
-coverage miss their targets after three attempts. `signoff/pending` lists
-each miss with its figure and cause (`runs/release-1.4.rst`).
+Release 1.5 is **not signed off**. Both levels pass sign-off without fill.
+The fill configurations are open on one rule only, TopMetal2 in the
+partition, which draws nothing on that layer because the top's supply straps
+cover it, and the block's and the top's stuck-at coverage miss their targets.
+`signoff/pending` lists each miss with its figure and cause.
 
-Release 1.3 (`9f96be9`) filled the 1.1 layouts and still builds at its commit.
-It left the kit's global Activ density under 35% at both levels, and its
-records showed that the 1.1 layouts miss the project's `clk` spread target on
-sign-off's extraction (0.647 ns of 0.6 ns), which the release 1.1 records had
-read as met (0.565 ns) on the flow's own extraction at nominal capacitance.
-Both records carry a correction. Release 1.2 (`1eb53c6`) tried a test-mode
-ECO for stuck-at coverage whose layouts were not signed off and are not
-shipped (`runs/release-1.2.rst`). Release 1.1 (`f89fe73`) is the last release
-signed off without fill (`runs/release-1.1.rst`).
-
-![Top level of release 1.1, the ECO's cells in red](doc/images/belukha_fce_eco.png)
+Releases 1.1 to 1.4 were ECOs on the layouts of release 1.0. Their scripts,
+make files and sign-off configurations stay in `eco/` and `flow/`, outside
+the build and CI, and run at commit `5da04d2` (release 1.4), where `rtl/`
+still holds release 1.0 and `eco/` its patches. Release 1.4 was not signed
+off (`runs/release-1.4.rst`); release 1.1 (`f89fe73`) is the last release
+signed off without fill.
 
 ## Results
 
-Figures come from the clean-checkout run of `make signoff` at commit
-`5eac9ea` (`runs/release-1.4.rst`). The layouts are the 1.1 partition and
-the clock ECO's top, both with fill, so sign-off's figures read on them, and
-the project's own timing checks read sign-off's extraction at each corner's
-scale, with the fill left out and with it joined to ground
-(`runs/fill-2.rst`).
+Figures come from `make signoff SIGNOFF_FLAGS=--record` at commit `4b9b3a1`
+in the working build folder (`runs/release-1.5.rst`), which built both levels
+from synthesis. Sign-off's figures read on the layouts named in its
+configurations. The project's own timing checks read sign-off's extraction at
+each corner's scale, on the layouts without fill and with the fill joined to
+ground.
 
-| Target | Measured on release 1.4 | Run |
+| Target | Measured on release 1.5 | Run |
 |---|---|---|
-| Setup closed in every mode at slow, 0.25 ns uncertainty, 5% OCV | partition +0.299 ns; top +0.224 ns | sign-off (fill configurations) |
-| Hold closed at slow and fast, 0.05 ns uncertainty | partition +0.116 ns; top +0.110 ns (fast) | sign-off (fill configurations) |
-| Flat timing across the hierarchy, every mode, slow and fast | with grounded fill: worst setup +0.178 ns (func, slow), worst hold +0.062 ns (func, fast), `tdo` in capture +0.068 ns; without fill +0.244, +0.083 and +0.052 ns | `make fill-checks`, `make fill-timing-unfilled` |
-| Adjacent shift phases at least 4.0 ns apart at flops, both corners | at least 4.454 ns (slow) and 4.693 ns (fast) | `make fill-checks` |
-| Skew within any clock or phase 0.6 ns; insertion 5.1 ns | `clk` spread over all 16,603 flops 0.555 ns with grounded fill and 0.541 ns without (slow); insertion at most 2.85 ns | `make fill-checks`, `make fill-timing-unfilled` |
-| Hold buffers under 10% of cell area | partition 2.37%, top 1.30% | `make fill-checks` |
-| Outline of the RTL freeze (goal) | partition 899,712 of 900,000 um2; die 5,024,580 of 5,030,000 um2, unchanged (`[frozen]` outline) | sign-off |
-| The clock ECO and the fill change no other cell or wire | clock ECO: 1 cell added, 2 nets rerouted, netlist equal to 1.1's; fill: 0 cells added, removed or moved, one net (the fill) | sign-off (`frozen`, `goals`), `make equiv-clock` |
-| Static IR drop 24 mV (2%) a rail at 1.25 x the higher power, shared 9 mV partition and 15 mV top | partition 4.78 mV (functional power the higher); top 6.45 mV (shift power the higher) | `make fill-checks` |
+| Setup closed in every mode at slow, 0.25 ns uncertainty, 5% OCV | partition +0.590 ns; top +0.278 ns | sign-off |
+| Hold closed at slow and fast, 0.05 ns uncertainty | partition +0.114 ns; top +0.115 ns | sign-off |
+| Flat timing across the hierarchy, every mode, slow and fast | without fill: worst setup +0.298 ns, worst hold +0.057 ns (`tdo` in capture); with grounded fill +0.245 and +0.090 ns | `make flat-timing`, `make fill-checks` |
+| Adjacent shift phases at least 4.0 ns apart at flops, both corners | at least 4.489 ns (slow) and 4.733 ns (fast) with grounded fill | `make clock-targets`, `make fill-checks` |
+| Skew within any clock or phase 0.6 ns; insertion 5.1 ns | `clk` spread over all 16,643 flops 0.564 ns without fill and 0.591 ns with grounded fill (slow); insertion at most 2.85 ns | `make clock-targets`, `make fill-checks` |
+| Hold buffers under 10% of cell area | partition 1.55%, top 1.51% | `make hold-buffers` |
+| Outline of the RTL freeze (goal) | partition 899,712 of 900,000 um2; die 5,024,580 of 5,030,000 um2 | sign-off |
+| Static IR drop 24 mV (2%) a rail at 1.25 x the higher power, shared 9 mV partition and 15 mV top | partition 4.50 mV (functional power the higher); top 6.45 mV (shift power the higher) | `make ir-shift`, `make fill-checks` |
 | Sign-off IR drop at the workload, 0.6% partition and 1.0% top | pass at both levels | sign-off |
-| DRC, LVS, router violations | pass at both levels, density rules included, but TopMetal2 in the partition alone | sign-off |
-| The kit's density rules | Activ 40.24% partition and 40.94% die (35% needed); Metal1 to Metal5 35.24% to 47.05% and every 800 um window within its limits; **TopMetal2 0%** in the partition, 59.06% over the die | sign-off, `make fill-density` |
-| Cells, about 73,000 placed | 73,437 at placement; 86,185 in the final netlists (4 x 16,761 + 19,141) | `runs/sizing.rst`, `make fill-checks` |
+| DRC, LVS, router violations | pass at both levels, density rules included, but TopMetal2 in the partition alone; the partition runs the kit's main and extra rules (862), and the top the main rules (590) in `make signoff` and all 862 with the density rules in `make drc-extra-top`: no marker | sign-off, `make drc-extra-top` |
+| The kit's density rules | Activ 40.22% partition and 40.93% die (35% needed); Metal1 to Metal5 35.54% to 48.11% and every 800 um window within its limits; **TopMetal2 0%** in the partition, 59.06% over the die | sign-off, `make fill-density` |
+| Partition grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 straps over the core and TopMetal1 straps | `flow/port_partition/power.tcl` |
+| Cells, about 73,000 placed | 84,253 in the final netlists (4 x 16,272 + 19,165) | `make hold-buffers` |
 | Offered words per cycle at least 4.0, delivered ratio at least 1.0 | 4.000 and 1.0000 | sign-off (`bench`) |
 | LUN word to decision within 16 cycles | 10 alone; a command behind runts at most 14 | sign-off (`bench`) |
 | Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | met at both levels | sign-off |
-| Functional power | partition 16.08 mW; top with its partitions 84.13 mW (typical, workload) | sign-off |
-| Stuck-at test coverage 98% block, 97% each partition and the top | **96.89%** block, **95.13%** top, 97.31% to 97.32% each partition; 3,248 patterns, 432 shift cycles a load, 28.3 ms at the 50 MHz phases, 111 Mbit | `make eco-atpg` |
-| Patterns match the netlists bit for bit | first 32 serially at the pins and all capture and reset patterns in parallel: no mismatch; the run without the X mask refused | `make eco-atpg` |
-| Planted faults: 50 detected fail at a named bit, 20 undetected pass | 70 of 70 on the 1.1 netlists, fault 26 (a stopped clock) from flops at 0 and at 1; on the 1.4 netlists not finished at this release's record (`runs/release-1.4.rst`) | `make eco-atpg` |
+| Functional power | partition 16.43 mW; top with its partitions 87.19 mW (typical, workload) | sign-off |
+| `scan_enable` at its 17,016 loads | latest 6.42 ns after the pin at the slow corner; the tester's rise 10 ns before the first shift pulse, hold 5 ns after the last and fall 8.33 ns before capture leave 5.26, 1.76 and 1.64 ns | `make scan-enable-arrival` |
+| Stuck-at test coverage 98% block, 97% each partition and the top | **97.02%** block, **95.23%** top, 97.45% to 97.46% each partition; 3,206 patterns, 432 shift cycles a load, 28.0 ms at the 50 MHz phases, 110 Mbit | `make atpg-release` |
+| Patterns match the netlists bit for bit | first 32 serially at the pins and all capture and reset patterns in parallel: no mismatch; the run without the X mask refused | `make atpg-release` |
+| Planted faults: 50 detected fail at a named bit, 20 undetected pass | 70 of 70 as expected (group g0 run again alone, after the memory limit stopped one of its simulations); no fault of this sample stops a clock, so the runs from flops at 0 and at 1 were not exercised and their negative case fails | `make atpg-release` |
 
-## What changed since 1.3
+## What changed since 1.4
 
-- One basis for the project's timing checks: flat timing, the clock targets,
-  the shift phases and the hold share read sign-off's extraction at each
-  corner's scale on every set of layouts, and on filled layouts also the
-  extraction with the fill joined to ground (`doc/flow.rst`, Parasitics of
-  the project's checks). The flow's own SPEF at nominal capacitance had read
-  the 1.1 `clk` spread as 0.565 ns.
-- Clock ECO of the top (`flow/belukha_fce/eco_clock.tcl`,
-  `signoff/belukha_fce_clk.toml`): one `sg13g2_buf_1` between the top's clock
-  mux and the root buffer of its tree moves the top's flops 0.16 to 0.18 ns
-  later at the slow corner. The `clk` spread over all flops falls from 0.647
-  to 0.541 ns, and the `tdo` hold in capture rises from +0.002 to +0.052 ns,
-  so no delay cell ahead of `tdo` is needed. The new top netlist is proved
-  equal to the 1.1 netlist (`make equiv-clock`).
-- Fill: the top is filled on the clock ECO's database, with the nets within
-  0.7 ns of setup kept clear. Activ and GatPoly tiles are sized and spaced by
-  the kit's filler rules in each free area, which takes Activ from 34.72% to
-  40.24% in the partition and from 33.06% to 40.94% over the die
-  (`make fill-density` measures every density rule and window).
-- The planted-fault check simulates a detected fault that leaves only unknown
-  values twice more, with every flop and latch started at 0 and at 1.
-- `make signoff` adds the clock ECO's sign-off and checks and the density maps,
-  and `make handoff` writes the set from the filled 1.4 layouts with the
-  patterns of the 1.4 top netlist.
-
-### In release 1.3
-
-- Fill of the 1.1 layouts in a stage of its own (`doc/flow.rst`, Fill), the
-  extraction with the fill joined to ground, and a pattern generator with
-  three chain tests and three-valued fault simulation (`runs/fill-1.rst`,
-  `runs/atpg-2.rst`).
-
-### In release 1.1
-
-- Function: the exchange close, specified in `doc/interface.rst`, reviewed
-  before its RTL (`doc/design_review.rst`, E1 to E5), checked in both Murphi
-  models (`doc/models.rst`) and tested at the pins by the run
-  `exchange_close` (`runs/eco-cases.rst`).
-- Layout: 80 new cells and registers in each partition, 13 released cells
-  removed, every released cell in its place; spare clusters, twelve in each
-  partition and eight at the top.
+- RTL (`doc/interface.rst`): a frame leaves the lookup buffer only once it
+  holds 9 words or has ended, and a removed runt leaves no decision; the LUN
+  request of a command goes with the word after word 7, and the steering
+  decision, the exchange update and LUN_DENIES rest on it; a frame in flight
+  whose exchange lookup would meet a BIST run is dropped whole and counted
+  in FRAMES_DROPPED_SWEEP; the TAP's side of the register access and BIST
+  start handshakes is cleared by the core reset alone and the hub's read data
+  by `trst_n` alone, so a reset of one side no longer loses an access or
+  reports a read of zero as good.
+- Testbench: the run `interface_cases` holds the five cases (the bench also
+  runs them one by one as `valid_low_runts`, `nine_word_commands`,
+  `bist_traffic` and `tap_resets`), and `make bench-entries` runs the first
+  three at 2, 4 and 6 queue entries. The receive pins are copied 1 ns after
+  the falling edge, because sign-off's gate-level simulator did not carry the
+  bench class's writes into logic that reads `rx_valid` before a register.
+- Layout: both levels from synthesis in one run; the top's clock delay cell
+  is inserted by the clock stage; the partition has Metal5 straps over its
+  core; the partition's floorplan keeps the frozen outline.
+- Checks: `make scan-enable-arrival` times `scan_enable` free of its case
+  analysis and checks the tester's rule, which is now 10 ns ahead of the
+  first shift pulse; `make drc-extra-top` runs the kit's extra rules on the
+  filled top.
 
 ## What is open
 
-`signoff/pending` holds the misses of release 1.4: TopMetal2 in the
+`signoff/pending` holds the misses of release 1.5: TopMetal2 in the
 partition's own density run, the block's and the top's stuck-at coverage,
-and sign-off's extraction, which reads no fill (a `tool:` row, for which the
-project's extraction with grounded fill stands in).
+the negative case of the planted-fault runs from flops at 0 and at 1, which
+had no fault of this sample to run on, and sign-off's extraction, which reads
+no fill (a `tool:` row, for which the project's extraction with grounded fill
+stands in). The release run was made in the working build folder, not in a
+clean checkout, and `make handoff` was not run on release 1.5.
 
 Open as well:
 
-- The `clk` spread over all flops keeps about 0.05 ns of margin (0.555 ns
-  with grounded fill). The rest of it is the partitions' own: their clock
-  pins are reached 0.17 ns apart, which the clock ECO leaves as it is.
+- The `clk` spread over all flops keeps 0.009 ns of margin with grounded fill
+  (0.591 ns) and 0.036 ns without. Most of it is the partitions' own: their
+  clock pins are reached 0.17 ns apart.
+- A REGACC access to the login or LUN table during a BIST run is reported
+  done but does not reach the SRAM, because it can go in the cycle after the
+  run while the SRAM is still held in BIST (`doc/interface.rst`, Address
+  map).
+- The configuration write bound is derived for runt commands on all four
+  ports with one REGACC served first (20 cycles, `config_ready` at 24). A
+  write behind an exchange-table read was seen at 22 cycles, and a LUN mask
+  write behind runt commands of mixed lengths has no derived bound.
+- A BIST start given while the core is in reset is cancelled.
 - An exchange whose last frame is lost, or that ends without one, still keeps
   its way and, if it owns it, the set's bitmap, so while that way is least
   recently used its set refuses new exchanges with reason 10 (model M2,
@@ -151,8 +142,8 @@ Open as well:
   fill joined to ground, which bound it from both sides.
 - A fault that stops a clock is simulated from all flops at 0 and at 1, not
   from a mix of both.
-- Transition (at-speed) coverage is not measured. No metal-only fix has been
-  tried on the spare cells.
+- Transition (at-speed) coverage is not measured. The layouts carry no spare
+  cells.
 
 ## Using it
 
@@ -166,27 +157,23 @@ cache folder, and every result is rebuilt from the committed files by `make`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: runs `make ci` (testbench sign-off with coverage and mutants on release 1.0 and on the 1.1 ECO's copy, the partition's unit testbench, partition flow through placement with equivalence, early sign-off of both levels, floorplan checks) |
-| `make bench` | The testbench runs of release 1.0 |
-| `make signoff` | Both levels of release 1.0 from a clean checkout to GDS, the 1.1 ECO, the top's clock ECO and the fill stage, the sign-off command on all eight configurations (the fill configurations with the kit's density rules), the project's own checks on each set of layouts, the density maps, and the stuck-at patterns of the shipping netlists with their checks |
+| `bash .ci/run` | The test command: runs `make ci` (testbench sign-off with coverage and mutants, the partition's unit testbench, partition flow through placement with equivalence, early sign-off of both levels, floorplan checks) |
+| `make bench` | The testbench runs that sign-off makes |
+| `make signoff` | Both levels from a clean checkout to GDS and the fill stage, the sign-off command on the five configurations (the fill configurations with the kit's density rules), the project's own checks on the layouts with and without fill, the density maps, and the stuck-at patterns of the netlists with their checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | The hand-off set of both levels from the filled layouts in `build/handoff/`: GDS with fill, LEF, Liberty at three corners, netlists, SPEF, an SDC for each mode read back in a fresh timer session, the scan chain description, the simulation summaries and the stuck-at patterns with their pin constraints and fault report, with a manifest |
-| `make eco-source` | The ECO's patched copy of the RTL, testbench and models in `build/eco/source/` |
-| `make eco-checks` | The project's own checks on the 1.1 ECO layouts and netlists |
-| `make eco-clock`, `make clock-checks` | The top's clock ECO on the 1.1 top, and the project's own checks on it: floorplan, equivalence with the 1.1 netlist and its negative case, insertion-delay histograms, timing, simulations and shift IR |
 | `make fill-density` | Every density rule of the kit measured on the filled GDS of both levels, with the worst 800 um window and the top's Activ by region |
-| `make fill-views` | The fill stage on the partition ECO's and the clock ECO's databases, its GDS and its extraction with the fill joined to ground |
+| `make fill-views` | The fill stage on both routed levels, its GDS with base-layer fill, and its extraction with the fill joined to ground |
 | `make fill-checks`, `make fill-timing-unfilled` | The project's own timing, clock-tree, hold-buffer and shift IR checks on the filled layouts, and the same timing on the extraction without fill |
 | `make fill-negative` | A planted fill shape across the partition's core, which the fill stage must refuse |
-| `make density` | Sign-off's DRC with the kit's density rules on the unfilled 1.1 ECO configurations (fails: no fill) |
-| `make eco-atpg` | Stuck-at patterns of the shipping netlists with every check of them: the generator, its class check and negative cases, the first 32 patterns serially at the pins, every pattern in parallel, the unmasked negative run, the planted-fault sample and the coverage targets |
+| `make atpg-release` | Stuck-at patterns of the netlists with every check of them, in `build/atpg_view/`: the generator, its class check and negative cases, the first 32 patterns serially at the pins, every pattern in parallel, the unmasked negative run, the planted-fault sample and the coverage targets |
 | `make atpg-tool` | The open ATPG tool on each level's netlist (fails: it runs out of memory on the whole block) |
-| `make picture-eco` | Pictures of the 1.1 ECO layouts with the added, spare and removed cells marked, in `doc/images/` |
-| `make runt-command` | The command behind a runt command at 2, 4 and 6 queue entries, on the ECO's copy |
+| `make runt-command`, `make bench-entries` | The command behind a runt command, and the runts, nine-word commands and BIST starts in traffic, at 2, 4 and 6 queue entries |
 | `make word-rate` | The workload at 2, 4 and 6 queue entries |
-| `make model` | The Murphi models of release 1.0 and of the ECO (outside CI) |
+| `make model` | The Murphi models (outside CI) |
 | `make sim-gate sim-gate-bench` | Scan, BIST, reset and testbench runs on the final netlists |
-| `make sim-gate-chip sim-bist-map` | Every testbench run on both levels' final netlists together, and each SRAM's BIST fail flag (`make eco-sim-chip` on the ECO's) |
+| `make sim-gate-chip sim-bist-map` | Every testbench run on both levels' final netlists together, and each SRAM's BIST fail flag |
 | `make flat-timing clock-targets hold-buffers ir-shift ir-taps` | The project's own timing, clock-tree, hold-buffer, IR and supply-tap checks |
+| `make scan-enable-arrival`, `make drc-extra-top` | The arrival of `scan_enable` at its loads against the tester's rule, and the kit's extra DRC rules on the filled top (over an hour on one core) |
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 port and register interface (`interface.rst`), the partition's pins
