@@ -104,7 +104,8 @@ the negative case of the planted-fault runs from flops at 0 and at 1, which
 had no fault of this sample to run on, and sign-off's extraction, which reads
 no fill (a `tool:` row, for which the project's extraction with grounded fill
 stands in). The release run was made in the working build folder, not in a
-clean checkout, and `make handoff` was not run on release 1.5.
+clean checkout. `make handoff` at `8e733d9` wrote the set of release 1.5 (28
+files and the manifest, clean tree).
 
 Open as well:
 
