@@ -56,7 +56,11 @@ Sign-off and own checks
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran at ``4b9b3a1`` in the working build folder, from 13:11 UTC, after
 both levels had been built from synthesis. ``--record`` wrote the new figures to ``runs/signoff.csv``, so the
-``record`` check had nothing to compare.
+``record`` check had nothing to compare. Both levels were then signed off again without it, at ``8e733d9``, on
+the same layouts (16:00 to 16:18 UTC)::
+
+   SIGNOFF PASS port_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS belukha_fce: 31 passed; not applicable: frozen, rebuilt, faults
 
 ::
 

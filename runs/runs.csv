@@ -105,3 +105,5 @@ release-1.5,port_partition,make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS,0.5
 release-1.5,belukha_fce,make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS,0.28,0.00,0.12,,0,5024580,4b9b3a1
 release-1.5,port_partition_fill,make signoff SIGNOFF_FLAGS=--record: open on TM2.c alone,0.59,0.00,0.11,,1,899712,4b9b3a1
 release-1.5,belukha_fce_fill,make signoff SIGNOFF_FLAGS=--record: open on levels alone,0.28,0.00,0.12,,0,5024580,4b9b3a1
+release-1.5-check,port_partition,sign-off again without --record: SIGNOFF PASS (30 passed),0.59,0.00,0.11,,0,899712,8e733d9
+release-1.5-check,belukha_fce,sign-off again without --record: SIGNOFF PASS (31 passed),0.28,0.00,0.12,,0,5024580,8e733d9

@@ -45,7 +45,9 @@ in the working build folder (`runs/release-1.5.rst`), which built both levels
 from synthesis. Sign-off's figures read on the layouts named in its
 configurations. The project's own timing checks read sign-off's extraction at
 each corner's scale, on the layouts without fill and with the fill joined to
-ground.
+ground. Both levels were signed off again at `8e733d9` without `--record`,
+with the `record` check against those figures: SIGNOFF PASS, 30 and 31
+checks passed.
 
 | Target | Measured on release 1.5 | Run |
 |---|---|---|
