@@ -602,8 +602,8 @@ reach the SRAM, so make those accesses only while ``config_ready`` is high.
      - CRC_ERRORS
      - read
      - Frames of 9 words or more with a bad CRC or a framing error, also
-       when the frame is cut or dropped, but not when its SOF came during the
-       sweep or a BIST run
+       when the frame is cut or dropped at its queue, but not when it counts
+       in FRAMES_DROPPED_SWEEP
    * - ``0x008``
      - RUNTS
      - read
@@ -770,10 +770,9 @@ edge on, frames are dropped and counted until the sweep ends.
 
 ``rst_n`` alone, with ``trst_n`` high, leaves the TAP running. A REGACC
 access that meets a core reset ends either with the register's data and error
-clear, or with error set and read data zero. The TAP counts the core as in
-reset until the fourth rising edge of ``tck`` after ``rst_n`` is released, and
-an access whose Update-DR is left before then ends with error set and read
-data zero.
+clear, or with error set and read data zero. An access whose Update-DR is
+left on or before the fourth rising edge of ``tck`` after ``rst_n`` is
+released ends with error set and read data zero.
 
 ``trst_n`` alone leaves the core running: frames flow, and an access is done
 in the core, with its result lost, whenever ``trst_n`` falls after the rising
