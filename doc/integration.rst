@@ -794,10 +794,6 @@ These weaknesses are known and not fixed:
   partitions' request outputs, which take an asynchronous reset, so a reset
   that falls just before a clock edge can move the enables near the edge. The
   clearing sweep after reset rewrites both tables.
-* A REGACC access to the login or LUN table during a BIST run is reported
-  done but does not reach the SRAM, because it can go in the cycle after the
-  run while the SRAM is still held in BIST. Make such accesses while
-  ``config_ready`` is high (``doc/interface.rst``, Address map).
 * The configuration write bound is derived for runt commands on all four
   ports with one REGACC access served first (``doc/interface.rst``,
   Configuration stream). A LUN mask write behind runt commands of mixed

@@ -534,10 +534,8 @@ Address map
 
 Addresses are 16-bit word addresses. The TAP's register access reaches every
 address. The configuration stream writes the writable ones. A register access
-to a table during the clearing sweep waits until the sweep ends and is then
-done, and so does one to an exchange table during a BIST run. A REGACC access
-to the login or LUN table during a BIST run is reported done but does not
-reach the SRAM, so make those accesses only while ``config_ready`` is high.
+to any table during the clearing sweep or a BIST run waits until the sweep
+ends and is then done.
 
 .. list-table::
    :header-rows: 1

@@ -122,6 +122,7 @@ module admission
   // sweep
   logic [7:0] sweep_address;
   logic bist_enable_last;
+  logic table_hold;
 
   // SRAM pins
   logic [1:0] login_enable;
@@ -191,13 +192,18 @@ module admission
   assign login_sid_now = login_pending[login_port] ? login_sid_hold[login_port] : login_sid[login_port];
   assign lun_now = lun_first[lun_port];
 
+  // The SRAM wrappers register the march steps, so the macros' BIST port stays on for the
+  // cycle after bist_enable falls (bist_enable_last): no functional access goes from the
+  // start of a BIST run to the end of the sweep that follows it.
+  assign table_hold = sweep_active | bist_enable | bist_enable_last;
+
   // Lookups during a sweep or BIST run are still answered in time, but as unknown source.
-  assign login_lookup = login_any & ~sweep_active & ~bist_enable;
-  assign lun_lookup = lun_any & ~sweep_active & ~bist_enable & result_known[lun_port] & ~lun_now[7];
+  assign login_lookup = login_any & ~table_hold;
+  assign lun_lookup = lun_any & ~table_hold & result_known[lun_port] & ~lun_now[7];
 
   // table access only in cycles no lookup uses that table
   assign table_is_lun = table_pending_address[13];
-  assign table_free = ~sweep_active & ~bist_enable & (table_is_lun ? ~lun_any : ~login_any);
+  assign table_free = ~table_hold & (table_is_lun ? ~lun_any : ~login_any);
   assign table_go = table_pending & table_free;
 
   // Everything that can change an SRAM enable or write enable takes a

@@ -3261,6 +3261,8 @@ class fce_bench;
     run_bist_traffic();
     restart_core();
     run_tap_resets();
+    restart_core();
+    run_bist_table_writes();
   endtask
 
   // ---- TAP accesses across a reset of one clock domain
@@ -3426,6 +3428,87 @@ class fce_bench;
   endtask
   // ---- end of TAP reset cases
 
+  // ---- register accesses to the login table and LUN mask during a BIST run
+  // A REGACC access to the login table or the LUN mask issued during a run waits until the run's
+  // sweep has ended and is then done: a write stands afterwards, and a read returns zero, which is
+  // what the sweep leaves. The word is written before the run, so that a read must see it cleared.
+  task bist_table_access_try(bit write, logic [15:0] address, logic [31:0] data, int delay);
+    logic [17:0] status;
+    logic [49:0] captured;
+    logic [31:0] value;
+    longint fall;
+    longint issued;
+    bit went;
+    int spent = 0;
+    int polls = 0;
+
+    reg_write(address, ~data);
+    bist_scan(1, status);
+    while (pins.config_ready !== 1'b0 && spent < 100) begin
+      @(negedge pins.clk);
+      spent++;
+    end
+    if (pins.config_ready !== 1'b0)
+      fail("config_ready stayed high after the BIST start");
+    fall = pins.cycle;
+    sweep_window = 1;
+    foreach (model.ports[p])
+      model.ports[p].clear_tables();
+    model.admission.clear();
+    clear_shadows();
+
+    // the access, with Update-DR left about delay cycles into the run
+    tap_load_ir(4'b1001);
+    while (pins.cycle < fall + delay - 330)
+      @(negedge pins.clk);
+    regacc_scan({write, address, write ? data : 32'h0}, 1, captured, went);
+    issued = pins.cycle;
+    if (!went)
+      fail($sformatf("REGACC %s of %04h during the BIST run was not started", write ? "write" : "read", address));
+    if (pins.config_ready !== 1'b0)
+      fail($sformatf("REGACC %s of %04h was issued after the BIST run and its sweep", write ? "write" : "read", address));
+    do begin
+      regacc_scan('0, 0, captured, went);
+      polls++;
+    end while (captured[49] !== 1'b0 && polls < 20);
+    $display("[%0d] bist_table_writes: %s of %04h issued %0d cycles into the run, done by cycle %0d with error %b data %08h",
+             pins.cycle, write ? "write" : "read", address, issued - fall, pins.cycle - fall, captured[48], captured[31:0]);
+    if (captured[49] !== 1'b0)
+      fail($sformatf("REGACC access of %04h issued during the BIST run stayed busy", address));
+    else if (captured[48] !== 1'b0)
+      fail($sformatf("REGACC access of %04h issued during the BIST run ended with error", address));
+    else if (!write && captured[31:0] !== 32'h0)
+      fail($sformatf("REGACC read of %04h issued during the BIST run returned %08h, expected zero", address,
+                     captured[31:0]));
+
+    // the run passes, and a written word stands once config_ready is high again
+    wait_sweep_done();
+    polls = 0;
+    do begin
+      bist_scan(0, status);
+      polls++;
+    end while ((status[17] !== 1'b1 || status[16] !== 1'b0) && polls < 100);
+    if (status[17] !== 1'b1 || status[16] !== 1'b0 || status[15:0] !== 16'h0)
+      fail($sformatf("BIST run with a REGACC access of %04h ended with status %05h", address, status));
+    reg_read(address, value);
+    $display("[%0d] bist_table_writes: %04h reads %08h after the run, %08h expected", pins.cycle, address, value,
+             write ? data : 32'h0);
+    if (value !== (write ? data : 32'h0))
+      fail($sformatf("REGACC %s of %04h issued %0d cycles into a BIST run: the word reads %08h after it, expected %08h",
+                     write ? "write" : "read", address, issued - fall, value, write ? data : 32'h0));
+  endtask
+
+  task run_bist_table_writes();
+    // login entries of both ways and LUN words, early, in the middle and late in the march
+    bist_table_access_try(1, 16'h5112, 32'hEE2C_6F17, 900);
+    bist_table_access_try(1, 16'h6000 + 16'(4 * 8'h37 + 2), 32'h8421_F00D, 400);
+    bist_table_access_try(1, 16'h5045, 32'h9A3B_0C71, 2100);
+    bist_table_access_try(1, 16'h6000 + 16'(4 * 8'hC4 + 1), 32'h1357_9BDF, 1500);
+    bist_table_access_try(0, 16'h6000 + 16'(4 * 8'h52 + 3), 32'h2468_ACE0, 1200);
+    bist_table_access_try(0, 16'h51A0, 32'hC0DE_5EED, 600);
+  endtask
+  // ---- end of register accesses during a BIST run
+
   // main
 
   task main();
@@ -3474,7 +3557,8 @@ class fce_bench;
       "nine_word_commands": watchdog_cycles = 200000;
       "bist_traffic": watchdog_cycles = 300000;
       "tap_resets": watchdog_cycles = 300000;
-      "interface_cases": watchdog_cycles = 1000000;
+      "bist_table_writes": watchdog_cycles = 200000;
+      "interface_cases": watchdog_cycles = 1200000;
       default: watchdog_cycles = 1000;
     endcase
 
@@ -3500,6 +3584,7 @@ class fce_bench;
       "nine_word_commands": run_nine_word_commands();
       "bist_traffic": run_bist_traffic();
       "tap_resets": run_tap_resets();
+      "bist_table_writes": run_bist_table_writes();
       "interface_cases": run_interface_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

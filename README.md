@@ -114,10 +114,6 @@ Open as well:
 - The `clk` spread over all flops keeps 0.009 ns of margin with grounded fill
   (0.591 ns) and 0.036 ns without. Most of it is the partitions' own: their
   clock pins are reached 0.17 ns apart.
-- A REGACC access to the login or LUN table during a BIST run is reported
-  done but does not reach the SRAM, because it can go in the cycle after the
-  run while the SRAM is still held in BIST (`doc/interface.rst`, Address
-  map).
 - The configuration write bound is derived for runt commands on all four
   ports with one REGACC served first (20 cycles, `config_ready` at 24). A
   write behind an exchange-table read was seen at 22 cycles, and a LUN mask
