@@ -19,8 +19,9 @@ ATPG_CELLS = --cells $(KIT_CELL_DIR)/sg13g2_stdcell.v $(GATESIM_SRAM_MODELS)
 ATPG_PLANT = $(ATPG_BENCH) plant --sample $(ATPG_SAMPLE) --points $(ATPG_SAMPLE_POINTS) \
   --description $(GATESIM_DESCRIPTION) $(ATPG_LEVELS) $(ATPG_CELLS)
 
-# Fault runs side by side, one simulator thread each, which runs a pattern as fast as three
-ATPG_FAULT_JOBS := 5
+# Fault runs side by side, one simulator thread each, which runs a pattern as fast as three. Each takes up to
+# 11 GB, so three leave room for the sign-off runs beside them in 48 GB.
+ATPG_FAULT_JOBS := 3
 ATPG_FAULT_CHUNK := 800
 ATPG_FAULT_THREADS := 1
 
