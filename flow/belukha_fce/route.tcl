@@ -9,6 +9,9 @@ read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 
+# Cut resistances for the extraction of the routed wires; they stay in the database for the final stage
+foreach {layer ohms} $cut_resistances { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+
 # Put a diode beside each partition input and beside each gate that a partition drives. The partition's abstract
 # does not show the gates behind its pins fully, so a net across its edge can break the antenna rule in the GDS
 # while the checks here pass.

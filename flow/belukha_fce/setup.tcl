@@ -61,6 +61,15 @@ set top_clock_mux u_clock_control.u_mux_top.u_cell
 set top_clock_delay_cell sg13g2_buf_1
 set hold_margin 0.10
 
+# Setup slack that the repair on extracted wires aims for. The flow extracts with the rules' capacitance, where
+# sign-off adds 12% at the slow corner; flat timing reads the partitions' own clock arrivals; and grounded fill adds
+# capacitance on the long wires between the partitions and the crossbar. On such a wire these cost 0.34 ns.
+set routed_setup_margin 0.6
+
+# Resistance of one cut, in ohms, as sign-off's extraction takes it: the extraction rules hold none, so without
+# these the flow read a 2 mm wire from a partition to the crossbar 0.5 ns faster than sign-off
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
 # routing capacity kept back on each layer
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
