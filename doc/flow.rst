@@ -434,6 +434,12 @@ partition does, so the delay moves the whole top together and only interface pat
 gain setup and lose up to the fast-corner delay of hold, and paths out of it gain hold, ``tdo`` in capture mode
 among them.
 
+In shift, phase 0 clocks the top's flops and port 0's alone, and port 0 is the partition clocked earliest, so the
+top's delay leaves the phase's spread over its flops wider than that of ``clk``. A second ``sg13g2_buf_1``
+(``port0_phase_delay``) on the phase input of port 0's clock mux (``u_clock_control.u_mux_port0``, pin ``A1``)
+moves port 0's shift clock alone, by about 0.09 ns at the earliest register at the slow corner; ``clk`` reaches
+the partition through the mux's other input and keeps its arrival.
+
 After the tree the SDC is read again with ``::clock_tree_built`` set, so that the port budgets count from the mean
 clock arrival at the registers (``at_mean_arrival``), and setup and hold are repaired with both corners loaded,
 hold with a margin of 0.1 ns. The SRAMs' hold times (0.4 ns at the fast corner, 0.9 ns at the slow one) make

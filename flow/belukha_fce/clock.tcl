@@ -38,6 +38,18 @@ if {[llength $added] != 1} { error "clock: [llength $added] top delay cells inse
 [lindex $added 0] setLocation {*}[$root getLocation]
 puts "clock: [[lindex $added 0] getName] ahead of root buffer [$root getName] on [$root_net getName]"
 
+# In shift, phase 0 clocks the top's flops and port 0's. The top's delay cell sets the top's flops within all four
+# partitions' spread, late against port 0, the partition clocked earliest, so port 0's phase input gets a delay
+# cell of its own, which moves its shift clock alone.
+set phase_mux [$block findInst $port0_phase_mux]
+if {$phase_mux eq "NULL"} { error "clock: no clock mux $port0_phase_mux" }
+insert_buffer -buffer_cell $port0_phase_delay_cell -load_pins [get_pins $port0_phase_mux/A1] \
+  -buffer_name port0_phase_delay -net_name port0_phase_delay
+set added [lmap inst [$block getInsts] { expr {[string match port0_phase_delay* [$inst getName]] ? $inst : [continue]} }]
+if {[llength $added] != 1} { error "clock: [llength $added] port 0 phase delay cells inserted, 1 expected" }
+[lindex $added 0] setLocation {*}[$phase_mux getLocation]
+puts "clock: [[lindex $added 0] getName] ahead of $port0_phase_mux/A1"
+
 # Time the ports against the built tree, then repair
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -59,6 +59,8 @@ set clock_skew_bound 0.2
 set partition_clock_buffer sg13g2_buf_4
 set top_clock_mux u_clock_control.u_mux_top.u_cell
 set top_clock_delay_cell sg13g2_buf_1
+set port0_phase_mux u_clock_control.u_mux_port0.u_cell
+set port0_phase_delay_cell sg13g2_buf_1
 set hold_margin 0.10
 
 # Setup slack that the repair on extracted wires aims for. The flow extracts with the rules' capacitance, where
