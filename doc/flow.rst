@@ -472,6 +472,14 @@ abstract does not show the whole of the gates behind its pins. After detailed ro
 and repaired again with the same hold margin, and the rows are filled with ``sg13g2_fill_*`` cells. Decap cells
 are not used, because they break rule M1.b of the kit's deck.
 
+The top's route stage gives each cut the resistance that sign-off's extraction takes (20 ohms for Via1 to Via4,
+4 and 2.2 ohms for the top vias, 22 ohms for contacts), because the extraction rules hold none; the database keeps
+them for the final stage. Without them the flow read a 2 mm wire from a partition to the crossbar 0.5 ns faster
+than sign-off. Its repair on extracted wires aims for 0.6 ns of setup slack, which covers what the flow still
+does not see on the long wires between the partitions, the crossbar and the SRAMs: sign-off's 12% more
+capacitance at the slow corner, the partitions' own clock arrivals in flat timing, and the fill. The partition,
+with 0.59 ns of sign-off slack and short wires, repairs to zero slack on the rules' values.
+
 The final stage writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, then writes and reads back
 ``final.spef`` and reports both corners on it.
 
@@ -550,34 +558,40 @@ Results
 -------
 
 The run records are in ``runs/``, with one row a run in ``runs/runs.csv``. The figures below are those of
-release 1.5 from ``make signoff`` at ``4b9b3a1`` (``runs/release-1.5.rst``): sign-off's slacks, with 5% derates and
-0.25 ns of setup uncertainty, and the project's flat checks on sign-off's extraction without fill. Clock spreads
-count the SRAMs' clock pins, and at the top the partitions' registers.
+release 1.6 from ``make signoff`` in a new clone of ``808aa3f`` (``runs/release-1.6.rst``): sign-off's slacks,
+with 5% derates and 0.25 ns of setup uncertainty, and the project's flat checks on sign-off's extraction without
+fill. Clock spreads count the SRAMs' clock pins, and at the top the partitions' registers.
 
 ==========================  ==============  ==============
 Figure                      Partition       Top
 ==========================  ==============  ==============
-Setup WNS (sign-off)        +0.590 ns       +0.278 ns
+Setup WNS (sign-off)        +0.590 ns       +0.337 ns
 Setup TNS                   0               0
-Hold WNS (sign-off)         +0.114 ns       +0.115 ns
+Hold WNS (sign-off)         +0.114 ns       +0.119 ns
 ==========================  ==============  ==============
 
 ============================================  ==============  ==============
 Figure, across the hierarchy                  Slow            Fast
 ============================================  ==============  ==============
-``clk`` insertion at the flops                2.22-2.78 ns    0.92-1.21 ns
-``clk`` spread over all flops                 0.564 ns        0.291 ns
-``shift_phase0`` spread                       0.546 ns        0.270 ns
-Adjacent phases, least                        4.503 ns        4.743 ns
+``clk`` insertion at the flops                2.22-2.76 ns    0.91-1.20 ns
+``clk`` spread over all flops                 0.544 ns        0.292 ns
+``shift_phase0`` spread                       **0.642 ns**    0.326 ns
+Adjacent phases, least                        4.391 ns        4.700 ns
 ============================================  ==============  ==============
+
+The ``shift_phase0`` spread misses its 0.6 ns at the slow corner on this layout: phase 0 clocks the top's flops
+(2.468 to 2.934 ns) and port 0's (2.291 to 2.678 ns), and the top's delay cell sets the top's flops within all four
+partitions' spread, late against port 0. The clock stage now gives port 0's phase input a delay cell of its own
+(``sg13g2_buf_1``), which moves port 0's shift clock alone; on a layout of that stage the spread read 0.527 ns
+(``make clock-targets``, no sign-off yet).
 
 =====================================  ==================  ==================
 Figure                                 Partition           Top
 =====================================  ==================  ==================
-Global route overflow (gcell edges)    7                   1,427
+Global route overflow (gcell edges)    7                   1,346
 Router markers after detailed routing  0                   0
 Antenna violations                     0                   0
-Cell and macro area                    581,221 um²         4,227,309 um²
+Cell and macro area                    581,221 um²         4,229,281 um²
 Utilization                            67%                 86%
 =====================================  ==================  ==================
 
@@ -596,7 +610,7 @@ Earlier ECOs
 
 Releases 1.1 to 1.4 changed the routed layouts of release 1.0 by ECO: the exchange close in the partition, with
 spare cells at both levels (release 1.1), and one clock delay cell at the top (release 1.4). Release 1.5 takes both
-into the RTL and the clock stage and lays both levels out again from synthesis, so no ECO runs in the build. The ECO
+into the RTL and the clock stage, and releases 1.5 and 1.6 lay both levels out from synthesis, so no ECO runs in the build. The ECO
 scripts (``flow/eco.tcl``, ``flow/<level>/eco.tcl``, ``flow/belukha_fce/eco_clock.tcl``), their make files and
 sign-off configurations (``eco/``) and the patches of release 1.1 stay as the record of those releases. They run at
 commit ``5da04d2``, where ``rtl/`` holds release 1.0; their runs are in ``runs/eco-1.rst`` and

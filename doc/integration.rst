@@ -691,17 +691,18 @@ mean clock arrival of the built tree, as in the mode files.
 
 Placement is closed at the slow corner, and the clock tree and routing stages
 repair the slow and fast corners together. In the top's sign-off of release
-1.5 (``runs/release-1.5.rst``) the worst setup slack at the slow corner was
-+0.278 ns and the worst hold slack +0.115 ns. Flat timing across the
-hierarchy met every mode, with a worst setup slack of +0.298 ns (func, slow)
-and a worst hold slack of +0.057 ns (capture, fast, at ``tdo``), and with the
-fill joined to ground +0.245 ns and +0.090 ns.
+1.6 (``runs/release-1.6.rst``) the worst setup slack at the slow corner was
++0.337 ns and the worst hold slack +0.119 ns. Flat timing across the
+hierarchy met every mode, with a worst setup slack of +0.315 ns (func, slow)
+and a worst hold slack of +0.101 ns (shift, fast, at ``tms``), and with the
+fill joined to ground +0.282 ns and +0.111 ns.
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 lays both levels out again from synthesis, with the exchange
-close of release 1.1 and the mends of release 1.5 in the RTL. The outline,
+Release 1.6 lays both levels out again from synthesis, with the exchange
+close of release 1.1 and the mends of releases 1.5 and 1.6 in the RTL. The
+partition's RTL and flow are those of release 1.5. The outline,
 the pins and their order, the supply pins and the six taps a rail, the clock
 and scan ports and the port budgets are those of release 1.0. A partition's
 8 chains hold 431 or 432 flops (3,451 in all) and the top's 379 or 380
@@ -733,9 +734,12 @@ round its edits and fills again (``doc/flow.rst``, Fill).
 What is not signed off
 ----------------------
 
-Both levels of release 1.5 pass sign-off without fill, and the fill
+Both levels of release 1.6 pass sign-off without fill, and the fill
 configurations are open on TopMetal2 in the partition alone
-(``runs/release-1.5.rst``). These items lie outside sign-off or were not run:
+(``runs/release-1.6.rst``). The ``shift_phase0`` spread over its flops reads
+0.642 ns at the slow corner, against 0.6 ns, and flat timing in shift meets
+hold across it (+0.101 ns at the fast corner). These items lie outside
+sign-off or were not run:
 
 .. list-table::
    :header-rows: 1
@@ -744,8 +748,8 @@ configurations are open on TopMetal2 in the partition alone
      - State
    * - The kit's extra DRC rules at the top
      - Run apart from ``make signoff`` by ``make drc-extra-top`` (over an hour
-       on one core). On the filled top of release 1.5 the 862 main and extra rules and the
-       density rules gave no marker (``runs/release-1.5.rst``). The
+       on one core). On the filled top of release 1.6 the 862 main and extra rules and the
+       density rules gave no marker (``runs/release-1.6.rst``). The
        partitions are black boxes there, and their own fill sign-off runs
        the same rules.
    * - Density rules
@@ -753,11 +757,11 @@ configurations are open on TopMetal2 in the partition alone
        Every rule passes but TopMetal2 in the partition alone, which the top's
        straps meet (Fill and density above).
    * - Stuck-at test coverage
-     - 97.02% for the block, 95.23% for the top's own logic and 97.45% for
-       each partition on the netlists of release 1.5, against targets of
-       98%, 97% and 97% (``make atpg-release``, ``runs/release-1.5.rst``).
-       The patterns of the hand-off set pass on those netlists. Transition
-       coverage is not measured.
+     - 97.00% for the block, 95.12% for the top's own logic and 97.46% for
+       each partition on the netlists of release 1.6, against targets of
+       98%, 97% and 97% (``make atpg-release``, ``runs/release-1.6.rst``).
+       The patterns pass on those netlists; the hand-off set of release 1.6
+       was not written. Transition coverage is not measured.
    * - BIST fail flag mapping
      - Checked on the netlists of both releases by ``make sim-bist-map``,
        which holds one SRAM's read bit 0 at zero at a time and gets that
