@@ -26,7 +26,7 @@ Run                      On the RTL of release 1.5 (``da0cecf``)          Releas
 =======================  ===============================================  =======================================
 
 Every run of ``design.json`` passes in Verilator (``make bench``, 30.3 s in all) and in the project's simulator
-(``make bench-poppy``). The LUN word still reaches its decision in 10 cycles alone, and a command behind runts
+with the kit's cell models. The LUN word still reaches its decision in 10 cycles alone, and a command behind runts
 in at most 14, with the lookup buffer at 14 of 16 words.
 
 A first layout that missed
