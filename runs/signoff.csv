@@ -9,19 +9,19 @@ belukha_fce,bench_runt_command_wait,14
 belukha_fce,bench_runt_command_wait_behind_runt,14
 belukha_fce,bench_traffic_end_ns,42400
 belukha_fce,bench_traffic_start_ns,5581
-belukha_fce,cell_area_um2,345095
+belukha_fce,cell_area_um2,344919
 belukha_fce,core_area_um2,4.94103e+06
 belukha_fce,die_area_um2,5.02458e+06
 belukha_fce,excepted_endpoints,3430
 belukha_fce,exceptions,21
-belukha_fce,hold_slack_ns,0.119159
+belukha_fce,hold_slack_ns,0.125728
 belukha_fce,max_delays_ns,8.33
 belukha_fce,period_ns,8.33
-belukha_fce,power_mw,87.2864
-belukha_fce,setup_slack_ns,0.337232
+belukha_fce,power_mw,87.2554
+belukha_fce,setup_slack_ns,0.192321
 belukha_fce,synth_cells,12381
 belukha_fce,timed_endpoints,34917
-belukha_fce,wire_length_um,2.16411e+06
+belukha_fce,wire_length_um,2.16129e+06
 belukha_fce_clk,bench_delivered_word_ratio,1
 belukha_fce_clk,bench_lun_decision_cycles,10
 belukha_fce_clk,bench_offered_words_per_cycle,4
@@ -101,19 +101,19 @@ belukha_fce_fill,bench_runt_command_wait,14
 belukha_fce_fill,bench_runt_command_wait_behind_runt,14
 belukha_fce_fill,bench_traffic_end_ns,42400
 belukha_fce_fill,bench_traffic_start_ns,5581
-belukha_fce_fill,cell_area_um2,345095
+belukha_fce_fill,cell_area_um2,344919
 belukha_fce_fill,core_area_um2,4.94103e+06
 belukha_fce_fill,die_area_um2,5.02458e+06
 belukha_fce_fill,excepted_endpoints,3430
 belukha_fce_fill,exceptions,21
-belukha_fce_fill,hold_slack_ns,0.119159
+belukha_fce_fill,hold_slack_ns,0.125728
 belukha_fce_fill,max_delays_ns,8.33
 belukha_fce_fill,period_ns,8.33
-belukha_fce_fill,power_mw,87.2865
-belukha_fce_fill,setup_slack_ns,0.337232
+belukha_fce_fill,power_mw,87.2555
+belukha_fce_fill,setup_slack_ns,0.192321
 belukha_fce_fill,synth_cells,12381
 belukha_fce_fill,timed_endpoints,34917
-belukha_fce_fill,wire_length_um,2.16411e+06
+belukha_fce_fill,wire_length_um,2.16129e+06
 port_partition,bench_delivered_word_ratio,1
 port_partition,bench_lun_decision_cycles,10
 port_partition,bench_offered_words_per_cycle,4
