@@ -8,7 +8,7 @@ HANDOFF_MODES := func shift capture bist
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_THREADS := 4
 HANDOFF_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-HANDOFF_LAYOUTS ?= release 1.5 without fill
+HANDOFF_LAYOUTS ?= release 1.6 without fill
 
 # Files of a level: GDS, LEF, Liberty at three corners, netlist, SPEF and an SDC for each mode
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).gds $(level)/$(level).lef \
@@ -70,7 +70,7 @@ handoff: views-partition views-top fill-view
 	@$(MAKE) --no-print-directory atpg-view
 	@$(MAKE) --no-print-directory $(ATPG_VIEW_SETTINGS) gatesim-netlists atpg
 	@$(MAKE) --no-print-directory $(FILL_CHECK_SETTINGS) HANDOFF=$(abspath $(BUILD))/handoff \
-	  HANDOFF_LAYOUTS="release 1.5 with fill (build/port_partition_fill, build/belukha_fce_fill), parasitics with the fill joined to VSS" \
+	  HANDOFF_LAYOUTS="release 1.6 with fill (build/port_partition_fill, build/belukha_fce_fill), parasitics with the fill joined to VSS" \
 	  handoff-set
 
 # The set without fill, from the levels' own folders
