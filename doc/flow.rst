@@ -558,40 +558,34 @@ Results
 -------
 
 The run records are in ``runs/``, with one row a run in ``runs/runs.csv``. The figures below are those of
-release 1.6 from ``make signoff`` in a new clone of ``808aa3f`` (``runs/release-1.6.rst``): sign-off's slacks,
+release 1.6 from ``make signoff`` in a new clone of ``383bb63`` (``runs/release-1.6.rst``): sign-off's slacks,
 with 5% derates and 0.25 ns of setup uncertainty, and the project's flat checks on sign-off's extraction without
 fill. Clock spreads count the SRAMs' clock pins, and at the top the partitions' registers.
 
 ==========================  ==============  ==============
 Figure                      Partition       Top
 ==========================  ==============  ==============
-Setup WNS (sign-off)        +0.590 ns       +0.337 ns
+Setup WNS (sign-off)        +0.590 ns       +0.192 ns
 Setup TNS                   0               0
-Hold WNS (sign-off)         +0.114 ns       +0.119 ns
+Hold WNS (sign-off)         +0.114 ns       +0.126 ns
 ==========================  ==============  ==============
 
 ============================================  ==============  ==============
 Figure, across the hierarchy                  Slow            Fast
 ============================================  ==============  ==============
-``clk`` insertion at the flops                2.22-2.76 ns    0.91-1.20 ns
-``clk`` spread over all flops                 0.544 ns        0.292 ns
-``shift_phase0`` spread                       **0.642 ns**    0.326 ns
-Adjacent phases, least                        4.391 ns        4.700 ns
+``clk`` insertion at the flops                2.22-2.77 ns    0.91-1.19 ns
+``clk`` spread over all flops                 0.548 ns        0.282 ns
+``shift_phase0`` spread                       0.527 ns        0.263 ns
+Adjacent phases, least                        4.472 ns        4.735 ns
 ============================================  ==============  ==============
-
-The ``shift_phase0`` spread misses its 0.6 ns at the slow corner on this layout: phase 0 clocks the top's flops
-(2.468 to 2.934 ns) and port 0's (2.291 to 2.678 ns), and the top's delay cell sets the top's flops within all four
-partitions' spread, late against port 0. The clock stage now gives port 0's phase input a delay cell of its own
-(``sg13g2_buf_1``), which moves port 0's shift clock alone; on a layout of that stage the spread read 0.527 ns
-(``make clock-targets``, no sign-off yet).
 
 =====================================  ==================  ==================
 Figure                                 Partition           Top
 =====================================  ==================  ==================
-Global route overflow (gcell edges)    7                   1,346
+Global route overflow (gcell edges)    7                   1,973
 Router markers after detailed routing  0                   0
 Antenna violations                     0                   0
-Cell and macro area                    581,221 um²         4,229,281 um²
+Cell and macro area                    581,221 um²         4,229,105 um²
 Utilization                            67%                 86%
 =====================================  ==================  ==================
 

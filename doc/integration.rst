@@ -692,10 +692,10 @@ mean clock arrival of the built tree, as in the mode files.
 Placement is closed at the slow corner, and the clock tree and routing stages
 repair the slow and fast corners together. In the top's sign-off of release
 1.6 (``runs/release-1.6.rst``) the worst setup slack at the slow corner was
-+0.337 ns and the worst hold slack +0.119 ns. Flat timing across the
-hierarchy met every mode, with a worst setup slack of +0.315 ns (func, slow)
-and a worst hold slack of +0.101 ns (shift, fast, at ``tms``), and with the
-fill joined to ground +0.282 ns and +0.111 ns.
++0.192 ns and the worst hold slack +0.126 ns. Flat timing across the
+hierarchy met every mode, with a worst setup slack of +0.192 ns (func, slow)
+and a worst hold slack of +0.084 ns (capture, fast, at ``tdo``), and with the
+fill joined to ground +0.182 ns and +0.072 ns.
 
 Release 1.6
 -----------
@@ -720,10 +720,11 @@ no fill: it carries the top's supply straps, which cover 59% of the die. Fill
 is floating. The hand-off SPEF and timing views count it as joined to ``VSS``,
 which is its worst case for setup.
 
-The block meets every density rule of the kit from release 1.4 on. Activ
-covers 40.94% of the die with the four partitions inside it, and 40.24% of
-each partition alone, against the kit's 35% minimum, and every 800 um window
-lies within its limits (``runs/fill-2.rst``). A partition alone has no
+The block meets every density rule of the kit from release 1.4 on. In
+release 1.6 Activ covers 40.93% of the die with the four partitions inside
+it, and 40.22% of each partition alone, against the kit's 35% minimum, and
+every 800 um window lies within its limits (``make fill-density``,
+``runs/release-1.6.rst``). A partition alone has no
 TopMetal2, which the top's straps provide, so its own run of the density
 rules stays open on ``TM2.c`` only.
 
@@ -736,10 +737,9 @@ What is not signed off
 
 Both levels of release 1.6 pass sign-off without fill, and the fill
 configurations are open on TopMetal2 in the partition alone
-(``runs/release-1.6.rst``). The ``shift_phase0`` spread over its flops reads
-0.642 ns at the slow corner, against 0.6 ns, and flat timing in shift meets
-hold across it (+0.101 ns at the fast corner). These items lie outside
-sign-off or were not run:
+(``runs/release-1.6.rst``). Every clock spread, phase separation and
+insertion target of the project's own checks is met with and without fill.
+These items lie outside sign-off or were not run:
 
 .. list-table::
    :header-rows: 1
@@ -749,7 +749,7 @@ sign-off or were not run:
    * - The kit's extra DRC rules at the top
      - Run apart from ``make signoff`` by ``make drc-extra-top`` (over an hour
        on one core). On the filled top of release 1.6 the 862 main and extra rules and the
-       density rules gave no marker (``runs/release-1.6.rst``). The
+       density rules passed with no violation (``runs/release-1.6.rst``). The
        partitions are black boxes there, and their own fill sign-off runs
        the same rules.
    * - Density rules
@@ -757,11 +757,11 @@ sign-off or were not run:
        Every rule passes but TopMetal2 in the partition alone, which the top's
        straps meet (Fill and density above).
    * - Stuck-at test coverage
-     - 97.00% for the block, 95.12% for the top's own logic and 97.46% for
-       each partition on the netlists of release 1.6, against targets of
+     - 97.006% for the block, 95.145% for the top's own logic and 97.455% to
+       97.460% for each partition on the netlists of release 1.6, against targets of
        98%, 97% and 97% (``make atpg-release``, ``runs/release-1.6.rst``).
-       The patterns pass on those netlists; the hand-off set of release 1.6
-       was not written. Transition coverage is not measured.
+       The patterns pass on those netlists, and the hand-off set carries
+       them. Transition coverage is not measured.
    * - BIST fail flag mapping
      - Checked on the netlists of both releases by ``make sim-bist-map``,
        which holds one SRAM's read bit 0 at zero at a time and gets that

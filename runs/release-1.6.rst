@@ -3,10 +3,14 @@ Release 1.6
 
 Release 1.6 mends one fault of the admission unit in the RTL, corrects two sentences of the interface, and lays
 both levels out again from synthesis. The partition's RTL and flow are those of release 1.5, and so are its
-sign-off figures; the top's route stage now extracts with the cut resistances that sign-off takes and repairs to 0.6 ns of setup slack.
-Both levels pass sign-off without fill. The release is not signed off: the partition's fill configuration
-stays open on TopMetal2, which the top's straps meet, and the block's and the top's stuck-at coverage miss their
-targets. ``signoff/pending`` lists each miss with its figure and cause.
+sign-off figures. The top's route stage now extracts with the cut resistances that sign-off takes and repairs to
+0.6 ns of setup slack, and its clock stage gives port 0's phase input a delay cell of its own. Three layouts were
+made in new clones: the first (``c7e2aec``) missed flat setup with grounded fill, the second (``808aa3f``) missed
+the ``shift_phase0`` spread, and the third (``383bb63``) is the release. Both levels of it pass sign-off without
+fill, and every clock, timing, hold-buffer and IR target of the project's own checks is met with and without
+fill. The release is not signed off: the partition's fill configuration stays open on TopMetal2, which the top's
+straps meet, and the block's and the top's stuck-at coverage miss their targets. ``signoff/pending`` lists each
+miss with its figure and cause.
 
 The fault
 ---------
@@ -51,70 +55,88 @@ The run was stopped, and the top's route stage now sets the cut resistances and 
 first layout, +0.240 ns with a margin of 0.4 ns and +0.337 ns with 0.6 ns. The stuck-at coverage of the first
 layout's netlists was 97.00% for the block and 95.11% for the top.
 
+A second layout that missed
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a new clone of ``808aa3f`` with an empty build folder (from 19:43 UTC)
+built both levels with the new route stage::
+
+   SIGNOFF PASS port_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS belukha_fce: 30 passed; not applicable: frozen, rebuilt, faults, record
+   clock shift    slow  shift_phase0  all        6486    2.291   2.934   0.642  MISS
+
+Sign-off read +0.337 ns of setup and +0.119 ns of hold at the top, and flat timing +0.315 ns and +0.101 ns without
+fill, +0.282 ns and +0.111 ns with grounded fill. One project check missed, on and off fill: the spread of
+``shift_phase0`` over its 6,486 flops at the slow corner, 0.642 ns without fill and 0.611 ns with it, against 0.6
+ns. In shift, phase 0 clocks the top's flops (2.468 to 2.934 ns) and port 0's (2.291 to 2.678 ns). The top's clock
+delay cell sets the top's flops within all four partitions' spread for ``clk``, which is late against port 0, the
+partition clocked earliest. Release 1.5 had read 0.546 ns without fill; the margin was never wide. The run's
+stuck-at coverage was 97.00% for the block and 95.12% for the top; the memory limit stopped the planted-fault
+simulation of group g0 beside the top's fill sign-off, so 3 of its 70 faults stayed undecided. ``make
+drc-extra-top`` passed on its filled top (862 rules and density, no violation, 3,183 s).
+
+The clock stage at ``4c88b33`` puts a ``sg13g2_buf_1`` (``port0_phase_delay``) on the phase input of port 0's
+clock mux, which moves port 0's shift clock alone. A layout of that stage in the working build folder read, on
+sign-off's extraction without fill, a ``shift_phase0`` spread of 0.527 ns, and met every clock target. The
+release run below repeats it in a new clone.
+
 Sign-off and own checks
 -----------------------
 
-``make signoff SIGNOFF_FLAGS=--record`` ran in a new clone of ``808aa3f`` with an empty build folder, from 19:43
-UTC, and built both levels from synthesis::
+``make signoff SIGNOFF_FLAGS=--record`` ran in a new clone of ``383bb63`` with an empty build folder, from 23:01
+UTC, and built both levels from synthesis. The make ended at 00:40 UTC with exit status 2, for the coverage misses
+and the negative case below (Stuck-at patterns); every other step passed::
 
    SIGNOFF PASS port_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS belukha_fce: 30 passed; not applicable: frozen, rebuilt, faults, record
    check_floorplan: 109 passed, 0 failed; flowcheck-taps-negative: both bad layouts refused
    sim-scan, sim-bist, sim-reset, sim-gate-bench, sim-gate-chip, sim-bist-map: pass
-   flat-timing, hold-buffers, scan-enable-arrival: every target met; clock-targets: 1 target missed
-   clock func     slow  clk           all       16643    2.215   2.759   0.544  MET
-   clock shift    slow  shift_phase0  all        6486    2.291   2.934   0.642  MISS
+   flat-timing, clock-targets, hold-buffers, scan-enable-arrival: every target met
+   clock func     slow  clk           all       16643    2.219   2.766   0.548  MET
+   clock shift    slow  shift_phase0  all        6486    2.382   2.909   0.527  MET
    ir_shift: port_partition PASS, worst 4.50 mV; belukha_fce PASS, worst 6.44 mV
    SIGNOFF OPEN port_partition_fill (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
    SIGNOFF PARTIAL port_partition_fill_decks (not signed off): 2 passed (drc, lvs)
    SIGNOFF OPEN belukha_fce_fill (not signed off): 30 passed; open: levels; not applicable: rebuilt, faults, record
    fill-netlists: both as the routed levels'; fill-negative: refused
-   flat-timing, hold-buffers: every target met (grounded fill); clock-targets: 1 target missed
-   clock shift    slow  shift_phase0  all        6486    2.330   2.941   0.611  MISS
+   flat-timing, clock-targets, hold-buffers: every target met (grounded fill)
+   clock shift    slow  shift_phase0  all        6486    2.422   2.916   0.494  MET
    base-fill-negative: refused; fill-density-negative: refused
 
 =============================================  ====================  ====================
 Figure                                         Without fill          Grounded fill
 =============================================  ====================  ====================
-Setup, sign-off (partition, top)               +0.590, +0.337 ns     as without fill
-Hold, sign-off (partition, top)                +0.114, +0.119 ns     as without fill
-Flat setup, worst (func, slow)                 +0.315 ns             +0.282 ns
-Flat hold, worst                               +0.101 ns (``tms``,   +0.111 ns (``tms``,
-                                               shift, fast)          shift, fast)
-``clk`` spread over all flops, slow            0.544 ns              0.564 ns
-Adjacent shift phases, least (slow, fast)      4.391, 4.700 ns       4.368, 4.692 ns
-Hold buffers (partition, top)                  1.55%, 2.61%          1.55%, 2.61%
+Setup, sign-off (partition, top)               +0.590, +0.192 ns     as without fill
+Hold, sign-off (partition, top)                +0.114, +0.126 ns     as without fill
+Flat setup, worst (func, slow)                 +0.192 ns             +0.182 ns
+Flat hold, worst (``tdo``, capture, fast)      +0.084 ns             +0.072 ns
+``clk`` spread over all flops, slow            0.548 ns              0.571 ns
+``shift_phase0`` spread, slow                  0.527 ns              0.494 ns
+Adjacent shift phases, least (slow, fast)      4.472, 4.735 ns       4.449, 4.726 ns
+Clock insertion at the flops, latest           2.93 ns               2.99 ns
+Hold buffers (partition, top)                  1.55%, 2.65%          1.55%, 2.65%
 Shift IR (partition, top)                      4.50, 6.44 mV         4.50, 6.44 mV
-Functional power (partition, top)              16.43, 87.29 mW
+Functional power (partition, top)              16.43, 87.26 mW
 =============================================  ====================  ====================
 
-The partition's figures are those of release 1.5; its RTL and flow did not change. The top's cells grew from
-19,165 to 19,608 with the repair's margin, and its hold buffers from 1.51% to 2.61% of its cell area.
+The top's worst setup path, in sign-off and flat, runs from ``u_admission.sweep_active`` to a data pin of the login
+table's way 0 (``A_DIN[29]``), inside the top. Port 0's shift clock now reaches its flops from 2.382 ns, against
+2.291 ns on the second layout, and the top's flops from 2.444 ns, so both sit within 0.527 ns. The top has 19,642
+cells, against 19,608 on the second layout, and its global routes exceed the adjusted capacity on 1,973 gcell
+edges, all with free tracks; detailed routing left no marker and no antenna violation.
 
-``scan_enable`` reaches its 17,016 loads at most 5.86 ns after the pin at the slow corner, at
-``u_crossbar.waiting[56]``. The tester's rule of 10 ns before the first shift pulse leaves 5.91 ns, 5 ns after
-the last shift pulse 1.95 ns, and 8.33 ns before the capture pulse 1.93 ns.
+``scan_enable`` reaches its 17,016 loads at most 5.93 ns after the pin at the slow corner, at
+``u_admission.login_output[25]``. The tester's rule of 10 ns before the first shift pulse leaves 5.90 ns, 5 ns
+after the last shift pulse 1.94 ns, and 8.33 ns before the capture pulse 2.19 ns.
 
-The ``shift_phase0`` spread
----------------------------
-
-``make clock-targets`` missed one target, on and off fill: the spread of ``shift_phase0`` over its 6,486 flops at
-the slow corner, 0.642 ns without fill and 0.611 ns with it, against 0.6 ns. In shift, phase 0 clocks the top's
-flops (2.468 to 2.934 ns without fill) and port 0's (2.291 to 2.678 ns). The top's clock delay cell sets the top's
-flops within all four partitions' spread for ``clk``, which is late against port 0, the partition clocked
-earliest. The first layout of this release had read 0.595 ns with grounded fill, and release 1.5 0.546 ns without
-fill; the margin was never wide.
-
-The clock stage at ``4c88b33`` puts a ``sg13g2_buf_1`` on the phase input of port 0's clock mux, which moves port
-0's shift clock alone. A layout of that stage in the working build folder read, on sign-off's extraction without
-fill (``signoff --only parasitics``, ``make clock-targets``, ``make flat-timing``): ``shift_phase0`` spread 0.527
-ns (port 0 from 2.382 ns), ``clk`` spread 0.548 ns, adjacent phases at least 4.472 ns, every clock target met;
-flat setup +0.192 ns (func, slow) and hold +0.084 ns (capture, fast). It has had no sign-off, fill, patterns or
-release run.
+The density run of the filled GDS (``make fill-density`` in ``make signoff``) gave Activ 40.22% in the partition
+and 40.93% over the die, Metal1 to Metal5 35.54% to 48.08% in the partition, every 800 um window within its
+limits, TopMetal1 30.37% and 28.13%, and TopMetal2 0% in the partition and 59.06% over the die.
 
 Sign-off's extraction still reads no fill: its SPEF of the filled partition equals that of the partition without
-fill, apart from the date line, at all three corners, although the DEF holds 200,653 fill shapes (sign-off
-1.6d, first layout of this release; the partition's layout is the same in both).
+fill apart from the date line, at all three corners, although the DEF's ``FILLS`` section lists 199,918 shapes
+(sign-off 1.6d). The project's extraction with the fill joined to ground stands in (``signoff/pending``,
+``fill-parasitics``).
 
 Stuck-at patterns
 -----------------
@@ -122,47 +144,64 @@ Stuck-at patterns
 =====================================  ==========================
 Figure                                 Release 1.6
 =====================================  ==========================
-Patterns                               3,197 (3 chain tests, 3,180 capture, 14 reset)
-Tester time, data volume               27.89 ms, 109.50 Mbit
-Test coverage, block                   97.00% (98% needed)
-Test coverage, top                     95.12% (97% needed)
-Test coverage, each partition          97.46% (97% needed)
+Patterns                               3,152 (3 chain tests, 3,135 capture, 14 reset)
+Tester time, data volume               27.49 ms, 107.96 Mbit
+Test coverage, block                   97.006% (98% needed)
+Test coverage, top                     95.145% (97% needed)
+Test coverage, each partition          97.455% to 97.460% (97% needed)
 Serial and parallel pattern runs       pass; the run without the X mask refused
-Planted-fault sample                   67 of 70 as expected; group g0 undecided (below)
+Planted-fault sample                   70 of 70 as expected
 =====================================  ==========================
 
-Three planted-fault simulations ran side by side. A group's run took up to 18 GB, and while two
-such chunks ran beside the top's fill sign-off, the machine's memory limit stopped group g0 (patterns 1600 to
-2399), so its faults 50, 51 and 62 read "pass, but the run ended with status 1", and the first report read::
+::
 
-   sim-atpg-faults: FAIL: 70 faults, 50 expected detected, 2 possibly detected and 18 undetected, 67 as expected, not as expected: 50 51 62
+   sim-atpg-faults: PASS: 70 faults, 50 expected detected, 1 possibly detected and 19 undetected, 70 as expected
+   sim-atpg-faults-negative: refused with fault 0 expected undetected: 0 undetected fail (patterns) pattern 488 chain 3 bit 274 flop u_register_hub.result[27]$_DFFE_PP0P_, seen 1 <- not as expected
+   sim-atpg-faults-initial-negative: FAIL: no detected fault of the sample failed on unknown values only, so the runs at 0 and at 1 are not checked
 
-Group g0 was started again alone (``make atpg-fault-g0`` in the ATPG view) at 22:16 UTC. Its chain tests and
-patterns 0 to 799 passed; it had not finished when this record was written, so faults 50, 51 and 62 stay
-undecided (``signoff/pending``, ``atpg-sample``).
-
+The planted-fault simulations ran three at a time beside the fill sign-offs, and none was stopped. The one
+possible detect (fault 60, expected undetected) passed, its differences all at bits that the patterns leave open.
 No detected fault of this sample fails on unknown values only, so the runs from flops started at 0 and at 1 had
 nothing to run on, and their negative case failed as a check that cannot run (``signoff/pending``,
-``atpg-sample``). ``make signoff`` therefore ended with exit status 2, with the coverage misses and the
-``clock-targets`` miss.
+``atpg-sample``).
 
 Extra DRC rules on the filled top
 ---------------------------------
 
 ``make drc-extra-top`` ran sign-off's DRC on the filled top with the kit's main and extra rules and its density
-rules, beside the planted-fault simulations, after ``make signoff``'s fill sign-offs::
+rules, from 00:15 UTC, beside the planted-fault simulations and the sign-offs below::
 
    signoff run signoff/belukha_fce_fill.toml -D decks=extra_rules --only drc -j 1 --out build/signoff/belukha_fce_fill_extra
-   PASS  drc          3 of 3 items passed, 3183 s
+   PASS  drc          3 of 3 items passed, 2768 s
          note: black boxes, not checked inside: port_partition (passed in .../port_partition_fill_decks/report.json)
 
-The deck item reads "ran 862 KLayout rules, density", with no marker.
+The deck item reads "ran 862 KLayout rules, density", and the run counts no violation. Its marker file of the
+extra rules lists 16 markers (one ``M2.d`` and three ``M4.d`` in each partition), all inside the partitions'
+outlines, 2.4 to 3.6 um from their north edge, where the partitions are black boxes that the run does not judge;
+the partition's own fill sign-off ran the same rules on its whole layout and passed. The second layout's run had
+15 such markers.
+
+Sign-off again without ``--record``
+-----------------------------------
+
+``--record`` wrote the new figures to ``runs/signoff.csv`` (``0fa5635``), so the ``record`` check had nothing to
+compare. Both levels were then signed off again without it in the same folder, at ``c38f39c``, on the same layouts
+(``make signoff-partition signoff-top``, from 00:40 UTC)::
+
+   SIGNOFF PASS port_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS belukha_fce: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  record       24 of 24 items passed (partition), 25 of 25 (top)
+
+The two runs took 9 and 9 minutes; no stage was built again.
+
+Hand-off set
+------------
+
+``make handoff`` ran in the same folder at ``c38f39c`` (01:11 to 01:14 UTC), with no stage built again: 28 files
+and the manifest from the filled layouts, clean tree, and each of the eight SDC files read back in a fresh timer
+session without a warning. The manifest names the layouts "release 1.6 with fill".
 
 Not run
 -------
 
-``make handoff`` was not run on the layouts of release 1.6; the set of release 1.5 stands at ``8e733d9``. Both
-levels were not signed off again without ``--record``, so the ``record`` check did not compare these figures.
-``bash .ci/run`` in a new clone of ``4c88b33`` with an empty ``HOME`` passed its 5 steps in about 10 minutes.
-The layout of ``4c88b33`` (the clock stage's delay cell on port 0's phase input) was built in the working build
-folder and read with ``make clock-targets`` and ``make flat-timing`` only.
+CI_BLOCK

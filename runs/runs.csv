@@ -109,8 +109,14 @@ release-1.5-check,port_partition,sign-off again without --record: SIGNOFF PASS (
 release-1.5-check,belukha_fce,sign-off again without --record: SIGNOFF PASS (31 passed),0.28,0.00,0.12,,0,5024580,8e733d9
 release-1.6-first,port_partition,make signoff SIGNOFF_FLAGS=--record in a new clone: SIGNOFF PASS,0.59,0.00,0.11,,0,899712,c7e2aec
 release-1.6-first,belukha_fce,make signoff SIGNOFF_FLAGS=--record in a new clone: SIGNOFF PASS; flat setup with grounded fill -0.012 (stopped),0.16,0.00,0.13,,0,5024580,c7e2aec
-release-1.6,port_partition,make signoff SIGNOFF_FLAGS=--record in a new clone: SIGNOFF PASS,0.59,0.00,0.11,7,0,899712,808aa3f
-release-1.6,belukha_fce,make signoff SIGNOFF_FLAGS=--record in a new clone: SIGNOFF PASS; shift_phase0 spread 0.642 ns (own check missed),0.34,0.00,0.12,1346,0,5024580,808aa3f
-release-1.6,port_partition_fill,make signoff SIGNOFF_FLAGS=--record in a new clone: open on TM2.c alone,0.59,0.00,0.11,,1,899712,808aa3f
-release-1.6,belukha_fce_fill,make signoff SIGNOFF_FLAGS=--record in a new clone: open on levels alone,0.34,0.00,0.12,,0,5024580,808aa3f
+release-1.6-second,port_partition,make signoff SIGNOFF_FLAGS=--record in a new clone: SIGNOFF PASS,0.59,0.00,0.11,7,0,899712,808aa3f
+release-1.6-second,belukha_fce,make signoff SIGNOFF_FLAGS=--record in a new clone: SIGNOFF PASS; shift_phase0 spread 0.642 ns (own check missed),0.34,0.00,0.12,1346,0,5024580,808aa3f
+release-1.6-second,port_partition_fill,make signoff SIGNOFF_FLAGS=--record in a new clone: open on TM2.c alone,0.59,0.00,0.11,,1,899712,808aa3f
+release-1.6-second,belukha_fce_fill,make signoff SIGNOFF_FLAGS=--record in a new clone: open on levels alone,0.34,0.00,0.12,,0,5024580,808aa3f
 clock-phase-trial,belukha_fce,route (working build) with sign-off parasitics: flat setup func slow; shift_phase0 spread 0.527 ns,0.19,0.00,0.08,,,,4c88b33
+release-1.6,port_partition,make signoff SIGNOFF_FLAGS=--record in a new clone: SIGNOFF PASS,0.59,0.00,0.11,7,0,899712,383bb63
+release-1.6,belukha_fce,make signoff SIGNOFF_FLAGS=--record in a new clone: SIGNOFF PASS; every own clock target met (shift_phase0 0.527 ns),0.19,0.00,0.13,1973,0,5024580,383bb63
+release-1.6,port_partition_fill,make signoff SIGNOFF_FLAGS=--record in a new clone: open on TM2.c alone,0.59,0.00,0.11,,1,899712,383bb63
+release-1.6,belukha_fce_fill,make signoff SIGNOFF_FLAGS=--record in a new clone: open on levels alone,0.19,0.00,0.13,,0,5024580,383bb63
+release-1.6-check,port_partition,sign-off again without --record: SIGNOFF PASS (30 passed),0.59,0.00,0.11,,0,899712,c38f39c
+release-1.6-check,belukha_fce,sign-off again without --record: SIGNOFF PASS (31 passed),0.19,0.00,0.13,,0,5024580,c38f39c

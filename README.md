@@ -23,24 +23,20 @@ now waits until the run's sweep has ended and is then done, as one to an
 exchange table already did. The testbench run `bist_table_writes` fails on
 the RTL of release 1.5 and passes now. Both levels are laid out again from
 synthesis; the partition's RTL and flow are those of release 1.5, and its
-sign-off figures are the same, while the top's route stage now extracts with sign-off's cut resistances and
-repairs to 0.6 ns of setup slack (`runs/release-1.6.rst`).
+sign-off figures are the same. The top's route stage now extracts with
+sign-off's cut resistances and repairs to 0.6 ns of setup slack, and its
+clock stage gives port 0's phase input a delay cell of its own, so that
+`shift_phase0`, which clocks the top's flops and port 0's, keeps its spread
+(`runs/release-1.6.rst`).
 
-Release 1.6 is **not signed off**. Both levels pass sign-off without fill.
-The fill configurations are open on one rule only, TopMetal2 in the
-partition, which draws nothing on that layer because the top's supply straps
-cover it. Of the project's own checks, the `shift_phase0` spread over its
-6,486 flops misses its 0.6 ns target at the slow corner (0.642 ns without
-fill, 0.611 ns with grounded fill), and the block's and the top's stuck-at
-coverage miss their targets. `signoff/pending` lists each miss with its
-figure and cause.
-
-The clock stage after the release run (`4c88b33`) puts a delay cell of
-its own on port 0's phase input, which moves port 0's shift clock alone. On a
-layout of that stage in the working build folder the `shift_phase0` spread
-read 0.527 ns on sign-off's extraction without fill, and every clock target
-was met (`make clock-targets`); that layout has not been signed off, filled
-or given patterns.
+Release 1.6 is **not signed off**. Both levels pass sign-off without fill,
+and the project's own clock, timing, hold-buffer and IR checks meet every
+target with and without fill, and `scan_enable` meets the tester's rule. The fill configurations
+are open on one rule only, TopMetal2 in the partition, which draws nothing
+on that layer because the top's supply straps cover it. The block's and the
+top's stuck-at coverage miss their targets, and one negative case of the
+planted-fault check has no fault to run on. `signoff/pending` lists each
+miss with its figure and cause.
 
 Releases 1.1 to 1.4 were ECOs on the layouts of release 1.0. Their scripts,
 make files and sign-off configurations stay in `eco/` and `flow/`, outside
@@ -52,35 +48,38 @@ signed off without fill.
 ## Results
 
 Figures come from `make signoff SIGNOFF_FLAGS=--record` in a new clone of
-commit `808aa3f` with an empty build folder (`runs/release-1.6.rst`), which
+commit `383bb63` with an empty build folder (`runs/release-1.6.rst`), which
 built both levels from synthesis. Sign-off's figures read on the layouts
 named in its configurations. The project's own timing checks read sign-off's
 extraction at each corner's scale, on the layouts without fill and with the
-fill joined to ground.
+fill joined to ground. Both levels were then signed off again without
+`--record`, which compared these figures (`SIGNOFF PASS`, 30 and 31
+checks), and `make handoff` wrote the hand-off set from the filled layouts
+of the same run.
 
 | Target | Measured on release 1.6 | Run |
 |---|---|---|
-| Setup closed in every mode at slow, 0.25 ns uncertainty, 5% OCV | partition +0.590 ns; top +0.337 ns | sign-off |
-| Hold closed at slow and fast, 0.05 ns uncertainty | partition +0.114 ns; top +0.119 ns | sign-off |
-| Flat timing across the hierarchy, every mode, slow and fast | without fill: worst setup +0.315 ns, worst hold +0.101 ns (`tms` in shift); with grounded fill +0.282 and +0.111 ns | `make flat-timing`, `make fill-checks` |
-| Adjacent shift phases at least 4.0 ns apart at flops, both corners | at least 4.368 ns (slow) and 4.692 ns (fast) with grounded fill | `make clock-targets`, `make fill-checks` |
-| Skew within any clock or phase 0.6 ns; insertion 5.1 ns | `clk` spread over all 16,643 flops 0.544 ns without fill and 0.564 ns with grounded fill (slow); **`shift_phase0` spread over its 6,486 flops 0.642 ns without fill and 0.611 ns with grounded fill** (slow); insertion at most 3.06 ns (`shift_phase2`, grounded fill) | `make clock-targets`, `make fill-checks` |
-| Hold buffers under 10% of cell area | partition 1.55%, top 2.61% | `make hold-buffers` |
+| Setup closed in every mode at slow, 0.25 ns uncertainty, 5% OCV | partition +0.590 ns; top +0.192 ns | sign-off |
+| Hold closed at slow and fast, 0.05 ns uncertainty | partition +0.114 ns; top +0.126 ns | sign-off |
+| Flat timing across the hierarchy, every mode, slow and fast | without fill: worst setup +0.192 ns, worst hold +0.084 ns (`tdo` in capture, fast); with grounded fill +0.182 and +0.072 ns | `make flat-timing`, `make fill-checks` |
+| Adjacent shift phases at least 4.0 ns apart at flops, both corners | at least 4.449 ns (slow) and 4.726 ns (fast) with grounded fill; 4.472 and 4.735 ns without | `make clock-targets`, `make fill-checks` |
+| Skew within any clock or phase 0.6 ns; insertion 5.1 ns | `clk` spread over all 16,643 flops 0.548 ns without fill and 0.571 ns with grounded fill (slow); `shift_phase0` spread over its 6,486 flops 0.527 ns without fill and 0.494 ns with grounded fill (slow); insertion at most 2.99 ns (`shift_phase2`, grounded fill) | `make clock-targets`, `make fill-checks` |
+| Hold buffers under 10% of cell area | partition 1.55%, top 2.65% | `make hold-buffers` |
 | Outline of the RTL freeze (goal) | partition 899,712 of 900,000 um2; die 5,024,580 of 5,030,000 um2 | sign-off |
 | Static IR drop 24 mV (2%) a rail at 1.25 x the higher power, shared 9 mV partition and 15 mV top | partition 4.50 mV (functional power the higher); top 6.44 mV (shift power the higher) | `make ir-shift`, `make fill-checks` |
 | Sign-off IR drop at the workload, 0.6% partition and 1.0% top | pass at both levels | sign-off |
-| DRC, LVS, router violations | pass at both levels, density rules included, but TopMetal2 in the partition alone; the partition runs the kit's main and extra rules (862), and the top the main rules (590) in `make signoff` and all 862 with the density rules in `make drc-extra-top`: no marker (3,183 s) | sign-off, `make drc-extra-top` |
+| DRC, LVS, router violations | pass at both levels, density rules included, but TopMetal2 in the partition alone; the partition runs the kit's main and extra rules (862), and the top the main rules (590) in `make signoff` and all 862 with the density rules in `make drc-extra-top`: pass, no violation (2,768 s) | sign-off, `make drc-extra-top` |
 | The kit's density rules | Activ 40.22% partition and 40.93% die (35% needed); Metal1 to Metal5 35.54% to 48.08% and every 800 um window within its limits; **TopMetal2 0%** in the partition, 59.06% over the die | sign-off, `make fill-density` |
 | Partition grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 straps over the core and TopMetal1 straps | `flow/port_partition/power.tcl` |
-| Cells, about 73,000 placed | 84,696 in the final netlists (4 x 16,272 + 19,608) | `make hold-buffers` |
+| Cells, about 73,000 placed | 84,730 in the final netlists (4 x 16,272 + 19,642) | `make hold-buffers` |
 | Offered words per cycle at least 4.0, delivered ratio at least 1.0 | 4.000 and 1.0000 | sign-off (`bench`) |
 | LUN word to decision within 16 cycles | 10 alone; a command behind runts at most 14 | sign-off (`bench`) |
 | Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | met at both levels | sign-off |
-| Functional power | partition 16.43 mW; top with its partitions 87.29 mW (typical, workload) | sign-off |
-| `scan_enable` at its 17,016 loads | latest 5.86 ns after the pin at the slow corner; the tester's rise 10 ns before the first shift pulse, hold 5 ns after the last and fall 8.33 ns before capture leave 5.91, 1.95 and 1.93 ns | `make scan-enable-arrival` |
-| Stuck-at test coverage 98% block, 97% each partition and the top | **97.00%** block, **95.12%** top, 97.46% each partition; 3,197 patterns, 433 shift cycles a load, 27.9 ms at the 50 MHz phases, 110 Mbit | `make atpg-release` |
+| Functional power | partition 16.43 mW; top with its partitions 87.26 mW (typical, workload) | sign-off |
+| `scan_enable` at its 17,016 loads | latest 5.93 ns after the pin at the slow corner; the tester's rise 10 ns before the first shift pulse, hold 5 ns after the last and fall 8.33 ns before capture leave 5.90, 1.94 and 2.19 ns | `make scan-enable-arrival` |
+| Stuck-at test coverage 98% block, 97% each partition and the top | **97.006%** block, **95.145%** top, 97.455% to 97.460% each partition; 3,152 patterns, 433 shift cycles a load, 27.5 ms at the 50 MHz phases, 108 Mbit | `make atpg-release` |
 | Patterns match the netlists bit for bit | first 32 serially at the pins and all capture and reset patterns in parallel: no mismatch; the run without the X mask refused | `make atpg-release` |
-| Planted faults: 50 detected fail at a named bit, 20 undetected pass | 67 of 70 as expected; faults 50, 51 and 62 (group g0) undecided, because the machine's memory limit stopped that group's simulation, and a run of g0 alone did not finish before this record; no fault of this sample stops a clock, so the runs from flops at 0 and at 1 were not exercised and their negative case fails | `make atpg-release` |
+| Planted faults: 50 detected fail at a named bit, 20 undetected pass | 70 of 70 as expected (one of the 20 a possible detect); no fault of this sample stops a clock, so the runs from flops at 0 and at 1 were not exercised and their negative case fails | `make atpg-release` |
 
 ## What changed since 1.5
 
@@ -98,24 +97,22 @@ fill joined to ground.
   error.
 - Layout: the top's route stage gives the extraction sign-off's cut
   resistances and repairs on extracted wires to 0.6 ns of setup slack
-  (`doc/flow.rst`, Routing).
+  (`doc/flow.rst`, Routing), and the top's clock stage puts a
+  `sg13g2_buf_1` on port 0's phase input, which moves port 0's shift clock
+  alone (`doc/flow.rst`, Clock trees).
 - Planted-fault simulations run three at a time, not five, for the
   machine's memory.
 
 ## What is open
 
-`signoff/pending` holds the misses of release 1.6: the `shift_phase0`
-spread, TopMetal2 in the partition's own density run, the block's and the
-top's stuck-at coverage, the planted-fault sample, whose group g0 is undecided and whose runs from flops at 0 and at 1 had no fault to run on, and sign-off's extraction, which reads
-no fill (a `tool:` row, for which the project's extraction with grounded fill
-stands in). `make handoff` was not run for release 1.6; the set of release
-1.5 was written at `8e733d9`.
+`signoff/pending` holds the misses of release 1.6: TopMetal2 in the
+partition's own density run, the block's and the top's stuck-at coverage,
+the planted-fault sample's runs from flops at 0 and at 1, which had no fault
+to run on, and sign-off's extraction, which reads no fill (a `tool:` row,
+for which the project's extraction with grounded fill stands in).
 
 Open as well:
 
-- The clock stage's delay cell on port 0's phase input (`4c88b33`) met
-  every clock target on a layout in the working build folder, but that
-  layout has no sign-off, fill, patterns or release run.
 - The configuration write bound is derived for runt commands on all four
   ports with one REGACC served first (20 cycles, `config_ready` at 24). A
   write behind an exchange-table read was seen at 22 cycles, and a LUN mask
