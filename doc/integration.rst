@@ -747,8 +747,8 @@ These items lie outside sign-off or were not run:
    * - Item
      - State
    * - The kit's extra DRC rules at the top
-     - Run apart from ``make signoff`` by ``make drc-extra-top`` (over an hour
-       on one core). On the filled top of release 1.6 the 862 main and extra rules and the
+     - Run apart from ``make signoff`` by ``make drc-extra-top`` (46 minutes
+       on one core in the release run). On the filled top of release 1.6 the 862 main and extra rules and the
        density rules passed with no violation (``runs/release-1.6.rst``). The
        partitions are black boxes there, and their own fill sign-off runs
        the same rules.

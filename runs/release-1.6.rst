@@ -204,4 +204,6 @@ session without a warning. The manifest names the layouts "release 1.6 with fill
 Not run
 -------
 
-CI_BLOCK
+The planted-fault sample has no fault that stops a clock, so the runs from flops started at 0 and at 1 were not
+exercised (``signoff/pending``, ``atpg-sample``). ``bash .ci/run`` in a new clone of ``fea489b`` with an empty
+``HOME`` passed its 5 steps (01:22 to 01:29 UTC). Transition coverage is not measured.

@@ -171,7 +171,7 @@ cache folder, and every result is rebuilt from the committed files by `make`.
 | `make sim-gate sim-gate-bench` | Scan, BIST, reset and testbench runs on the final netlists |
 | `make sim-gate-chip sim-bist-map` | Every testbench run on both levels' final netlists together, and each SRAM's BIST fail flag |
 | `make flat-timing clock-targets hold-buffers ir-shift ir-taps` | The project's own timing, clock-tree, hold-buffer, IR and supply-tap checks |
-| `make scan-enable-arrival`, `make drc-extra-top` | The arrival of `scan_enable` at its loads against the tester's rule, and the kit's extra DRC rules on the filled top (over an hour on one core) |
+| `make scan-enable-arrival`, `make drc-extra-top` | The arrival of `scan_enable` at its loads against the tester's rule, and the kit's extra DRC rules on the filled top (46 to 53 minutes on one core in the runs of release 1.6) |
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 port and register interface (`interface.rst`), the partition's pins
