@@ -1444,6 +1444,7 @@ class fce_bench;
 
     lun_request_reset();
     port0_request_reset();
+    login_request_reset();
   endtask
 
   // Assert rst_n in the cycle after word 7 of a command on port 0 is in the partition's input register,
@@ -1515,6 +1516,41 @@ class fce_bench;
     for (int p = 0; p < 4; p++)
       check_port_counters(p);
     check_top_counters();
+  endtask
+
+  // Every port starts a command in the same cycle, so the four login requests meet at the arbiter and
+  // three of them wait one to three cycles. The core reset falls in each of the cycles from word 3 of
+  // those commands to ten cycles after it, so some reset meets waiting requests. A request that
+  // outlived the reset would be served during the sweep, as unknown source, and its result taken by
+  // the port's next command: after each reset every port sends a command of a known initiator, which
+  // must reach its port's queue 0.
+  task login_request_reset();
+    fce_frame frames [4];
+    longint target;
+    $display("[%0d] resets: rst_n while login requests wait at the arbiter", pins.cycle);
+    standard_setup();
+    for (int offset = 0; offset <= 10; offset++) begin
+      for (int p = 0; p < 4; p++) begin
+        frames[p] = command_frame(2 * p, 16'h0E00 + 16'(4 * offset + p), 0);
+        frames[p].fate = FATE_MAY_CUT;
+        send(p, frames[p], 0);
+      end
+      do @(negedge pins.clk); while (frames[0].word3_cycle < 0);
+      target = frames[0].word3_cycle + offset;
+      while (pins.cycle < target - 1)
+        @(negedge pins.clk);
+      core_reset_assert();
+      foreach (rx_fifo[p])
+        rx_fifo[p].delete();
+      wait_cycles(3);
+      core_reset_release();
+      wait_sweep_done();
+      standard_setup();
+      for (int p = 0; p < 4; p++)
+        send(p, command_frame(2 * p, 16'h0E80 + 16'(4 * offset + p), 0), 0);
+      wait_quiet();
+      board.settle($sformatf("login requests at a reset %0d cycles after word 3", offset));
+    end
   endtask
 
   // after the sweep both ways of a set read invalid
