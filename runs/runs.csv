@@ -120,3 +120,5 @@ release-1.6,port_partition_fill,make signoff SIGNOFF_FLAGS=--record in a new clo
 release-1.6,belukha_fce_fill,make signoff SIGNOFF_FLAGS=--record in a new clone: open on levels alone,0.19,0.00,0.13,,0,5024580,383bb63
 release-1.6-check,port_partition,sign-off again without --record: SIGNOFF PASS (30 passed),0.59,0.00,0.11,,0,899712,c38f39c
 release-1.6-check,belukha_fce,sign-off again without --record: SIGNOFF PASS (31 passed),0.19,0.00,0.13,,0,5024580,c38f39c
+login-request-reset,port_partition,make signoff without --record in a new clone with the new resets case: SIGNOFF PASS (30 passed),0.59,0.00,0.11,,0,899712,67eac9d
+login-request-reset,belukha_fce,make signoff without --record in a new clone with the new resets case: SIGNOFF PASS (31 passed),0.19,0.00,0.13,,0,5024580,67eac9d

@@ -103,6 +103,14 @@ of the same run.
 - Planted-fault simulations run three at a time, not five, for the
   machine's memory.
 
+## Since release 1.6
+
+- Testbench: the `resets` run ends with core resets in the cycles in which
+  login requests of several ports wait at the admission unit's arbiter, and
+  then checks the next command of every port (`runs/login-request-reset.rst`).
+  It fails on an admission unit whose waiting login requests outlive the
+  reset. The RTL and the layouts are those of release 1.6.
+
 ## What is open
 
 `signoff/pending` holds the misses of release 1.6: TopMetal2 in the
